@@ -1,0 +1,350 @@
+Rugao-TPG interface
+===================
+
+These notes give what is seen at the ports and registers of both levels. Formats,
+algorithms and cycle counts are in the specification (*Rugao-TPG specification*); a
+rule stated there is not repeated here.
+
+Top level ports (``rugao_tpg``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 120.24 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hit0_valid`` .. ``hit3_valid``
+     - in
+     - 1
+     - ``clk``
+     - hit strobe of partition N
+   * - ``hit0_data`` .. ``hit3_data``
+     - in
+     - 32
+     - ``clk``
+     - hit word of partition N
+   * - ``hit_bc0``
+     - in
+     - 1
+     - ``clk``
+     - one-cycle pulse at crossing 0 of the orbit
+   * - ``seg_valid``
+     - out
+     - 1
+     - ``clk``
+     - ``seg_data`` holds a segment
+   * - ``seg_first``
+     - out
+     - 1
+     - ``clk``
+     - first slot of a crossing
+   * - ``seg_data``
+     - out
+     - 64
+     - ``clk``
+     - segment word
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 40.08 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs (``ahb_hresp`` high is ERROR)
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - scan test mode: reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     -
+     - scan chains; ``scan_out`` is driven low in the RTL until the chains are stitched
+
+Partition ports (``tpg_partition``)
+-----------------------------------
+
+Every port is registered on its side of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; core reset, synchronized inside
+   * - ``hit_valid``, ``hit_data``
+     - in
+     - 1, 32
+     - own hit
+   * - ``guard_valid``, ``guard_data``
+     - in
+     - 1, 32
+     - seam copy from the neighbour, stored only
+   * - ``bx_number``
+     - in
+     - 12
+     - orbit crossing number
+   * - ``bx_index``
+     - in
+     - 8
+     - free-running crossing index
+   * - ``cfg_enable``
+     - in
+     - 1
+     - accept hits
+   * - ``cfg_width_min``, ``cfg_width_max``
+     - in
+     - 6, 6
+     - pulse-width window
+   * - ``cfg_ivel``
+     - in
+     - 6
+     - inverse-velocity delay per layer, quarter ticks
+   * - ``cfg_spread_max``
+     - in
+     - 8
+     - largest time-zero spread of a quadruplet, quarter ticks
+   * - ``cfg_beta_scale``
+     - in
+     - 8
+     - beta scale factor
+   * - ``stat_hit_accepted``, ``stat_hit_filtered``, ``stat_guard_accepted``
+     - out
+     - 1 each
+     - one-cycle pulses from the decode stage
+   * - ``stat_triplet_overflow``, ``stat_cand_suppressed``, ``stat_cand_emitted``
+     - out
+     - 1 each
+     - one-cycle pulses
+   * - ``cand_valid``, ``cand_data``
+     - out
+     - 1, 64
+     - candidate word
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - 4
+     - scan chains
+
+The architecture notes list a crossing phase among the ``bx_*`` signals. The partition
+has no use for it, so it is not a port.
+
+Register map
+------------
+
+Byte addresses on ``ahb_haddr``; every register is a 32-bit word. Counters are 32 bits,
+wrap, and are cleared by reset and by any write to ``COUNTER_CLEAR``. Addresses not
+listed read 0 and ignore writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52544731
+     - design identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``enable`` (to ``cfg_enable`` of every partition)
+   * - 0x008
+     - ``WIDTH``
+     - RW
+     - 0x3F00
+     - bits 5:0 ``width_min``, bits 13:8 ``width_max``
+   * - 0x00C
+     - ``FIT``
+     - RW
+     - 0x104000
+     - bits 5:0 ``ivel``, bits 15:8 ``spread_max`` (reset 64), bits 23:16 ``beta_scale``
+       (reset 16)
+   * - 0x010
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 ``aligned``, bit 1 ``hit_enable``
+   * - 0x014
+     - ``COUNTER_CLEAR``
+     - WO
+     -
+     - any write clears every counter
+   * - 0x020 + 4N
+     - ``HITS_OFFERED[N]``
+     - RO
+     - 0
+     - valid hits seen at port N's pins
+   * - 0x030 + 4N
+     - ``HITS_ACCEPTED[N]``
+     - RO
+     - 0
+     - own hits accepted by partition N (``stat_hit_accepted``)
+   * - 0x040 + 4N
+     - ``HITS_FILTERED[N]``
+     - RO
+     - 0
+     - hits of port N dropped for range at the top or filtered in the partition
+   * - 0x050 + 4N
+     - ``GUARD_ACCEPTED[N]``
+     - RO
+     - 0
+     - guard copies stored by partition N
+   * - 0x060 + 4N
+     - ``TRIPLET_OVERFLOW[N]``
+     - RO
+     - 0
+     - searches of partition N that left eligible triplets unsolved
+   * - 0x070 + 4N
+     - ``CAND_SUPPRESSED[N]``
+     - RO
+     - 0
+     - candidates suppressed by partition N's arbiter
+   * - 0x080 + 4N
+     - ``CAND_EMITTED[N]``
+     - RO
+     - 0
+     - candidates sent by partition N
+   * - 0x090
+     - ``HITS_BLOCKED``
+     - RO
+     - 0
+     - hits of any port dropped while ``hit_enable`` was low
+   * - 0x094
+     - ``SEAM_DUPLICATES``
+     - RO
+     - 0
+     - candidates dropped as seam duplicates
+   * - 0x098
+     - ``PAIRS``
+     - RO
+     - 0
+     - SL1 and SL3 pairs formed
+   * - 0x09C
+     - ``LATE_OVERFLOW``
+     - RO
+     - 0
+     - candidates released at once because a queue or a late-hold entry was full
+   * - 0x0A0
+     - ``SORTER_DROPS``
+     - RO
+     - 0
+     - segments dropped by the sorter
+   * - 0x0A4
+     - ``SEGMENTS_SENT``
+     - RO
+     - 0
+     - segments sent on ``seg_data``
+   * - 0x0A8
+     - ``BC0_ERRORS``
+     - RO
+     - 0
+     - ``hit_bc0`` out of step with the counter
+
+Register changes reach the partitions within four core cycles of the access's
+execution in the core. A change during traffic takes effect hit by hit.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - history store SRAM
+     - own hit's write and the search reads
+     - never in one layer in one cycle: the own hit's layer is only written, the three
+       others only read
+   * - guard registers
+     - guard copy written in the cycle that an own hit's search reads the same column
+     - the search sees the copy
+   * - store slot
+     - third hit in one tube
+     - overwrites the slot named by ``next``, the older of the two
+   * - solver lanes
+     - more eligible triplets than lanes
+     - the first ``SOLVER_LANES`` in the stated order are solved, the rest counted once
+       per search
+   * - arbiter entry
+     - candidate for a group in the cycle that the entry is emitted
+     - the candidate sees the entry as sent
+   * - arbiter output
+     - several entries ready in one cycle
+     - the lowest group goes first, the others a cycle later each
+   * - seam window
+     - candidates of both partitions of a superlayer in one cycle that match
+     - the odd partition's is dropped
+   * - pending queues
+     - arrivals of both superlayers in one cycle
+     - SL1 first, even partition first, as stated in the specification
+   * - late-hold SRAM
+     - write, look-up, release
+     - one each a crossing, in phases 0, 1 and 2
+   * - late-hold entry
+     - write onto a valid entry
+     - the new candidate is released as a single and counted
+   * - sorter
+     - more than eight segments held
+     - the arriving segment is dropped and counted
+   * - AHB access during core reset
+     - any transfer while core-ready reads low
+     - ERROR, no request to the core
+   * - AHB access during fabric reset
+     - ``hresetn`` low in any cycle of a transfer
+     - the slave returns to idle; a request that the core has taken completes in the
+       core with the held address and data; the next access waits for ``ack`` low
+   * - AHB access in the first cycle after ``rst_n`` releases
+     - transfer before core-ready has crossed
+     - ERROR
+   * - AHB access in the first cycle after ``hresetn`` releases
+     - transfer at once
+     - served normally (OKAY, correct data)
+   * - counters
+     - an event and a ``COUNTER_CLEAR`` write in one core cycle
+     - the clear wins; the event is lost

@@ -1,0 +1,679 @@
+Rugao-TPG specification
+=======================
+
+Rugao-TPG turns the hits of one barrel drift-tube chamber's two phi superlayers into
+trigger segments. Four copies of one hardened partition, ``tpg_partition``, each cover
+four layers by 48 tubes. The top level, ``rugao_tpg``, feeds them hits, correlates the
+superlayers, holds late candidates and sends two 64-bit segment words per bunch
+crossing. The process is IHP SG13G2 and the core clock runs at 120.24 MHz, so a crossing
+is three core cycles.
+
+This document is the plan of record. It refines the architecture notes and gives its
+reasons where it departs from them. Everything that the reference model and the
+testbench need is stated here, once. Port and register tables are in the interface
+notes (*Rugao-TPG interface*).
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition level
+     - ``tpg_partition``, instances ``u_part0`` to ``u_part3``
+   * - superlayers
+     - SL1 is ``u_part0`` (tubes 0 to 47) and ``u_part1`` (48 to 95);
+       SL3 is ``u_part2`` (0 to 47) and ``u_part3`` (48 to 95)
+   * - core clock
+     - ``clk``, 8.316 ns, both levels
+   * - fabric clock
+     - ``hclk``, 24.95 ns, top only, asynchronous to ``clk``
+   * - scan shift
+     - mode ``shift``, both clocks at 40 ns
+   * - resets
+     - ``rst_n`` (core) and ``hresetn`` (fabric), asserted asynchronously
+   * - uncertainty
+     - setup 0.25 ns, hold 0.05 ns, in every mode
+
+The bunch-crossing clock is not a port. The top keeps a crossing counter and phase,
+aligned by ``hit_bc0``, and sends them to the partitions as registered signals.
+
+Units and word formats
+----------------------
+
+We work in half-cells for position and in fractions of a crossing for time.
+
+* A *tick* is 1/8 crossing (3.125 ns). Stored hit times and solver inputs are in ticks.
+* A *quarter tick* is 1/32 crossing (0.781 ns), the TDC's fine-time unit. Time zero is
+  in quarter ticks.
+* The maximum drift time ``TMAX`` is 128 ticks (16 crossings, 400 ns), and a drift of
+  ``TMAX`` covers one half-cell. Position is in 1/512 half-cell inside the solver and in
+  1/64 half-cell in candidates and segments.
+* Layers 0 and 2 have tube ``n`` at half-cell position ``2n``. Layers 1 and 3 are
+  staggered by half a cell, with tube ``n`` at ``2n+1``.
+
+Hit word
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:30
+     - layer
+   * - 29:23
+     - tube within the superlayer, 0 to 95
+   * - 22:17
+     - pulse width
+   * - 16:5
+     - crossing number, 0 to 3,563
+   * - 4:0
+     - fine time in quarter ticks
+
+Candidate word (``cand_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - quality: 0 triplet of layers 0-1-2, 1 triplet of layers 1-2-3, 2 quadruplet
+   * - 61
+     - replace: this candidate replaces the one already sent with the same group and serial
+   * - 60:57
+     - group, 0 to 12
+   * - 56:53
+     - serial of the group's table entry
+   * - 52:40
+     - time zero: crossing index (8 bits) and quarter ticks (5 bits)
+   * - 39:26
+     - position at the superlayer's centre plane, signed, 1/64 half-cell, partition-local
+   * - 25:14
+     - slope, signed, 1/256 half-cell per two layers
+   * - 13:3
+     - beta term, signed
+   * - 2:1
+     - layer of the hit that completed the candidate
+   * - 0
+     - laterality of the first triplet (1 for sigma = +1)
+
+Partition-local position counts from local column 0 (see the history store), so local
+position ``2c`` half-cells is the wire of local column ``c`` in layers 0 and 2.
+
+Held word (late hold, 48 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:35
+     - time zero, as in the candidate
+   * - 34:21
+     - superlayer position, unsigned, 1/64 half-cell
+   * - 20:12
+     - slope, candidate slope shifted right by 3
+   * - 11:10
+     - quality
+   * - 9
+     - replace
+   * - 8
+     - partition within the superlayer (0 even, 1 odd)
+   * - 7:4
+     - group
+   * - 3:0
+     - serial
+
+Segment word (``seg_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - kind: 1 SL1 only, 2 SL3 only, 3 pair of SL1 and SL3
+   * - 61
+     - replace flag, from the SL1 part of a pair or from the single
+   * - 60:51
+     - identifier: partition (2 bits), group (4), serial (4), of the SL1 part of a pair or of the single
+   * - 50:39
+     - crossing number of time zero, 0 to 3,563
+   * - 38:34
+     - quarter ticks of time zero
+   * - 33:20
+     - superlayer position, unsigned, 1/64 half-cell (SL1's for a pair)
+   * - 19:10
+     - for a pair, SL3 position minus SL1 position in 1/64 half-cell, signed and saturated;
+       for a single, the held slope (9 bits) sign-extended to 10
+   * - 9:8
+     - quality of the SL1 part (or of the single)
+   * - 7:6
+     - quality of the SL3 part (0 for a single)
+   * - 5:0
+     - partition bit, group and serial bit 0 of the SL3 part of a pair, or of the single
+
+The segment's crossing number is converted from the crossing index when the segment
+enters the sorter (see the segment sorter).
+
+Top level
+---------
+
+Crossing counter
+~~~~~~~~~~~~~~~~
+
+``hit_bc0`` is registered at the pin. The counter holds ``number`` (0 to 3,563),
+``phase`` (0 to 2) and ``index`` (8 bits, free-running).
+
+* When the registered ``hit_bc0`` is high, the next state is number 0 and phase 0, and
+  the index increments.
+* Otherwise the phase advances 0, 1, 2, 0. At the step from 2 to 0 the number
+  increments modulo 3,564 and the index increments modulo 256.
+* Reset clears all three and clears ``aligned``. The first registered ``hit_bc0`` sets
+  ``aligned``.
+* A registered ``hit_bc0`` while aligned and the counter is not at number 3,563 and
+  phase 2 pulses the ``BC0_ERRORS`` count. The counter still loads.
+
+So a ``hit_bc0`` that is high at the pins in cycle *n* makes the counter show crossing
+0, phase 0, in cycle *n+2*. The counter's state is sent to every partition through one
+register (``bx_number``, ``bx_index``, ``bx_phase``).
+
+Hit ports
+~~~~~~~~~
+
+Each ``hit_port`` has a pin register and a forwarding register, so a hit reaches its
+partition's input register three edges after the pins (pin, forwarding, partition
+input).
+
+* A hit whose tube lies outside its partition's range (48 x (N mod 2) to that plus 47)
+  is dropped at the top and counted in ``HITS_FILTERED`` of that partition.
+* Hits are forwarded only while ``hit_enable`` is high. A hit blocked by it is counted
+  in ``HITS_BLOCKED``.
+* Seam copies: a hit forwarded by port 0 or 2 with tube 47, or by port 1 or 3 with tube
+  48, is also loaded into the forwarding register of the neighbour's guard input
+  (port 0 to partition 1, 1 to 0, 2 to 3, 3 to 2). Own and guard copies therefore reach
+  the partitions in the same cycle. The guard stream of a partition is at most one
+  copy a cycle, so no queue is needed.
+
+``hit_enable`` rises once the counter is aligned, the aligned state has had two cycles
+to reach the partitions' input registers, and at least 8 cycles have passed since the
+core reset released at the top. It falls only with reset. ``seg_valid`` and
+``seg_first`` stay low until ``aligned`` is set.
+
+Partition
+---------
+
+Pipeline
+~~~~~~~~
+
+Stages are named by the register they load. Edge numbers count from the partition's
+input register (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - unit
+   * - 0
+     - input registers: hit, guard, ``bx_*``, ``cfg_*``
+     - ``hit_input``
+   * - 1
+     - decode: filter, column, stored byte, SRAM controls
+     - ``hit_input``, ``hit_store``
+   * - 2
+     - access: SRAM samples address and write; flag snapshot
+     - ``hit_store``
+   * - 3
+     - capture of SRAM read data at the pins
+     - ``hit_store``
+   * - 4
+     - time reconstruction and window filter
+     - ``triplet_search``
+   * - 5
+     - lane selection, lane input registers
+     - ``triplet_search``
+   * - 6 to 9
+     - mean-timer solution, result at edge 9
+     - ``solver_lane``
+   * - 10 to 12
+     - candidate fit, result at edge 12
+     - ``beta_fitter``
+   * - 13
+     - group table read, compare and write
+     - ``ghost_arbiter``
+   * - 16 or later
+     - output register (``cand_valid``, ``cand_data``)
+     - ``ghost_arbiter``
+
+Hit input
+~~~~~~~~~
+
+The decode stage takes the input registers and computes, for the own hit and for the
+guard copy alike:
+
+* ``age = (bx_number - crossing) mod 3564``, from the input-registered ``bx_number``.
+* The hit is accepted when ``cfg_enable`` is set, ``cfg_width_min <= width <=
+  cfg_width_max``, ``crossing < 3564``, ``tube < 96`` and ``age <= 15``. A rejected own
+  hit pulses ``stat_hit_filtered``, an accepted one ``stat_hit_accepted``, and an
+  accepted guard copy ``stat_guard_accepted``.
+* Local column: an own hit takes ``c = (tube mod 48) + 1``. A guard copy with
+  ``tube mod 48 = 47`` takes column 0, with ``tube mod 48 = 0`` column 49; any other
+  guard copy is rejected (and not counted).
+* Crossing index of the hit: ``hidx = (bx_index - age) mod 256``.
+* Stored byte: ``{hidx[4:0], fine[4:2]}``. The stored time resolution is one tick
+  (3.125 ns); the two low fine bits are dropped for every hit, the searching one too.
+* Epoch bit: ``bx_index[4]`` of the input register. An epoch is 16 crossings.
+
+History store
+~~~~~~~~~~~~~
+
+Each layer has one ``sram_2p_512x32``. Word ``j`` (address ``{4'b0, j[4:0]}``, ``j`` from
+0 to 24) holds local columns ``2j`` and ``2j+1``, two hits each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - column, slot
+   * - 7:0
+     - ``2j``, slot 0
+   * - 15:8
+     - ``2j``, slot 1
+   * - 23:16
+     - ``2j+1``, slot 0
+   * - 31:24
+     - ``2j+1``, slot 1
+
+Only 25 of the 512 words are used. The macro size is the requirements'.
+
+Columns 1 to 48 are the partition's own tubes and live in the SRAMs. Columns 0 and 49
+are the guard columns and live in registers (four layers, two columns, two slots), not
+in the SRAMs. This departs from the architecture notes, where guard copies queue for a
+spare SRAM port: with registers, a guard copy is never delayed or dropped, and every
+search sees it without a bypass through a queue.
+
+Each stored hit (SRAM byte or guard register) has a valid flag and an epoch parity in
+registers, and each column has a ``next`` bit that names the slot to overwrite when
+both are valid. Reset clears the flags and ``next``; the SRAMs need no initialisation.
+
+Access cycle. In the cycle after the decode stage (the access cycle):
+
+1. Epoch clear. If the decode stage's epoch bit differs from the one of the previous
+   cycle, every valid flag whose parity equals the new epoch bit is cleared. Cleared
+   flags already read as clear in this cycle's snapshot. A stored hit thus lives 16 to
+   32 crossings.
+2. Snapshot. For an own hit in layer ``L`` and column ``c`` the search reads, in each
+   of the three other layers, word ``jl = (c - 1) >> 1`` on port A and word ``jl + 1``
+   on port B. Together they cover columns ``2jl`` to ``2jl + 3``, which hold every cell
+   that a track through the hit can cross (``c - 1`` to ``c + 1`` in the layer two away,
+   and the two staggered neighbours in the adjacent layers). The valid flags and
+   parities of those 24 entries are registered with the request. Entries in columns 0
+   and 49 are taken from the guard registers' next state, so a guard copy in the same
+   access cycle is seen.
+3. Write. An accepted own hit writes its byte into its own layer on port A, with the
+   bit mask on that byte only. The slot is 0 if slot 0 is clear, else 1 if slot 1 is
+   clear, else ``next``. ``next`` becomes the other slot, the flag is set and the parity
+   is the epoch bit. An accepted guard copy does the same in the guard registers.
+4. Port B of the searching hit's own layer is idle. A layer is never read and written
+   in one cycle, since only the own hit's layer is written and it is not read.
+
+The SRAM read data of both ports of all four layers are captured at the pins at edge 3,
+with no logic in between. The captured data and the snapshot travel together into the
+triplet search. An own hit that is rejected, or a cycle without an own hit, starts no
+search and reads nothing.
+
+Triplet search
+~~~~~~~~~~~~~~
+
+Time reconstruction (edge 4). Let ``e`` be the search's epoch bit and ``E`` the crossing
+index of the access cycle with its low four bits cleared. A stored byte ``{x, f}`` with
+parity ``p`` has the relative crossing
+
+``rc = sext5(x ^ {p, 4'b0}) - 16 * (p != e)``
+
+and the relative time ``T = 8 * rc + f`` ticks, from -256 to 127. The searching hit has
+``p = e``. Because a hit is at most 15 crossings old at decode, its crossing index lies
+within 15 of its epoch's start, and this value is exact.
+
+Triplets. Only triplets of three consecutive layers are formed: type A (layers 0, 1, 2)
+and type B (layers 1, 2, 3). A hit in layer 0 forms type A, in layer 3 type B, and in
+layers 1 and 2 both. In a triplet with positions ``p0, p1, p2`` (half-cells, by layer)
+the middle cell is a staggered neighbour of both others: ``|p1 - p0| = 1`` and
+``|p2 - p1| = 1``.
+
+For each type the 16 triplets are numbered ``{g1, g2, sx, sy}`` (g1 most significant):
+
+* The searching hit is the outer layer 0 of type A or layer 3 of type B: ``g1`` is 1 if
+  the middle cell is to the right (``+1``) of the hit, ``g2`` is 1 if the far cell is to the
+  right of the middle cell, ``sx`` is the middle cell's slot and ``sy`` the far cell's.
+* The searching hit is the middle layer: ``g1`` is 1 if the lower layer's cell is to
+  the right of the hit, ``g2`` likewise for the upper layer's, ``sx`` and ``sy`` are
+  their slots.
+
+A triplet is eligible when both other entries are valid and each of their times lies
+within 128 ticks of the searching hit's (``|T_k - T_hit| <= 128``). The eligible
+triplets are taken in the order type A 0 to 15, then type B 0 to 15, and the first
+``SOLVER_LANES`` go to lanes 0 upward at edge 5. If any eligible triplet is left over,
+``stat_triplet_overflow`` pulses for one cycle.
+
+A lane input holds the type, ``p0, p1, p2`` (local half-cells), ``T0, T1, T2`` (ticks,
+signed) and the slot of each layer's entry. The search also passes ``E`` and the
+searching hit's layer down the pipeline.
+
+Solver lane
+~~~~~~~~~~~
+
+Each lane solves one triplet in four cycles. With ``W = p0 - 2 p1 + p2`` and ``S = T0 +
+2 T1 + T2``, for each laterality ``sigma`` in {+1, -1}, with ``sigma0 = sigma2 = sigma``
+and ``sigma1 = -sigma``:
+
+* ``t0q = S + 128 W sigma``, time zero in quarter ticks relative to ``E``. This is the
+  mean-timer relation for a straight track with the drift ``TMAX`` per half-cell.
+* Drifts ``D_k = 4 T_k - t0q``. The laterality is valid when every ``D_k`` lies in
+  0 to 512.
+* Positions ``X_k = 512 p_k + sigma_k D_k`` and slope ``M = X2 - X0``.
+
+If both lateralities are valid, the one with the smaller ``|M|`` is taken, and +1 on a
+tie. If neither is valid the lane's result is invalid. Then:
+
+* Inverse-velocity term: ``t0c = t0q - (1 + a) * cfg_ivel``, with ``a`` 0 for type A and
+  1 for type B. ``cfg_ivel`` is the arrival delay per layer of a slow particle, in
+  quarter ticks, so ``t0c`` refers to layer 0.
+* Position at the centre plane (between layers 1 and 2): ``pos = (4 X1 + M) >>> 5`` for
+  type A and ``(4 X1 - M) >>> 5`` for type B, in 1/64 half-cell.
+* Slope ``slope = M >>> 1``, in 1/256 half-cell per two layers.
+
+``>>>`` is an arithmetic shift (rounding towards minus infinity).
+
+Beta fitter
+~~~~~~~~~~~
+
+The fitter turns the lanes' results of one search into at most one candidate, in three
+cycles.
+
+1. Quadruplet. The first pair of lanes ``(i, j)`` in the order of ``i`` then ``j`` where
+   lane ``i`` holds a valid type A, lane ``j`` a valid type B, both share the same cells
+   and slots in layers 1 and 2, and ``|t0c_B - t0c_A| <= cfg_spread_max``. Then
+   ``delta = t0c_B - t0c_A``, ``t0 = 2 t0c_A - t0c_B`` (the joint time zero),
+   ``beta = sat11((delta * cfg_beta_scale) >>> 4)``, ``pos = (pos_A + pos_B) >>> 1``,
+   ``slope = (slope_A + slope_B) >>> 1``, quality 2, laterality of lane ``i``.
+2. Otherwise the first valid lane gives a triplet candidate with its own ``t0c``, ``pos``,
+   ``slope`` and laterality, beta 0 and quality equal to its type.
+3. Otherwise there is no candidate.
+
+The multiply is the fitter's single 13 x 8 bit product. ``sat11`` saturates to a signed
+11-bit value. Time zero becomes absolute: ``t0abs = (32 E + t0) mod 8192`` (crossing index
+and quarter ticks). The group is ``pos >>> 9`` clamped to 0 to 12 (four tubes a group).
+
+Ghost arbiter
+~~~~~~~~~~~~~
+
+The arbiter keeps a table of 13 entries, one per group, in registers. An entry is empty,
+holding or sent, and holds a candidate, a serial (4 bits), a hold count and a life
+count. A candidate and an entry are related when their time zeros differ by at most 64
+quarter ticks (two crossings), modulo 8192. Candidate ``N`` is better than the entry when
+its quality is 2 and the entry's is not.
+
+In the cycle that the fitter's result for group ``g`` arrives (edge 13), entry ``g`` is
+read, compared and written:
+
+* Empty, or sent and unrelated: the entry holds ``N``, the serial increments, replace
+  is 0, the hold count is 3.
+* Holding and related: if ``N`` is better it takes the entry's place (serial, replace
+  and hold count unchanged); otherwise ``N`` is suppressed.
+* Holding and unrelated: ``N`` is suppressed.
+* Sent and related: if ``N`` is better the entry holds ``N`` with replace 1 and the same
+  serial, hold count 3; otherwise ``N`` is suppressed.
+
+A suppressed candidate pulses ``stat_cand_suppressed``. The hold count falls by one a
+cycle to 0. Each cycle, the lowest-numbered holding entry whose count is 0 at the start
+of the cycle is loaded into the output register and becomes sent, with a life of 24
+cycles; ``stat_cand_emitted`` pulses. A sent entry's life falls by one a cycle and the
+entry becomes empty at 0. A candidate arriving for an entry that is emitted in the same
+cycle sees it as sent. So the earliest output is at edge 16, three cycles after the
+table write: the hold window of one crossing merges the candidates of a track that
+arrive within a crossing.
+
+A better candidate that arrives after its group was sent goes out with replace set and
+the first one's serial, so the top can remove the first one or, where it has already
+left, mark the replacement (see the correlator).
+
+Top: correlation, late hold and sorting
+---------------------------------------
+
+Candidates from the partitions pass a boundary register at the top (one edge).
+
+Correlator input stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the cycle after the boundary register, each candidate is converted to its
+superlayer: ``spos = pos - 128 + 6144 * (partition odd)``, clamped to 0 to 12,287, and its
+identifier is ``{partition, group, serial}``. Then, per superlayer:
+
+* Seam duplicates. Each superlayer keeps the last four candidates whose ``spos`` lies
+  within 8 half-cells (512) of the seam at 6,144, each for 64 cycles. A new candidate
+  from the other partition with ``|spos - spos'| <= 64`` and time zeros within 16
+  quarter ticks of a kept one is a duplicate: it is dropped and counted in
+  ``SEAM_DUPLICATES``. Of two such candidates in one cycle, the odd partition's is
+  dropped. Surviving seam candidates are kept, overwriting the oldest.
+* Replacements. A candidate with replace set removes any candidate of the same
+  identifier from both pending queues and from the sorter. Where one is removed the
+  replacement goes on with replace cleared; where none is found, the replacement goes
+  on with replace set, and its segment tells the link that it replaces the segment of
+  that identifier. A first candidate already written into the late-hold SRAM is not
+  found, since the store is addressed by key and not by identifier; it is released
+  later as a single, after its replacement. This case is open.
+
+Survivors enter their superlayer's pending queue (four entries) at the next edge. A
+candidate arriving at a full queue is released at once as a single (``LATE_OVERFLOW``).
+
+Pairing
+~~~~~~~
+
+The pairing key of a candidate is its time zero's crossing index (8 bits) and its
+position bin ``spos >> 10`` (eight tubes a bin, bins 0 to 11). An SL1 and an SL3
+candidate with equal keys form a pair. We pair on equal keys because one look-up reads
+one entry; a track whose two superlayers give time zeros in different crossings, or
+positions in different bins, comes out as two singles.
+
+* In-flight comparison. Each cycle the SL1 arrivals are handled first, even partition
+  first, then the SL3 arrivals. Each arrival is compared with every entry of the other
+  superlayer's pending queue as it stands after the earlier arrivals of the cycle, in
+  which an earlier arrival that did not pair already sits. On a match the pair is
+  formed at once and the partner leaves its queue; of several matches the oldest entry
+  is taken. An arrival that does not pair enters its own queue.
+* Look-up and write. The head of superlayer s's queue looks up the other superlayer's
+  late-hold SRAM at its key in that SRAM's look-up slot, and then writes itself into its
+  own SRAM in that SRAM's write slot. A look-up whose valid flag is clear is a miss
+  with no read.
+
+Late hold
+~~~~~~~~~
+
+Each superlayer has one ``sram_1p_256x48`` with address ``{row, bin}``, where ``row`` is
+the time zero's crossing index modulo 16, and valid flags in registers. The single port
+serves one access a cycle, on a fixed schedule by the counter's phase: phase 0 write,
+phase 1 look-up, phase 2 release.
+
+* Look-up. The SRAM reads in the phase-1 cycle and the word is captured at the next
+  edge. In the phase-2 cycle the held time zero's crossing index is compared with the
+  key. Equal: the pair is formed and the entry's flag cleared. Otherwise it is a miss.
+* Write. In the next phase-0 cycle the queue head, after its miss, is written with its
+  flag set. If its time zero is already 16 or more crossings old (by the counter's
+  index), or the entry's flag is set, it is released as a single instead; the second
+  case counts in ``LATE_OVERFLOW``.
+* Release. In each phase-2 cycle, the lowest valid bin of row ``index mod 16`` is read
+  and released as a single at the next edge, and its flag is cleared. At most one entry
+  a crossing and superlayer is released; the rest of a row waits for the row's next
+  turn 16 crossings later.
+
+A queue head that is paired by an arrival while its look-up is under way leaves the
+queue, and the look-up result is discarded. Pairs and singles go to the sorter. Where
+several enter in one cycle they are taken in this order: in-flight pairs in the order
+of their arrivals, look-up pairs (SL1's head first), singles from full queues, singles
+from the write slot, late-hold releases (SL1 first).
+
+Segment sorter
+~~~~~~~~~~~~~~
+
+The sorter holds up to eight segments in registers. A segment entering in a cycle is
+written at the next edge and converts its crossing index into a crossing number:
+``number = (counter number - ((counter index - t0 index) mod 256)) mod 3564``.
+
+In every phase-2 cycle the sorter picks the best two held segments: pairs before
+singles, then the higher quality sum, then the longer wait, then the lower entry
+number. A new segment takes the lowest free entry. The first is loaded into the output register at the end of that cycle, with
+``seg_first`` high, and the second one cycle later. The third cycle of the crossing
+carries no segment. A held segment that loses four times is dropped (``SORTER_DROPS``),
+and a segment that finds the sorter full is dropped too. ``seg_first`` is high in every
+cycle in which the counter's phase is 0, once aligned, whether or not ``seg_valid`` is
+high. With ``hit_bc0`` high at the pins in cycle *n*, ``seg_first`` is high in cycles
+*n+3*, *n+6* and so on.
+
+Latency
+-------
+
+From the edge that registers a hit at the top's pins to the edge that loads the
+segment into ``seg_data``, for the last hit of a track whose partner superlayer's
+candidate is already waiting and with no contention, the path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edges
+   * - top pin and forwarding registers
+     - 2
+   * - partition input to fitter result (edges 0 to 12)
+     - 13
+   * - arbiter table write and hold window
+     - 4
+   * - top boundary register
+     - 1
+   * - correlator input stage and queue entry
+     - 2
+   * - look-up slot alignment, read, capture and compare
+     - 2 to 5
+   * - sorter entry and slot alignment (0 to 2) to the output register
+     - 2 to 4
+   * - total
+     - 26 to 31
+
+The testbench measures the largest value in the sustained workload and prints it as
+``FIGURE latency_cycles``. The limit is 36 cycles.
+
+Configuration and status
+------------------------
+
+The register file lives in the core domain; the AHB-Lite slave lives in the ``hclk``
+domain. Each access crosses by a four-phase handshake.
+
+* The slave registers the address phase (address, direction) of a selected ``NONSEQ``
+  or ``SEQ`` transfer, and the write data in its first data-phase cycle. These held
+  registers take no reset.
+* It raises ``req`` only when the synchronized ``ack`` reads low and the synchronized
+  core-ready status reads high. The core executes the access on the synchronized
+  rising edge of ``req`` and raises ``ack``; read data stay in a core register until the
+  next access. The slave completes the transfer (``hreadyout`` high, ``hresp`` OKAY)
+  once the synchronized ``ack`` is high, and drops ``req``; the core then drops ``ack``.
+* While the synchronized core-ready status is low, an access is answered with the
+  two-cycle ERROR response and raises no request. If core-ready falls while a request
+  is waiting, the request is withdrawn and the transfer ends with ERROR.
+* The synchronizers of ``ack`` and core-ready in the ``hclk`` domain have no reset, so
+  they hold the true values when ``hresetn`` releases, and the first access after
+  ``hresetn`` proceeds normally.
+* Only ``req`` and the slave's state machine take ``hresetn``, which is used directly
+  (recovery and removal timed). A fabric reset in mid-access leaves the held address
+  and data as they were, so an access already seen by the core completes correctly
+  there.
+* Transfers with ``hsize`` other than word are answered with ERROR.
+
+The register map is in the interface notes.
+
+Resets
+------
+
+* ``rst_n`` clears the core domain of both levels through a reset synchronizer in each
+  level, bypassed in ``scan_mode``. At the top it also clears the register file's
+  ``ack`` and the ``req`` synchronizer. It must stay low for at least 12 ``hclk`` periods
+  (300 ns) with both clocks running. That covers the slave's detection of core reset (3
+  ``hclk`` cycles), the withdrawal of a waiting request (1), the fall of ``req`` through
+  the core's synchronizer (2 ``clk`` cycles), and margin.
+* ``hresetn`` clears the slave's state machine and ``req``. It must stay low for at least
+  2 ``hclk`` periods.
+* After ``rst_n`` releases, accesses end with ERROR until the core-ready status has
+  crossed (at most 2 ``clk`` and 3 ``hclk`` cycles), and hits are blocked until the
+  counter is aligned (see the hit ports). After ``hresetn`` releases, the first access is
+  served normally.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - ``hclk``
+     - ``clk``
+     - ``req``
+     - two-stage synchronizer
+   * - ``hclk``
+     - ``clk``
+     - held address, direction, write data
+     - stable while ``req`` is high, qualified by the synchronized ``req``
+   * - ``clk``
+     - ``hclk``
+     - ``ack``, core-ready
+     - two-stage synchronizer, no reset
+   * - ``clk``
+     - ``hclk``
+     - read data
+     - stable while ``ack`` is high, qualified by the synchronized ``ack``
+   * - pin
+     - ``clk``
+     - ``rst_n`` release
+     - reset synchronizer in each level
+
+Sizes and margins
+-----------------
+
+* The partition's cell count is set by ``SOLVER_LANES``, 3 to 6, chosen at the first
+  synthesis to come nearest 16,000 cells. The top's own logic is estimated at 13,000.
+* The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
+  0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
+  is left for wire and local skew. Every read data bit goes straight into a capture
+  register placed at its pin, and each SRAM clock pin stays within 0.3 ns of its
+  capture registers.
+* SRAM input hold is about 1.0 ns at the slow corner and 0.37 ns at the fast one, so
+  hold is repaired at both corners.
+
+Floorplan and clocking
+----------------------
+
+The partition's SRAMs are stacked flush with the west edge in their drawn orientation,
+pins facing south, each with a band of about 80 um under it for its write and capture
+registers. The logic column on the east holds the lanes, the fitter and the arbiter.
+Hits and ``bx_*`` enter on the south edge, candidates, ``cfg_*``, ``stat_*`` and scan
+leave on the north edge above the column, and ``clk`` enters mid-height on the east
+edge. The outline is sized from the first synthesis so that the column and the bands
+each sit near 52% utilization.
+
+The top places the four partitions in a row with channels of at most 40 um, a south
+band for the hit ports and the crossing counter, and a north band for the correlator,
+the two late-hold SRAMs (pins facing south), the sorter under the segment pins and the
+AHB slave at the west end.
+
+The clock budget from the ``clk`` pin is 5.1 ns to every flop and SRAM clock pin with
+0.7 ns skew: 2.6 ns to each partition's clock pin, 2.2 ns inside, 0.3 ns reserve. The
+top's own sinks are balanced to the partitions' flop latency.
