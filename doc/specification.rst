@@ -182,8 +182,10 @@ Crossing counter
   phase 2 pulses the ``BC0_ERRORS`` count. The counter still loads.
 
 So a ``hit_bc0`` that is high at the pins in cycle *n* makes the counter show crossing
-0, phase 0, in cycle *n+2*. The counter's state is sent to every partition through one
-register (``bx_number``, ``bx_index``, ``bx_phase``).
+0, phase 0, in cycle *n+2*. The counter's state passes through one register
+(``bx_number``, ``bx_index`` and ``bx_phase``, the *registered counter*). The first two go
+to every partition. The top's correlator, late hold and sorter run on the registered
+counter too, so their phase 0 falls in cycles *n+3*, *n+6* and so on.
 
 Hit ports
 ~~~~~~~~~
@@ -195,7 +197,7 @@ input).
 * A hit whose tube lies outside its partition's range (48 x (N mod 2) to that plus 47)
   is dropped at the top and counted in ``HITS_FILTERED`` of that partition.
 * Hits are forwarded only while ``hit_enable`` is high. A hit blocked by it is counted
-  in ``HITS_BLOCKED``.
+  in ``HITS_BLOCKED``, also where its tube is out of range.
 * Seam copies: a hit forwarded by port 0 or 2 with tube 47, or by port 1 or 3 with tube
   48, is also loaded into the forwarding register of the neighbour's guard input
   (port 0 to partition 1, 1 to 0, 2 to 3, 3 to 2). Own and guard copies therefore reach
@@ -333,8 +335,8 @@ search and reads nothing.
 Triplet search
 ~~~~~~~~~~~~~~
 
-Time reconstruction (edge 4). Let ``e`` be the search's epoch bit and ``E`` the crossing
-index of the access cycle with its low four bits cleared. A stored byte ``{x, f}`` with
+Time reconstruction (edge 4). Let ``e`` be the search's epoch bit and ``E`` the
+input-registered ``bx_index`` that gave it, with its low four bits cleared. A stored byte ``{x, f}`` with
 parity ``p`` has the relative crossing
 
 ``rc = sext5(x ^ {p, 4'b0}) - 16 * (p != e)``
@@ -351,12 +353,13 @@ the middle cell is a staggered neighbour of both others: ``|p1 - p0| = 1`` and
 
 For each type the 16 triplets are numbered ``{g1, g2, sx, sy}`` (g1 most significant):
 
-* The searching hit is the outer layer 0 of type A or layer 3 of type B: ``g1`` is 1 if
-  the middle cell is to the right (``+1``) of the hit, ``g2`` is 1 if the far cell is to the
-  right of the middle cell, ``sx`` is the middle cell's slot and ``sy`` the far cell's.
-* The searching hit is the middle layer: ``g1`` is 1 if the lower layer's cell is to
-  the right of the hit, ``g2`` likewise for the upper layer's, ``sx`` and ``sy`` are
-  their slots.
+* The searching hit is an outer layer of the triplet (layer 0 or 2 of type A, layer 1 or
+  3 of type B): ``g1`` is 1 if the middle cell is to the right (``+1``) of the hit, ``g2``
+  is 1 if the far cell is to the right of the middle cell, ``sx`` is the middle cell's
+  slot and ``sy`` the far cell's.
+* The searching hit is the middle layer (layer 1 of type A, layer 2 of type B): ``g1`` is
+  1 if the lower layer's cell is to the right of the hit, ``g2`` likewise for the upper
+  layer's, ``sx`` and ``sy`` are their slots.
 
 A triplet is eligible when both other entries are valid and each of their times lies
 within 128 ticks of the searching hit's (``|T_k - T_hit| <= 128``). The eligible
@@ -454,9 +457,10 @@ Candidates from the partitions pass a boundary register at the top (one edge).
 Correlator input stage
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In the cycle after the boundary register, each candidate is converted to its
-superlayer: ``spos = pos - 128 + 6144 * (partition odd)``, clamped to 0 to 12,287, and its
-identifier is ``{partition, group, serial}``. Then, per superlayer:
+At the edge after the boundary register, each candidate is converted to its
+superlayer and registered (the input stage): ``spos = pos - 128 + 6144 * (partition
+odd)``, clamped to 0 to 12,287, and its identifier is ``{partition, group, serial}``. In
+the next cycle, per superlayer:
 
 * Seam duplicates. Each superlayer keeps the last four candidates whose ``spos`` lies
   within 8 half-cells (512) of the seam at 6,144, each for 64 cycles. A new candidate
@@ -472,8 +476,10 @@ identifier is ``{partition, group, serial}``. Then, per superlayer:
   found, since the store is addressed by key and not by identifier; it is released
   later as a single, after its replacement. This case is open.
 
-Survivors enter their superlayer's pending queue (four entries) at the next edge. A
-candidate arriving at a full queue is released at once as a single (``LATE_OVERFLOW``).
+Survivors that do not pair in flight enter their superlayer's pending queue (four
+entries) at the end of that cycle. A candidate arriving at a full queue is released at
+once as a single (``LATE_OVERFLOW``). A queue counts as full with four entries, also in the
+cycle in which its head leaves.
 
 Pairing
 ~~~~~~~
@@ -499,21 +505,31 @@ Late hold
 ~~~~~~~~~
 
 Each superlayer has one ``sram_1p_256x48`` with address ``{row, bin}``, where ``row`` is
-the time zero's crossing index modulo 16, and valid flags in registers. The single port
-serves one access a cycle, on a fixed schedule by the counter's phase: phase 0 write,
-phase 1 look-up, phase 2 release.
+the time zero's crossing index modulo 16. Each entry has two flags in registers, ``valid``
+and ``old``. The single port serves one access a cycle, on a fixed schedule by the
+registered counter's phase. Its clock edge at the start of a cycle samples the address
+of that cycle's access:
 
-* Look-up. The SRAM reads in the phase-1 cycle and the word is captured at the next
-  edge. In the phase-2 cycle the held time zero's crossing index is compared with the
-  key. Equal: the pair is formed and the entry's flag cleared. Otherwise it is a miss.
-* Write. In the next phase-0 cycle the queue head, after its miss, is written with its
-  flag set. If its time zero is already 16 or more crossings old (by the counter's
-  index), or the entry's flag is set, it is released as a single instead; the second
-  case counts in ``LATE_OVERFLOW``.
-* Release. In each phase-2 cycle, the lowest valid bin of row ``index mod 16`` is read
-  and released as a single at the next edge, and its flag is cleared. At most one entry
-  a crossing and superlayer is released; the rest of a row waits for the row's next
-  turn 16 crossings later.
+* Look-up (SRAM access in the phase-1 cycle). The queue head and its key are taken in
+  the phase-0 cycle, the word is captured at the end of the phase-1 cycle, and in the
+  phase-2 cycle the held time zero's crossing index is compared with the key. Equal, with
+  the entry's flag still set: the pair is formed and the flag cleared. Otherwise it is a
+  miss, and the miss also decides the write.
+* Write (SRAM access in the phase-0 cycle that follows). The head is written with
+  ``valid`` set and ``old`` set if its time zero is 16 or more crossings old (by the
+  registered counter's index). If its time zero is already 32 or more crossings old, or
+  the entry's ``valid`` is set, it is released as a single instead; the second case counts
+  in ``LATE_OVERFLOW``.
+* Release (SRAM access in the phase-2 cycle). In the phase-1 cycle of a crossing whose
+  index is ``i``, the row ``r = i mod 16`` is visited: the lowest bin with both flags set is
+  chosen for release and its ``valid`` clears at the end of that cycle; every other valid
+  entry of the row gets ``old`` set. The chosen word is read in the phase-2 cycle and
+  enters the sorter as a single two cycles after it was chosen.
+
+So an entry is released at the visit of its row at which its time zero is 32 to 47
+crossings old, which gives a partner at least 16 crossings after the latest arrival of
+its own candidate. Only one entry of a row is released a visit; another due entry of the
+same row waits 16 crossings for the next visit.
 
 A queue head that is paired by an arrival while its look-up is under way leaves the
 queue, and the look-up result is discarded. Pairs and singles go to the sorter. Where
@@ -525,47 +541,50 @@ Segment sorter
 ~~~~~~~~~~~~~~
 
 The sorter holds up to eight segments in registers. A segment entering in a cycle is
-written at the next edge and converts its crossing index into a crossing number:
-``number = (counter number - ((counter index - t0 index) mod 256)) mod 3564``.
+written at the next edge and converts its crossing index into a crossing number with the
+registered counter:
+``number = (bx_number - ((bx_index - t0 index) mod 256)) mod 3564``. A pair takes the time
+zero of its SL1 part. A new segment takes the lowest entry that is free at the start of
+the cycle.
 
 In every phase-2 cycle the sorter picks the best two held segments: pairs before
-singles, then the higher quality sum, then the longer wait, then the lower entry
-number. A new segment takes the lowest free entry. The first is loaded into the output register at the end of that cycle, with
+singles, then the higher quality sum, then the earlier entry cycle, then the lower entry
+number. The first is loaded into the output register at the end of that cycle, with
 ``seg_first`` high, and the second one cycle later. The third cycle of the crossing
 carries no segment. A held segment that loses four times is dropped (``SORTER_DROPS``),
 and a segment that finds the sorter full is dropped too. ``seg_first`` is high in every
-cycle in which the counter's phase is 0, once aligned, whether or not ``seg_valid`` is
-high. With ``hit_bc0`` high at the pins in cycle *n*, ``seg_first`` is high in cycles
-*n+3*, *n+6* and so on.
+cycle in which the registered counter's phase is 0, once aligned, whether or not
+``seg_valid`` is high. With ``hit_bc0`` high at the pins in cycle *n*, ``seg_first`` is high
+in cycles *n+3*, *n+6* and so on. ``seg_data`` is zero in every cycle in which ``seg_valid``
+is low. A replacement looks for the segment identifier (bits 60:51) among the held
+segments, skips those picked or dropped in the same cycle, and removes a whole pair.
 
 Latency
 -------
 
 From the edge that registers a hit at the top's pins to the edge that loads the
 segment into ``seg_data``, for the last hit of a track whose partner superlayer's
-candidate is already waiting and with no contention, the path is:
+candidate is already on its way or waiting, with no contention, the edges are:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - edges
-   * - top pin and forwarding registers
-     - 2
-   * - partition input to fitter result (edges 0 to 12)
-     - 13
-   * - arbiter table write and hold window
-     - 4
-   * - top boundary register
+   * - top forwarding register
      - 1
-   * - correlator input stage and queue entry
+   * - partition input register to fitter result (partition edges 0 to 12)
+     - 13
+   * - arbiter table write, hold window and output register
+     - 4
+   * - top boundary register and input stage
      - 2
-   * - look-up slot alignment, read, capture and compare
-     - 2 to 5
-   * - sorter entry and slot alignment (0 to 2) to the output register
-     - 2 to 4
+   * - pairing, in flight or through the queue and a look-up
+     - 1 to 7
+   * - sorter entry, slot alignment and output register
+     - 1 to 4
    * - total
-     - 26 to 31
+     - 22 to 31
 
 The testbench measures the largest value in the sustained workload and prints it as
 ``FIGURE latency_cycles``. The limit is 36 cycles.

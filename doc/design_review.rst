@@ -1,0 +1,157 @@
+Rugao-TPG design review
+=======================
+
+The plan was reviewed before design work by reading the requirements and the plan and
+working concrete cases through it. A second round of cases came later, also from
+reading alone. The table keeps each failing case, its severity, what the design does
+about it and the test or run that covers it. Runs are named by their testbench case
+(*Rugao-TPG testbench*, runs) or by their flow record under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Guard copies merged into the one-hit-a-cycle input overload it: with two seam
+       columns at full rate a 16-deep merge queue overflows after about 400 cycles and
+       loses 4% of the hits, while a count at the partition input still reads 1.0.
+     - serious
+     - Guard copies have their own input and are stored only. They live in guard
+       registers, so they never queue. ``hits_per_cycle`` counts own hits accepted
+       against hits offered at the top's pins.
+     - workload (``FIGURE hits_per_cycle``, ``HITS_ACCEPTED`` and ``GUARD_ACCEPTED``)
+   * - R2
+     - A seam track is found in both partitions, so one muon gives two segments.
+     - serious
+     - Guard copies start no search. The correlator drops seam duplicates of the other
+       partition of the same superlayer.
+     - seam
+   * - R3
+     - An SL1 candidate late in crossing k and its SL3 partner early in k+1 both look
+       up the late hold before either is written, so neither pairs; with the write
+       first, the pair is found twice.
+     - serious
+     - Every arrival is compared with the other superlayer's pending queue in a fixed
+       order before look-up and write.
+     - pairs (offsets 0 to 6 cycles, both orders)
+   * - R4
+     - Four captured words cannot hold one hit's neighbour cells, so inclined tracks
+       lose triplets.
+     - serious
+     - Each word holds an aligned pair of columns; two words per layer on the two
+       ports cover the columns ``c - 1`` to ``c + 2``. The stored time resolution is one
+       tick (3.125 ns).
+     - acceptance
+   * - R5
+     - The crossing number wraps at 3,564, so ageing by the raw number fails at the
+       orbit wrap, and late-hold rows modulo 16 are reused after 12 crossings.
+     - serious
+     - Hit ages are taken modulo 3,564; storage, epochs and late-hold rows use the
+       free-running crossing index.
+     - orbit
+   * - R6
+     - The first AHB access after ``hresetn`` is lost while a reset synchronizer still
+       holds the slave.
+     - serious
+     - ``hresetn`` is used directly, with recovery and removal timed. The ``ack`` and
+       core-ready synchronizers take no reset, so the first access is served.
+     - fabric_reset, both_resets
+   * - R7
+     - A fabric reset in mid-access clears the held address and data while the core
+       already executes the request, so the core writes 0 to register 0.
+     - serious
+     - Held address, data and direction take no reset.
+     - fabric_reset (``hresetn`` in each cycle of a write and of a read)
+   * - R8
+     - The logic column is far denser than the SRAM bands; 52% holds only on average.
+     - serious
+     - The outline is sized so that the column and each band sit near 52% on their
+       own.
+     - the floorplan check's column and band utilization, placed trial record
+   * - R9
+     - The locked planned size lets synthesis reach three times the estimate.
+     - serious
+     - None. The planned size is twice the estimate on purpose, since the estimate was
+       unmeasured; the outline fixed at RTL freeze and the utilization check bound the
+       real size.
+     - first synthesis record (cell count per unit and level)
+   * - R10
+     - SRAM input hold binds at the slow corner (about 1.0 ns against 0.37 ns fast).
+     - minor
+     - Hold is repaired at both corners.
+     - hold at both corners in every placed and routed record
+   * - R11
+     - The SRAM read path has about 0.75 ns of margin, which the global skew allowance
+       could take.
+     - minor
+     - Read data go straight into capture registers at the pins; each SRAM clock pin
+       stays within 0.3 ns of its capture registers.
+     - read-path slack in the placed records; the clock script from the first routed
+       run
+   * - R12
+     - The latency table missed the top's hit path and counted slot alignment twice.
+     - minor
+     - The specification's latency table counts every edge from the pins.
+     - workload (``FIGURE latency_cycles``)
+   * - R13
+     - A late-hold entry is narrower than a candidate, and a reused row pairs with the
+       wrong crossing.
+     - minor
+     - A 48-bit held word with the full time zero; the crossing index is checked on
+       look-up; late release and overflow are counted.
+     - late
+   * - R14
+     - The segment port carried no crossing phase.
+     - minor
+     - ``seg_first`` is registered with ``seg_data`` at a fixed offset from
+       ``hit_bc0``.
+     - every run checks ``seg_first`` against ``hit_bc0``
+   * - R15
+     - The clock split gave the top's own sinks 2.6 ns and the partitions' flops
+       4.8 ns, a skew of 2.2 ns.
+     - minor
+     - The top's sinks are balanced to the partitions' flop latency.
+     - flat insertion and skew script, from the first routed run
+   * - S1
+     - Two cells per layer cannot cover the layer two away: a track near a cell edge
+       crosses ``c - 1`` or ``c + 1`` there, so a track with hits only in layers 0, 1
+       and 2 is lost.
+     - serious
+     - As R4: two pair words per layer cover ``c - 1`` to ``c + 1``.
+     - acceptance (inclined three-layer tracks)
+   * - S2
+     - A seam track is lost when its last two hits arrive close together on opposite
+       sides: each partition's search misses the other's copy, still queued.
+     - serious
+     - Guard copies reach the partition in the same cycle as own hits and are stored
+       in registers; a search sees a copy that arrives in the same cycle.
+     - seam (last two hits 0 to 4 cycles apart)
+   * - S3
+     - A better candidate that replaces one already sent also becomes a segment, so
+       one muon gives two.
+     - serious
+     - The replacement carries a replace flag and the first one's identifier. The top
+       removes the first one from its queues and the sorter, or passes the flag to the
+       link. A first candidate already in the late-hold SRAM is not removed; this part
+       is open.
+     - late (replace flag)
+   * - S4
+     - After a core reset in mid-orbit, hits are processed before the crossing counter
+       is aligned, so every time comparison is off.
+     - serious
+     - Hits are blocked and ``seg_valid`` and ``seg_first`` held low until the first
+       ``hit_bc0`` has aligned the counter and reached the partitions, and for at least
+       8 cycles.
+     - core_reset
+   * - S5
+     - An access ended with ERROR near the core reset's release can still run in the
+       core and be acknowledged late, so the next access takes the old acknowledge.
+     - serious
+     - No request is raised while the synchronized core-ready status is low, and the
+       minimum ``rst_n`` length covers detection, withdrawal and both synchronizers.
+     - both_resets

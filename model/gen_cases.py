@@ -1,0 +1,749 @@
+import argparse
+import itertools
+import os
+import random
+import sys
+import time
+from collections import Counter
+
+from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
+                        ADDR_WIDTH, GLOBAL_COUNTERS, ORBIT, PER_PORT_COUNTERS, Chip,
+                        counter_address, hit_word)
+from .tracks import Hit, track_hits
+
+RESET_CYCLES = 40
+FIRST_BC0 = 400
+ORBIT_CYCLES = 3 * ORBIT
+MIN_RESET = 37
+MAX_AGE = 14
+CORNER_EVENTS = ("arbiter_life_edge", "lookup_release_same_entry", "replace_vs_pick",
+                 "full_queue_head_leaving", "sorter_full_while_freeing", "sorter_wait_reading",
+                 "pair_time_zeros_differ")
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, config=()):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.config = list(config)
+        self.reset_low = set(range(RESET_CYCLES))
+        self.bc0 = set()
+        self.origin = None
+        self.ports = [dict() for _ in range(4)]
+        self.hit_cycles = {}
+        self.probe_tags = []
+        self.quiet_zones = []
+        self.next_tag = 1
+        self.goals = []
+
+    # timeline
+
+    def add_bc0(self, cycle, realign=True):
+        self.bc0.add(cycle)
+        if realign:
+            self.origin = cycle + 2
+
+    def reset_pulse(self, start, length=MIN_RESET):
+        self.reset_low.update(range(start, start + length))
+        return start + length
+
+    def pin_crossing(self, cycle):
+        return (cycle + 1 - self.origin) // 3
+
+    def pin_cycle(self, crossing):
+        return self.origin + 3 * crossing - 1
+
+    def crossing_of(self, cycle):
+        return (cycle - self.origin) // 3
+
+    # hits
+
+    def free(self, port, cycle):
+        return cycle not in self.ports[port] and cycle not in self.reset_low
+
+    def place(self, hit, cycle, search=30, age_limit=MAX_AGE):
+        for candidate in range(cycle, cycle + search):
+            age = self.pin_crossing(candidate) - hit.crossing
+            if age > age_limit:
+                break
+            if age >= 0 and self.free(hit.port, candidate):
+                hit.tag = self.next_tag
+                self.next_tag += 1
+                self.ports[hit.port][candidate] = hit
+                self.hit_cycles[hit.tag] = candidate
+                return candidate
+        raise RuntimeError(f"{self.name}: no pin slot for a hit at crossing {hit.crossing}")
+
+    def track(self, superlayer, x, slope, t0, layers=(0, 1, 2, 3), delay=2, order=None,
+              cycles=None, gap=2, delay_per_layer=0, width=None):
+        """Places the hits of one track; returns them in arrival order."""
+        hits = track_hits(superlayer, x, slope, t0, layers, delay_per_layer,
+                          width if width is not None else self.rng.randint(8, 40))
+        if cycles is not None:
+            for hit in hits:
+                self.place(hit, cycles[hit.layer], search=8, age_limit=15)
+            return sorted(hits, key=lambda h: self.hit_cycles[h.tag])
+        if order is not None:
+            by_layer = {h.layer: h for h in hits}
+            cycle = 0
+            placed = []
+            for layer in order:
+                if layer in by_layer:
+                    hit = by_layer[layer]
+                    cycle = self.place(hit, max(cycle, self.pin_cycle(hit.crossing + delay)),
+                                       search=45, age_limit=15) + gap
+                    placed.append(hit)
+            return placed
+        for hit in hits:
+            self.place(hit, self.pin_cycle(hit.crossing + delay) + self.rng.randint(0, 2))
+        return sorted(hits, key=lambda h: self.hit_cycles[h.tag])
+
+    def quiet(self, superlayer, tube, crossing, tubes=4, before=18, after=24):
+        """Keeps noise away from a track, so that its candidate meets no other."""
+        self.quiet_zones.append((superlayer, tube - tubes, tube + tubes, crossing - before,
+                                 crossing + after))
+
+    def noisy(self, superlayer, tube, crossing):
+        return not any(z[0] == superlayer and z[1] <= tube <= z[2] and z[3] <= crossing <= z[4]
+                       for z in self.quiet_zones)
+
+    def noise(self, start, end, ports=(0, 1, 2, 3), fraction=1.0, ages=(1, 4), widths=(8, 40)):
+        for cycle in range(start, end):
+            for port in ports:
+                if not self.free(port, cycle) or self.rng.random() >= fraction:
+                    continue
+                crossing = self.pin_crossing(cycle) - self.rng.randint(*ages)
+                if crossing < 0:
+                    continue
+                tube = 48 * (port & 1) + self.rng.randrange(48)
+                while not self.noisy(port >> 1, tube, crossing):
+                    tube = 48 * (port & 1) + self.rng.randrange(48)
+                hit = Hit(port >> 1, self.rng.randrange(4), tube,
+                          crossing * 32 + self.rng.randrange(32), self.rng.randint(*widths))
+                self.place(hit, cycle, search=1, age_limit=15)
+
+    def raw_hit(self, port, cycle, word):
+        """A hit word placed as given, for range and format checks."""
+        hit = RawHit(port, word)
+        hit.tag = self.next_tag
+        self.next_tag += 1
+        self.ports[port][cycle] = hit
+        self.hit_cycles[hit.tag] = cycle
+        return hit
+
+    def last_hit_cycle(self):
+        return max((c for port in self.ports for c in port), default=FIRST_BC0)
+
+    # model run
+
+    def run(self, lanes, drain=4000):
+        chip = Chip(lanes, self.config)
+        horizon = max(self.last_hit_cycle(), max(self.bc0), max(self.reset_low)) + drain
+        outputs, last_busy = [], 0
+        for cycle in range(horizon):
+            hits = []
+            for port in range(4):
+                hit = self.ports[port].get(cycle)
+                hits.append((1, hit.word(), hit.tag) if hit is not None else (0, 0, None))
+            outputs.append(chip.step(0 if cycle in self.reset_low else 1, cycle in self.bc0,
+                                     hits))
+            if chip.busy():
+                last_busy = cycle
+        if last_busy >= horizon - 50:
+            raise RuntimeError(f"{self.name}: the model is still busy at the end of the run")
+        length = max(self.last_hit_cycle() + 200, last_busy + 20, max(self.bc0) + 30,
+                     max(self.reset_low) + 30)
+        self.chip = chip
+        self.length = length
+        self.outputs = outputs[:length]
+        self.counters = self._counters(chip)
+        self.probes = self._probes(chip)
+        return self
+
+    def _counters(self, chip):
+        checks = [(ADDR_ID, chip.read(ADDR_ID)), (ADDR_STATUS, chip.read(ADDR_STATUS))]
+        for address in (ADDR_CONTROL, ADDR_WIDTH, ADDR_FIT):
+            checks.append((address, chip.read(address)))
+        for name in PER_PORT_COUNTERS:
+            for port in range(4):
+                address = counter_address(name, port)
+                checks.append((address, chip.read(address)))
+        for name in GLOBAL_COUNTERS:
+            address = counter_address(name)
+            checks.append((address, chip.read(address)))
+        return checks
+
+    def _probes(self, chip):
+        probes = []
+        for tag in self.probe_tags:
+            pin = self.hit_cycles[tag]
+            segment = next((s for cycle, s in chip.sent
+                            if s.is_pair and tag in (s.first.origin, s.second.origin)), None)
+            if segment is None:
+                raise RuntimeError(f"{self.name}: probe track with last hit {tag} made no pair")
+            word = segment.word()
+            seen = next((m for m in range(pin + 1, self.length)
+                         if self.outputs[m][0] and self.outputs[m][2] == word), None)
+            if seen is None:
+                raise RuntimeError(f"{self.name}: probe word {word:016x} never sent")
+            probes.append((pin, word, seen - pin - 1, segment.how))
+        return probes
+
+    # output files
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "length.hex"), "w") as f:
+            for value in (self.length, len(self.config), len(self.counters), len(self.probes)):
+                f.write(f"{value:08x}\n")
+        with open(os.path.join(folder, "stim.hex"), "w") as f:
+            for cycle in range(self.length):
+                word = (0 if cycle in self.reset_low else 1) << 133 | \
+                    (1 if cycle in self.bc0 else 0) << 132
+                for port in range(4):
+                    hit = self.ports[port].get(cycle)
+                    if hit is not None:
+                        word |= (1 << 32 | hit.word()) << (33 * port)
+                f.write(f"{word:034x}\n")
+        with open(os.path.join(folder, "expect.hex"), "w") as f:
+            for valid, first, data in self.outputs:
+                f.write(f"{valid << 65 | first << 64 | data:017x}\n")
+        with open(os.path.join(folder, "config.hex"), "w") as f:
+            for address, data in self.config:
+                f.write(f"{address << 32 | data:011x}\n")
+        with open(os.path.join(folder, "counters.hex"), "w") as f:
+            for address, value in self.counters:
+                f.write(f"{address << 32 | value:011x}\n")
+        with open(os.path.join(folder, "probes.hex"), "w") as f:
+            for pin, word, _, _ in self.probes:
+                f.write(f"{pin << 64 | word:024x}\n")
+
+    # summary
+
+    def counter(self, name, port=None):
+        address = counter_address(name, port)
+        return next(v for a, v in self.counters if a == address)
+
+    def total(self, name, port=None):
+        if port is None and name in PER_PORT_COUNTERS:
+            return sum(self.total(name, p) for p in range(4))
+        return self.chip.registers.totals[counter_address(name, port)]
+
+    def summary(self):
+        events = self.chip.all_events()
+        total = self.total
+        singles = (events["single_full_queue"] + events["single_too_old"]
+                   + events["single_late_overflow"] + events["single_release"])
+        resets = sum(1 for c in self.reset_low if c >= RESET_CYCLES and c - 1 not in self.reset_low)
+        lines = [
+            f"case {self.name}: {self.length} cycles"
+            + (f", {resets} core resets in the stream" if resets else ""),
+            f"  hits: offered {total('HITS_OFFERED')}, accepted {total('HITS_ACCEPTED')}, "
+            f"filtered {total('HITS_FILTERED')}, blocked {total('HITS_BLOCKED')}, "
+            f"guard {total('GUARD_ACCEPTED')}",
+            f"  candidates: emitted {total('CAND_EMITTED')}, suppressed "
+            f"{total('CAND_SUPPRESSED')}, triplet overflow {total('TRIPLET_OVERFLOW')}, "
+            f"replacements made {events['replace_made']}",
+            f"  pairs: {total('PAIRS')} (in flight {events['pair_inflight']}, look-up "
+            f"{events['pair_lookup']})",
+            f"  singles: {singles} (full queue {events['single_full_queue']}, too old "
+            f"{events['single_too_old']}, late-hold overflow {events['single_late_overflow']}, "
+            f"expired {events['single_release']})",
+            f"  drops: seam duplicates {total('SEAM_DUPLICATES')}, sorter "
+            f"{total('SORTER_DROPS')} (full {events['sorter_drop_full']}, lost "
+            f"{events['sorter_drop_lost']})",
+            f"  segments sent {total('SEGMENTS_SENT')}, with replace flag "
+            f"{events['replace_flag_sent']}, late overflow {total('LATE_OVERFLOW')}, "
+            f"bc0 errors {total('BC0_ERRORS')}",
+            f"  replacements at the top: found in a queue {events['replace_found_queue']}, in "
+            f"the sorter {events['replace_found_sorter']}, not found "
+            f"{events['replace_not_found']}",
+        ]
+        if self.probes:
+            latencies = [p[2] for p in self.probes]
+            paths = Counter(p[3] for p in self.probes)
+            lines.append(f"  probes: {len(self.probes)} ({paths['lookup']} by look-up, "
+                         f"{paths['inflight']} in flight), latency {min(latencies)} to "
+                         f"{max(latencies)} cycles")
+        corners = {k: events[k] for k in CORNER_EVENTS if events[k]}
+        if corners:
+            lines.append(f"  boundary events: {corners}")
+        return "\n".join(lines)
+
+    def check_goals(self):
+        events = self.chip.all_events()
+        failed = []
+        for label, test in self.goals:
+            if not test(self, events):
+                failed.append(label)
+        return failed
+
+
+class RawHit:
+    def __init__(self, port, word):
+        self.port = port
+        self._word = word
+        self.tag = None
+
+    def word(self):
+        return self._word
+
+
+# GEOMETRY HELPERS
+
+def bin_centre(position_bin):
+    return 16 * position_bin + 8
+
+
+def wire_track(tube, direction):
+    """Centre position and slope of a track through the wires of four consecutive layers,
+    starting at the layer-0 wire of tube."""
+    return 2 * tube + 1.5 * direction, float(direction)
+
+
+# CASES
+
+def case_workload():
+    case = Case("workload", seed=19, config=[(ADDR_WIDTH, 0x3E01), (ADDR_COUNTER_CLEAR, 0)])
+    case.add_bc0(FIRST_BC0)
+    rng = case.rng
+    start, end = FIRST_BC0 + 30, FIRST_BC0 + 30 + 3300
+    first, last = case.crossing_of(start) + 2, case.crossing_of(end) - 12
+
+    # probes: SL1 track first, SL3 track a few crossings later
+    for crossing in range(first + 4, last - 20, 45):
+        position_bin = rng.choice([1, 2, 3, 4, 7, 8, 9, 10])
+        direction = rng.choice([1, -1])
+        x, slope = wire_track(8 * position_bin + 4 - direction, direction)
+        t0 = crossing * 32 + rng.randrange(32)
+        case.track(0, x, slope, t0, delay=0, order=(0, 3, 1, 2), gap=1)
+        hits = case.track(1, x, slope, t0, delay=rng.randint(2, 4), order=(3, 0, 2, 1), gap=1)
+        case.probe_tags.append(hits[-1].tag)
+        for superlayer in (0, 1):
+            case.quiet(superlayer, 8 * position_bin + 4, crossing)
+
+    # tracks through both superlayers and along the seams
+    for crossing in range(first + 20, last, 9):
+        slope = rng.uniform(-0.7, 0.7)
+        x = rng.uniform(4, 188) if rng.random() < 0.7 else rng.uniform(93, 99)
+        t0 = crossing * 32 + rng.randrange(32)
+        if not case.noisy(0, int(x / 2), crossing) or not case.noisy(1, int(x / 2), crossing):
+            continue
+        for superlayer in (0, 1):
+            case.track(superlayer, x + superlayer * rng.uniform(-1, 1), slope, t0,
+                       delay=rng.randint(1, 3))
+
+    case.noise(start, end, fraction=1.0, ages=(0, 5), widths=(0, 63))
+    case.goals = [
+        ("every port loaded every cycle",
+         lambda c, e: all(c.counter("HITS_OFFERED", p) >= 3000 for p in range(4))),
+        ("pairs formed", lambda c, e: e["pair_lookup"] > 0 and e["pair_inflight"] > 0),
+        ("seam duplicates", lambda c, e: c.counter("SEAM_DUPLICATES") > 0),
+        ("probes", lambda c, e: len(c.probes) >= 10),
+    ]
+    return case
+
+
+def opposite_order_cycles(case, hits, order, gap):
+    """Explicit pin cycles: first two hits two cycles apart, the last two gap cycles apart."""
+    start = max(case.pin_cycle(h.crossing + 1) for h in hits)
+    offsets = (0, 2, 4, 4 + gap)
+    return {layer: start + offset for layer, offset in zip(order, offsets)}
+
+
+def case_seam():
+    case = Case("seam", seed=26, config=[(ADDR_CONTROL, 1)])
+    case.add_bc0(FIRST_BC0)
+    rng = case.rng
+    crossing = case.crossing_of(FIRST_BC0 + 40)
+    orders = list(itertools.permutations(range(4)))
+
+    # every arrival order on both seams
+    for i, order in enumerate(orders):
+        for superlayer in (0, 1):
+            x = 95.5 + rng.uniform(-0.3, 0.3)
+            slope = rng.uniform(-0.12, 0.12)
+            t0 = crossing * 32 + rng.randrange(4, 28)
+            case.track(superlayer, x, slope, t0, delay=1, gap=2,
+                       order=order if superlayer == 0 else orders[(i + 7) % 24])
+        crossing += 9
+
+    # last two hits on opposite sides, 0 to 4 cycles apart
+    for gap in range(5):
+        for order in ((0, 1, 2, 3), (1, 0, 3, 2)):
+            for superlayer in (0, 1):
+                x = 95.5 + rng.uniform(-0.3, 0.3)
+                t0 = crossing * 32 + rng.randrange(4, 28)
+                hits = track_hits(superlayer, x, 0.0, t0)
+                case.track(superlayer, x, 0.0, t0,
+                           cycles=opposite_order_cycles(case, hits, order, gap))
+            crossing += 9
+
+    case.goals = [
+        ("guard copies stored", lambda c, e: sum(c.counter("GUARD_ACCEPTED", p)
+                                                 for p in range(4)) > 0),
+        ("candidates from both sides of a seam", lambda c, e: all(
+            c.counter("CAND_EMITTED", p) > 0 for p in range(4))),
+        ("seam duplicates dropped", lambda c, e: c.counter("SEAM_DUPLICATES") > 0),
+    ]
+    return case
+
+
+def pair_at(case, crossing, position_bin, offset, first_superlayer, delay_crossings=0,
+            wire=True):
+    """An SL1 and an SL3 track with one key; the second one's hits start offset cycles
+    (plus delay_crossings) after the first one's."""
+    direction = 1 if position_bin % 2 else -1
+    if wire:
+        x, slope = wire_track(8 * position_bin + 4 - direction, direction)
+    else:
+        x, slope = bin_centre(position_bin) + 0.5, 0.0
+    t0 = crossing * 32 + 12
+    hits = {s: track_hits(s, x, slope, t0) for s in (0, 1)}
+    start = max(case.pin_cycle(h.crossing + (0 if wire else 1)) for h in hits[0] + hits[1])
+    order = (0, 3, 1, 2)
+    placed = {}
+    for s, begin in ((first_superlayer, start),
+                     (1 - first_superlayer, start + offset + 3 * delay_crossings)):
+        cycles = {layer: begin + i for i, layer in enumerate(order)}
+        placed[s] = case.track(s, x, slope, t0, cycles=cycles)
+    return placed
+
+
+def case_pairs():
+    case = Case("pairs", seed=31, config=[(ADDR_COUNTER_CLEAR, 0)])
+    case.add_bc0(FIRST_BC0)
+    crossing = case.crossing_of(FIRST_BC0 + 40)
+    bins = [1, 7, 2, 8, 3, 9, 4, 10]
+    step = 0
+
+    # partners in flight, 0 to 6 cycles apart, both orders
+    for offset in range(7):
+        for first in (0, 1):
+            pair_at(case, crossing, bins[step % 8], offset, first)
+            crossing += 12
+            step += 1
+
+    # partners after the first was written into the late hold
+    for delay in (3, 5, 7, 9):
+        for first in (0, 1):
+            pair_at(case, crossing, bins[step % 8], 0, first, delay_crossings=delay)
+            crossing += 14
+            step += 1
+
+    # a partner that comes after the first has expired
+    pair_at(case, crossing, bins[step % 8], 0, 0, delay_crossings=13)
+    crossing += 24
+    step += 1
+
+    # tracks with long drifts: in flight or as two singles
+    for offset in range(7):
+        pair_at(case, crossing, bins[step % 8], offset, offset % 2, wire=False)
+        crossing += 12
+        step += 1
+
+    case.goals = [
+        ("pairs in flight", lambda c, e: e["pair_inflight"] >= 10),
+        ("pairs by look-up", lambda c, e: e["pair_lookup"] >= 6),
+        ("expired single", lambda c, e: e["single_release"] >= 1),
+        ("too-old singles", lambda c, e: e["single_too_old"] >= 1),
+    ]
+    return case
+
+
+def case_acceptance():
+    fit = 2 | 48 << 8 | 24 << 16
+    case = Case("acceptance", seed=51, config=[(ADDR_FIT, fit), (ADDR_WIDTH, 0x3C02)])
+    case.add_bc0(FIRST_BC0)
+    rng = case.rng
+    crossing = case.crossing_of(FIRST_BC0 + 40)
+
+    # angular acceptance, both superlayers
+    for slope in (0.3, 0.4, 0.45, 0.48, 0.5, 0.52, 0.55, 0.7, 0.9):
+        for sign in (1, -1):
+            for superlayer in (0, 1):
+                x = rng.uniform(10, 180)
+                case.track(superlayer, x, sign * slope, crossing * 32 + rng.randrange(32),
+                           delay_per_layer=2, delay=1)
+            crossing += 8
+
+    # tracks through the wires, on and just off them
+    for offset in (0.0, 0.02, 0.1):
+        for direction in (1, -1):
+            for superlayer in (0, 1):
+                x, slope = wire_track(rng.randrange(4, 90), direction)
+                case.track(superlayer, x + offset, slope, crossing * 32 + 12, delay=1,
+                           order=(0, 3, 1, 2))
+            crossing += 8
+
+    # layers 0, 1 and 2 only
+    for slope in (-0.45, -0.3, -0.15, 0.15, 0.3, 0.45):
+        for superlayer in (0, 1):
+            case.track(superlayer, rng.uniform(10, 180), slope,
+                       crossing * 32 + rng.randrange(32), layers=(0, 1, 2), delay_per_layer=2)
+        crossing += 8
+
+    # guard columns on both seams and the chamber edges
+    for x, slope in ((95.2, 0.4), (96.8, -0.4), (94.6, 0.45), (97.3, -0.3), (96.0, 0.2),
+                     (1.5, 0.2), (0.6, -0.3), (190.4, 0.3), (191.2, -0.1)):
+        for superlayer in (0, 1):
+            case.track(superlayer, x, slope, crossing * 32 + rng.randrange(32), delay=2)
+        crossing += 8
+
+    # slow particles, corrected by the configured delay or not
+    for delay_per_layer in (0, 2, 4, 6):
+        for superlayer in (0, 1):
+            case.track(superlayer, rng.uniform(10, 180), rng.uniform(-0.3, 0.3),
+                       crossing * 32 + rng.randrange(32), delay_per_layer=delay_per_layer,
+                       order=(0, 3, 1, 2))
+        crossing += 8
+
+    # hits outside the acceptance of the ports and the partitions
+    cycle = case.pin_cycle(crossing)
+    raw = [
+        (0, 0, 60, 20, 1),          # tube of the other partition
+        (1, 1, 20, 20, 1),
+        (2, 2, 100, 20, 1),         # tube beyond 95
+        (3, 3, 70, 1, 1),           # narrow pulse
+        (0, 1, 10, 61, 1),          # wide pulse
+        (1, 2, 60, 20, 16),         # sixteen crossings old
+        (2, 0, 30, 20, 15),         # fifteen crossings old
+        (3, 1, 80, 20, None),       # crossing beyond the orbit
+        (0, 3, 5, 20, -1),          # crossing in the future
+    ]
+    for i, (port, layer, tube, width, age) in enumerate(raw):
+        now = case.pin_crossing(cycle + 2 * i)
+        number = 4000 if age is None else (now - age) % ORBIT
+        case.raw_hit(port, cycle + 2 * i, hit_word(layer, tube, width, number, 3))
+
+    case.goals = [
+        ("quadruplets with beta", lambda c, e: any(
+            s.first.quality == 2 for _, s in c.chip.sent)),
+        ("triplets of layers 0-1-2 only", lambda c, e: any(
+            s.first.quality == 0 for _, s in c.chip.sent)),
+        ("guard copies", lambda c, e: sum(c.counter("GUARD_ACCEPTED", p) for p in range(4)) > 0),
+        ("hits filtered", lambda c, e: sum(c.counter("HITS_FILTERED", p)
+                                           for p in range(4)) >= 8),
+    ]
+    return case
+
+
+def case_orbit():
+    case = Case("orbit", seed=61)
+    case.add_bc0(FIRST_BC0)
+    case.add_bc0(FIRST_BC0 + ORBIT_CYCLES, realign=False)
+    rng = case.rng
+
+    def traffic(first, last):
+        crossing = first
+        step = 0
+        while crossing < last:
+            kind = step % 4
+            position_bin = rng.choice([1, 2, 3, 4, 7, 8, 9, 10])
+            if kind == 0:
+                pair_at(case, crossing, position_bin, rng.randint(0, 6), step % 2)
+            elif kind == 1:
+                pair_at(case, crossing, position_bin, 0, step % 2, delay_crossings=6)
+            elif kind == 2:
+                x, slope = wire_track(8 * position_bin + 3, 1)
+                case.track(step % 2, x, slope, crossing * 32 + 20, delay=0, order=(0, 3, 1, 2))
+            else:
+                x = rng.uniform(10, 180)
+                for superlayer in (0, 1):
+                    case.track(superlayer, x, rng.uniform(-0.3, 0.3),
+                               crossing * 32 + rng.randrange(32), delay=rng.randint(1, 3))
+            crossing += 5
+            step += 1
+
+    traffic(10, 40)
+    traffic(ORBIT - 40, ORBIT + 25)
+    start = case.pin_cycle(ORBIT - 40)
+    case.noise(start, start + 3 * 70, fraction=0.15, ages=(0, 6))
+
+    # hits of the last crossing that arrive after the wrap
+    for i, port in enumerate(range(4)):
+        tube = 48 * (port & 1) + 10 + 3 * i
+        case.place(Hit(port >> 1, i, tube, (ORBIT - 1) * 32 + 7), case.pin_cycle(ORBIT + 4))
+    x, slope = wire_track(21, 1)
+    case.track(0, x, slope, (ORBIT - 1) * 32 + 25, delay=5, order=(0, 3, 1, 2))
+
+    # one hit_bc0 out of step, once the chip is idle
+    case.add_bc0(case.pin_cycle(ORBIT + 25) + 900 + 7, realign=False)
+
+    case.goals = [
+        ("pairs across the wrap", lambda c, e: e["pair_lookup"] > 0 and e["pair_inflight"] > 0),
+        ("expired singles", lambda c, e: e["single_release"] > 0),
+        ("segments at both ends of the orbit", lambda c, e: {
+            s.number >= ORBIT - 30 for _, s in c.chip.sent} == {True, False}),
+        ("bc0 error", lambda c, e: c.counter("BC0_ERRORS") == 1),
+    ]
+    return case
+
+
+def case_late():
+    case = Case("late", seed=71, config=[(ADDR_FIT, 0x104000)])
+    case.add_bc0(FIRST_BC0)
+    rng = case.rng
+    crossing = case.crossing_of(FIRST_BC0 + 40)
+
+    # expiry: no partner
+    for position_bin, superlayer in ((2, 0), (9, 1), (4, 1), (7, 0)):
+        x, slope = wire_track(8 * position_bin + 3, 1)
+        case.track(superlayer, x, slope, crossing * 32 + 12, delay=0, order=(0, 3, 1, 2))
+        crossing += 20
+
+    # late-hold overflow: two candidates of one superlayer with one key
+    for position_bin in (3, 8):
+        for tube in (8 * position_bin + 1, 8 * position_bin + 5):
+            x, slope = wire_track(tube, 1)
+            case.track(0, x, slope, crossing * 32 + 12, delay=0, order=(0, 3, 1, 2))
+        crossing += 20
+
+    # full pending queue: a burst in one superlayer
+    for n, tube in enumerate(range(2, 94, 8)):
+        x, slope = wire_track(tube, 1)
+        case.track(1, x, slope, crossing * 32 + 8, delay=0, order=(0, 3, 1, 2))
+    crossing += 30
+
+    # sorter overflow: one candidate a cycle from every partition
+    start = case.pin_cycle(crossing)
+    for port in range(4):
+        for group in range(12):
+            tube = 48 * (port & 1) + 4 * group
+            x, slope = wire_track(tube, 1)
+            t0 = (case.pin_crossing(start + 3 * group) - (1 if port == 3 else 0)) * 32 + 10
+            cycles = {0: start + 3 * group, 3: start + 3 * group + 1,
+                      1: start + 3 * group + 2, 2: start + 40 + group}
+            case.track(port >> 1, x, slope, t0, cycles=cycles)
+    crossing += 50
+
+    # a better candidate after the first was sent: repeated middle-layer hit
+    for position_bin, superlayer, wire, repeat in ((2, 0, True, 12), (9, 1, True, 15),
+                                                   (4, 0, False, 9), (8, 1, False, 14)):
+        if wire:
+            x, slope = wire_track(8 * position_bin + 3, 1)
+        else:
+            x, slope = bin_centre(position_bin) + 0.4, 0.1
+        hits = case.track(superlayer, x, slope, crossing * 32 + 12, delay=0, order=(0, 1, 2, 3),
+                          gap=1)
+        second = next(h for h in hits if h.layer == 2)
+        copy = Hit(superlayer, 2, second.tube, second.time, second.width + 1)
+        case.place(copy, case.hit_cycles[hits[-1].tag] + repeat)
+        crossing += 25
+
+    case.goals = [
+        ("expired singles", lambda c, e: e["single_release"] >= 4),
+        ("late-hold overflow", lambda c, e: e["single_late_overflow"] >= 2),
+        ("full queue", lambda c, e: e["single_full_queue"] >= 1),
+        ("sorter overflow", lambda c, e: c.counter("SORTER_DROPS") >= 1),
+        ("replace flag sent", lambda c, e: e["replace_flag_sent"] >= 1),
+    ]
+    return case
+
+
+def light_traffic(case, first_cycle, last_cycle, noise=0.1):
+    rng = case.rng
+    crossing = case.pin_crossing(first_cycle) + 1
+    last = case.pin_crossing(last_cycle) - 20
+    step = 0
+    while crossing < last:
+        position_bin = rng.choice([1, 2, 3, 4, 7, 8, 9, 10])
+        if step % 3 == 0:
+            pair_at(case, crossing, position_bin, rng.randint(0, 4), step % 2)
+        elif step % 3 == 1:
+            x = rng.uniform(10, 180)
+            for superlayer in (0, 1):
+                case.track(superlayer, x, rng.uniform(-0.4, 0.4),
+                           crossing * 32 + rng.randrange(32), delay=rng.randint(1, 3))
+        else:
+            x, slope = wire_track(8 * position_bin + 3, -1 if step % 2 else 1)
+            case.track(step % 2, x, slope, crossing * 32 + 20, delay=0, order=(0, 3, 1, 2))
+        crossing += 8
+        step += 1
+    if noise:
+        case.noise(first_cycle, last_cycle, fraction=noise, ages=(0, 6))
+
+
+def case_core_reset():
+    case = Case("core_reset", seed=81, config=[(ADDR_CONTROL, 1)])
+    case.add_bc0(FIRST_BC0)
+    light_traffic(case, FIRST_BC0 + 30, 1300, noise=0.2)
+    release = case.reset_pulse(1300)
+
+    # blocked: after the release and before the next hit_bc0
+    case.noise(release + 4, release + 200, fraction=0.3, ages=(0, 4))
+    blocked_hits = sum(1 for port in case.ports for c in port if release <= c < release + 200)
+
+    case.add_bc0(release + 300)
+    light_traffic(case, release + 330, release + 1200, noise=0.2)
+    case.goals = [
+        ("hits blocked", lambda c, e: c.counter("HITS_BLOCKED") == blocked_hits),
+        ("traffic after the reset", lambda c, e: c.counter("SEGMENTS_SENT") > 10),
+    ]
+    return case
+
+
+def case_fabric_reset():
+    case = Case("fabric_reset", seed=91, config=[(ADDR_WIDTH, 0x3F01), (ADDR_COUNTER_CLEAR, 0)])
+    case.add_bc0(FIRST_BC0)
+    light_traffic(case, FIRST_BC0 + 30, FIRST_BC0 + 1800, noise=0.05)
+    case.goals = [
+        ("segments", lambda c, e: c.counter("SEGMENTS_SENT") > 10),
+        ("pairs", lambda c, e: c.counter("PAIRS") > 3),
+    ]
+    return case
+
+
+def case_both_resets():
+    case = Case("both_resets", seed=101, config=[(ADDR_CONTROL, 1)])
+    case.add_bc0(FIRST_BC0)
+    start = FIRST_BC0 + 30
+    for pulse in (1000, 1700, 2400):
+        light_traffic(case, start, pulse, noise=0.1)
+        release = case.reset_pulse(pulse)
+        case.add_bc0(release + 110)
+        start = release + 140
+    light_traffic(case, start, start + 700, noise=0.1)
+    case.goals = [
+        ("segments after the last reset", lambda c, e: c.counter("SEGMENTS_SENT") > 5),
+    ]
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "seam": case_seam,
+    "pairs": case_pairs,
+    "acceptance": case_acceptance,
+    "orbit": case_orbit,
+    "late": case_late,
+    "core_reset": case_core_reset,
+    "fabric_reset": case_fabric_reset,
+    "both_resets": case_both_resets,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test cases from the model.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    options = parser.parse_args(argv)
+    failures = 0
+    for name in options.cases:
+        started = time.time()
+        case = CASES[name]().run(options.lanes)
+        case.write(os.path.join(options.out, name))
+        print(case.summary())
+        missed = case.check_goals()
+        for label in missed:
+            print(f"  MISSED: {label}")
+        failures += len(missed)
+        print(f"  written in {time.time() - started:.1f} s")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,276 @@
+import os
+import sys
+import tempfile
+
+from .tpg_model import (ADDR_BC0_ERRORS, Candidate, Chip, Config, GhostArbiter, fit,
+                        relative_time, search, solve_lane)
+from .tracks import track_hits
+
+CHECKS = []
+
+
+def check(function):
+    CHECKS.append(function)
+    return function
+
+
+def expect(label, got, want):
+    if got != want:
+        raise AssertionError(f"{label}: got {got}, want {want}")
+
+
+# MEAN-TIMER
+
+@check
+def mean_timer_vertical_track():
+    # track a quarter cell right of the layer-0 wire of column 10, t0 = 40 ticks
+    # drifts 0.25, 0.75 and 0.25 half-cells are 32, 96 and 32 ticks
+    lane = solve_lane(0, ((20, 72, 0), (21, 136, 1), (20, 72, 0)), ivel=0)
+    expect("sigma", lane.sigma, 1)
+    expect("t0c in quarter ticks", lane.t0c, 160)
+    expect("slope", lane.slope, 0)
+    expect("position in 1/64 half-cell", lane.pos, 20 * 64 + 16)
+
+    # the mirror image, a quarter cell left of the wire
+    lane = solve_lane(0, ((20, 72, 0), (19, 136, 0), (20, 72, 0)), ivel=0)
+    expect("mirror sigma", lane.sigma, -1)
+    expect("mirror t0c", lane.t0c, 160)
+    expect("mirror position", lane.pos, 20 * 64 - 16)
+
+    # type B, three quarters of a cell left of wire 21, with t0c = t0q - 2 ivel
+    lane = solve_lane(1, ((21, 136, 0), (20, 72, 0), (21, 136, 0)), ivel=5)
+    expect("type B sigma", lane.sigma, -1)
+    expect("type B t0c", lane.t0c, 160 - 10)
+    expect("type B position", lane.pos, 20 * 64 + 16)
+
+
+@check
+def mean_timer_drift_out_of_range():
+    # a drift beyond one half-cell solves with neither laterality
+    expect("no solution", solve_lane(0, ((20, 0, 0), (21, 200, 0), (20, 0, 0)), ivel=0), None)
+
+
+@check
+def quadruplet_fit():
+    config = Config(fit=0x104000)
+    a = solve_lane(0, ((20, 72, 0), (21, 136, 0), (20, 72, 0)), ivel=0)
+    b = solve_lane(1, ((21, 136, 0), (20, 72, 0), (21, 140, 0)), ivel=0)
+    candidate = fit([a, b], 32, 2, config)
+    expect("quality", candidate.quality, 2)
+    delta = b.t0c - a.t0c
+    expect("beta", candidate.beta, (delta * 16) >> 4)
+    expect("t0", candidate.t0, (32 * 32 + 2 * a.t0c - b.t0c) % 8192)
+    expect("group", candidate.group, ((a.pos + b.pos) >> 1) >> 9)
+
+
+# TIME RECONSTRUCTION
+
+@check
+def time_across_epoch():
+    # search in the epoch starting at index 32 (epoch bit 0)
+    expect("same epoch", relative_time(3 << 3 | 5, 0, 0), 8 * 3 + 5)
+    expect("same parity, index 30", relative_time(30 << 3 | 1, 0, 0), 8 * -2 + 1)
+    expect("previous epoch, index 29", relative_time(29 << 3 | 5, 1, 0), 8 * -3 + 5)
+    expect("previous epoch, index 20", relative_time(20 << 3, 1, 0), 8 * -12)
+    # search in the epoch starting at index 48 (epoch bit 1)
+    expect("odd epoch, index 50", relative_time((50 & 31) << 3, 1, 1), 16)
+    expect("odd epoch, index 40", relative_time((40 & 31) << 3 | 7, 0, 1), 8 * -8 + 7)
+
+
+@check
+def track_across_epoch_in_chip():
+    # a vertical track, two hits stored before an epoch boundary and two after it
+    chip, cycle = aligned_chip()
+
+    def counter_at(k):
+        steps = (chip.phase + k - cycle) // 3
+        return (chip.number + steps) % 3564, (chip.index + steps) % 256
+
+    boundary = next(k for k in range(cycle + 60, cycle + 200)
+                    if counter_at(k + 1)[1] % 16 == 0 and counter_at(k)[1] % 16 == 15)
+    number, index = counter_at(boundary - 5)
+    hit_crossing = number - 1
+    t0 = hit_crossing * 32 - 256 + 8
+    hits = track_hits(0, 20.5, 0.0, t0)
+    pins = dict(zip((boundary - 6, boundary - 3, boundary + 3, boundary + 6), hits))
+    found = run_hits(chip, cycle, pins)
+    t0_index = (index - (number - t0 // 32)) % 256
+    expect("candidates", len(found), 1)
+    expect("time zero", found[0].t0, t0_index * 32 + (t0 % 32) // 4 * 4)
+    expect("position", found[0].pos, int((20.5 + 2) * 64))
+
+
+# GHOST ARBITER
+
+def candidate(quality, t0, group=3):
+    return Candidate(quality, group, t0, group << 9, 0, 0, 1, 1)
+
+
+@check
+def arbiter_hold_merge():
+    arbiter = GhostArbiter()
+    schedule = {0: candidate(0, 1000), 2: candidate(2, 1010), 4: candidate(0, 1020)}
+    outputs, suppressed = {}, 0
+    for cycle in range(40):
+        s, _ = arbiter.step(schedule.get(cycle))
+        suppressed += s
+        if arbiter.output is not None:
+            outputs[cycle] = arbiter.output
+    expect("emission cycles", list(outputs), [3])
+    expect("merged quality", outputs[3].quality, 2)
+    expect("serial", outputs[3].serial, 1)
+    expect("suppressed", suppressed, 1)
+
+
+@check
+def arbiter_replace_after_sent():
+    arbiter = GhostArbiter()
+    schedule = {0: candidate(0, 1000), 5: candidate(2, 1030), 40: candidate(2, 3000),
+                60: candidate(0, 3010), 70: candidate(0, 3010), 96: candidate(2, 3020)}
+    outputs = {}
+    for cycle in range(120):
+        arbiter.step(schedule.get(cycle))
+        if arbiter.output is not None:
+            outputs[cycle] = (arbiter.output.serial, arbiter.output.replace,
+                              arbiter.output.quality)
+    # emitted at 43 and sent up to cycle 67; emitted at 73 and sent up to cycle 97
+    expect("outputs", outputs, {3: (1, 0, 0), 8: (1, 1, 2), 43: (2, 0, 2), 73: (3, 0, 0),
+                                99: (3, 1, 2)})
+
+
+@check
+def arbiter_life_ends():
+    arbiter = GhostArbiter()
+    schedule = {0: candidate(0, 1000), 27: candidate(0, 1010), 28: candidate(0, 1020)}
+    outputs = {}
+    for cycle in range(60):
+        arbiter.step(schedule.get(cycle))
+        if arbiter.output is not None:
+            outputs[cycle] = arbiter.output.serial
+    # sent at the end of cycle 3, still sent in cycle 27, empty in cycle 28
+    expect("outputs", outputs, {3: 1, 31: 2})
+
+
+# CROSSING COUNTER
+
+def idle_hits():
+    return [(0, 0, None)] * 4
+
+
+def aligned_chip(bc0_cycle=100):
+    chip = Chip()
+    for cycle in range(bc0_cycle + 40):
+        chip.step(1 if cycle >= 10 else 0, cycle == bc0_cycle, idle_hits())
+    return chip, bc0_cycle + 40
+
+
+def run_hits(chip, cycle, pins):
+    found = []
+    for k in range(cycle, max(pins) + 60):
+        port_hits = list(idle_hits())
+        if k in pins:
+            port_hits[pins[k].port] = (1, pins[k].word(), None)
+        chip.step(1, 0, port_hits)
+        for partition in chip.partitions:
+            if partition.output is not None:
+                found.append(partition.output)
+    return found
+
+
+@check
+def counter_alignment():
+    chip = Chip()
+    bc0 = [100, 100 + 3 * 3564, 100 + 3 * 3564 + 50]
+    trace = {}
+    for cycle in range(bc0[2] + 20):
+        out = chip.step(1 if cycle >= 10 else 0, cycle in bc0, idle_hits())
+        trace[cycle] = (chip.number, chip.phase, out[1])
+    # trace holds the state after the edge that ends the cycle
+    expect("crossing 0 phase 0 in cycle n+2", trace[101][:2], (0, 0))
+    expect("seg_first low before alignment", [trace[c][2] for c in range(0, 103)], [0] * 103)
+    expect("seg_first in n+3 and n+6", [trace[c][2] for c in range(102, 109)],
+           [0, 1, 0, 0, 1, 0, 0])
+    expect("last crossing of the orbit", trace[bc0[1]][:2], (3563, 2))
+    expect("in-step hit_bc0", trace[bc0[1] + 1][:2], (0, 0))
+    expect("errors after the in-step hit_bc0", chip.read(ADDR_BC0_ERRORS), 1)
+    expect("out-of-step hit_bc0 reloads", trace[bc0[2] + 1][:2], (0, 0))
+
+
+@check
+def reset_synchronizer_release():
+    chip = Chip()
+    phases = []
+    for cycle in range(20):
+        chip.step(1 if cycle >= 5 else 0, 0, idle_hits())
+        phases.append(chip.phase)
+    # rst_n rises in cycle 5, the logic first moves at the edge that ends cycle 7
+    expect("phases", phases[:10], [0, 0, 0, 0, 0, 0, 0, 1, 2, 0])
+
+
+# SEARCH ORDER
+
+@check
+def triplet_order_and_overflow():
+    # a layer-1 hit with every neighbour filled: type A first, lanes in index order
+    entries = {}
+    for layer in (0, 2, 3):
+        for column in range(8, 14):
+            for slot in (0, 1):
+                entries[(layer, column, slot)] = 0
+    chosen, overflow = search(1, 10, 0, 0, entries, 4)
+    expect("overflow", overflow, True)
+    expect("first lane type", chosen[0][0], 0)
+    expect("first lane cells", [c[0] for c in chosen[0][1]], [20, 21, 20])
+    expect("second lane slots", [c[2] for c in chosen[1][1]], [0, 0, 1])
+    expect("fourth lane slots", [c[2] for c in chosen[3][1]], [1, 0, 1])
+    chosen, overflow = search(1, 10, 0, 0, entries, 6)
+    expect("fifth lane cells", [c[0] for c in chosen[4][1]], [20, 21, 22])
+
+
+# EXCHANGE FILES
+
+@check
+def exchange_format():
+    from .gen_cases import FIRST_BC0, Case
+    case = Case("format", seed=1, config=[(0x008, 0x3E01)])
+    case.add_bc0(FIRST_BC0)
+    hits = case.track(1, 120.5, 0.0, 20 * 32 + 16, delay=1)
+    case.run(4, drain=800)
+    with tempfile.TemporaryDirectory() as folder:
+        case.write(folder)
+        lines = {name: open(os.path.join(folder, name + ".hex")).read().split()
+                 for name in ("length", "stim", "expect", "config", "counters", "probes")}
+    expect("length lines", [int(v, 16) for v in lines["length"]],
+           [case.length, 1, len(case.counters), 0])
+    expect("stim width", {len(v) for v in lines["stim"]}, {34})
+    expect("expect width", {len(v) for v in lines["expect"]}, {17})
+    expect("config word", lines["config"], ["00800003e01"])
+    stim = [int(v, 16) for v in lines["stim"]]
+    expect("reset low", [w >> 133 & 1 for w in stim[:41]], [0] * 40 + [1])
+    expect("hit_bc0", [c for c, w in enumerate(stim) if w >> 132 & 1], [FIRST_BC0])
+    for hit in hits:
+        word = stim[case.hit_cycles[hit.tag]] >> (33 * hit.port)
+        expect("hit valid", word >> 32 & 1, 1)
+        expect("hit data", word & 0xFFFFFFFF, hit.word())
+    sent = [(c, int(v, 16)) for c, v in enumerate(lines["expect"]) if int(v, 16) >> 65]
+    expect("segments", [(c, w & (1 << 64) - 1) for c, w in sent],
+           [(c, s.word()) for c, s in case.chip.sent])
+
+
+def main():
+    passed = failed = 0
+    for function in CHECKS:
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {function.__name__}: {error}")
+        else:
+            passed += 1
+            print(f"ok   {function.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
