@@ -100,7 +100,7 @@ Candidate word (``cand_data``)
    * - 2:1
      - layer of the hit that completed the candidate
    * - 0
-     - laterality of the first triplet (1 for sigma = +1)
+     - laterality of the first triplet's lowest layer (1 for sigma0 = +1)
 
 Partition-local position counts from local column 0 (see the history store), so local
 position ``2c`` half-cells is the wire of local column ``c`` in layers 0 and 2.
@@ -374,18 +374,25 @@ searching hit's layer down the pipeline.
 Solver lane
 ~~~~~~~~~~~
 
-Each lane solves one triplet in four cycles. With ``W = p0 - 2 p1 + p2`` and ``S = T0 +
-2 T1 + T2``, for each laterality ``sigma`` in {+1, -1}, with ``sigma0 = sigma2 = sigma``
-and ``sigma1 = -sigma``:
+Each lane solves one triplet in four cycles. With ``W = p0 - 2 p1 + p2``, a laterality
+is a choice of sides ``(sigma0, sigma1, sigma2)``, each +1 or -1, for the track against
+each wire. The six lateralities with ``L = sigma0 - 2 sigma1 + sigma2`` not zero are
+solved, in this order: (+1, -1, +1), (-1, +1, -1), (+1, +1, -1), (-1, -1, +1),
+(-1, +1, +1), (+1, -1, -1). The two with ``L`` zero leave time zero undetermined. For each:
 
-* ``t0q = S + 128 W sigma``, time zero in quarter ticks relative to ``E``. This is the
-  mean-timer relation for a straight track with the drift ``TMAX`` per half-cell.
+* ``t0q = (512 W + 4 (sigma0 T0 - 2 sigma1 T1 + sigma2 T2)) / L``, time zero in quarter
+  ticks relative to ``E``. This is the mean-timer relation for a straight track with the
+  drift ``TMAX`` per half-cell. The division is exact, since ``L`` is 2 or 4 in magnitude
+  and the numerator is a multiple of 4. For the first two lateralities it reduces to the
+  classic ``S + 128 W sigma0`` with ``S = T0 + 2 T1 + T2``.
 * Drifts ``D_k = 4 T_k - t0q``. The laterality is valid when every ``D_k`` lies in
   0 to 512.
 * Positions ``X_k = 512 p_k + sigma_k D_k`` and slope ``M = X2 - X0``.
 
-If both lateralities are valid, the one with the smaller ``|M|`` is taken, and +1 on a
-tie. If neither is valid the lane's result is invalid. Then:
+Of the valid lateralities the one with the smallest ``|M|`` is taken, the earlier in the
+order above on a tie. If none is valid the lane's result is invalid. The alternating
+lateralities solve tracks that cross between the wires, and the other four solve
+inclined tracks whose cells step the same way in all three layers. Then:
 
 * Inverse-velocity term: ``t0c = t0q - (1 + a) * cfg_ivel``, with ``a`` 0 for type A and
   1 for type B. ``cfg_ivel`` is the arrival delay per layer of a slow particle, in
