@@ -533,10 +533,12 @@ of that cycle's access:
   entry of the row gets ``old`` set. The chosen word is read in the phase-2 cycle and
   enters the sorter as a single two cycles after it was chosen.
 
-So an entry is released at the visit of its row at which its time zero is 32 to 47
-crossings old, which gives a partner at least 16 crossings after the latest arrival of
-its own candidate. Only one entry of a row is released a visit; another due entry of the
-same row waits 16 crossings for the next visit.
+The write's age tests use the index of the phase-2 cycle that decides the write. Rows
+are visited every 16 crossings and an entry's row is its time zero modulo 16, so an entry
+is released at the visit at which its time zero is 32 crossings old. A partner whose
+look-up comes before that finds it. Only one entry of a row is released a visit; another
+due entry of the same row waits 16 crossings for the next visit. A write onto a valid
+entry counts in ``LATE_OVERFLOW`` even where the head is also too old to hold.
 
 A queue head that is paired by an arrival while its look-up is under way leaves the
 queue, and the look-up result is discarded. Pairs and singles go to the sorter. Where

@@ -18,7 +18,7 @@ MIN_RESET = 37
 MAX_AGE = 14
 CORNER_EVENTS = ("arbiter_life_edge", "lookup_release_same_entry", "replace_vs_pick",
                  "full_queue_head_leaving", "sorter_full_while_freeing", "sorter_wait_reading",
-                 "pair_time_zeros_differ")
+                 "pair_time_zeros_differ", "overflow_too_old")
 
 
 # CASE BUILDER
@@ -33,10 +33,11 @@ class Case:
         self.origin = None
         self.ports = [dict() for _ in range(4)]
         self.hit_cycles = {}
-        self.probe_tags = []
+        self.probe_tags = {}  # last hit of each probe track, with its kind
         self.quiet_zones = []
         self.next_tag = 1
         self.goals = []
+        self.outcomes = []
 
     # timeline
 
@@ -176,19 +177,21 @@ class Case:
         return checks
 
     def _probes(self, chip):
+        """Probes whose tracks did not pair, in a full queue say, measure nothing and are left
+        out of probes.hex."""
         probes = []
-        for tag in self.probe_tags:
+        for tag, kind in self.probe_tags.items():
             pin = self.hit_cycles[tag]
             segment = next((s for cycle, s in chip.sent
                             if s.is_pair and tag in (s.first.origin, s.second.origin)), None)
             if segment is None:
-                raise RuntimeError(f"{self.name}: probe track with last hit {tag} made no pair")
+                continue
             word = segment.word()
             seen = next((m for m in range(pin + 1, self.length)
                          if self.outputs[m][0] and self.outputs[m][2] == word), None)
             if seen is None:
                 raise RuntimeError(f"{self.name}: probe word {word:016x} never sent")
-            probes.append((pin, word, seen - pin - 1, segment.how))
+            probes.append((pin, word, seen - pin - 1, segment.how, kind))
         return probes
 
     # output files
@@ -217,7 +220,7 @@ class Case:
             for address, value in self.counters:
                 f.write(f"{address << 32 | value:011x}\n")
         with open(os.path.join(folder, "probes.hex"), "w") as f:
-            for pin, word, _, _ in self.probes:
+            for pin, word, *_ in self.probes:
                 f.write(f"{pin << 64 | word:024x}\n")
 
     # summary
@@ -247,7 +250,14 @@ class Case:
             f"{total('CAND_SUPPRESSED')}, triplet overflow {total('TRIPLET_OVERFLOW')}, "
             f"replacements made {events['replace_made']}",
             f"  pairs: {total('PAIRS')} (in flight {events['pair_inflight']}, look-up "
-            f"{events['pair_lookup']})",
+            f"{events['pair_lookup']}, of which {events['pair_lookup_written_old']} with an entry "
+            f"written old and {events['pair_lookup_late_partner']} 10 or more crossings after "
+            f"the write)",
+            f"  late hold: written {events['late_written_young']} young and "
+            f"{events['late_written_old']} old, released {events['release_written_young']} "
+            f"after two visits and {events['release_written_old']} after one, "
+            f"{events['release_delayed']} a visit late, look-ups on another crossing's entry "
+            f"{events['lookup_index_mismatch']}",
             f"  singles: {singles} (full queue {events['single_full_queue']}, too old "
             f"{events['single_too_old']}, late-hold overflow {events['single_late_overflow']}, "
             f"expired {events['single_release']})",
@@ -261,16 +271,38 @@ class Case:
             f"the sorter {events['replace_found_sorter']}, not found "
             f"{events['replace_not_found']}",
         ]
-        if self.probes:
-            latencies = [p[2] for p in self.probes]
+        if self.probe_tags:
+            latencies = [p[2] for p in self.probes] or [0]
             paths = Counter(p[3] for p in self.probes)
-            lines.append(f"  probes: {len(self.probes)} ({paths['lookup']} by look-up, "
-                         f"{paths['inflight']} in flight), latency {min(latencies)} to "
-                         f"{max(latencies)} cycles")
+            kinds = Counter(p[4] for p in self.probes)
+            lines.append(f"  probes: {len(self.probes)} of {len(self.probe_tags)} paired "
+                         f"({kinds['wire']} through the wires, {kinds['drift']} with drift; "
+                         f"{paths['lookup']} by look-up, {paths['inflight']} in flight), "
+                         f"latency {min(latencies)} to {max(latencies)} cycles")
         corners = {k: events[k] for k in CORNER_EVENTS if events[k]}
         if corners:
             lines.append(f"  boundary events: {corners}")
         return "\n".join(lines)
+
+    def expect(self, label, how, first, second=None):
+        """Names the outcome that a planned track or pair of tracks must have: "inflight" or
+        "lookup" for a pair, or the way in which each track leaves as a single."""
+        self.outcomes.append((label, how, first, second))
+
+    def outcome(self, first, second):
+        tracks = [{h.tag for h in hits} for hits in (first, second) if hits is not None]
+        for _, segment in self.chip.sent:
+            if segment.is_pair and len(tracks) == 2:
+                origins = {segment.first.origin, segment.second.origin}
+                if len(origins & tracks[0]) == 1 and len(origins & tracks[1]) == 1:
+                    return segment.how
+        ways = []
+        for track in tracks:
+            segment = next((s for _, s in self.chip.sent if track & {
+                s.first.origin, s.second.origin if s.second else None}), None)
+            ways.append("lost" if segment is None else "pair" if segment.is_pair
+                        else segment.how)
+        return "+".join(ways)
 
     def check_goals(self):
         events = self.chip.all_events()
@@ -278,6 +310,10 @@ class Case:
         for label, test in self.goals:
             if not test(self, events):
                 failed.append(label)
+        for label, how, first, second in self.outcomes:
+            got = self.outcome(first, second)
+            if got != how:
+                failed.append(f"{label}: {got} instead of {how}")
         return failed
 
 
@@ -310,19 +346,25 @@ def case_workload():
     case.add_bc0(FIRST_BC0)
     rng = case.rng
     start, end = FIRST_BC0 + 30, FIRST_BC0 + 30 + 3300
-    first, last = case.crossing_of(start) + 2, case.crossing_of(end) - 12
+    first, last = case.crossing_of(start) + 2, case.crossing_of(end) - 16
 
-    # probes: SL1 track first, SL3 track a few crossings later
-    for crossing in range(first + 4, last - 20, 45):
+    # probes: SL1 track first, SL3 track a few crossings later, through the wires or with
+    # the longer drift in layers 0 and 2, so that the last hit, in layer 2, makes the quadruplet
+    for n, crossing in enumerate(range(first + 4, last - 20, 45)):
         position_bin = rng.choice([1, 2, 3, 4, 7, 8, 9, 10])
-        direction = rng.choice([1, -1])
-        x, slope = wire_track(8 * position_bin + 4 - direction, direction)
+        if n % 2:
+            x, slope = bin_centre(position_bin) + rng.uniform(0.55, 0.8), rng.uniform(-0.1, 0.1)
+            orders = ((1, 3, 0, 2), (3, 1, 0, 2))
+        else:
+            direction = rng.choice([1, -1])
+            x, slope = wire_track(8 * position_bin + 4 - direction, direction)
+            orders = ((0, 3, 1, 2), (3, 0, 2, 1))
         t0 = crossing * 32 + rng.randrange(32)
-        case.track(0, x, slope, t0, delay=0, order=(0, 3, 1, 2), gap=1)
-        hits = case.track(1, x, slope, t0, delay=rng.randint(2, 4), order=(3, 0, 2, 1), gap=1)
-        case.probe_tags.append(hits[-1].tag)
+        case.track(0, x, slope, t0, delay=0, order=orders[0], gap=1)
+        hits = case.track(1, x, slope, t0, delay=rng.randint(2, 4), order=orders[1], gap=1)
+        case.probe_tags[hits[-1].tag] = "drift" if n % 2 else "wire"
         for superlayer in (0, 1):
-            case.quiet(superlayer, 8 * position_bin + 4, crossing)
+            case.quiet(superlayer, 8 * position_bin + 4, crossing, tubes=6, before=50, after=30)
 
     # tracks through both superlayers and along the seams
     for crossing in range(first + 20, last, 9):
@@ -341,7 +383,8 @@ def case_workload():
          lambda c, e: all(c.counter("HITS_OFFERED", p) >= 3000 for p in range(4))),
         ("pairs formed", lambda c, e: e["pair_lookup"] > 0 and e["pair_inflight"] > 0),
         ("seam duplicates", lambda c, e: c.counter("SEAM_DUPLICATES") > 0),
-        ("probes", lambda c, e: len(c.probes) >= 10),
+        ("probes of both kinds", lambda c, e: len(c.probes) >= 20 and {
+            p[4] for p in c.probes} == {"wire", "drift"}),
     ]
     return case
 
@@ -392,17 +435,19 @@ def case_seam():
 
 
 def pair_at(case, crossing, position_bin, offset, first_superlayer, delay_crossings=0,
-            wire=True):
-    """An SL1 and an SL3 track with one key; the second one's hits start offset cycles
-    (plus delay_crossings) after the first one's."""
-    direction = 1 if position_bin % 2 else -1
-    if wire:
+            drift=None):
+    """An SL1 and an SL3 track with one key, through four wires or, with drift given,
+    vertical at that distance from the bin centre. The second track's hits start offset
+    cycles plus delay_crossings after the first one's. Returns the hits by superlayer."""
+    if drift is None:
+        direction = 1 if position_bin % 2 else -1
         x, slope = wire_track(8 * position_bin + 4 - direction, direction)
     else:
-        x, slope = bin_centre(position_bin) + 0.5, 0.0
+        x, slope = bin_centre(position_bin) + drift, 0.0
     t0 = crossing * 32 + 12
     hits = {s: track_hits(s, x, slope, t0) for s in (0, 1)}
-    start = max(case.pin_cycle(h.crossing + (0 if wire else 1)) for h in hits[0] + hits[1])
+    start = max(case.pin_cycle(h.crossing + (0 if drift is None else 1))
+                for h in hits[0] + hits[1])
     order = (0, 3, 1, 2)
     placed = {}
     for s, begin in ((first_superlayer, start),
@@ -412,6 +457,17 @@ def pair_at(case, crossing, position_bin, offset, first_superlayer, delay_crossi
     return placed
 
 
+def single_at(case, crossing, position_bin, superlayer, drift=None, lag=0):
+    """One track with its key in position_bin, through four wires or vertical at drift from
+    the bin centre, with its hits reaching the pins lag crossings after their times."""
+    t0 = crossing * 32 + 12
+    if drift is None:
+        x, slope = wire_track(8 * position_bin + 3, 1)
+        return case.track(superlayer, x, slope, t0, delay=lag, order=(0, 3, 1, 2), gap=1)
+    return case.track(superlayer, bin_centre(position_bin) + drift, 0.0, t0, delay=lag,
+                      order=(0, 2, 1, 3), gap=1)
+
+
 def case_pairs():
     case = Case("pairs", seed=31, config=[(ADDR_COUNTER_CLEAR, 0)])
     case.add_bc0(FIRST_BC0)
@@ -419,36 +475,57 @@ def case_pairs():
     bins = [1, 7, 2, 8, 3, 9, 4, 10]
     step = 0
 
-    # partners in flight, 0 to 6 cycles apart, both orders
-    for offset in range(7):
-        for first in (0, 1):
-            pair_at(case, crossing, bins[step % 8], offset, first)
-            crossing += 12
-            step += 1
+    # partners 0 to 6 cycles apart, both orders: in flight up to 4 cycles, later the first
+    # one has already left the queue
+    for drift in (None, 0.5):
+        for offset in range(7):
+            for first in ((0, 1) if drift is None else (offset % 2,)):
+                tracks = pair_at(case, crossing, bins[step % 8], offset, first, drift=drift)
+                case.expect(f"{offset} cycles apart, drift {drift}",
+                            "inflight" if offset < 5 else "lookup", tracks[0], tracks[1])
+                crossing += 8
+                step += 1
 
     # partners after the first was written into the late hold
-    for delay in (3, 5, 7, 9):
+    for drift in (None, 0.5):
+        for delay in ((3, 6, 10, 13) if drift is None else (3, 7, 10, 13)):
+            for first in (0, 1):
+                tracks = pair_at(case, crossing, bins[step % 8], 0, first,
+                                 delay_crossings=delay, drift=drift)
+                case.expect(f"partner {delay} crossings late, drift {drift}", "lookup",
+                            tracks[0], tracks[1])
+                crossing += 5
+                step += 1
+
+    # partners with a drift of 0.9 half-cell in layers 1 and 3
+    for drift, lag in ((None, 0), (None, 3), (None, 6), (0.5, 0), (0.5, 3)):
         for first in (0, 1):
-            pair_at(case, crossing, bins[step % 8], 0, first, delay_crossings=delay)
-            crossing += 14
+            held = single_at(case, crossing, bins[step % 8], first, drift=drift)
+            partner = single_at(case, crossing, bins[step % 8], 1 - first, drift=0.1, lag=lag)
+            case.expect(f"long-drift partner {lag} crossings late, drift {drift}", "lookup",
+                        held, partner)
+            crossing += 5
             step += 1
 
-    # a partner that comes after the first has expired
-    pair_at(case, crossing, bins[step % 8], 0, 0, delay_crossings=13)
-    crossing += 24
-    step += 1
-
-    # tracks with long drifts: in flight or as two singles
-    for offset in range(7):
-        pair_at(case, crossing, bins[step % 8], offset, offset % 2, wire=False)
-        crossing += 12
+    # partners that come after the first has left the late hold
+    for drift in (None, 0.5):
+        first = step % 2
+        held = single_at(case, crossing, bins[step % 8], first, drift=drift)
+        partner = single_at(case, crossing, bins[step % 8], 1 - first, drift=0.1, lag=12)
+        case.expect(f"expired first, drift {drift}", "release", held)
+        case.expect("partner too old to hold", "old", partner)
+        crossing += 5
         step += 1
 
     case.goals = [
-        ("pairs in flight", lambda c, e: e["pair_inflight"] >= 10),
-        ("pairs by look-up", lambda c, e: e["pair_lookup"] >= 6),
-        ("expired single", lambda c, e: e["single_release"] >= 1),
-        ("too-old singles", lambda c, e: e["single_too_old"] >= 1),
+        ("pairs in flight", lambda c, e: e["pair_inflight"] >= 15),
+        ("look-up pairs with entries written young and old", lambda c, e:
+         e["pair_lookup_written_young"] >= 10 and e["pair_lookup_written_old"] >= 10),
+        ("partners 10 or more crossings after the write", lambda c, e:
+         e["pair_lookup_late_partner"] >= 12),
+        ("expired singles written young and old", lambda c, e:
+         e["release_written_young"] >= 1 and e["release_written_old"] >= 1),
+        ("too-old singles", lambda c, e: e["single_too_old"] >= 2),
     ]
     return case
 
@@ -539,21 +616,37 @@ def case_orbit():
     def traffic(first, last):
         crossing = first
         step = 0
+        recent = []
         while crossing < last:
-            kind = step % 4
-            position_bin = rng.choice([1, 2, 3, 4, 7, 8, 9, 10])
-            if kind == 0:
-                pair_at(case, crossing, position_bin, rng.randint(0, 6), step % 2)
-            elif kind == 1:
-                pair_at(case, crossing, position_bin, 0, step % 2, delay_crossings=6)
-            elif kind == 2:
-                x, slope = wire_track(8 * position_bin + 3, 1)
-                case.track(step % 2, x, slope, crossing * 32 + 20, delay=0, order=(0, 3, 1, 2))
+            kind = step % 7
+            position_bin = rng.choice([b for b in (1, 2, 3, 4, 7, 8, 9, 10) if b not in recent])
+            recent = (recent + [position_bin])[-4:]
+            first_superlayer = step % 2
+            if kind in (0, 1, 4):
+                offset = rng.randint(0, 4) if kind == 0 else 0
+                delay = {0: 0, 1: 6, 4: 5}[kind]
+                tracks = pair_at(case, crossing, position_bin, offset, first_superlayer,
+                                 delay_crossings=delay, drift=0.5 if kind == 4 else None)
+                case.expect(f"pair at crossing {crossing}", "lookup" if delay else "inflight",
+                            tracks[0], tracks[1])
+            elif kind in (2, 5):
+                track = single_at(case, crossing, position_bin, first_superlayer,
+                                  drift=0.5 if kind == 5 else None)
+                case.expect(f"single at crossing {crossing}", "release", track)
+            elif kind == 6:
+                held = single_at(case, crossing, position_bin, first_superlayer)
+                partner = single_at(case, crossing, position_bin, 1 - first_superlayer,
+                                    drift=0.1, lag=4)
+                case.expect(f"long-drift partner at crossing {crossing}", "lookup", held,
+                            partner)
             else:
                 x = rng.uniform(10, 180)
                 for superlayer in (0, 1):
                     case.track(superlayer, x, rng.uniform(-0.3, 0.3),
                                crossing * 32 + rng.randrange(32), delay=rng.randint(1, 3))
+            if kind != 3:
+                for superlayer in (0, 1):
+                    case.quiet(superlayer, 8 * position_bin + 4, crossing, after=36)
             crossing += 5
             step += 1
 
@@ -574,7 +667,10 @@ def case_orbit():
 
     case.goals = [
         ("pairs across the wrap", lambda c, e: e["pair_lookup"] > 0 and e["pair_inflight"] > 0),
-        ("expired singles", lambda c, e: e["single_release"] > 0),
+        ("look-up pairs with entries written young and old", lambda c, e:
+         e["pair_lookup_written_young"] > 0 and e["pair_lookup_written_old"] > 0),
+        ("expired singles written young and old", lambda c, e:
+         e["release_written_young"] > 0 and e["release_written_old"] > 0),
         ("segments at both ends of the orbit", lambda c, e: {
             s.number >= ORBIT - 30 for _, s in c.chip.sent} == {True, False}),
         ("bc0 error", lambda c, e: c.counter("BC0_ERRORS") == 1),
@@ -585,21 +681,37 @@ def case_orbit():
 def case_late():
     case = Case("late", seed=71, config=[(ADDR_FIT, 0x104000)])
     case.add_bc0(FIRST_BC0)
-    rng = case.rng
     crossing = case.crossing_of(FIRST_BC0 + 40)
 
-    # expiry: no partner
-    for position_bin, superlayer in ((2, 0), (9, 1), (4, 1), (7, 0)):
-        x, slope = wire_track(8 * position_bin + 3, 1)
-        case.track(superlayer, x, slope, crossing * 32 + 12, delay=0, order=(0, 3, 1, 2))
-        crossing += 20
+    # expiry: written young and released at the second visit, or written old at the first
+    for position_bin, superlayer, drift in ((2, 0, None), (9, 1, None), (4, 1, 0.5),
+                                            (7, 0, 0.5)):
+        track = single_at(case, crossing, position_bin, superlayer, drift=drift)
+        case.expect(f"single in bin {position_bin}, drift {drift}", "release", track)
+        crossing += 6
 
-    # late-hold overflow: two candidates of one superlayer with one key
-    for position_bin in (3, 8):
-        for tube in (8 * position_bin + 1, 8 * position_bin + 5):
-            x, slope = wire_track(tube, 1)
-            case.track(0, x, slope, crossing * 32 + 12, delay=0, order=(0, 3, 1, 2))
-        crossing += 20
+    # too old to hold at the write
+    for position_bin, superlayer in ((3, 0), (10, 1)):
+        track = single_at(case, crossing, position_bin, superlayer, drift=0.1, lag=12)
+        case.expect(f"long-drift single in bin {position_bin}", "old", track)
+        crossing += 6
+
+    # writes onto a valid entry: two candidates of one superlayer with one key, one group apart
+    for position_bin, geometry in ((3, (wire_track(25, 1), wire_track(29, 1))),
+                                   (8, ((132.5, 0.0), (140.5, 0.0)))):
+        tracks = [case.track(0, x, slope, crossing * 32 + 12, delay=0, order=(0, 2, 1, 3),
+                             gap=1) for x, slope in geometry]
+        case.expect(f"first of one key in bin {position_bin}", "release", tracks[0])
+        case.expect(f"second of one key in bin {position_bin}", "overflow", tracks[1])
+        crossing += 6
+
+    # two due entries in one row, and a look-up on the entry of a crossing 16 earlier
+    for position_bin in (1, 4):
+        track = single_at(case, crossing, position_bin, 1, drift=0.5)
+        case.expect(f"one row, bin {position_bin}", "release", track)
+    track = single_at(case, crossing + 16, 4, 0)
+    case.expect("same address 16 crossings later", "release", track)
+    crossing += 22
 
     # full pending queue: a burst in one superlayer
     for n, tube in enumerate(range(2, 94, 8)):
@@ -634,8 +746,12 @@ def case_late():
         crossing += 25
 
     case.goals = [
-        ("expired singles", lambda c, e: e["single_release"] >= 4),
+        ("expired singles written young and old", lambda c, e:
+         e["release_written_young"] >= 2 and e["release_written_old"] >= 2),
+        ("too old to hold", lambda c, e: e["single_too_old"] >= 2),
         ("late-hold overflow", lambda c, e: e["single_late_overflow"] >= 2),
+        ("release a visit late", lambda c, e: e["release_delayed"] >= 1),
+        ("look-up on another crossing's entry", lambda c, e: e["lookup_index_mismatch"] >= 1),
         ("full queue", lambda c, e: e["single_full_queue"] >= 1),
         ("sorter overflow", lambda c, e: c.counter("SORTER_DROPS") >= 1),
         ("replace flag sent", lambda c, e: e["replace_flag_sent"] >= 1),

@@ -2,8 +2,9 @@ import os
 import sys
 import tempfile
 
-from .tpg_model import (ADDR_BC0_ERRORS, Candidate, Chip, Config, GhostArbiter, fit,
-                        relative_time, search, solve_lane)
+from .tpg_model import (ADDR_BC0_ERRORS, ADDR_LATE_OVERFLOW, ORBIT, Backend, Candidate, Chip,
+                        Config, GhostArbiter, RegisterFile, fit, relative_time, search,
+                        solve_lane)
 from .tracks import track_hits
 
 CHECKS = []
@@ -225,6 +226,73 @@ def triplet_order_and_overflow():
     expect("fourth lane slots", [c[2] for c in chosen[3][1]], [1, 0, 1])
     chosen, overflow = search(1, 10, 0, 0, entries, 6)
     expect("fifth lane cells", [c[0] for c in chosen[4][1]], [20, 21, 22])
+
+
+# LATE HOLD
+
+def held_candidate(t0_crossing, position_bin, group=1):
+    return Candidate(0, group, t0_crossing * 32 + 5, 128 + 1024 * position_bin + 512, 0, 0, 1,
+                     1, origin=(t0_crossing, position_bin, group))
+
+
+def drive_backend(arrivals, cycles, watch=None):
+    """arrivals maps a phase-0 cycle to the four boundary inputs; the counter index is the
+    cycle divided by three. Returns the cycle in which each single entered the sorter and
+    how, by origin, and the old flags of watch (superlayer, address) after each cycle."""
+    backend = Backend(RegisterFile())
+    entered, old_flags, seen = {}, {}, set()
+    for cycle in range(cycles):
+        crossing = cycle // 3
+        bx = (crossing % ORBIT, crossing % 256, cycle % 3, 1)
+        backend.step(cycle, arrivals.get(cycle, [None] * 4), bx, (cycle + 1) % 3, 1)
+        for segment in backend.sorter:
+            if segment is not None and id(segment) not in seen:
+                seen.add(id(segment))
+                entered[segment.first.origin] = (segment.since, segment.how)
+        if watch is not None:
+            old_flags[cycle] = backend.late_old[watch[0]][watch[1]]
+    return backend, entered, old_flags
+
+
+@check
+def late_hold_release_visits():
+    # a candidate entering the boundary register in the phase-0 cycle of crossing k is
+    # compared in cycle 3k + 5, when the index is k + 1
+    cases = {100: 95, 200: 180, 300: 268, 400: 370, 500: 469, 600: 586, 700: 685}
+    arrivals = {3 * k: [held_candidate(t0, 2), None, None, None] for k, t0 in cases.items()}
+    young = (0, (95 % 16) << 4 | 2)
+    _, entered, old_flags = drive_backend(arrivals, 2600, watch=young)
+
+    # written 6 crossings old: old set at the visit of crossing 111, released at 127
+    expect("young entry old before its first visit", old_flags[3 * 111], 0)
+    expect("young entry old after its first visit", old_flags[3 * 111 + 1], 1)
+    expect("young entry released at the second visit", entered[(95, 2, 1)],
+           (3 * 127 + 3, "release"))
+    # written 21 and 31 crossings old: released at the first visit
+    expect("entry written 21 old", entered[(180, 2, 1)], (3 * 212 + 3, "release"))
+    expect("entry written 31 old", entered[(370, 2, 1)], (3 * 402 + 3, "release"))
+    # written 15 and 16 crossings old: both leave when 32 old
+    expect("entry written 15 old", entered[(586, 2, 1)], (3 * 618 + 3, "release"))
+    expect("entry written 16 old", entered[(685, 2, 1)], (3 * 717 + 3, "release"))
+    # 33 and 32 crossings old at the write: released at once from the write slot
+    expect("entry 33 old", entered[(268, 2, 1)], (3 * 300 + 5, "old"))
+    expect("entry 32 old", entered[(469, 2, 1)], (3 * 500 + 5, "old"))
+
+
+@check
+def late_hold_one_release_a_visit():
+    # two due entries of one row: the lower bin leaves first, the other 16 crossings later;
+    # a third candidate with a valid entry's key is released at once and counted
+    arrivals = {300: [held_candidate(80, 5, 1), None, None, None],
+                303: [held_candidate(80, 2, 2), None, None, None],
+                306: [held_candidate(80, 5, 3), None, None, None],
+                330: [None, None, held_candidate(96, 7, 4), None]}
+    backend, entered, _ = drive_backend(arrivals, 1000)
+    expect("lower bin", entered[(80, 2, 2)], (3 * 112 + 3, "release"))
+    expect("higher bin waits a visit", entered[(80, 5, 1)], (3 * 128 + 3, "release"))
+    expect("write onto a valid entry", entered[(80, 5, 3)], (3 * 102 + 5, "overflow"))
+    expect("late overflow count", backend.registers.read(ADDR_LATE_OVERFLOW), 1)
+    expect("SL3 entry in the same row", entered[(96, 7, 4)], (3 * 128 + 3, "release"))
 
 
 # EXCHANGE FILES

@@ -597,8 +597,10 @@ class Backend:
         self.keep_pointer = [0, 0]
         self.queue = [[], []]
         self.lookup = [None, None]
-        self.late_flag = [[0] * 256 for _ in range(2)]
+        self.late_valid = [[0] * 256 for _ in range(2)]
+        self.late_old = [[0] * 256 for _ in range(2)]
         self.late_word = [[None] * 256 for _ in range(2)]
+        self.late_written = [[None] * 256 for _ in range(2)]  # age and index at the write
         self.release = []
         self.sorter = [None] * 8
         self.second = None
@@ -610,7 +612,7 @@ class Backend:
 
     def busy(self):
         return (any(self.boundary) or any(self.stage) or any(self.queue) or any(self.lookup)
-                or any(any(f) for f in self.late_flag) or bool(self.release)
+                or any(any(f) for f in self.late_valid) or bool(self.release)
                 or any(self.sorter) or self.second is not None or self.seg_valid)
 
     def _count(self, name, amount=1):
@@ -687,50 +689,74 @@ class Backend:
             other = 1 - s
             address = part.address
             word = self.late_word[other][address]
-            hit = self.late_flag[other][address] and word is not None and \
+            hit = self.late_valid[other][address] and word is not None and \
                 (word.t0 >> 5) == (part.t0 >> 5)
-            own_flag = self.late_flag[s][address]
-            decisions.append((s, part, hit, address, own_flag))
-        for s, part, hit, address, own_flag in decisions:
+            if self.late_valid[other][address] and not hit:
+                self.events["lookup_index_mismatch"] += 1
+            own_valid = self.late_valid[s][address]
+            decisions.append((s, part, hit, address, own_valid))
+        for s, part, hit, address, own_valid in decisions:
             self.queue[s].pop(0)
+            age = (index - (part.t0 >> 5)) % INDEX_WRAP
             if hit:
                 held = self.late_word[1 - s][address]
-                self.late_flag[1 - s][address] = 0
+                self.late_valid[1 - s][address] = 0
                 entering["lookup"].append(make_pair(part, held, "lookup"))
                 self._count("PAIRS")
                 self.events["pair_lookup"] += 1
-            elif ((index - (part.t0 >> 5)) % INDEX_WRAP) >= 16:
-                entering["write"].append(Segment(part, None, "old"))
-                self.events["single_too_old"] += 1
-            elif own_flag:
+                written_age, written_index = self.late_written[1 - s][address]
+                self.events["pair_lookup_written_old" if written_age >= 16
+                            else "pair_lookup_written_young"] += 1
+                if (index - written_index) % INDEX_WRAP >= 10:
+                    self.events["pair_lookup_late_partner"] += 1
+            elif own_valid:
                 entering["write"].append(Segment(part, None, "overflow"))
                 self._count("LATE_OVERFLOW")
                 self.events["single_late_overflow"] += 1
+                if age >= 32:
+                    self.events["overflow_too_old"] += 1
+            elif age >= 32:
+                entering["write"].append(Segment(part, None, "old"))
+                self.events["single_too_old"] += 1
             else:
+                # set now, since the SRAM write in the next phase 0 comes before any visit
                 self.late_word[s][address] = part
-                self.late_flag[s][address] = 1
-                self.events["late_written"] += 1
+                self.late_valid[s][address] = 1
+                self.late_old[s][address] = int(age >= 16)
+                self.late_written[s][address] = (age, index)
+                self.events["late_written_old" if age >= 16 else "late_written_young"] += 1
 
         # late hold: look-up read, phase 0
         for s in (0, 1):
             if starting[s] is not None:
                 self.lookup[s] = {"part": starting[s], "compare": cycle + 2}
 
-        # late hold: release read, phase 1
+        # late hold: release choice and old flags, phase 1
         if phase == 1:
             row = index & 0xF
             for s in (0, 1):
+                chosen = None
                 for position in range(16):
                     address = row << 4 | position
-                    if self.late_flag[s][address]:
-                        self.late_flag[s][address] = 0
-                        self.release.append((cycle + 2, s, self.late_word[s][address]))
-                        for t in (0, 1):
-                            look = self.lookup[t]
-                            if look is not None and 1 - t == s and \
-                                    look["part"].address == address:
-                                self.events["lookup_release_same_entry"] += 1
-                        break
+                    if not self.late_valid[s][address]:
+                        continue
+                    if chosen is None and self.late_old[s][address]:
+                        chosen = address
+                    else:
+                        self.late_old[s][address] = 1
+                if chosen is None:
+                    continue
+                self.late_valid[s][chosen] = 0
+                part = self.late_word[s][chosen]
+                self.release.append((cycle + 2, s, part))
+                self.events["release_written_old" if self.late_written[s][chosen][0] >= 16
+                            else "release_written_young"] += 1
+                if (index - (part.t0 >> 5)) % INDEX_WRAP != 32:
+                    self.events["release_delayed"] += 1
+                for t in (0, 1):
+                    look = self.lookup[t]
+                    if look is not None and 1 - t == s and look["part"].address == chosen:
+                        self.events["lookup_release_same_entry"] += 1
         still = []
         for due, s, part in self.release:
             if due == cycle:
