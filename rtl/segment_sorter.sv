@@ -1,0 +1,403 @@
+// Segment sorter: eight held segments, the best two sent in the first two cycles of each crossing.
+module segment_sorter (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [1:0]       phase,               // registered copies of the crossing counter
+  input  logic [11:0]      number,
+  input  logic [7:0]       index,
+  input  logic             crossing_start,      // the counter itself is in phase 0
+  input  logic             aligned,
+  input  logic [7:0]       segment_valid,
+  input  logic [7:0][1:0]  segment_kind,
+  input  logic [7:0][47:0] segment_primary,
+  input  logic [7:0][17:0] segment_secondary,
+  input  logic [3:0]       replace_valid,
+  input  logic [3:0][9:0]  replace_id,
+  output logic [3:0]       replace_found,
+  output logic             seg_valid,
+  output logic             seg_first,
+  output logic [63:0]      seg_data,
+  output logic [3:0]       event_drop
+);
+
+  localparam int          ENTRIES   = 8;
+  localparam int          PORTS     = 8;
+  localparam logic [1:0]  KIND_SL3  = 2'd2;
+  localparam logic [1:0]  KIND_PAIR = 2'd3;
+  localparam logic [12:0] ORBIT     = 13'd3564;
+
+  function automatic logic [2:0] count_of(input logic [3:0] bits);
+    return (3'(bits[0]) + 3'(bits[1])) + (3'(bits[2]) + 3'(bits[3]));
+  endfunction
+
+  // ENTERING SEGMENTS
+  logic [11:0] number_wrapped;
+
+  assign number_wrapped = 12'(13'(number) + ORBIT);
+
+  logic [PORTS-1:0][63:0] port_word;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic        pair;
+    logic [47:0] primary;
+    logic [17:0] secondary;
+    logic [7:0]  age;
+    logic        wrap;
+    logic [11:0] crossing;
+
+    assign pair      = (segment_kind[port] == KIND_PAIR);
+    assign primary   = segment_primary[port];
+    assign secondary = segment_secondary[port];
+
+    // crossing number of time zero, with the orbit wrap decided beside the subtraction
+    assign age      = index - primary[47:40];
+    assign wrap     = (number[11:8] == 4'd0) && (age > number[7:0]);
+    assign crossing = wrap ? number_wrapped - 12'(age) : number - 12'(age);
+
+    // Bits 19:10 of a pair keep the SL3 position's low bits until the segment leaves.
+    assign port_word[port] = {segment_kind[port],
+                              primary[9],
+                              segment_kind[port] == KIND_SL3,
+                              primary[8],
+                              primary[7:4],
+                              primary[3:0],
+                              crossing,
+                              primary[39:35],
+                              primary[34:21],
+                              pair ? secondary[17:8] : {primary[20], primary[20:12]},
+                              primary[11:10],
+                              pair ? secondary[7:6] : 2'b00,
+                              pair ? secondary[5:0] : {primary[8], primary[7:4], primary[0]}};
+  end
+
+  // ENTRIES
+  logic [ENTRIES-1:0]       entry_valid;
+  logic [ENTRIES-1:0][63:0] entry_word;
+  logic [ENTRIES-1:0][1:0]  entry_losses;
+
+  // ORDER OF ENTRY
+  // In-flight pairs (ports 0 to 3), look-up pairs (4, 5), full-queue singles (0 to
+  // 3), write-slot singles (4, 5), releases (6, 7). A port's place is the number of
+  // valid ports ahead of it, built from small counts rather than one long sum.
+  logic [3:0]             arrival_pair;
+  logic [3:0]             arrival_single;
+  logic [1:0]             head_pair;
+  logic [1:0]             head_single;
+  logic [2:0]             pairs_in_flight;
+  logic [2:0]             pairs_before_singles;
+  logic [2:0]             late_count;
+  logic [PORTS-1:0][2:0]  port_place;
+
+  for (genvar port = 0; port < 4; port++) begin : g_arrival_bits
+    assign arrival_pair[port]   = segment_valid[port] && (segment_kind[port] == KIND_PAIR);
+    assign arrival_single[port] = segment_valid[port] && (segment_kind[port] != KIND_PAIR);
+  end
+
+  for (genvar head = 0; head < 2; head++) begin : g_head_bits
+    assign head_pair[head]   = segment_valid[4 + head] && (segment_kind[4 + head] == KIND_PAIR);
+    assign head_single[head] = segment_valid[4 + head] && (segment_kind[4 + head] != KIND_PAIR);
+  end
+
+  assign pairs_in_flight      = count_of(arrival_pair);
+  assign pairs_before_singles = pairs_in_flight + 3'(head_pair[0]) + 3'(head_pair[1]);
+  assign late_count           = count_of(segment_valid[3:0]) + 3'(head_pair[0]) + 3'(head_pair[1]);
+
+  for (genvar port = 0; port < 4; port++) begin : g_arrival_place
+    logic [3:0] lower;
+
+    assign lower            = 4'((1 << port) - 1);
+    assign port_place[port] = arrival_pair[port] ? count_of(arrival_pair & lower)
+                                                 : pairs_before_singles + count_of(arrival_single & lower);
+  end
+
+  assign port_place[4] = head_pair[0] ? pairs_in_flight : late_count;
+  assign port_place[5] = head_pair[1] ? pairs_in_flight + 3'(head_pair[0]) : late_count + 3'(head_single[0]);
+  assign port_place[6] = late_count + 3'(head_single[0]) + 3'(head_single[1]);
+  assign port_place[7] = late_count + 3'(head_single[0]) + 3'(head_single[1]) + 3'(segment_valid[6]);
+
+  // FREE ENTRIES
+  // An entry freed in this cycle is taken only from the next cycle on.
+  logic [ENTRIES-1:0]            free;
+  logic [ENTRIES-1:0][3:0]       free_rank;
+  logic [3:0]                    free_count;
+  logic [ENTRIES-1:0][PORTS-1:0] assign_map;
+  logic [ENTRIES-1:0]            written;
+  logic [PORTS-1:0]              full_drop;
+
+  assign free = ~entry_valid;
+
+  always_comb begin
+    free_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_rank[entry] = free_count;
+      free_count       = free_count + 4'(free[entry]);
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_assign
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+      assign assign_map[entry][port] = free[entry] && segment_valid[port]
+                                    && ({1'b0, port_place[port]} == free_rank[entry]);
+    end
+
+    assign written[entry] = |assign_map[entry];
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_full
+    assign full_drop[port] = segment_valid[port] && ({1'b0, port_place[port]} >= free_count);
+  end
+
+  // CHOICE
+  // In each phase-2 cycle: pairs first, then the higher quality sum, the earlier
+  // entry, the lower entry number.
+  logic                            choose;
+  logic [ENTRIES-1:0][3:0]         rating;
+  logic [ENTRIES-1:0][ENTRIES-1:0] entered_before;
+  logic [ENTRIES-1:0][ENTRIES-1:0] beats;
+  logic [ENTRIES-1:0]              first;
+  logic [ENTRIES-1:0]              second;
+  logic [ENTRIES-1:0]              picked;
+  logic [ENTRIES-1:0]              loser;
+  logic [ENTRIES-1:0]              loss_drop;
+
+  assign choose = (phase == 2'd2);
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_rating
+    assign rating[entry] = {entry_word[entry][63:62] == KIND_PAIR,
+                            3'(entry_word[entry][9:8]) + 3'(entry_word[entry][7:6])};
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_beats
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_other
+      if (i == j) begin : g_self
+        assign beats[i][j] = 1'b0;
+      end else begin : g_pair
+        logic earlier;
+
+        assign earlier     = entered_before[i][j] || (!entered_before[j][i] && (i < j));
+        assign beats[i][j] = (rating[i] > rating[j]) || ((rating[i] == rating[j]) && earlier);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_pick
+    logic [3:0] better;
+
+    always_comb begin
+      first[i] = entry_valid[i];
+      better   = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j != i && entry_valid[j]) begin
+          if (!beats[i][j]) begin
+            first[i] = 1'b0;
+          end
+          if (beats[j][i]) begin
+            better = better + 4'd1;
+          end
+        end
+      end
+    end
+
+    assign second[i]    = entry_valid[i] && (better == 4'd1);
+    assign picked[i]    = choose && (first[i] || second[i]);
+    assign loser[i]     = choose && entry_valid[i] && !first[i] && !second[i];
+    assign loss_drop[i] = loser[i] && (entry_losses[i] == 2'd3);
+  end
+
+  // entry order: an entry written now is later than every other, and entries
+  // written in one cycle are equal
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_order
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_other
+      if (i != j) begin : g_pair
+        always_ff @(posedge clk) begin
+          if (written[i] || written[j]) begin
+            entered_before[i][j] <= written[j] && !written[i];
+          end
+        end
+      end else begin : g_self
+        assign entered_before[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // REPLACEMENTS
+  // A segment picked or dropped in this cycle is no longer found.
+  logic [3:0][ENTRIES-1:0] found;
+  logic [ENTRIES-1:0]      removed;
+
+  for (genvar request = 0; request < 4; request++) begin : g_found
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      assign found[request][entry] = replace_valid[request] && entry_valid[entry]
+                                  && !picked[entry] && !loss_drop[entry]
+                                  && (entry_word[entry][60:51] == replace_id[request]);
+    end
+
+    assign replace_found[request] = |found[request];
+  end
+
+  always_comb begin
+    removed = '0;
+    for (int request = 0; request < 4; request++) begin
+      removed = removed | found[request];
+    end
+  end
+
+  // ENTRY UPDATE
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] word_in;
+    logic [63:0] word;
+
+    always_comb begin
+      word_in = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        word_in = word_in | ({64{assign_map[entry][port]}} & port_word[port]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[entry]  <= 1'b0;
+        entry_losses[entry] <= '0;
+      end else begin
+        entry_valid[entry] <= (entry_valid[entry] && !picked[entry] && !loss_drop[entry] && !removed[entry])
+                           || written[entry];
+        if (written[entry]) begin
+          entry_losses[entry] <= '0;
+        end else if (loser[entry]) begin
+          entry_losses[entry] <= entry_losses[entry] + 2'd1;
+        end
+      end
+    end
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (written[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= word_in;
+    end
+
+    assign entry_word[entry] = word;
+  end
+
+  // OUTGOING WORDS
+  logic [ENTRIES-1:0][63:0] leaving_word;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_leaving
+    logic [10:0] distance;
+    logic [9:0]  distance_field;
+
+    assign distance = {1'b0, entry_word[entry][19:10]} - {1'b0, entry_word[entry][29:20]};
+
+    always_comb begin
+      if ($signed(distance) > 11'sd511) begin
+        distance_field = 10'h1FF;
+      end else if ($signed(distance) < -11'sd512) begin
+        distance_field = 10'h200;
+      end else begin
+        distance_field = distance[9:0];
+      end
+    end
+
+    assign leaving_word[entry] = {entry_word[entry][63:20],
+                                  (entry_word[entry][63:62] == KIND_PAIR) ? distance_field : entry_word[entry][19:10],
+                                  entry_word[entry][9:0]};
+  end
+
+  logic [63:0] first_word;
+  logic [63:0] second_word;
+
+  always_comb begin
+    first_word  = '0;
+    second_word = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      first_word  = first_word  | ({64{first[entry]}}  & leaving_word[entry]);
+      second_word = second_word | ({64{second[entry]}} & leaving_word[entry]);
+    end
+  end
+
+  // OUTPUT REGISTER
+  // The first segment leaves with the pick, the second one cycle later; seg_data is
+  // zero in a cycle without a segment.
+  logic        second_valid;
+  logic [63:0] second_held;
+  logic        second_clk;
+  logic        load_first;
+  logic        load_second;
+
+  assign load_first  = choose && |first;
+  assign load_second = !choose && second_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+      seg_valid    <= 1'b0;
+      seg_first    <= 1'b0;
+    end else begin
+      second_valid <= choose && |second;
+      seg_valid    <= load_first || load_second;
+      seg_first    <= aligned && crossing_start;
+    end
+  end
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (choose && |second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_held <= second_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_first) begin
+      seg_data <= first_word;
+    end else if (load_second) begin
+      seg_data <= second_held;
+    end else begin
+      seg_data <= '0;
+    end
+  end
+
+  // DROP EVENTS
+  // Counts beyond four a cycle carry over to the next cycles.
+  logic [ENTRIES-1:0] loss_seen;
+  logic [PORTS-1:0]   full_seen;
+  logic [4:0]         drop_total;
+  logic [3:0]         drop_backlog;
+  logic [4:0]         drop_rest;
+
+  always_comb begin
+    drop_total = 5'(drop_backlog);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      drop_total = drop_total + 5'(loss_seen[entry]);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      drop_total = drop_total + 5'(full_seen[port]);
+    end
+  end
+
+  assign drop_rest = (drop_total > 5'd4) ? drop_total - 5'd4 : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_seen    <= '0;
+      full_seen    <= '0;
+      drop_backlog <= '0;
+      event_drop   <= '0;
+    end else begin
+      loss_seen    <= loss_drop;
+      full_seen    <= full_drop;
+      drop_backlog <= drop_rest[4] ? 4'd15 : drop_rest[3:0];
+      event_drop   <= {drop_total > 5'd3, drop_total > 5'd2, drop_total > 5'd1, drop_total > 5'd0};
+    end
+  end
+
+endmodule
