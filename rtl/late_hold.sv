@@ -1,4 +1,4 @@
-// Late-hold store of one superlayer: single-port SRAM, valid flags and the per-crossing access schedule.
+// Late-hold store of one superlayer: single-port SRAM, valid and old flags and the per-crossing access schedule.
 module late_hold (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +14,7 @@ module late_hold (
   input  logic [7:0]  write_address,
   input  logic [47:0] write_data,
   input  logic        write_commit,     // phase 2
+  input  logic        write_old,        // phase 2, time zero 16 or more crossings old
   output logic        entry_valid,
   output logic        release_valid,    // phase 0
   output logic [47:0] read_word
@@ -22,11 +23,12 @@ module late_hold (
   localparam int ROWS = 16;
   localparam int BINS = 12;
 
-  logic [ROWS-1:0][BINS-1:0] flags;
+  logic [ROWS-1:0][BINS-1:0] valid;
+  logic [ROWS-1:0][BINS-1:0] old;
 
-  function automatic logic flag_at(input logic [ROWS-1:0][BINS-1:0] store_flags, input logic [7:0] address);
+  function automatic logic valid_at(input logic [ROWS-1:0][BINS-1:0] store_valid, input logic [7:0] address);
     logic [15:0] bits;
-    bits = 16'(store_flags[address[7:4]]);
+    bits = 16'(store_valid[address[7:4]]);
     return bits[address[3:0]];
   endfunction
 
@@ -42,17 +44,17 @@ module late_hold (
   assign drive_write   = (phase == 2'd2);
 
   // RELEASE CHOICE
-  logic [BINS-1:0] row_flags;
+  logic [BINS-1:0] row_due;
   logic            row_any;
   logic [3:0]      release_bin;
 
-  assign row_flags = flags[row];
-  assign row_any   = |row_flags;
+  assign row_due = valid[row] & old[row];
+  assign row_any = |row_due;
 
   always_comb begin
     release_bin = '0;
     for (int bin = BINS - 1; bin >= 0; bin--) begin
-      if (row_flags[bin]) begin
+      if (row_due[bin]) begin
         release_bin = 4'(bin);
       end
     end
@@ -65,7 +67,7 @@ module late_hold (
   logic [7:0]  sram_addr;
   logic [47:0] sram_dout;
 
-  assign lookup_read = drive_lookup && lookup_request && flag_at(flags, lookup_address);
+  assign lookup_read = drive_lookup && lookup_request && valid_at(valid, lookup_address);
   assign sram_wen    = drive_write && write_request;
   assign sram_men    = lookup_read || (drive_release && row_any) || sram_wen;
 
@@ -142,12 +144,12 @@ module late_hold (
   end
 
   // A release in the cycle between read and compare clears the flag first.
-  assign lookup_hit = drive_write && lookup_flag && flag_at(flags, lookup_address_held)
+  assign lookup_hit = drive_write && lookup_flag && valid_at(valid, lookup_address_held)
                    && (read_word[47:40] == lookup_crossing_held);
 
   // RELEASE
-  // The chosen entry's flag is cleared in the choice cycle. Its word is captured at
-  // the second edge and enters the sorter in the cycle after that.
+  // The chosen entry's valid flag is cleared in the choice cycle. Its word is
+  // captured at the second edge and enters the sorter in the cycle after that.
   logic release_issued;
   logic release_read;
 
@@ -164,24 +166,30 @@ module late_hold (
   end
 
   // FLAG UPDATE
+  // A visit sets old on every entry of its row. Old is read only together with
+  // valid and is written with it, so an empty entry's old flag never matters and
+  // takes no reset.
   logic take;
   logic commit;
 
   assign take        = drive_write && lookup_take;
   assign commit      = drive_write && write_commit;
-  assign entry_valid = flag_at(flags, write_address);
+  assign entry_valid = valid_at(valid, write_address);
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic            take_row;
+    logic            visit_row;
     logic            release_row;
     logic            commit_row;
     logic [BINS-1:0] clear_bits;
     logic [BINS-1:0] set_bits;
-    logic [BINS-1:0] row_state;
+    logic [BINS-1:0] row_valid;
+    logic [BINS-1:0] row_old;
     logic            row_clk;
 
     assign take_row    = take && (lookup_address_held[7:4] == 4'(r));
-    assign release_row = release_issued && (row == 4'(r));
+    assign visit_row   = drive_release && (row == 4'(r));
+    assign release_row = visit_row && row_any;
     assign commit_row  = commit && (write_address[7:4] == 4'(r));
 
     for (genvar b = 0; b < BINS; b++) begin : g_bin
@@ -192,20 +200,25 @@ module late_hold (
 
     clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (take_row || release_row || commit_row),
+      .enable      (take_row || visit_row || commit_row),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
 
     always_ff @(posedge row_clk or negedge rst_n) begin
       if (!rst_n) begin
-        row_state <= '0;
+        row_valid <= '0;
       end else begin
-        row_state <= (row_state & ~clear_bits) | set_bits;
+        row_valid <= (row_valid & ~clear_bits) | set_bits;
       end
     end
 
-    assign flags[r] = row_state;
+    always_ff @(posedge row_clk) begin
+      row_old <= (row_old & ~set_bits) | ({BINS{write_old}} & set_bits) | {BINS{visit_row}};
+    end
+
+    assign valid[r] = row_valid;
+    assign old[r]   = row_old;
   end
 
 endmodule

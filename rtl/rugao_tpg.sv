@@ -298,6 +298,7 @@ module rugao_tpg (
   logic [1:0][7:0]  write_address;
   logic [1:0][47:0] write_data;
   logic [1:0]       write_commit;
+  logic [1:0]       write_old;
   logic [1:0]       entry_valid;
   logic [1:0]       release_valid;
   logic [1:0][47:0] hold_word;
@@ -318,6 +319,7 @@ module rugao_tpg (
       .write_address   (write_address[sl]),
       .write_data      (write_data[sl]),
       .write_commit    (write_commit[sl]),
+      .write_old       (write_old[sl]),
       .entry_valid     (entry_valid[sl]),
       .release_valid   (release_valid[sl]),
       .read_word       (hold_word[sl])
@@ -354,6 +356,7 @@ module rugao_tpg (
     .write_address        (write_address),
     .write_data           (write_data),
     .write_commit         (write_commit),
+    .write_old            (write_old),
     .entry_valid          (entry_valid),
     .release_valid        (release_valid),
     .hold_word            (hold_word),

@@ -18,6 +18,7 @@ module sl_correlator (
   output logic [1:0][7:0]  write_address,
   output logic [1:0][47:0] write_data,
   output logic [1:0]       write_commit,
+  output logic [1:0]       write_old,
   input  logic [1:0]       entry_valid,
   input  logic [1:0]       release_valid,
   input  logic [1:0][47:0] hold_word,
@@ -618,20 +619,21 @@ module sl_correlator (
     end
 
     assign age                = index - lookup_word[sl][47:40];
-    assign too_old[sl]        = (age >= 8'd16);
+    assign too_old[sl]        = (age >= 8'd32);
     assign at_compare[sl]     = (phase == 2'd2) && lookup_active[sl];
     assign lookup_pair[sl]    = at_compare[sl] && lookup_hit[OTHER] && !lookup_removed[sl];
     assign miss[sl]           = at_compare[sl] && !lookup_hit[OTHER];
     assign lookup_take[OTHER] = lookup_pair[sl];
 
-    // The SRAM write goes ahead for a head removed in this cycle; only its flag is
+    // The SRAM write goes ahead for a head removed in this cycle; only its flags are
     // withheld.
     assign write_address[sl]  = hold_address(lookup_word[sl]);
     assign write_data[sl]     = lookup_word[sl];
     assign write_request[sl]  = miss[sl] && !too_old[sl] && !entry_valid[sl];
     assign write_commit[sl]   = write_request[sl] && !lookup_removed[sl];
+    assign write_old[sl]      = (age >= 8'd16);
     assign write_single[sl]   = miss[sl] && (too_old[sl] || entry_valid[sl]) && !lookup_removed[sl];
-    assign write_overflow[sl] = write_single[sl] && !too_old[sl];
+    assign write_overflow[sl] = miss[sl] && entry_valid[sl] && !lookup_removed[sl];
   end
 
   // QUEUE UPDATE
