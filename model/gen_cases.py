@@ -8,7 +8,7 @@ from collections import Counter
 
 from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
                         ADDR_WIDTH, GLOBAL_COUNTERS, ORBIT, PER_PORT_COUNTERS, Chip,
-                        counter_address, hit_word)
+                        counter_address, hit_word, solve_lane)
 from .tracks import Hit, track_hits
 
 RESET_CYCLES = 40
@@ -270,6 +270,10 @@ class Case:
             f"  replacements at the top: found in a queue {events['replace_found_queue']}, in "
             f"the sorter {events['replace_found_sorter']}, not found "
             f"{events['replace_not_found']}",
+            "  lateralities of emitted candidates: "
+            + ", ".join(f"{k} {events[f'laterality_{k}']}" for k in range(6))
+            + f"; mixed with a guard cell {events['laterality_mixed_guard']}, tied on sigma0 "
+            f"{events['laterality_tie']}",
         ]
         if self.probe_tags:
             latencies = [p[2] for p in self.probes] or [0]
@@ -339,6 +343,34 @@ def wire_track(tube, direction):
     return 2 * tube + 1.5 * direction, float(direction)
 
 
+SEAM_CENTRE = 95.5
+
+
+def off_seam(rng, low, high, margin=10):
+    while True:
+        x = rng.uniform(low, high)
+        if abs(x - SEAM_CENTRE) >= margin:
+            return x
+
+
+def seam_step_track(rng, slope, t0):
+    """Centre position of a three-layer track whose cells step across the seam (tubes 47
+    and 48) and that a mixed laterality solves."""
+    cells = [94, 95, 96] if slope > 0 else [96, 95, 94]
+    found = []
+    for step in range(1201):
+        x = SEAM_CENTRE - 6 + step * 0.01
+        hits = track_hits(0, x, slope, t0, layers=(0, 1, 2))
+        if [2 * h.tube + (h.layer & 1) for h in hits] != cells:
+            continue
+        lane = solve_lane(0, tuple((p, h.time // 4, 0) for p, h in zip(cells, hits)), 0)
+        if lane is not None and lane.laterality >= 2:
+            found.append(x)
+    if not found:
+        raise RuntimeError(f"no seam track of slope {slope} at time {t0}")
+    return rng.choice(found)
+
+
 # CASES
 
 def case_workload():
@@ -368,7 +400,7 @@ def case_workload():
 
     # tracks through both superlayers and along the seams
     for crossing in range(first + 20, last, 9):
-        slope = rng.uniform(-0.7, 0.7)
+        slope = rng.uniform(-1.9, 1.9)
         x = rng.uniform(4, 188) if rng.random() < 0.7 else rng.uniform(93, 99)
         t0 = crossing * 32 + rng.randrange(32)
         if not case.noisy(0, int(x / 2), crossing) or not case.noisy(1, int(x / 2), crossing):
@@ -530,6 +562,11 @@ def case_pairs():
     return case
 
 
+# pairs of SL1 and SL3 slopes, in half-cells per layer
+STEEP_SLOPES = ((0.55, 1.02), (0.62, 1.1), (0.7, 1.2), (0.78, 1.3), (0.86, 1.4), (0.94, 1.5),
+                (1.6, 1.95), (1.7, 1.9), (1.8, 1.98))
+
+
 def case_acceptance():
     fit = 2 | 48 << 8 | 24 << 16
     case = Case("acceptance", seed=51, config=[(ADDR_FIT, fit), (ADDR_WIDTH, 0x3C02)])
@@ -537,11 +574,23 @@ def case_acceptance():
     rng = case.rng
     crossing = case.crossing_of(FIRST_BC0 + 40)
 
-    # angular acceptance, both superlayers
-    for slope in (0.3, 0.4, 0.45, 0.48, 0.5, 0.52, 0.55, 0.7, 0.9):
+    # inclined tracks of layers 0, 1 and 2 across the seam, 33 crossings apart so that no
+    # search sees the hits of the track before
+    steep = []
+    seam_crossing = crossing
+    for n, slopes in enumerate(STEEP_SLOPES):
+        for superlayer, slope in enumerate(slopes):
+            signed = slope if (n + superlayer) % 2 == 0 else -slope
+            t0 = seam_crossing * 32 + rng.randrange(32)
+            x = seam_step_track(rng, signed, t0)
+            steep.append(case.track(superlayer, x, signed, t0, layers=(0, 1, 2), delay=1))
+        seam_crossing += 33
+
+    # angular acceptance, both superlayers, away from the seam
+    for slope in (0.3, 0.4, 0.45, 0.48, 0.5, 0.52, 0.55, 0.7, 0.9, 1.3, 1.7):
         for sign in (1, -1):
             for superlayer in (0, 1):
-                x = rng.uniform(10, 180)
+                x = off_seam(rng, 10, 180)
                 case.track(superlayer, x, sign * slope, crossing * 32 + rng.randrange(32),
                            delay_per_layer=2, delay=1)
             crossing += 8
@@ -550,7 +599,8 @@ def case_acceptance():
     for offset in (0.0, 0.02, 0.1):
         for direction in (1, -1):
             for superlayer in (0, 1):
-                x, slope = wire_track(rng.randrange(4, 90), direction)
+                x, slope = wire_track(rng.choice([t for t in range(4, 90)
+                                                  if abs(t - 47.5) > 6]), direction)
                 case.track(superlayer, x + offset, slope, crossing * 32 + 12, delay=1,
                            order=(0, 3, 1, 2))
             crossing += 8
@@ -558,9 +608,10 @@ def case_acceptance():
     # layers 0, 1 and 2 only
     for slope in (-0.45, -0.3, -0.15, 0.15, 0.3, 0.45):
         for superlayer in (0, 1):
-            case.track(superlayer, rng.uniform(10, 180), slope,
+            case.track(superlayer, off_seam(rng, 10, 180), slope,
                        crossing * 32 + rng.randrange(32), layers=(0, 1, 2), delay_per_layer=2)
         crossing += 8
+    crossing = max(crossing, seam_crossing)
 
     # guard columns on both seams and the chamber edges
     for x, slope in ((95.2, 0.4), (96.8, -0.4), (94.6, 0.45), (97.3, -0.3), (96.0, 0.2),
@@ -603,6 +654,10 @@ def case_acceptance():
         ("guard copies", lambda c, e: sum(c.counter("GUARD_ACCEPTED", p) for p in range(4)) > 0),
         ("hits filtered", lambda c, e: sum(c.counter("HITS_FILTERED", p)
                                            for p in range(4)) >= 8),
+        ("every laterality", lambda c, e: all(e[f"laterality_{k}"] for k in range(6))),
+        ("mixed lateralities on guard cells", lambda c, e: e["laterality_mixed_guard"] >= 10),
+        ("a segment from every track across the seam", lambda c, e: all(
+            c.outcome(track, None) != "lost" for track in steep)),
     ]
     return case
 

@@ -2,9 +2,9 @@ import os
 import sys
 import tempfile
 
-from .tpg_model import (ADDR_BC0_ERRORS, ADDR_LATE_OVERFLOW, ORBIT, Backend, Candidate, Chip,
-                        Config, GhostArbiter, RegisterFile, fit, relative_time, search,
-                        solve_lane)
+from .tpg_model import (ADDR_BC0_ERRORS, ADDR_LATE_OVERFLOW, LATERALITIES, ORBIT, Backend,
+                        Candidate, Chip, Config, GhostArbiter, RegisterFile, fit,
+                        lane_solutions, relative_time, search, solve_lane)
 from .tracks import track_hits
 
 CHECKS = []
@@ -47,8 +47,56 @@ def mean_timer_vertical_track():
 
 @check
 def mean_timer_drift_out_of_range():
-    # a drift beyond one half-cell solves with neither laterality
+    # a drift beyond one half-cell solves with no laterality
     expect("no solution", solve_lane(0, ((20, 0, 0), (21, 200, 0), (20, 0, 0)), ivel=0), None)
+
+
+@check
+def mean_timer_inclined_mixed():
+    # track at 0.75 half-cell per layer through cells 20, 21 and 22, t0 = 40 ticks, right of
+    # wire 20 by 0.125 and left of wires 21 and 22 by 0.125 and 0.375
+    triplet = ((20, 56, 0), (21, 56, 1), (22, 88, 0))
+    expect("valid lateralities", [s[0] for s in lane_solutions(triplet)], [4, 5])
+    lane = solve_lane(0, triplet, ivel=0)
+    expect("laterality", LATERALITIES[lane.laterality], (1, -1, -1))
+    expect("sigma", lane.sigma, 1)
+    expect("t0c", lane.t0c, 160)
+    expect("slope", lane.slope, 384)
+    expect("position", lane.pos, 1360)
+
+
+@check
+def mean_timer_laterality_ties():
+    # drift 0 in layer 0: equal solutions whose sigma0 differs, the earlier one is taken
+    triplet = ((20, 0, 0), (19, 64, 0), (20, 128, 0))
+    expect("valid lateralities", [s[0] for s in lane_solutions(triplet)], [1, 2])
+    lane = solve_lane(0, triplet, ivel=0)
+    expect("laterality left", lane.laterality, 1)
+    expect("sigma left", lane.sigma, -1)
+    expect("slope left", lane.slope, -256)
+    expect("position left", lane.pos, 1232)
+    lane = solve_lane(0, ((20, 0, 0), (21, 64, 0), (20, 128, 0)), ivel=0)
+    expect("laterality right", lane.laterality, 0)
+    expect("sigma right", lane.sigma, 1)
+
+    # through three wires: all six solve alike
+    lane = solve_lane(1, ((21, 30, 0), (20, 30, 0), (19, 30, 0)), ivel=0)
+    expect("through the wires", (lane.laterality, lane.sigma, lane.t0c, lane.slope),
+           (0, 1, 120, -512))
+
+
+@check
+def mean_timer_mixed_only():
+    # type B at -1.5 half-cells per layer through cells 23, 22 and 21, t0 = 40 ticks; no
+    # alternating laterality fits, and the mirror track at -0.5 has the smaller slope
+    triplet = ((23, 72, 0), (22, 72, 0), (21, 136, 0))
+    expect("valid lateralities", [s[0] for s in lane_solutions(triplet)], [4, 5])
+    lane = solve_lane(1, triplet, ivel=3)
+    expect("laterality", LATERALITIES[lane.laterality], (-1, 1, 1))
+    expect("sigma", lane.sigma, -1)
+    expect("t0c", lane.t0c, 160 - 6)
+    expect("slope", lane.slope, -256)
+    expect("position", lane.pos, 1440)
 
 
 @check

@@ -189,51 +189,67 @@ def search(hit_layer, hit_column, hit_time, hit_slot, entries, lanes):
 
 # SOLVER LANE
 
-class LaneResult:
-    __slots__ = ("typ", "t0c", "pos", "slope", "sigma", "cells")
+# (sigma0, sigma1, sigma2) in solving order, which also breaks ties
+LATERALITIES = ((1, -1, 1), (-1, 1, -1), (1, 1, -1), (-1, -1, 1), (-1, 1, 1), (1, -1, -1))
 
-    def __init__(self, typ, t0c, pos, slope, sigma, cells):
+
+class LaneResult:
+    __slots__ = ("typ", "t0c", "pos", "slope", "sigma", "cells", "laterality", "tied")
+
+    def __init__(self, typ, t0c, pos, slope, sigma, cells, laterality=0, tied=False):
         self.typ = typ
         self.t0c = t0c
         self.pos = pos
         self.slope = slope
         self.sigma = sigma
         self.cells = cells
+        self.laterality = laterality
+        self.tied = tied
+
+
+def lane_solutions(triplet):
+    """Valid lateralities in the solving order, as (index, t0q, positions)."""
+    positions = [cell[0] for cell in triplet]
+    times = [cell[1] for cell in triplet]
+    w = positions[0] - 2 * positions[1] + positions[2]
+    solutions = []
+    for index, signs in enumerate(LATERALITIES):
+        sigma0, sigma1, sigma2 = signs
+        l = sigma0 - 2 * sigma1 + sigma2
+        numerator = 512 * w + 4 * (sigma0 * times[0] - 2 * sigma1 * times[1] + sigma2 * times[2])
+        if numerator % l:
+            raise ArithmeticError(f"time zero of laterality {signs} is not exact")
+        t0q = numerator // l
+        drifts = [4 * t - t0q for t in times]
+        if all(0 <= d <= 512 for d in drifts):
+            x = [512 * p + sign * d for p, sign, d in zip(positions, signs, drifts)]
+            solutions.append((index, t0q, x))
+    return solutions
 
 
 def solve_lane(typ, triplet, ivel):
-    (p0, t0, s0), (p1, t1, s1), (p2, t2, s2) = triplet
-    positions, times = (p0, p1, p2), (t0, t1, t2)
-    w = p0 - 2 * p1 + p2
-    s = t0 + 2 * t1 + t2
-    solutions = []
-    for sigma in (1, -1):
-        t0q = s + 128 * w * sigma
-        drifts = [4 * t - t0q for t in times]
-        if all(0 <= d <= 512 for d in drifts):
-            signs = (sigma, -sigma, sigma)
-            x = [512 * p + sg * d for p, sg, d in zip(positions, signs, drifts)]
-            solutions.append((sigma, t0q, x))
+    solutions = lane_solutions(triplet)
     if not solutions:
         return None
-    if len(solutions) == 2 and abs(solutions[1][2][2] - solutions[1][2][0]) < abs(
-            solutions[0][2][2] - solutions[0][2][0]):
-        sigma, t0q, x = solutions[1]
-    else:
-        sigma, t0q, x = solutions[0]
+    index, t0q, x = min(solutions, key=lambda s: abs(s[2][2] - s[2][0]))
     m = x[2] - x[0]
+    # a tie whose lateralities differ in sigma0, the only field that the order can change
+    tied = any(abs(other[2][2] - other[2][0]) == abs(m)
+               and LATERALITIES[other[0]][0] != LATERALITIES[index][0] for other in solutions)
     t0c = t0q - (1 + typ) * ivel
     pos = (4 * x[1] + m) >> 5 if typ == 0 else (4 * x[1] - m) >> 5
-    return LaneResult(typ, t0c, pos, m >> 1, sigma, ((p0, s0), (p1, s1), (p2, s2)))
+    cells = tuple((cell[0], cell[2]) for cell in triplet)
+    return LaneResult(typ, t0c, pos, m >> 1, LATERALITIES[index][0], cells, index, tied)
 
 
 # BETA FITTER
 
 class Candidate:
     __slots__ = ("quality", "replace", "group", "serial", "t0", "pos", "slope", "beta",
-                 "layer", "laterality", "origin")
+                 "layer", "laterality", "origin", "lane")
 
-    def __init__(self, quality, group, t0, pos, slope, beta, layer, laterality, origin=None):
+    def __init__(self, quality, group, t0, pos, slope, beta, layer, laterality, origin=None,
+                 lane=None):
         self.quality = quality
         self.replace = 0
         self.group = group
@@ -245,10 +261,11 @@ class Candidate:
         self.layer = layer
         self.laterality = laterality
         self.origin = origin
+        self.lane = lane  # the lane result that gave the time zero, for the case summary
 
     def copy(self):
         other = Candidate(self.quality, self.group, self.t0, self.pos, self.slope, self.beta,
-                          self.layer, self.laterality, self.origin)
+                          self.layer, self.laterality, self.origin, self.lane)
         other.replace, other.serial = self.replace, self.serial
         return other
 
@@ -280,17 +297,17 @@ def fit(results, epoch_index, hit_layer, config, origin=None):
         beta = saturate((delta * config.beta_scale) >> 4, 11)
         pos = (a.pos + b.pos) >> 1
         slope = (a.slope + b.slope) >> 1
-        quality, laterality = 2, a.sigma
+        quality, laterality, lane = 2, a.sigma, a
     else:
         first = next((r for r in results if r is not None), None)
         if first is None:
             return None
         t0, pos, slope, beta = first.t0c, first.pos, first.slope, 0
-        quality, laterality = first.typ, first.sigma
+        quality, laterality, lane = first.typ, first.sigma, first
     group = max(0, min(GROUPS - 1, pos >> 9))
     t0abs = (32 * epoch_index + t0) % TIME_WRAP
     return Candidate(quality, group, t0abs, pos, slope, beta, hit_layer,
-                     1 if laterality > 0 else 0, origin)
+                     1 if laterality > 0 else 0, origin, lane)
 
 
 # GHOST ARBITER
@@ -353,6 +370,7 @@ class GhostArbiter:
             output = entry.candidate.copy()
             output.serial, output.replace = entry.serial, entry.replace
             entry.state, entry.life = SENT, LIFE_CYCLES
+            self._count_laterality(output.lane)
 
         # table write
         suppressed = 0
@@ -376,6 +394,18 @@ class GhostArbiter:
                 suppressed = 1
         self.output = output
         return suppressed, int(output is not None)
+
+    def _count_laterality(self, lane):
+        if lane is None:
+            return
+        self.events[f"laterality_{lane.laterality}"] += 1
+        layers = TYPE_LAYERS[lane.typ]
+        guard = any(cell_column(layer, position) in (0, COLUMNS - 1)
+                    for layer, (position, _) in zip(layers, lane.cells))
+        if guard and lane.laterality >= 2:
+            self.events["laterality_mixed_guard"] += 1
+        if lane.tied:
+            self.events["laterality_tie"] += 1
 
 
 # PARTITION
