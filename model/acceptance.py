@@ -8,7 +8,7 @@ SLOPES = (0.0, 0.25, 0.5, 0.75, 0.9, 1.1, 1.25, 1.5, 1.75, 1.9, 1.98)
 T0 = 64 * 32  # quarter ticks, crossing 64
 
 
-def reconstruct(slope, x, phase, layers, lanes=6):
+def reconstruct(slope, x, phase, layers, lanes=3):
     """Time zero of the candidate that the last hit of the track gives, in quarter ticks
     from T0, or None."""
     hits = track_hits(0, x, slope, T0 + phase, layers=layers)

@@ -35,6 +35,7 @@ class Case:
         self.hit_cycles = {}
         self.probe_tags = {}  # last hit of each probe track, with its kind
         self.quiet_zones = []
+        self.window = None  # sustained load, every port every cycle
         self.next_tag = 1
         self.goals = []
         self.outcomes = []
@@ -373,11 +374,29 @@ def seam_step_track(rng, slope, t0):
 
 # CASES
 
+WORKLOAD_WIDTHS = (1, 62)
+
+
+def window_loaded(case, events):
+    start, end = case.window
+    return all(cycle in case.ports[port] for port in range(4) for cycle in range(start, end))
+
+
+def no_hit_rejected(case, events):
+    return all(case.total(name) == 0 for name in ("HITS_FILTERED", "HITS_BLOCKED"))
+
+
+def every_hit_accepted(case, events):
+    return all(case.counter("HITS_ACCEPTED", port) == len(case.ports[port]) for port in range(4))
+
+
 def case_workload():
-    case = Case("workload", seed=19, config=[(ADDR_WIDTH, 0x3E01), (ADDR_COUNTER_CLEAR, 0)])
+    width = WORKLOAD_WIDTHS[1] << 8 | WORKLOAD_WIDTHS[0]
+    case = Case("workload", seed=39, config=[(ADDR_WIDTH, width), (ADDR_COUNTER_CLEAR, 0)])
     case.add_bc0(FIRST_BC0)
     rng = case.rng
     start, end = FIRST_BC0 + 30, FIRST_BC0 + 30 + 3300
+    case.window = (start, end)
     first, last = case.crossing_of(start) + 2, case.crossing_of(end) - 16
 
     # probes: SL1 track first, SL3 track a few crossings later, through the wires or with
@@ -409,10 +428,12 @@ def case_workload():
             case.track(superlayer, x + superlayer * rng.uniform(-1, 1), slope, t0,
                        delay=rng.randint(1, 3))
 
-    case.noise(start, end, fraction=1.0, ages=(0, 5), widths=(0, 63))
+    # noise within the pulse-width window, so that hits_per_cycle is exactly 1
+    case.noise(start, end, fraction=1.0, ages=(0, 5), widths=WORKLOAD_WIDTHS)
     case.goals = [
-        ("every port loaded every cycle",
-         lambda c, e: all(c.counter("HITS_OFFERED", p) >= 3000 for p in range(4))),
+        ("a hit on every port in every cycle of the window", window_loaded),
+        ("no hit filtered or blocked", no_hit_rejected),
+        ("every offered hit accepted", every_hit_accepted),
         ("pairs formed", lambda c, e: e["pair_lookup"] > 0 and e["pair_inflight"] > 0),
         ("seam duplicates", lambda c, e: c.counter("SEAM_DUPLICATES") > 0),
         ("probes of both kinds", lambda c, e: len(c.probes) >= 20 and {
@@ -867,18 +888,59 @@ def case_fabric_reset():
     return case
 
 
+RESET_PULSES = 12  # two for each hclk cycle of a read, alone and with hresetn
+PULSE_SPACING = 250
+PULSE_PERIOD = 340
+
+
+def reset_pulses(case):
+    """(fall, release) of every rst_n pulse after the initial reset."""
+    pulses = []
+    for cycle in sorted(case.reset_low):
+        if cycle < RESET_CYCLES:
+            continue
+        if pulses and pulses[-1][1] == cycle:
+            pulses[-1][1] = cycle + 1
+        else:
+            pulses.append([cycle, cycle + 1])
+    return [tuple(p) for p in pulses]
+
+
+def pulses_spaced(case, events):
+    releases = [RESET_CYCLES] + [release for _, release in reset_pulses(case)]
+    return all(fall - release >= PULSE_SPACING
+               for (fall, _), release in zip(reset_pulses(case), releases))
+
+
+def traffic_after_every_pulse(case, events):
+    pulses = reset_pulses(case)
+    ends = [fall for fall, _ in pulses[1:]] + [case.length]
+    for (_, release), end in zip(pulses, ends):
+        bc0 = [c for c in case.bc0 if release <= c < end]
+        if not bc0 or not any(min(bc0) < c < end for c, _ in case.chip.sent):
+            return False
+    return True
+
+
 def case_both_resets():
     case = Case("both_resets", seed=101, config=[(ADDR_CONTROL, 1)])
     case.add_bc0(FIRST_BC0)
     start = FIRST_BC0 + 30
-    for pulse in (1000, 1700, 2400):
+    for n in range(RESET_PULSES):
+        pulse = 1000 + n * PULSE_PERIOD
         light_traffic(case, start, pulse, noise=0.1)
         release = case.reset_pulse(pulse)
         case.add_bc0(release + 110)
         start = release + 140
     light_traffic(case, start, start + 700, noise=0.1)
     case.goals = [
+        ("rst_n pulses", lambda c, e: len(reset_pulses(c)) >= RESET_PULSES),
+        ("pulses of the shortest length", lambda c, e: all(
+            release - fall == MIN_RESET for fall, release in reset_pulses(c))),
+        ("pulses spaced from the previous release", pulses_spaced),
+        ("hit_bc0 and segments after every pulse", traffic_after_every_pulse),
         ("segments after the last reset", lambda c, e: c.counter("SEGMENTS_SENT") > 5),
+        ("stream length", lambda c, e: c.length < 6000),
     ]
     return case
 
@@ -899,7 +961,7 @@ CASES = {
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test cases from the model.")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     options = parser.parse_args(argv)
     failures = 0

@@ -343,6 +343,51 @@ def late_hold_one_release_a_visit():
     expect("SL3 entry in the same row", entered[(96, 7, 4)], (3 * 128 + 3, "release"))
 
 
+# CASE TARGETS
+
+@check
+def sustained_load_targets():
+    from .gen_cases import FIRST_BC0, Case, every_hit_accepted, no_hit_rejected, window_loaded
+
+    def targets(widths=(1, 62), gap=None, early=False):
+        case = Case("load", seed=2, config=[(0x008, 0x3E01)])
+        case.add_bc0(FIRST_BC0)
+        case.window = (FIRST_BC0 + 30, FIRST_BC0 + 90)
+        case.noise(*case.window, widths=widths)
+        if gap is not None:
+            del case.ports[gap][FIRST_BC0 + 50]
+        if early:
+            case.noise(FIRST_BC0 + 1, FIRST_BC0 + 2, ports=(0,), ages=(0, 0))
+        case.run(3, drain=800)
+        return [target(case, None) for target in (window_loaded, no_hit_rejected,
+                                                   every_hit_accepted)]
+
+    expect("full window", targets(), [True, True, True])
+    expect("one cycle missed on port 2", targets(gap=2), [False, True, True])
+    expect("pulse width above the window", targets(widths=(63, 63)), [True, False, False])
+    expect("pulse width below the window", targets(widths=(0, 0)), [True, False, False])
+    expect("hit before alignment", targets(early=True), [True, False, False])
+
+
+@check
+def reset_pulse_targets():
+    from types import SimpleNamespace
+    from .gen_cases import Case, pulses_spaced, reset_pulses, traffic_after_every_pulse
+    case = Case("pulses", seed=3)
+    case.reset_pulse(700)
+    case.reset_pulse(990, length=36)
+    case.bc0 = {400, 850, 1100}
+    case.length = 1500
+    case.chip = SimpleNamespace(sent=[(900, None), (1200, None)])
+    expect("pulses", reset_pulses(case), [(700, 737), (990, 1026)])
+    expect("spacing", pulses_spaced(case, None), True)
+    expect("traffic", traffic_after_every_pulse(case, None), True)
+    case.chip.sent = [(900, None), (1050, None)]
+    expect("no segment after the second pulse", traffic_after_every_pulse(case, None), False)
+    case.reset_pulse(1200)
+    expect("pulse 174 cycles after a release", pulses_spaced(case, None), False)
+
+
 # EXCHANGE FILES
 
 @check
@@ -351,7 +396,7 @@ def exchange_format():
     case = Case("format", seed=1, config=[(0x008, 0x3E01)])
     case.add_bc0(FIRST_BC0)
     hits = case.track(1, 120.5, 0.0, 20 * 32 + 16, delay=1)
-    case.run(4, drain=800)
+    case.run(3, drain=800)
     with tempfile.TemporaryDirectory() as folder:
         case.write(folder)
         lines = {name: open(os.path.join(folder, name + ".hex")).read().split()

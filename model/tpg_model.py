@@ -894,7 +894,7 @@ class Backend:
 # CHIP
 
 class Chip:
-    def __init__(self, lanes=4, config_writes=()):
+    def __init__(self, lanes=3, config_writes=()):
         self.lanes = lanes
         self.config_writes = list(config_writes)
         self.configured = False
