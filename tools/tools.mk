@@ -1,0 +1,43 @@
+# SYNTHESIS
+# $(call synthesize,top,rtl files,sdc,out folder,kept modules,black boxes,their libraries,their lefs)
+synthesize = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) \
+	SYNTH_SDC_DIR=$(SIGNOFF_HOME) SYNTH_OUT=$(4) SYNTH_KEEP="$(5)" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_BLACKBOX="$(6)" SYNTH_BLOCK_LIBS="$(7)" SYNTH_BLOCK_LEFS="$(8)" \
+	gatesyn --run-record $(4)/run.json tools/synth.tcl > $(4)/synth.log 2>&1
+
+# LAYOUT
+# $(call layout,script,log); the environment of the stage comes from the caller.
+layout = laypnr -no_splash -exit -threads $(FLOW_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	|| { tail -n 30 $(2); false; }
+
+FLOW_HOOKS := tools/hooks
+
+# EQUIVALENCE
+# $(call prove,folder); the job file equiv.yaml and its inputs lie in the folder.
+prove = { ( cd $(1) && eqcheck --config equiv.yaml > equiv.log 2>&1 ) || { tail -n 30 $(1)/equiv.log; false; }; }
+
+# Reference model of the RTL for the proof, without the scan outputs that stitching adds.
+# $(call reference,top,rtl files,out file,macros)
+reference = { gatesyn ref --top $(1) --lib $(KIT_CELL_LIB_SLOW) $(foreach m,$(4),--lib $(KIT_LIB_$(m)_SLOW)) \
+	--remove-port scan_out -o $(3) --findings $(3).findings $(2) > $(3).log 2>&1 || { tail -n 30 $(3).log; false; }; }
+
+# Job of the proof: mission mode (scan shift and the reset bypass off), the macros compared
+# at their pins.
+# $(call equiv_job,top,file,clocks,resets,macro libraries)
+equiv_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/reference.v', 'in/reference.v.boxes']" \
+	"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	"verilog_design1_top: '$(1)'" \
+	"verilog_design2_top: '$(1)'" \
+	"liberty_files:" $(foreach lib,$(KIT_CELL_LIB_SLOW) $(5),"  - '$(lib)'") \
+	"mode: replace" \
+	"reset: {$(4)}" \
+	"reset_cycles: 4" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: [$(3)]" \
+	"constants: {scan_en: 0, scan_mode: 0}" \
+	"hints: ['in/stages']" \
+	"budget_wall_s: 1800" \
+	"threads: $(FLOW_THREADS)" > $(2)
