@@ -1,0 +1,27 @@
+BUILD ?= build
+SIGNOFF ?= signoff
+
+.PHONY: all ci lint sim cases cases-check signoff-ci signoff-early signoff help
+
+help:
+	@echo "make ci           the landing checks (README, Tests)"
+	@echo "make sim          every testbench run in the simulator, on the RTL"
+	@echo "make cases        regenerate the testbench cases from the reference model"
+	@echo "make part-place   partition flow through placement; part-check, part-equiv"
+	@echo "make signoff      rebuild every level and run the whole sign-off"
+
+include flow/flow.mk
+include model/cases.mk
+
+# SIGN-OFF GROUPS RUN AT EVERY LANDING
+# Mutants are drawn over the whole RTL, the partitions' included, so one run at the top serves both levels.
+signoff-ci:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/tpg_partition.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci_tpg_partition
+	$(SIGNOFF) run signoff/rugao_tpg.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci_rugao_tpg
+
+signoff-early: part-place top-synth
+	$(SIGNOFF) run signoff/tpg_partition.toml --early $(BUILD)/tpg_partition/place.def
+	$(SIGNOFF) run signoff/rugao_tpg.toml --early $(BUILD)/rugao_tpg/synth/netlist.v
+
+ci: cases-check signoff-ci part-ci signoff-early

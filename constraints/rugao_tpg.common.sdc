@@ -1,0 +1,121 @@
+# MODES
+# clk and hclk come from unrelated sources; in shift mode the tester runs both at 40 ns. Port
+# budgets are those of the interface in mission mode; for shifting every port gets half the
+# period.
+switch $sdc_mode {
+    func - flow {
+        set core_period 8.316
+        set fabric_period 24.95
+        set hit_budget 3.3
+        set segment_budget 4.2
+        set bus_budget 11.0
+    }
+    shift {
+        set core_period 40.0
+        set fabric_period 40.0
+        set hit_budget 20.0
+        set segment_budget 20.0
+        set bus_budget 20.0
+    }
+}
+
+# CLOCKS
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# scan_mode selects the reset bypass and is static within a mode.
+set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_mode]
+if {$sdc_mode ne "flow"} {
+    # scan_en is held low in mission mode and high for shifting. The layout flow leaves it
+    # free, so that the shift paths into the scan flops get hold repair too.
+    set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
+}
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports seg_*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# HIT AND SEGMENT PORTS
+set_input_delay {*}$core -max $hit_budget [get_ports hit*]
+set_input_delay {*}$core -min 0.0 [get_ports hit*]
+set_output_delay {*}$core -max $segment_budget [get_ports seg_*]
+set_output_delay {*}$core -min 0.0 [get_ports seg_*]
+
+# AHB PORTS
+# hresetn is used directly by the slave, so its release is timed like the bus inputs.
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_input_delay {*}$fabric -max $bus_budget $fabric_inputs
+set_input_delay {*}$fabric -min 0.0 $fabric_inputs
+set_output_delay {*}$fabric -max $bus_budget [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+
+# SCAN PORTS
+# The last chain holds the AHB slave's flops, so its ports are timed on hclk.
+set scan_budget [expr {$core_period / 2}]
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_input_delay {*}$fabric -max $scan_budget [get_ports scan_in[7]]
+set_input_delay {*}$fabric -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$fabric -max $scan_budget [get_ports scan_out[7]]
+set_output_delay {*}$fabric -min 0.0 [get_ports scan_out[7]]
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$fabric -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
+    # The layout flow leaves scan_en free. It reaches flops of both clocks, so it is timed
+    # against each clock on its own and never from one clock to the other.
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    # The same for the other direction.
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+
+# CORE RESET
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+# rst_n is asynchronous and is released through the reset synchronizers of the top and of
+# each partition, or drives the resets directly in scan mode. Its wire is bounded to one core
+# period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# The release is synchronized, so the raw reset has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK-DOMAIN CROSSINGS
+# Each crossing is bounded to one core period, so that a synchronizer keeps its settling time
+# and a held word arrives well before its qualifier. Hold has no meaning across unrelated
+# clocks, so each crossing also drops its hold check.
+set request_sync [get_pins u_register_file.u_req_sync.stage1*/D]
+set held_words [get_cells u_ahb_slave.held_*]
+set core_sync [get_pins u_ahb_slave.u_core_sync.stage1*/D]
+set read_words [get_pins u_ahb_slave.ahb_hrdata*/D]
+# The request enters the core through its two-stage synchronizer.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+# No hold check on the request synchronizer's first stage.
+set_false_path -hold -from [get_clocks hclk] -to $request_sync
+# The held address, direction and write data are stable while req is high.
+set_max_delay $core_period -ignore_clock_latency -from $held_words -to [get_clocks clk]
+# No hold check from the held words into the core.
+set_false_path -hold -from $held_words -to [get_clocks clk]
+# ack and core-ready enter the fabric domain through a two-stage synchronizer.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $core_sync
+# No hold check on that synchronizer's first stage.
+set_false_path -hold -from [get_clocks clk] -to $core_sync
+# The read data are stable while ack is high.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $read_words
+# No hold check from the core's read data into the bus registers.
+set_false_path -hold -from [get_clocks clk] -to $read_words

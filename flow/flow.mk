@@ -1,0 +1,159 @@
+FLOW_THREADS ?= 8
+BUILD ?= build
+PLATFORM_DIR := $(BUILD)/platform
+SIGNOFF_HOME ?= /opt/signoff
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+FLOW_RULES := flow/flow.mk tools/tools.mk
+PLATFORM_FILES := $(PLATFORM_DIR)/platform.tcl $(PLATFORM_DIR)/rc.tcl $(PLATFORM_DIR)/tracks.tcl
+HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs changes.
+# $(call when_changed,name,stamp,inputs,command)
+define when_changed
+	@mkdir -p $(dir $(2))
+	@sum=$$(cat $(sort $(3)) | sha256sum | cut -c1-64); \
+	if [ -f $(2) ] && [ "$$(cat $(2))" = "$$sum" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		echo "$(1): running"; rm -f $(2); \
+		( $(4) ) && echo "$$sum" > $(2); \
+	fi
+endef
+
+# Environment of a layout stage; hardened blocks come with a LEF and one Liberty file a corner.
+# $(call stage_env,block,sdc,netlist,blocks)
+stage_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(2) FLOW_NETLIST=$(3) \
+	FLOW_EXTRA_LEFS="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b).lef)" \
+	FLOW_EXTRA_LIBS_SLOW="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_slow.lib)" \
+	FLOW_EXTRA_LIBS_TYP="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_typ.lib)" \
+	FLOW_EXTRA_LIBS_FAST="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_fast.lib)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
+
+# TECHNOLOGY
+.PHONY: platform
+platform:
+	$(call when_changed,platform,$(PLATFORM_DIR)/.stamp,flow/setup/platform.py,\
+		python3 flow/setup/platform.py --out $(PLATFORM_DIR))
+
+$(PLATFORM_DIR)/platform.mk: flow/setup/platform.py
+	python3 flow/setup/platform.py --out $(PLATFORM_DIR)
+
+include $(PLATFORM_DIR)/platform.mk
+
+# PARTITION
+PART := tpg_partition
+PART_DIR := $(BUILD)/$(PART)
+PART_RTL = $(call design_files,$(PART))
+PART_SDC := constraints/$(PART).func.sdc
+PART_FLOW_SDC := constraints/$(PART).flow.sdc
+PART_SDC_FILES := $(wildcard constraints/$(PART).*.sdc)
+PART_BLOCK_FILES := $(wildcard flow/$(PART)/*.tcl)
+PART_UNITS := hit_input hit_store triplet_search solver_lane beta_fitter ghost_arbiter
+PART_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
+PART_ENV = $(call stage_env,$(PART),$(PART_FLOW_SDC),$(PART_DIR)/synth/netlist.v)
+
+.PHONY: part-synth part-units part-floorplan part-place part-views part-picture part-check part-equiv part-ci
+
+# The RTL is copied beside the netlist, so that the proof compares the netlist with the text
+# that it was built from.
+PART_SNAPSHOT = $(addprefix $(PART_DIR)/synth/rtl/,$(notdir $(PART_RTL)))
+part-synth: platform
+	$(call when_changed,part-synth,$(PART_DIR)/synth.stamp,\
+		$(PART_RTL) $(PART_SDC_FILES) tools/synth.tcl $(FLOW_RULES) $(PLATFORM_FILES),\
+		rm -rf $(PART_DIR)/synth && mkdir -p $(PART_DIR)/synth/rtl && cp $(PART_RTL) $(PART_DIR)/synth/rtl/ && \
+		$(call synthesize,$(PART),$(PART_SNAPSHOT),$(PART_SDC),$(PART_DIR)/synth,))
+
+# Unit sizes come from a second build that keeps the units apart; the flow uses the flat one.
+part-units: platform
+	$(call when_changed,part-units,$(PART_DIR)/units/.stamp,\
+		$(PART_RTL) $(PART_SDC_FILES) tools/synth.tcl $(FLOW_RULES) $(PLATFORM_FILES),\
+		mkdir -p $(PART_DIR)/units && \
+		$(call synthesize,$(PART),$(PART_RTL),$(PART_SDC),$(PART_DIR)/units,$(PART_UNITS)))
+
+part-floorplan: part-synth
+	$(call when_changed,part-floorplan,$(PART_DIR)/floorplan.stamp,\
+		$(PART_DIR)/synth/netlist.v flow/stages/floorplan.tcl $(FLOW_LIBRARY) $(PART_BLOCK_FILES) \
+		$(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(PART_ENV) $(call layout,flow/stages/floorplan.tcl,$(PART_DIR)/floorplan.log))
+
+part-place: part-floorplan
+	$(call when_changed,part-place,$(PART_DIR)/place.stamp,\
+		$(PART_DIR)/floorplan.odb flow/stages/place.tcl $(FLOW_LIBRARY) $(PART_BLOCK_FILES) \
+		$(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(PART_ENV) $(call layout,flow/stages/place.tcl,$(PART_DIR)/place.log))
+
+# Timing views and abstract for the top, one corner a session.
+part-views: part-place
+	$(call when_changed,part-views,$(PART_DIR)/views.stamp,\
+		$(PART_DIR)/place.odb flow/stages/abstract.tcl $(FLOW_LIBRARY) $(PART_SDC_FILES) $(FLOW_RULES),\
+		$(foreach corner,slow typ fast,$(PART_ENV) FLOW_STAGE=place FLOW_CORNER=$(corner) \
+			FLOW_VIEW_SDC=constraints/$(PART).abstract.sdc \
+			$(call layout,flow/stages/abstract.tcl,$(PART_DIR)/views_$(corner).log) &&) true)
+
+part-picture: part-place
+	$(call when_changed,part-picture,$(PART_DIR)/picture.stamp,\
+		$(PART_DIR)/place.def flow/picture.tcl $(FLOW_RULES),\
+		$(PART_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1)
+
+part-check: part-place
+	$(PART_ENV) FLOW_STAGE=place $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+PART_EQUIV = $(shell mkdir -p $(PART_DIR) && cd $(PART_DIR) && pwd -P)/equiv
+part-equiv: part-place
+	$(call when_changed,part-equiv,$(PART_DIR)/equiv.stamp,\
+		$(PART_DIR)/place_equiv.v $(PART_SNAPSHOT) $(FLOW_RULES),\
+		rm -rf $(PART_EQUIV) && mkdir -p $(PART_EQUIV)/in && \
+		cp $(PART_DIR)/place_equiv.v $(PART_EQUIV)/in/netlist.v && \
+		cp -r $(PART_DIR)/synth/stages $(PART_EQUIV)/in/stages && \
+		$(call reference,$(PART),$(PART_SNAPSHOT),$(PART_EQUIV)/in/reference.v,$(PART_MACROS)) && \
+		$(call equiv_job,$(PART),$(PART_EQUIV)/equiv.yaml,clk,rst_n: 0,$(foreach m,$(PART_MACROS),$(KIT_LIB_$(m)_SLOW))) && \
+		$(call prove,$(PART_EQUIV)))
+
+part-ci: part-place part-check part-equiv
+
+# TOP
+TOP := rugao_tpg
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_RTL = $(call design_files,$(TOP))
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_FLOW_SDC := constraints/$(TOP).flow.sdc
+TOP_SDC_FILES := $(wildcard constraints/$(TOP).*.sdc)
+TOP_BLOCK_FILES := $(wildcard flow/$(TOP)/*.tcl)
+TOP_ENV = $(call stage_env,$(TOP),$(TOP_FLOW_SDC),$(TOP_DIR)/synth/netlist.v,$(PART))
+PART_VIEWS := $(PART_DIR)/views/$(PART).lef $(foreach c,slow typ fast,$(PART_DIR)/views/$(PART)_$(c).lib)
+TOP_SNAPSHOT = $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
+
+.PHONY: top-synth top-floorplan top-place top-picture
+
+top-synth: platform part-views
+	$(call when_changed,top-synth,$(TOP_DIR)/synth.stamp,\
+		$(TOP_RTL) $(TOP_SDC_FILES) $(PART_VIEWS) tools/synth.tcl $(FLOW_RULES) $(PLATFORM_FILES),\
+		rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth/rtl && cp $(TOP_RTL) $(TOP_DIR)/synth/rtl/ && \
+		$(call synthesize,$(TOP),$(TOP_SNAPSHOT),$(TOP_SDC),$(TOP_DIR)/synth,,$(PART),\
+			$(PART_DIR)/views/$(PART)_slow.lib,$(PART_DIR)/views/$(PART).lef))
+
+top-floorplan: top-synth
+	$(call when_changed,top-floorplan,$(TOP_DIR)/floorplan.stamp,\
+		$(TOP_DIR)/synth/netlist.v $(PART_VIEWS) flow/stages/floorplan.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) $(call layout,flow/stages/floorplan.tcl,$(TOP_DIR)/floorplan.log))
+
+top-place: top-floorplan
+	$(call when_changed,top-place,$(TOP_DIR)/place.stamp,\
+		$(TOP_DIR)/floorplan.odb flow/stages/place.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) $(call layout,flow/stages/place.tcl,$(TOP_DIR)/place.log))
+
+top-picture: top-place
+	$(call when_changed,top-picture,$(TOP_DIR)/picture.stamp,\
+		$(TOP_DIR)/place.def flow/picture.tcl $(FLOW_RULES),\
+		$(TOP_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1)

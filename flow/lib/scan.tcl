@@ -1,0 +1,245 @@
+# SCAN REPLACEMENT
+# Each flop becomes its scan twin in place, with the enable on scan_en. Until the chains are
+# stitched after the first global placement, each scan data pin reads its own flop's output,
+# which keeps it timed and pulls on no other cell.
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [port_net $block scan_en]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $::kit::scan_equivalent $plain]} {
+            continue
+        }
+        set master [$db findMaster [dict get $::kit::scan_equivalent $plain]]
+        set twin [replace_master $block $inst $master]
+        [$twin findITerm SCE] connect $enable
+        [$twin findITerm SCD] connect [output_net $block $twin Q]
+        incr swapped
+    }
+    set left [scan_flops $block 0]
+    if {[llength $left]} {
+        error "scan: [llength $left] flops have no scan twin, such as [[lindex $left 0] getName]"
+    }
+    puts "scan: $swapped flops replaced"
+    return $swapped
+}
+
+# The scan twin has more pins, so the instance is made anew under the same name, on the same
+# nets, and the old one goes.
+proc replace_master {block inst master} {
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block $master "${name}__scan"]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    return $twin
+}
+
+# Standard cell area in um2 once every flop is its scan twin.
+proc scan_cell_area {} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[dict exists $::kit::scan_equivalent [$master getName]]} {
+            set master [$db findMaster [dict get $::kit::scan_equivalent [$master getName]]]
+        }
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Flops of the block; with scan 1 those that have a scan data pin, with 0 the others.
+proc scan_flops {block scan} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        if {[string match *lgcp* [$master getName]]} {
+            continue
+        }
+        set has_scan [expr {[$master findMTerm SCD] ne "NULL"}]
+        if {$has_scan == $scan} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# STITCHING
+# Chains keep to one clock domain: domains gives each clock port the number of chains that its
+# flops fill, in the order of the scan ports. Within a domain, flops are ordered along a
+# serpentine over bands of rows, so that neighbours in a chain are neighbours on the die, and
+# the order is cut into chains of equal length. A chain never ends on a flop whose name
+# matches one of the tail patterns (first stages of synchronizers).
+proc stitch_scan_chains {inputs outputs domains tail_patterns {band_rows 4}} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set band [expr {$band_rows * [$site getHeight]}]
+
+    set members {}
+    foreach inst [scan_flops $block 1] {
+        set root [clock_root $inst]
+        if {![dict exists $domains $root]} {
+            error "scan: [$inst getName] is clocked from '$root', which has no chains"
+        }
+        dict lappend members $root $inst
+    }
+
+    set chain 0
+    set lengths {}
+    dict for {root chains} $domains {
+        set ordered [serpentine [dict get $members $root] $band]
+        set total [llength $ordered]
+        for {set part 0} {$part < $chains} {incr part} {
+            set first [expr {$part * $total / $chains}]
+            set last [expr {($part + 1) * $total / $chains - 1}]
+            set chain_members [move_tail [lrange $ordered $first $last] $tail_patterns]
+            connect_chain $block $chain_members [lindex $inputs $chain] [lindex $outputs $chain]
+            lappend lengths [llength $chain_members]
+            incr chain
+        }
+    }
+    if {$chain != [llength $inputs]} {
+        error "scan: $chain chains for [llength $inputs] scan ports"
+    }
+    puts "scan: $chain chains of [join $lengths {, }] flops"
+    return $lengths
+}
+
+proc serpentine {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row_band [expr {$y / $band}]
+        set along [expr {$row_band % 2 ? -$x : $x}]
+        lappend keyed [list $row_band $along [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        lappend ordered [lindex $entry 3]
+    }
+    return $ordered
+}
+
+# The clock port behind a flop, through clock gates and buffers.
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && ($pin in {CLK A})} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc tail_forbidden {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc move_tail {members patterns} {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![tail_forbidden [lindex $members $index] $patterns]} {
+            set tail [lindex $members $index]
+            return [concat [lreplace $members $index $index] [list $tail]]
+        }
+    }
+    error "scan: every flop of a chain is a forbidden tail"
+}
+
+proc connect_chain {block members input output} {
+    set previous [port_net $block $input]
+    foreach inst $members {
+        set scan_data [$inst findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} {
+            $scan_data disconnect
+        }
+        $scan_data connect $previous
+        set previous [output_net $block $inst Q]
+    }
+
+    # The RTL drives the scan output low until stitching; that driver goes.
+    set bterm [$block findBTerm $output]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        remove_dead_driver $old
+    }
+    $bterm connect $previous
+}
+
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+}

@@ -1,0 +1,18 @@
+source flow/lib/flow.tcl
+source flow/$::flow_block/setup.tcl
+
+# One corner a session: with several loaded, every view would take the slow corner's
+# clock-to-output and hide hold misses at the level above.
+set corner $::env(FLOW_CORNER)
+set stage $::env(FLOW_STAGE)
+load_stage $stage [list $corner]
+read_constraints $::env(FLOW_VIEW_SDC)
+estimate_parasitics -placement
+
+set views [file join $::flow_dir views]
+file mkdir $views
+write_timing_model -corner $corner -library_name ${::flow_block}_$corner \
+    [file join $views ${::flow_block}_$corner.lib]
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views $::flow_block.lef]
+}

@@ -1,0 +1,41 @@
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+source flow/$::flow_block/setup.tcl
+
+load_stage floorplan
+read_constraints
+flow_hook place_start
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::block(place_density)
+
+# SCAN CHAINS
+stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_domains) \
+    $::block(scan_tail_exclude)
+
+# REPAIR
+# Port buffers first, then slew, capacitance and fan-out, which also builds the scan_en tree.
+# Setup repair follows at once, since the reset and bus nets that cross the whole top need
+# buffers placed for delay, not only for slew.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -skip_pin_swap
+connect_supplies
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+check_macros
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -placement
+check_constraints
+report_stage place
+set ::flow_stage place
+source flow/$::flow_block/report.tcl
+
+flow_hook place_end
+save_stage place
+write_equivalence_netlist [stage_file place_equiv v] $::block(scan_outputs)

@@ -1,0 +1,62 @@
+# OUTLINE
+# Rows are 3.78 um (one site high, 0.48 um wide). The die has four tiers from south to north,
+# each a register band of 22 rows (83.16 um) under an SRAM slot of 59 rows (223.02 um) that
+# holds the 219.77 um macro, so a tier is 81 rows and the die 324 rows (1224.72 um) tall.
+set ::block(tiers) 4
+set ::block(band_rows) 22
+set ::block(slot_rows) 59
+set ::block(sram_master) RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# The column width follows the synthesized netlist, since the RTL still moves. The cell area
+# is taken with every flop as its scan twin and grown by 6% for what placement adds (timing-
+# driven sizing, split tie cells, port and repair buffers: 5.7% and 6.2% in two runs). With
+# 17.5% growth still to come for tree, hold and repair, the final 52% asks for 44.3% now. The
+# bands give 4 x 21 rows x 695.49 um = 220,800 um2 of free rows (the row under each SRAM is
+# cut); the column takes the rest over the full height. The first synthesis (22,575 cells,
+# 355,900 um2, 3,745 flops) gives 435,000 um2 at placement and a column 622.6 um wide.
+set ::block(final_utilization) 0.52
+set ::block(growth) 1.175
+set ::block(placement_growth) 1.06
+
+# KEEP-OUTS
+# Rows are cut 10 um east of each SRAM and 2 um below it; that drops the band row under the
+# pins and keeps it for the router. The north edge of a slot already leaves 3.25 um.
+set ::block(halo_x) 10.0
+set ::block(halo_y) 2.0
+
+# Read data go straight from each SRAM pin into its capture register, so these nets take no
+# buffers from placement or repair.
+proc untouched_nets {} {
+    set srams [get_cells -hierarchical -filter "ref_name == $::block(sram_master)" *]
+    return [get_nets -of_objects [get_pins -of_objects $srams -filter "direction == output"]]
+}
+
+# PINS
+set ::block(pin_sides) {
+    bottom {hit_* guard_* bx_* rst_n}
+    top {cand_* cfg_* stat_* scan_*}
+    right {clk}
+}
+
+# PLACEMENT
+# The placer spreads to this density, just over the planned 44.3%, so that the column and the
+# bands come out alike.
+set ::block(place_density) 0.46
+
+# SCAN
+set ::block(scan_inputs) {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set ::block(scan_outputs) {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set ::block(scan_domains) {clk 4}
+set ::block(scan_tail_exclude) {*sync*stage1*}
+
+# POWER GRID
+set ::block(rail_width) 0.44
+set ::block(m5_width) 1.6
+set ::block(tm1_width) 2.2
+set ::block(tm1_pitch) 75.6
+set ::block(sram_m5_pitch) 15.12
+
+# TARGETS
+# Checked on the placed design: utilization of each band and of the column, grown by the
+# allowance, must come within the tolerance of the final target.
+set ::block(utilization_tolerance) 0.06
