@@ -25,3 +25,12 @@ signoff-early: part-place top-synth
 	$(SIGNOFF) run signoff/rugao_tpg.toml --early $(BUILD)/rugao_tpg/synth/netlist.v
 
 ci: cases-check signoff-ci part-ci signoff-early
+
+sim:
+	$(SIGNOFF) run signoff/rugao_tpg.toml --only bench -j $(FLOW_THREADS) --out $(BUILD)/signoff/sim
+
+# Every level from the sources to its last stage, then the whole sign-off of each.
+# Its failures are the open work listed in signoff/pending.
+signoff: part-place top-place
+	$(SIGNOFF) run signoff/tpg_partition.toml -j $(FLOW_THREADS)
+	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS)

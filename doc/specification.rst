@@ -677,7 +677,11 @@ Sizes and margins
 -----------------
 
 * The partition's cell count is set by ``SOLVER_LANES``, 3 to 6, chosen at the first
-  synthesis to come nearest 16,000 cells. The top's own logic is estimated at 13,000.
+  synthesis to come nearest 16,000 cells. The first synthesis gave 22,575 cells with
+  three lanes and 25,575 with four, because the history store's flags and snapshot alone
+  take 11,500, so ``SOLVER_LANES`` is 3. The top's own logic, estimated at 13,000, came to
+  31,880 cells, mostly in the correlator, the sorter and the register file's counters.
+  Both stay within the planned sizes with their allowance.
 * The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
   0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
   is left for wire and local skew. Every read data bit goes straight into a capture
@@ -701,6 +705,17 @@ The top places the four partitions in a row with channels of at most 40 um, a so
 band for the hit ports and the crossing counter, and a north band for the correlator,
 the two late-hold SRAMs (pins facing south), the sorter under the segment pins and the
 AHB slave at the west end.
+
+The first placed trial fixed these numbers:
+
+* Partition die 1,318.08 x 1,224.72 um: four tiers, each a band of 22 rows (83.16 um)
+  under an SRAM slot of 223.02 um, and a logic column of 622.6 um. The column width is
+  the cell area with scan flops, times 1.06 for placement growth, over 0.443, less the
+  bands' area. The factor 0.443 is 52% with the 17.5% that the tree, hold repair and
+  routing add still to come. The placed trial reads 44.3% in the column and 43 to 47%
+  in the bands.
+* Top die 5,471.52 x 1,610.28 um: the four partitions at a pitch of 1,357.92 um, channels
+  of 39.84 um, a south band of 83.16 um and a north band of 302.4 um.
 
 The clock budget from the ``clk`` pin is 5.1 ns to every flop and SRAM clock pin with
 0.7 ns skew: 2.6 ns to each partition's clock pin, 2.2 ns inside, 0.3 ns reserve. The

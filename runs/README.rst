@@ -1,0 +1,69 @@
+Run records
+===========
+
+Each run that decided something has a short record here, failed ones too. The table
+gives the stage each run reached and its main figures. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty, ideal clocks before the
+clock tree. Area is the standard-cell area, without the SRAMs. Overflow and DRC are
+blank until a run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold, slow / fast (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - both
+     - synthesis
+     - -0.71 (partition), -2.47 (top)
+     - -48.3 (partition), -554.7 (top)
+     -
+     -
+     -
+     - 355,900 (partition), 31,880 cells (top)
+     - *First synthesis*
+   * - r02
+     - ``tpg_partition``
+     - placement
+     - 0.000 (worst +0.626)
+     - 0.000
+     - -0.378 / -0.170 (SRAM inputs, no hold repair yet)
+     -
+     -
+     - 435,895
+     - *Partition placement*
+   * - r03a
+     - ``rugao_tpg``
+     - placement
+     - -1.353
+     - -6.217
+     - +0.300 / +0.093
+     -
+     -
+     -
+     - *Top placement*
+   * - r03b
+     - ``rugao_tpg``
+     - placement
+     - 0.000 (worst +0.268)
+     - 0.000
+     - +0.292 / +0.090
+     -
+     -
+     - 604,139
+     - *Top placement*
+
+Records
+-------
+
+* *First synthesis* (r01)
+* *Partition placement* (r02)
+* *Top placement* (r03a, r03b)
