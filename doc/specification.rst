@@ -635,6 +635,9 @@ Resets
   (300 ns) with both clocks running. That covers the slave's detection of core reset (3
   ``hclk`` cycles), the withdrawal of a waiting request (1), the fall of ``req`` through
   the core's synchronizer (2 ``clk`` cycles), and margin.
+* Flags behind clock gates (the history store's and the late hold's) take their reset
+  through a gate that opens while the reset is asserted, so both clocks must run during
+  the minimum ``rst_n`` length.
 * ``hresetn`` clears the slave's state machine and ``req``. It must stay low for at least
   2 ``hclk`` periods.
 * After ``rst_n`` releases, accesses end with ERROR until the core-ready status has

@@ -243,7 +243,9 @@ module hit_store (
     end
   end
 
-  // Flags of a layer are clocked only on an epoch clear or a write into that layer
+  // Flags of a layer are clocked only on an epoch clear, a write into that layer or in
+  // reset. The gate opens in reset because a simulation that starts with the reset
+  // already low sees no falling edge, so the reset value is loaded through the clock.
   for (genvar l = 0; l < 4; l++) begin : g_flags
     logic             layer_clk;
     logic [47:0][1:0] valid_r;
@@ -255,7 +257,7 @@ module hit_store (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear || write_q[l] || (guard_write_q && guard_layer_q == 2'(l))),
+      .enable      (clear || write_q[l] || (guard_write_q && guard_layer_q == 2'(l)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (layer_clk)
     );

@@ -198,9 +198,11 @@ module late_hold (
       assign set_bits[b]   = commit_row && (write_address[3:0] == 4'(b));
     end
 
+    // Open in reset too: a simulation that starts with the reset already low sees no
+    // falling edge, and the flags must still clear.
     clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (take_row || visit_row || commit_row),
+      .enable      (take_row || visit_row || commit_row || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
