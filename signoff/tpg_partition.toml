@@ -18,6 +18,10 @@ sdc = ["constraints/tpg_partition.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Only the testbench's top level holds this one; the partition's bench runs the whole chip.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
