@@ -4,10 +4,10 @@ import os
 import random
 import sys
 import time
-from collections import Counter
+from collections import Counter, namedtuple
 
 from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
-                        ADDR_WIDTH, GLOBAL_COUNTERS, ORBIT, PER_PORT_COUNTERS, Chip,
+                        ADDR_WIDTH, GLOBAL_COUNTERS, GROUPS, ORBIT, PER_PORT_COUNTERS, Chip,
                         counter_address, hit_word, solve_lane)
 from .tracks import Hit, track_hits
 
@@ -16,6 +16,7 @@ FIRST_BC0 = 400
 ORBIT_CYCLES = 3 * ORBIT
 MIN_RESET = 37
 MAX_AGE = 14
+STORE_WIDTH = 24  # pulse width of the hits placed for the history store and guard tests
 CORNER_EVENTS = ("arbiter_life_edge", "lookup_release_same_entry", "replace_vs_pick",
                  "full_queue_head_leaving", "sorter_full_while_freeing", "sorter_wait_reading",
                  "pair_time_zeros_differ", "overflow_too_old")
@@ -142,6 +143,7 @@ class Case:
 
     def run(self, lanes, drain=4000):
         chip = Chip(lanes, self.config)
+        self._log_stores(chip)
         horizon = max(self.last_hit_cycle(), max(self.bc0), max(self.reset_low)) + drain
         outputs, last_busy = [], 0
         for cycle in range(horizon):
@@ -163,6 +165,20 @@ class Case:
         self.counters = self._counters(chip)
         self.probes = self._probes(chip)
         return self
+
+    def _log_stores(self, chip):
+        """Records every write into the history store with both slots as they stood before it.
+        The model's write itself is unchanged."""
+        self.stores = []
+        for partition in chip.partitions:
+            def logged(layer, column, byte, epoch, partition=partition, write=partition._store):
+                flags = tuple(partition.flag[layer][column])
+                parities = tuple(partition.parity[layer][column])
+                slot = write(layer, column, byte, epoch)
+                self.stores.append(StoreWrite(chip.cycle, partition.number, layer, column, slot,
+                                              flags, parities, epoch))
+                return slot
+            partition._store = logged
 
     def _counters(self, chip):
         checks = [(ADDR_ID, chip.read(ADDR_ID)), (ADDR_STATUS, chip.read(ADDR_STATUS))]
@@ -322,6 +338,9 @@ class Case:
         return failed
 
 
+StoreWrite = namedtuple("StoreWrite", "cycle partition layer column slot flags parities epoch")
+
+
 class RawHit:
     def __init__(self, port, word):
         self.port = port
@@ -370,6 +389,36 @@ def seam_step_track(rng, slope, t0):
     if not found:
         raise RuntimeError(f"no seam track of slope {slope} at time {t0}")
     return rng.choice(found)
+
+
+def index_base(case):
+    """Crossing index minus pin crossing once the counter is aligned, before any wrap."""
+    chip = Chip()
+    for cycle in range(case.origin + 1):
+        chip.step(0 if cycle in case.reset_low else 1, cycle in case.bc0, [(0, 0, None)] * 4)
+    return chip.bx[1] - chip.bx[0]
+
+
+def epoch_start(case, epoch):
+    """First pin crossing whose hits are stored with crossing index 16 * epoch."""
+    return 16 * epoch - index_base(case)
+
+
+# GOAL HELPERS
+
+OWN_CELLS = frozenset((p, l, c) for p in range(4) for l in range(4) for c in range(1, 49))
+
+
+def cells_written(case, test):
+    """Own cells of every partition with a write into the history store that passes test."""
+    return {(w.partition, w.layer, w.column) for w in case.stores
+            if 1 <= w.column <= 48 and test(w)}
+
+
+def candidate_origins(case, quality=None):
+    """Tags of the hits whose searches gave the candidates of the sent segments."""
+    parts = [part for _, s in case.chip.sent for part in (s.first, s.second) if part is not None]
+    return {part.origin for part in parts if quality is None or part.quality == quality}
 
 
 # CASES
@@ -449,6 +498,43 @@ def opposite_order_cycles(case, hits, order, gap):
     return {layer: start + offset for layer, offset in zip(order, offsets)}
 
 
+# per seam geometry: track position, guard layers and their tube, own layers with the long
+# drift and their tube, the searching layer
+SEAM_GUARD_TESTS = ((95.94, (0, 2), 48, (3,), 1), (95.06, (1, 3), 47, (0,), 2))
+
+
+def guard_overwrite(case, superlayer, geometry, swap, crossing):
+    """A track across the seam with its time zero at crossing. Its hits near the wires of two
+    layers are copied into the neighbour's guard column after an older copy and before a
+    third one, two crossings older than the track. The searching hit drifts 14 crossings
+    longer and sees only the track's copy, so the third copy must replace the oldest. Each
+    third copy is written in the cycle of an own hit in the other tested layer. Returns the
+    searching hit."""
+    x, layers, copy_tube, long_layers, last = SEAM_GUARD_TESTS[geometry]
+    hits = {h.layer: h for h in track_hits(superlayer, x, 0.0, 32 * crossing)}
+    copy_port = 2 * superlayer + copy_tube // 48
+    own_port = copy_port ^ 1
+    far_tube = 20 if own_port % 2 == 0 else 70
+
+    def copy(layer, time):
+        return Hit(superlayer, layer, copy_tube, time, STORE_WIDTH)
+
+    for k, layer in enumerate(layers):
+        case.place(copy(layer, 32 * (crossing - 10)), case.pin_cycle(crossing - 9) + k, search=1)
+        case.place(hits[layer], case.pin_cycle(crossing) + k, search=1)
+    cycle = case.pin_cycle(crossing + 2)
+    for k, layer in enumerate(layers[::-1] if swap else layers):
+        other = layers[0] if layer == layers[1] else layers[1]
+        case.place(copy(layer, 32 * (crossing - 2)), cycle + 2 * k, search=1)
+        case.place(Hit(superlayer, other, far_tube, 32 * case.pin_crossing(cycle), STORE_WIDTH),
+                   cycle + 2 * k, search=1)
+    cycle = case.pin_cycle(crossing + 15)
+    for k, layer in enumerate(long_layers + (last,)):
+        case.place(hits[layer], cycle + k, search=1)
+    assert {h.port for h in hits.values()} == {copy_port, own_port}
+    return hits[last]
+
+
 def case_seam():
     case = Case("seam", seed=26, config=[(ADDR_CONTROL, 1)])
     case.add_bc0(FIRST_BC0)
@@ -477,7 +563,18 @@ def case_seam():
                            cycles=opposite_order_cycles(case, hits, order, gap))
             crossing += 9
 
+    # third copies into the guard columns, each beside an own hit in the other tested layer
+    tests = []
+    epoch = (index_base(case) + crossing) // 16 + 2
+    for turn in range(4):
+        start = epoch_start(case, epoch + 3 * turn)
+        for superlayer in (0, 1):
+            geometry = (turn // 2 + superlayer) % 2
+            tests.append(guard_overwrite(case, superlayer, geometry, turn % 2, start + 10))
+
     case.goals = [
+        ("guard columns rewritten over their older copy with the search on the newer",
+         lambda c, e: {t.tag for t in tests} <= candidate_origins(c, 2)),
         ("guard copies stored", lambda c, e: sum(c.counter("GUARD_ACCEPTED", p)
                                                  for p in range(4)) > 0),
         ("candidates from both sides of a seam", lambda c, e: all(
@@ -683,6 +780,146 @@ def case_acceptance():
     return case
 
 
+# HISTORY STORE SWEEP
+
+SWEEP_SPACING = 8        # tubes between the tracks of one batch
+SWEEP_LAG = 17           # crossings between the tracks through one tube
+SWEEP_FINE = 12
+# first three layers of each track through a tube, then the layer whose search makes the
+# quadruplet; the four tracks store into slots 0, 1, 0 and 1
+SWEEP_ORDERS = ((0, 3, 2, 1), (3, 0, 1, 2), (3, 0, 1, 2), (0, 3, 2, 1))
+
+
+def store_sweep(case, first_epoch):
+    """Four vertical tracks through every tube of every partition, SWEEP_LAG crossings apart,
+    so that each cell is written into slot 0, then into slot 1 in the next epoch while slot 0
+    holds, then into slot 0 again after the epoch clear and into slot 1 once more. Every
+    stored hit sees another write into its layer before the search that needs it, from the
+    next round or, after the last round, from three fillers four tubes away. A batch of six
+    tubes takes four epochs and leaves the fifth idle, so that its hits are cleared before the
+    next batch starts. Returns the searching hits, the fillers and the epoch after the sweep."""
+    searching, fillers = [], []
+    epoch = first_epoch
+    for offset in range(SWEEP_SPACING):
+        tubes = list(range(offset, 48, SWEEP_SPACING))
+        filler_tube = (tubes[-1] + SWEEP_SPACING // 2) % 48
+        first_cycle = case.pin_cycle(epoch_start(case, epoch) + 1)
+        for track, order in enumerate(SWEEP_ORDERS):
+            start = first_cycle + 48 * track
+
+            # each round's first three hits, then the search of the round before; fillers
+            # (round None) follow the last round
+            plan = []
+            for r in range(len(tubes)):
+                plan += [(r, layer) for layer in order[:3]]
+                if r:
+                    plan.append((r - 1, order[3]))
+            plan += [(None, layer) for layer in order[:3]]
+            plan.append((len(tubes) - 1, order[3]))
+            first_hit = {}
+            for k, (r, _) in enumerate(plan):
+                first_hit.setdefault(r, k)
+
+            for port in range(4):
+                superlayer, odd = port >> 1, port & 1
+                rounds = {}
+                for r, tube in enumerate(tubes):
+                    # four crossings old in the first epoch, one in the last
+                    crossing = case.pin_crossing(first_cycle + first_hit[r]) - 4
+                    t0 = 32 * (crossing + SWEEP_LAG * track) + SWEEP_FINE - 256
+                    hits = track_hits(superlayer, 2 * tube + 0.5 + 96 * odd, 0.0, t0,
+                                      width=STORE_WIDTH)
+                    rounds[r] = {h.layer: h for h in hits}
+                for k, (r, layer) in enumerate(plan):
+                    if r is None:
+                        hit = Hit(superlayer, layer, filler_tube + 48 * odd,
+                                  32 * (case.pin_crossing(start + k) - 2) + SWEEP_FINE,
+                                  STORE_WIDTH)
+                        fillers.append(hit)
+                    else:
+                        hit = rounds[r][layer]
+                        if layer == order[3]:
+                            searching.append(hit)
+                    case.place(hit, start + k, search=1, age_limit=15)
+        epoch += 5
+    return searching, fillers, epoch
+
+
+# (offset from the layer-0 wire, layers with the short drift, layer whose search makes the
+# quadruplet); the other middle or outer layer has the long drift
+KEEP_GEOMETRIES = ((0.06, (0, 2), 1), (0.94, (1, 3), 2))
+
+
+def keep_sweep(case, first_epoch):
+    """Every cell of every partition holds a track's hit in slot 1 when the epoch clear empties
+    slot 0, takes a new hit into slot 0, and is then read by the track's last search. The
+    track passes close to the wires of two layers, so its hits there are 14 crossings earlier
+    than the searching one, and the new hit, two crossings before the track's time zero, stays
+    out of the search window. A batch takes three epochs and leaves the fourth idle. Returns
+    the searching hits and the epoch after the sweep."""
+    searching = []
+    epoch = first_epoch
+    for offset, short, last in KEEP_GEOMETRIES:
+        for first_tube in range(SWEEP_SPACING):
+            tubes = list(range(first_tube, 48, SWEEP_SPACING))
+            starts = [epoch_start(case, epoch + k) for k in range(3)]
+            for port in range(4):
+                superlayer, odd = port >> 1, port & 1
+
+                def short_hit(tube, layer, crossing):
+                    return Hit(superlayer, layer, tube + 48 * odd, 32 * crossing,
+                               STORE_WIDTH)
+
+                for r, tube in enumerate(tubes):
+                    crossing = starts[1] + 8 + r
+                    hits = {h.layer: h for h in track_hits(
+                        superlayer, 2 * tube + offset + 96 * odd, 0.0, 32 * crossing,
+                        width=STORE_WIDTH)}
+                    assert {h.tube for h in hits.values()} == {tube + 48 * odd}
+                    long_layers = [layer for layer in range(4)
+                                   if layer not in short and layer != last]
+
+                    # slot 0 in the first epoch, slot 1 in the second
+                    for k, layer in enumerate(short):
+                        case.place(short_hit(tube, layer, starts[0] + 2 * r),
+                                   case.pin_cycle(starts[0] + 2 * r) + k, search=1)
+                        case.place(hits[layer], case.pin_cycle(crossing) + k, search=1)
+
+                    # after the clear: a new hit into slot 0, then the long drifts
+                    for k, layer in enumerate(short):
+                        case.place(short_hit(tube, layer, crossing - 2),
+                                   case.pin_cycle(starts[2]) + 2 * r + k, search=1)
+                    for k, layer in enumerate(long_layers + [last]):
+                        case.place(hits[layer], case.pin_cycle(crossing + 15) + k, search=1)
+                    searching.append(hits[last])
+            epoch += 4
+    return searching, epoch
+
+
+def keep_targets(case, searching):
+    return [
+        ("every cell written into slot 0 while slot 1 holds a hit of the epoch before",
+         lambda c, e: cells_written(c, lambda w: w.slot == 0 and w.flags[1]
+                                    and w.parities[1] != w.epoch) == OWN_CELLS),
+        ("a quadruplet from every track over a cell rewritten after the clear",
+         lambda c, e: {h.tag for h in searching} <= candidate_origins(c, 2)),
+    ]
+
+
+def sweep_targets(case, searching, fillers):
+    return [
+        ("every cell written into slot 1 over a slot 0 of the epoch before",
+         lambda c, e: cells_written(c, lambda w: w.slot == 1 and w.flags[0]
+                                    and w.parities[0] != w.epoch) == OWN_CELLS),
+        ("every cell written into slot 0 while slot 1 holds",
+         lambda c, e: cells_written(c, lambda w: w.slot == 0 and w.flags[1]) == OWN_CELLS),
+        ("a quadruplet from every sweep track",
+         lambda c, e: {h.tag for h in searching} <= candidate_origins(c, 2)),
+        ("no candidate from a filler",
+         lambda c, e: not {h.tag for h in fillers} & candidate_origins(c)),
+    ]
+
+
 def case_orbit():
     case = Case("orbit", seed=61)
     case.add_bc0(FIRST_BC0)
@@ -727,6 +964,11 @@ def case_orbit():
             step += 1
 
     traffic(10, 40)
+
+    # history store sweep in the quiet middle of the orbit
+    searching, fillers, epoch = store_sweep(case, (index_base(case) + 80) // 16 + 1)
+    keeping, _ = keep_sweep(case, epoch)
+
     traffic(ORBIT - 40, ORBIT + 25)
     start = case.pin_cycle(ORBIT - 40)
     case.noise(start, start + 3 * 70, fraction=0.15, ages=(0, 6))
@@ -751,6 +993,7 @@ def case_orbit():
             s.number >= ORBIT - 30 for _, s in c.chip.sent} == {True, False}),
         ("bc0 error", lambda c, e: c.counter("BC0_ERRORS") == 1),
     ]
+    case.goals += sweep_targets(case, searching, fillers) + keep_targets(case, keeping)
     return case
 
 
@@ -821,7 +1064,29 @@ def case_late():
         case.place(copy, case.hit_cycles[hits[-1].tag] + repeat)
         crossing += 25
 
+    # a better candidate while the first is held: a repeated layer-1 hit makes the
+    # quadruplet two cycles after a triplet, in every group, with the triplet written in each
+    # of the three cycles of the arbiter's slot rotation
+    start = case.pin_cycle(crossing)
+    takes = []
+    for k in range(3 * GROUPS):
+        group = k % GROUPS
+        cycle = start + 7 * k
+        hit_crossing = case.pin_crossing(cycle) - 1
+        local = min(8 * group + 4.5, 96.5)
+        for port in range(4):
+            x = local - 2 + 96 * (port & 1)
+            hits = case.track(port >> 1, x, 0.0, 32 * hit_crossing + 12 - 256,
+                              cycles={layer: cycle + layer for layer in range(4)})
+            by_layer = {h.layer: h for h in hits}
+            repeat = Hit(port >> 1, 1, by_layer[1].tube, by_layer[1].time, by_layer[1].width + 1)
+            case.place(repeat, cycle + 4, search=1)
+            takes.append((by_layer[2], repeat))
+
     case.goals = [
+        ("quadruplets in place of held triplets", lambda c, e:
+         {r.tag for _, r in takes} <= candidate_origins(c, 2)
+         and not {t.tag for t, _ in takes} & candidate_origins(c)),
         ("expired singles written young and old", lambda c, e:
          e["release_written_young"] >= 2 and e["release_written_old"] >= 2),
         ("too old to hold", lambda c, e: e["single_too_old"] >= 2),
@@ -868,10 +1133,23 @@ def case_core_reset():
     case.noise(release + 4, release + 200, fraction=0.3, ages=(0, 4))
     blocked_hits = sum(1 for port in case.ports for c in port if release <= c < release + 200)
 
+    # hits on every port up to the fall of rst_n, in its last cycles and in the two cycles
+    # after it rises, in which the pin registers are still held in reset
+    fall = release - MIN_RESET
+    for cycle in list(range(fall - 3, fall)) + list(range(release - 3, release + 2)):
+        for port in range(4):
+            if cycle not in case.ports[port]:
+                word = hit_word(port, 48 * (port & 1) + 5 + 7 * port, 20,
+                                case.pin_crossing(cycle) - 1, 9)
+                case.raw_hit(port, cycle, word)
+
     case.add_bc0(release + 300)
     light_traffic(case, release + 330, release + 1200, noise=0.2)
     case.goals = [
         ("hits blocked", lambda c, e: c.counter("HITS_BLOCKED") == blocked_hits),
+        ("hits around the release not offered", lambda c, e: all(
+            c.counter("HITS_OFFERED", port) == sum(1 for k in c.ports[port] if k >= release + 2)
+            for port in range(4))),
         ("traffic after the reset", lambda c, e: c.counter("SEGMENTS_SENT") > 10),
     ]
     return case

@@ -388,6 +388,44 @@ def reset_pulse_targets():
     expect("pulse 174 cycles after a release", pulses_spaced(case, None), False)
 
 
+@check
+def store_targets():
+    from types import SimpleNamespace
+    from .gen_cases import OWN_CELLS, StoreWrite, keep_targets, sweep_targets
+
+    def results(targets, case):
+        return [test(case, None) for _, test in targets]
+
+    def sent(*parts):
+        return [(0, SimpleNamespace(first=SimpleNamespace(origin=tag, quality=quality),
+                                    second=None)) for tag, quality in parts]
+
+    def writes(skip=None, stale=False):
+        # each cell: slot 1 over slot 0 of the epoch before, then slot 0 beside slot 1
+        made = []
+        for cell in sorted(OWN_CELLS - {skip}):
+            made.append(StoreWrite(0, *cell, 1, (1, 0), (1 if stale else 0, 0), 1))
+            made.append(StoreWrite(0, *cell, 0, (0, 1), (0, 1), 0))
+        return made
+
+    searching, fillers = [SimpleNamespace(tag=5)], [SimpleNamespace(tag=7)]
+    case = SimpleNamespace(stores=writes(), chip=SimpleNamespace(sent=sent((5, 2), (9, 0))))
+    expect("sweep", results(sweep_targets(case, searching, fillers), case), [True] * 4)
+    expect("keep", results(keep_targets(case, searching), case), [True] * 2)
+
+    case.stores = writes(skip=(2, 3, 17))
+    expect("one cell missed", results(sweep_targets(case, searching, fillers), case),
+           [False, False, True, True])
+    expect("one cell missed, keep", results(keep_targets(case, searching), case), [False, True])
+    case.stores = writes(stale=True)
+    expect("slot 0 of the same epoch", results(sweep_targets(case, searching, fillers), case),
+           [False, True, True, True])
+    case.stores = writes()
+    case.chip.sent = sent((5, 1), (7, 0))
+    expect("triplet and filler candidate", results(sweep_targets(case, searching, fillers), case),
+           [True, True, False, False])
+
+
 # EXCHANGE FILES
 
 @check
