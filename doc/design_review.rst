@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading the requirements and the pla
 working concrete cases through it. A second round of cases came later, also from
 reading alone. The table keeps each failing case, its severity, what the design does
 about it and the test or run that covers it. Runs are named by their testbench case
-(*Rugao-TPG testbench*, runs) or by their flow record under runs/.
+(*Top-level testbench*) or by their flow record under runs/.
 
 .. list-table::
    :header-rows: 1
