@@ -41,3 +41,8 @@ equiv_job = printf '%s\n' \
 	"hints: ['in/stages']" \
 	"budget_wall_s: 1800" \
 	"threads: $(FLOW_THREADS)" > $(2)
+
+# SIMULATION
+# Four-state run of a harness from its file list; the checks fill in {files} and {top}.
+SIM_THREADS ?= 2
+SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top {top}
