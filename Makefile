@@ -12,6 +12,7 @@ help:
 
 include flow/flow.mk
 include model/cases.mk
+include scripts/checks.mk
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
 # Mutants are drawn over the whole RTL, the partitions' included, so one run at the top serves both levels.
@@ -31,6 +32,6 @@ sim:
 
 # Every level from the sources to its last stage, then the whole sign-off of each.
 # Its failures are the open work listed in signoff/pending.
-signoff: part-place top-place
+signoff: part-place top-place scan-shift four-state
 	$(SIGNOFF) run signoff/tpg_partition.toml -j $(FLOW_THREADS)
 	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS)
