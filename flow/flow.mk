@@ -36,6 +36,16 @@ stage_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(2) FLOW_NETLIST=
 	FLOW_EXTRA_LIBS_FAST="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_fast.lib)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
 
+# GDS
+# The kit's drawn cells and macros replace their abstracts; pins keep their drawing, pin and
+# label datatypes from the kit's layer map.
+# $(call stream,def,gds,top,macros,log)
+stream = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd top=$(3) \
+	-rd map_file=$(KIT_LAYER_MAP) \
+	-rd "lef_files=$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(foreach m,$(4),$(KIT_LEF_$(m)))" \
+	-rd "cell_gds=$(KIT_CELL_GDS) $(foreach m,$(4),$(KIT_GDS_$(m)))" > $(5) 2>&1 \
+	|| { tail -n 30 $(5); false; }
+
 # TECHNOLOGY
 .PHONY: platform
 platform:
@@ -59,7 +69,8 @@ PART_UNITS := hit_input hit_store triplet_search solver_lane beta_fitter ghost_a
 PART_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
 PART_ENV = $(call stage_env,$(PART),$(PART_FLOW_SDC),$(PART_DIR)/synth/netlist.v)
 
-.PHONY: part-synth part-units part-floorplan part-place part-views part-picture part-check part-equiv part-ci
+.PHONY: part-synth part-units part-floorplan part-place part-cts part-groute part-route part-gds part-views \
+	part-picture part-route-picture part-check part-equiv part-ci signoff-part
 
 # The RTL is copied beside the netlist, so that the proof compares the netlist with the text
 # that it was built from.
@@ -89,11 +100,36 @@ part-place: part-floorplan
 		$(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
 		$(PART_ENV) $(call layout,flow/stages/place.tcl,$(PART_DIR)/place.log))
 
-# Timing views and abstract for the top, one corner a session.
-part-views: part-place
+part-cts: part-place
+	$(call when_changed,part-cts,$(PART_DIR)/cts.stamp,\
+		$(PART_DIR)/place.odb flow/stages/cts.tcl $(FLOW_LIBRARY) $(PART_BLOCK_FILES) \
+		$(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(PART_ENV) $(call layout,flow/stages/cts.tcl,$(PART_DIR)/cts.log))
+
+part-groute: part-cts
+	$(call when_changed,part-groute,$(PART_DIR)/groute.stamp,\
+		$(PART_DIR)/cts.odb flow/stages/groute.tcl $(FLOW_LIBRARY) $(PART_BLOCK_FILES) \
+		$(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(PART_ENV) $(call layout,flow/stages/groute.tcl,$(PART_DIR)/groute.log))
+
+part-route: part-groute
+	$(call when_changed,part-route,$(PART_DIR)/route.stamp,\
+		$(PART_DIR)/groute.odb flow/stages/route.tcl $(FLOW_LIBRARY) \
+		$(PART_BLOCK_FILES) $(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(PART_ENV) $(call layout,flow/stages/route.tcl,$(PART_DIR)/route.log))
+
+# Streamed layout, the kit's cells and SRAMs merged in.
+part-gds: part-route
+	$(call when_changed,part-gds,$(PART_DIR)/gds.stamp,\
+		$(PART_DIR)/final.def flow/gds.py $(FLOW_RULES) $(PLATFORM_DIR)/platform.mk,\
+		$(call stream,$(PART_DIR)/final.def,$(PART_DIR)/final.gds,$(PART),$(PART_MACROS),$(PART_DIR)/gds.log))
+
+# Timing views and abstract for the top from the routed layout, one corner a session.
+part-views: part-route
 	$(call when_changed,part-views,$(PART_DIR)/views.stamp,\
-		$(PART_DIR)/place.odb flow/stages/abstract.tcl $(FLOW_LIBRARY) $(PART_SDC_FILES) $(FLOW_RULES),\
-		$(foreach corner,slow typ fast,$(PART_ENV) FLOW_STAGE=place FLOW_CORNER=$(corner) \
+		$(PART_DIR)/final.odb $(PART_DIR)/final.spef flow/stages/abstract.tcl $(FLOW_LIBRARY) \
+		$(PART_SDC_FILES) $(FLOW_RULES),\
+		$(foreach corner,slow typ fast,$(PART_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 			FLOW_VIEW_SDC=constraints/$(PART).abstract.sdc \
 			$(call layout,flow/stages/abstract.tcl,$(PART_DIR)/views_$(corner).log) &&) true)
 
@@ -103,8 +139,18 @@ part-picture: part-place
 		$(PART_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1)
 
+part-route-picture: part-route
+	$(call when_changed,part-route-picture,$(PART_DIR)/route_picture.stamp,\
+		$(PART_DIR)/final.def flow/picture.tcl $(FLOW_RULES),\
+		$(PART_ENV) FLOW_STAGE=final FLOW_PICTURE=route QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(PART_DIR)/route_picture.log 2>&1)
+
 part-check: part-place
 	$(PART_ENV) FLOW_STAGE=place $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The whole sign-off of the partition; its report lies in the output folder.
+signoff-part: part-route part-gds
+	$(SIGNOFF) run signoff/$(PART).toml -j 6 --out $(BUILD)/signoff/$(PART)
 
 PART_EQUIV = $(shell mkdir -p $(PART_DIR) && cd $(PART_DIR) && pwd -P)/equiv
 part-equiv: part-place

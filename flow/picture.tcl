@@ -10,4 +10,8 @@ foreach lef $::env(FLOW_EXTRA_LEFS) {
 set stage $::env(FLOW_STAGE)
 read_def [file join $::env(FLOW_BUILD) $stage.def]
 
-save_image -width 2000 [file join $::env(FLOW_BUILD) $stage.png]
+set name $stage
+if {[info exists ::env(FLOW_PICTURE)]} {
+    set name $::env(FLOW_PICTURE)
+}
+save_image -width 2000 [file join $::env(FLOW_BUILD) $name.png]

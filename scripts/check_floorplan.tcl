@@ -93,15 +93,43 @@ if {!$intruders} {
 }
 
 # UTILIZATION
-# Each band and the column, on their own, must reach the final target within the tolerance
-# once the planned growth is added.
+# The capture registers of each SRAM have their centres in its band. The column, on its own, must reach its
+# final target within the tolerance once the planned growth is added; the bands are reported.
 set first_box [[lindex $srams 0] getBBox]
 set column_x [expr {[$first_box xMax] + int($::block(halo_x) * $dbu)}]
 set regions {}
 set tier 0
 foreach sram $srams {
     set bottom [[$sram getBBox] yMin]
-    lappend regions "band $tier" [list [$die xMin] [expr {$bottom - int($band_height * $dbu)}] $column_x $bottom]
+    set band [list [$die xMin] [expr {$bottom - int($band_height * $dbu)}] $column_x $bottom]
+    lappend regions "band $tier" $band
+    set strays 0
+    set captures 0
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            incr captures
+            set cell [[$load getInst] getBBox]
+            set cx [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            set cy [expr {([$cell yMin] + [$cell yMax]) / 2}]
+            lassign $band x1 y1 x2 y2
+            if {$cx < $x1 || $cx >= $x2 || $cy < $y1 || $cy >= $y2} {
+                incr strays
+                if {$strays <= 5} {
+                    fail "[[$load getInst] getName] captures [$sram getName] outside band $tier"
+                }
+            }
+        }
+    }
+    if {!$strays} {
+        pass "band $tier holds the $captures capture registers of its SRAM"
+    }
     incr tier
 }
 lappend regions column [list $column_x [$die yMin] [$die xMax] [$die yMax]]
@@ -133,13 +161,15 @@ proc region_utilization {box} {
     return [expr {$free > 0 ? $cells / $free : 0.0}]
 }
 
-set low [expr {($::block(final_utilization) - $::block(utilization_tolerance)) / $::block(growth)}]
-set high [expr {($::block(final_utilization) + $::block(utilization_tolerance)) / $::block(growth)}]
+set low [expr {($::block(column_utilization) - $::block(utilization_tolerance)) / $::block(growth)}]
+set high [expr {($::block(column_utilization) + $::block(utilization_tolerance)) / $::block(growth)}]
 foreach {name box} $regions {
     set value [region_utilization $box]
     set text [format "%s utilization %.1f %% (%.1f %% projected)" $name [expr {100 * $value}] \
         [expr {100 * $value * $::block(growth)}]]
-    if {$value < $low || $value > $high} {
+    if {$name ne "column"} {
+        puts "note $text"
+    } elseif {$value < $low || $value > $high} {
         fail "$text, outside [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]] %"
     } else {
         pass $text

@@ -56,10 +56,24 @@ proc check_constraints {} {
     }
     puts -nonewline $text
     set left {}
+    set listing ""
     foreach line [split $text \n] {
         if {[regexp {^\[WARNING (\S+)\]} $line -> code] && $code in $::accepted_warnings} {
             continue
         }
+        # Once port delays count from a reference pin, the timer lists inputs that drive
+        # nothing (the dropped low bits of a hit's fine time) as unconstrained endpoints.
+        if {[regexp {unconstrained endpoints} $line]} {
+            set listing $line
+            continue
+        }
+        if {$listing ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+            if {![unloaded_input $name]} {
+                lappend left "$listing $name"
+            }
+            continue
+        }
+        set listing ""
         if {[string trim $line] ne ""} {
             lappend left $line
         }
@@ -67,6 +81,15 @@ proc check_constraints {} {
     if {[llength $left]} {
         error "constraints: check_setup is not clean"
     }
+}
+
+proc unloaded_input {name} {
+    set port [get_ports -quiet $name]
+    if {![llength $port] || [get_property $port direction] ne "input"} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $port]
+    return [expr {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
 }
 
 # STAGES
@@ -184,11 +207,17 @@ proc check_macros {} {
 # REPORTS
 proc report_stage {stage} {
     set lines [list "stage $stage"]
-    lappend lines [format "setup worst slack slow %.3f ns" [worst_slack -max -corner slow]]
-    lappend lines [format "setup wns slow %.3f ns" [min_zero [worst_slack -max -corner slow]]]
-    lappend lines [format "setup tns slow %.3f ns" [total_negative_slack -max -corner slow]]
-    lappend lines [format "hold worst slack slow %.3f ns" [worst_slack -min -corner slow]]
-    lappend lines [format "hold worst slack fast %.3f ns" [worst_slack -min -corner fast]]
+    lassign [cell_count_area] count area
+    lappend lines [format "cells %d, %.0f um2 without fill" $count $area]
+    foreach corner {slow fast} {
+        lappend lines [format "setup worst slack %s %.3f ns" $corner [worst_slack -max -corner $corner]]
+        lappend lines [format "setup wns %s %.3f ns" $corner [min_zero [worst_slack -max -corner $corner]]]
+        lappend lines [format "setup tns %s %.3f ns" $corner [total_negative_slack -max -corner $corner]]
+    }
+    foreach corner {slow fast} {
+        lappend lines [format "hold worst slack %s %.3f ns" $corner [worst_slack -min -corner $corner]]
+        lappend lines [format "hold tns %s %.3f ns" $corner [total_negative_slack -min -corner $corner]]
+    }
     set file [open [stage_file $stage rpt] w]
     puts $file [join $lines \n]
     close $file
@@ -197,6 +226,21 @@ proc report_stage {stage} {
     report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap input_pins} \
         > [stage_file $stage paths.rpt]
     report_checks -corner fast -path_delay min -group_path_count 50 -sort_by_slack -format end > [stage_file $stage hold.rpt]
+}
+
+# Standard cells without fill, and their area in um2.
+proc cell_count_area {} {
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        incr count
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return [list $count $area]
 }
 
 proc min_zero {value} {
@@ -350,3 +394,253 @@ proc keep_supply_pins_on {layer_name} {
 }
 
 flow_hook setup
+
+# CLOCK TREE
+# Early and late arrival of the rising clock edge at a pin, at one corner; empty where no
+# rising edge of a clock reaches it.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock pins of the flops, without the macros and memories.
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Latency of the flops at each corner: the earliest and the latest arrival, and the mean and
+# the spread of the midpoints between early and late.
+proc clock_latencies {corner pins} {
+    set early {}
+    set late {}
+    set middle {}
+    foreach pin $pins {
+        set times [clock_arrival $pin $corner]
+        if {![llength $times]} {
+            continue
+        }
+        lappend early [lindex $times 0]
+        lappend late [lindex $times 1]
+        lappend middle [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+    }
+    return [dict create count [llength $middle] first [tcl::mathfunc::min {*}$early] \
+        last [tcl::mathfunc::max {*}$late] mean [mean $middle] \
+        spread [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]]
+}
+
+# For each macro, the largest distance between the midpoint arrival at one of its clock pins
+# and the mean arrival at the registers that capture its outputs.
+proc macro_capture_skew {master corner} {
+    set result {}
+    foreach macro [get_cells -hierarchical -filter "ref_name == $master" *] {
+        set outputs [get_pins -of_objects $macro -filter "direction == output"]
+        set loads [get_pins -of_objects [get_nets -of_objects $outputs] -filter "direction == input"]
+        set capture {}
+        foreach cell [get_cells -of_objects $loads] {
+            foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+                set times [clock_arrival $pin $corner]
+                if {[llength $times]} {
+                    lappend capture [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+                }
+            }
+        }
+        set worst 0.0
+        set capture_mean [mean $capture]
+        foreach pin [get_pins -of_objects $macro -filter "is_clock"] {
+            set times [clock_arrival $pin $corner]
+            if {[llength $times]} {
+                set offset [expr {$capture_mean - ([lindex $times 0] + [lindex $times 1]) / 2}]
+                if {abs($offset) > abs($worst)} {
+                    set worst $offset
+                }
+            }
+        }
+        lappend result [get_full_name $macro] [llength $capture] $worst
+    }
+    return $result
+}
+
+# Insertion delay and spread of the flops, and the offset of each SRAM's clock pins from its
+# capture registers, at both corners. Limits of the block that are broken are kept for
+# check_clock_tree, which runs once the stage is saved.
+set ::clock_tree_faults {}
+proc report_clock_tree {stage} {
+    set flops [register_clock_pins]
+    set lines {}
+    foreach corner {slow fast} {
+        set latency [clock_latencies $corner $flops]
+        lappend lines [format "clock %s latency %.3f to %.3f ns, mean %.3f ns, spread %.3f ns over %d flops" \
+            $corner [dict get $latency first] [dict get $latency last] [dict get $latency mean] \
+            [dict get $latency spread] [dict get $latency count]]
+        if {[dict get $latency last] > $::block(clock_budget)} {
+            lappend ::clock_tree_faults [format "latency at %s reaches %.3f ns, over the budget of %.3f ns" \
+                $corner [dict get $latency last] $::block(clock_budget)]
+        }
+        if {![info exists ::block(sram_master)]} {
+            continue
+        }
+        foreach {macro count offset} [macro_capture_skew $::block(sram_master) $corner] {
+            lappend lines [format "clock %s capture minus SRAM %.3f ns, %s, %d registers" $corner $offset \
+                $macro $count]
+            if {abs($offset) > $::block(sram_capture_skew)} {
+                lappend ::clock_tree_faults [format "%s is clocked %.3f ns from its capture registers at %s" \
+                    $macro $offset $corner]
+            }
+        }
+    }
+    append_report [stage_file $stage rpt] $lines
+}
+
+proc check_clock_tree {} {
+    foreach fault $::clock_tree_faults {
+        puts "clock tree: $fault"
+    }
+    if {[llength $::clock_tree_faults]} {
+        error "clock tree: [llength $::clock_tree_faults] limits broken"
+    }
+}
+
+# FENCES
+# Cells that serve one macro alone: those on its signal nets of a few pins, then every
+# combinational cell whose loads all serve it already.
+proc macro_local_cells {macro} {
+    set members [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $macro && ![[$inst getMaster] isBlock]} {
+                dict set members [$inst getName] $inst
+            }
+        }
+    }
+    while {1} {
+        set added 0
+        foreach driver [driving_cells [dict values $members]] {
+            if {![dict exists $members [$driver getName]] && [serves_only $driver $members]} {
+                dict set members [$driver getName] $driver
+                incr added
+            }
+        }
+        if {!$added} {
+            break
+        }
+    }
+    return [dict values $members]
+}
+
+# Combinational cells that drive inputs of the given cells.
+proc driving_cells {cells} {
+    set found [dict create]
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && ![is_sequential $driver]} {
+                    dict set found [$driver getName] $driver
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc serves_only {inst members} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+# Fences hold groups of cells in their boxes (um) during global placement. The placer closes
+# a fenced box to all other cells, tree and repair buffers included, so the fences are removed
+# once the cells have their places.
+proc create_fences {fences} {
+    set block [ord::get_db_block]
+    set created {}
+    set index 0
+    foreach {box cells} $fences {
+        set region [odb::dbRegion_create $block fence_$index]
+        odb::dbBox_create $region {*}[microns_box $box]
+        set group [odb::dbGroup_create $region fence_$index]
+        foreach inst $cells {
+            $group addInst $inst
+        }
+        puts [format "fence %d: %d cells in %s" $index [llength $cells] $box]
+        lappend created $group $region
+        incr index
+    }
+    return $created
+}
+
+proc remove_fences {created} {
+    foreach {group region} $created {
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+}
+
+# Markers in a report of the router's checker.
+proc count_markers {file} {
+    set channel [open $file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# GLOBAL ROUTE
+# The router goes on from a route whose wires outnumber the free tracks of some gcell edges,
+# with a warning only (GRT-9016). This stops the stage there instead. Edges above the capacity
+# left after the layer adjustments, with free tracks still, are reported and accepted.
+proc global_route_checked {args} {
+    with_output_to_variable text { global_route {*}$args }
+    puts -nonewline $text
+    set overflow 0
+    regexp {(\d+) have more wires than free tracks} $text -> overflow
+    if {[regexp {GRT-0115} $text]} {
+        set overflow [expr {max($overflow, 1)}]
+    }
+    set adjusted 0
+    regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> adjusted
+    set ::global_route_figures [list "overflow $overflow gcell edges" \
+        "tracks over the adjusted capacity $adjusted"]
+    if {$overflow} {
+        error "global route: $overflow gcell edges carry more wires than free tracks"
+    }
+}

@@ -6,8 +6,13 @@ source flow/$::flow_block/setup.tcl
 set corner $::env(FLOW_CORNER)
 set stage $::env(FLOW_STAGE)
 load_stage $stage [list $corner]
+set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 read_constraints $::env(FLOW_VIEW_SDC)
-estimate_parasitics -placement
+if {[file exists [stage_file $stage spef]]} {
+    read_spef [stage_file $stage spef]
+} else {
+    estimate_parasitics -placement
+}
 
 set views [file join $::flow_dir views]
 file mkdir $views

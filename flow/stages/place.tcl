@@ -6,8 +6,19 @@ load_stage floorplan
 read_constraints
 flow_hook place_start
 
+# TIE CELLS
+# Every load of a tie cell gets its own before placement, or the placer's repairs buffer the
+# constant: flops without a reset have their reset pin tied high, nearly 3,000 of them on one
+# cell after synthesis.
+repair_tie_fanout
+
 # GLOBAL PLACEMENT
+set fences {}
+if {[llength [info procs placement_fences]]} {
+    set fences [create_fences [placement_fences]]
+}
 global_placement -timing_driven -density $::block(place_density)
+remove_fences $fences
 
 # SCAN CHAINS
 stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_domains) \

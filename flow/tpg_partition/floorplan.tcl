@@ -52,8 +52,15 @@ foreach {side patterns} $::block(pin_sides) {
     }
     set_io_pin_constraint -pin_names [get_ports $patterns] -region $region
 }
+# The TopMetal1 straps, VDD and VSS in turn at half their pitch, drop via stacks onto the
+# rails at the south and north edges, whose Metal4 pads the edge pins would short.
+set excluded {}
+for {set x [expr {$::block(tm1_pitch) / 2}]} {$x < $die_width} {set x [expr {$x + $::block(tm1_pitch) / 2}]} {
+    set span [format "%.2f-%.2f" [expr {$x - $::block(strap_pin_gap)}] [expr {$x + $::block(strap_pin_gap)}]]
+    lappend excluded -exclude bottom:$span -exclude top:$span
+}
 place_pins -hor_layers $::kit::pin_layer_horizontal -ver_layers $::kit::pin_layer_vertical \
-    -corner_avoidance 10 -min_distance 2
+    -corner_avoidance 10 -min_distance 2 {*}$excluded
 
 # POWER GRID
 # Metal1 rails and TopMetal1 straps, whose shapes are the block's supply pins. Metal5 straps

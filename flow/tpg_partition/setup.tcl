@@ -39,9 +39,22 @@ set ::block(pin_sides) {
 }
 
 # PLACEMENT
-# The placer spreads to this density, just over the planned 44.3%, so that the column and the
-# bands come out alike.
-set ::block(place_density) 0.46
+# Each band holds only the cells of its own SRAM: the registers at its pins and the logic that
+# serves them alone. Logic shared by the layers, such as the time reconstruction that reads all
+# four SRAMs, otherwise settles in the middle bands and crosses the SRAMs on the few tracks
+# above them, which overflowed global routing by 4,600 tracks. The column takes the rest, at
+# 53% after placement and 55% once routed.
+proc placement_fences {} {
+    set row_height [ord::dbu_to_microns [[find_site $::kit::site] getHeight]]
+    set band_height [expr {$::block(band_rows) * $row_height}]
+    lassign [sram_regions $::block(sram_master) $band_height $::block(halo_x)] bands column
+    set fences {}
+    foreach sram [lsort -command compare_y [macro_instances $::block(sram_master)]] band $bands {
+        lappend fences $band [macro_local_cells $sram]
+    }
+    return $fences
+}
+set ::block(place_density) 0.56
 
 # SCAN
 set ::block(scan_inputs) {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
@@ -55,8 +68,32 @@ set ::block(m5_width) 1.6
 set ::block(tm1_width) 2.2
 set ::block(tm1_pitch) 75.6
 set ::block(sram_m5_pitch) 15.12
+set ::block(strap_pin_gap) 3.0
 
 # TARGETS
-# Checked on the placed design: utilization of each band and of the column, grown by the
-# allowance, must come within the tolerance of the final target.
+# Checked on the placed design: the capture registers of each SRAM lie in its band, and the
+# column's utilization, grown by the allowance, comes within the tolerance of its final target.
+# With the bands fenced, the column of the outline sized above holds all the shared logic. The
+# tree and the repairs added 4% of cell area, well under the allowance.
+set ::block(column_utilization) 0.62
 set ::block(utilization_tolerance) 0.06
+
+# CLOCK TREE
+# The partition takes 2.2 ns of the clock budget from its clk pin, and every SRAM's clock pins
+# stay within 0.3 ns of the registers that capture its read data. The tree's own skew is held
+# to 0.2 ns, to which routing adds about a third.
+set ::block(clock_budget) 2.2
+set ::block(sram_capture_skew) 0.3
+set ::block(clock_cluster_size) 8
+set ::block(clock_max_skew) 0.2
+
+# HOLD
+# Repair keeps 0.1 ns of hold in hand at every end, the margin that the kit's SRAM inputs need
+# beyond the estimates; they ask for about 1.0 ns of hold at the slow corner.
+set ::block(hold_margin) 0.1
+
+# ROUTING
+# Global routing keeps a share of each layer free for the detailed router: most on the
+# crowded lower layers, whose pin access it needs.
+set ::block(route_adjustment) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set ::block(antenna_margin) 10

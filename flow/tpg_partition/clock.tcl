@@ -1,0 +1,7 @@
+# CLOCK TREE
+# Leaves drive at most eight sinks, the fanout limit of the kit's Liberty, which also holds on
+# clock nets. The capture registers of each SRAM sit behind their own clock gate, and the
+# builder balances gated branches against the SRAM pins on the ungated trunk.
+set_cts_config -sink_clustering_size $::block(clock_cluster_size) -buf_list $::kit::clock_buffers \
+    -root_buf $::kit::clock_root_buffer
+clock_tree_synthesis -max_skew $::block(clock_max_skew)
