@@ -60,6 +60,16 @@ blank until a run reaches routing.
      -
      - 604,139
      - *Top placement*
+   * - r04
+     - ``tpg_partition``
+     - routed, signed off
+     - 0.000 (worst +0.827 at sign-off)
+     - 0.000
+     - +0.297 / +0.062 (sign-off)
+     - 0
+     - 0
+     - 452,147
+     - *Partition routing and sign-off*
 
 Records
 -------
@@ -67,3 +77,4 @@ Records
 * *First synthesis* (r01)
 * *Partition placement* (r02)
 * *Top placement* (r03a, r03b)
+* *Partition routing and sign-off* (r04)

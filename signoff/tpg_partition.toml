@@ -56,3 +56,8 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[0]", "hit_data[1]", "guard_data[0]", "guard_data[1]"]
+reason = "the two low fine-time bits are dropped: the store keeps hit times to one tick (3.125 ns), as the specification's hit input section states"
