@@ -717,6 +717,11 @@ The first placed trial fixed these numbers:
   bands' area. The factor 0.443 is 52% with the 17.5% that the tree, hold repair and
   routing add still to come. The placed trial reads 44.3% in the column and 43 to 47%
   in the bands.
+* Routing changed the bands' share. Search logic that reads all four SRAMs, placed in
+  a band, sent about 240 nets over each SRAM and global routing overflowed, so each band
+  is fenced during global placement to the cells that serve only its own SRAM. After
+  routing the bands hold 13.6 to 15.1% and the column 55.1% (run r04). The bands and the
+  column are to be resized when the outline is fixed at RTL freeze.
 * Top die 5,471.52 x 1,610.28 um: the four partitions at a pitch of 1,357.92 um, channels
   of 39.84 um, a south band of 83.16 um and a north band of 302.4 um.
 
