@@ -66,10 +66,24 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_h
 # SCAN PORTS
 # The last chain holds the AHB slave's flops, so its ports are timed on hclk.
 set scan_budget [expr {$core_period / 2}]
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
+# In the flow scan_en carries delays on both clocks, each added to the other. Those of an
+# earlier read are removed first, since an added delay would stand beside the one taken before
+# the clock tree was built. The removal warns on a first read, so its output is kept.
+if {$sdc_mode eq "flow"} {
+    with_output_to_variable removed {
+        unset_input_delay -clock clk [get_ports scan_en]
+        unset_input_delay -clock hclk [get_ports scan_en]
+    }
+}
+# Only the flow times scan_en, with the mission period; shifting gives it 20 ns of a 40 ns period.
+# The flow therefore gives it no budget of its own, which still leaves 8.3 ns inside the die.
+set scan_enable_budget [expr {$sdc_mode eq "flow" ? 0.0 : $scan_budget}]
+set_input_delay {*}$core -max $scan_enable_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_input_delay {*}$fabric -max $scan_budget [get_ports scan_in[7]]
@@ -77,7 +91,7 @@ set_input_delay {*}$fabric -min 0.0 [get_ports scan_in[7]]
 set_output_delay {*}$fabric -max $scan_budget [get_ports scan_out[7]]
 set_output_delay {*}$fabric -min 0.0 [get_ports scan_out[7]]
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$fabric -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric -max $scan_enable_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
     # The layout flow leaves scan_en free. It reaches flops of both clocks, so it is timed
     # against each clock on its own and never from one clock to the other.

@@ -177,7 +177,7 @@ TOP_ENV = $(call stage_env,$(TOP),$(TOP_FLOW_SDC),$(TOP_DIR)/synth/netlist.v,$(P
 PART_VIEWS := $(PART_DIR)/views/$(PART).lef $(foreach c,slow typ fast,$(PART_DIR)/views/$(PART)_$(c).lib)
 TOP_SNAPSHOT = $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-groute top-route top-gds top-route-picture
 
 top-synth: platform part-views
 	$(call when_changed,top-synth,$(TOP_DIR)/synth.stamp,\
@@ -203,3 +203,38 @@ top-picture: top-place
 		$(TOP_DIR)/place.def flow/picture.tcl $(FLOW_RULES),\
 		$(TOP_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1)
+
+top-cts: top-place
+	$(call when_changed,top-cts,$(TOP_DIR)/cts.stamp,\
+		$(TOP_DIR)/place.odb flow/stages/cts.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) $(call layout,flow/stages/cts.tcl,$(TOP_DIR)/cts.log))
+
+top-groute: top-cts
+	$(call when_changed,top-groute,$(TOP_DIR)/groute.stamp,\
+		$(TOP_DIR)/cts.odb flow/stages/groute.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) $(call layout,flow/stages/groute.tcl,$(TOP_DIR)/groute.log))
+
+top-route: top-groute
+	$(call when_changed,top-route,$(TOP_DIR)/route.stamp,\
+		$(TOP_DIR)/groute.odb flow/stages/route.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) $(call layout,flow/stages/route.tcl,$(TOP_DIR)/route.log))
+
+# Streamed layout; the partition's own GDS stands in for its abstract, beside the kit's
+# cells and SRAMs.
+TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
+KIT_LEF_$(PART) = $(PART_DIR)/views/$(PART).lef
+KIT_GDS_$(PART) = $(PART_DIR)/final.gds
+top-gds: top-route part-gds
+	$(call when_changed,top-gds,$(TOP_DIR)/gds.stamp,\
+		$(TOP_DIR)/final.def $(PART_DIR)/final.gds $(PART_DIR)/views/$(PART).lef flow/gds.py \
+		$(FLOW_RULES) $(PLATFORM_DIR)/platform.mk,\
+		$(call stream,$(TOP_DIR)/final.def,$(TOP_DIR)/final.gds,$(TOP),$(TOP_MACROS) $(PART),$(TOP_DIR)/gds.log))
+
+top-route-picture: top-route
+	$(call when_changed,top-route-picture,$(TOP_DIR)/route_picture.stamp,\
+		$(TOP_DIR)/final.def flow/picture.tcl $(FLOW_RULES),\
+		$(TOP_ENV) FLOW_STAGE=final FLOW_PICTURE=route QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(TOP_DIR)/route_picture.log 2>&1)

@@ -44,8 +44,11 @@ proc read_constraints {{sdc ""}} {
     }
     with_output_to_variable text { read_sdc $sdc }
     puts -nonewline $text
-    if {[regexp -line {^\[WARNING STA-\d+\].*$} $text warning]} {
-        error "constraints: $warning"
+    foreach warning [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $text] {
+        regexp {^\[WARNING (\S+)\]} $warning -> code
+        if {$code ni $::accepted_warnings} {
+            error "constraints: $warning"
+        }
     }
     check_constraints
 }

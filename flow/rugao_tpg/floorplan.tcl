@@ -31,11 +31,11 @@ foreach name $partitions {
 }
 
 # LATE-HOLD SRAMS
-set sram_master [[ord::get_db] findMaster $::block(sram_master)]
+set sram_master [[ord::get_db] findMaster $::block(late_hold_master)]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_y [expr {$die_height - [ord::dbu_to_microns [$sram_master getHeight]]}]
 foreach side {west east} {
-    set matches [get_cells -hierarchical -filter "ref_name == $::block(sram_master)" $::block(sram_$side)]
+    set matches [get_cells -hierarchical -filter "ref_name == $::block(late_hold_master)" $::block(sram_$side)]
     if {[llength $matches] != 1} {
         error "floorplan: [llength $matches] SRAMs match $::block(sram_$side)"
     }
@@ -90,7 +90,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells $::block(partition_master) -starts_with POWER -halo 0
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-define_pdn_grid -name sram -macro -cells $::block(sram_master) -starts_with POWER -halo 0
+define_pdn_grid -name sram -macro -cells $::block(late_hold_master) -starts_with POWER -halo 0
 add_pdn_stripe -grid sram -layer Metal5 -width $::block(m5_width) -pitch $::block(sram_m5_pitch) \
     -offset 2.0 -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

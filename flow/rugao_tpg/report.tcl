@@ -14,7 +14,7 @@ foreach {name box} [list "south band" [list 0 0 $width $south] \
 append_report [stage_file $::flow_stage rpt] $lines
 
 # LATE-HOLD SRAM PATHS
-set srams [get_cells -hierarchical -filter "ref_name == $::block(sram_master)" *]
+set srams [get_cells -hierarchical -filter "ref_name == $::block(late_hold_master)" *]
 set lines {}
 foreach corner {slow fast} {
     lappend lines [format "sram read setup %s %.3f ns" $corner [path_slack -corner $corner -path_delay max \
@@ -23,3 +23,33 @@ foreach corner {slow fast} {
         -to [get_pins -of_objects $srams -filter "direction == input"]]]
 }
 append_report [stage_file $::flow_stage rpt] $lines
+
+# LATE-HOLD SRAM CLOCK
+# Read data pass a multiplexer before their capture registers, so these are found through the
+# fan-out of the read pins rather than on their nets.
+if {$::flow_stage ne "place"} {
+    set lines {}
+    foreach corner {slow fast} {
+        foreach sram $srams {
+            set capture {}
+            foreach cell [get_fanout -from [get_pins -of_objects $sram -filter "direction == output"] \
+                    -endpoints_only -only_cells] {
+                foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+                    set times [clock_arrival $pin $corner]
+                    if {[llength $times] && ![get_property $cell is_memory]} {
+                        lappend capture [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+                    }
+                }
+            }
+            set times [clock_arrival [get_pins -of_objects $sram -filter "name == A_CLK"] $corner]
+            set offset [expr {[mean $capture] - ([lindex $times 0] + [lindex $times 1]) / 2}]
+            lappend lines [format "clock %s capture minus SRAM %.3f ns, %s, %d registers" $corner $offset \
+                [get_full_name $sram] [llength $capture]]
+            if {abs($offset) > $::block(late_hold_capture_skew)} {
+                lappend ::clock_tree_faults [format "%s is clocked %.3f ns from its capture registers at %s" \
+                    [get_full_name $sram] $offset $corner]
+            }
+        }
+    }
+    append_report [stage_file $::flow_stage rpt] $lines
+}

@@ -10,7 +10,7 @@ set ::block(north_rows) 80
 
 # The late-hold SRAMs sit flush with the north edge, pins facing south: SL1's at the west end,
 # SL3's at the east end.
-set ::block(sram_master) RM_IHPSG13_1P_256x48_c2_bm_bist
+set ::block(late_hold_master) RM_IHPSG13_1P_256x48_c2_bm_bist
 set ::block(sram_west) {g_late_hold[0].*}
 set ::block(sram_east) {g_late_hold[1].*}
 
@@ -56,3 +56,21 @@ set ::block(tm1_width) 2.2
 set ::block(tm1_pitch) 75.6
 set ::block(tm2_width) 4.0
 set ::block(tm2_pitch) 60.48
+
+# CLOCK TREE
+# The requirements allow 5.1 ns from the clk pin to every flop and SRAM clock pin, and the
+# plan holds each SRAM clock pin within 0.3 ns of its capture registers. The partitions' own
+# trees take 1.5 to 1.9 ns from their clk pins, and the top's flops are balanced to that.
+# Leaves drive at most eight sinks, the kit's fanout limit.
+set ::block(clock_budget) 5.1
+set ::block(late_hold_capture_skew) 0.3
+set ::block(late_hold_feed_levels) 3
+set ::block(clock_cluster_size) 8
+set ::block(clock_max_skew) 0.2
+
+# HOLD
+set ::block(hold_margin) 0.1
+
+# ROUTING
+set ::block(route_adjustment) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set ::block(antenna_margin) 10

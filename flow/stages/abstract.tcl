@@ -19,5 +19,7 @@ file mkdir $views
 write_timing_model -corner $corner -library_name ${::flow_block}_$corner \
     [file join $views ${::flow_block}_$corner.lib]
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $views $::flow_block.lef]
+    # Busy layers are closed except along the edge, which keeps the pins open to the router
+    # of the level above.
+    write_abstract_lef -edge_detail 2.0 [file join $views $::flow_block.lef]
 }
