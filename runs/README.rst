@@ -70,6 +70,16 @@ blank until a run reaches routing.
      - 0
      - 452,147
      - *Partition routing and sign-off*
+   * - r05
+     - ``rugao_tpg``
+     - detailed route, 6 shorts
+     - -0.373
+     - -1.088
+     - +0.201 / +0.081
+     - 0
+     - 6 shorts
+     - 649,207
+     - *Top routing, first attempt*
 
 Records
 -------
@@ -78,3 +88,4 @@ Records
 * *Partition placement* (r02)
 * *Top placement* (r03a, r03b)
 * *Partition routing and sign-off* (r04)
+* *Top routing, first attempt* (r05)
