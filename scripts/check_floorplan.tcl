@@ -93,8 +93,8 @@ if {!$intruders} {
 }
 
 # UTILIZATION
-# The capture registers of each SRAM have their centres in its band. The column, on its own, must reach its
-# final target within the tolerance once the planned growth is added; the bands are reported.
+# The capture registers of each SRAM have their centres in its band. The column and each band, on
+# their own, must reach the final target within the tolerance once the planned growth is added.
 set first_box [[lindex $srams 0] getBBox]
 set column_x [expr {[$first_box xMax] + int($::block(halo_x) * $dbu)}]
 set regions {}
@@ -161,15 +161,14 @@ proc region_utilization {box} {
     return [expr {$free > 0 ? $cells / $free : 0.0}]
 }
 
-set low [expr {($::block(column_utilization) - $::block(utilization_tolerance)) / $::block(growth)}]
-set high [expr {($::block(column_utilization) + $::block(utilization_tolerance)) / $::block(growth)}]
 foreach {name box} $regions {
+    set growth [expr {$name eq "column" ? $::block(growth) : $::block(band_growth)}]
+    set low [expr {($::block(column_utilization) - $::block(utilization_tolerance)) / $growth}]
+    set high [expr {($::block(column_utilization) + $::block(utilization_tolerance)) / $growth}]
     set value [region_utilization $box]
     set text [format "%s utilization %.1f %% (%.1f %% projected)" $name [expr {100 * $value}] \
-        [expr {100 * $value * $::block(growth)}]]
-    if {$name ne "column"} {
-        puts "note $text"
-    } elseif {$value < $low || $value > $high} {
+        [expr {100 * $value * $growth}]]
+    if {$value < $low || $value > $high} {
         fail "$text, outside [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]] %"
     } else {
         pass $text

@@ -14,14 +14,9 @@ set tier_height [expr {($::block(band_rows) + $::block(slot_rows)) * $row_height
 set band_height [expr {$::block(band_rows) * $row_height}]
 set die_height [expr {$::block(tiers) * $tier_height}]
 set column_left [expr {$sram_width + $::block(halo_x)}]
-set placed_area [expr {[scan_cell_area] * $::block(placement_growth)}]
-set free_area [expr {$placed_area * $::block(growth) / $::block(final_utilization)}]
-set band_area [expr {$::block(tiers) * ($::block(band_rows) - 1) * $row_height * $column_left}]
-set column_width [expr {($free_area - $band_area) / $die_height}]
-set sites [expr {int(ceil(($column_left + $column_width) / $site_width))}]
-set die_width [expr {$sites * $site_width}]
-puts [format "floorplan: %.0f um2 of cells at placement, column %.2f um, die %.2f x %.2f um" \
-    $placed_area [expr {$die_width - $column_left}] $die_width $die_height]
+set die_width [expr {$::block(die_sites) * $site_width}]
+puts [format "floorplan: %.0f um2 of scan cells, column %.2f um, die %.2f x %.2f um" \
+    [scan_cell_area] [expr {$die_width - $column_left}] $die_width $die_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $::kit::site
 source $::env(PLATFORM_DIR)/tracks.tcl

@@ -1,22 +1,18 @@
 # OUTLINE
 # Rows are 3.78 um (one site high, 0.48 um wide). The die has four tiers from south to north,
-# each a register band of 22 rows (83.16 um) under an SRAM slot of 59 rows (223.02 um) that
-# holds the 219.77 um macro, so a tier is 81 rows and the die 324 rows (1224.72 um) tall.
+# each a register band of 7 rows (26.46 um) under an SRAM slot of 59 rows (223.02 um) that
+# holds the 219.77 um macro, so a tier is 66 rows and the die 264 rows (997.92 um) tall.
+#
+# The outline is fixed at RTL freeze from the routed partition of run r04 (452,147 um2 of
+# cells). Each band holds 7,500 to 8,340 um2 of its own SRAM's registers and logic, which six
+# free rows 695.49 um wide (15,774 um2) hold at 48 to 53%. The column holds the other
+# 420,514 um2, which at 52% needs 808,700 um2, or 810.4 um over the full height. The die is
+# 3,138 sites (1,506.24 um) wide.
 set ::block(tiers) 4
-set ::block(band_rows) 22
+set ::block(band_rows) 7
 set ::block(slot_rows) 59
+set ::block(die_sites) 3138
 set ::block(sram_master) RM_IHPSG13_2P_512x32_c2_bm_bist
-
-# The column width follows the synthesized netlist, since the RTL still moves. The cell area
-# is taken with every flop as its scan twin and grown by 6% for what placement adds (timing-
-# driven sizing, split tie cells, port and repair buffers: 5.7% and 6.2% in two runs). With
-# 17.5% growth still to come for tree, hold and repair, the final 52% asks for 44.3% now. The
-# bands give 4 x 21 rows x 695.49 um = 220,800 um2 of free rows (the row under each SRAM is
-# cut); the column takes the rest over the full height. The first synthesis (22,575 cells,
-# 355,900 um2, 3,745 flops) gives 435,000 um2 at placement and a column 622.6 um wide.
-set ::block(final_utilization) 0.52
-set ::block(growth) 1.175
-set ::block(placement_growth) 1.06
 
 # KEEP-OUTS
 # Rows are cut 10 um east of each SRAM and 2 um below it; that drops the band row under the
@@ -61,6 +57,7 @@ set ::block(scan_inputs) {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set ::block(scan_outputs) {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set ::block(scan_domains) {clk 4}
 set ::block(scan_tail_exclude) {*sync*stage1*}
+set ::block(scan_options) {}
 
 # POWER GRID
 set ::block(rail_width) 0.44
@@ -72,10 +69,12 @@ set ::block(strap_pin_gap) 3.0
 
 # TARGETS
 # Checked on the placed design: the capture registers of each SRAM lie in its band, and the
-# column's utilization, grown by the allowance, comes within the tolerance of its final target.
-# With the bands fenced, the column of the outline sized above holds all the shared logic. The
-# tree and the repairs added 4% of cell area, well under the allowance.
-set ::block(column_utilization) 0.62
+# column and each band, grown by what the tree, hold repair and routing add, come within the
+# tolerance of the final 52%. From placement to the routed database run r04 grew the column's
+# cell area by 4.1% and the bands' by 9.5%, where the hold buffers of the SRAM inputs sit.
+set ::block(column_utilization) 0.52
+set ::block(growth) 1.041
+set ::block(band_growth) 1.095
 set ::block(utilization_tolerance) 0.06
 
 # CLOCK TREE
