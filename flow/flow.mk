@@ -27,6 +27,12 @@ define when_changed
 	fi
 endef
 
+# SETUP MARGINS
+# Setup slack that repair keeps at each stage. The basis is the routed partition: the largest
+# slack lost from the stage to sign-off over the 200 worst sign-off endpoints, with the
+# per-layer values fitted to extraction (scripts/stage_margins.py, make stage-margins).
+SETUP_MARGINS := place=0.50 cts=0.05 groute=0.05
+
 # Environment of a layout stage; hardened blocks come with a LEF and one Liberty file a corner.
 # $(call stage_env,block,sdc,netlist,blocks)
 stage_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(2) FLOW_NETLIST=$(3) \
@@ -34,7 +40,7 @@ stage_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(2) FLOW_NETLIST=
 	FLOW_EXTRA_LIBS_SLOW="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_slow.lib)" \
 	FLOW_EXTRA_LIBS_TYP="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_typ.lib)" \
 	FLOW_EXTRA_LIBS_FAST="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_fast.lib)" \
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_SETUP_MARGINS="$(SETUP_MARGINS)"
 
 # GDS
 # The kit's drawn cells and macros replace their abstracts; pins keep their drawing, pin and

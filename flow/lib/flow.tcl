@@ -35,6 +35,17 @@ proc read_wire_values {} {
     source $::env(PLATFORM_DIR)/rc.tcl
 }
 
+# Setup margin of a stage in ns, from FLOW_SETUP_MARGINS (place=0.5 cts=0.05 ...).
+proc setup_margin {stage} {
+    foreach item $::env(FLOW_SETUP_MARGINS) {
+        lassign [split $item =] name value
+        if {$name eq $stage} {
+            return $value
+        }
+    }
+    error "flow: no setup margin for $stage"
+}
+
 # CONSTRAINTS
 # Every warning of the timer while reading constraints or checking them is an error, so that
 # a constraint that matches nothing or an endpoint left untimed stops the stage.

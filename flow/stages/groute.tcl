@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 report_stage groute_before
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin [setup_margin groute]
 repair_timing -hold -hold_margin $::block(hold_margin)
 detailed_placement
 global_route -end_incremental

@@ -17,12 +17,13 @@ set fences {}
 if {[llength [info procs placement_fences]]} {
     set fences [create_fences [placement_fences]]
 }
-global_placement -timing_driven -density $::block(place_density)
+set options [expr {[info exists ::block(place_options)] ? $::block(place_options) : {}}]
+global_placement -timing_driven {*}$options -density $::block(place_density)
 remove_fences $fences
 
 # SCAN CHAINS
 stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_domains) \
-    $::block(scan_tail_exclude)
+    $::block(scan_tail_exclude) $::block(scan_options)
 
 # REPAIR
 # Port buffers first, then slew, capacitance and fan-out, which also builds the scan_en tree.
@@ -31,7 +32,7 @@ stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_do
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin [setup_margin place]
 connect_supplies
 
 # LEGALIZATION
