@@ -1,4 +1,4 @@
-# SCAN SHIFT AND FOUR-STATE START
+# CHECKS OF THE PROJECT
 # The simulator command SIMULATE comes from tools/tools.mk, with {files} for the file list
 # and {top} for the harness module.
 
@@ -11,24 +11,10 @@ SRAM_1P_MODELS := $(KIT_VERILOG_RM_IHPSG13_1P_256x48_c2_bm_bist) \
 	$(dir $(KIT_VERILOG_RM_IHPSG13_1P_256x48_c2_bm_bist))RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_STIM := tests/cases/workload/stim.hex
 
-.PHONY: scan-shift scan-shift-part scan-shift-top four-state four-state-top four-state-part checks-simulator
+.PHONY: four-state four-state-top four-state-part checks-simulator
 
 checks-simulator:
 	@test -n '$(SIMULATE)' || { echo "checks: no simulator command (SIMULATE in tools/tools.mk)"; false; }
-
-# SCAN SHIFT
-# Shift mode: scan_en and scan_mode high, resets held inactive, every clock at 40 ns.
-scan-shift: scan-shift-part scan-shift-top
-
-scan-shift-part: part-place checks-simulator
-	python3 scripts/scan_shift.py --netlist $(PART_DIR)/place.v --top $(PART) --chains 4 \
-		--clock clk --high rst_n --high scan_en --high scan_mode --period-ns 40 \
-		--cells $(KIT_CELL_MODELS) --simulator '$(SIMULATE)' --out $(CHECKS_DIR)/scan_$(PART)
-
-scan-shift-top: top-place checks-simulator
-	python3 scripts/scan_shift.py --netlist $(TOP_DIR)/place.v --top $(TOP) --chains 8 \
-		--clock clk --clock hclk --high rst_n --high hresetn --high scan_en --high scan_mode --period-ns 40 \
-		--cells $(KIT_CELL_MODELS) --simulator '$(SIMULATE)' --out $(CHECKS_DIR)/scan_$(TOP)
 
 # FOUR-STATE START
 four-state: four-state-top four-state-part

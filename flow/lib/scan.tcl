@@ -108,39 +108,133 @@ proc output_net {block inst pin} {
 # serpentine over bands of rows, so that neighbours in a chain are neighbours on the die, and
 # the order is cut into chains of equal length. A chain never ends on a flop whose name
 # matches one of the tail patterns (first stages of synchronizers).
-proc stitch_scan_chains {inputs outputs domains tail_patterns {band_rows 4}} {
+#
+# Options: heads maps a chain to the instance pin whose net starts it (a partition's last
+# scan output) in place of its scan input; columns 1 cuts the domain into chains by x before
+# the serpentine, so that each chain stays near its head; appended maps another clock port to
+# the chain whose tail takes its flops, behind a lockup latch clocked by the chain's own clock.
+proc stitch_scan_chains {inputs outputs domains tail_patterns {options {}}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
-    set band [expr {$band_rows * [$site getHeight]}]
+    set band [expr {4 * [$site getHeight]}]
+    set heads [expr {[dict exists $options heads] ? [dict get $options heads] : {}}]
+    set columns [expr {[dict exists $options columns] ? [dict get $options columns] : 0}]
+    set appended [expr {[dict exists $options appended] ? [dict get $options appended] : {}}]
 
     set members {}
     foreach inst [scan_flops $block 1] {
         set root [clock_root $inst]
-        if {![dict exists $domains $root]} {
+        if {![dict exists $domains $root] && ![dict exists $appended $root]} {
             error "scan: [$inst getName] is clocked from '$root', which has no chains"
         }
         dict lappend members $root $inst
     }
 
+    # Flops of an appended clock count towards their chain's length.
+    set extra {}
+    dict for {root chain} $appended {
+        dict incr extra $chain [llength [dict get $members $root]]
+    }
+
     set chain 0
     set lengths {}
     dict for {root chains} $domains {
-        set ordered [serpentine [dict get $members $root] $band]
-        set total [llength $ordered]
+        set flops [dict get $members $root]
+        set total [llength $flops]
+        set shares {}
+        set grand $total
         for {set part 0} {$part < $chains} {incr part} {
-            set first [expr {$part * $total / $chains}]
-            set last [expr {($part + 1) * $total / $chains - 1}]
-            set chain_members [move_tail [lrange $ordered $first $last] $tail_patterns]
-            connect_chain $block $chain_members [lindex $inputs $chain] [lindex $outputs $chain]
-            lappend lengths [llength $chain_members]
+            set grand [expr {$grand + ([dict exists $extra [expr {$chain + $part}]] ? [dict get $extra [expr {$chain + $part}]] : 0)}]
+        }
+        for {set part 0} {$part < $chains} {incr part} {
+            set share [expr {($part + 1) * $grand / $chains - $part * $grand / $chains}]
+            if {[dict exists $extra [expr {$chain + $part}]]} {
+                set share [expr {$share - [dict get $extra [expr {$chain + $part}]]}]
+            }
+            lappend shares $share
+        }
+        if {$columns} {
+            set keyed {}
+            foreach inst $flops {
+                lappend keyed [list [lindex [$inst getLocation] 0] [$inst getName] $inst]
+            }
+            set by_x [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
+            set groups {}
+            set first 0
+            foreach share $shares {
+                lappend groups [serpentine [lrange $by_x $first [expr {$first + $share - 1}]] $band]
+                incr first $share
+            }
+        } else {
+            set ordered [serpentine $flops $band]
+            set groups {}
+            set first 0
+            foreach share $shares {
+                lappend groups [lrange $ordered $first [expr {$first + $share - 1}]]
+                incr first $share
+            }
+        }
+        foreach group $groups {
+            set chain_members [move_tail $group $tail_patterns]
+            set start [chain_start $block $chain $inputs $heads]
+            set length [llength $chain_members]
+            set tail_root ""
+            dict for {other target} $appended {
+                if {$target == $chain} {
+                    set tail_root $other
+                }
+            }
+            if {$tail_root eq ""} {
+                connect_chain $block $chain_members $start [lindex $outputs $chain]
+            } else {
+                set last [connect_segment $block $chain_members $start]
+                set latch [lockup_latch $block [lindex $chain_members end] $last $chain]
+                set tail [move_tail [serpentine [dict get $members $tail_root] $band] $tail_patterns]
+                connect_chain $block $tail $latch [lindex $outputs $chain]
+                incr length [llength $tail]
+                puts "scan: chain $chain takes [llength $tail] $tail_root flops behind [lindex $::kit::lockup_latch 0]"
+            }
+            lappend lengths $length
             incr chain
         }
     }
     if {$chain != [llength $inputs]} {
         error "scan: $chain chains for [llength $inputs] scan ports"
     }
-    puts "scan: $chain chains of [join $lengths {, }] flops"
+    puts "scan: $chain chains of [join $lengths {, }] flops of this level"
     return $lengths
+}
+
+# Net that starts a chain: the head pin's net where one is given, else the scan input's.
+proc chain_start {block chain inputs heads} {
+    if {![dict exists $heads $chain]} {
+        return [port_net $block [lindex $inputs $chain]]
+    }
+    lassign [split [dict get $heads $chain] /] name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "scan: no instance $name heads chain $chain"
+    }
+    return [output_net $block $inst $pin]
+}
+
+# A latch that is open while the chain's own clock is low holds the last bit of that clock's
+# segment for half a period, so the next clock's flops can take it without a hold race.
+proc lockup_latch {block flop net chain} {
+    lassign $::kit::lockup_latch master_name data_pin enable_pin reset_pin output_pin
+    lassign $::kit::tie_high tie_name tie_pin
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] scan_lockup_$chain]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_name] scan_lockup_tie_$chain]
+    foreach inst [list $latch $tie] {
+        $inst setLocation {*}[$flop getLocation]
+        $inst setPlacementStatus PLACED
+    }
+    [$latch findITerm $data_pin] connect $net
+    [$latch findITerm $enable_pin] connect [[$flop findITerm CLK] getNet]
+    set high [odb::dbNet_create $block scan_lockup_high_$chain]
+    [$tie findITerm $tie_pin] connect $high
+    [$latch findITerm $reset_pin] connect $high
+    return [output_net $block $latch $output_pin]
 }
 
 proc serpentine {insts band} {
@@ -206,8 +300,7 @@ proc move_tail {members patterns} {
     error "scan: every flop of a chain is a forbidden tail"
 }
 
-proc connect_chain {block members input output} {
-    set previous [port_net $block $input]
+proc connect_segment {block members previous} {
     foreach inst $members {
         set scan_data [$inst findITerm SCD]
         if {[$scan_data getNet] ne "NULL"} {
@@ -216,6 +309,11 @@ proc connect_chain {block members input output} {
         $scan_data connect $previous
         set previous [output_net $block $inst Q]
     }
+    return $previous
+}
+
+proc connect_chain {block members previous output} {
+    set previous [connect_segment $block $members $previous]
 
     # The RTL drives the scan output low until stitching; that driver goes.
     set bterm [$block findBTerm $output]
