@@ -1,0 +1,116 @@
+source $::env(PLATFORM_DIR)/platform.tcl
+
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+
+# LIBRARIES
+# One corner a session: with several loaded, generated latencies and views mix corners.
+read_liberty [set ::kit::cell_lib_$corner]
+foreach macro $::kit::macros {
+    read_liberty $::kit::macro_lib($macro,$corner)
+}
+
+# NETLISTS
+# The partitions are linked from their own netlist, not their timing view. No LEF is read, so
+# the design is linked from Liberty alone and can only be timed.
+read_verilog $::env(TIMING_PART_NETLIST)
+read_verilog $::env(TIMING_TOP_NETLIST)
+link_design $::env(TIMING_TOP)
+
+# PARASITICS
+read_spef $::env(TIMING_TOP_SPEF)
+set partitions [get_cells -filter "ref_name == $::env(TIMING_PART)" *]
+if {![llength $partitions]} {
+    error "no instance of $::env(TIMING_PART) in $::env(TIMING_TOP)"
+}
+foreach instance $partitions {
+    read_spef -path [get_full_name $instance] $::env(TIMING_PART_SPEF)
+}
+
+# Every driver must be annotated, so that nothing is timed on estimates. Tie cells and drivers
+# without a load are the only exceptions.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts -nonewline $annotation
+set ties [list [lindex $::kit::tie_high 0] [lindex $::kit::tie_low 0]]
+set missing {}
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        lappend missing $name
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] && [get_property [get_property $pin instance] ref_name] ni $ties} {
+        lappend missing [get_full_name $pin]
+    }
+}
+if {[regexp {Found (\d+) partially} $annotation -> partial] && $partial} {
+    lappend missing "$partial partially annotated drivers"
+}
+if {[llength $missing]} {
+    error "parasitics: not annotated: [lrange $missing 0 9]"
+}
+
+# CONSTRAINTS
+# The port budgets count from the mean arrival at the registers, which the SDC takes from the
+# built tree only when it is told that there is one.
+set ::clock_tree_built 1
+with_output_to_variable text { read_sdc $::env(TIMING_SDC) }
+puts -nonewline $text
+if {[regexp -line {^\[WARNING .*$} $text warning]} {
+    error "constraints: $warning"
+}
+set_propagated_clock [all_clocks]
+# Listed for the log only: unloaded inputs count as unconstrained endpoints.
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+
+# SLACK
+report_checks -path_delay max -format full_clock -digits 3 -group_path_count 5
+report_checks -path_delay min -format full_clock -digits 3 -group_path_count 5
+
+proc slack_figures {side} {
+    with_output_to_variable worst { report_worst_slack -$side -digits 6 }
+    with_output_to_variable total { report_tns -$side -digits 6 }
+    with_output_to_variable ends {
+        report_checks -path_delay $side -slack_max 0 -group_path_count 1000000 \
+            -endpoint_path_count 1 -format end
+    }
+    return [list [lindex $worst end] [lindex $total end] [regexp -all {\(VIOLATED\)} $ends]]
+}
+lassign [slack_figures max] setup_wns setup_tns setup_failing
+lassign [slack_figures min] hold_wns hold_tns hold_failing
+
+# TOP SIGN-OFF FIGURES
+set signoff $::env(TIMING_SIGNOFF_REPORT)
+set signoff_setup "absent"
+set signoff_hold "absent"
+if {[file exists $signoff]} {
+    set channel [open $signoff]
+    set json [read $channel]
+    close $channel
+    foreach side {setup hold} {
+        set signoff_$side "n/a"
+        set pattern [format {"%s_slack_%s_%s_[^"]*_ns": *(-?[0-9.eE+-]+)} $side $mode $corner]
+        if {[regexp $pattern $json -> slack]} {
+            set signoff_$side [format %.3f $slack]
+        }
+    }
+}
+
+# REPORT
+set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
+set lines [list "flat timing, mode $mode, corner $corner ($::env(TIMING_TOP) with [llength $partitions] x $::env(TIMING_PART) by netlist and SPEF)"]
+lappend lines [format "%-6s %10s %10s %9s %16s" check "WNS (ns)" "TNS (ns)" failing "top sign-off WNS"]
+lappend lines [format "%-6s %10.3f %10.3f %9d %16s" setup $setup_wns $setup_tns $setup_failing $signoff_setup]
+lappend lines [format "%-6s %10.3f %10.3f %9d %16s" hold $hold_wns $hold_tns $hold_failing $signoff_hold]
+if {![file exists $signoff]} {
+    lappend lines "top sign-off report absent: $signoff"
+}
+lappend lines "flat timing $mode $corner: [expr {$failed ? "FAIL" : "PASS"}]"
+set channel [open $::env(TIMING_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+if {$failed} {
+    exit 1
+}

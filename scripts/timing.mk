@@ -1,0 +1,67 @@
+# FLAT TIMING AND CLOCK INSERTION
+# Each level's final netlist and parasitics, the partitions linked by instance. One corner a
+# session, the sessions side by side on one thread each.
+
+TIMING_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+# Sign-off's own extraction of each level, one file a corner: CORNER stands for its name.
+TIMING_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/CORNER.spef
+TIMING_PART_NETLIST ?= $(BUILD)/$(PART)/final.v
+TIMING_PART_SPEF ?= $(BUILD)/signoff/$(PART)/parasitics/CORNER.spef
+TIMING_SDC_DIR ?= constraints
+TIMING_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+TIMING_THREADS ?= 1
+TIMING_INPUTS = $(TIMING_TOP_NETLIST) $(TIMING_PART_NETLIST)
+TIMING_CORNER_NAMES = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+
+FLAT_TIMING_DIR ?= $(BUILD)/checks/flat_timing
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+CLOCK_INSERTION_DIR ?= $(BUILD)/checks/clock_insertion
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_MODE ?= func
+CLOCK_MAX_INSERTION ?= 5.1
+CLOCK_MAX_SKEW ?= 0.7
+CLOCK_MAX_SRAM_OFFSET ?= 0.3
+
+# $(call timing_env,corner,sdc,report); a missing parasitics file stops the session, which then
+# leaves no report.
+timing_env = full=$$(for pair in $(TIMING_CORNER_NAMES); do [ "$${pair%%=*}" = "$(1)" ] && echo "$${pair#*=}"; done); \
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_TOP=$(TOP) TIMING_PART=$(PART) \
+	TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$$(echo '$(TIMING_TOP_SPEF)' | sed "s/CORNER/$$full/") \
+	TIMING_PART_NETLIST=$(TIMING_PART_NETLIST) TIMING_PART_SPEF=$$(echo '$(TIMING_PART_SPEF)' | sed "s/CORNER/$$full/") \
+	TIMING_CORNER=$(1) TIMING_SDC=$(2) TIMING_REPORT=$(3)
+
+# A session that stops early leaves no report, which fails the whole check.
+# $(call timing_summary,folder,runs,title)
+define timing_summary
+	@cd $(1) && for run in $(2); do \
+		cat $$run.rpt 2>/dev/null || echo "$$run: no report, see $(1)/$$run.log"; echo; \
+	done > report.txt
+	@cd $(1) && if grep -q -e ': FAIL' -e ': no report' report.txt; then verdict=FAIL; else verdict=PASS; fi; \
+		echo "$(3): $$verdict" >> report.txt
+	@cat $(1)/report.txt && tail -n 1 $(1)/report.txt | grep -q 'PASS$$'
+endef
+
+.PHONY: flat-timing clock-insertion
+
+flat-timing: FLOW_THREADS = $(TIMING_THREADS)
+flat-timing: platform $(TIMING_INPUTS)
+	@rm -rf $(FLAT_TIMING_DIR) && mkdir -p $(FLAT_TIMING_DIR)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		$(call timing_env,$$corner,$(TIMING_SDC_DIR)/$(TOP).$$mode.sdc,$(FLAT_TIMING_DIR)/$${mode}_$$corner.rpt) \
+		TIMING_MODE=$$mode TIMING_SIGNOFF_REPORT=$(TIMING_SIGNOFF_REPORT) \
+		$(call layout,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/$${mode}_$$corner.log) & \
+	done; done; wait
+	$(call timing_summary,$(FLAT_TIMING_DIR),$(foreach m,$(FLAT_MODES),$(addprefix $(m)_,$(FLAT_CORNERS))),flat timing)
+
+clock-insertion: FLOW_THREADS = $(TIMING_THREADS)
+clock-insertion: platform $(TIMING_INPUTS)
+	@rm -rf $(CLOCK_INSERTION_DIR) && mkdir -p $(CLOCK_INSERTION_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+		$(call timing_env,$$corner,$(TIMING_SDC_DIR)/$(TOP).$(CLOCK_MODE).sdc,$(CLOCK_INSERTION_DIR)/$$corner.rpt) \
+		CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+		CLOCK_MAX_SRAM_OFFSET=$(CLOCK_MAX_SRAM_OFFSET) \
+		$(call layout,scripts/clock_insertion.tcl,$(CLOCK_INSERTION_DIR)/$$corner.log) & \
+	done; wait
+	$(call timing_summary,$(CLOCK_INSERTION_DIR),$(CLOCK_CORNERS),clock insertion)
