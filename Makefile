@@ -13,6 +13,9 @@ help:
 include flow/flow.mk
 include model/cases.mk
 include scripts/checks.mk
+include scripts/scan.mk
+include scripts/setup_results.mk
+include scripts/timing.mk
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
 # Mutants are drawn over the whole RTL, the partitions' included, so one run at the top serves both levels.
@@ -30,8 +33,20 @@ ci: cases-check signoff-ci part-ci signoff-early
 sim:
 	$(SIGNOFF) run signoff/rugao_tpg.toml --only bench -j $(FLOW_THREADS) --out $(BUILD)/signoff/sim
 
-# Every level from the sources to its last stage, then the whole sign-off of each.
-# Its failures are the open work listed in signoff/pending.
-signoff: part-place top-place scan-shift four-state
-	$(SIGNOFF) run signoff/tpg_partition.toml -j $(FLOW_THREADS)
-	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS)
+# Every level from the sources to GDS, then the whole sign-off of each and the project's own
+# checks. Its failures are the open work listed in signoff/pending; make -k runs every step.
+SIGNOFF_STEPS := signoff-part-run setup-results signoff-top-run flat-timing clock-insertion scan-shift \
+	scan-shift-top-routed four-state
+.PHONY: signoff-part-run signoff-top-run $(SIGNOFF_STEPS)
+
+signoff-part-run: part-route part-gds part-views
+	$(SIGNOFF) run signoff/tpg_partition.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tpg_partition
+
+setup-results: signoff-part-run
+
+signoff-top-run: top-route top-gds | signoff-part-run
+	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/rugao_tpg
+
+flat-timing clock-insertion: signoff-top-run
+
+signoff: $(SIGNOFF_STEPS)

@@ -64,12 +64,12 @@ set_output_delay {*}$fabric -max $bus_budget [get_ports {ahb_hrdata* ahb_hreadyo
 set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
 # SCAN PORTS
-# The last chain holds the AHB slave's flops, so its ports are timed on hclk.
+# Every chain starts on core flops inside a partition. Chain 0 ends on the AHB slave's
+# fabric flops, so its output is timed on hclk.
 set scan_budget [expr {$core_period / 2}]
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max $scan_budget $core_scan_inputs
-set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 # In the flow scan_en carries delays on both clocks, each added to the other. Those of an
 # earlier read are removed first, since an added delay would stand beside the one taken before
 # the clock tree was built. The removal warns on a first read, so its output is kept.
@@ -86,10 +86,8 @@ set_input_delay {*}$core -max $scan_enable_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
-set_input_delay {*}$fabric -max $scan_budget [get_ports scan_in[7]]
-set_input_delay {*}$fabric -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$fabric -max $scan_budget [get_ports scan_out[7]]
-set_output_delay {*}$fabric -min 0.0 [get_ports scan_out[7]]
+set_output_delay {*}$fabric -max $scan_budget [get_ports scan_out[0]]
+set_output_delay {*}$fabric -min 0.0 [get_ports scan_out[0]]
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$fabric -max $scan_enable_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
@@ -98,6 +96,26 @@ if {$sdc_mode eq "flow"} {
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
     # The same for the other direction.
     set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+    # The lockup latch passes data from clk to hclk only while shifting, when both clocks run
+    # at 40 ns in phase and the shift constraints time it. With the flow's unrelated periods
+    # the path has no meaningful edge pair.
+    set lockup [get_cells -quiet scan_lockup_*]
+    if {[llength $lockup]} {
+        set_false_path -from [get_clocks clk] -through [get_pins -of_objects $lockup -filter "direction == output"] \
+            -to [get_clocks hclk]
+    }
+}
+
+# PARTITION SCAN INPUTS
+# With scan_en low no register or output of a partition depends on its scan_in pins: the
+# partition's netlist is proved equal to its RTL with scan_en held at 0, and the RTL reads
+# scan_in nowhere. A chain that crosses the die from the west-edge scan pins to a partition is
+# therefore timed in shift mode only. The flow keeps its hold check, so that shifting gets
+# hold repair.
+if {$sdc_mode eq "func"} {
+    set_false_path -to [get_pins u_part*/scan_in*]
+} elseif {$sdc_mode eq "flow"} {
+    set_false_path -setup -to [get_pins u_part*/scan_in*]
 }
 
 # CORE RESET

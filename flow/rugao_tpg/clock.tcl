@@ -1,9 +1,46 @@
-# SRAM CLOCK PINS
-# The builder would put the late-hold SRAMs on the macro tree with the partitions, about
-# 1.5 ns ahead of the registers that capture their read data. Their clock pins are taken off
-# the net for the build and then driven beside the capture registers' own leaf.
+# The core clock has two parts below the clk pin. A trunk of buffers, one chain for each
+# partition, runs east or west along the south band and up the channel to the partition's
+# east-edge clock pin; the top's own registers hang on a tree that the builder makes under a
+# tap of their own. Both are then padded with buffers at their root until the partitions'
+# flops and the top's flops see the same mean latency. The builder alone put the partitions'
+# pins 0.35 ns apart and the late-hold SRAMs on the partitions' macro tree.
 set db_block [ord::get_db_block]
+set db [ord::get_db]
+set clock_port [$db_block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [$port_box yMax]]
+
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
+
+proc buffer_output {buffer} {
+    return [[$buffer findITerm X] getNet]
+}
+
+# SINKS LEFT FOR LATER
+# The partitions' clock pins join the trunk below. The late-hold SRAMs' clock pins would go on
+# the builder's macro tree, about 1.5 ns ahead of the registers that capture their read data,
+# so they are taken off for the build and joined to those registers' leaves afterwards.
+set partition_pins {}
 set sram_pins {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::block(partition_master)} {
+        lappend partition_pins $iterm
+        $iterm disconnect
+    }
+}
 foreach sram [macro_instances $::block(late_hold_master)] {
     foreach iterm [$sram getITerms] {
         if {[[$iterm getMTerm] getName] eq "A_CLK" && [$iterm getNet] ne "NULL"} {
@@ -13,18 +50,32 @@ foreach sram [macro_instances $::block(late_hold_master)] {
     }
 }
 
-# TREE
-# The builder balances the top's registers against the partitions' clock tree paths, which
-# their timing views give, on a trunk from the south clk pin to the east-edge pins.
+# TOP REGISTERS
+# With the partitions and SRAMs off the net, the builder makes the top's own tree from the
+# pin, balancing the clock gates' branches with the rest; given only some nets to build, it
+# left the gated branches 1.2 ns behind. The fabric clock gets its tree in the same build.
 set_cts_config -sink_clustering_size $::block(clock_cluster_size) -buf_list $::kit::clock_buffers \
     -root_buf $::kit::clock_root_buffer
 clock_tree_synthesis -max_skew $::block(clock_max_skew)
+
+# ROOT AND TAP
+# A root buffer at the pin drives the trunk, and a tap buffer below it takes every load that
+# the builder hung on the pin, so that the top's tree can be padded on its own.
+set root [clock_buffer clock_root $::kit::clock_root_buffer $port_x [expr {$port_y + 2}] $port_net]
+set top_tap [clock_buffer clock_top_tap $::kit::clock_root_buffer $port_x [expr {$port_y + 6}] \
+    [buffer_output $root]]
+foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] ne $root} {
+        $iterm disconnect
+        $iterm connect [buffer_output $top_tap]
+    }
+}
 
 # SRAM LEAVES
 # Each SRAM's clock pin joins the leaf that clocks most of its capture registers where that leaf
 # has room, or else gets a buffer of its own, fed from the tree a given number of levels above
 # that leaf.
-set buffer_master [[ord::get_db] findMaster [lindex $::kit::clock_buffers end]]
+set buffer_master [$db findMaster [lindex $::kit::clock_buffers end]]
 set index 0
 foreach {sram iterm} $sram_pins {
     set outputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == output"]
@@ -62,15 +113,115 @@ foreach {sram iterm} $sram_pins {
             }
         }
     }
-    set buffer [odb::dbInst_create $db_block $buffer_master sram_clock_buffer_$index]
-    set net [odb::dbNet_create $db_block sram_clock_net_$index]
-    $net setSigType CLOCK
     set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
+    set buffer [clock_buffer sram_clock_buffer_$index [$buffer_master getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $feed]
+    $iterm connect [buffer_output $buffer]
     puts "clock: [$sram getName] on buffer [$buffer getName] beside leaf $leaf"
     incr index
+}
+
+# TRUNK
+# Each chain runs from the root along the middle of the south band to the channel east of its
+# partition, then up the channel to the pin, with a buffer every trunk_spacing um and the last
+# one in the channel beside the pin.
+set band_y [expr {$::block(south_rows) * [ord::dbu_to_microns [[find_site $::kit::site] getHeight]] / 2}]
+set channel [expr {$::block(channel_sites) * [ord::dbu_to_microns [[find_site $::kit::site] getWidth]]}]
+set chains {}
+foreach iterm $partition_pins {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set pin_x [ord::dbu_to_microns [$box xMax]]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set lane_x [expr {$pin_x + $channel / 2}]
+    set along [expr {abs($lane_x - $port_x)}]
+    set length [expr {$along + abs($pin_y - $band_y)}]
+    set count [expr {max(1, int(ceil($length / $::block(trunk_spacing))))}]
+    set input [buffer_output $root]
+    set first ""
+    for {set step 1} {$step <= $count} {incr step} {
+        set distance [expr {$length * $step / $count}]
+        if {$distance <= $along} {
+            set x [expr {$port_x + ($lane_x > $port_x ? $distance : -$distance)}]
+            set y $band_y
+        } else {
+            set x $lane_x
+            set y [expr {$band_y + ($distance - $along)}]
+        }
+        set buffer [clock_buffer clock_trunk_[$inst getName]_$step $::kit::clock_root_buffer \
+            [expr {$x - 2}] $y $input]
+        if {$first eq ""} {
+            set first $buffer
+        }
+        set input [buffer_output $buffer]
+    }
+    $iterm connect $input
+    dict set chains [$inst getName] [list $first $iterm]
+    puts [format "clock: trunk to %s, %.0f um in %d buffers" [$inst getName] $length $count]
+}
+
+# BALANCE
+# The partitions' flops sit partition_latency behind their clock pin. Buffers are added at the
+# root of whichever side is early, the partitions' chains one by one or the top's tap, until the
+# mean latencies agree within balance_tolerance at the slow corner.
+proc mean_arrival {pins} {
+    set times {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin slow]
+        if {[llength $arrival]} {
+            lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        }
+    }
+    return [mean $times]
+}
+
+proc pad_root {name input_pin count} {
+    set net [$input_pin getNet]
+    set inst [$input_pin getInst]
+    lassign [$inst getLocation] x y
+    $input_pin disconnect
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [clock_buffer ${name}_$step [lindex $::kit::clock_buffers 0] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
+        set net [buffer_output $buffer]
+    }
+    $input_pin connect $net
+}
+
+set ::clock_tree_built 1
+read_constraints
+set top_flops {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+        lappend top_flops $pin
+    }
+}
+set pad_step $::block(pad_delay)
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set top_latency [mean_arrival $top_flops]
+    set arrivals {}
+    dict for {name chain} $chains {
+        dict set arrivals $name [expr {[mean_arrival [get_pins $name/clk]] + $::block(partition_latency)}]
+    }
+    set target [tcl::mathfunc::max $top_latency {*}[dict values $arrivals]]
+    puts [format "clock: round %d, top flops %.3f ns, partitions %s ns" $round $top_latency \
+        [join [lmap value [dict values $arrivals] {format %.3f $value}] " "]]
+    set padded 0
+    dict for {name chain} $chains {
+        set count [expr {int(round(($target - [dict get $arrivals $name]) / $pad_step))}]
+        if {$count > 0} {
+            pad_root clock_pad_${name}_$round [[lindex $chain 0] findITerm A] $count
+            incr padded $count
+        }
+    }
+    set count [expr {int(round(($target - $top_latency) / $pad_step))}]
+    if {$count > 0} {
+        pad_root clock_pad_top_$round [$top_tap findITerm A] $count
+        incr padded $count
+    }
+    if {!$padded} {
+        break
+    }
 }

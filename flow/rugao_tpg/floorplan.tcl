@@ -30,6 +30,17 @@ foreach name $partitions {
     incr index
 }
 
+# CHANNELS
+# The placer filled the channels with the correlator's logic, and the 40 um between two
+# partitions then carried more wires than they have tracks. Soft blockages keep global
+# placement out of them, while the clock trunk and repair buffers may still stand there.
+for {set index 0} {$index <= $count} {incr index} {
+    set x [expr {$index * ($partition_width + $channel)}]
+    set blockage [odb::dbBlockage_create $db_block [ord::microns_to_dbu $x] [ord::microns_to_dbu $south_height] \
+        [ord::microns_to_dbu [expr {$x + $channel}]] [ord::microns_to_dbu [expr {$south_height + $partition_height}]]]
+    $blockage setSoft
+}
+
 # LATE-HOLD SRAMS
 set sram_master [[ord::get_db] findMaster $::block(late_hold_master)]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
@@ -39,7 +50,9 @@ foreach side {west east} {
     if {[llength $matches] != 1} {
         error "floorplan: [llength $matches] SRAMs match $::block(sram_$side)"
     }
-    set x [expr {$side eq "west" ? $channel : $die_width - $channel - $sram_width}]
+    set centre [expr {$die_width / 2}]
+    set x [expr {$side eq "west" ? $centre - $::block(sram_offset) - $sram_width : $centre + $::block(sram_offset)}]
+    set x [expr {round($x / $site_width) * $site_width}]
     set name [get_full_name [lindex $matches 0]]
     place_macro -macro_name $name -location [list $x $sram_y] -orientation R0 -exact
     [$db_block findInst $name] setPlacementStatus FIRM
@@ -63,8 +76,15 @@ foreach {group patterns} $::block(pin_groups) {
     }
     set_io_pin_constraint -pin_names [get_ports $patterns] -region $region
 }
+# The TopMetal1 straps, VDD and VSS in turn at half their pitch, drop via stacks onto the
+# rails at the south and north edges, whose Metal4 pads the edge pins would short.
+set excluded {}
+for {set x [expr {$::block(tm1_pitch) / 2}]} {$x < $die_width} {set x [expr {$x + $::block(tm1_pitch) / 2}]} {
+    set span [format "%.2f-%.2f" [expr {$x - $::block(strap_pin_gap)}] [expr {$x + $::block(strap_pin_gap)}]]
+    lappend excluded -exclude bottom:$span -exclude top:$span
+}
 place_pins -hor_layers $::kit::pin_layer_horizontal -ver_layers $::kit::pin_layer_vertical \
-    -corner_avoidance 10 -min_distance 2
+    -corner_avoidance 10 -min_distance 2 {*}$excluded
 
 # POWER GRID
 # Metal1 rails and TopMetal1 straps feed the top's own cells, and TopMetal2 straps across the

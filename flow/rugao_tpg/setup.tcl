@@ -1,18 +1,26 @@
 # OUTLINE
-# The four partitions stand in a row on the south band, in the order of their names, with a channel between each pair and
-# one at each end. The south band holds the hit ports and the crossing counter, the north band
-# the correlator, the late-hold SRAMs, the sorter and the AHB slave. A channel is 83 sites
-# (39.84 um); the bands are 22 rows (83.16 um) and 80 rows (302.4 um) tall.
+# The four partitions stand in a row on the south band, in the order of their names, with a
+# channel between each pair and one at each end. The south band holds the hit ports, the
+# crossing counter and the clock trunk, the north band the correlator, the late-hold SRAMs,
+# the sorter and the AHB slave. A channel is 83 sites (39.84 um). The south band is 12 rows
+# (45.36 um), which leaves it a sixth full, since its hit and crossing buses only cross it
+# to the partitions' south pins. The north band is 80 rows (302.4 um): at 72 rows the logic
+# under the SRAMs overflowed global routing. With the partition frozen at 1,506.24 x
+# 997.92 um, the die is 6,224.16 x 1,345.68 um.
 set ::block(partition_master) tpg_partition
 set ::block(channel_sites) 83
-set ::block(south_rows) 22
+set ::block(south_rows) 12
 set ::block(north_rows) 80
 
-# The late-hold SRAMs sit flush with the north edge, pins facing south: SL1's at the west end,
-# SL3's at the east end.
+# The late-hold SRAMs sit flush with the north edge, pins facing south, SL1's west of the
+# centre and SL3's east of it, each 450 um from the centre, which leaves the sorter and the
+# segment pins between them. The plan had them at the two ends, but the die is 6.2 mm wide,
+# and the look-up result then crossed 3 mm to the sorter: -1.2 ns at placement (run r07).
+# At 300 um the logic under them overflowed global routing.
 set ::block(late_hold_master) RM_IHPSG13_1P_256x48_c2_bm_bist
 set ::block(sram_west) {g_late_hold[0].*}
 set ::block(sram_east) {g_late_hold[1].*}
+set ::block(sram_offset) 450.0
 
 # KEEP-OUTS
 set ::block(halo_x) 2.0
@@ -36,15 +44,30 @@ set ::block(centre_span) 400.0
 set ::block(scan_span) 200.0
 
 # PLACEMENT
-set ::block(place_density) 0.50
+# The bands hold the top's logic at 15 to 35%. At a target density of 0.5 the placer spread
+# the north band's logic over the whole 6.2 mm and the builder's tree for it reached 4.5 ns;
+# at 0.65 the logic under the SRAMs overflowed global routing. At 0.6 the tree takes 3.0 ns.
+set ::block(place_density) 0.6
 
 # SCAN
-# The top's own flops form eight chains, seven of core flops and one of the AHB slave's
-# fabric flops; the partitions keep theirs until the chains are joined at this level.
+# Each of the eight chains starts with two whole partition chains, joined in the RTL, and
+# ends with a share of the top's own flops nearest that partition, so that all eight come out
+# equal. The AHB slave's fabric flops close chain 0, on the west side with the slave, behind a
+# lockup latch.
 set ::block(scan_inputs) {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set ::block(scan_outputs) {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-set ::block(scan_domains) {clk 7 hclk 1}
+set ::block(scan_domains) {clk 8}
 set ::block(scan_tail_exclude) {*sync*stage1*}
+set ::block(scan_options) {
+    heads {
+        0 u_part0/scan_out[1] 1 u_part0/scan_out[3]
+        2 u_part1/scan_out[1] 3 u_part1/scan_out[3]
+        4 u_part2/scan_out[1] 5 u_part2/scan_out[3]
+        6 u_part3/scan_out[1] 7 u_part3/scan_out[3]
+    }
+    columns 1
+    appended {hclk 0}
+}
 
 # POWER GRID
 # TopMetal2 carries supply only, in straps across the whole die that also join the
@@ -54,23 +77,34 @@ set ::block(m5_width) 1.6
 set ::block(sram_m5_pitch) 15.12
 set ::block(tm1_width) 2.2
 set ::block(tm1_pitch) 75.6
+set ::block(strap_pin_gap) 3.0
 set ::block(tm2_width) 4.0
 set ::block(tm2_pitch) 60.48
 
 # CLOCK TREE
 # The requirements allow 5.1 ns from the clk pin to every flop and SRAM clock pin, and the
-# plan holds each SRAM clock pin within 0.3 ns of its capture registers. The partitions' own
-# trees take 1.5 to 1.9 ns from their clk pins, and the top's flops are balanced to that.
-# Leaves drive at most eight sinks, the kit's fanout limit.
+# plan holds each SRAM clock pin within 0.3 ns of its capture registers. The trunk has a
+# buffer every 300 um, which keeps the slew of its 4 mm run low at the slow corner. The
+# partitions' own trees put their flops 1.55 ns on average behind their clk pin at the slow
+# corner (their routed report), and the top's registers are balanced to that. An SRAM's own
+# buffer is fed two levels above its capture registers' leaf; three put it 0.4 ns early. Padding adds a
+# buffer of about 0.12 ns at a time. Leaves drive at most eight sinks, the kit's fanout limit.
 set ::block(clock_budget) 5.1
 set ::block(late_hold_capture_skew) 0.3
-set ::block(late_hold_feed_levels) 3
+set ::block(late_hold_feed_levels) 2
 set ::block(clock_cluster_size) 8
 set ::block(clock_max_skew) 0.2
+set ::block(trunk_spacing) 300.0
+set ::block(partition_latency) 1.55
+set ::block(pad_delay) 0.12
 
 # HOLD
 set ::block(hold_margin) 0.1
 
 # ROUTING
-set ::block(route_adjustment) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+# The top's logic sits in two long bands, whose horizontal wires share few layers under the
+# SRAMs. Global routing keeps less of Metal2 and Metal3 in reserve than in the partition,
+# which cleared its overflow under the SRAMs from 1,260 crowded places to 160; with the
+# channels kept free of logic none remain.
+set ::block(route_adjustment) {Metal2 0.5 Metal3 0.3 Metal4-TopMetal1 0.15}
 set ::block(antenna_margin) 10
