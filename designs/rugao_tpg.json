@@ -66,6 +66,7 @@
    "+test=acceptance",
    "+test=orbit",
    "+test=late",
+   "+test=replace",
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=both_resets"

@@ -55,6 +55,7 @@
    "+test=acceptance",
    "+test=orbit",
    "+test=late",
+   "+test=replace",
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=both_resets"

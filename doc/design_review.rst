@@ -3,7 +3,8 @@ Rugao-TPG design review
 
 The plan was reviewed before design work by reading the requirements and the plan and
 working concrete cases through it. A second round of cases came later, also from
-reading alone. The table keeps each failing case, its severity, what the design does
+reading alone, and the first pass of both levels through layout added three (L1 to L3).
+The table keeps each failing case, its severity, what the design does
 about it and the test or run that covers it. Runs are named by their testbench case
 (*Top-level testbench*) or by their flow record under runs/.
 
@@ -102,7 +103,8 @@ about it and the test or run that covers it. Runs are named by their testbench c
      - A late-hold entry is narrower than a candidate, and a reused row pairs with the
        wrong crossing.
      - minor
-     - A 48-bit held word with the full time zero; the crossing index is checked on
+     - A 48-bit held word with the full time zero, its low crossing bits and high
+       position bits given by the entry's address; the crossing index is checked on
        look-up; late release and overflow are counted.
      - late
    * - R14
@@ -136,10 +138,11 @@ about it and the test or run that covers it. Runs are named by their testbench c
        one muon gives two.
      - serious
      - The replacement carries a replace flag and the first one's identifier. The top
-       removes the first one from its queues and the sorter, or passes the flag to the
-       link. A first candidate already in the late-hold SRAM is not removed; this part
-       is open.
-     - late (replace flag)
+       removes the first one from its queues, the sorter or the late hold, where a write
+       list of the last eight writes of each superlayer finds it by identifier. Only a
+       first candidate that has already left the top is left to the link, through the
+       flag.
+     - replace
    * - S4
      - After a core reset in mid-orbit, hits are processed before the crossing counter
        is aligned, so every time comparison is off.
@@ -155,3 +158,28 @@ about it and the test or run that covers it. Runs are named by their testbench c
      - No request is raised while the synchronized core-ready status is low, and the
        minimum ``rst_n`` length covers detection, withdrawal and both synchronizers.
      - both_resets
+   * - L1
+     - With the late-hold SRAMs at the two ends of a 6.2 mm die, the look-up result
+       crosses 3 mm to the sorter and misses the cycle by 1.2 ns at placement.
+     - serious
+     - The SRAMs stand 450 um either side of the centre, with the sorter and the
+       segment pins between them.
+     - runs r07a, r07e
+   * - L2
+     - The tree builder, left to itself, puts the partitions' clock pins 0.35 ns apart
+       and the late-hold SRAMs on the partitions' macro tree, 1.5 ns ahead of their
+       capture registers; given only the top's nets, it leaves clock-gated branches
+       1.2 ns behind the rest.
+     - serious
+     - A hand-built trunk to each partition's pin, the builder's tree for the top's own
+       registers, both padded at their root to one mean latency, and each SRAM fed from
+       its capture registers' branch.
+     - flat clock insertion check, run r07e
+   * - L3
+     - In mission mode the chain from the west-edge ``scan_in`` pins to the farthest
+       partition misses the core period by 0.47 ns, although no register depends on it
+       while ``scan_en`` is low.
+     - minor
+     - A false path to the partitions' ``scan_in`` pins in mission mode, proved by the
+       partition's equivalence with ``scan_en`` held at 0; shift mode times the chains.
+     - partition equivalence proof, scan shift check

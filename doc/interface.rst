@@ -284,6 +284,16 @@ listed read 0 and ignore writes, with an OKAY response.
      - RO
      - 0
      - ``hit_bc0`` out of step with the counter
+   * - 0x0AC
+     - ``LATE_REMOVED``
+     - RO
+     - 0
+     - late-hold entries removed by their replacement
+   * - 0x0B0
+     - ``REPLACE_UNMATCHED``
+     - RO
+     - 0
+     - replacements sent on with replace set, their first candidate not found in the top
 
 Register changes reach the partitions within four core cycles of the access's
 execution in the core. A change during traffic takes effect hit by hit.
@@ -329,6 +339,21 @@ Requests that meet
    * - late-hold entry
      - write onto a valid entry
      - the new candidate is released as a single and counted
+   * - late-hold entry
+     - removal by a replacement in the cycle of a release choice, look-up or write at
+       the same address
+     - the removal acts first: the visit releases the next due entry, the look-up
+       misses, the write is committed
+   * - late-hold release
+     - replacement of the released candidate after the release choice, before its word
+       enters the sorter
+     - the word is discarded and counted in ``LATE_REMOVED``
+   * - write list
+     - a write committed in every crossing
+     - eight slots hold eight crossings' writes, so the list never overflows
+   * - replacements
+     - two or more in one cycle
+     - each removes its own first candidate, and every removal counts
    * - sorter
      - more than eight segments held
      - the arriving segment is dropped and counted

@@ -113,12 +113,16 @@ Held word (late hold, 48 bits)
 
    * - bits
      - field
-   * - 47:35
-     - time zero, as in the candidate
-   * - 34:21
-     - superlayer position, unsigned, 1/64 half-cell
-   * - 20:12
+   * - 47:44
+     - crossing index of time zero, bits 7:4
+   * - 43:39
+     - quarter ticks of time zero
+   * - 38:29
+     - superlayer position, bits 9:0 (unsigned, 1/64 half-cell)
+   * - 28:20
      - slope, candidate slope shifted right by 3
+   * - 19:12
+     - beta, the candidate's beta term saturated to -128 to 127
    * - 11:10
      - quality
    * - 9
@@ -129,6 +133,15 @@ Held word (late hold, 48 bits)
      - group
    * - 3:0
      - serial
+
+A held word is stored at the address ``{row, bin}`` of its key (see the late hold), and
+that address holds the rest of time zero and position. A word read from the store is
+completed with the row as bits 3:0 of the crossing index and the bin as bits 13:10 of
+the position. Everything after the store works on the full 13-bit time zero and 14-bit
+position, and a look-up's comparison of crossing indices reduces to bits 7:4. The eight
+bits that the address makes redundant carry the beta term. With the reset ``FIT``
+setting the term equals the quadruplet's time-zero spread in quarter ticks, at most 64
+in magnitude, which the field holds without saturation.
 
 Segment word (``seg_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,10 +171,20 @@ Segment word (``seg_data``)
    * - 7:6
      - quality of the SL3 part (0 for a single)
    * - 5:0
-     - partition bit, group and serial bit 0 of the SL3 part of a pair, or of the single
+     - beta, signed
 
 The segment's crossing number is converted from the crossing index when the segment
 enters the sorter (see the segment sorter).
+
+The beta field of a single is ``b >>> 2``, with ``b`` its held beta. For a pair it is
+``(b1 + b3) >>> 3`` where both parts have quality 2 and ``(b1 + b3) >>> 2`` otherwise,
+with ``b1`` and ``b3`` the held betas of the SL1 and SL3 parts. Both superlayers measure
+the same particle, so the mean of two quadruplet values is the better estimate, and the
+two qualities tell the link how many values entered. A triplet's beta is 0, so a pair
+with one quadruplet carries that part's value and a pair of triplets carries 0. Every
+case lies within -32 to 31 and needs no saturation. One step is four units of the beta
+term, one tick with the reset ``FIT`` setting, which is the resolution of the stored hit
+times. A pair carries no identifier of its SL3 part.
 
 Top level
 ---------
@@ -459,12 +482,14 @@ left, mark the replacement (see the correlator).
 Top: correlation, late hold and sorting
 ---------------------------------------
 
-Candidates from the partitions pass a boundary register at the top (one edge).
+Candidates from the partitions pass two boundary registers at the top (two edges). The
+farthest partition's candidate pins are 3 mm from the correlator on a 6.2 mm die, so the
+first register stands near its partition and the second near the correlator.
 
 Correlator input stage
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the edge after the boundary register, each candidate is converted to its
+At the edge after the second boundary register, each candidate is converted to its
 superlayer and registered (the input stage): ``spos = pos - 128 + 6144 * (partition
 odd)``, clamped to 0 to 12,287, and its identifier is ``{partition, group, serial}``. In
 the next cycle, per superlayer:
@@ -475,13 +500,14 @@ the next cycle, per superlayer:
   quarter ticks of a kept one is a duplicate: it is dropped and counted in
   ``SEAM_DUPLICATES``. Of two such candidates in one cycle, the odd partition's is
   dropped. Surviving seam candidates are kept, overwriting the oldest.
-* Replacements. A candidate with replace set removes any candidate of the same
-  identifier from both pending queues and from the sorter. Where one is removed the
-  replacement goes on with replace cleared; where none is found, the replacement goes
-  on with replace set, and its segment tells the link that it replaces the segment of
-  that identifier. A first candidate already written into the late-hold SRAM is not
-  found, since the store is addressed by key and not by identifier; it is released
-  later as a single, after its replacement. This case is open.
+* Replacements. A candidate with replace set removes the candidate of the same
+  identifier wherever it still is in the top: in either pending queue, in the sorter
+  or in the late hold (see the write list). Where one is removed the replacement goes
+  on with replace cleared. Where none is found the replacement goes on with replace set
+  and counts in ``REPLACE_UNMATCHED``, and its segment tells the link that it replaces
+  the segment of that identifier. This is the case where the first candidate has
+  already left the top or been dropped, or where it is the SL3 part of a pair in the
+  sorter, which the sorter finds by its SL1 identifier only.
 
 Survivors that do not pair in flight enter their superlayer's pending queue (four
 entries) at the end of that cycle. A candidate arriving at a full queue is released at
@@ -531,7 +557,8 @@ of that cycle's access:
   index is ``i``, the row ``r = i mod 16`` is visited: the lowest bin with both flags set is
   chosen for release and its ``valid`` clears at the end of that cycle; every other valid
   entry of the row gets ``old`` set. The chosen word is read in the phase-2 cycle and
-  enters the sorter as a single two cycles after it was chosen.
+  enters the sorter as a single two cycles after it was chosen, unless its replacement
+  discards it first (see the write list).
 
 The write's age tests use the index of the phase-2 cycle that decides the write. Rows
 are visited every 16 crossings and an entry's row is its time zero modulo 16, so an entry
@@ -545,6 +572,49 @@ queue, and the look-up result is discarded. Pairs and singles go to the sorter. 
 several enter in one cycle they are taken in this order: in-flight pairs in the order
 of their arrivals, look-up pairs (SL1's head first), singles from full queues, singles
 from the write slot, late-hold releases (SL1 first).
+
+Write list
+~~~~~~~~~~
+
+A first candidate that waits in the late hold is found by its replacement through a
+write list in registers, one per superlayer. The list has eight slots, each holding an
+identifier (partition bit, group and serial), a late-hold address and a flag.
+
+* Filling. At the end of every phase-2 cycle the slots move down by one and slot 7 is
+  dropped. Slot 0 takes the write committed in that cycle, with its flag set, or stays
+  empty. A head that is removed or paired before its write, or that becomes a single,
+  fills nothing. A slot is thus searched in the 24 cycles that follow its write.
+* Leaving. A slot's flag clears at the end of the cycle in which its entry leaves the
+  store, which is the phase-2 cycle of a look-up that takes it for a pair, or the cycle
+  in which its released word enters the sorter.
+* Search. In its arrival cycle a replacement compares its identifier with the flagged
+  slots of its own superlayer's list. On a match the entry is removed, the slot's flag
+  clears and ``LATE_REMOVED`` counts. If the entry's release has not been chosen, its
+  ``valid`` clears at the end of that cycle. If it was chosen in an earlier cycle, the
+  released word is discarded and does not enter the sorter.
+
+A removal acts before every other use of the flags in its cycle. The release choice,
+the look-up's flag test and comparison, and the write test all see the entry as empty.
+A visit in that cycle releases the next due entry of the row, if there is one, and a
+look-up of the entry misses. A write to the same address in that cycle is committed and
+fills slot 0. Two replacements in one cycle each remove their own first candidate, and
+both count. The identifiers can be compared a cycle ahead, in the input stage, so the
+arrival cycle only masks flags and the latency does not change.
+
+The list's size follows from the arbiter. A replacement is sent at most 27 cycles after
+its first candidate (a sent entry lives 24 cycles, and an entry that holds is sent three
+cycles after its write), and both take the same path to the arrival cycle. A write is
+committed in the third cycle after its arrival at the earliest (arrival in phase 2,
+look-up from the next phase 0), so the replacement arrives within the 24 cycles in which
+the slot is searched. At most one write is committed per crossing and superlayer, so the
+eight slots never overflow.
+
+An identifier recurs only after 16 new serials in its group. A new serial needs an empty
+or sent entry, and an entry that holds is sent three cycles after its write, so that
+takes at least 48 cycles. A write is committed at most 11 cycles after its arrival (with
+three entries ahead in the queue) and its slot is searched for 24 cycles more. A slot
+can therefore be matched only by the replacement of its own candidate. A replacement is
+a quadruplet, which is never replaced, so a slot is matched at most once.
 
 Segment sorter
 ~~~~~~~~~~~~~~
@@ -586,14 +656,14 @@ candidate is already on its way or waiting, with no contention, the edges are:
      - 13
    * - arbiter table write, hold window and output register
      - 4
-   * - top boundary register and input stage
-     - 2
+   * - top boundary registers and input stage
+     - 3
    * - pairing, in flight or through the queue and a look-up
      - 1 to 7
    * - sorter entry, slot alignment and output register
      - 1 to 4
    * - total
-     - 22 to 31
+     - 23 to 32
 
 The testbench measures the largest value in the sustained workload and prints it as
 ``FIGURE latency_cycles``. The limit is 36 cycles.
@@ -623,6 +693,10 @@ domain. Each access crosses by a four-phase handshake.
   and data as they were, so an access already seen by the core completes correctly
   there.
 * Transfers with ``hsize`` other than word are answered with ERROR.
+
+The partitions' ``stat_*`` pulses pass one register at the top before they reach the
+counters, for the same distance, so a partition's event counts one cycle after its pulse
+at the partition's pin. The top's own events count in the cycle of the event.
 
 The register map is in the interface notes.
 
@@ -697,34 +771,59 @@ Floorplan and clocking
 ----------------------
 
 The partition's SRAMs are stacked flush with the west edge in their drawn orientation,
-pins facing south, each with a band of about 80 um under it for its write and capture
-registers. The logic column on the east holds the lanes, the fitter and the arbiter.
-Hits and ``bx_*`` enter on the south edge, candidates, ``cfg_*``, ``stat_*`` and scan
-leave on the north edge above the column, and ``clk`` enters mid-height on the east
-edge. The outline is sized from the first synthesis so that the column and the bands
-each sit near 52% utilization.
+pins facing south, each with a band under it for its write and capture registers. The
+logic column on the east holds the search, the lanes, the fitter and the arbiter. Hits
+and ``bx_*`` enter on the south edge, candidates, ``cfg_*``, ``stat_*`` and scan leave on
+the north edge above the column, and ``clk`` enters mid-height on the east edge.
 
-The top places the four partitions in a row with channels of at most 40 um, a south
-band for the hit ports and the crossing counter, and a north band for the correlator,
-the two late-hold SRAMs (pins facing south), the sorter under the segment pins and the
-AHB slave at the west end.
+Search logic that reads all four SRAMs, placed in a band, sent about 240 nets over each
+SRAM, where only TopMetal1 crosses them, and global routing overflowed. Each band is
+therefore fenced during global placement to the cells that serve only its own SRAM,
+and everything shared lives in the column.
 
-The first placed trial fixed these numbers:
+The top places the four partitions in a row with channels of 39.84 um, a south band for
+the hit ports, the crossing counter and the clock trunk, and a north band for the
+correlator, the two late-hold SRAMs (pins facing south), the sorter under the segment
+pins and the AHB slave at the west end. The late-hold SRAMs stand 450 um either side of
+the centre, SL1's to the west and SL3's to the east, rather than at the two ends: on a
+6.2 mm die the ends are 3 mm from the sorter, and the look-up result missed the cycle by
+1.2 ns at placement. Soft placement blockages keep logic out of the channels, which
+otherwise filled with the correlator's cells and overflowed global routing.
 
-* Partition die 1,318.08 x 1,224.72 um: four tiers, each a band of 22 rows (83.16 um)
-  under an SRAM slot of 223.02 um, and a logic column of 622.6 um. The column width is
-  the cell area with scan flops, times 1.06 for placement growth, over 0.443, less the
-  bands' area. The factor 0.443 is 52% with the 17.5% that the tree, hold repair and
-  routing add still to come. The placed trial reads 44.3% in the column and 43 to 47%
-  in the bands.
-* Routing changed the bands' share. Search logic that reads all four SRAMs, placed in
-  a band, sent about 240 nets over each SRAM and global routing overflowed, so each band
-  is fenced during global placement to the cells that serve only its own SRAM. After
-  routing the bands hold 13.6 to 15.1% and the column 55.1% (run r04). The bands and the
-  column are to be resized when the outline is fixed at RTL freeze.
-* Top die 5,471.52 x 1,610.28 um: the four partitions at a pitch of 1,357.92 um, channels
-  of 39.84 um, a south band of 83.16 um and a north band of 302.4 um.
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines are fixed from the routed partition of run r04 (452,147 um2 of cells with
+the tree, hold repair and fill excluded).
+
+* Partition die 1,506.24 x 997.92 um (1,503,107 um2): four tiers, each a band of 7 rows
+  (26.46 um) under an SRAM slot of 59 rows (223.02 um). A band holds 7,500 to 8,340 um2 of
+  its own SRAM's registers and logic, which its six free rows (the row under the SRAM is
+  kept for the router) hold at 48 to 53%. The column holds the other 420,514 um2, which
+  at 52% needs 810.4 um over the full height, so the die is 3,138 sites wide.
+* Top die 6,224.16 x 1,345.68 um (8,375,813 um2): four partitions at a pitch of
+  1,546.08 um with five channels, a south band of 12 rows (45.36 um) and a north band of
+  80 rows (302.4 um). The south band's hit and crossing buses only cross it, so it is
+  about a sixth full; the north band holds the 118.78 um SRAMs and the logic under
+  their pins at about 35%. At 72 rows that logic overflowed global routing.
+
+The routed partition on this outline (run r06) holds the column at 52.0% and the bands
+at 48.2 to 51.6%.
+
+Clock
+~~~~~
 
 The clock budget from the ``clk`` pin is 5.1 ns to every flop and SRAM clock pin with
-0.7 ns skew: 2.6 ns to each partition's clock pin, 2.2 ns inside, 0.3 ns reserve. The
-top's own sinks are balanced to the partitions' flop latency.
+0.7 ns skew. The partition's own tree puts its flops about 1.55 ns behind its clock pin
+at the slow corner, with every SRAM clock pin within 0.3 ns of its capture registers.
+
+At the top a root buffer at the ``clk`` pin drives two parts. The trunk is one chain of
+buffers for each partition, a buffer every 300 um, along the middle of the south band to
+the channel east of the partition and up the channel to its clock pin. The top's own
+registers hang on a tree built under a tap buffer of their own, and each late-hold SRAM's
+clock pin has a buffer fed at the level above its capture registers' leaf that brings it
+nearest their mean arrival. Both parts are then
+padded with buffers at their root until the mean latency of the top's flops equals that
+of the partitions' pins plus the partitions' own 1.55 ns. The longest chain, to the east
+partition, is about 3.5 mm and 2.2 ns at the slow corner, and the top's own tree takes
+about 3.4 ns, so every flop sits near 3.7 ns at the slow corner after placement.

@@ -144,15 +144,23 @@ class Case:
     def run(self, lanes, drain=4000):
         chip = Chip(lanes, self.config)
         self._log_stores(chip)
+        self.emitted, self.replacements = {}, []
+        watched = None
         horizon = max(self.last_hit_cycle(), max(self.bc0), max(self.reset_low)) + drain
         outputs, last_busy = [], 0
         for cycle in range(horizon):
+            if chip.backend is not watched:
+                watched = chip.backend
+                self._log_replacements(watched)
             hits = []
             for port in range(4):
                 hit = self.ports[port].get(cycle)
                 hits.append((1, hit.word(), hit.tag) if hit is not None else (0, 0, None))
             outputs.append(chip.step(0 if cycle in self.reset_low else 1, cycle in self.bc0,
                                      hits))
+            for number, partition in enumerate(chip.partitions):
+                if partition.output is not None:
+                    self.emitted[partition.output.origin] = (number, partition.output)
             if chip.busy():
                 last_busy = cycle
         if last_busy >= horizon - 50:
@@ -179,6 +187,31 @@ class Case:
                                               flags, parities, epoch))
                 return slot
             partition._store = logged
+
+    def _log_replacements(self, backend):
+        """Records every replacement that reaches the correlator, with the write-list slot of
+        its first candidate as it stood before the search. The model's search is unchanged."""
+        search = backend._replace
+
+        def logged(part, removed, cycle, phase, index):
+            s = part.superlayer
+            listed = next(((k, slot) for k, slot in enumerate(backend.write_list[s])
+                           if slot is not None and slot.flag
+                           and slot.identifier == part.identifier), None)
+            position = address = old = entering = None
+            if listed is not None:
+                position, slot = listed
+                address, old = slot.address, backend.late_old[s][slot.address]
+                entering = next((r[0] - cycle for r in backend.release if r[3] is slot), None)
+            before = Counter(backend.events)
+            search(part, removed, cycle, phase, index)
+            events = Counter(backend.events)
+            events.subtract(before)
+            self.replacements.append(Replacement(
+                cycle, phase, part.identifier, part.origin, position, address, old, entering,
+                {name: count for name, count in events.items() if count}, part.replace))
+
+        backend._replace = logged
 
     def _counters(self, chip):
         checks = [(ADDR_ID, chip.read(ADDR_ID)), (ADDR_STATUS, chip.read(ADDR_STATUS))]
@@ -285,8 +318,14 @@ class Case:
             f"{events['replace_flag_sent']}, late overflow {total('LATE_OVERFLOW')}, "
             f"bc0 errors {total('BC0_ERRORS')}",
             f"  replacements at the top: found in a queue {events['replace_found_queue']}, in "
-            f"the sorter {events['replace_found_sorter']}, not found "
-            f"{events['replace_not_found']}",
+            f"the sorter {events['replace_found_sorter']}, in the late hold "
+            f"{events['replace_found_late']}, as a chosen release "
+            f"{events['replace_found_release']}, not found {events['replace_not_found']} (first "
+            f"candidate still held {events['replace_late_unlisted']})",
+            f"  late-hold removals: {total('LATE_REMOVED')}, in the cycle of a visit of the row "
+            f"{events['late_removed_at_visit']}, of a look-up of the entry "
+            f"{events['late_removed_at_lookup']}, of a write to its address "
+            f"{events['late_removed_at_write']}",
             "  lateralities of emitted candidates: "
             + ", ".join(f"{k} {events[f'laterality_{k}']}" for k in range(6))
             + f"; mixed with a guard cell {events['laterality_mixed_guard']}, tied on sigma0 "
@@ -339,6 +378,8 @@ class Case:
 
 
 StoreWrite = namedtuple("StoreWrite", "cycle partition layer column slot flags parities epoch")
+Replacement = namedtuple("Replacement", "cycle phase identifier origin position address old "
+                         "entering events replace")
 
 
 class RawHit:
@@ -906,6 +947,105 @@ def keep_targets(case, searching):
     ]
 
 
+def next_sweep(case, first_epoch):
+    """Every cell of every partition takes a hit while both its slots are valid, so that next
+    names the slot. In one short layer of a track the track's hit is the cell's second write,
+    into slot 1, and a third write replaces the older hit in slot 0. In the other it is the
+    third write, into slot 0 over the older of two hits, and a fourth write replaces the newer
+    one in slot 1. The layers swap roles from one batch to the next. The other hits of the
+    track's cells are two or more crossings older than its time zero and stay out of the
+    window of the last search, which makes a quadruplet only where the right slot was
+    replaced. Each write that takes its slot from next follows, in the cycle before, a write
+    into an empty cell four or five tubes away in the same layer. A batch takes three epochs
+    and leaves the fourth idle. Returns the searching hits, all other hits and the epoch after
+    the sweep."""
+    searching, others = [], []
+    epoch = first_epoch
+    for offset, short, last in KEEP_GEOMETRIES:
+        for first_tube in range(SWEEP_SPACING):
+            tubes = list(range(first_tube, 48, SWEEP_SPACING))
+            starts = [epoch_start(case, epoch + k) for k in range(2)]
+            second_layer, third_layer = short if first_tube % 2 == 0 else short[::-1]
+
+            # first epoch: hits that the track's hits find in place
+            early = [(second_layer, "early"), (third_layer, "early"), (third_layer, "early")]
+
+            # second epoch: the track's hits, fillers by tube offset, then old hits
+            writes = [(second_layer, "track"), (third_layer, 4), (third_layer, "track"),
+                      (second_layer, 4), (second_layer, "old"), (third_layer, 5),
+                      (third_layer, "old")]
+
+            cursor = 0
+            plan = []
+            for r, tube in enumerate(tubes):
+                crossing = starts[1] + 2 * r
+                first_cycle = case.pin_cycle(starts[0] + 2 * r)
+                cycles = [first_cycle + k for k in range(len(early))]
+                cursor = max(cursor, case.pin_cycle(crossing))
+                cycles += [cursor + k for k in range(len(writes))]
+                cursor += len(writes)
+                plan.append((tube, crossing, cycles))
+
+            for port in range(4):
+                superlayer, odd = port >> 1, port & 1
+                for tube, crossing, cycles in plan:
+                    hits = {h.layer: h for h in track_hits(
+                        superlayer, 2 * tube + offset + 96 * odd, 0.0, 32 * crossing,
+                        width=STORE_WIDTH)}
+                    assert {h.tube for h in hits.values()} == {tube + 48 * odd}
+                    for (layer, kind), cycle in zip(early + writes, cycles):
+                        if kind == "track":
+                            case.place(hits[layer], cycle, search=1)
+                            continue
+                        if kind == "early":
+                            hit = Hit(superlayer, layer, tube + 48 * odd,
+                                      32 * case.pin_crossing(cycle), STORE_WIDTH)
+                        elif kind == "old":
+                            hit = Hit(superlayer, layer, tube + 48 * odd, 32 * (crossing - 2),
+                                      STORE_WIDTH)
+                        else:
+                            hit = Hit(superlayer, layer, (tube + kind) % 48 + 48 * odd,
+                                      32 * case.pin_crossing(cycle), STORE_WIDTH)
+                        others.append(hit)
+                        case.place(hit, cycle, search=1)
+
+                    long_layers = [layer for layer in range(4)
+                                   if layer not in short and layer != last]
+                    for k, layer in enumerate(long_layers + [last]):
+                        case.place(hits[layer], case.pin_cycle(crossing + 15) + k, search=1)
+                    searching.append(hits[last])
+            epoch += 4
+    return searching, others, epoch
+
+
+def next_writes(case):
+    """Own writes over two valid hits that follow, in the cycle before, a write into an empty
+    cell of the same layer."""
+    own = {(w.partition, w.cycle): w for w in case.stores if 1 <= w.column <= 48}
+    found = []
+    for write in own.values():
+        before = own.get((write.partition, write.cycle - 1))
+        if (write.flags == (1, 1) and before is not None and before.layer == write.layer
+                and before.column != write.column and before.flags == (0, 0)):
+            found.append(write)
+    return found
+
+
+def next_targets(case, searching, others):
+    return [
+        ("every cell written over two valid hits right after a write into an empty cell",
+         lambda c, e: {(w.partition, w.layer, w.column) for w in next_writes(c)}
+         == OWN_CELLS),
+        ("both slots taken from next in every layer of every partition",
+         lambda c, e: {(w.partition, w.layer, w.slot) for w in next_writes(c)}
+         == set(itertools.product(range(4), range(4), range(2)))),
+        ("a quadruplet from every track over a cell whose slot came from next",
+         lambda c, e: {h.tag for h in searching} <= candidate_origins(c, 2)),
+        ("no candidate from a hit beside the next tracks",
+         lambda c, e: not {h.tag for h in others} & candidate_origins(c)),
+    ]
+
+
 def sweep_targets(case, searching, fillers):
     return [
         ("every cell written into slot 1 over a slot 0 of the epoch before",
@@ -967,7 +1107,8 @@ def case_orbit():
 
     # history store sweep in the quiet middle of the orbit
     searching, fillers, epoch = store_sweep(case, (index_base(case) + 80) // 16 + 1)
-    keeping, _ = keep_sweep(case, epoch)
+    keeping, epoch = keep_sweep(case, epoch)
+    choosing, beside, _ = next_sweep(case, epoch)
 
     traffic(ORBIT - 40, ORBIT + 25)
     start = case.pin_cycle(ORBIT - 40)
@@ -994,6 +1135,7 @@ def case_orbit():
         ("bc0 error", lambda c, e: c.counter("BC0_ERRORS") == 1),
     ]
     case.goals += sweep_targets(case, searching, fillers) + keep_targets(case, keeping)
+    case.goals += next_targets(case, choosing, beside)
     return case
 
 
@@ -1095,7 +1237,382 @@ def case_late():
         ("look-up on another crossing's entry", lambda c, e: e["lookup_index_mismatch"] >= 1),
         ("full queue", lambda c, e: e["single_full_queue"] >= 1),
         ("sorter overflow", lambda c, e: c.counter("SORTER_DROPS") >= 1),
-        ("replace flag sent", lambda c, e: e["replace_flag_sent"] >= 1),
+        ("first candidates removed from the late hold",
+         lambda c, e: c.counter("LATE_REMOVED") >= 1),
+    ]
+    return case
+
+
+# REPLACEMENTS AND BETA AT THE TOP
+
+TOP_ARRIVAL = 21  # pin cycle of a candidate's last hit to its arrival cycle at the correlator
+LATE_OFFSET = 0.1  # from the bin centre: drifts of 0.9 half-cell in layers 1 and 3
+SLOW_DELAY = 8  # quarter ticks a layer: the triplet's time zero lies 8 later than the quadruplet's
+SLOW_FINE = 28
+REPLACE_FIT = 64 << 16 | 64 << 8  # beta_scale 64, four times the reset value
+
+
+def top_cycle(case, crossing, phase):
+    """Cycle in which the top's registered counter shows the pin crossing and phase."""
+    return case.origin + 1 + 3 * crossing + phase
+
+
+def late_hits(superlayer, position_bin, t0, delay_per_layer=0, offset=0.0):
+    hits = track_hits(superlayer, bin_centre(position_bin) + LATE_OFFSET + offset, 0.0, t0,
+                      delay_per_layer=delay_per_layer, width=STORE_WIDTH)
+    return {h.layer: h for h in hits}
+
+
+def place_before(case, hits, last):
+    for k, hit in enumerate(hits):
+        case.place(hit, min(last - 12, case.pin_cycle(hit.crossing + 8)) + k, search=10)
+        if case.hit_cycles[hit.tag] >= last:
+            raise RuntimeError(f"{case.name}: no pin slot before cycle {last}")
+
+
+def held_track(case, superlayer, position_bin, t0, arrival, layers=(0, 1, 2, 3),
+               delay_per_layer=0):
+    """A vertical track whose layer-1 hit comes last, so that its candidate (a quadruplet, or
+    a triplet of layers 0 to 2) arrives at the correlator in the given cycle."""
+    hits = late_hits(superlayer, position_bin, t0, delay_per_layer)
+    last = arrival - TOP_ARRIVAL
+    case.place(hits[1], last, search=1)
+    place_before(case, [hits[layer] for layer in layers if layer != 1], last)
+    return [hits[layer] for layer in layers]
+
+
+def replaced_track(case, superlayer, position_bin, t0, arrival, gap, delay_per_layer=0,
+                   offset=0.0):
+    """A vertical track whose layer-1 search makes a triplet that arrives at the correlator in
+    the given cycle. Layer 3 follows, and a repeat of the layer-1 hit gap cycles later makes
+    the quadruplet that the arbiter sends as its replacement, gap cycles after it (3 to 27).
+    Returns the track's hits and the repeat."""
+    hits = late_hits(superlayer, position_bin, t0, delay_per_layer, offset)
+    last = arrival - TOP_ARRIVAL
+    case.place(hits[1], last, search=1)
+    case.place(hits[3], last + 1, search=1)
+    place_before(case, [hits[0], hits[2]], last)
+    repeat = Hit(superlayer, 1, hits[1].tube, hits[1].time, hits[1].width + 1)
+    case.place(repeat, last + gap, search=1)
+    return list(hits.values()), repeat
+
+
+def replacement_of(case, repeat):
+    return next((r for r in case.replacements if r.origin == repeat.tag), None)
+
+
+def segment_of(case, hits):
+    """The first sent segment with a part from hits, and the cycle in which it is sent."""
+    tags = {h.tag for h in hits}
+    return next(((cycle, s) for cycle, s in case.chip.sent
+                 if tags & {s.first.origin, s.second.origin if s.second else None}),
+                (None, None))
+
+
+def removed_at_visit(case, crossing, superlayer):
+    """The first candidate is written old 29 crossings after its time zero, in bin 1, and its
+    replacement arrives in the phase-1 cycle of the visit of its row, 32 crossings after. The
+    visit must release the row's other due entry, in bin 8, in its place."""
+    visit = top_cycle(case, crossing + 32, 1)
+    t0 = crossing * 32 + 12
+    first, repeat = replaced_track(case, superlayer, 1, t0, top_cycle(case, crossing + 28, 1), 12)
+    due = held_track(case, superlayer, 8, t0, top_cycle(case, crossing + 24, 1))
+    name = f"SL{2 * superlayer + 1}"
+    case.expect(f"{name} first candidate removed at the visit of its row", "lost", first)
+    case.expect(f"{name} next due entry released at that visit", "release", due)
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        _, segment = segment_of(c, due)
+        return (r is not None and r.cycle == visit and r.old == 1 and segment is not None
+                and segment.since == visit + 2)
+    return happened
+
+
+def discarded_release(case, crossing, superlayer, after):
+    """The first candidate is chosen at the visit 32 crossings after its time zero, and its
+    replacement arrives after cycles later, before the released word enters the sorter."""
+    visit = top_cycle(case, crossing + 32, 1)
+    first, repeat = replaced_track(case, superlayer, 2, crossing * 32 + 12,
+                                   top_cycle(case, crossing + 28, 1), 12 + after)
+    case.expect(f"SL{2 * superlayer + 1} release discarded {after} cycles after the choice",
+                "lost", first)
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        return (r is not None and r.cycle == visit + after and r.entering == 2 - after
+                and r.events.get("replace_found_release") == 1)
+    return happened
+
+
+def removed_at_lookup(case, crossing, superlayer, position_bin):
+    """The first candidate is a slow particle's triplet with its time zero in crossing + 1,
+    and its replacement has its time zero in crossing, so the two do not share a key. A
+    candidate of the other superlayer with the triplet's key looks up the entry and compares
+    in the cycle of the removal, so it must miss and be written."""
+    compare = top_cycle(case, crossing + 26, 2)
+    first, repeat = replaced_track(case, superlayer, position_bin, crossing * 32 + SLOW_FINE,
+                                   compare - 12, 12, delay_per_layer=SLOW_DELAY)
+    head = held_track(case, 1 - superlayer, position_bin, (crossing + 1) * 32 + 12,
+                      compare - 4)
+    name = f"SL{2 * superlayer + 1}"
+    case.expect(f"{name} first candidate removed at a look-up of its entry", "lost", first)
+    case.expect(f"SL{3 - 2 * superlayer} look-up on a removed entry", "release", head)
+    case.expect(f"{name} replacement of an entry that a look-up missed", "release", [repeat])
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        return (r is not None and r.cycle == compare
+                and r.events.get("late_removed_at_lookup") == 1)
+    return happened
+
+
+def removed_at_write(case, crossing, superlayer):
+    """As for the look-up, but the head that compares in the cycle of the removal is of the
+    same superlayer and bin, one group lower, and writes onto the removed entry's address.
+    It is a first candidate too, and its replacement must find it through slot 0."""
+    compare = top_cycle(case, crossing + 26, 2)
+    first, repeat = replaced_track(case, superlayer, 4, crossing * 32 + SLOW_FINE,
+                                   compare - 12, 12, delay_per_layer=SLOW_DELAY)
+    writer, writer_repeat = replaced_track(case, superlayer, 4, (crossing + 1) * 32 + 12,
+                                           compare - 4, 12, offset=-4.0)
+    name = f"SL{2 * superlayer + 1}"
+    case.expect(f"{name} first candidate removed at a write to its address", "lost", first)
+    case.expect(f"{name} head written in the cycle of the removal, then removed", "lost",
+                writer)
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        w = replacement_of(c, writer_repeat)
+        return (r is not None and r.cycle == compare
+                and r.events.get("late_removed_at_write") == 1 and w is not None
+                and w.address == r.address and w.events.get("replace_found_late") == 1)
+    return happened
+
+
+def removed_together(case, crossing):
+    """Three replacements arrive in one cycle, two of them from both SL3 partitions."""
+    arrival = top_cycle(case, crossing + 26, 1)
+    t0 = crossing * 32 + 12
+    tracks = [replaced_track(case, 1, 1, t0, top_cycle(case, crossing + 22, 1), 12),
+              replaced_track(case, 1, 10, t0, top_cycle(case, crossing + 23, 1), 9),
+              replaced_track(case, 0, 2, t0, top_cycle(case, crossing + 23, 2), 8)]
+    for (first, _), name in zip(tracks, ("SL3 even", "SL3 odd", "SL1 even")):
+        case.expect(f"{name} first candidate removed with two others in one cycle", "lost",
+                    first)
+
+    def happened(c, e):
+        found = [replacement_of(c, repeat) for _, repeat in tracks]
+        return all(r is not None and r.cycle == arrival
+                   and r.events.get("replace_found_late") == 1 for r in found)
+    return happened
+
+
+def removed_from_last_slot(case, crossing, superlayer):
+    """The first candidate arrives in a phase-2 cycle and is written three cycles later. Its
+    replacement comes 27 cycles after it, in the last cycle in which slot 7 is searched."""
+    arrival = top_cycle(case, crossing + 22, 2)
+    first, repeat = replaced_track(case, superlayer, 7, crossing * 32 + 12, arrival, 27)
+    case.expect(f"SL{2 * superlayer + 1} first candidate removed through slot 7", "lost", first)
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        return (r is not None and r.cycle == arrival + 27 and r.position == 7
+                and r.events.get("replace_found_late") == 1)
+    return happened
+
+
+def flagged(case, first, repeat):
+    """The replacement of first, unmatched, and the segment of first, where the replacement's
+    own segment carries the replace flag and the identifier of first."""
+    r = replacement_of(case, repeat)
+    _, segment = segment_of(case, first)
+    _, replacement = segment_of(case, [repeat])
+    if r is None or segment is None or replacement is None:
+        return None, None
+    tags = {h.tag for h in first}
+    part = segment.first if segment.first.origin in tags else segment.second
+    word = replacement.word()
+    if (r.replace != 1 or replacement.first.origin != repeat.tag or word >> 61 & 1 != 1
+            or word >> 51 & 0x3FF != part.partition << 8 | part.group << 4 | part.serial):
+        return None, None
+    return r, segment
+
+
+def replaced_after_leaving(case, crossing):
+    """An SL1 triplet pairs in flight and is sent before its replacement arrives."""
+    arrival = top_cycle(case, crossing + 24, 1)
+    t0 = crossing * 32 + 12
+    partner = held_track(case, 1, 9, t0, arrival - 1)
+    first, repeat = replaced_track(case, 0, 9, t0, arrival, 6)
+    case.expect("SL1 first candidate paired in flight and sent", "inflight", first, partner)
+    case.expect("SL1 replacement of a segment already sent", "release", [repeat])
+
+    def happened(c, e):
+        r, segment = flagged(c, first, repeat)
+        return r is not None and next(k for k, s in c.chip.sent if s is segment) <= r.cycle
+    return happened
+
+
+def replaced_in_held_pair(case, crossing):
+    """An SL3 triplet pairs in flight and loses its first pick in the sorter to two pairs of
+    quadruplets, so the pair is still held when the replacement arrives three cycles later."""
+    pairing = top_cycle(case, crossing + 24, 1)
+    t0 = crossing * 32 + 12
+    ahead = [held_track(case, superlayer, position_bin, t0, arrival)
+             for superlayer, position_bin, arrival in ((1, 8, pairing - 5), (1, 10, pairing - 4),
+                                                       (0, 8, pairing - 2), (0, 10, pairing - 1))]
+    partner = held_track(case, 0, 2, t0, pairing - 3)
+    first, repeat = replaced_track(case, 1, 2, t0, pairing, 3)
+    case.expect("pair of quadruplets ahead in the sorter", "inflight", ahead[2], ahead[0])
+    case.expect("second pair of quadruplets ahead in the sorter", "inflight", ahead[3], ahead[1])
+    case.expect("SL3 first candidate paired in flight", "inflight", partner, first)
+    case.expect("SL3 replacement of the SL3 part of a held pair", "release", [repeat])
+
+    def happened(c, e):
+        r, segment = flagged(c, first, repeat)
+        if r is None:
+            return False
+        sent = next(k for k, s in c.chip.sent if s is segment)
+        return (segment.second.origin in {h.tag for h in first}
+                and segment.since < r.cycle < sent - 1)
+    return happened
+
+
+# SL1 part, SL3 part (quadruplet or triplet of layers 0 to 2, with the delay per layer of a
+# slow particle in quarter ticks, or none) and the way the candidates leave
+BETA_TRACKS = (
+    (("quad", 40), None, "release"),
+    (None, ("quad", -40), "release"),
+    (("quad", 32), None, "release"),
+    (None, ("quad", -33), "release"),
+    (("quad", 10), None, "release"),
+    (("quad", 15), ("quad", -5), "inflight"),
+    (("quad", 40), ("quad", 40), "inflight"),
+    (("quad", -40), ("quad", -40), "inflight"),
+    (("quad", -16), ("triplet", 0), "inflight"),
+    (("triplet", 0), ("quad", 25), "inflight"),
+    (("quad", 40), ("triplet", 0), "inflight"),
+    (("triplet", 0), ("triplet", 0), "inflight"),
+    (("quad", 40), ("quad", -16), "lookup"),
+)
+BETA_BINS = (1, 2, 3, 4, 7, 8, 9, 10)
+
+
+def beta_tracks(case, crossing):
+    """Slow particles, whose quadruplets' beta terms reach beyond the held field with the
+    case's FIT setting, as singles and in pairs. Returns the crossing after them."""
+    for k, (*parts, how) in enumerate(BETA_TRACKS):
+        arrival = top_cycle(case, crossing + 26, 1)
+        lag = 12 if how == "lookup" else 1
+        placed = []
+        for superlayer, part in enumerate(parts):
+            if part is None:
+                continue
+            kind, delay = part
+            layers = (0, 1, 2, 3) if kind == "quad" else (0, 1, 2)
+            placed.append(held_track(case, superlayer, BETA_BINS[k % len(BETA_BINS)],
+                                     crossing * 32 + 12, arrival + lag * superlayer, layers,
+                                     delay))
+        case.expect(f"beta of {parts[0]} and {parts[1]}", how, *placed)
+        crossing += 6
+    return crossing
+
+
+def held_beta(case, part):
+    _, candidate = case.emitted[part.origin]
+    return max(-128, min(127, candidate.beta))
+
+
+def beta_field(case, segment):
+    """Bits 5:0 of seg_data from the candidates' beta terms."""
+    if segment.second is None:
+        return held_beta(case, segment.first) >> 2 & 0x3F
+    total = held_beta(case, segment.first) + held_beta(case, segment.second)
+    if segment.first.quality == 2 and segment.second.quality == 2:
+        return total >> 3 & 0x3F
+    return total >> 2 & 0x3F
+
+
+def beta_fields(case, events):
+    return all(s.word() & 0x3F == beta_field(case, s) for _, s in case.chip.sent)
+
+
+def beta_saturated(case, events):
+    singles = [(case.emitted[s.first.origin][1].beta, s.word() & 0x3F)
+               for _, s in case.chip.sent if s.second is None]
+    return (any(beta > 127 and field == 31 for beta, field in singles)
+            and any(beta < -128 and field == 32 for beta, field in singles))
+
+
+def pair_betas(case, events):
+    """Pairs of two quadruplets, of one in either superlayer, each with a beta other than 0,
+    and of two triplets."""
+    seen = set()
+    for _, s in case.chip.sent:
+        if s.second is not None:
+            qualities = (s.first.quality == 2, s.second.quality == 2)
+            if s.word() & 0x3F or not any(qualities):
+                seen.add(qualities)
+    return len(seen) == 4
+
+
+def case_replace():
+    case = Case("replace", seed=111, config=[(ADDR_FIT, REPLACE_FIT)])
+    case.add_bc0(FIRST_BC0)
+    crossing = case.crossing_of(FIRST_BC0 + 40)
+    step = 20
+
+    # removals in the cycle of another use of the entry, in both superlayers
+    visits = [removed_at_visit(case, crossing, 0), removed_at_visit(case, crossing + step, 1)]
+    crossing += 2 * step
+    releases = [discarded_release(case, crossing, 1, 1),
+                discarded_release(case, crossing + step, 0, 2)]
+    crossing += 2 * step
+    lookups = [removed_at_lookup(case, crossing, 1, 3),
+               removed_at_lookup(case, crossing + step, 0, 5)]
+    crossing += 2 * step
+    writes = [removed_at_write(case, crossing, 0), removed_at_write(case, crossing + step, 1)]
+    crossing += 2 * step
+
+    # three in one cycle, and the list's last slot
+    together = removed_together(case, crossing)
+    crossing += step
+    last_slots = [removed_from_last_slot(case, crossing, 0),
+                  removed_from_last_slot(case, crossing + step, 1)]
+    crossing += 2 * step
+
+    # replacements that reach seg_data with their flag
+    sent_first = replaced_after_leaving(case, crossing)
+    crossing += step
+    held_pair = replaced_in_held_pair(case, crossing)
+    crossing += 2 * step
+
+    beta_tracks(case, crossing)
+    removals = len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3 + len(last_slots)
+
+    def every(tests):
+        return lambda c, e: all(test(c, e) for test in tests)
+
+    case.goals = [
+        ("removal in the cycle of a visit of the row, the next due entry released",
+         every(visits)),
+        ("released words discarded one and two cycles after the choice", every(releases)),
+        ("removal in the cycle of a look-up of the entry, the look-up missing", every(lookups)),
+        ("removal in the cycle of a write to the same address, the write listed in slot 0",
+         every(writes)),
+        ("three replacements in one cycle, two in one list, each removing its first",
+         together),
+        ("first candidates found in slot 7 of the list", every(last_slots)),
+        ("replace flag on seg_data for a first candidate already sent", sent_first),
+        ("replace flag on seg_data for the SL3 part of a held pair", held_pair),
+        ("every removal and every unmatched replacement counted", lambda c, e:
+         c.counter("LATE_REMOVED") == removals and c.counter("REPLACE_UNMATCHED") == 2),
+        ("no replacement unmatched while its first candidate is held",
+         lambda c, e: e["replace_late_unlisted"] == 0),
+        ("beta field of every segment from its parts' beta terms", beta_fields),
+        ("held betas saturated at both limits", beta_saturated),
+        ("pair betas with two quadruplets, one and none", pair_betas),
     ]
     return case
 
@@ -1230,6 +1747,7 @@ CASES = {
     "acceptance": case_acceptance,
     "orbit": case_orbit,
     "late": case_late,
+    "replace": case_replace,
     "core_reset": case_core_reset,
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,

@@ -2,9 +2,10 @@ import os
 import sys
 import tempfile
 
-from .tpg_model import (ADDR_BC0_ERRORS, ADDR_LATE_OVERFLOW, LATERALITIES, ORBIT, Backend,
-                        Candidate, Chip, Config, GhostArbiter, RegisterFile, fit,
-                        lane_solutions, relative_time, search, solve_lane)
+from .tpg_model import (ADDR_BC0_ERRORS, ADDR_LATE_OVERFLOW, ADDR_LATE_REMOVED, ADDR_PAIRS,
+                        ADDR_REPLACE_UNMATCHED, LATERALITIES, ORBIT, Backend, Candidate, Chip,
+                        Config, GhostArbiter, Part, RegisterFile, Segment, fit, lane_solutions,
+                        relative_time, search, solve_lane)
 from .tracks import track_hits
 
 CHECKS = []
@@ -341,6 +342,194 @@ def late_hold_one_release_a_visit():
     expect("write onto a valid entry", entered[(80, 5, 3)], (3 * 102 + 5, "overflow"))
     expect("late overflow count", backend.registers.read(ADDR_LATE_OVERFLOW), 1)
     expect("SL3 entry in the same row", entered[(96, 7, 4)], (3 * 128 + 3, "release"))
+
+
+# HELD AND SEGMENT WORDS
+
+@check
+def held_word_fields():
+    # SL3 odd partition: spos 11,016 is bin 10 and 776; time zero index 0xAB, 29 quarter ticks
+    candidate = Candidate(2, 9, 0xAB << 5 | 29, 5000, -100, 300, 1, 1)
+    candidate.replace, candidate.serial = 1, 12
+    part = Part(candidate, 3)
+    expect("address", part.address, 0xBA)
+    expect("saturated beta", part.beta, 127)
+    expect("held word", part.held_word(),
+           0xA << 44 | 29 << 39 | 776 << 29 | (-13 & 0x1FF) << 20 | 127 << 12 | 2 << 10
+           | 1 << 9 | 1 << 8 | 9 << 4 | 12)
+    held = Part.from_held(part.held_word(), part.address, 1)
+    fields = ("superlayer", "partition", "spos", "t0", "slope", "beta", "quality", "replace",
+              "group", "serial")
+    expect("completed from the address", [getattr(held, f) for f in fields],
+           [getattr(part, f) for f in fields])
+    candidate.beta = -500
+    expect("negative saturation", Part(candidate, 0).beta, -128)
+    expect("negative beta read back", Part.from_held(Part(candidate, 0).held_word(), 0xB0, 0).beta,
+           -128)
+
+
+def segment_part(quality, beta, partition=0, group=5, serial=3):
+    candidate = Candidate(quality, group, 40 << 5, 3000, 0, beta, 1, 1)
+    candidate.serial = serial
+    return Part(candidate, partition)
+
+
+@check
+def segment_beta_field():
+    def field(first, second=None):
+        return Segment(first, second, "test").word() & 0x3F
+
+    expect("single", field(segment_part(2, -5)), -2 & 0x3F)
+    expect("single at the limits", [field(segment_part(2, b)) for b in (127, -128, 600)],
+           [31, 32, 31])
+    expect("two quadruplets", field(segment_part(2, 60), segment_part(2, -20, 2)), 5)
+    expect("two quadruplets at the limits",
+           [field(segment_part(2, b), segment_part(2, b, 2)) for b in (127, -128)], [31, 32])
+    expect("quadruplet and triplet", field(segment_part(2, -64), segment_part(1, 0, 3)),
+           -16 & 0x3F)
+    expect("triplet and quadruplet", field(segment_part(0, 0), segment_part(2, 100, 2)), 25)
+    expect("two triplets", field(segment_part(0, 0), segment_part(1, 0, 2)), 0)
+    word = Segment(segment_part(2, 8, 1, 7, 9), segment_part(2, 8, 3, 2, 4), "test").word()
+    expect("identifier of the SL1 part", word >> 51 & 0x3FF, 1 << 8 | 7 << 4 | 9)
+    expect("qualities and beta", word & 0x3FF, 2 << 8 | 2 << 6 | 2)
+
+
+# WRITE LIST
+
+def replacement(t0_crossing, position_bin, group):
+    candidate = held_candidate(t0_crossing, position_bin, group)
+    candidate.replace = 1
+    candidate.origin = ("replacement",) + candidate.origin
+    return candidate
+
+
+def drive_write_list(arrivals, cycles):
+    """arrivals maps the arrival cycle of the correlator, two cycles after the boundary
+    input, to the four inputs. Returns the backend, the segments that entered the sorter by
+    origin with their entry cycle, and the write-list slots after each cycle."""
+    backend = Backend(RegisterFile())
+    entered, slots = {}, {}
+    for cycle in range(cycles):
+        crossing = cycle // 3
+        bx = (crossing % ORBIT, crossing % 256, cycle % 3, 1)
+        backend.step(cycle, arrivals.get(cycle + 2, [None] * 4), bx, (cycle + 1) % 3, 1)
+        for segment in backend.sorter:
+            if segment is None:
+                continue
+            for part in (segment.first, segment.second):
+                if part is not None and part.origin not in entered:
+                    entered[part.origin] = (segment.since, segment)
+        slots[cycle] = [[(slot.identifier, slot.address) if slot and slot.flag else None
+                         for slot in backend.write_list[s]] for s in (0, 1)]
+    return backend, entered, slots
+
+
+def counts(backend):
+    registers = backend.registers
+    return {name: registers.read(address) for name, address in
+            (("removed", ADDR_LATE_REMOVED), ("unmatched", ADDR_REPLACE_UNMATCHED),
+             ("overflow", ADDR_LATE_OVERFLOW), ("pairs", ADDR_PAIRS))}
+
+
+@check
+def write_list_removes_held_entry():
+    # the first candidate arrives in cycle 302 and is written in the phase-2 cycle 305, so its
+    # slot is searched in cycles 306 to 329 (the slots are listed after each cycle's edge)
+    def run(arrival):
+        arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                    arrival: [replacement(100, 9, 1), None, None, None]}
+        return drive_write_list(arrivals, 1200)
+
+    backend, entered, slots = run(320)
+    expect("slot 0 after the write", slots[305][0][0], ((0, 1, 0), 0x05))
+    expect("flag cleared by the removal", slots[320][0], [None] * 8)
+    expect("counts", counts(backend), {"removed": 1, "unmatched": 0, "overflow": 0, "pairs": 0})
+    expect("first candidate removed", (80, 5, 1) in entered, False)
+    since, segment = entered[("replacement", 100, 9, 1)]
+    expect("replacement released without replace", (segment.how, segment.first.replace),
+           ("release", 0))
+
+    backend, entered, _ = run(329)
+    expect("found in the slot's last cycle", counts(backend)["removed"], 1)
+    backend, entered, slots = run(330)
+    expect("slot 7 in its last cycle", slots[328][0][7], ((0, 1, 0), 0x05))
+    expect("dropped after 24 cycles", slots[329][0], [None] * 8)
+    expect("not found after the slot left", counts(backend),
+           {"removed": 0, "unmatched": 1, "overflow": 0, "pairs": 0})
+    expect("first candidate released", entered[(80, 5, 1)][1].how, "release")
+    since, segment = entered[("replacement", 100, 9, 1)]
+    expect("replace kept", (segment.first.replace, segment.word() >> 61 & 1), (1, 1))
+
+
+@check
+def write_list_release_chosen():
+    # two entries of row 2 written 30 and 31 crossings old, in cycles 1202 and 1205, are due
+    # at the visit of crossing 402 in cycle 1207; bin 2 is chosen and its word would enter
+    # the sorter in cycle 1209
+    def run(arrival):
+        arrivals = {1199: [held_candidate(370, 5, 1), None, None, None],
+                    1202: [held_candidate(370, 2, 2), None, None, None],
+                    arrival: [replacement(398, 9, 2), None, None, None]}
+        return drive_write_list(arrivals, 2000)
+
+    backend, entered, _ = run(1190)
+    expect("without removal", (entered[(370, 2, 2)][0], entered[(370, 5, 1)][0]),
+           (3 * 402 + 3, 3 * 418 + 3))
+    for arrival in (1208, 1209):
+        backend, entered, _ = run(arrival)
+        expect(f"discarded, arrival {arrival}", (370, 2, 2) in entered, False)
+        expect(f"counted, arrival {arrival}", counts(backend)["removed"], 1)
+        expect(f"other bin waits, arrival {arrival}", entered[(370, 5, 1)][0], 3 * 418 + 3)
+    backend, entered, _ = run(1210)
+    expect("held in the sorter after its entry", (counts(backend)["removed"],
+                                                  backend.events["replace_found_sorter"]), (0, 1))
+
+    # removal in the visit cycle: the next due entry of the row is released instead
+    backend, entered, _ = run(1207)
+    expect("removed at the visit", (370, 2, 2) in entered, False)
+    expect("next due entry released", entered[(370, 5, 1)][0], 3 * 402 + 3)
+    expect("removal counted", counts(backend)["removed"], 1)
+
+
+@check
+def write_list_lookup_and_write():
+    # the SL3 head of key (80, 5) compares in cycle 314 against the SL1 entry at 0x05
+    arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                311: [None, None, held_candidate(80, 5, 4), None]}
+    backend, entered, _ = drive_write_list(arrivals, 1000)
+    expect("look-up pair without removal", counts(backend)["pairs"], 1)
+
+    arrivals[314] = [replacement(100, 9, 1), None, None, None]
+    backend, entered, slots = drive_write_list(arrivals, 1000)
+    expect("look-up misses", counts(backend),
+           {"removed": 1, "unmatched": 0, "overflow": 0, "pairs": 0})
+    expect("partner written and slot 0 filled", slots[314][1][0], ((2, 4, 0), 0x05))
+    expect("partner released", entered[(80, 5, 4)][1].how, "release")
+
+    # a write to the removed entry's address in the removal cycle is committed
+    arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                311: [held_candidate(96, 5, 2), None, None, None],
+                314: [replacement(100, 9, 1), None, None, None],
+                323: [replacement(101, 10, 2), None, None, None]}
+    backend, entered, slots = drive_write_list(arrivals, 1200)
+    expect("write committed", slots[314][0][:2], [((0, 2, 0), 0x05), None])
+    expect("both removed", counts(backend),
+           {"removed": 2, "unmatched": 0, "overflow": 0, "pairs": 0})
+    expect("neither first candidate released", [(80, 5, 1) in entered, (96, 5, 2) in entered],
+           [False, False])
+
+
+@check
+def write_list_two_replacements():
+    arrivals = {302: [held_candidate(80, 5, 1), None, held_candidate(81, 3, 6), None],
+                320: [replacement(100, 9, 1), None, replacement(101, 8, 6), None],
+                323: [None, replacement(102, 7, 11), None, None]}
+    backend, entered, _ = drive_write_list(arrivals, 1200)
+    expect("counts", counts(backend), {"removed": 2, "unmatched": 1, "overflow": 0, "pairs": 0})
+    expect("first candidates removed", [(80, 5, 1) in entered, (81, 3, 6) in entered],
+           [False, False])
+    expect("unmatched replacement keeps its flag",
+           entered[("replacement", 102, 7, 11)][1].first.replace, 1)
 
 
 # CASE TARGETS

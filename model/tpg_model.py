@@ -24,6 +24,8 @@ ADDR_LATE_OVERFLOW = 0x09C
 ADDR_SORTER_DROPS = 0x0A0
 ADDR_SEGMENTS_SENT = 0x0A4
 ADDR_BC0_ERRORS = 0x0A8
+ADDR_LATE_REMOVED = 0x0AC
+ADDR_REPLACE_UNMATCHED = 0x0B0
 
 PER_PORT_COUNTERS = {
     "HITS_OFFERED": 0x020,
@@ -42,6 +44,8 @@ GLOBAL_COUNTERS = {
     "SORTER_DROPS": ADDR_SORTER_DROPS,
     "SEGMENTS_SENT": ADDR_SEGMENTS_SENT,
     "BC0_ERRORS": ADDR_BC0_ERRORS,
+    "LATE_REMOVED": ADDR_LATE_REMOVED,
+    "REPLACE_UNMATCHED": ADDR_REPLACE_UNMATCHED,
 }
 
 
@@ -541,8 +545,8 @@ class Partition:
 
 class Part:
     """A candidate converted to its superlayer, as held in a queue or the late hold."""
-    __slots__ = ("superlayer", "partition", "spos", "t0", "slope", "quality", "replace",
-                 "group", "serial", "origin")
+    __slots__ = ("superlayer", "partition", "spos", "t0", "slope", "beta", "quality",
+                 "replace", "group", "serial", "origin")
 
     def __init__(self, candidate, partition):
         self.superlayer = partition >> 1
@@ -550,6 +554,7 @@ class Part:
         self.spos = max(0, min(SPOS_MAX, candidate.pos - 128 + 6144 * (partition & 1)))
         self.t0 = candidate.t0
         self.slope = candidate.slope >> 3
+        self.beta = saturate(candidate.beta, 8)
         self.quality = candidate.quality
         self.replace = candidate.replace
         self.group = candidate.group
@@ -567,6 +572,30 @@ class Part:
     @property
     def address(self):
         return ((self.t0 >> 5) & 0xF) << 4 | (self.spos >> 10)
+
+    def held_word(self):
+        return (((self.t0 >> 9) & 0xF) << 44 | (self.t0 & 0x1F) << 39
+                | (self.spos & 0x3FF) << 29 | (self.slope & 0x1FF) << 20
+                | (self.beta & 0xFF) << 12 | (self.quality & 3) << 10
+                | (self.replace & 1) << 9 | (self.partition & 1) << 8
+                | (self.group & 0xF) << 4 | (self.serial & 0xF))
+
+    @classmethod
+    def from_held(cls, word, address, superlayer, origin=None):
+        """The part read from a late-hold word, completed from its address."""
+        part = cls.__new__(cls)
+        part.superlayer = superlayer
+        part.partition = 2 * superlayer + ((word >> 8) & 1)
+        part.t0 = ((word >> 44) & 0xF) << 9 | (address >> 4) << 5 | ((word >> 39) & 0x1F)
+        part.spos = (address & 0xF) << 10 | ((word >> 29) & 0x3FF)
+        part.slope = sext(word >> 20, 9)
+        part.beta = sext(word >> 12, 8)
+        part.quality = (word >> 10) & 3
+        part.replace = (word >> 9) & 1
+        part.group = (word >> 4) & 0xF
+        part.serial = word & 0xF
+        part.origin = origin
+        return part
 
 
 class Segment:
@@ -593,24 +622,40 @@ class Segment:
     def identifier(self):
         return self.first.identifier
 
+    @property
+    def beta(self):
+        a, b = self.first, self.second
+        if b is None:
+            return a.beta >> 2
+        if a.quality == 2 and b.quality == 2:
+            return (a.beta + b.beta) >> 3
+        return (a.beta + b.beta) >> 2
+
     def word(self):
         a, b = self.first, self.second
         if b is not None:
             kind = 3
             field = saturate(b.spos - a.spos, 10)
-            low = b
             quality_sl3 = b.quality
         else:
             kind = 1 if a.superlayer == 0 else 2
             field = a.slope
-            low = a
             quality_sl3 = 0
         return (kind << 62 | (a.replace & 1) << 61 | (a.partition & 3) << 59
                 | (a.group & 0xF) << 55 | (a.serial & 0xF) << 51
                 | (self.number & 0xFFF) << 39 | (a.t0 & 0x1F) << 34
                 | (a.spos & 0x3FFF) << 20 | (field & 0x3FF) << 10 | (a.quality & 3) << 8
-                | (quality_sl3 & 3) << 6 | (low.partition & 1) << 5 | (low.group & 0xF) << 1
-                | (low.serial & 1))
+                | (quality_sl3 & 3) << 6 | (self.beta & 0x3F))
+
+
+class ListSlot:
+    """A write-list slot, which names its late-hold entry by address."""
+    __slots__ = ("identifier", "address", "flag")
+
+    def __init__(self, identifier, address):
+        self.identifier = identifier
+        self.address = address
+        self.flag = 1
 
 
 def make_pair(x, y, how):
@@ -629,8 +674,11 @@ class Backend:
         self.lookup = [None, None]
         self.late_valid = [[0] * 256 for _ in range(2)]
         self.late_old = [[0] * 256 for _ in range(2)]
-        self.late_word = [[None] * 256 for _ in range(2)]
+        self.late_word = [[0] * 256 for _ in range(2)]
+        self.late_origin = [[None] * 256 for _ in range(2)]
+        self.late_slot = [[None] * 256 for _ in range(2)]  # write-list slot of each entry
         self.late_written = [[None] * 256 for _ in range(2)]  # age and index at the write
+        self.write_list = [[None] * 8 for _ in range(2)]
         self.release = []
         self.sorter = [None] * 8
         self.second = None
@@ -685,7 +733,7 @@ class Backend:
         for s in (0, 1):
             for part in survivors[s]:
                 if part.replace:
-                    self._replace(part, removed)
+                    self._replace(part, removed, cycle, phase, index)
         for s in (0, 1):
             for part in survivors[s]:
                 other = self.queue[1 - s]
@@ -719,18 +767,21 @@ class Backend:
             other = 1 - s
             address = part.address
             word = self.late_word[other][address]
-            hit = self.late_valid[other][address] and word is not None and \
-                (word.t0 >> 5) == (part.t0 >> 5)
+            hit = self.late_valid[other][address] and \
+                ((word >> 44) & 0xF) == ((part.t0 >> 9) & 0xF)
             if self.late_valid[other][address] and not hit:
                 self.events["lookup_index_mismatch"] += 1
             own_valid = self.late_valid[s][address]
             decisions.append((s, part, hit, address, own_valid))
+        committed = [None, None]
         for s, part, hit, address, own_valid in decisions:
             self.queue[s].pop(0)
             age = (index - (part.t0 >> 5)) % INDEX_WRAP
             if hit:
-                held = self.late_word[1 - s][address]
+                held = Part.from_held(self.late_word[1 - s][address], address, 1 - s,
+                                      self.late_origin[1 - s][address])
                 self.late_valid[1 - s][address] = 0
+                self.late_slot[1 - s][address].flag = 0
                 entering["lookup"].append(make_pair(part, held, "lookup"))
                 self._count("PAIRS")
                 self.events["pair_lookup"] += 1
@@ -750,11 +801,18 @@ class Backend:
                 self.events["single_too_old"] += 1
             else:
                 # set now, since the SRAM write in the next phase 0 comes before any visit
-                self.late_word[s][address] = part
+                self.late_word[s][address] = part.held_word()
+                self.late_origin[s][address] = part.origin
                 self.late_valid[s][address] = 1
                 self.late_old[s][address] = int(age >= 16)
                 self.late_written[s][address] = (age, index)
+                committed[s] = self.late_slot[s][address] = ListSlot(part.identifier, address)
                 self.events["late_written_old" if age >= 16 else "late_written_young"] += 1
+
+        # write list: shift at the end of every phase-2 cycle
+        if phase == 2:
+            for s in (0, 1):
+                self.write_list[s] = [committed[s]] + self.write_list[s][:7]
 
         # late hold: look-up read, phase 0
         for s in (0, 1):
@@ -777,8 +835,9 @@ class Backend:
                 if chosen is None:
                     continue
                 self.late_valid[s][chosen] = 0
-                part = self.late_word[s][chosen]
-                self.release.append((cycle + 2, s, part))
+                part = Part.from_held(self.late_word[s][chosen], chosen, s,
+                                      self.late_origin[s][chosen])
+                self.release.append((cycle + 2, s, part, self.late_slot[s][chosen]))
                 self.events["release_written_old" if self.late_written[s][chosen][0] >= 16
                             else "release_written_young"] += 1
                 if (index - (part.t0 >> 5)) % INDEX_WRAP != 32:
@@ -788,12 +847,13 @@ class Backend:
                     if look is not None and 1 - t == s and look["part"].address == chosen:
                         self.events["lookup_release_same_entry"] += 1
         still = []
-        for due, s, part in self.release:
+        for due, s, part, slot in self.release:
             if due == cycle:
+                slot.flag = 0
                 entering["release"].append(Segment(part, None, "release"))
                 self.events["single_release"] += 1
             else:
-                still.append((due, s, part))
+                still.append((due, s, part, slot))
         self.release = sorted(still, key=lambda r: (r[0], r[1]))
 
         # sorter entry
@@ -867,7 +927,7 @@ class Backend:
             self.keep_pointer[s] = (self.keep_pointer[s] + 1) % 4
         return survivors
 
-    def _replace(self, part, removed):
+    def _replace(self, part, removed, cycle, phase, index):
         found = False
         for queue in self.queue:
             for held in list(queue):
@@ -885,10 +945,41 @@ class Backend:
                 removed.add(i)
                 found = True
                 self.events["replace_found_sorter"] += 1
+
+        # write list, ahead of every other use of the late-hold flags in this cycle
+        s = part.superlayer
+        for slot in self.write_list[s]:
+            if slot is None or not slot.flag or slot.identifier != part.identifier:
+                continue
+            found = True
+            slot.flag = 0
+            self._count("LATE_REMOVED")
+            address = slot.address
+            chosen = next((r for r in self.release if r[3] is slot), None)
+            if chosen is not None:
+                self.release.remove(chosen)
+                self.events["replace_found_release"] += 1
+                continue
+            if not self.late_valid[s][address] or self.late_slot[s][address] is not slot:
+                raise RuntimeError(f"write-list slot {address:02x} of SL{2 * s + 1} names no entry")
+            self.late_valid[s][address] = 0
+            self.events["replace_found_late"] += 1
+            if phase == 1 and address >> 4 == index & 0xF:
+                self.events["late_removed_at_visit"] += 1
+            for t, name in ((1 - s, "late_removed_at_lookup"), (s, "late_removed_at_write")):
+                look = self.lookup[t]
+                if look is not None and look["compare"] == cycle \
+                        and look["part"].address == address:
+                    self.events[name] += 1
+
         if found:
             part.replace = 0
         else:
+            self._count("REPLACE_UNMATCHED")
             self.events["replace_not_found"] += 1
+            if any(self.late_valid[s][a] and self.late_slot[s][a].identifier == part.identifier
+                   for a in range(256)):
+                self.events["replace_late_unlisted"] += 1
 
 
 # CHIP

@@ -1,27 +1,34 @@
-// Late-hold store of one superlayer: single-port SRAM, valid and old flags and the per-crossing access schedule.
+// Late-hold store of one superlayer: single-port SRAM, valid and old flags, write list and the per-crossing access schedule.
 module late_hold (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [1:0]  phase,            // registered copy of the crossing phase
-  input  logic [3:0]  row,              // crossing index mod 16, registered copy
-  input  logic        lookup_request,   // phase 0
-  input  logic [7:0]  lookup_address,
-  input  logic [7:0]  lookup_crossing,
-  output logic        lookup_hit,       // phase 2
-  input  logic        lookup_take,      // phase 2
-  input  logic        write_request,    // phase 2
-  input  logic [7:0]  write_address,
-  input  logic [47:0] write_data,
-  input  logic        write_commit,     // phase 2
-  input  logic        write_old,        // phase 2, time zero 16 or more crossings old
-  output logic        entry_valid,
-  output logic        release_valid,    // phase 0
-  output logic [47:0] read_word
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic [1:0]      phase,              // registered copy of the crossing phase
+  input  logic [3:0]      row,                // crossing index mod 16, registered copy
+  input  logic            lookup_request,     // phase 0
+  input  logic [7:0]      lookup_address,
+  input  logic [3:0]      lookup_crossing,    // crossing index bits 7:4
+  output logic            lookup_hit,         // phase 2
+  input  logic            lookup_take,        // phase 2
+  input  logic            write_request,      // phase 2
+  input  logic [7:0]      write_address,      // held from phase 1
+  input  logic [47:0]     write_data,
+  input  logic [8:0]      write_identifier,
+  input  logic            write_commit,       // phase 2
+  input  logic            write_old,          // phase 2, time zero 16 or more crossings old
+  output logic            entry_valid,
+  input  logic [1:0]      search_valid,       // replacements in the input stage, even partition first
+  input  logic [1:0][8:0] search_identifier,
+  input  logic [1:0]      search_arrived,     // their arrival cycle, seam duplicates dropped
+  output logic [1:0]      search_found,
+  output logic            release_valid,      // phase 0
+  output logic [47:0]     read_word,
+  output logic [7:0]      read_address
 );
 
-  localparam int ROWS = 16;
-  localparam int BINS = 12;
+  localparam int ROWS  = 16;
+  localparam int BINS  = 12;
+  localparam int SLOTS = 8;
 
   logic [ROWS-1:0][BINS-1:0] valid;
   logic [ROWS-1:0][BINS-1:0] old;
@@ -43,12 +50,81 @@ module late_hold (
   assign drive_release = (phase == 2'd1);
   assign drive_write   = (phase == 2'd2);
 
+  // WRITE LIST
+  // Slot 0 holds the write of the last crossing. Identifiers are compared in the
+  // input stage with the slots as they stand in the arrival cycle, so that cycle
+  // only masks the flags. The seam-duplicate test is deep, so it is applied in the
+  // arrival cycle from its register instead.
+  logic [SLOTS-1:0]      list_flag;
+  logic [SLOTS-1:0][8:0] list_identifier;
+  logic [SLOTS-1:0][7:0] list_address;
+  logic [1:0][SLOTS-1:0] search_hit;
+  logic [SLOTS-1:0]      release_slot;       // slot of a released word on its way to the sorter
+  logic [SLOTS-1:0]      at_lookup;          // slot address equals the look-up's, from phase 1
+  logic [SLOTS-1:0]      at_write;           // and the write's
+  logic [SLOTS-1:0][8:0] next_identifier;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_next
+    if (slot == 0) begin : g_first
+      assign next_identifier[slot] = drive_write ? write_identifier : list_identifier[slot];
+    end else begin : g_other
+      assign next_identifier[slot] = drive_write ? list_identifier[slot - 1] : list_identifier[slot];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_hit <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          search_hit[k][slot] <= search_valid[k] && (search_identifier[k] == next_identifier[slot]);
+        end
+      end
+    end
+  end
+
+  // REMOVAL
+  // A removal acts before every other use of the flags in its cycle. An entry whose
+  // release is already chosen keeps its flags clear, and only its word is discarded.
+  logic [1:0][SLOTS-1:0] match;
+  logic [SLOTS-1:0]      removed_slot;
+  logic [1:0]            remove;
+  logic [1:0][7:0]       remove_address;
+  logic                  discard;
+  logic                  lookup_removed;
+  logic                  write_removed;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      match[k]          = search_hit[k] & list_flag & {SLOTS{search_arrived[k]}};
+      remove[k]         = |(match[k] & ~release_slot);
+      remove_address[k] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        remove_address[k] = remove_address[k] | ({8{match[k][slot]}} & list_address[slot]);
+      end
+    end
+  end
+
+  assign search_found   = {|match[1], |match[0]};
+  assign removed_slot   = match[0] | match[1];
+  assign discard        = |(removed_slot & release_slot);
+  assign lookup_removed = |(removed_slot & at_lookup);
+  assign write_removed  = |(removed_slot & at_write);
+
   // RELEASE CHOICE
+  // The visit sees the entries that this cycle's removals take as empty.
+  logic [BINS-1:0] row_removed;
   logic [BINS-1:0] row_due;
   logic            row_any;
   logic [3:0]      release_bin;
 
-  assign row_due = valid[row] & old[row];
+  for (genvar bin = 0; bin < BINS; bin++) begin : g_row_removed
+    assign row_removed[bin] = (remove[0] && (remove_address[0] == {row, 4'(bin)}))
+                           || (remove[1] && (remove_address[1] == {row, 4'(bin)}));
+  end
+
+  assign row_due = valid[row] & old[row] & ~row_removed;
   assign row_any = |row_due;
 
   always_comb begin
@@ -67,6 +143,8 @@ module late_hold (
   logic [7:0]  sram_addr;
   logic [47:0] sram_dout;
 
+  // The look-up's flag test here takes no removal mask: an entry removed in this cycle
+  // is clear by the compare in phase 2, which decides the hit.
   assign lookup_read = drive_lookup && lookup_request && valid_at(valid, lookup_address);
   assign sram_wen    = drive_write && write_request;
   assign sram_men    = lookup_read || (drive_release && row_any) || sram_wen;
@@ -120,7 +198,7 @@ module late_hold (
   // LOOK-UP
   logic       lookup_flag;
   logic [7:0] lookup_address_held;
-  logic [7:0] lookup_crossing_held;
+  logic [3:0] lookup_crossing_held;
   logic       lookup_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,58 +221,144 @@ module late_hold (
     lookup_crossing_held <= lookup_crossing;
   end
 
+  // The address gives the crossing index's low bits, so only bits 7:4 are compared.
   // A release in the cycle between read and compare clears the flag first.
-  assign lookup_hit = drive_write && lookup_flag && valid_at(valid, lookup_address_held)
-                   && (read_word[47:40] == lookup_crossing_held);
+  assign lookup_hit = drive_write && lookup_flag && valid_at(valid, lookup_address_held) && !lookup_removed
+                   && (read_word[47:44] == lookup_crossing_held);
+
+  // Slot addresses are compared with the look-up's and the write's in phase 1, when
+  // both are known and the list does not move until the end of phase 2.
+  logic compare_clk;
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (drive_release),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      at_lookup[slot] <= (list_address[slot] == lookup_address_held);
+      at_write[slot]  <= (list_address[slot] == write_address);
+    end
+  end
 
   // RELEASE
   // The chosen entry's valid flag is cleared in the choice cycle. Its word is
-  // captured at the second edge and enters the sorter in the cycle after that.
-  logic release_issued;
-  logic release_read;
+  // captured at the second edge and enters the sorter in the cycle after that,
+  // unless its replacement discards it on the way.
+  logic             release_issued;
+  logic             release_read;
+  logic             release_kept;
+  logic [7:0]       release_address;
+  logic [SLOTS-1:0] release_match;
+  logic             release_clk;
 
   assign release_issued = drive_release && row_any;
 
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_release_match
+    assign release_match[slot] = list_flag[slot] && (list_address[slot] == {row, release_bin});
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_read  <= 1'b0;
-      release_valid <= 1'b0;
+      release_read <= 1'b0;
+      release_kept <= 1'b0;
+      release_slot <= '0;
     end else begin
-      release_read  <= release_issued;
-      release_valid <= release_read;
+      release_read <= release_issued;
+      release_kept <= release_read && !discard;
+      unique case (phase)
+        2'd1:    release_slot <= release_issued ? release_match : '0;
+        2'd2:    release_slot <= {release_slot[SLOTS-2:0], 1'b0};
+        default: release_slot <= '0;
+      endcase
     end
+  end
+
+  assign release_valid = release_kept && !discard;
+
+  clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_issued),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    release_address <= {row, release_bin};
+  end
+
+  // A released word is read out in phase 0, a looked-up one in phase 2.
+  assign read_address = drive_lookup ? release_address : lookup_address_held;
+
+  // LIST UPDATE
+  // A slot's flag clears when its entry leaves the store: taken by a look-up, its
+  // released word entering the sorter, or removed by its replacement.
+  logic             take;
+  logic             commit;
+  logic [SLOTS-1:0] leaving;
+  logic [SLOTS-1:0] staying;
+  logic             list_clk;
+
+  assign take    = drive_write && lookup_take;
+  assign commit  = drive_write && write_commit;
+  assign leaving = removed_slot | ({SLOTS{take}} & at_lookup) | ({SLOTS{drive_lookup}} & release_slot);
+  assign staying = list_flag & ~leaving;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_flag <= '0;
+    end else if (drive_write) begin
+      list_flag <= {staying[SLOTS-2:0], commit};
+    end else begin
+      list_flag <= staying;
+    end
+  end
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (drive_write),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    list_identifier <= {list_identifier[SLOTS-2:0], write_identifier};
+    list_address    <= {list_address[SLOTS-2:0], write_address};
   end
 
   // FLAG UPDATE
   // A visit sets old on every entry of its row. Old is read only together with
   // valid and is written with it, so an empty entry's old flag never matters and
   // takes no reset.
-  logic take;
-  logic commit;
-
-  assign take        = drive_write && lookup_take;
-  assign commit      = drive_write && write_commit;
-  assign entry_valid = valid_at(valid, write_address);
+  assign entry_valid = valid_at(valid, write_address) && !write_removed;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic            take_row;
     logic            visit_row;
     logic            release_row;
     logic            commit_row;
+    logic [1:0]      remove_row;
     logic [BINS-1:0] clear_bits;
     logic [BINS-1:0] set_bits;
     logic [BINS-1:0] row_valid;
     logic [BINS-1:0] row_old;
     logic            row_clk;
 
-    assign take_row    = take && (lookup_address_held[7:4] == 4'(r));
-    assign visit_row   = drive_release && (row == 4'(r));
-    assign release_row = visit_row && row_any;
-    assign commit_row  = commit && (write_address[7:4] == 4'(r));
+    assign take_row      = take && (lookup_address_held[7:4] == 4'(r));
+    assign visit_row     = drive_release && (row == 4'(r));
+    assign release_row   = visit_row && row_any;
+    assign commit_row    = commit && (write_address[7:4] == 4'(r));
+    assign remove_row[0] = remove[0] && (remove_address[0][7:4] == 4'(r));
+    assign remove_row[1] = remove[1] && (remove_address[1][7:4] == 4'(r));
 
     for (genvar b = 0; b < BINS; b++) begin : g_bin
       assign clear_bits[b] = (take_row && (lookup_address_held[3:0] == 4'(b)))
-                          || (release_row && (release_bin == 4'(b)));
+                          || (release_row && (release_bin == 4'(b)))
+                          || (remove_row[0] && (remove_address[0][3:0] == 4'(b)))
+                          || (remove_row[1] && (remove_address[1][3:0] == 4'(b)));
       assign set_bits[b]   = commit_row && (write_address[3:0] == 4'(b));
     end
 
@@ -202,7 +366,7 @@ module late_hold (
     // falling edge, and the flags must still clear.
     clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (take_row || visit_row || commit_row || !rst_n),
+      .enable      (take_row || visit_row || commit_row || |remove_row || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );

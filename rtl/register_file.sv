@@ -34,7 +34,9 @@ module register_file (
   input  logic [3:0]  ev_late_overflow,
   input  logic [3:0]  ev_sorter_drop,
   input  logic        ev_segment_sent,
-  input  logic        ev_bc0_error
+  input  logic        ev_bc0_error,
+  input  logic [3:0]  ev_late_removed,
+  input  logic [3:0]  ev_replace_unmatched
 );
 
   // WORD ADDRESSES
@@ -45,7 +47,7 @@ module register_file (
   localparam logic [9:0]  ADDR_STATUS        = 10'h004;
   localparam logic [9:0]  ADDR_COUNTER_CLEAR = 10'h005;
   localparam logic [9:0]  ADDR_COUNTER_FIRST = 10'h008;   // HITS_OFFERED[0] at 0x020
-  localparam int          COUNTERS           = 35;        // 0x020 to 0x0A8
+  localparam int          COUNTERS           = 37;        // 0x020 to 0x0B0
 
   localparam logic [31:0] DESIGN_ID          = 32'h5254_4731;
 
@@ -164,6 +166,8 @@ module register_file (
   assign increment[32] = popcount(ev_sorter_drop);
   assign increment[33] = 3'(ev_segment_sent);
   assign increment[34] = 3'(ev_bc0_error);
+  assign increment[35] = popcount(ev_late_removed);
+  assign increment[36] = popcount(ev_replace_unmatched);
 
   // The clear takes priority, so an event in the clearing cycle is lost.
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter

@@ -28,10 +28,8 @@ module rugao_tpg (
   output logic        ahb_hresp,
   input  logic        scan_mode,
   input  logic        scan_en,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [7:0]  scan_in,        // chains are stitched in the layout
-  // verilator lint_on UNUSEDSIGNAL
-  output logic [7:0]  scan_out
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out        // chains are completed in the layout
 );
 
   assign scan_out = '0;
@@ -167,9 +165,20 @@ module rugao_tpg (
   logic [3:0]       ev_overflow;
   logic [3:0]       ev_suppressed;
   logic [3:0]       ev_emitted;
+  // SCAN CHAINS
+  // Top chain k runs through chains 2(k mod 2) and 2(k mod 2)+1 of partition k/2, which meet
+  // at its north edge. The layout appends the top's own flops before scan_out[k].
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0][3:0]  partition_scan_out;
   // verilator lint_on UNUSEDSIGNAL
+  logic [3:0][3:0]  partition_scan_in;
+
+  for (genvar p = 0; p < 4; p++) begin : g_scan
+    assign partition_scan_in[p][0] = scan_in[2*p];
+    assign partition_scan_in[p][1] = partition_scan_out[p][0];
+    assign partition_scan_in[p][2] = scan_in[2*p+1];
+    assign partition_scan_in[p][3] = partition_scan_out[p][2];
+  end
 
   tpg_partition u_part0 (
     .clk                   (clk),
@@ -196,7 +205,7 @@ module rugao_tpg (
     .cand_data             (cand_data[0]),
     .scan_mode             (scan_mode),
     .scan_en               (scan_en),
-    .scan_in               (4'd0),
+    .scan_in               (partition_scan_in[0]),
     .scan_out              (partition_scan_out[0])
   );
 
@@ -225,7 +234,7 @@ module rugao_tpg (
     .cand_data             (cand_data[1]),
     .scan_mode             (scan_mode),
     .scan_en               (scan_en),
-    .scan_in               (4'd0),
+    .scan_in               (partition_scan_in[1]),
     .scan_out              (partition_scan_out[1])
   );
 
@@ -254,7 +263,7 @@ module rugao_tpg (
     .cand_data             (cand_data[2]),
     .scan_mode             (scan_mode),
     .scan_en               (scan_en),
-    .scan_in               (4'd0),
+    .scan_in               (partition_scan_in[2]),
     .scan_out              (partition_scan_out[2])
   );
 
@@ -283,46 +292,58 @@ module rugao_tpg (
     .cand_data             (cand_data[3]),
     .scan_mode             (scan_mode),
     .scan_en               (scan_en),
-    .scan_in               (4'd0),
+    .scan_in               (partition_scan_in[3]),
     .scan_out              (partition_scan_out[3])
   );
 
   // LATE HOLD
   // Element 0 is SL1's store, 1 is SL3's.
-  logic [1:0]       lookup_request;
-  logic [1:0][7:0]  lookup_address;
-  logic [1:0][7:0]  lookup_crossing;
-  logic [1:0]       lookup_hit;
-  logic [1:0]       lookup_take;
-  logic [1:0]       write_request;
-  logic [1:0][7:0]  write_address;
-  logic [1:0][47:0] write_data;
-  logic [1:0]       write_commit;
-  logic [1:0]       write_old;
-  logic [1:0]       entry_valid;
-  logic [1:0]       release_valid;
-  logic [1:0][47:0] hold_word;
+  logic [1:0]           lookup_request;
+  logic [1:0][7:0]      lookup_address;
+  logic [1:0][3:0]      lookup_crossing;
+  logic [1:0]           lookup_hit;
+  logic [1:0]           lookup_take;
+  logic [1:0]           write_request;
+  logic [1:0][7:0]      write_address;
+  logic [1:0][47:0]     write_data;
+  logic [1:0][8:0]      write_identifier;
+  logic [1:0]           write_commit;
+  logic [1:0]           write_old;
+  logic [1:0]           entry_valid;
+  logic [1:0][1:0]      search_valid;
+  logic [1:0][1:0][8:0] search_identifier;
+  logic [1:0][1:0]      search_arrived;
+  logic [1:0][1:0]      search_found;
+  logic [1:0]           release_valid;
+  logic [1:0][47:0]     hold_word;
+  logic [1:0][7:0]      read_address;
 
   for (genvar sl = 0; sl < 2; sl++) begin : g_late_hold
     late_hold u_late_hold (
-      .clk             (clk),
-      .rst_n           (core_rst_n),
-      .scan_en         (scan_en),
-      .phase           (bx_phase),
-      .row             (bx_index[3:0]),
-      .lookup_request  (lookup_request[sl]),
-      .lookup_address  (lookup_address[sl]),
-      .lookup_crossing (lookup_crossing[sl]),
-      .lookup_hit      (lookup_hit[sl]),
-      .lookup_take     (lookup_take[sl]),
-      .write_request   (write_request[sl]),
-      .write_address   (write_address[sl]),
-      .write_data      (write_data[sl]),
-      .write_commit    (write_commit[sl]),
-      .write_old       (write_old[sl]),
-      .entry_valid     (entry_valid[sl]),
-      .release_valid   (release_valid[sl]),
-      .read_word       (hold_word[sl])
+      .clk               (clk),
+      .rst_n             (core_rst_n),
+      .scan_en           (scan_en),
+      .phase             (bx_phase),
+      .row               (bx_index[3:0]),
+      .lookup_request    (lookup_request[sl]),
+      .lookup_address    (lookup_address[sl]),
+      .lookup_crossing   (lookup_crossing[sl]),
+      .lookup_hit        (lookup_hit[sl]),
+      .lookup_take       (lookup_take[sl]),
+      .write_request     (write_request[sl]),
+      .write_address     (write_address[sl]),
+      .write_data        (write_data[sl]),
+      .write_identifier  (write_identifier[sl]),
+      .write_commit      (write_commit[sl]),
+      .write_old         (write_old[sl]),
+      .entry_valid       (entry_valid[sl]),
+      .search_valid      (search_valid[sl]),
+      .search_identifier (search_identifier[sl]),
+      .search_arrived    (search_arrived[sl]),
+      .search_found      (search_found[sl]),
+      .release_valid     (release_valid[sl]),
+      .read_word         (hold_word[sl]),
+      .read_address      (read_address[sl])
     );
   end
 
@@ -332,44 +353,56 @@ module rugao_tpg (
   logic [3:0]       replace_found;
   logic [7:0]       segment_valid;
   logic [7:0][1:0]  segment_kind;
-  logic [7:0][47:0] segment_primary;
-  logic [7:0][17:0] segment_secondary;
+  logic [7:0][55:0] segment_primary;
+  logic [7:0][11:0] segment_secondary;
+  logic [7:0][5:0]  segment_beta;
   logic [1:0]       ev_seam_dup;
   logic [3:0]       ev_pairs;
   logic [3:0]       ev_late_overflow;
+  logic [3:0]       ev_late_removed;
+  logic [3:0]       ev_replace_unmatched;
   logic [3:0]       ev_sorter_drop;
 
   sl_correlator u_correlator (
-    .clk                  (clk),
-    .rst_n                (core_rst_n),
-    .scan_en              (scan_en),
-    .phase                (bx_phase),
-    .index                (bx_index),
-    .cand_valid           (cand_valid),
-    .cand_data            (cand_data),
-    .lookup_request       (lookup_request),
-    .lookup_address       (lookup_address),
-    .lookup_crossing      (lookup_crossing),
-    .lookup_hit           (lookup_hit),
-    .lookup_take          (lookup_take),
-    .write_request        (write_request),
-    .write_address        (write_address),
-    .write_data           (write_data),
-    .write_commit         (write_commit),
-    .write_old            (write_old),
-    .entry_valid          (entry_valid),
-    .release_valid        (release_valid),
-    .hold_word            (hold_word),
-    .replace_valid        (replace_valid),
-    .replace_id           (replace_id),
-    .replace_found        (replace_found),
-    .segment_valid        (segment_valid),
-    .segment_kind         (segment_kind),
-    .segment_primary      (segment_primary),
-    .segment_secondary    (segment_secondary),
-    .event_seam_duplicate (ev_seam_dup),
-    .event_pair           (ev_pairs),
-    .event_late_overflow  (ev_late_overflow)
+    .clk                     (clk),
+    .rst_n                   (core_rst_n),
+    .scan_en                 (scan_en),
+    .phase                   (bx_phase),
+    .index                   (bx_index),
+    .cand_valid              (cand_valid),
+    .cand_data               (cand_data),
+    .lookup_request          (lookup_request),
+    .lookup_address          (lookup_address),
+    .lookup_crossing         (lookup_crossing),
+    .lookup_hit              (lookup_hit),
+    .lookup_take             (lookup_take),
+    .write_request           (write_request),
+    .write_address           (write_address),
+    .write_data              (write_data),
+    .write_identifier        (write_identifier),
+    .write_commit            (write_commit),
+    .write_old               (write_old),
+    .entry_valid             (entry_valid),
+    .search_valid            (search_valid),
+    .search_identifier       (search_identifier),
+    .search_arrived          (search_arrived),
+    .search_found            (search_found),
+    .release_valid           (release_valid),
+    .hold_word               (hold_word),
+    .read_address            (read_address),
+    .replace_valid           (replace_valid),
+    .replace_id              (replace_id),
+    .replace_found           (replace_found),
+    .segment_valid           (segment_valid),
+    .segment_kind            (segment_kind),
+    .segment_primary         (segment_primary),
+    .segment_secondary       (segment_secondary),
+    .segment_beta            (segment_beta),
+    .event_seam_duplicate    (ev_seam_dup),
+    .event_pair              (ev_pairs),
+    .event_late_overflow     (ev_late_overflow),
+    .event_late_removed      (ev_late_removed),
+    .event_replace_unmatched (ev_replace_unmatched)
   );
 
   // SORTER
@@ -386,6 +419,7 @@ module rugao_tpg (
     .segment_kind      (segment_kind),
     .segment_primary   (segment_primary),
     .segment_secondary (segment_secondary),
+    .segment_beta      (segment_beta),
     .replace_valid     (replace_valid),
     .replace_id        (replace_id),
     .replace_found     (replace_found),
@@ -397,39 +431,41 @@ module rugao_tpg (
 
   // REGISTER FILE
   register_file u_register_file (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .req               (req),
-    .held_addr         (held_addr),
-    .held_write        (held_write),
-    .held_wdata        (held_wdata),
-    .ack               (ack),
-    .rdata             (core_rdata),
-    .core_ready        (core_ready),
-    .cfg_enable        (cfg_enable),
-    .cfg_width_min     (cfg_width_min),
-    .cfg_width_max     (cfg_width_max),
-    .cfg_ivel          (cfg_ivel),
-    .cfg_spread_max    (cfg_spread_max),
-    .cfg_beta_scale    (cfg_beta_scale),
-    .status_aligned    (aligned),
-    .status_hit_enable (hit_enable),
-    .ev_offered        (ev_offered),
-    .ev_accepted       (ev_accepted),
-    .ev_filtered_top   (ev_filtered_top),
-    .ev_filtered_part  (ev_filtered_part),
-    .ev_guard          (ev_guard),
-    .ev_overflow       (ev_overflow),
-    .ev_suppressed     (ev_suppressed),
-    .ev_emitted        (ev_emitted),
-    .ev_blocked        (ev_blocked),
-    .ev_seam_dup       (ev_seam_dup),
-    .ev_pairs          (ev_pairs),
-    .ev_late_overflow  (ev_late_overflow),
-    .ev_sorter_drop    (ev_sorter_drop),
-    .ev_segment_sent   (seg_valid),
-    .ev_bc0_error      (event_bc0_error)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .req                  (req),
+    .held_addr            (held_addr),
+    .held_write           (held_write),
+    .held_wdata           (held_wdata),
+    .ack                  (ack),
+    .rdata                (core_rdata),
+    .core_ready           (core_ready),
+    .cfg_enable           (cfg_enable),
+    .cfg_width_min        (cfg_width_min),
+    .cfg_width_max        (cfg_width_max),
+    .cfg_ivel             (cfg_ivel),
+    .cfg_spread_max       (cfg_spread_max),
+    .cfg_beta_scale       (cfg_beta_scale),
+    .status_aligned       (aligned),
+    .status_hit_enable    (hit_enable),
+    .ev_offered           (ev_offered),
+    .ev_accepted          (ev_accepted),
+    .ev_filtered_top      (ev_filtered_top),
+    .ev_filtered_part     (ev_filtered_part),
+    .ev_guard             (ev_guard),
+    .ev_overflow          (ev_overflow),
+    .ev_suppressed        (ev_suppressed),
+    .ev_emitted           (ev_emitted),
+    .ev_blocked           (ev_blocked),
+    .ev_seam_dup          (ev_seam_dup),
+    .ev_pairs             (ev_pairs),
+    .ev_late_overflow     (ev_late_overflow),
+    .ev_sorter_drop       (ev_sorter_drop),
+    .ev_segment_sent      (seg_valid),
+    .ev_bc0_error         (event_bc0_error),
+    .ev_late_removed      (ev_late_removed),
+    .ev_replace_unmatched (ev_replace_unmatched)
   );
 
 endmodule

@@ -10,8 +10,9 @@ module segment_sorter (
   input  logic             aligned,
   input  logic [7:0]       segment_valid,
   input  logic [7:0][1:0]  segment_kind,
-  input  logic [7:0][47:0] segment_primary,
-  input  logic [7:0][17:0] segment_secondary,
+  input  logic [7:0][55:0] segment_primary,
+  input  logic [7:0][11:0] segment_secondary,
+  input  logic [7:0][5:0]  segment_beta,
   input  logic [3:0]       replace_valid,
   input  logic [3:0][9:0]  replace_id,
   output logic [3:0]       replace_found,
@@ -40,8 +41,10 @@ module segment_sorter (
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic        pair;
-    logic [47:0] primary;
-    logic [17:0] secondary;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [55:0] primary;               // the held beta comes formed in segment_beta
+    // verilator lint_on UNUSEDSIGNAL
+    logic [11:0] secondary;
     logic [7:0]  age;
     logic        wrap;
     logic [11:0] crossing;
@@ -51,7 +54,7 @@ module segment_sorter (
     assign secondary = segment_secondary[port];
 
     // crossing number of time zero, with the orbit wrap decided beside the subtraction
-    assign age      = index - primary[47:40];
+    assign age      = index - primary[55:48];
     assign wrap     = (number[11:8] == 4'd0) && (age > number[7:0]);
     assign crossing = wrap ? number_wrapped - 12'(age) : number - 12'(age);
 
@@ -63,12 +66,12 @@ module segment_sorter (
                               primary[7:4],
                               primary[3:0],
                               crossing,
-                              primary[39:35],
-                              primary[34:21],
-                              pair ? secondary[17:8] : {primary[20], primary[20:12]},
+                              primary[47:43],
+                              primary[42:29],
+                              pair ? secondary[11:2] : {primary[28], primary[28:20]},
                               primary[11:10],
-                              pair ? secondary[7:6] : 2'b00,
-                              pair ? secondary[5:0] : {primary[8], primary[7:4], primary[0]}};
+                              pair ? secondary[1:0] : 2'b00,
+                              segment_beta[port]};
   end
 
   // ENTRIES

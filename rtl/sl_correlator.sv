@@ -1,58 +1,102 @@
 // Superlayer correlator: seam duplicates, replacements, pending queues and pairing against the late hold.
 module sl_correlator (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic [1:0]       phase,                // registered copies of the crossing counter
-  input  logic [7:0]       index,
-  input  logic [3:0]       cand_valid,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [1:0]            phase,                // registered copies of the crossing counter
+  input  logic [7:0]            index,
+  input  logic [3:0]            cand_valid,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [3:0][63:0] cand_data,            // beta, layer and laterality stay unused here
+  input  logic [3:0][63:0]      cand_data,            // the slope's low bits, layer and laterality stay unused here
   // verilator lint_on UNUSEDSIGNAL
-  output logic [1:0]       lookup_request,       // element 0 is SL1's store, 1 is SL3's
-  output logic [1:0][7:0]  lookup_address,
-  output logic [1:0][7:0]  lookup_crossing,
-  input  logic [1:0]       lookup_hit,
-  output logic [1:0]       lookup_take,
-  output logic [1:0]       write_request,
-  output logic [1:0][7:0]  write_address,
-  output logic [1:0][47:0] write_data,
-  output logic [1:0]       write_commit,
-  output logic [1:0]       write_old,
-  input  logic [1:0]       entry_valid,
-  input  logic [1:0]       release_valid,
-  input  logic [1:0][47:0] hold_word,
-  output logic [3:0]       replace_valid,
-  output logic [3:0][9:0]  replace_id,
-  input  logic [3:0]       replace_found,
-  output logic [7:0]       segment_valid,
-  output logic [7:0][1:0]  segment_kind,
-  output logic [7:0][47:0] segment_primary,
-  output logic [7:0][17:0] segment_secondary,
-  output logic [1:0]       event_seam_duplicate,
-  output logic [3:0]       event_pair,
-  output logic [3:0]       event_late_overflow
+  output logic [1:0]            lookup_request,       // element 0 is SL1's store, 1 is SL3's
+  output logic [1:0][7:0]       lookup_address,
+  output logic [1:0][3:0]       lookup_crossing,      // crossing index bits 7:4
+  input  logic [1:0]            lookup_hit,
+  output logic [1:0]            lookup_take,
+  output logic [1:0]            write_request,
+  output logic [1:0][7:0]       write_address,
+  output logic [1:0][47:0]      write_data,
+  output logic [1:0][8:0]       write_identifier,
+  output logic [1:0]            write_commit,
+  output logic [1:0]            write_old,
+  input  logic [1:0]            entry_valid,
+  output logic [1:0][1:0]       search_valid,         // input stage, even partition first
+  output logic [1:0][1:0][8:0]  search_identifier,
+  output logic [1:0][1:0]       search_arrived,       // arrival cycle
+  input  logic [1:0][1:0]       search_found,
+  input  logic [1:0]            release_valid,
+  input  logic [1:0][47:0]      hold_word,
+  input  logic [1:0][7:0]       read_address,
+  output logic [3:0]            replace_valid,
+  output logic [3:0][9:0]       replace_id,
+  input  logic [3:0]            replace_found,
+  output logic [7:0]            segment_valid,
+  output logic [7:0][1:0]       segment_kind,
+  output logic [7:0][55:0]      segment_primary,
+  output logic [7:0][11:0]      segment_secondary,
+  output logic [7:0][5:0]       segment_beta,
+  output logic [1:0]            event_seam_duplicate,
+  output logic [3:0]            event_pair,
+  output logic [3:0]            event_late_overflow,
+  output logic [3:0]            event_late_removed,
+  output logic [3:0]            event_replace_unmatched
 );
 
   localparam logic [1:0] KIND_SL1  = 2'd1;
   localparam logic [1:0] KIND_SL3  = 2'd2;
   localparam logic [1:0] KIND_PAIR = 2'd3;
 
-  // Held word: t0 47:35, spos 34:21, slope 20:12, quality 11:10, replace 9,
-  // odd partition 8, group 7:4, serial 3:0.
+  // Candidate word of the top: t0 55:43 (crossing index 55:48), spos 42:29, slope 28:20,
+  // beta 19:12, quality 11:10, replace 9, odd partition 8, group 7:4, serial 3:0. The
+  // late-hold SRAM keeps the same word without the crossing index's bits 3:0 and the
+  // position's bin, which its address holds, so bits 38:0 agree in both.
   // verilator lint_off UNUSEDSIGNAL
-  function automatic logic [11:0] pairing_key(input logic [47:0] word);
-    return {word[47:40], word[34:31]};
+  function automatic logic [11:0] pairing_key(input logic [55:0] word);
+    return {word[55:48], word[42:39]};
   endfunction
 
-  function automatic logic [7:0] hold_address(input logic [47:0] word);
-    return {word[43:40], word[34:31]};
+  function automatic logic [7:0] hold_address(input logic [55:0] word);
+    return {word[51:48], word[42:39]};
   endfunction
 
-  function automatic logic [17:0] secondary_fields(input logic [47:0] word);
-    return {word[30:21], word[11:10], word[8], word[7:4], word[0]};
+  function automatic logic [47:0] stored_word(input logic [55:0] word);
+    return {word[55:52], word[47:43], word[38:0]};
+  endfunction
+
+  function automatic logic [55:0] completed_word(input logic [47:0] stored, input logic [7:0] address);
+    return {stored[47:44], address[7:4], stored[43:39], address[3:0], stored[38:0]};
+  endfunction
+
+  // position bits 9:0 and quality of a pair's SL3 part
+  function automatic logic [11:0] secondary_fields(input logic [55:0] word);
+    return {word[38:29], word[11:10]};
+  endfunction
+
+  // Beta field of a segment. A pair of two quadruplets shifts the sum of its betas by
+  // three, any other pair by two; a triplet's beta is 0, so the field never overflows.
+  function automatic logic [5:0] single_beta(input logic [55:0] word);
+    return word[19:14];
+  endfunction
+
+  function automatic logic [5:0] pair_beta(input logic [55:0] first, input logic [55:0] second);
+    logic [8:0] sum;
+    sum = {first[19], first[19:12]} + {second[19], second[19:12]};
+    return ((first[11:10] == 2'd2) && (second[11:10] == 2'd2)) ? sum[8:3] : sum[7:2];
   endfunction
   // verilator lint_on UNUSEDSIGNAL
+
+  function automatic logic [7:0] saturated_beta(input logic [10:0] beta);
+    logic [7:0] result;
+    if (beta[10] && !(&beta[9:7])) begin
+      result = 8'h80;
+    end else if (!beta[10] && |beta[9:7]) begin
+      result = 8'h7F;
+    end else begin
+      result = beta[7:0];
+    end
+    return result;
+  endfunction
 
   function automatic logic [3:0][3:0] age_matrix(input logic [5:0] order);
     logic [3:0][3:0] older;
@@ -86,13 +130,22 @@ module sl_correlator (
     return bits & ~(bits - 4'd1);
   endfunction
 
-  function automatic logic [47:0] select_word(input logic [3:0] choice, input logic [3:0][47:0] words);
-    logic [47:0] word;
+  function automatic logic [55:0] select_word(input logic [3:0] choice, input logic [3:0][55:0] words);
+    logic [55:0] word;
     word = '0;
     for (int j = 0; j < 4; j++) begin
-      word = word | ({48{choice[j]}} & words[j]);
+      word = word | ({56{choice[j]}} & words[j]);
     end
     return word;
+  endfunction
+
+  function automatic logic [5:0] select_beta(input logic [3:0] choice, input logic [3:0][5:0] betas);
+    logic [5:0] beta;
+    beta = '0;
+    for (int j = 0; j < 4; j++) begin
+      beta = beta | ({6{choice[j]}} & betas[j]);
+    end
+    return beta;
   endfunction
 
   // Counts beyond the width of an event vector carry over to the next cycles.
@@ -112,7 +165,7 @@ module sl_correlator (
 
   // BOUNDARY REGISTERS
   logic [3:0]       boundary_valid;
-  logic [3:0][46:0] boundary_fields;   // cand_data 63:26 and the slope's top nine bits
+  logic [3:0][57:0] boundary_fields;   // cand_data 63:26, the slope's top nine bits and beta
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,20 +185,22 @@ module sl_correlator (
       .gated_clk   (boundary_clk)
     );
 
-    logic [46:0] fields;
+    logic [57:0] fields;
 
     always_ff @(posedge boundary_clk) begin
-      fields <= {cand_data[part][63:26], cand_data[part][25:17]};
+      fields <= {cand_data[part][63:26], cand_data[part][25:17], cand_data[part][13:3]};
     end
 
     assign boundary_fields[part] = fields;
   end
 
-  // INPUT STAGE: SUPERLAYER POSITION AND HELD WORD
+  // INPUT STAGE: SUPERLAYER POSITION AND CANDIDATE WORD
   logic [3:0][15:0] spos_raw;          // signed, before the clamp
   logic [3:0][13:0] spos;
   logic [3:0]       seam_near;
-  logic [3:0][47:0] held;
+  logic [3:0][55:0] held;
+  logic [3:0]       replacing;
+  logic [3:0][8:0]  identifier;
   logic [3:0][12:0] cand_t0;
   logic [3:0][13:0] cand_position;
   logic [3:0][15:0] seam_target;       // the same point in the other partition's coordinates
@@ -156,13 +211,17 @@ module sl_correlator (
     logic [3:0]  serial;
     logic [13:0] position;
     logic [8:0]  slope;
+    logic [7:0]  beta;
 
-    assign quality       = boundary_fields[part][46:45];
-    assign group         = boundary_fields[part][43:40];
-    assign serial        = boundary_fields[part][39:36];
-    assign cand_t0[part] = boundary_fields[part][35:23];
-    assign position      = boundary_fields[part][22:9];
-    assign slope         = boundary_fields[part][8:0];
+    assign quality          = boundary_fields[part][57:56];
+    assign replacing[part]  = boundary_fields[part][55];
+    assign group            = boundary_fields[part][54:51];
+    assign serial           = boundary_fields[part][50:47];
+    assign cand_t0[part]    = boundary_fields[part][46:34];
+    assign position         = boundary_fields[part][33:20];
+    assign slope            = boundary_fields[part][19:11];
+    assign beta             = saturated_beta(boundary_fields[part][10:0]);
+    assign identifier[part] = {1'(part % 2), group, serial};
 
     assign spos_raw[part] = {{2{position[13]}}, position} - 16'sd128 + ((part % 2 == 1) ? 16'sd6144 : 16'sd0);
 
@@ -186,8 +245,7 @@ module sl_correlator (
     end
 
     assign cand_position[part] = position;
-    assign held[part]          = {cand_t0[part], spos[part], slope, quality, boundary_fields[part][44],
-                                  1'(part % 2), group, serial};
+    assign held[part]          = {cand_t0[part], spos[part], slope, beta, quality, replacing[part], identifier[part]};
   end
 
   // INPUT STAGE: SEAM DUPLICATES
@@ -205,7 +263,7 @@ module sl_correlator (
 
   logic [3:0]       duplicate;
   logic [3:0]       arrival_valid;
-  logic [3:0][47:0] arrival_held;
+  logic [3:0][55:0] arrival_held;
 
   for (genvar sl = 0; sl < 2; sl++) begin : g_seam
     localparam int EVEN = 2 * sl;
@@ -249,9 +307,9 @@ module sl_correlator (
     end
 
     assign even_match_pending = pending_odd
-                             && seam_match(cand_position[EVEN], pending_target_odd, cand_t0[EVEN], arrival_held[ODD][47:35]);
+                             && seam_match(cand_position[EVEN], pending_target_odd, cand_t0[EVEN], arrival_held[ODD][55:43]);
     assign odd_match_pending  = pending_even
-                             && seam_match(cand_position[ODD], pending_target_even, cand_t0[ODD], arrival_held[EVEN][47:35]);
+                             && seam_match(cand_position[ODD], pending_target_even, cand_t0[ODD], arrival_held[EVEN][55:43]);
 
     // The odd candidate also meets the even one when that is kept in the same cycle.
     assign duplicate[EVEN] = boundary_valid[EVEN] && (|even_match || even_match_pending);
@@ -324,13 +382,13 @@ module sl_correlator (
       if (pending_even && pending_odd) begin
         kept_odd    <= {kept_odd[1:0], 1'b0, 1'b1};
         kept_target <= {kept_target[1], kept_target[0], pending_target_even, pending_target_odd};
-        kept_t0     <= {kept_t0[1], kept_t0[0], arrival_held[EVEN][47:35], arrival_held[ODD][47:35]};
+        kept_t0     <= {kept_t0[1], kept_t0[0], arrival_held[EVEN][55:43], arrival_held[ODD][55:43]};
       end else begin
         kept_odd    <= {kept_odd[2:0], pending_odd};
         kept_target <= {kept_target[2], kept_target[1], kept_target[0],
                         pending_odd ? pending_target_odd : pending_target_even};
         kept_t0     <= {kept_t0[2], kept_t0[1], kept_t0[0],
-                        pending_odd ? arrival_held[ODD][47:35] : arrival_held[EVEN][47:35]};
+                        pending_odd ? arrival_held[ODD][55:43] : arrival_held[EVEN][55:43]};
       end
     end
   end
@@ -355,7 +413,7 @@ module sl_correlator (
       .gated_clk   (arrival_clk)
     );
 
-    logic [47:0] word;
+    logic [55:0] word;
 
     always_ff @(posedge arrival_clk) begin
       word <= held[part];
@@ -387,7 +445,7 @@ module sl_correlator (
   // Element 0 is SL1's queue, 1 is SL3's. Slots keep their place, and a pairwise
   // age order tells the oldest.
   logic [1:0][3:0]       slot_valid;
-  logic [1:0][3:0][47:0] slot_word;
+  logic [1:0][3:0][55:0] slot_word;
   logic [1:0][5:0]       slot_order;
   logic [1:0][3:0][3:0]  older;
   logic [1:0][3:0]       lookup_slot;    // head whose look-up is under way
@@ -413,24 +471,22 @@ module sl_correlator (
     localparam int OTHER = 1 - part / 2;
 
     logic [11:0] key;
-    logic [8:0]  identifier;
     logic [3:0]  slot_match;
     logic [3:0]  slot_same;
     logic [1:0]  arrival_ahead;
     logic [1:0]  arrival_same;
 
-    assign key        = {cand_t0[part][12:5], spos[part][13:10]};
-    assign identifier = {1'(part % 2), boundary_fields[part][43:36]};
+    assign key = {cand_t0[part][12:5], spos[part][13:10]};
 
     for (genvar j = 0; j < 4; j++) begin : g_slot
       assign slot_match[j] = (key == pairing_key(slot_word[OTHER][j]));
-      assign slot_same[j]  = (identifier == slot_word[SL][j][8:0]);
+      assign slot_same[j]  = (identifier[part] == slot_word[SL][j][8:0]);
     end
 
     assign arrival_ahead[0] = (key == pairing_key(arrival_held[2 * OTHER]));
     assign arrival_ahead[1] = (key == pairing_key(arrival_held[2 * OTHER + 1]));
-    assign arrival_same[0]  = (identifier == arrival_held[2 * SL][8:0]);
-    assign arrival_same[1]  = (identifier == arrival_held[2 * SL + 1][8:0]);
+    assign arrival_same[0]  = (identifier[part] == arrival_held[2 * SL][8:0]);
+    assign arrival_same[1]  = (identifier[part] == arrival_held[2 * SL + 1][8:0]);
 
     always_ff @(posedge clk) begin
       if (boundary_valid[part]) begin
@@ -459,16 +515,27 @@ module sl_correlator (
     end
   end
 
+  // The late hold compares replacements with its write list in the input stage too.
+  for (genvar part = 0; part < 4; part++) begin : g_search
+    assign search_valid[part / 2][part % 2]      = boundary_valid[part] && replacing[part];
+    assign search_identifier[part / 2][part % 2] = identifier[part];
+    assign search_arrived[part / 2][part % 2]    = arrival_valid[part];
+  end
+
   // REPLACEMENTS
   // Replacements act first in the arrival cycle: a removed entry takes no part in
-  // this cycle's pairing, and its slot is free for this cycle's arrivals.
+  // this cycle's pairing, and its slot is free for this cycle's arrivals. The late
+  // hold removes an entry of its write list in the same cycle.
   logic [3:0][3:0]  replace_match;
   logic [1:0][3:0]  replace_removed;
   logic [1:0][3:0]  taken;
-  logic [3:0][47:0] arrival_word;
+  logic [3:0][55:0] arrival_word;
+  logic [3:0]       replace_unmatched;
 
   for (genvar part = 0; part < 4; part++) begin : g_replace
     localparam int SL = part / 2;
+
+    logic held_found;
 
     assign replace_valid[part] = arrival_valid[part] && arrival_held[part][9];
     assign replace_id[part]    = {1'(SL), arrival_held[part][8:0]};
@@ -477,8 +544,11 @@ module sl_correlator (
       assign replace_match[part][j] = replace_valid[part] && slot_valid[SL][j] && identifier_match_held[part][j];
     end
 
-    assign arrival_word[part] = {arrival_held[part][47:10],
-                                 arrival_held[part][9] && !(|replace_match[part]) && !replace_found[part],
+    assign held_found              = |replace_match[part] || search_found[SL][part % 2];
+    assign replace_unmatched[part] = replace_valid[part] && !held_found && !replace_found[part];
+
+    assign arrival_word[part] = {arrival_held[part][55:10],
+                                 arrival_held[part][9] && !held_found && !replace_found[part],
                                  arrival_held[part][8:0]};
   end
 
@@ -574,9 +644,9 @@ module sl_correlator (
   // result is compared in phase 2, where a miss leads to the write or to a single.
   logic [1:0][3:0]  removed;
   logic [1:0][3:0]  head;
-  logic [1:0][47:0] head_word;
+  logic [1:0][55:0] head_word;
   logic [1:0]       lookup_active;
-  logic [1:0][47:0] lookup_word;
+  logic [1:0][55:0] lookup_word;
   logic [1:0]       lookup_removed;
   logic [1:0]       lookup_pair;
   logic [1:0]       miss;
@@ -595,7 +665,7 @@ module sl_correlator (
 
     assign lookup_request[OTHER]  = (phase == 2'd0) && |slot_valid[sl];
     assign lookup_address[OTHER]  = hold_address(head_word[sl]);
-    assign lookup_crossing[OTHER] = head_word[sl][47:40];
+    assign lookup_crossing[OTHER] = head_word[sl][55:52];
 
     assign lookup_word[sl]    = select_word(lookup_slot[sl], slot_word[sl]);
     assign lookup_removed[sl] = |(lookup_slot[sl] & removed[sl]);
@@ -618,7 +688,7 @@ module sl_correlator (
       end
     end
 
-    assign age                = index - lookup_word[sl][47:40];
+    assign age                = index - lookup_word[sl][55:48];
     assign too_old[sl]        = (age >= 8'd32);
     assign at_compare[sl]     = (phase == 2'd2) && lookup_active[sl];
     assign lookup_pair[sl]    = at_compare[sl] && lookup_hit[OTHER] && !lookup_removed[sl];
@@ -627,13 +697,14 @@ module sl_correlator (
 
     // The SRAM write goes ahead for a head removed in this cycle; only its flags are
     // withheld.
-    assign write_address[sl]  = hold_address(lookup_word[sl]);
-    assign write_data[sl]     = lookup_word[sl];
-    assign write_request[sl]  = miss[sl] && !too_old[sl] && !entry_valid[sl];
-    assign write_commit[sl]   = write_request[sl] && !lookup_removed[sl];
-    assign write_old[sl]      = (age >= 8'd16);
-    assign write_single[sl]   = miss[sl] && (too_old[sl] || entry_valid[sl]) && !lookup_removed[sl];
-    assign write_overflow[sl] = miss[sl] && entry_valid[sl] && !lookup_removed[sl];
+    assign write_address[sl]    = hold_address(lookup_word[sl]);
+    assign write_data[sl]       = stored_word(lookup_word[sl]);
+    assign write_identifier[sl] = lookup_word[sl][8:0];
+    assign write_request[sl]    = miss[sl] && !too_old[sl] && !entry_valid[sl];
+    assign write_commit[sl]     = write_request[sl] && !lookup_removed[sl];
+    assign write_old[sl]        = (age >= 8'd16);
+    assign write_single[sl]     = miss[sl] && (too_old[sl] || entry_valid[sl]) && !lookup_removed[sl];
+    assign write_overflow[sl]   = miss[sl] && entry_valid[sl] && !lookup_removed[sl];
   end
 
   // QUEUE UPDATE
@@ -698,7 +769,7 @@ module sl_correlator (
 
     for (genvar j = 0; j < 4; j++) begin : g_slot
       logic        slot_clk;
-      logic [47:0] word;
+      logic [55:0] word;
 
       clock_gate u_slot_gate (
         .clk         (clk),
@@ -718,48 +789,84 @@ module sl_correlator (
   // SEGMENTS TO THE SORTER
   // Ports 0 to 3 carry each arrival's in-flight pair or full-queue single, ports 4
   // and 5 each superlayer's look-up pair or write-slot single (phase 2), ports 6 and
-  // 7 the releases (phase 0).
+  // 7 the releases (phase 0). A pair's beta field is formed for every partner that an
+  // arrival could take and chosen with the partner, which keeps the adder off the
+  // pairing path into the sorter.
   for (genvar part = 0; part < 2; part++) begin : g_sl1_port
+    logic [3:0][5:0] slot_beta;
+
+    for (genvar j = 0; j < 4; j++) begin : g_slot
+      assign slot_beta[j] = pair_beta(arrival_word[part], slot_word[1][j]);
+    end
+
     assign segment_valid[part]     = paired[part] || full_single[part];
     assign segment_kind[part]      = paired[part] ? KIND_PAIR : KIND_SL1;
     assign segment_primary[part]   = arrival_word[part];
     assign segment_secondary[part] = secondary_fields(select_word(partner[part], slot_word[1]));
+    assign segment_beta[part]      = paired[part] ? select_beta(partner[part], slot_beta) : single_beta(arrival_word[part]);
   end
 
   for (genvar part = 2; part < 4; part++) begin : g_sl3_port
-    logic [1:0]  taken_arrival;
-    logic [47:0] partner_word;
+    logic [1:0]      taken_arrival;
+    logic [47:0]     partner_word;       // all but the crossing index
+    logic [3:0][5:0] slot_beta;
+    logic [1:0][5:0] arrival_beta;
+    logic [5:0]      partner_beta;
 
     assign taken_arrival = (part == 2) ? even_partner_arrival : odd_partner_arrival;
-    assign partner_word  = select_word(partner[part], slot_word[0])
-                         | ({48{taken_arrival[0]}} & arrival_word[0])
-                         | ({48{taken_arrival[1]}} & arrival_word[1]);
+    assign partner_word  = 48'(select_word(partner[part], slot_word[0])
+                             | ({56{taken_arrival[0]}} & arrival_word[0])
+                             | ({56{taken_arrival[1]}} & arrival_word[1]));
 
+    for (genvar j = 0; j < 4; j++) begin : g_slot
+      assign slot_beta[j] = pair_beta(slot_word[0][j], arrival_word[part]);
+    end
+
+    assign arrival_beta[0] = pair_beta(arrival_word[0], arrival_word[part]);
+    assign arrival_beta[1] = pair_beta(arrival_word[1], arrival_word[part]);
+    assign partner_beta    = select_beta(partner[part], slot_beta)
+                           | ({6{taken_arrival[0]}} & arrival_beta[0])
+                           | ({6{taken_arrival[1]}} & arrival_beta[1]);
+
+    // The parts of a pair share their key, so the crossing index needs no partner.
     assign segment_valid[part]     = paired[part] || full_single[part];
     assign segment_kind[part]      = paired[part] ? KIND_PAIR : KIND_SL3;
-    assign segment_primary[part]   = paired[part] ? partner_word : arrival_word[part];
+    assign segment_primary[part]   = {arrival_word[part][55:48], paired[part] ? partner_word : arrival_word[part][47:0]};
     assign segment_secondary[part] = secondary_fields(arrival_word[part]);
+    assign segment_beta[part]      = paired[part] ? partner_beta : single_beta(arrival_word[part]);
   end
+
+  // Words read from a store are completed from their address.
+  logic [1:0][55:0] hold_completed;
+
+  assign hold_completed[0] = completed_word(hold_word[0], read_address[0]);
+  assign hold_completed[1] = completed_word(hold_word[1], read_address[1]);
 
   assign segment_valid[4]     = lookup_pair[0] || write_single[0];
   assign segment_kind[4]      = lookup_pair[0] ? KIND_PAIR : KIND_SL1;
   assign segment_primary[4]   = lookup_word[0];
-  assign segment_secondary[4] = secondary_fields(hold_word[1]);
+  assign segment_secondary[4] = secondary_fields(hold_completed[1]);
+  assign segment_beta[4]      = lookup_pair[0] ? pair_beta(lookup_word[0], hold_completed[1]) : single_beta(lookup_word[0]);
 
   assign segment_valid[5]     = lookup_pair[1] || write_single[1];
   assign segment_kind[5]      = lookup_pair[1] ? KIND_PAIR : KIND_SL3;
-  assign segment_primary[5]   = lookup_pair[1] ? hold_word[0] : lookup_word[1];
+  // The crossing index comes from the head in either case, so the sorter's crossing
+  // conversion does not wait for the hit.
+  assign segment_primary[5]   = {lookup_word[1][55:48], lookup_pair[1] ? hold_completed[0][47:0] : lookup_word[1][47:0]};
   assign segment_secondary[5] = secondary_fields(lookup_word[1]);
+  assign segment_beta[5]      = lookup_pair[1] ? pair_beta(hold_completed[0], lookup_word[1]) : single_beta(lookup_word[1]);
 
   assign segment_valid[6]     = release_valid[0];
   assign segment_kind[6]      = KIND_SL1;
-  assign segment_primary[6]   = hold_word[0];
+  assign segment_primary[6]   = hold_completed[0];
   assign segment_secondary[6] = '0;
+  assign segment_beta[6]      = single_beta(hold_completed[0]);
 
   assign segment_valid[7]     = release_valid[1];
   assign segment_kind[7]      = KIND_SL3;
-  assign segment_primary[7]   = hold_word[1];
+  assign segment_primary[7]   = hold_completed[1];
   assign segment_secondary[7] = '0;
+  assign segment_beta[7]      = single_beta(hold_completed[1]);
 
   // PAIR AND OVERFLOW EVENTS
   logic [5:0] pair_seen;
@@ -789,6 +896,17 @@ module sl_correlator (
       overflow_backlog    <= event_spill(overflow_total, 3'd4);
       event_pair          <= event_bits(pair_total);
       event_late_overflow <= event_bits(overflow_total);
+    end
+  end
+
+  // REPLACEMENT EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_late_removed      <= '0;
+      event_replace_unmatched <= '0;
+    end else begin
+      event_late_removed      <= search_found;
+      event_replace_unmatched <= replace_unmatched;
     end
   end
 

@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after the first placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "scan lockup latch on chain 0 between the last core flop and the AHB slave's fabric flops; it is open while clk is low, and only scan data pass it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
