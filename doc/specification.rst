@@ -499,7 +499,9 @@ the next cycle, per superlayer:
   from the other partition with ``|spos - spos'| <= 64`` and time zeros within 16
   quarter ticks of a kept one is a duplicate: it is dropped and counted in
   ``SEAM_DUPLICATES``. Of two such candidates in one cycle, the odd partition's is
-  dropped. Surviving seam candidates are kept, overwriting the oldest.
+  dropped. Surviving seam candidates are kept, overwriting the oldest. The comparisons
+  may be made a cycle early, against the kept candidates as they will stand, since
+  only the result's timing is seen.
 * Replacements. A candidate with replace set removes the candidate of the same
   identifier wherever it still is in the top: in either pending queue, in the sorter
   or in the late hold (see the write list). Where one is removed the replacement goes
@@ -801,11 +803,12 @@ the tree, hold repair and fill excluded).
   its own SRAM's registers and logic, which its six free rows (the row under the SRAM is
   kept for the router) hold at 48 to 53%. The column holds the other 420,514 um2, which
   at 52% needs 810.4 um over the full height, so the die is 3,138 sites wide.
-* Top die 6,224.16 x 1,345.68 um (8,375,813 um2): four partitions at a pitch of
+* Top die 6,224.16 x 1,406.16 um (8,752,198 um2): four partitions at a pitch of
   1,546.08 um with five channels, a south band of 12 rows (45.36 um) and a north band of
-  80 rows (302.4 um). The south band's hit and crossing buses only cross it, so it is
+  96 rows (362.88 um). The south band's hit and crossing buses only cross it, so it is
   about a sixth full; the north band holds the 118.78 um SRAMs and the logic under
-  their pins at about 35%. At 72 rows that logic overflowed global routing.
+  their pins at about a third. With the write lists in, 80 rows overflowed global
+  routing beside the SL1 SRAM.
 
 The routed partition on this outline (run r06) holds the column at 52.0% and the bands
 at 48.2 to 51.6%.

@@ -637,8 +637,10 @@ def pair_at(case, crossing, position_bin, offset, first_superlayer, delay_crossi
         x, slope = bin_centre(position_bin) + drift, 0.0
     t0 = crossing * 32 + 12
     hits = {s: track_hits(s, x, slope, t0) for s in (0, 1)}
+    # last cycle of the crossing, so that the first candidate reaches the correlator in a
+    # phase-1 cycle and a partner up to four cycles behind it still pairs in flight
     start = max(case.pin_cycle(h.crossing + (0 if drift is None else 1))
-                for h in hits[0] + hits[1])
+                for h in hits[0] + hits[1]) + 2
     order = (0, 3, 1, 2)
     placed = {}
     for s, begin in ((first_superlayer, start),
@@ -1245,7 +1247,7 @@ def case_late():
 
 # REPLACEMENTS AND BETA AT THE TOP
 
-TOP_ARRIVAL = 21  # pin cycle of a candidate's last hit to its arrival cycle at the correlator
+TOP_ARRIVAL = 22  # pin cycle of a candidate's last hit to its arrival cycle at the correlator
 LATE_OFFSET = 0.1  # from the bin centre: drifts of 0.9 half-cell in layers 1 and 3
 SLOW_DELAY = 8  # quarter ticks a layer: the triplet's time zero lies 8 later than the quadruplet's
 SLOW_FINE = 28

@@ -2,10 +2,11 @@ import os
 import sys
 import tempfile
 
-from .tpg_model import (ADDR_BC0_ERRORS, ADDR_LATE_OVERFLOW, ADDR_LATE_REMOVED, ADDR_PAIRS,
-                        ADDR_REPLACE_UNMATCHED, LATERALITIES, ORBIT, Backend, Candidate, Chip,
-                        Config, GhostArbiter, Part, RegisterFile, Segment, fit, lane_solutions,
-                        relative_time, search, solve_lane)
+from .tpg_model import (ADDR_BC0_ERRORS, ADDR_COUNTER_CLEAR, ADDR_LATE_OVERFLOW,
+                        ADDR_LATE_REMOVED, ADDR_PAIRS, ADDR_REPLACE_UNMATCHED, LATERALITIES,
+                        ORBIT, Backend, Candidate, Chip, Config, GhostArbiter, Part, RegisterFile,
+                        Segment, counter_address, fit, hit_word, lane_solutions, relative_time,
+                        search, solve_lane)
 from .tracks import track_hits
 
 CHECKS = []
@@ -257,6 +258,53 @@ def reset_synchronizer_release():
     expect("phases", phases[:10], [0, 0, 0, 0, 0, 0, 0, 1, 2, 0])
 
 
+# COUNTERS
+
+@check
+def partition_pulses_counted_a_cycle_late():
+    # one accepted hit at port 0's pins in cycle k: the top counts the offer in cycle k, the
+    # partition pulses stat_hit_accepted in cycle k + 3 and the counter takes it in k + 4
+    def run(clear=None):
+        chip, cycle = aligned_chip()
+        word = hit_word(0, 10, 20, chip.number, 0)
+        offered = accepted = None
+        for k in range(cycle, cycle + 12):
+            hits = [(1, word, None)] + idle_hits()[1:] if k == cycle else idle_hits()
+            chip.step(1, 0, hits, (ADDR_COUNTER_CLEAR, 0) if k - cycle == clear else None)
+            if offered is None and chip.read(counter_address("HITS_OFFERED", 0)):
+                offered = k - cycle
+            if accepted is None and chip.read(counter_address("HITS_ACCEPTED", 0)):
+                accepted = k - cycle
+        return offered, accepted
+
+    expect("offer and acceptance", run(), (0, 4))
+    expect("clear in the pulse's cycle at the partition", run(clear=3), (0, 4))
+    expect("clear in the cycle the pulse reaches the counter", run(clear=4), (0, None))
+    expect("clear in the offer's cycle", run(clear=0), (None, 4))
+
+
+# TOP BOUNDARY
+
+@check
+def candidate_to_input_stage():
+    # the arbiter's output register, then two boundary registers and the input stage
+    chip, cycle = aligned_chip()
+    t0 = (chip.number - 1) * 32 - 256 + 8
+    hits = track_hits(0, 20.5, 0.0, t0)
+    pins = {cycle + 3 * k: hit for k, hit in enumerate(hits)}
+    emitted = staged = None
+    for k in range(cycle, cycle + 80):
+        port_hits = list(idle_hits())
+        if k in pins:
+            port_hits[pins[k].port] = (1, pins[k].word(), None)
+        chip.step(1, 0, port_hits)
+        if emitted is None and chip.partitions[0].output is not None:
+            emitted = k
+        if staged is None and any(chip.backend.stage):
+            staged = k
+    expect("edges from the output register to the input stage", staged - emitted, 3)
+
+
 # SEARCH ORDER
 
 @check
@@ -284,16 +332,21 @@ def held_candidate(t0_crossing, position_bin, group=1):
                      1, origin=(t0_crossing, position_bin, group))
 
 
+TOP_STAGES = 3  # boundary registers and input stage, before the correlator's arrival cycle
+
+
 def drive_backend(arrivals, cycles, watch=None):
-    """arrivals maps a phase-0 cycle to the four boundary inputs; the counter index is the
-    cycle divided by three. Returns the cycle in which each single entered the sorter and
-    how, by origin, and the old flags of watch (superlayer, address) after each cycle."""
+    """arrivals maps the arrival cycle of the correlator to the four boundary inputs, which
+    are given TOP_STAGES cycles earlier; the counter index is the cycle divided by three.
+    Returns the cycle in which each single entered the sorter and how, by origin, and the
+    old flags of watch (superlayer, address) after each cycle."""
     backend = Backend(RegisterFile())
     entered, old_flags, seen = {}, {}, set()
     for cycle in range(cycles):
         crossing = cycle // 3
         bx = (crossing % ORBIT, crossing % 256, cycle % 3, 1)
-        backend.step(cycle, arrivals.get(cycle, [None] * 4), bx, (cycle + 1) % 3, 1)
+        backend.step(cycle, arrivals.get(cycle + TOP_STAGES, [None] * 4), bx, (cycle + 1) % 3,
+                     1)
         for segment in backend.sorter:
             if segment is not None and id(segment) not in seen:
                 seen.add(id(segment))
@@ -305,10 +358,10 @@ def drive_backend(arrivals, cycles, watch=None):
 
 @check
 def late_hold_release_visits():
-    # a candidate entering the boundary register in the phase-0 cycle of crossing k is
-    # compared in cycle 3k + 5, when the index is k + 1
+    # a candidate arriving in the phase-2 cycle of crossing k is compared in cycle 3k + 5,
+    # when the index is k + 1
     cases = {100: 95, 200: 180, 300: 268, 400: 370, 500: 469, 600: 586, 700: 685}
-    arrivals = {3 * k: [held_candidate(t0, 2), None, None, None] for k, t0 in cases.items()}
+    arrivals = {3 * k + 2: [held_candidate(t0, 2), None, None, None] for k, t0 in cases.items()}
     young = (0, (95 % 16) << 4 | 2)
     _, entered, old_flags = drive_backend(arrivals, 2600, watch=young)
 
@@ -332,10 +385,10 @@ def late_hold_release_visits():
 def late_hold_one_release_a_visit():
     # two due entries of one row: the lower bin leaves first, the other 16 crossings later;
     # a third candidate with a valid entry's key is released at once and counted
-    arrivals = {300: [held_candidate(80, 5, 1), None, None, None],
-                303: [held_candidate(80, 2, 2), None, None, None],
-                306: [held_candidate(80, 5, 3), None, None, None],
-                330: [None, None, held_candidate(96, 7, 4), None]}
+    arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                305: [held_candidate(80, 2, 2), None, None, None],
+                308: [held_candidate(80, 5, 3), None, None, None],
+                332: [None, None, held_candidate(96, 7, 4), None]}
     backend, entered, _ = drive_backend(arrivals, 1000)
     expect("lower bin", entered[(80, 2, 2)], (3 * 112 + 3, "release"))
     expect("higher bin waits a visit", entered[(80, 5, 1)], (3 * 128 + 3, "release"))
@@ -404,7 +457,7 @@ def replacement(t0_crossing, position_bin, group):
 
 
 def drive_write_list(arrivals, cycles):
-    """arrivals maps the arrival cycle of the correlator, two cycles after the boundary
+    """arrivals maps the arrival cycle of the correlator, TOP_STAGES cycles after the boundary
     input, to the four inputs. Returns the backend, the segments that entered the sorter by
     origin with their entry cycle, and the write-list slots after each cycle."""
     backend = Backend(RegisterFile())
@@ -412,7 +465,8 @@ def drive_write_list(arrivals, cycles):
     for cycle in range(cycles):
         crossing = cycle // 3
         bx = (crossing % ORBIT, crossing % 256, cycle % 3, 1)
-        backend.step(cycle, arrivals.get(cycle + 2, [None] * 4), bx, (cycle + 1) % 3, 1)
+        backend.step(cycle, arrivals.get(cycle + TOP_STAGES, [None] * 4), bx, (cycle + 1) % 3,
+                     1)
         for segment in backend.sorter:
             if segment is None:
                 continue

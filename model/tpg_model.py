@@ -106,6 +106,8 @@ class RegisterFile:
         self.width = 0x3F00
         self.fit = 0x104000
         self.counts = Counter()
+        self.stat = Counter()  # partition pulses in the top's register
+        self.stat_pins = Counter()  # partition pulses of this cycle
         self.config = Config(self.control, self.width, self.fit)
 
     def write(self, address, data):
@@ -123,6 +125,16 @@ class RegisterFile:
     def count(self, name, port=None, amount=1):
         self.counts[counter_address(name, port)] += amount
         self.totals[counter_address(name, port)] += amount
+
+    def pulse(self, name, port, amount=1):
+        if amount:
+            self.stat_pins[counter_address(name, port)] += amount
+            self.totals[counter_address(name, port)] += amount
+
+    def clock_stat(self):
+        """Counts the pulses registered at the previous edge and registers this cycle's."""
+        self.counts.update(self.stat)
+        self.stat, self.stat_pins = self.stat_pins, Counter()
 
     def read(self, address, status=0):
         if address == ADDR_ID:
@@ -481,8 +493,8 @@ class Partition:
         # arbiter, edge 13 onward
         arrival = self.fitter_pipe.pop(cycle, None)
         suppressed, emitted = self.arbiter.step(arrival)
-        registers.count("CAND_SUPPRESSED", self.number, suppressed)
-        registers.count("CAND_EMITTED", self.number, emitted)
+        registers.pulse("CAND_SUPPRESSED", self.number, suppressed)
+        registers.pulse("CAND_EMITTED", self.number, emitted)
 
         # access cycle, edge 2
         own_hit, guard_hit, epoch, index, origin = self.decoded
@@ -500,7 +512,7 @@ class Partition:
             slot = self._store(layer, column, byte, epoch)
             result, overflow = self._search(layer, column, byte, slot, epoch, index, config,
                                             origin)
-            registers.count("TRIPLET_OVERFLOW", self.number, overflow)
+            registers.pulse("TRIPLET_OVERFLOW", self.number, overflow)
             if result is not None:
                 self.fitter_pipe[cycle + 11] = result
 
@@ -509,13 +521,13 @@ class Partition:
         own_hit, status = self._decode(own_in is not None, own_in and own_in[0], False,
                                        in_number, in_index, config)
         if status == "accepted":
-            registers.count("HITS_ACCEPTED", self.number)
+            registers.pulse("HITS_ACCEPTED", self.number)
         elif status == "filtered":
-            registers.count("HITS_FILTERED", self.number)
+            registers.pulse("HITS_FILTERED", self.number)
         guard_hit, guard_status = self._decode(guard_in is not None, guard_in, True,
                                                in_number, in_index, config)
         if guard_status == "accepted":
-            registers.count("GUARD_ACCEPTED", self.number)
+            registers.pulse("GUARD_ACCEPTED", self.number)
         self.decoded = (own_hit, guard_hit, (in_index >> 4) & 1, in_index & 0xF0,
                         own_in[1] if own_hit is not None else None)
 
@@ -666,7 +678,8 @@ def make_pair(x, y, how):
 class Backend:
     def __init__(self, registers):
         self.registers = registers
-        self.boundary = [None] * 4
+        self.boundary_near = [None] * 4  # beside the partitions
+        self.boundary = [None] * 4  # beside the correlator
         self.stage = [None] * 4
         self.keep = [[None] * 4 for _ in range(2)]
         self.keep_pointer = [0, 0]
@@ -689,7 +702,8 @@ class Backend:
         self.sent = []
 
     def busy(self):
-        return (any(self.boundary) or any(self.stage) or any(self.queue) or any(self.lookup)
+        return (any(self.boundary_near) or any(self.boundary) or any(self.stage)
+                or any(self.queue) or any(self.lookup)
                 or any(any(f) for f in self.late_valid) or bool(self.release)
                 or any(self.sorter) or self.second is not None or self.seg_valid)
 
@@ -894,7 +908,8 @@ class Backend:
         # input stage and boundary registers
         self.stage = [Part(c, p) if c is not None else None
                       for p, c in enumerate(self.boundary)]
-        self.boundary = list(candidates)
+        self.boundary = self.boundary_near
+        self.boundary_near = list(candidates)
 
     def _seam(self, s, arrivals):
         survivors, kept = [], []
@@ -1041,10 +1056,13 @@ class Chip:
 
     def busy(self):
         return (any(self.pins) or any(self.forward) or any(self.guard_forward)
-                or any(p.busy() for p in self.partitions) or self.backend.busy())
+                or any(p.busy() for p in self.partitions) or self.backend.busy()
+                or bool(self.registers.stat))
 
-    def step(self, rst_n, hit_bc0, hits):
-        """hits: four (valid, word, tag) tuples for the cycle; returns the cycle's outputs."""
+    def step(self, rst_n, hit_bc0, hits, write=None):
+        """hits: four (valid, word, tag) tuples for the cycle; returns the cycle's outputs.
+        write is an (address, data) register write that the core executes in the cycle, after
+        the cycle's counts, so that a counter clear wins over them."""
         if not rst_n:
             self._reset()
             self.sync = [0, 0]
@@ -1053,6 +1071,8 @@ class Chip:
             out = self.outputs()
             if self.sync[1]:
                 self._clock(hit_bc0, hits)
+                if write is not None:
+                    self.registers.write(*write)
             else:
                 self.sync = [1, self.sync[0]]
                 if self.sync[1] and not self.configured:
@@ -1124,3 +1144,6 @@ class Chip:
         else:
             self.phase += 1
         self.bc0_pin = int(bool(hit_bc0))
+
+        # partition pulses through the top's register
+        self.registers.clock_stat()

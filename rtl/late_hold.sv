@@ -53,8 +53,8 @@ module late_hold (
   // WRITE LIST
   // Slot 0 holds the write of the last crossing. Identifiers are compared in the
   // input stage with the slots as they stand in the arrival cycle, so that cycle
-  // only masks the flags. The seam-duplicate test is deep, so it is applied in the
-  // arrival cycle from its register instead.
+  // only masks the flags. Seam duplicates are known only in the arrival cycle, where
+  // the correlator's registered result masks the search.
   logic [SLOTS-1:0]      list_flag;
   logic [SLOTS-1:0][8:0] list_identifier;
   logic [SLOTS-1:0][7:0] list_address;

@@ -138,6 +138,34 @@ module register_file (
     end
   end
 
+  // PARTITION EVENTS
+  // The partitions' stat pulses cross up to 5 mm to the counters, so each passes one
+  // register first. The top's own events count in their cycle.
+  logic [3:0] partition_accepted;
+  logic [3:0] partition_filtered;
+  logic [3:0] partition_guard;
+  logic [3:0] partition_overflow;
+  logic [3:0] partition_suppressed;
+  logic [3:0] partition_emitted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partition_accepted   <= '0;
+      partition_filtered   <= '0;
+      partition_guard      <= '0;
+      partition_overflow   <= '0;
+      partition_suppressed <= '0;
+      partition_emitted    <= '0;
+    end else begin
+      partition_accepted   <= ev_accepted;
+      partition_filtered   <= ev_filtered_part;
+      partition_guard      <= ev_guard;
+      partition_overflow   <= ev_overflow;
+      partition_suppressed <= ev_suppressed;
+      partition_emitted    <= ev_emitted;
+    end
+  end
+
   // EVENT COUNTERS
   logic        counter_clear;
   logic [2:0]  increment [COUNTERS];
@@ -151,12 +179,12 @@ module register_file (
 
   for (genvar part = 0; part < 4; part++) begin : g_partition_events
     assign increment[part]      = 3'(ev_offered[part]);
-    assign increment[4 + part]  = 3'(ev_accepted[part]);
-    assign increment[8 + part]  = 3'(ev_filtered_top[part]) + 3'(ev_filtered_part[part]);
-    assign increment[12 + part] = 3'(ev_guard[part]);
-    assign increment[16 + part] = 3'(ev_overflow[part]);
-    assign increment[20 + part] = 3'(ev_suppressed[part]);
-    assign increment[24 + part] = 3'(ev_emitted[part]);
+    assign increment[4 + part]  = 3'(partition_accepted[part]);
+    assign increment[8 + part]  = 3'(ev_filtered_top[part]) + 3'(partition_filtered[part]);
+    assign increment[12 + part] = 3'(partition_guard[part]);
+    assign increment[16 + part] = 3'(partition_overflow[part]);
+    assign increment[20 + part] = 3'(partition_suppressed[part]);
+    assign increment[24 + part] = 3'(partition_emitted[part]);
   end
 
   assign increment[28] = popcount(ev_blocked);

@@ -163,65 +163,67 @@ module sl_correlator (
     return bits;
   endfunction
 
-  // BOUNDARY REGISTERS
-  logic [3:0]       boundary_valid;
-  logic [3:0][57:0] boundary_fields;   // cand_data 63:26, the slope's top nine bits and beta
+  // BOUNDARY REGISTERS AT THE PARTITIONS
+  // The first register only samples the partition's pins, so that it can stand beside
+  // its partition, up to 3 mm from the correlator.
+  logic [3:0]       relay_valid;
+  logic [3:0][57:0] relay_fields;      // cand_data 63:26, the slope's top nine bits and beta
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      boundary_valid <= '0;
+      relay_valid <= '0;
     end else begin
-      boundary_valid <= cand_valid;
+      relay_valid <= cand_valid;
     end
   end
 
-  for (genvar part = 0; part < 4; part++) begin : g_boundary
-    logic boundary_clk;
+  for (genvar part = 0; part < 4; part++) begin : g_relay
+    logic relay_clk;
 
-    clock_gate u_boundary_gate (
+    clock_gate u_relay_gate (
       .clk         (clk),
       .enable      (cand_valid[part]),
       .test_enable (scan_en),
-      .gated_clk   (boundary_clk)
+      .gated_clk   (relay_clk)
     );
 
     logic [57:0] fields;
 
-    always_ff @(posedge boundary_clk) begin
+    always_ff @(posedge relay_clk) begin
       fields <= {cand_data[part][63:26], cand_data[part][25:17], cand_data[part][13:3]};
     end
 
-    assign boundary_fields[part] = fields;
+    assign relay_fields[part] = fields;
   end
 
-  // INPUT STAGE: SUPERLAYER POSITION AND CANDIDATE WORD
+  // SUPERLAYER POSITION AND CANDIDATE WORD
+  // The conversion is made on the way to the second boundary register, which holds the
+  // word that the input stage registers.
   logic [3:0][15:0] spos_raw;          // signed, before the clamp
   logic [3:0][13:0] spos;
   logic [3:0]       seam_near;
-  logic [3:0][55:0] held;
-  logic [3:0]       replacing;
-  logic [3:0][8:0]  identifier;
-  logic [3:0][12:0] cand_t0;
-  logic [3:0][13:0] cand_position;
+  logic [3:0][55:0] converted;
+  logic [3:0][12:0] relay_t0;
+  logic [3:0][13:0] relay_position;
   logic [3:0][15:0] seam_target;       // the same point in the other partition's coordinates
 
   for (genvar part = 0; part < 4; part++) begin : g_convert
     logic [1:0]  quality;
+    logic        replacing;
     logic [3:0]  group;
     logic [3:0]  serial;
     logic [13:0] position;
     logic [8:0]  slope;
     logic [7:0]  beta;
 
-    assign quality          = boundary_fields[part][57:56];
-    assign replacing[part]  = boundary_fields[part][55];
-    assign group            = boundary_fields[part][54:51];
-    assign serial           = boundary_fields[part][50:47];
-    assign cand_t0[part]    = boundary_fields[part][46:34];
-    assign position         = boundary_fields[part][33:20];
-    assign slope            = boundary_fields[part][19:11];
-    assign beta             = saturated_beta(boundary_fields[part][10:0]);
-    assign identifier[part] = {1'(part % 2), group, serial};
+    assign quality        = relay_fields[part][57:56];
+    assign replacing      = relay_fields[part][55];
+    assign group          = relay_fields[part][54:51];
+    assign serial         = relay_fields[part][50:47];
+    assign relay_t0[part] = relay_fields[part][46:34];
+    assign position       = relay_fields[part][33:20];
+    assign slope          = relay_fields[part][19:11];
+    assign beta           = saturated_beta(relay_fields[part][10:0]);
 
     assign spos_raw[part] = {{2{position[13]}}, position} - 16'sd128 + ((part % 2 == 1) ? 16'sd6144 : 16'sd0);
 
@@ -244,11 +246,61 @@ module sl_correlator (
       assign seam_target[part] = {{2{position[13]}}, position} + 16'sd6144;
     end
 
-    assign cand_position[part] = position;
-    assign held[part]          = {cand_t0[part], spos[part], slope, beta, quality, replacing[part], identifier[part]};
+    assign relay_position[part] = position;
+    assign converted[part]      = {relay_t0[part], spos[part], slope, beta, quality, replacing,
+                                   1'(part % 2), group, serial};
   end
 
-  // INPUT STAGE: SEAM DUPLICATES
+  // BOUNDARY REGISTERS AT THE CORRELATOR
+  // Beside the converted word, each candidate's seam comparisons with the window are
+  // registered here (see the seam duplicates).
+  logic [3:0]       boundary_valid;
+  logic [3:0]       boundary_clk;
+  logic [3:0][55:0] boundary_word;
+  logic [3:0]       boundary_near;
+  logic [3:0][15:0] boundary_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_valid <= '0;
+    end else begin
+      boundary_valid <= relay_valid;
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_boundary
+    clock_gate u_boundary_gate (
+      .clk         (clk),
+      .enable      (relay_valid[part]),
+      .test_enable (scan_en),
+      .gated_clk   (boundary_clk[part])
+    );
+
+    logic [55:0] word;
+    logic        near;
+    logic [15:0] target;
+
+    always_ff @(posedge boundary_clk[part]) begin
+      word   <= converted[part];
+      near   <= seam_near[part];
+      target <= seam_target[part];
+    end
+
+    assign boundary_word[part]   = word;
+    assign boundary_near[part]   = near;
+    assign boundary_target[part] = target;
+  end
+
+  // INPUT STAGE
+  logic [3:0]      replacing;
+  logic [3:0][8:0] identifier;
+
+  for (genvar part = 0; part < 4; part++) begin : g_input
+    assign replacing[part]  = boundary_word[part][9];
+    assign identifier[part] = boundary_word[part][8:0];
+  end
+
+  // SEAM DUPLICATES
   // Kept candidates are compared in the coordinates of the other partition, so the
   // new candidate's position needs no conversion first.
   function automatic logic seam_match(input logic [13:0] position_new, input logic [15:0] target,
@@ -258,6 +310,18 @@ module sl_correlator (
     distance = {{2{position_new[13]}}, position_new} - target;
     delay    = t0_new - t0_kept;
     return ($signed(distance) >= -16'sd64) && ($signed(distance) <= 16'sd64)
+        && ((delay <= 13'd16) || (delay >= 13'd8176));
+  endfunction
+
+  // The even candidate's target is its position less 6144, which is folded into the
+  // range so that the two positions meet in one subtraction.
+  function automatic logic seam_pair_match(input logic [13:0] position_odd, input logic [13:0] position_even,
+                                           input logic [12:0] t0_odd, input logic [12:0] t0_even);
+    logic [15:0] distance;
+    logic [12:0] delay;
+    distance = {{2{position_odd[13]}}, position_odd} - {{2{position_even[13]}}, position_even};
+    delay    = t0_odd - t0_even;
+    return ($signed(distance) >= -16'sd6208) && ($signed(distance) <= -16'sd6080)
         && ((delay <= 13'd16) || (delay >= 13'd8176));
   endfunction
 
@@ -283,11 +347,16 @@ module sl_correlator (
     logic [3:0][15:0]  kept_target;
     logic [3:0][12:0]  kept_t0;
     logic [3:0][5:0]   kept_age;
-    logic [3:0]        even_match;
-    logic [3:0]        odd_match;
-    logic              even_match_pending;
-    logic              odd_match_pending;
-    logic              odd_match_even;
+    logic [3:0]        next_odd;
+    logic [3:0][15:0]  next_target;
+    logic [3:0][12:0]  next_t0;
+    logic [3:0]        even_ahead;
+    logic [3:0]        odd_ahead;
+    logic              even_ahead_pending;
+    logic              odd_ahead_pending;
+    logic              odd_ahead_even;
+    logic [4:0]        even_hits;      // window entries, then the pending odd candidate
+    logic [5:0]        odd_hits;       // window entries, the pending even candidate, then the even arrival
     logic              keep_even;
     logic              keep_odd;
     logic              pending_clk;
@@ -299,24 +368,57 @@ module sl_correlator (
     assign kept_visible[2] = kept_valid[2] && (pending_count < 2'd2);
     assign kept_visible[3] = kept_valid[3] && (pending_count == 2'd0);
 
-    for (genvar w = 0; w < 4; w++) begin : g_compare
-      assign even_match[w] = kept_visible[w] && kept_odd[w]
-                          && seam_match(cand_position[EVEN], kept_target[w], cand_t0[EVEN], kept_t0[w]);
-      assign odd_match[w]  = kept_visible[w] && !kept_odd[w]
-                          && seam_match(cand_position[ODD], kept_target[w], cand_t0[ODD], kept_t0[w]);
+    // window contents at the next edge
+    always_comb begin
+      if (pending_even && pending_odd) begin
+        next_odd    = {kept_odd[1:0], 1'b0, 1'b1};
+        next_target = {kept_target[1], kept_target[0], pending_target_even, pending_target_odd};
+        next_t0     = {kept_t0[1], kept_t0[0], arrival_held[EVEN][55:43], arrival_held[ODD][55:43]};
+      end else if (pending_even || pending_odd) begin
+        next_odd    = {kept_odd[2:0], pending_odd};
+        next_target = {kept_target[2], kept_target[1], kept_target[0],
+                       pending_odd ? pending_target_odd : pending_target_even};
+        next_t0     = {kept_t0[2], kept_t0[1], kept_t0[0],
+                       pending_odd ? arrival_held[ODD][55:43] : arrival_held[EVEN][55:43]};
+      end else begin
+        next_odd    = kept_odd;
+        next_target = kept_target;
+        next_t0     = kept_t0;
+      end
     end
 
-    assign even_match_pending = pending_odd
-                             && seam_match(cand_position[EVEN], pending_target_odd, cand_t0[EVEN], arrival_held[ODD][55:43]);
-    assign odd_match_pending  = pending_even
-                             && seam_match(cand_position[ODD], pending_target_even, cand_t0[ODD], arrival_held[EVEN][55:43]);
+    // Each candidate at the first boundary register is compared with the window as it
+    // will stand in its input-stage cycle: the window's next contents, the candidates
+    // now in the input stage, which are the next pending ones, and the other candidate
+    // beside it. The input stage then only masks the results with the window's flags.
+    for (genvar w = 0; w < 4; w++) begin : g_ahead
+      assign even_ahead[w] = next_odd[w]
+                          && seam_match(relay_position[EVEN], next_target[w], relay_t0[EVEN], next_t0[w]);
+      assign odd_ahead[w]  = !next_odd[w]
+                          && seam_match(relay_position[ODD], next_target[w], relay_t0[ODD], next_t0[w]);
+    end
+
+    assign even_ahead_pending = seam_match(relay_position[EVEN], boundary_target[ODD], relay_t0[EVEN],
+                                           boundary_word[ODD][55:43]);
+    assign odd_ahead_pending  = seam_match(relay_position[ODD], boundary_target[EVEN], relay_t0[ODD],
+                                           boundary_word[EVEN][55:43]);
+    assign odd_ahead_even     = seam_pair_match(relay_position[ODD], relay_position[EVEN], relay_t0[ODD],
+                                                relay_t0[EVEN]);
+
+    always_ff @(posedge boundary_clk[EVEN]) begin
+      even_hits <= {even_ahead_pending, even_ahead};
+    end
+
+    always_ff @(posedge boundary_clk[ODD]) begin
+      odd_hits <= {odd_ahead_even, odd_ahead_pending, odd_ahead};
+    end
 
     // The odd candidate also meets the even one when that is kept in the same cycle.
-    assign duplicate[EVEN] = boundary_valid[EVEN] && (|even_match || even_match_pending);
-    assign keep_even       = boundary_valid[EVEN] && !duplicate[EVEN] && seam_near[EVEN];
-    assign odd_match_even  = keep_even && seam_match(cand_position[ODD], seam_target[EVEN], cand_t0[ODD], cand_t0[EVEN]);
-    assign duplicate[ODD]  = boundary_valid[ODD] && (|odd_match || odd_match_pending || odd_match_even);
-    assign keep_odd        = boundary_valid[ODD] && !duplicate[ODD] && seam_near[ODD];
+    assign duplicate[EVEN] = boundary_valid[EVEN] && (|(kept_visible & even_hits[3:0]) || (pending_odd && even_hits[4]));
+    assign keep_even       = boundary_valid[EVEN] && !duplicate[EVEN] && boundary_near[EVEN];
+    assign duplicate[ODD]  = boundary_valid[ODD] && (|(kept_visible & odd_hits[3:0]) || (pending_even && odd_hits[4])
+                                                     || (keep_even && odd_hits[5]));
+    assign keep_odd        = boundary_valid[ODD] && !duplicate[ODD] && boundary_near[ODD];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -336,8 +438,8 @@ module sl_correlator (
     );
 
     always_ff @(posedge pending_clk) begin
-      pending_target_even <= seam_target[EVEN];
-      pending_target_odd  <= seam_target[ODD];
+      pending_target_even <= boundary_target[EVEN];
+      pending_target_odd  <= boundary_target[ODD];
     end
 
     // window ages: an entry is seen for 64 cycles, its first one as pending
@@ -379,17 +481,9 @@ module sl_correlator (
     );
 
     always_ff @(posedge window_clk) begin
-      if (pending_even && pending_odd) begin
-        kept_odd    <= {kept_odd[1:0], 1'b0, 1'b1};
-        kept_target <= {kept_target[1], kept_target[0], pending_target_even, pending_target_odd};
-        kept_t0     <= {kept_t0[1], kept_t0[0], arrival_held[EVEN][55:43], arrival_held[ODD][55:43]};
-      end else begin
-        kept_odd    <= {kept_odd[2:0], pending_odd};
-        kept_target <= {kept_target[2], kept_target[1], kept_target[0],
-                        pending_odd ? pending_target_odd : pending_target_even};
-        kept_t0     <= {kept_t0[2], kept_t0[1], kept_t0[0],
-                        pending_odd ? arrival_held[ODD][55:43] : arrival_held[EVEN][55:43]};
-      end
+      kept_odd    <= next_odd;
+      kept_target <= next_target;
+      kept_t0     <= next_t0;
     end
   end
 
@@ -416,7 +510,7 @@ module sl_correlator (
     logic [55:0] word;
 
     always_ff @(posedge arrival_clk) begin
-      word <= held[part];
+      word <= boundary_word[part];
     end
 
     assign arrival_held[part] = word;
@@ -476,7 +570,7 @@ module sl_correlator (
     logic [1:0]  arrival_ahead;
     logic [1:0]  arrival_same;
 
-    assign key = {cand_t0[part][12:5], spos[part][13:10]};
+    assign key = pairing_key(boundary_word[part]);
 
     for (genvar j = 0; j < 4; j++) begin : g_slot
       assign slot_match[j] = (key == pairing_key(slot_word[OTHER][j]));
@@ -508,8 +602,8 @@ module sl_correlator (
     if (part >= 2) begin : g_sl3
       always_ff @(posedge clk) begin
         if (boundary_valid[part]) begin
-          arrival_match_held[part][0] <= (key == {cand_t0[0][12:5], spos[0][13:10]});
-          arrival_match_held[part][1] <= (key == {cand_t0[1][12:5], spos[1][13:10]});
+          arrival_match_held[part][0] <= (key == pairing_key(boundary_word[0]));
+          arrival_match_held[part][1] <= (key == pairing_key(boundary_word[1]));
         end
       end
     end

@@ -23,7 +23,7 @@ module rugao_tpg_tb;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h014;
   localparam logic [11:0] ADDR_HITS_OFFERED  = 12'h020;
   localparam logic [11:0] ADDR_HITS_ACCEPTED = 12'h030;
-  localparam logic [11:0] ADDR_LAST_COUNTER  = 12'h0A8;
+  localparam logic [11:0] ADDR_LAST_COUNTER  = 12'h0B0;
   localparam logic [11:0] ADDR_UNMAPPED      = 12'h100;
 
   localparam logic [31:0] ID_VALUE      = 32'h5254_4731;
@@ -213,8 +213,9 @@ module rugao_tpg_tb;
     /* verilator no_inline_task */
     string groups [7] = '{"HITS_OFFERED", "HITS_ACCEPTED", "HITS_FILTERED", "GUARD_ACCEPTED",
                           "TRIPLET_OVERFLOW", "CAND_SUPPRESSED", "CAND_EMITTED"};
-    string singles [7] = '{"HITS_BLOCKED", "SEAM_DUPLICATES", "PAIRS", "LATE_OVERFLOW",
-                           "SORTER_DROPS", "SEGMENTS_SENT", "BC0_ERRORS"};
+    string singles [9] = '{"HITS_BLOCKED", "SEAM_DUPLICATES", "PAIRS", "LATE_OVERFLOW",
+                           "SORTER_DROPS", "SEGMENTS_SENT", "BC0_ERRORS", "LATE_REMOVED",
+                           "REPLACE_UNMATCHED"};
     case (address)
       ADDR_ID:            return "ID";
       ADDR_CONTROL:       return "CONTROL";
