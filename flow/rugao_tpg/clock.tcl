@@ -53,10 +53,13 @@ foreach sram [macro_instances $::block(late_hold_master)] {
 # TOP REGISTERS
 # With the partitions and SRAMs off the net, the builder makes the top's own tree from the
 # pin, balancing the clock gates' branches with the rest; given only some nets to build, it
-# left the gated branches 1.2 ns behind. The fabric clock gets its tree in the same build.
+# left the gated branches 1.2 ns behind. Over the top's two long bands its own clustering
+# made a tree of 29 levels and 4.2 ns; three levels of clusters up to 200 um across give 21
+# levels and 3.4 ns. The fabric clock gets its tree in the same build.
 set_cts_config -sink_clustering_size $::block(clock_cluster_size) -buf_list $::kit::clock_buffers \
     -root_buf $::kit::clock_root_buffer
-clock_tree_synthesis -max_skew $::block(clock_max_skew)
+clock_tree_synthesis -max_skew $::block(clock_max_skew) -sink_clustering_levels $::block(clock_cluster_levels) \
+    -sink_clustering_max_diameter $::block(clock_cluster_diameter)
 
 # ROOT AND TAP
 # A root buffer at the pin drives the trunk, and a tap buffer below it takes every load that
@@ -69,56 +72,6 @@ foreach iterm [$port_net getITerms] {
         $iterm disconnect
         $iterm connect [buffer_output $top_tap]
     }
-}
-
-# SRAM LEAVES
-# Each SRAM's clock pin joins the leaf that clocks most of its capture registers where that leaf
-# has room, or else gets a buffer of its own, fed from the tree a given number of levels above
-# that leaf.
-set buffer_master [$db findMaster [lindex $::kit::clock_buffers end]]
-set index 0
-foreach {sram iterm} $sram_pins {
-    set outputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == output"]
-    set leaves {}
-    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
-        set name [get_full_name $cell]
-        if {$name eq ""} {
-            continue
-        }
-        set inst [$db_block findInst $name]
-        if {$inst eq "NULL" || [$inst isBlock] || ![is_sequential $inst]} {
-            continue
-        }
-        set pin [$inst findITerm CLK]
-        if {[$pin getNet] ne "NULL"} {
-            dict incr leaves [[$pin getNet] getName]
-        }
-    }
-    if {![dict size $leaves]} {
-        error "clock: no capture registers for [$sram getName]"
-    }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set leaf_net [$db_block findNet $leaf]
-    set sinks [expr {[llength [$leaf_net getITerms]] - 1}]
-    if {$sinks < $::block(clock_cluster_size)} {
-        $iterm connect $leaf_net
-        puts "clock: [$sram getName] on leaf $leaf ($sinks sinks)"
-        continue
-    }
-    set feed $leaf_net
-    for {set level 0} {$level < $::block(late_hold_feed_levels)} {incr level} {
-        foreach pin [[[$feed getFirstOutput] getInst] getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                set feed [$pin getNet]
-            }
-        }
-    }
-    set box [$iterm getBBox]
-    set buffer [clock_buffer sram_clock_buffer_$index [$buffer_master getName] \
-        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $feed]
-    $iterm connect [buffer_output $buffer]
-    puts "clock: [$sram getName] on buffer [$buffer getName] beside leaf $leaf"
-    incr index
 }
 
 # TRUNK
@@ -160,11 +113,12 @@ foreach iterm $partition_pins {
     puts [format "clock: trunk to %s, %.0f um in %d buffers" [$inst getName] $length $count]
 }
 
-# BALANCE
-# The partitions' flops sit partition_latency behind their clock pin. Buffers are added at the
-# root of whichever side is early, the partitions' chains one by one or the top's tap, until the
-# mean latencies agree within balance_tolerance at the slow corner.
-proc mean_arrival {pins} {
+# SRAM LEAVES
+# Each SRAM's clock pin gets a buffer of its own beside the pin. The buffer is fed from the
+# branch that clocks most of the SRAM's capture registers, at the level above their leaf
+# whose arrival, measured on the placed tree, puts the SRAM pin nearest the registers' mean.
+# A fixed level put one SRAM 0.4 ns early in one run and the other 0.66 ns late in the next.
+proc midpoint_arrival {pins} {
     set times {}
     foreach pin $pins {
         set arrival [clock_arrival $pin slow]
@@ -175,6 +129,84 @@ proc mean_arrival {pins} {
     return [mean $times]
 }
 
+set buffer_master [$db findMaster [lindex $::kit::clock_buffers end]]
+set index 0
+set sram_feeds {}
+foreach {sram iterm} $sram_pins {
+    set outputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == output"]
+    set leaves {}
+    set capture_pins {}
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+        set name [get_full_name $cell]
+        if {$name eq ""} {
+            continue
+        }
+        set inst [$db_block findInst $name]
+        if {$inst eq "NULL" || [$inst isBlock] || ![is_sequential $inst]} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {[$pin getNet] ne "NULL"} {
+            dict incr leaves [[$pin getNet] getName]
+            lappend capture_pins $name/CLK
+        }
+    }
+    if {![dict size $leaves]} {
+        error "clock: no capture registers for [$sram getName]"
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set box [$iterm getBBox]
+    set buffer [clock_buffer sram_clock_buffer_$index [$buffer_master getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$db_block findNet $leaf]]
+    $iterm connect [buffer_output $buffer]
+    lappend sram_feeds $sram $buffer $leaf $capture_pins
+    incr index
+}
+
+# Every sink is on a tree now, so the clocks are propagated from here on.
+set ::clock_tree_built 1
+read_constraints
+foreach {sram buffer leaf capture_names} $sram_feeds {
+    set capture_pins [get_pins $capture_names]
+    set sram_pin [get_pins [$sram getName]/A_CLK]
+    set input [$buffer findITerm A]
+    set feed [$db_block findNet $leaf]
+    set best ""
+    for {set level 1} {$level <= $::block(late_hold_feed_levels)} {incr level} {
+        set driver [[$feed getFirstOutput] getInst]
+        set above "NULL"
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                set above [$pin getNet]
+            }
+        }
+        if {$above eq "NULL" || [$above getName] eq [$port_net getName]} {
+            break
+        }
+        set feed $above
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        set offset [expr {[midpoint_arrival $capture_pins] - [midpoint_arrival $sram_pin]}]
+        puts [format "clock: %s fed %d levels above its leaf, capture minus SRAM %.3f ns" \
+            [$sram getName] $level $offset]
+        if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+            set best [list $feed $offset $level]
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no branch above the leaf of [$sram getName]"
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    puts [format "clock: %s on buffer %s, %d levels above leaf %s" [$sram getName] [$buffer getName] \
+        [lindex $best 2] $leaf]
+}
+
+# BALANCE
+# The partitions' flops sit partition_latency behind their clock pin. Buffers are added at the
+# root of whichever side is early, the partitions' chains one by one or the top's tap, until the
+# mean latencies agree within balance_tolerance at the slow corner.
 proc pad_root {name input_pin count} {
     set net [$input_pin getNet]
     set inst [$input_pin getInst]
@@ -188,8 +220,6 @@ proc pad_root {name input_pin count} {
     $input_pin connect $net
 }
 
-set ::clock_tree_built 1
-read_constraints
 set top_flops {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -200,10 +230,10 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 set pad_step $::block(pad_delay)
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
-    set top_latency [mean_arrival $top_flops]
+    set top_latency [midpoint_arrival $top_flops]
     set arrivals {}
     dict for {name chain} $chains {
-        dict set arrivals $name [expr {[mean_arrival [get_pins $name/clk]] + $::block(partition_latency)}]
+        dict set arrivals $name [expr {[midpoint_arrival [get_pins $name/clk]] + $::block(partition_latency)}]
     }
     set target [tcl::mathfunc::max $top_latency {*}[dict values $arrivals]]
     puts [format "clock: round %d, top flops %.3f ns, partitions %s ns" $round $top_latency \

@@ -4,13 +4,13 @@
 # crossing counter and the clock trunk, the north band the correlator, the late-hold SRAMs,
 # the sorter and the AHB slave. A channel is 83 sites (39.84 um). The south band is 12 rows
 # (45.36 um), which leaves it a sixth full, since its hit and crossing buses only cross it
-# to the partitions' south pins. The north band is 80 rows (302.4 um): at 72 rows the logic
-# under the SRAMs overflowed global routing. With the partition frozen at 1,506.24 x
-# 997.92 um, the die is 6,224.16 x 1,345.68 um.
+# to the partitions' south pins. The north band is 96 rows (362.88 um): with the write lists
+# in, 80 rows overflowed global routing beside the SL1 SRAM (run r07). With the partition
+# frozen at 1,506.24 x 997.92 um, the die is 6,224.16 x 1,406.16 um.
 set ::block(partition_master) tpg_partition
 set ::block(channel_sites) 83
 set ::block(south_rows) 12
-set ::block(north_rows) 80
+set ::block(north_rows) 96
 
 # The late-hold SRAMs sit flush with the north edge, pins facing south, SL1's west of the
 # centre and SL3's east of it, each 450 um from the centre, which leaves the sorter and the
@@ -87,13 +87,15 @@ set ::block(tm2_pitch) 60.48
 # buffer every 300 um, which keeps the slew of its 4 mm run low at the slow corner. The
 # partitions' own trees put their flops 1.55 ns on average behind their clk pin at the slow
 # corner (their routed report), and the top's registers are balanced to that. An SRAM's own
-# buffer is fed two levels above its capture registers' leaf; three put it 0.4 ns early. Padding adds a
+# buffer may be fed up to five levels above its capture registers' leaf. Padding adds a
 # buffer of about 0.12 ns at a time. Leaves drive at most eight sinks, the kit's fanout limit.
 set ::block(clock_budget) 5.1
 set ::block(late_hold_capture_skew) 0.3
-set ::block(late_hold_feed_levels) 2
+set ::block(late_hold_feed_levels) 5
 set ::block(clock_cluster_size) 8
 set ::block(clock_max_skew) 0.2
+set ::block(clock_cluster_levels) 3
+set ::block(clock_cluster_diameter) 200
 set ::block(trunk_spacing) 300.0
 set ::block(partition_latency) 1.55
 set ::block(pad_delay) 0.12
