@@ -18,11 +18,12 @@ include scripts/setup_results.mk
 include scripts/timing.mk
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
-# Mutants are drawn over the whole RTL, the partitions' included, so one run at the top serves both levels.
+# Mutants and coverage are drawn over the whole RTL, the partitions' included, so one run at the
+# top serves both levels. Coverage joins at RTL freeze.
 signoff-ci:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/tpg_partition.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci_tpg_partition
-	$(SIGNOFF) run signoff/rugao_tpg.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci_rugao_tpg
+	$(SIGNOFF) run signoff/rugao_tpg.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci_rugao_tpg
 
 signoff-early: part-place top-synth
 	$(SIGNOFF) run signoff/tpg_partition.toml --early $(BUILD)/tpg_partition/place.def
