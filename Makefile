@@ -35,19 +35,18 @@ sim:
 	$(SIGNOFF) run signoff/rugao_tpg.toml --only bench -j $(FLOW_THREADS) --out $(BUILD)/signoff/sim
 
 # Every level from the sources to GDS, then the whole sign-off of each and the project's own
-# checks. Its failures are the open work listed in signoff/pending; make -k runs every step.
+# checks, in this order. Every step runs even where an earlier one fails, and the target
+# fails if any did; the failures are the open work listed in signoff/pending.
 SIGNOFF_STEPS := signoff-part-run setup-results signoff-top-run flat-timing clock-insertion scan-shift \
 	scan-shift-top-routed four-state
-.PHONY: signoff-part-run signoff-top-run $(SIGNOFF_STEPS)
+.PHONY: signoff-part-run signoff-top-run
 
 signoff-part-run: part-route part-gds part-views
 	$(SIGNOFF) run signoff/tpg_partition.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tpg_partition
 
-setup-results: signoff-part-run
-
-signoff-top-run: top-route top-gds | signoff-part-run
+signoff-top-run: top-route top-gds
 	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/rugao_tpg
 
-flat-timing clock-insertion: signoff-top-run
-
-signoff: $(SIGNOFF_STEPS)
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
