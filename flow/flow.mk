@@ -231,8 +231,8 @@ top-route: top-groute
 # Streamed layout; the partition's own GDS stands in for its abstract, beside the kit's
 # cells and SRAMs.
 TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
-KIT_LEF_$(PART) = $(PART_DIR)/views/$(PART).lef
-KIT_GDS_$(PART) = $(PART_DIR)/final.gds
+KIT_LEF_$(PART) = $(abspath $(PART_DIR)/views/$(PART).lef)
+KIT_GDS_$(PART) = $(abspath $(PART_DIR)/final.gds)
 top-gds: top-route part-gds
 	$(call when_changed,top-gds,$(TOP_DIR)/gds.stamp,\
 		$(TOP_DIR)/final.def $(PART_DIR)/final.gds $(PART_DIR)/views/$(PART).lef flow/gds.py \
