@@ -96,14 +96,14 @@ if {$sdc_mode eq "flow"} {
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
     # The same for the other direction.
     set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-    # The lockup latch passes data from clk to hclk only while shifting, when both clocks run
-    # at 40 ns in phase and the shift constraints time it. With the flow's unrelated periods
-    # the path has no meaningful edge pair.
-    set lockup [get_cells -quiet scan_lockup_*]
-    if {[llength $lockup]} {
-        set_false_path -from [get_clocks clk] -through [get_pins -of_objects $lockup -filter "direction == output"] \
-            -to [get_clocks hclk]
-    }
+}
+# The lockup latch passes data from clk to hclk only while shifting, when both clocks run at
+# 40 ns in phase and the shift constraints time it. In mission mode the fabric flop behind it
+# takes no scan data, and the unrelated periods give the path no meaningful edge pair.
+set lockup [get_cells -quiet scan_lockup_*]
+if {$sdc_mode ne "shift" && [llength $lockup]} {
+    set_false_path -from [get_clocks clk] -through [get_pins -of_objects $lockup -filter "direction == output"] \
+        -to [get_clocks hclk]
 }
 
 # PARTITION SCAN INPUTS

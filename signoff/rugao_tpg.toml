@@ -38,6 +38,23 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "scan lockup latch on chain 0 between the last core flop and the AHB slave's fabric flops; it is open while clk is low, and only scan data pass it"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a 32-bit word and only word transfers are served, so the byte address bits are not decoded; NONSEQ and SEQ are told from IDLE and BUSY by htrans[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies in bits 6, 7 or 24 to 31 of the register map (CONTROL bit 0, WIDTH bits 5:0 and 13:8, FIT bits 5:0, 15:8 and 23:16); written values there are dropped"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own reset synchronizer, which the partition's own sign-off run checks; the top sees only the macro's pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -74,3 +91,26 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# REGISTER ACCESS
+# The four-phase handshake of the specification's configuration and status section.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.state[3]", "u_register_file.ack"]
+reason = "req (the slave's request state) into the core and ack back into the fabric clock, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_file.core_ready"]
+reason = "the core's ready status, cleared by the core reset, into the fabric clock through a two-stage synchronizer without reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_write", "u_ahb_slave.held_addr", "u_ahb_slave.held_wdata"]
+reason = "the held direction, address and write data stay stable while req is high, and the core takes them only on the synchronized rising edge of req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.rdata"]
+reason = "the read data stay in a core register while ack is high, and the slave takes them only once the synchronized ack is high"
+

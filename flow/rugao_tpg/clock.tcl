@@ -114,10 +114,10 @@ foreach iterm $partition_pins {
 }
 
 # SRAM LEAVES
-# Each SRAM's clock pin gets a buffer of its own beside the pin. The buffer is fed from the
-# branch that clocks most of the SRAM's capture registers, at the level above their leaf
-# whose arrival, measured on the placed tree, puts the SRAM pin nearest the registers' mean.
-# A fixed level put one SRAM 0.4 ns early in one run and the other 0.66 ns late in the next.
+# Each SRAM's clock pin gets a buffer of its own beside the pin, fed from the ungated branch
+# that clocks most of the SRAM's capture registers, with as many buffers in front as bring
+# it nearest the registers' mean arrival on the placed tree. Fed from the registers' own leaf,
+# behind their clock gate, the SRAM lost every cycle in which that gate was closed.
 proc midpoint_arrival {pins} {
     set times {}
     foreach pin $pins {
@@ -166,41 +166,62 @@ foreach {sram iterm} $sram_pins {
 # Every sink is on a tree now, so the clocks are propagated from here on.
 set ::clock_tree_built 1
 read_constraints
+set index 0
 foreach {sram buffer leaf capture_names} $sram_feeds {
     set capture_pins [get_pins $capture_names]
     set sram_pin [get_pins [$sram getName]/A_CLK]
     set input [$buffer findITerm A]
-    set feed [$db_block findNet $leaf]
-    set best ""
-    for {set level 1} {$level <= $::block(late_hold_feed_levels)} {incr level} {
-        set driver [[$feed getFirstOutput] getInst]
-        set above "NULL"
-        foreach pin [$driver getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                set above [$pin getNet]
-            }
+
+    # The feed must not pass a clock gate, or the SRAM would miss the cycles in which its
+    # capture registers' gate is closed: it is the net above the highest gate on the way to
+    # the pin, or else the net above the leaf.
+    set feed "NULL"
+    set net [$db_block findNet $leaf]
+    while {$net ne "NULL" && [$net getName] ne [$port_net getName] && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set clock_input [expr {[string match $::block(clock_gate_master) [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set above [[$driver findITerm $clock_input] getNet]
+        if {$clock_input eq "CLK" || ($feed eq "NULL" && [$net getName] eq $leaf)} {
+            set feed $above
         }
-        if {$above eq "NULL" || [$above getName] eq [$port_net getName]} {
-            break
-        }
-        set feed $above
-        $input disconnect
-        $input connect $feed
-        estimate_parasitics -placement
-        set offset [expr {[midpoint_arrival $capture_pins] - [midpoint_arrival $sram_pin]}]
-        puts [format "clock: %s fed %d levels above its leaf, capture minus SRAM %.3f ns" \
-            [$sram getName] $level $offset]
-        if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
-            set best [list $feed $offset $level]
-        }
+        set net $above
     }
-    if {$best eq ""} {
+    if {$feed eq "NULL"} {
         error "clock: no branch above the leaf of [$sram getName]"
     }
+
+    # Buffers between the feed and the SRAM's own buffer bring it level with its capture
+    # registers; the count that comes nearest is kept.
+    set chain [list $feed]
+    lassign [$buffer getLocation] x y
+    for {set step 0} {$step < $::block(late_hold_pad_limit)} {incr step} {
+        set pad [clock_buffer sram_clock_pad_${index}_$step [lindex $::kit::clock_buffers 0] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [lindex $chain end]]
+        lappend chain [buffer_output $pad]
+    }
+    set best ""
+    for {set step 0} {$step < [llength $chain]} {incr step} {
+        $input disconnect
+        $input connect [lindex $chain $step]
+        estimate_parasitics -placement
+        set offset [expr {[midpoint_arrival $capture_pins] - [midpoint_arrival $sram_pin]}]
+        puts [format "clock: %s with %d pad buffers, capture minus SRAM %.3f ns" [$sram getName] $step $offset]
+        if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+            set best [list $step $offset]
+        }
+    }
+    set kept [lindex $best 0]
     $input disconnect
-    $input connect [lindex $best 0]
-    puts [format "clock: %s on buffer %s, %d levels above leaf %s" [$sram getName] [$buffer getName] \
-        [lindex $best 2] $leaf]
+    $input connect [lindex $chain $kept]
+    for {set step [expr {[llength $chain] - 1}]} {$step > $kept} {incr step -1} {
+        set net [lindex $chain $step]
+        set pad [[$net getFirstOutput] getInst]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+    }
+    puts [format "clock: %s on buffer %s from %s with %d pad buffers" [$sram getName] [$buffer getName] \
+        [$feed getName] $kept]
+    incr index
 }
 
 # BALANCE

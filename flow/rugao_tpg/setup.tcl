@@ -87,11 +87,12 @@ set ::block(tm2_pitch) 60.48
 # buffer every 300 um, which keeps the slew of its 4 mm run low at the slow corner. The
 # partitions' own trees put their flops 1.55 ns on average behind their clk pin at the slow
 # corner (their routed report), and the top's registers are balanced to that. An SRAM's own
-# buffer may be fed up to five levels above its capture registers' leaf. Padding adds a
+# buffer may take up to eight pad buffers in front to meet its capture registers. Padding adds a
 # buffer of about 0.12 ns at a time. Leaves drive at most eight sinks, the kit's fanout limit.
 set ::block(clock_budget) 5.1
 set ::block(late_hold_capture_skew) 0.3
-set ::block(late_hold_feed_levels) 5
+set ::block(late_hold_pad_limit) 8
+set ::block(clock_gate_master) sg13g2_slgcp_*
 set ::block(clock_cluster_size) 8
 set ::block(clock_max_skew) 0.2
 set ::block(clock_cluster_levels) 3
