@@ -40,6 +40,7 @@ class Case:
         self.next_tag = 1
         self.goals = []
         self.outcomes = []
+        self.increments = []
 
     # timeline
 
@@ -144,6 +145,7 @@ class Case:
     def run(self, lanes, drain=4000):
         chip = Chip(lanes, self.config)
         self._log_stores(chip)
+        self._log_counts(chip)
         self.emitted, self.replacements = {}, []
         watched = None
         horizon = max(self.last_hit_cycle(), max(self.bc0), max(self.reset_low)) + drain
@@ -187,6 +189,28 @@ class Case:
                                               flags, parities, epoch))
                 return slot
             partition._store = logged
+
+    def _log_counts(self, chip):
+        """Records every counter increment with the cycle in which the counter takes it, from
+        the top's own events and from the partitions' registered pulses. The model's counting
+        is unchanged."""
+        registers = chip.registers
+        count, clock_stat = registers.count, registers.clock_stat
+
+        def logged_count(name, port=None, amount=1):
+            if amount:
+                self.increments.append(Increment(chip.cycle, counter_address(name, port),
+                                                 amount, "top"))
+            count(name, port, amount)
+
+        def logged_clock_stat():
+            for address, amount in registers.stat.items():
+                if amount:
+                    self.increments.append(Increment(chip.cycle, address, amount, "partition"))
+            clock_stat()
+
+        registers.count = logged_count
+        registers.clock_stat = logged_clock_stat
 
     def _log_replacements(self, backend):
         """Records every replacement that reaches the correlator, with the write-list slot of
@@ -290,11 +314,14 @@ class Case:
         singles = (events["single_full_queue"] + events["single_too_old"]
                    + events["single_late_overflow"] + events["single_release"])
         resets = sum(1 for c in self.reset_low if c >= RESET_CYCLES and c - 1 not in self.reset_low)
+        together = sum(len(filtered_together(self, p)) for p in range(4))
         lines = [
             f"case {self.name}: {self.length} cycles"
             + (f", {resets} core resets in the stream" if resets else ""),
             f"  hits: offered {total('HITS_OFFERED')}, accepted {total('HITS_ACCEPTED')}, "
-            f"filtered {total('HITS_FILTERED')}, blocked {total('HITS_BLOCKED')}, "
+            f"filtered {total('HITS_FILTERED')}"
+            + (f" ({together} times two in one cycle)" if together else "")
+            + f", blocked {total('HITS_BLOCKED')}, "
             f"guard {total('GUARD_ACCEPTED')}",
             f"  candidates: emitted {total('CAND_EMITTED')}, suppressed "
             f"{total('CAND_SUPPRESSED')}, triplet overflow {total('TRIPLET_OVERFLOW')}, "
@@ -378,6 +405,7 @@ class Case:
 
 
 StoreWrite = namedtuple("StoreWrite", "cycle partition layer column slot flags parities epoch")
+Increment = namedtuple("Increment", "cycle address amount source")
 Replacement = namedtuple("Replacement", "cycle phase identifier origin position address old "
                          "entering events replace")
 
@@ -728,6 +756,46 @@ STEEP_SLOPES = ((0.55, 1.02), (0.62, 1.1), (0.7, 1.2), (0.78, 1.3), (0.86, 1.4),
                 (1.6, 1.95), (1.7, 1.9), (1.8, 1.98))
 
 
+# HITS_FILTERED FROM BOTH SOURCES
+
+PULSE_LEAD = 3  # pin cycles from a hit that the partition filters to a range drop counted with it
+FILTER_REASONS = {"narrow": (1, 1), "wide": (61, 1), "old": (20, 16), "orbit": (20, None),
+                  "future": (20, -1)}  # width and age against WIDTH 0x3C02
+# per round, for ports 0 to 3: why the partition filters the first hit, and the tube of the
+# second, outside the port's half
+DROPS_WITH_PULSES = ((("narrow", 60), ("old", 20), ("orbit", 100), ("wide", 110)),
+                     (("old", 100), ("future", 120), ("wide", 60), ("orbit", 20)))
+
+
+def drops_with_pulses(case, cycle):
+    """In each round, every port takes a hit in its own half that the partition filters and,
+    PULSE_LEAD cycles later, a hit outside its half that the top drops, so that both reach
+    HITS_FILTERED[N] in one cycle."""
+    for round_number, plan in enumerate(DROPS_WITH_PULSES):
+        first = cycle + 8 * round_number
+        for port, (reason, drop_tube) in enumerate(plan):
+            width, age = FILTER_REASONS[reason]
+            now = case.pin_crossing(first)
+            number = 4000 if age is None else (now - age) % ORBIT
+            own_tube = 48 * (port & 1) + 12 + 5 * port
+            for pin_cycle in (first, first + PULSE_LEAD):
+                if not case.free(port, pin_cycle):
+                    raise RuntimeError(f"{case.name}: pin cycle {pin_cycle} of port {port} taken")
+            case.raw_hit(port, first, hit_word(port, own_tube, width, number, 7))
+            case.raw_hit(port, first + PULSE_LEAD, hit_word(port, drop_tube, 20, now - 1, 7))
+
+
+def filtered_together(case, port):
+    """Cycles after the last core reset in which HITS_FILTERED[port] takes a range drop at the
+    top and a partition's registered pulse together."""
+    address = counter_address("HITS_FILTERED", port)
+    sources = {}
+    for increment in case.increments:
+        if increment.address == address and increment.cycle > max(case.reset_low):
+            sources.setdefault(increment.cycle, set()).add(increment.source)
+    return sorted(cycle for cycle, found in sources.items() if found == {"top", "partition"})
+
+
 def case_acceptance():
     fit = 2 | 48 << 8 | 24 << 16
     case = Case("acceptance", seed=51, config=[(ADDR_FIT, fit), (ADDR_WIDTH, 0x3C02)])
@@ -806,6 +874,7 @@ def case_acceptance():
         now = case.pin_crossing(cycle + 2 * i)
         number = 4000 if age is None else (now - age) % ORBIT
         case.raw_hit(port, cycle + 2 * i, hit_word(layer, tube, width, number, 3))
+    drops_with_pulses(case, cycle + 2 * len(raw) + 8)
 
     case.goals = [
         ("quadruplets with beta", lambda c, e: any(
@@ -815,6 +884,9 @@ def case_acceptance():
         ("guard copies", lambda c, e: sum(c.counter("GUARD_ACCEPTED", p) for p in range(4)) > 0),
         ("hits filtered", lambda c, e: sum(c.counter("HITS_FILTERED", p)
                                            for p in range(4)) >= 8),
+        ("HITS_FILTERED of every port taking a range drop and a partition pulse in one cycle, "
+         "for two filter reasons", lambda c, e: all(
+             len(filtered_together(c, p)) >= len(DROPS_WITH_PULSES) for p in range(4))),
         ("every laterality", lambda c, e: all(e[f"laterality_{k}"] for k in range(6))),
         ("mixed lateralities on guard cells", lambda c, e: e["laterality_mixed_guard"] >= 10),
         ("a segment from every track across the seam", lambda c, e: all(
