@@ -99,11 +99,14 @@ if {$sdc_mode eq "flow"} {
 }
 # The lockup latch passes data from clk to hclk only while shifting, when both clocks run at
 # 40 ns in phase and the shift constraints time it. In mission mode the fabric flop behind it
-# takes no scan data, and the unrelated periods give the path no meaningful edge pair.
+# takes no scan data and the two clocks are unrelated, so the path is bounded like the other
+# crossings, to one core period, with no hold check.
 set lockup [get_cells -quiet scan_lockup_*]
 if {$sdc_mode ne "shift" && [llength $lockup]} {
-    set_false_path -from [get_clocks clk] -through [get_pins -of_objects $lockup -filter "direction == output"] \
+    set lockup_outputs [get_pins -of_objects $lockup -filter "direction == output"]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -through $lockup_outputs \
         -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks clk] -through $lockup_outputs -to [get_clocks hclk]
 }
 
 # PARTITION SCAN INPUTS

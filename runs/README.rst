@@ -81,6 +81,47 @@ blank until a run reaches routing.
      - 649,207
      - *Top routing, first attempt*
 
+   * - r06
+     - ``tpg_partition``
+     - routed on the frozen outline
+     - 0.000 (worst +0.843)
+     - 0.000
+     - +0.252 / +0.084
+     - 0
+     - 0
+     - 452,098
+     - *Partition on its frozen outline, and the set-up results*
+   * - r07a
+     - ``rugao_tpg``
+     - placement, SRAMs at the ends
+     - -1.199
+     - -221.8
+     -
+     -
+     -
+     -
+     - *Top layout on the frozen partition*
+   * - r07e
+     - ``rugao_tpg``
+     - routed (RTL of 77a15ca)
+     - 0.000 (worst +0.398)
+     - 0.000
+     - +0.287 / +0.080
+     - 0
+     - 0
+     - 644,698
+     - *Top layout on the frozen partition*
+   * - r07g
+     - ``rugao_tpg``
+     - global route (write-list RTL)
+     - -1.042
+     - -2.038
+     - +0.325 / +0.101
+     - 0
+     -
+     - 735,177
+     - *Top layout on the frozen partition*
+
 Records
 -------
 
@@ -89,3 +130,5 @@ Records
 * *Top placement* (r03a, r03b)
 * *Partition routing and sign-off* (r04)
 * *Top routing, first attempt* (r05)
+* *Partition on its frozen outline, and the set-up results* (r06)
+* *Top layout on the frozen partition* (r07)
