@@ -33,7 +33,12 @@ set missing {}
 foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
-        lappend missing $name
+        # An input port that drives nothing (an unread bus bit) has no net to annotate.
+        set port [get_ports -quiet $name]
+        if {![llength $port] || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] \
+                -filter "direction == input"]]} {
+            lappend missing $name
+        }
         continue
     }
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -142,6 +147,18 @@ lappend lines [format "%-5s %6d %9d %9.3f %9.3f %9.3f" clk [expr {[dict size $co
     $first $last $skew]
 lassign [extremes $fabric] fabric_first_name fabric_first fabric_last_name fabric_last
 lappend lines [format "%-5s %6d %9d %9.3f %9.3f %9s" hclk [dict size $fabric] 0 $fabric_first $fabric_last -]
+# By level: the top's own sinks and each partition's, for balancing the trunk.
+set groups {}
+dict for {name time} $core {
+    set group [expr {[regexp {^(u_part\d+)/} $name -> instance] ? $instance : "top"}]
+    dict lappend groups $group $time
+}
+foreach group [lsort [dict keys $groups]] {
+    set times [dict get $groups $group]
+    lappend lines [format "clk %-8s %6d sinks  min %.3f  mean %.3f  max %.3f ns" $group [llength $times] \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]]
+}
 lappend lines "clk earliest:  $first_name"
 lappend lines "clk latest:    $last_name"
 lappend lines "hclk earliest: $fabric_first_name"

@@ -36,7 +36,12 @@ set missing {}
 foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
-        lappend missing $name
+        # An input port that drives nothing (an unread bus bit) has no net to annotate.
+        set port [get_ports -quiet $name]
+        if {![llength $port] || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] \
+                -filter "direction == input"]]} {
+            lappend missing $name
+        }
         continue
     }
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -55,10 +60,15 @@ if {[llength $missing]} {
 # The port budgets count from the mean arrival at the registers, which the SDC takes from the
 # built tree only when it is told that there is one.
 set ::clock_tree_built 1
+# The top's constraints name the partitions' pins as endpoints, which are hierarchical pins
+# here; the partitions' own case analysis on scan_en stands in for those exceptions. Every
+# other warning stops the run.
 with_output_to_variable text { read_sdc $::env(TIMING_SDC) }
 puts -nonewline $text
-if {[regexp -line {^\[WARNING .*$} $text warning]} {
-    error "constraints: $warning"
+foreach warning [regexp -all -inline -line {^\[WARNING .*$} $text] {
+    if {![regexp {STA-3440.*no path can end at 'u_part\d+/} $warning]} {
+        error "constraints: $warning"
+    }
 }
 set_propagated_clock [all_clocks]
 # Listed for the log only: unloaded inputs count as unconstrained endpoints.
@@ -68,17 +78,40 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 report_checks -path_delay max -format full_clock -digits 3 -group_path_count 5
 report_checks -path_delay min -format full_clock -digits 3 -group_path_count 5
 
-proc slack_figures {side} {
-    with_output_to_variable worst { report_worst_slack -$side -digits 6 }
-    with_output_to_variable total { report_tns -$side -digits 6 }
+# Register-to-register paths through the hierarchy are judged here. Paths from and to the
+# ports are listed apart: their budgets count from the mean clock arrival at the registers,
+# which flat includes the partitions' registers, so the top's own sign-off judges them.
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"]
+set registers [concat [all_registers] $macros]
+proc slack_figures {side args} {
     with_output_to_variable ends {
-        report_checks -path_delay $side -slack_max 0 -group_path_count 1000000 \
-            -endpoint_path_count 1 -format end
+        report_checks -path_delay $side {*}$args -group_path_count 1000000 -endpoint_path_count 1 \
+            -format end -digits 6
     }
-    return [list [lindex $worst end] [lindex $total end] [regexp -all {\(VIOLATED\)} $ends]]
+    set slacks {}
+    foreach {line slack} [regexp -all -inline -line {^\S+.*\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $ends] {
+        lappend slacks $slack
+    }
+    if {![llength $slacks]} {
+        error "slack: no $side path found for [join $args { }]"
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    set total 0.0
+    set failing 0
+    foreach slack $slacks {
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    return [list $worst $total $failing]
 }
-lassign [slack_figures max] setup_wns setup_tns setup_failing
-lassign [slack_figures min] hold_wns hold_tns hold_failing
+lassign [slack_figures max -from $registers -to $registers] setup_wns setup_tns setup_failing
+lassign [slack_figures min -from $registers -to $registers] hold_wns hold_tns hold_failing
+lassign [slack_figures max -from [all_inputs]] in_setup_wns in_setup_tns in_setup_failing
+lassign [slack_figures min -from [all_inputs]] in_hold_wns in_hold_tns in_hold_failing
+lassign [slack_figures max -to [all_outputs]] out_setup_wns out_setup_tns out_setup_failing
+lassign [slack_figures min -to [all_outputs]] out_hold_wns out_hold_tns out_hold_failing
 
 # TOP SIGN-OFF FIGURES
 set signoff $::env(TIMING_SIGNOFF_REPORT)
@@ -100,9 +133,15 @@ if {[file exists $signoff]} {
 # REPORT
 set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
 set lines [list "flat timing, mode $mode, corner $corner ($::env(TIMING_TOP) with [llength $partitions] x $::env(TIMING_PART) by netlist and SPEF)"]
+lappend lines "register to register, through the hierarchy:"
 lappend lines [format "%-6s %10s %10s %9s %16s" check "WNS (ns)" "TNS (ns)" failing "top sign-off WNS"]
 lappend lines [format "%-6s %10.3f %10.3f %9d %16s" setup $setup_wns $setup_tns $setup_failing $signoff_setup]
 lappend lines [format "%-6s %10.3f %10.3f %9d %16s" hold $hold_wns $hold_tns $hold_failing $signoff_hold]
+lappend lines "ports, for information (judged by the top's sign-off against its own registers):"
+lappend lines [format "  from inputs:  setup %.3f ns (%d failing), hold %.3f ns (%d failing)" \
+    $in_setup_wns $in_setup_failing $in_hold_wns $in_hold_failing]
+lappend lines [format "  to outputs:   setup %.3f ns (%d failing), hold %.3f ns (%d failing)" \
+    $out_setup_wns $out_setup_failing $out_hold_wns $out_hold_failing]
 if {![file exists $signoff]} {
     lappend lines "top sign-off report absent: $signoff"
 }

@@ -26,7 +26,7 @@ CLOCK_MAX_SRAM_OFFSET ?= 0.3
 
 # $(call timing_env,corner,sdc,report); a missing parasitics file stops the session, which then
 # leaves no report.
-timing_env = full=$$(for pair in $(TIMING_CORNER_NAMES); do [ "$${pair%%=*}" = "$(1)" ] && echo "$${pair#*=}"; done); \
+timing_env = full=$$(for pair in $(TIMING_CORNER_NAMES); do [ "$$(echo $$pair | cut -d= -f1)" = "$(1)" ] && echo $$pair | cut -d= -f2; done); \
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_TOP=$(TOP) TIMING_PART=$(PART) \
 	TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$$(echo '$(TIMING_TOP_SPEF)' | sed "s/CORNER/$$full/") \
 	TIMING_PART_NETLIST=$(TIMING_PART_NETLIST) TIMING_PART_SPEF=$$(echo '$(TIMING_PART_SPEF)' | sed "s/CORNER/$$full/") \

@@ -6,27 +6,12 @@
 # pins 0.35 ns apart and the late-hold SRAMs on the partitions' macro tree.
 set db_block [ord::get_db_block]
 set db [ord::get_db]
+source flow/rugao_tpg/balance.tcl
 set clock_port [$db_block findBTerm clk]
 set port_net [$clock_port getNet]
 set port_box [$clock_port getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y [ord::dbu_to_microns [$port_box yMax]]
-
-proc clock_buffer {name master x y input} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $net
-    return $buffer
-}
-
-proc buffer_output {buffer} {
-    return [[$buffer findITerm X] getNet]
-}
 
 # SINKS LEFT FOR LATER
 # The partitions' clock pins join the trunk below. The late-hold SRAMs' clock pins would go on
@@ -80,7 +65,6 @@ foreach iterm [$port_net getITerms] {
 # one in the channel beside the pin.
 set band_y [expr {$::block(south_rows) * [ord::dbu_to_microns [[find_site $::kit::site] getHeight]] / 2}]
 set channel [expr {$::block(channel_sites) * [ord::dbu_to_microns [[find_site $::kit::site] getWidth]]}]
-set chains {}
 foreach iterm $partition_pins {
     set inst [$iterm getInst]
     set box [$iterm getBBox]
@@ -91,7 +75,6 @@ foreach iterm $partition_pins {
     set length [expr {$along + abs($pin_y - $band_y)}]
     set count [expr {max(1, int(ceil($length / $::block(trunk_spacing))))}]
     set input [buffer_output $root]
-    set first ""
     for {set step 1} {$step <= $count} {incr step} {
         set distance [expr {$length * $step / $count}]
         if {$distance <= $along} {
@@ -103,13 +86,9 @@ foreach iterm $partition_pins {
         }
         set buffer [clock_buffer clock_trunk_[$inst getName]_$step $::kit::clock_root_buffer \
             [expr {$x - 2}] $y $input]
-        if {$first eq ""} {
-            set first $buffer
-        }
         set input [buffer_output $buffer]
     }
     $iterm connect $input
-    dict set chains [$inst getName] [list $first $iterm]
     puts [format "clock: trunk to %s, %.0f um in %d buffers" [$inst getName] $length $count]
 }
 
@@ -118,17 +97,6 @@ foreach iterm $partition_pins {
 # that clocks most of the SRAM's capture registers, with as many buffers in front as bring
 # it nearest the registers' mean arrival on the placed tree. Fed from the registers' own leaf,
 # behind their clock gate, the SRAM lost every cycle in which that gate was closed.
-proc midpoint_arrival {pins} {
-    set times {}
-    foreach pin $pins {
-        set arrival [clock_arrival $pin slow]
-        if {[llength $arrival]} {
-            lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
-        }
-    }
-    return [mean $times]
-}
-
 set buffer_master [$db findMaster [lindex $::kit::clock_buffers end]]
 set index 0
 set sram_feeds {}
@@ -225,54 +193,5 @@ foreach {sram buffer leaf capture_names} $sram_feeds {
 }
 
 # BALANCE
-# The partitions' flops sit partition_latency behind their clock pin. Buffers are added at the
-# root of whichever side is early, the partitions' chains one by one or the top's tap, until the
-# mean latencies agree within balance_tolerance at the slow corner.
-proc pad_root {name input_pin count} {
-    set net [$input_pin getNet]
-    set inst [$input_pin getInst]
-    lassign [$inst getLocation] x y
-    $input_pin disconnect
-    for {set step 0} {$step < $count} {incr step} {
-        set buffer [clock_buffer ${name}_$step [lindex $::kit::clock_buffers 0] \
-            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
-        set net [buffer_output $buffer]
-    }
-    $input_pin connect $net
-}
-
-set top_flops {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
-        lappend top_flops $pin
-    }
-}
-set pad_step $::block(pad_delay)
-for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set top_latency [midpoint_arrival $top_flops]
-    set arrivals {}
-    dict for {name chain} $chains {
-        dict set arrivals $name [expr {[midpoint_arrival [get_pins $name/clk]] + $::block(partition_latency)}]
-    }
-    set target [tcl::mathfunc::max $top_latency {*}[dict values $arrivals]]
-    puts [format "clock: round %d, top flops %.3f ns, partitions %s ns" $round $top_latency \
-        [join [lmap value [dict values $arrivals] {format %.3f $value}] " "]]
-    set padded 0
-    dict for {name chain} $chains {
-        set count [expr {int(round(($target - [dict get $arrivals $name]) / $pad_step))}]
-        if {$count > 0} {
-            pad_root clock_pad_${name}_$round [[lindex $chain 0] findITerm A] $count
-            incr padded $count
-        }
-    }
-    set count [expr {int(round(($target - $top_latency) / $pad_step))}]
-    if {$count > 0} {
-        pad_root clock_pad_top_$round [$top_tap findITerm A] $count
-        incr padded $count
-    }
-    if {!$padded} {
-        break
-    }
-}
+# With placement estimates; the global route stage balances again on its own estimates.
+balance_clock placement 0

@@ -22,6 +22,9 @@ global_route_checked -congestion_report_file [stage_file groute congestion.rpt] 
 estimate_parasitics -global_routing
 report_stage groute_before
 global_route -start_incremental
+if {[file exists flow/$::flow_block/route_edits.tcl]} {
+    source flow/$::flow_block/route_edits.tcl
+}
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin [setup_margin groute]
 repair_timing -hold -hold_margin $::block(hold_margin)
