@@ -30,6 +30,20 @@ foreach name $partitions {
     incr index
 }
 
+# PARTITION OUTLINES
+# The partitions' abstracts show their own wiring only near the edge, and the top's router
+# then dropped Metal2 vias onto the edge pins that left 5 nm notches against that wiring in
+# the merged GDS (13 markers, run r08a). The edge pins lie on Metal3 and Metal4, so Metal1
+# and Metal2 are closed over each partition and its pins are reached from Metal3 and above.
+set tech [[ord::get_db] getTech]
+foreach name $partitions {
+    set box [[$db_block findInst $name] getBBox]
+    foreach layer $::block(partition_closed_layers) {
+        odb::dbObstruction_create $db_block [$tech findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # CHANNELS
 # The placer filled the channels with the correlator's logic, and the 40 um between two
 # partitions then carried more wires than they have tracks. Soft blockages keep global

@@ -23,6 +23,7 @@ set ::block(sram_east) {g_late_hold[1].*}
 set ::block(sram_offset) 450.0
 
 # KEEP-OUTS
+set ::block(partition_closed_layers) {Metal1 Metal2}
 set ::block(halo_x) 2.0
 set ::block(halo_y) 2.0
 
