@@ -759,8 +759,10 @@ Sizes and margins
   synthesis to come nearest 16,000 cells. The first synthesis gave 22,575 cells with
   three lanes and 25,575 with four, because the history store's flags and snapshot alone
   take 11,500, so ``SOLVER_LANES`` is 3. The top's own logic, estimated at 13,000, came to
-  31,880 cells, mostly in the correlator, the sorter and the register file's counters.
-  Both stay within the planned sizes with their allowance.
+  31,880 cells at the first synthesis and about 37,400 at RTL freeze, with the write
+  lists, the second boundary register and the status register; most of it is in the
+  correlator, the sorter and the register file's counters. Both stay within the planned
+  sizes with their allowance.
 * The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
   0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
   is left for wire and local skew. Every read data bit goes straight into a capture
@@ -794,6 +796,9 @@ otherwise filled with the correlator's cells and overflowed global routing.
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 7a22607. From there on an RTL change needs a reason from a
+report, a review or a failing test, and the outlines below stand.
 
 The outlines are fixed from the routed partition of run r04 (452,147 um2 of cells with
 the tree, hold repair and fill excluded).
