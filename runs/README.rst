@@ -122,6 +122,27 @@ blank until a run reaches routing.
      - 735,177
      - *Top layout on the frozen partition*
 
+   * - r08
+     - ``tpg_partition``
+     - signed off
+     - 0.000 (worst +0.850)
+     - 0.000
+     - +0.278 / +0.083
+     - 0
+     - 0
+     - 452,098
+     - *Sign-off of both levels at RTL freeze*
+   * - r08
+     - ``rugao_tpg``
+     - signed off
+     - 0.000 (worst +0.354)
+     - 0.000
+     - +0.079 (worst)
+     - 0
+     - 0
+     - 754,740
+     - *Sign-off of both levels at RTL freeze*
+
 Records
 -------
 
@@ -132,3 +153,4 @@ Records
 * *Top routing, first attempt* (r05)
 * *Partition on its frozen outline, and the set-up results* (r06)
 * *Top layout on the frozen partition* (r07)
+* *Sign-off of both levels at RTL freeze* (r08)

@@ -123,5 +123,18 @@ Every SRAM clock pin is within 0.16 ns of its capture registers. The scan shift 
 passed on the placed and on the routed top, eight chains of 2,565 to 2,567 flops through
 the partitions and the lockup latch, as did the four-state start of both levels.
 
-The top's whole sign-off run on this layout is recorded in runs/README.rst and
-signoff/pending with its verdict.
+``signoff run signoff/rugao_tpg.toml --record`` on this layout gave **SIGNOFF PASS** (30
+checks, 8,420 s on 10 threads, nearly all of it in the DRC deck)::
+
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS rugao_tpg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup +0.354 ns and hold +0.079 ns at worst, 117.8 mW on the workload, 37,370
+cells after synthesis, die 8.752 mm2. Sign-off's DRC takes the partitions as black boxes,
+checked in their own run. The deck's own report of the merged top still lists 11 Metal2
+minimum-area markers on partition wiring within 3 um of the partitions' south and north
+edges, where the partition's own run found none; that difference was not explained in
+this run and is listed in signoff/pending.

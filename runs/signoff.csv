@@ -1,4 +1,20 @@
 name,figure,value
+rugao_tpg,bench_cycles,5714
+rugao_tpg,bench_hits_per_cycle,1
+rugao_tpg,bench_latency_cycles,34
+rugao_tpg,cell_area_um2,754736
+rugao_tpg,core_area_um2,8.75216e+06
+rugao_tpg,die_area_um2,8.75216e+06
+rugao_tpg,excepted_endpoints,9448
+rugao_tpg,exceptions,15
+rugao_tpg,hold_slack_ns,0.078536
+rugao_tpg,max_delays_ns,48.316
+rugao_tpg,period_ns,8.316
+rugao_tpg,power_mw,117.837
+rugao_tpg,setup_slack_ns,0.353815
+rugao_tpg,synth_cells,37370
+rugao_tpg,timed_endpoints,27801
+rugao_tpg,wire_length_um,4.1469e+06
 tpg_partition,bench_cycles,5714
 tpg_partition,bench_hits_per_cycle,1
 tpg_partition,bench_latency_cycles,34
