@@ -11,6 +11,7 @@ help:
 	@echo "make signoff      rebuild every level and run the whole sign-off"
 
 include flow/flow.mk
+include flow/handoff.mk
 include model/cases.mk
 include scripts/checks.mk
 include scripts/scan.mk
@@ -38,7 +39,7 @@ sim:
 # checks, in this order. Every step runs even where an earlier one fails, and the target
 # fails if any did; the failures are the open work listed in signoff/pending.
 SIGNOFF_STEPS := signoff-part-run setup-results signoff-top-run flat-timing clock-insertion scan-shift \
-	scan-shift-top-routed four-state
+	scan-shift-top-routed four-state drc-windows
 .PHONY: signoff-part-run signoff-top-run
 
 signoff-part-run: part-route part-gds part-views

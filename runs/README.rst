@@ -154,3 +154,4 @@ Records
 * *Partition on its frozen outline, and the set-up results* (r06)
 * *Top layout on the frozen partition* (r07)
 * *Sign-off of both levels at RTL freeze* (r08)
+* *Merged top GDS around sign-off's DRC markers* (r09)

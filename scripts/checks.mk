@@ -32,3 +32,20 @@ four-state-part: part-synth checks-simulator
 		--stim $(CHECK_STIM) --outputs cand_valid stat_hit_accepted stat_hit_filtered stat_guard_accepted \
 		stat_triplet_overflow stat_cand_suppressed stat_cand_emitted scan_out \
 		--simulator '$(SIMULATE)' --out $(CHECKS_DIR)/four_state_$(PART)
+
+# DRC OF THE MERGED TOP AROUND SIGN-OFF'S MARKERS
+# Sign-off reads each partition as a black box cut out near its edge, and the cut leaves
+# markers of its own in the deck's reports, which it does not count. The kit's deck is run
+# again on the real merged GDS around each of them.
+KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: drc-windows drc-windows-bad
+drc-windows:
+	python3 scripts/drc_windows.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) \
+		--reports $(BUILD)/signoff/$(TOP)/drc --deck $(KIT_DRC_RUNNER) --threads $(FLOW_THREADS) \
+		--out $(CHECKS_DIR)/drc_windows
+
+# The same with an isolated Metal2 square added, which must fail.
+drc-windows-bad:
+	! python3 scripts/drc_windows.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) \
+		--reports $(BUILD)/signoff/$(TOP)/drc --deck $(KIT_DRC_RUNNER) --threads $(FLOW_THREADS) \
+		--out $(CHECKS_DIR)/drc_windows_bad --insert-bad
