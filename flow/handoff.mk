@@ -1,0 +1,32 @@
+# HAND-OFF VIEWS
+# Both levels' GDS, netlist, parasitics and constraints, the partition's abstract and timing
+# views, and the technology set-up with the stage margins, under one folder with a manifest.
+# The one extraction serves every corner, since the kit gives a single set of rules.
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+handoff: part-gds part-views top-gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/platform
+	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
+	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/$(PART)/$(PART).v
+	cp $(PART_DIR)/final.spef $(HANDOFF_DIR)/$(PART)/$(PART).spef
+	cp $(PART_DIR)/views/$(PART).lef $(foreach corner,slow typ fast,$(PART_DIR)/views/$(PART)_$(corner).lib) \
+		$(PART_SDC_FILES) $(HANDOFF_DIR)/$(PART)/
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
+	cp $(TOP_SDC_FILES) $(HANDOFF_DIR)/$(TOP)/
+	$(call resolved_sdc,$(PART_ENV),$(PART))
+	$(call resolved_sdc,$(TOP_ENV),$(TOP))
+	rm -f $(HANDOFF_DIR)/*/sdc_*.log
+	cp $(PLATFORM_FILES) $(HANDOFF_DIR)/platform/
+	printf '%s\n' $(SETUP_MARGINS) > $(HANDOFF_DIR)/platform/stage_margins.txt
+	git rev-parse HEAD > $(HANDOFF_DIR)/COMMIT
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
+
+# Each mode's constraints with their budgets resolved, from the routed database.
+# $(call resolved_sdc,env,level,dir)
+resolved_sdc = $(foreach mode,func shift,$(1) FLOW_MODE_SDC=constraints/$(2).$(mode).sdc \
+	FLOW_SDC_OUT=$(HANDOFF_DIR)/$(2)/$(2).$(mode).resolved.sdc \
+	$(call layout,flow/stages/sdc.tcl,$(HANDOFF_DIR)/$(2)/sdc_$(mode).log) &&) true
