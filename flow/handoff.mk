@@ -26,7 +26,7 @@ handoff: part-gds part-views top-gds
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
 
 # Each mode's constraints with their budgets resolved, from the routed database.
-# $(call resolved_sdc,env,level,dir)
+# $(call resolved_sdc,env,level)
 resolved_sdc = $(foreach mode,func shift,$(1) FLOW_MODE_SDC=constraints/$(2).$(mode).sdc \
 	FLOW_SDC_OUT=$(HANDOFF_DIR)/$(2)/$(2).$(mode).resolved.sdc \
 	$(call layout,flow/stages/sdc.tcl,$(HANDOFF_DIR)/$(2)/sdc_$(mode).log) &&) true
