@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/setup_results.mk
 include scripts/timing.mk
+include tb/unit.mk
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
 # Mutants and coverage are drawn over the whole RTL, the partitions' included, so one run at the
@@ -30,7 +31,7 @@ signoff-early: part-place top-synth
 	$(SIGNOFF) run signoff/tpg_partition.toml --early $(BUILD)/tpg_partition/place.def
 	$(SIGNOFF) run signoff/rugao_tpg.toml --early $(BUILD)/rugao_tpg/synth/netlist.v
 
-ci: cases-check signoff-ci part-ci signoff-early
+ci: cases-check unit-bench unit-bench-mutant signoff-ci part-ci signoff-early
 
 sim:
 	$(SIGNOFF) run signoff/rugao_tpg.toml --only bench -j $(FLOW_THREADS) --out $(BUILD)/signoff/sim
