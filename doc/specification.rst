@@ -822,8 +822,8 @@ Clock
 ~~~~~
 
 The clock budget from the ``clk`` pin is 5.1 ns to every flop and SRAM clock pin with
-0.7 ns skew. The partition's own tree puts its flops about 1.55 ns behind its clock pin
-at the slow corner, with every SRAM clock pin within 0.3 ns of its capture registers.
+0.7 ns skew. The partition's own tree puts its flops about 1.70 ns behind its clock pin
+at the slow corner (1.697 ns in run r08), with every SRAM clock pin within 0.3 ns of its capture registers.
 
 At the top a root buffer at the ``clk`` pin drives two parts. The trunk is one chain of
 buffers for each partition, a buffer every 300 um, along the middle of the south band to
@@ -832,6 +832,6 @@ registers hang on a tree built under a tap buffer of their own, and each late-ho
 clock pin has a buffer fed at the level above its capture registers' leaf that brings it
 nearest their mean arrival. Both parts are then
 padded with buffers at their root until the mean latency of the top's flops equals that
-of the partitions' pins plus the partitions' own 1.55 ns. The longest chain, to the east
+of the partitions' pins plus the partitions' own 1.70 ns. The longest chain, to the east
 partition, is about 3.5 mm and 2.2 ns at the slow corner, and the top's own tree takes
 about 3.4 ns, so every flop sits near 3.7 ns at the slow corner after placement.

@@ -142,6 +142,26 @@ blank until a run reaches routing.
      - 0
      - 754,740
      - *Sign-off of both levels at RTL freeze*
+   * - r09
+     - ``rugao_tpg``
+     - DRC of the merged GDS around sign-off's markers
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - *Merged top GDS around sign-off's DRC markers*
+   * - r10
+     - both
+     - release bars passed
+     - 0.000 (worst +0.850 and +0.354)
+     - 0.000
+     - +0.083 and +0.079 (worst)
+     - 0
+     - 0
+     - 452,098 and 754,740
+     - *Release bars and hand-off views*
 
 Records
 -------
@@ -155,3 +175,4 @@ Records
 * *Top layout on the frozen partition* (r07)
 * *Sign-off of both levels at RTL freeze* (r08)
 * *Merged top GDS around sign-off's DRC markers* (r09)
+* *Release bars and hand-off views* (r10)
