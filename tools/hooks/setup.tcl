@@ -1,3 +1,31 @@
 # The partitions' scan inputs are tied in the RTL until their chains are joined at the top,
 # and the timer warns of tied pins on a timing model (STA-3793) from check_setup.
 lappend ::accepted_warnings STA-3793
+
+# COMMANDS WITH OPTIONS OF THIS TOOL
+# The flow calls these under its own names, so that another place-and-route tool only
+# redefines them here.
+proc build_clock_tree {max_skew args} {
+    # Unbounded, the tree builder spends skew on timing.
+    clock_tree_synthesis -max_skew $max_skew {*}$args
+}
+
+proc check_routed_layout {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+proc extract_routed_layout {rules} {
+    # Extraction keeps its result despite router violations, so that they are reported with
+    # the timing rather than in its place.
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
+
+proc write_block_timing {corner library file} {
+    write_timing_model -corner $corner -library_name $library $file
+}
+
+proc write_block_abstract {file} {
+    # Busy layers are closed except along the edge, which keeps the pins open to the router
+    # of the level above.
+    write_abstract_lef -edge_detail 2.0 $file
+}
