@@ -133,7 +133,7 @@ part-gds: part-route
 # Timing views and abstract for the top from the routed layout, one corner a session.
 part-views: part-route
 	$(call when_changed,part-views,$(PART_DIR)/views.stamp,\
-		$(PART_DIR)/final.odb $(PART_DIR)/final.spef flow/stages/abstract.tcl $(FLOW_LIBRARY) \
+		$(PART_DIR)/final.odb $(PART_DIR)/final.spef flow/stages/abstract.tcl $(FLOW_LIBRARY) $(HOOK_FILES) \
 		$(PART_SDC_FILES) $(FLOW_RULES),\
 		$(foreach corner,slow typ fast,$(PART_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 			FLOW_VIEW_SDC=constraints/$(PART).abstract.sdc \

@@ -408,6 +408,11 @@ proc keep_supply_pins_on {layer_name} {
 }
 
 flow_hook setup
+foreach command {build_clock_tree check_routed_layout extract_routed_layout write_block_timing write_block_abstract} {
+    if {[info commands $command] eq ""} {
+        error "flow: the tool hooks define no $command"
+    }
+}
 
 # CLOCK TREE
 # Early and late arrival of the rising clock edge at a pin, at one corner; empty where no

@@ -43,7 +43,7 @@ foreach sram [macro_instances $::block(late_hold_master)] {
 # levels and 3.4 ns. The fabric clock gets its tree in the same build.
 set_cts_config -sink_clustering_size $::block(clock_cluster_size) -buf_list $::kit::clock_buffers \
     -root_buf $::kit::clock_root_buffer
-clock_tree_synthesis -max_skew $::block(clock_max_skew) -sink_clustering_levels $::block(clock_cluster_levels) \
+build_clock_tree $::block(clock_max_skew) -sink_clustering_levels $::block(clock_cluster_levels) \
     -sink_clustering_max_diameter $::block(clock_cluster_diameter)
 
 # ROOT AND TAP

@@ -16,10 +16,8 @@ if {[file exists [stage_file $stage spef]]} {
 
 set views [file join $::flow_dir views]
 file mkdir $views
-write_timing_model -corner $corner -library_name ${::flow_block}_$corner \
+write_block_timing $corner ${::flow_block}_$corner \
     [file join $views ${::flow_block}_$corner.lib]
 if {$corner eq "slow"} {
-    # Busy layers are closed except along the edge, which keeps the pins open to the router
-    # of the level above.
-    write_abstract_lef -edge_detail 2.0 [file join $views $::flow_block.lef]
+    write_block_abstract [file join $views $::flow_block.lef]
 }

@@ -22,15 +22,13 @@ flow_hook route_end
 save_stage final
 
 # CHECKS
-detailed_route -check_only -output_drc [stage_file final drc.rpt]
+check_routed_layout [stage_file final drc.rpt]
 set violations [count_markers [stage_file final drc.rpt]]
 set antennas [check_antennas -report_file [stage_file final antenna.rpt]]
 set wiring [check_wiring]
 
 # REPORTS
-# Extraction keeps its result despite router violations, so that they are reported with the
-# timing rather than in its place.
-extract_parasitics -ext_model_file $::kit::rcx_rules -allow_connection_faults
+extract_routed_layout $::kit::rcx_rules
 write_spef [stage_file final spef]
 foreach corner {slow fast} {
     read_spef -corner $corner [stage_file final spef]

@@ -4,4 +4,4 @@
 # builder balances gated branches against the SRAM pins on the ungated trunk.
 set_cts_config -sink_clustering_size $::block(clock_cluster_size) -buf_list $::kit::clock_buffers \
     -root_buf $::kit::clock_root_buffer
-clock_tree_synthesis -max_skew $::block(clock_max_skew)
+build_clock_tree $::block(clock_max_skew)
