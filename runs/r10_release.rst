@@ -36,3 +36,12 @@ Liberty, each level's SDC by mode as written and with the budgets resolved to nu
 the routed database, the technology set-up (cell lists, layer RC table, tracks) with the
 stage margins, the commit and a SHA-256 manifest. *Rugao-TPG integration notes* describes
 them. No LEF or Liberty of the top is built.
+
+Rebuild
+-------
+
+After the flow's tool-specific options moved into the tool's hooks (commit ad91f11), both
+levels were rebuilt from an empty build folder on 8 threads in 4 minutes. The DEF, the
+netlists, the SPEF and the partition's LEF and Liberty came out equal byte for byte to the
+ones signed off in runs r08 and r10, and both GDS files equal but for their time stamps,
+so those sign-offs hold for this flow.
