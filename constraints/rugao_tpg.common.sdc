@@ -3,7 +3,7 @@
 # budgets are those of the interface in mission mode; for shifting every port gets half the
 # period.
 switch $sdc_mode {
-    func - flow {
+    func - flow - abstract {
         set core_period 8.316
         set fabric_period 24.95
         set hit_budget 3.3
@@ -41,7 +41,11 @@ if {$sdc_mode ne "flow"} {
 }
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {$sdc_mode ne "abstract"} {
+    # The timing views of the block are written without a driving cell, since the model
+    # would count it into every arc; the chip drives the pins with its own cells.
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports seg_*]
 
@@ -115,7 +119,7 @@ if {$sdc_mode ne "shift" && [llength $lockup]} {
 # scan_in nowhere. A chain that crosses the die from the west-edge scan pins to a partition is
 # therefore timed in shift mode only. The flow keeps its hold check, so that shifting gets
 # hold repair.
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func abstract}} {
     set_false_path -to [get_pins u_part*/scan_in*]
 } elseif {$sdc_mode eq "flow"} {
     set_false_path -setup -to [get_pins u_part*/scan_in*]

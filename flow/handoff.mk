@@ -3,8 +3,20 @@
 # views, and the technology set-up with the stage margins, under one folder with a manifest.
 # The one extraction serves every corner, since the kit gives a single set of rules.
 HANDOFF_DIR := $(BUILD)/handoff
+
+# The top's abstract and timing views for the chip, from the routed layout on the partitions'
+# views, one corner a session as for the partition.
+.PHONY: top-views
+top-views: top-route part-views
+	$(call when_changed,top-views,$(TOP_DIR)/views.stamp,\
+		$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/stages/abstract.tcl $(FLOW_LIBRARY) $(HOOK_FILES) \
+		$(TOP_SDC_FILES) $(PART_VIEWS) $(FLOW_RULES) flow/handoff.mk,\
+		$(foreach corner,slow typ fast,$(TOP_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
+			FLOW_VIEW_SDC=constraints/$(TOP).abstract.sdc \
+			$(call layout,flow/stages/abstract.tcl,$(TOP_DIR)/views_$(corner).log) &&) true)
+
 .PHONY: handoff
-handoff: part-gds part-views top-gds
+handoff: part-gds part-views top-gds top-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/platform
 	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
@@ -15,7 +27,8 @@ handoff: part-gds part-views top-gds
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
-	cp $(TOP_SDC_FILES) $(HANDOFF_DIR)/$(TOP)/
+	cp $(TOP_DIR)/views/$(TOP).lef $(foreach corner,slow typ fast,$(TOP_DIR)/views/$(TOP)_$(corner).lib) \
+		$(TOP_SDC_FILES) $(HANDOFF_DIR)/$(TOP)/
 	$(call resolved_sdc,$(PART_ENV),$(PART))
 	$(call resolved_sdc,$(TOP_ENV),$(TOP))
 	rm -f $(HANDOFF_DIR)/*/sdc_*.log
