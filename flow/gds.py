@@ -46,5 +46,9 @@ for path in cell_gds:
 if missing:
     fail("no drawn layout for " + " ".join(sorted(missing)))
 
-layout.write(gds_file)
+# Without timestamps a rebuild from the same DEF gives the same bytes, so that the sign-off
+# record of a level, which names its GDS by checksum, still holds after a rebuild.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: {len(placed) - len(vias)} cells merged into {gds_file}")
