@@ -49,3 +49,33 @@ drc-windows-bad:
 	! python3 scripts/drc_windows.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) \
 		--reports $(BUILD)/signoff/$(TOP)/drc --deck $(KIT_DRC_RUNNER) --threads $(FLOW_THREADS) \
 		--out $(CHECKS_DIR)/drc_windows_bad --insert-bad
+
+# DRC OF THE WHOLE MERGED TOP
+# The kit's deck on the top's GDS with the partitions merged in, every table but density,
+# since fill is the chip's. Markers inside the kit's SRAM layouts are listed apart.
+.PHONY: drc-merged drc-merged-bad
+drc-merged:
+	python3 scripts/drc_merged.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_DRC_RUNNER) \
+		$(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-macro $(macro)) \
+		--threads $(FLOW_THREADS) --out $(CHECKS_DIR)/drc_merged
+
+# The metal table alone, on a copy with a Metal2 bar under the minimum width, which must fail.
+drc-merged-bad:
+	! python3 scripts/drc_merged.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_DRC_RUNNER) \
+		$(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-macro $(macro)) \
+		--threads $(FLOW_THREADS) --out $(CHECKS_DIR)/drc_merged_bad --table metaln --insert-bad
+
+# ANTENNAS OF THE MERGED TOP
+# Sign-off reads the partitions as abstracts without antenna values, and the kit's antenna
+# deck passes a gate on a diode that only a higher metal joins. A stricter copy of the deck,
+# written at run time, is run on the merged GDS.
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_ANTENNA_DECK) \
+		--out $(CHECKS_DIR)/antenna_strict
+
+# The same with one gate under a large Metal1 plate added, which must fail.
+antenna-strict-bad:
+	! python3 scripts/antenna_strict.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_ANTENNA_DECK) \
+		--out $(CHECKS_DIR)/antenna_strict_bad --insert-bad
