@@ -9,7 +9,8 @@ ports, crossing counter, clock trunk) and a north band (correlator, late-hold SR
 AHB slave). Function, formats and registers are given in *Rugao-TPG specification* and
 *Rugao-TPG interface*. These notes give what the chip needs to place, clock, time, power and
 test the macro. Run r08 is the sign-off of both levels on the RTL frozen at commit 7a22607,
-and every figure below comes from it unless another run is named.
+and every figure below comes from it unless another run is named. Run r11 rebuilt the same
+layout byte for byte, passed both levels again and added the macro's own views.
 
 Delivered views
 ---------------
@@ -35,6 +36,9 @@ outline as blocked on every layer.
      - ``rugao_tpg.func.sdc`` and ``rugao_tpg.shift.sdc`` with the common file they read, and
        for each mode a resolved copy in which every budget is a number referred to a
        register's clock pin; the same for the partition
+   * - macro views
+     - ``rugao_tpg.lef`` and Liberty for the slow, typ and fast corners
+       (``rugao_tpg_slow.lib`` and so on), written from the routed top
    * - partition views
      - ``tpg_partition.lef`` and Liberty for the slow, typ and fast corners, on which the top
        was built and signed off
@@ -43,9 +47,19 @@ outline as blocked on every layer.
    * - manifest
      - SHA-256 of every file, and the commit that was checked out
 
-No LEF abstract and no Liberty model are built for the top. The outline and pins are
-given below and can also be read from the GDS. The macro is timed flat from its netlist and
-both levels' SPEF, with each partition's SPEF read for its instance.
+The macro's LEF gives the outline, every signal pin and the TopMetal2 supply pins, with
+the layers below closed as obstructions except along the edges. Its Liberty files are
+timing models of the routed top on the partitions' views, written in one session a corner,
+so that each corner keeps its own delays. They come from the mission-mode constraints with
+``scan_mode`` and ``scan_en`` held low and no driving cell on the inputs
+(``rugao_tpg.abstract.sdc``), so the shift mode is not modelled. Every arc counts from the
+``clk`` or ``hclk`` pin and so includes the macro's clock insertion. At the smallest load
+and input slew, ``seg_valid`` follows ``clk`` by 5.07 ns at the slow corner, 3.22 ns at typ
+and 2.16 ns at fast, and ``hit0_valid`` must be held 2.81, 1.79 and 1.21 ns after ``clk``
+(run r11). The timer writes no path exception that has a through or to point into the
+models, so a crossing bounded by such an exception is timed there in full and can only read
+tighter than in sign-off. For the closest result the macro is timed flat from its netlist
+and both levels' SPEF, with each partition's SPEF read for its instance.
 
 The kit gives one nominal set of extraction rules, and the flow writes one SPEF per level
 from it, which the flow reads at every corner. Sign-off extracts again from the same rules,
@@ -244,12 +258,16 @@ Known limits and open items
 ---------------------------
 
 Both levels give SIGNOFF PASS in full sign-off runs (run r08) and at the release bars
-(run r10), but the design is not signed off in full.
+(runs r10 and r11), but the design is not signed off in full.
 
 * RC correlation. The flow's per-layer RC values, which placement and clock tree synthesis
   use, put 40.4% of the nets over 50 um within 10% of extraction on wire capacitance,
   against 90% (run r06). The slack of the 200 worst endpoints agrees within 0.034 ns of
   0.25 ns. The delivered SPEF comes from extraction and is not affected.
-* Merged GDS. Sign-off checks the top with the partitions as black boxes. The markers that
-  this view left near the partitions' edges were checked on the merged GDS and are clean
-  (run r09), but no flat DRC of the whole merged macro has been run.
+* Merged GDS. Sign-off checks the top with the partitions and the kit's SRAMs as black
+  boxes. The kit's deck, density aside, was run on the whole merged macro (run r11) and
+  found no marker in the design's cells. It reports 768 off-grid markers on Metal1 pin
+  shapes inside the kit's own 1P SRAM layout, which we cannot change. The kit's extra rules had not finished on the merged macro. A
+  stricter copy of the kit's antenna deck, which counts a diode only where the lower layers
+  already join it, found no marker on the merged macro. Density rules were not run, since
+  fill is placed at chip level.

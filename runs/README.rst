@@ -162,6 +162,16 @@ blank until a run reaches routing.
      - 0
      - 452,098 and 754,740
      - *Release bars and hand-off views*
+   * - r11
+     - both
+     - rebuilt; partition sign-off and top release bars passed; whole merged top checked
+     - 0.000 (worst +0.850 and +0.354)
+     - 0.000
+     - +0.083 and +0.079 (worst)
+     - 0
+     - 0
+     - 452,098 and 754,740
+     - *Top views and the whole merged top*
 
 Records
 -------
@@ -176,3 +186,4 @@ Records
 * *Sign-off of both levels at RTL freeze* (r08)
 * *Merged top GDS around sign-off's DRC markers* (r09)
 * *Release bars and hand-off views* (r10)
+* *Top views and the whole merged top* (r11)
