@@ -267,7 +267,8 @@ Both levels give SIGNOFF PASS in full sign-off runs (run r08) and at the release
 * Merged GDS. Sign-off checks the top with the partitions and the kit's SRAMs as black
   boxes. The kit's deck, density aside, was run on the whole merged macro (run r11) and
   found no marker in the design's cells. It reports 768 off-grid markers on Metal1 pin
-  shapes inside the kit's own 1P SRAM layout, which we cannot change. The kit's extra rules had not finished on the merged macro. A
-  stricter copy of the kit's antenna deck, which counts a diode only where the lower layers
-  already join it, found no marker on the merged macro. Density rules were not run, since
-  fill is placed at chip level.
+  shapes inside the kit's own 1P SRAM layout, which we cannot change. The kit's extra
+  rules were stopped unfinished after 4.5 hours on the merged macro. A stricter copy of
+  the kit's antenna deck, which counts a diode only where the lower layers already join it,
+  found no marker on the merged macro. Density rules were not run, since fill is placed at
+  chip level.

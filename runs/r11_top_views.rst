@@ -91,9 +91,10 @@ apart::
 
 The off-grid shapes are Metal1 pin shapes of the kit's own SRAM layout, at x = 521.961 um
 in the macro, for example, which we cannot change. Sign-off also reads that macro as a
-black box. The kit's extra rules (its maximal deck) ran in deep mode on one core and had not
-finished after 2.7 hours, when this record was written, so they are not part of this
-result. They ran on each partition and on the top with the partitions as black boxes in
+black box. The kit's extra rules (its maximal deck) ran in deep mode, on little more than
+one core, and had not finished after 4.5 hours, when we stopped them. They wrote no report,
+so they are not part of this result, and ``make drc-merged`` inside ``make signoff`` takes
+at least that long. They ran on each partition and on the top with the partitions as black boxes in
 run r08's full sign-off, and in run r09's windows.
 
 ``make drc-merged-bad`` runs the metal table alone on a copy that carries a 0.1 um wide
