@@ -79,3 +79,14 @@ antenna-strict:
 antenna-strict-bad:
 	! python3 scripts/antenna_strict.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_ANTENNA_DECK) \
 		--out $(CHECKS_DIR)/antenna_strict_bad --insert-bad
+
+# TIMING VIEWS BY CORNER
+# Each view is written in a session of its own corner. With several corners loaded, the fast
+# view would take the slow clock-to-output and hide hold misses at the level above.
+.PHONY: view-corners view-corners-bad
+view-corners: part-views top-views
+	python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views
+
+# The slow views read in place of the fast ones, which must fail.
+view-corners-bad: part-views top-views
+	! python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views --insert-bad
