@@ -738,7 +738,27 @@ def case_pairs():
         crossing += 5
         step += 1
 
+    # an in-flight pair from each partition in the cycle of a look-up pair, so that both
+    # take their sorter places at once
+    crossing += 20
+    halves = ((1, 2, 3, 4), (7, 8, 9, 10))
+    for partition in range(4):
+        odd = partition & 1
+        for shift in (0, 1, 2):
+            lookup_bin = halves[1 - odd][step % 4]
+            inflight_bin = halves[odd][(step + 2) % 4]
+            lookup = pair_at(case, crossing, lookup_bin, 0, step % 2, delay_crossings=3)
+            inflight = pair_at(case, crossing + 3 + shift, inflight_bin, 1, 1 - (partition >> 1))
+            case.expect(f"look-up pair beside partition {partition}", "lookup", lookup[0],
+                        lookup[1])
+            case.expect(f"in-flight pair from partition {partition}", "inflight", inflight[0],
+                        inflight[1])
+            crossing += 12
+            step += 1
+
     case.goals = [
+        ("in-flight pair from each partition beside a look-up pair", lambda c, e:
+         all(e[f"inflight_{partition}_with_lookup"] >= 1 for partition in range(4))),
         ("pairs in flight", lambda c, e: e["pair_inflight"] >= 15),
         ("look-up pairs with entries written young and old", lambda c, e:
          e["pair_lookup_written_young"] >= 10 and e["pair_lookup_written_old"] >= 10),
@@ -1195,6 +1215,12 @@ def case_orbit():
     x, slope = wire_track(21, 1)
     case.track(0, x, slope, (ORBIT - 1) * 32 + 25, delay=5, order=(0, 3, 1, 2))
 
+    # seam hits of the last crossing after the wrap, so that each guard input ages a copy
+    # across it too
+    for superlayer in (0, 1):
+        for layer, tube in ((1, 47), (2, 48)):
+            case.place(Hit(superlayer, layer, tube, (ORBIT - 1) * 32 + 11), case.pin_cycle(ORBIT + 4))
+
     # one hit_bc0 out of step, once the chip is idle
     case.add_bc0(case.pin_cycle(ORBIT + 25) + 900 + 7, realign=False)
 
@@ -1496,6 +1522,29 @@ def removed_from_last_slot(case, crossing, superlayer):
     return happened
 
 
+def removed_beside_writes(case, crossing, superlayer, odd):
+    """The first candidate is written in the phase-2 cycle after its arrival, and two singles
+    of its superlayer, on other bins of its row, in the two crossings after that. Its
+    replacement then finds it in slot 2 with another address in slots 0 and 1."""
+    arrival = top_cycle(case, crossing + 22, 1)
+    t0 = crossing * 32 + 12
+    first_bin, beside_bin, last_bin = ((2, 3, 4), (8, 9, 10))[odd]
+    first, repeat = replaced_track(case, superlayer, first_bin, t0, arrival, 12)
+    beside = [held_track(case, superlayer, beside_bin, t0, top_cycle(case, crossing + 23, 1)),
+              held_track(case, superlayer, last_bin, t0, top_cycle(case, crossing + 24, 1))]
+    name = f"SL{2 * superlayer + 1} {('even', 'odd')[odd]}"
+    case.expect(f"{name} first candidate removed through slot 2 between other writes", "lost",
+                first)
+    for hits in beside:
+        case.expect(f"{name} single written beside a removed entry", "release", hits)
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        return (r is not None and r.cycle == arrival + 12 and r.position == 2
+                and r.events.get("replace_found_late") == 1)
+    return happened
+
+
 def flagged(case, first, repeat):
     """The replacement of first, unmatched, and the segment of first, where the replacement's
     own segment carries the replace flag and the identifier of first."""
@@ -1641,8 +1690,10 @@ def case_replace():
     visits = [removed_at_visit(case, crossing, 0), removed_at_visit(case, crossing + step, 1)]
     crossing += 2 * step
     releases = [discarded_release(case, crossing, 1, 1),
-                discarded_release(case, crossing + step, 0, 2)]
-    crossing += 2 * step
+                discarded_release(case, crossing + step, 0, 2),
+                discarded_release(case, crossing + 2 * step, 1, 2),
+                discarded_release(case, crossing + 3 * step, 0, 1)]
+    crossing += 4 * step
     lookups = [removed_at_lookup(case, crossing, 1, 3),
                removed_at_lookup(case, crossing + step, 0, 5)]
     crossing += 2 * step
@@ -1656,6 +1707,10 @@ def case_replace():
                   removed_from_last_slot(case, crossing + step, 1)]
     crossing += 2 * step
 
+    # the list slots on either side of the found one hold other addresses
+    besides = [removed_beside_writes(case, crossing + k * step, k >> 1, k & 1) for k in range(4)]
+    crossing += 4 * step
+
     # replacements that reach seg_data with their flag
     sent_first = replaced_after_leaving(case, crossing)
     crossing += step
@@ -1663,7 +1718,8 @@ def case_replace():
     crossing += 2 * step
 
     beta_tracks(case, crossing)
-    removals = len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3 + len(last_slots)
+    removals = (len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3
+                + len(last_slots) + len(besides))
 
     def every(tests):
         return lambda c, e: all(test(c, e) for test in tests)
@@ -1678,6 +1734,8 @@ def case_replace():
         ("three replacements in one cycle, two in one list, each removing its first",
          together),
         ("first candidates found in slot 7 of the list", every(last_slots)),
+        ("first candidates found in slot 2 between other writes, in each partition",
+         every(besides)),
         ("replace flag on seg_data for a first candidate already sent", sent_first),
         ("replace flag on seg_data for the SL3 part of a held pair", held_pair),
         ("every removal and every unmatched replacement counted", lambda c, e:

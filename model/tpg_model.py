@@ -744,6 +744,7 @@ class Backend:
         arrivals = [[p for p in self.stage[0:2] if p is not None],
                     [p for p in self.stage[2:4] if p is not None]]
         survivors = [self._seam(s, arrivals[s]) for s in (0, 1)]
+        inflight_partitions = []
         for s in (0, 1):
             for part in survivors[s]:
                 if part.replace:
@@ -755,6 +756,7 @@ class Backend:
                 if match is not None:
                     other.remove(match)
                     entering["inflight"].append(make_pair(part, match, "inflight"))
+                    inflight_partitions.append(part.partition)
                     self._count("PAIRS")
                     self.events["pair_inflight"] += 1
                 elif len(self.queue[s]) >= 4:
@@ -871,6 +873,9 @@ class Backend:
         self.release = sorted(still, key=lambda r: (r[0], r[1]))
 
         # sorter entry
+        if entering["lookup"]:
+            for partition in inflight_partitions:
+                self.events[f"inflight_{partition}_with_lookup"] += 1
         free = [i for i, s in enumerate(self.sorter) if s is None]
         for i in removed:
             self.sorter[i] = None
