@@ -22,8 +22,9 @@ reference = { gatesyn ref --top $(1) --lib $(KIT_CELL_LIB_SLOW) $(foreach m,$(4)
 	--remove-port scan_out -o $(3) --findings $(3).findings $(2) > $(3).log 2>&1 || { tail -n 30 $(3).log; false; }; }
 
 # Job of the proof: mission mode (scan shift and the reset bypass off), the macros compared
-# at their pins.
-# $(call equiv_job,top,file,clocks,resets,macro libraries)
+# at their pins. With two clocks the control rule is off, so glitches on clocks and resets
+# are not looked for; the crossings are sign-off's.
+# $(call equiv_job,top,file,clocks,resets,macro libraries[,control rule])
 equiv_job = printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -40,7 +41,15 @@ equiv_job = printf '%s\n' \
 	"constants: {scan_en: 0, scan_mode: 0}" \
 	"hints: ['in/stages']" \
 	"budget_wall_s: 1800" \
-	"threads: $(FLOW_THREADS)" > $(2)
+	"threads: $(FLOW_THREADS)" $(if $(6),"control_rule: $(6)") > $(2)
+
+# A copy of a proof's folder with one AND gate of the netlist turned into an OR gate, whose
+# proof must fail.
+# $(call disprove,folder,copy)
+disprove = rm -rf $(2) && cp -r $(1) $(2) && \
+	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(2)/in/netlist.v && \
+	! cmp -s $(1)/in/netlist.v $(2)/in/netlist.v && \
+	! $(call prove,$(2))
 
 # SIMULATION
 # Four-state run of a harness from its file list; the checks fill in {files} and {top}.
