@@ -75,7 +75,7 @@ PART_UNITS := hit_input hit_store triplet_search solver_lane beta_fitter ghost_a
 PART_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
 PART_ENV = $(call stage_env,$(PART),$(PART_FLOW_SDC),$(PART_DIR)/synth/netlist.v)
 
-.PHONY: part-synth part-units part-floorplan part-place part-cts part-groute part-route part-gds part-views \
+.PHONY: part-synth part-units part-floorplan part-place part-cts part-groute part-route part-gds part-views part-equiv-bad \
 	part-picture part-route-picture part-check part-equiv part-ci signoff-part
 
 # The RTL is copied beside the netlist, so that the proof compares the netlist with the text
@@ -169,6 +169,9 @@ part-equiv: part-place
 		$(call equiv_job,$(PART),$(PART_EQUIV)/equiv.yaml,clk,rst_n: 0,$(foreach m,$(PART_MACROS),$(KIT_LIB_$(m)_SLOW))) && \
 		$(call prove,$(PART_EQUIV)))
 
+part-equiv-bad: part-equiv
+	$(call disprove,$(PART_EQUIV),$(PART_EQUIV)_bad)
+
 part-ci: part-place part-check part-equiv
 
 # TOP
@@ -183,7 +186,7 @@ TOP_ENV = $(call stage_env,$(TOP),$(TOP_FLOW_SDC),$(TOP_DIR)/synth/netlist.v,$(P
 PART_VIEWS := $(PART_DIR)/views/$(PART).lef $(foreach c,slow typ fast,$(PART_DIR)/views/$(PART)_$(c).lib)
 TOP_SNAPSHOT = $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-groute top-route top-gds top-route-picture
+.PHONY: top-synth top-equiv top-equiv-bad top-floorplan top-place top-picture top-cts top-groute top-route top-gds top-route-picture
 
 top-synth: platform part-views
 	$(call when_changed,top-synth,$(TOP_DIR)/synth.stamp,\
@@ -191,6 +194,25 @@ top-synth: platform part-views
 		rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth/rtl && cp $(TOP_RTL) $(TOP_DIR)/synth/rtl/ && \
 		$(call synthesize,$(TOP),$(TOP_SNAPSHOT),$(TOP_SDC),$(TOP_DIR)/synth,,$(PART),\
 			$(PART_DIR)/views/$(PART)_slow.lib,$(PART_DIR)/views/$(PART).lef))
+
+# The synthesized top against its RTL, with the partitions and SRAMs compared at their pins.
+# The reference is the one that synthesis writes from the same RTL.
+TOP_EQUIV = $(shell mkdir -p $(TOP_DIR) && cd $(TOP_DIR) && pwd -P)/equiv
+TOP_EQUIV_CLOCKS := clk, hclk
+TOP_EQUIV_RESETS := rst_n: 0, hresetn: 0
+top-equiv: top-synth
+	$(call when_changed,top-equiv,$(TOP_DIR)/equiv.stamp,\
+		$(TOP_DIR)/synth/netlist.v $(TOP_DIR)/synth/reference.v $(PART_VIEWS) $(FLOW_RULES),\
+		rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in/stages && \
+		cp $(TOP_DIR)/synth/netlist.v $(TOP_EQUIV)/in/netlist.v && \
+		cp $(TOP_DIR)/synth/reference.v $(TOP_DIR)/synth/reference.v.boxes $(TOP_EQUIV)/in/ && \
+		cp $(PART_DIR)/views/$(PART)_slow.lib $(TOP_EQUIV)/in/ && \
+		$(call equiv_job,$(TOP),$(TOP_EQUIV)/equiv.yaml,$(TOP_EQUIV_CLOCKS),$(TOP_EQUIV_RESETS),\
+			$(foreach m,$(TOP_MACROS),$(KIT_LIB_$(m)_SLOW)) in/$(PART)_slow.lib,off) && \
+		$(call prove,$(TOP_EQUIV)))
+
+top-equiv-bad: top-equiv
+	$(call disprove,$(TOP_EQUIV),$(TOP_EQUIV)_bad)
 
 top-floorplan: top-synth
 	$(call when_changed,top-floorplan,$(TOP_DIR)/floorplan.stamp,\
