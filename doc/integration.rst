@@ -56,9 +56,11 @@ so that each corner keeps its own delays. They come from the mission-mode constr
 ``clk`` or ``hclk`` pin and so includes the macro's clock insertion. At the smallest load
 and input slew, ``seg_valid`` follows ``clk`` by 5.07 ns at the slow corner, 3.22 ns at typ
 and 2.16 ns at fast, and ``hit0_valid`` must be held 2.81, 1.79 and 1.21 ns after ``clk``
-(run r11). The timer writes no path exception that has a through or to point into the
-models, so a crossing bounded by such an exception is timed there in full and can only read
-tighter than in sign-off. For the closest result the macro is timed flat from its netlist
+(run r11). ``make view-corners`` fails where any clock-to-output arc of either level's
+views is not smallest in the fast view and largest in the slow one (run r12). The timer
+writes no path exception that has a through or to point into the models, so a crossing
+bounded by such an exception is timed there in full and can only read tighter than in
+sign-off. For the closest result the macro is timed flat from its netlist
 and both levels' SPEF, with each partition's SPEF read for its instance.
 
 The kit gives one nominal set of extraction rules, and the flow writes one SPEF per level

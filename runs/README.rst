@@ -172,6 +172,16 @@ blank until a run reaches routing.
      - 0
      - 452,098 and 754,740
      - *Top views and the whole merged top*
+   * - r12
+     - both
+     - signed off again with the cases that reach the top's surviving mutants
+     - 0.000 (worst +0.850 and +0.354)
+     - 0.000
+     - +0.083 and +0.079 (worst)
+     - 0
+     - 0
+     - 452,098 and 754,740
+     - *Surviving mutants and the views' corners*
 
 Records
 -------
@@ -187,3 +197,4 @@ Records
 * *Merged top GDS around sign-off's DRC markers* (r09)
 * *Release bars and hand-off views* (r10)
 * *Top views and the whole merged top* (r11)
+* *Surviving mutants and the views' corners* (r12)
