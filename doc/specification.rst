@@ -808,7 +808,7 @@ the tree, hold repair and fill excluded).
   its own SRAM's registers and logic, which its six free rows (the row under the SRAM is
   kept for the router) hold at 48 to 53%. The column holds the other 420,514 um2, which
   at 52% needs 810.4 um over the full height, so the die is 3,138 sites wide.
-* Top die 6,224.16 x 1,406.16 um (8,752,198 um2): four partitions at a pitch of
+* Top die 6,224.16 x 1,406.16 um (8,752,165 um2): four partitions at a pitch of
   1,546.08 um with five channels, a south band of 12 rows (45.36 um) and a north band of
   96 rows (362.88 um). The south band's hit and crossing buses only cross it, so it is
   about a sixth full; the north band holds the 118.78 um SRAMs and the logic under
