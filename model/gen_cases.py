@@ -8,7 +8,7 @@ from collections import Counter, namedtuple
 
 from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
                         ADDR_WIDTH, GLOBAL_COUNTERS, GROUPS, ORBIT, PER_PORT_COUNTERS, Chip,
-                        counter_address, hit_word, solve_lane)
+                        counter_address, hit_fields, hit_word, solve_lane)
 from .tracks import Hit, track_hits
 
 RESET_CYCLES = 40
@@ -146,6 +146,7 @@ class Case:
         chip = Chip(lanes, self.config)
         self._log_stores(chip)
         self._log_counts(chip)
+        self._log_wrapped_guards(chip)
         self.emitted, self.replacements = {}, []
         watched = None
         horizon = max(self.last_hit_cycle(), max(self.bc0), max(self.reset_low)) + drain
@@ -189,6 +190,19 @@ class Case:
                                               flags, parities, epoch))
                 return slot
             partition._store = logged
+
+    def _log_wrapped_guards(self, chip):
+        """Records each partition that accepts a guard copy whose crossing lies before the orbit
+        wrap and the current crossing after it. The model's decode is unchanged."""
+        self.wrapped_guards = set()
+        for partition in chip.partitions:
+            def logged(valid, word, guard, bx_number, bx_index, config, partition=partition,
+                       decode=partition._decode):
+                result = decode(valid, word, guard, bx_number, bx_index, config)
+                if guard and result[1] == "accepted" and hit_fields(word)[3] > bx_number:
+                    self.wrapped_guards.add(partition.number)
+                return result
+            partition._decode = logged
 
     def _log_counts(self, chip):
         """Records every counter increment with the cycle in which the counter takes it, from
@@ -1233,6 +1247,8 @@ def case_orbit():
         ("segments at both ends of the orbit", lambda c, e: {
             s.number >= ORBIT - 30 for _, s in c.chip.sent} == {True, False}),
         ("bc0 error", lambda c, e: c.counter("BC0_ERRORS") == 1),
+        ("guard copies aged across the wrap in every partition",
+         lambda c, e: c.wrapped_guards == {0, 1, 2, 3}),
     ]
     case.goals += sweep_targets(case, searching, fillers) + keep_targets(case, keeping)
     case.goals += next_targets(case, choosing, beside)

@@ -46,11 +46,11 @@ run against the new case before the whole draw was run again.
      - ``replace``: discarded releases one and two cycles after the choice in both
        superlayers
 
-The generator's goals hold the additions to ``pairs`` and ``replace`` to what they must
-reach (the sorter event in each partition, the slot of the found entry, the cycle of each
-discarded release), so a later change of those cases cannot drop one without the generator
-failing. The ``orbit`` addition has no goal of its own. Only its guard counters, which the
-bench compares, show that the copies were taken. The first lines of each mutant's failing run
+The generator's goals hold each addition to what it must reach (a guard copy aged across
+the wrap in every partition, the sorter event in each partition, the slot of the found
+entry, the cycle of each discarded release), so a later change of the cases cannot drop one
+without the generator failing. With the seam hits of ``orbit`` left out, its new goal is
+missed as it should be. The first lines of each mutant's failing run
 (``signoff run signoff/rugao_tpg.toml --only lock,design,bench,coverage,mutants``)::
 
     6   BENCH FAIL: GUARD_ACCEPTED[2] reads 73 (00000049), expected 74 (0000004a)
