@@ -174,7 +174,8 @@ blank until a run reaches routing.
      - *Top views and the whole merged top*
    * - r12
      - both
-     - signed off again with the cases that reach the top's surviving mutants
+     - signed off again with the cases that reach the top's surviving mutants; whole
+       merged top DRC finished, extra rules included
      - 0.000 (worst +0.850 and +0.354)
      - 0.000
      - +0.083 and +0.079 (worst)

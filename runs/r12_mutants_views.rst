@@ -4,8 +4,9 @@ Surviving mutants and the views' corners (r12)
 The top's mutant draw had passed its bars in runs r08 to r11 with four survivors that no
 record answered. This run extends three cases so that each of them is caught, adds a check
 that every timing view keeps its own corner's delays, and signs both levels off again with
-the new cases. The RTL, the constraints and the layout are unchanged since run r11, so run
-r08's picture of the routed top stands for this run too.
+the new cases. The kit's whole DRC deck, its extra rules included, finished on the merged
+top for the first time. The RTL, the constraints and the layout are unchanged since run
+r11, so run r08's picture of the routed top stands for this run too.
 
 .. image:: pictures/r08_rugao_tpg_route.png
    :width: 600
@@ -160,3 +161,21 @@ top with the release bars (``signoff run signoff/tpg_partition.toml -j 8``, 32 m
 Every other figure equals run r11's: setup +0.850 and +0.354 ns at the slow corner, hold
 +0.083 and +0.079 ns at the fast corner, IR drop 0.051% and 0.065%, power 24.19 and
 117.8 mW, no router, DRC or LVS fault at either level.
+
+Whole merged top, extra rules
+-----------------------------
+
+Run r11 had stopped the kit's extra rules on the merged top after 4.5 hours, unfinished.
+This time ``make drc-merged`` (4 threads, beside the other runs) was left to finish. The
+extra rules ran on one core for 16,131 s and the whole run took 4 hours 29 minutes, at
+8.0 GB::
+
+    Number of DRC errors for maximum rule set: 0
+    drc_merged: 0 markers in the design, 768 inside the kit's macros
+    drc_merged:   kit macro RM_IHPSG13_1P_256x48_c2_bm_bist: metal1_pin_Offgrid 768
+    drc_merged: PASS
+
+Every table but density (fill is the chip's) and all 292 extra rules therefore pass on the
+merged top. The 768 off-grid Metal1 pin shapes are those of run r11, inside the kit's own
+SRAM layout. The merged DRC ran on run r11's GDS, which the rebuild above reproduced byte
+for byte.
