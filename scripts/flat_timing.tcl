@@ -60,15 +60,38 @@ if {[llength $missing]} {
 # The port budgets count from the mean arrival at the registers, which the SDC takes from the
 # built tree only when it is told that there is one.
 set ::clock_tree_built 1
-# The top's constraints name the partitions' pins as endpoints, which are hierarchical pins
-# here; the partitions' own case analysis on scan_en stands in for those exceptions. Every
-# other warning stops the run.
+# The top's constraints end some false paths at the partitions' pins, which are hierarchical
+# pins here and end no path. Such a false path is set through the same pins instead, which cuts
+# the same paths flat. Every warning stops the run.
+set rewritten {}
+set partition_pins [dict create]
+foreach pin [get_pins -of_objects $partitions] {
+    dict set partition_pins [get_full_name $pin] 1
+}
+rename ::set_false_path ::flat_set_false_path
+proc ::set_false_path {args} {
+    set index [lsearch -exact $args -to]
+    if {$index >= 0} {
+        set targets [lindex $args $index+1]
+        if {![catch { lmap object $targets { get_full_name $object } } names] && [llength $names] &&
+                [llength [lmap name $names { if {![dict exists $::partition_pins $name]} continue; set name }]] ==
+                [llength $names]} {
+            lset args $index -through
+            lappend ::rewritten [join [list set_false_path {*}[lrange $args 0 $index-1] -through \
+                "[llength $names] partition pins ([lindex $names 0] first)"]]
+        }
+    }
+    uplevel 1 [list ::flat_set_false_path {*}$args]
+}
 with_output_to_variable text { read_sdc $::env(TIMING_SDC) }
+rename ::set_false_path {}
+rename ::flat_set_false_path ::set_false_path
 puts -nonewline $text
 foreach warning [regexp -all -inline -line {^\[WARNING .*$} $text] {
-    if {![regexp {STA-3440.*no path can end at 'u_part\d+/} $warning]} {
-        error "constraints: $warning"
-    }
+    error "constraints: $warning"
+}
+foreach flat $rewritten {
+    puts "flat: applied as $flat"
 }
 set_propagated_clock [all_clocks]
 # Listed for the log only: unloaded inputs count as unconstrained endpoints.
@@ -133,6 +156,9 @@ if {[file exists $signoff]} {
 # REPORT
 set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
 set lines [list "flat timing, mode $mode, corner $corner ($::env(TIMING_TOP) with [llength $partitions] x $::env(TIMING_PART) by netlist and SPEF)"]
+foreach flat $rewritten {
+    lappend lines "exception on partition pins, applied flat: $flat"
+}
 lappend lines "register to register, through the hierarchy:"
 lappend lines [format "%-6s %10s %10s %9s %16s" check "WNS (ns)" "TNS (ns)" failing "top sign-off WNS"]
 lappend lines [format "%-6s %10.3f %10.3f %9d %16s" setup $setup_wns $setup_tns $setup_failing $signoff_setup]
