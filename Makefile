@@ -39,7 +39,7 @@ sim:
 # Every level from the sources to GDS, then the whole sign-off of each and the project's own
 # checks, in this order. Every step runs even where an earlier one fails, and the target
 # fails if any did; the failures are the open work listed in signoff/pending.
-SIGNOFF_STEPS := signoff-part-run setup-results signoff-top-run flat-timing clock-insertion scan-shift \
+SIGNOFF_STEPS := signoff-part-run setup-results power-sources signoff-top-run flat-timing clock-insertion scan-shift \
 	scan-shift-top-routed four-state view-corners top-equiv drc-windows drc-merged antenna-strict
 .PHONY: signoff-part-run signoff-top-run
 

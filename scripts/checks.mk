@@ -33,6 +33,20 @@ four-state-part: part-synth checks-simulator
 		stat_triplet_overflow stat_cand_suppressed stat_cand_emitted scan_out \
 		--simulator '$(SIMULATE)' --out $(CHECKS_DIR)/four_state_$(PART)
 
+# The partition's netlist with every flop's reset tied off. The simulation must run and find an
+# unknown output.
+.PHONY: four-state-bad
+four-state-bad: part-synth checks-simulator
+	@mkdir -p $(CHECKS_DIR)/four_state_$(PART)_bad
+	python3 scripts/four_state.py --netlist $(PART_DIR)/synth/netlist.v --harness scripts/four_state_partition_tb.sv \
+		--top four_state_partition_tb --define FUNCTIONAL --models $(SRAM_2P_MODELS) $(KIT_CELL_MODELS) \
+		--stim $(CHECK_STIM) --outputs cand_valid stat_hit_accepted stat_hit_filtered stat_guard_accepted \
+		stat_triplet_overflow stat_cand_suppressed stat_cand_emitted scan_out \
+		--simulator '$(SIMULATE)' --out $(CHECKS_DIR)/four_state_$(PART)_bad --insert-bad \
+		> $(CHECKS_DIR)/four_state_$(PART)_bad/check.log 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/four_state_$(PART)_bad/check.log; \
+		test $$status -ne 0 && grep -q '^[a-z_]*: .*: FAIL$$' $(CHECKS_DIR)/four_state_$(PART)_bad/check.log
+
 # DRC OF THE MERGED TOP AROUND SIGN-OFF'S MARKERS
 # Sign-off reads each partition as a black box cut out near its edge, and the cut leaves
 # markers of its own in the deck's reports, which it does not count. The kit's deck is run
@@ -90,3 +104,31 @@ view-corners: part-views top-views
 # The slow views read in place of the fast ones, which must fail.
 view-corners-bad: part-views top-views
 	! python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views --insert-bad
+
+# BAD INPUTS
+# Each of the project's own checks run once on an input that it must reject. The merged DRC
+# runs its metal table alone, about half an hour.
+CHECKS_BAD := scan-shift-bad four-state-bad flat-timing-bad clock-insertion-bad stage-margins-bad power-sources-bad \
+	view-corners-bad part-equiv-bad top-equiv-bad drc-windows-bad antenna-strict-bad drc-merged-bad
+.PHONY: checks-bad
+checks-bad:
+	@failed=""; for step in $(CHECKS_BAD); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: passed a bad input or could not run:$$failed"; exit 1; fi; \
+	echo "checks-bad: every check rejected its bad input"
+
+# TOP'S POWER FEED
+# The feed points in the top's sign-off configuration must be the ends of the routed straps.
+.PHONY: power-sources power-sources-bad
+power-sources: top-route
+	python3 scripts/power_sources.py --def $(TOP_DIR)/final.def --config signoff/$(TOP).toml
+
+# A copy whose first VDD point has moved 10 um along its strap, which must fail.
+power-sources-bad: top-route
+	@mkdir -p $(CHECKS_DIR)/power_sources_bad
+	sed -e '/^sources.VDD/s/\["TopMetal2", 1.0,/["TopMetal2", 11.0,/' signoff/$(TOP).toml \
+		> $(CHECKS_DIR)/power_sources_bad/$(TOP).toml
+	! cmp -s signoff/$(TOP).toml $(CHECKS_DIR)/power_sources_bad/$(TOP).toml
+	python3 scripts/power_sources.py --def $(TOP_DIR)/final.def \
+		--config $(CHECKS_DIR)/power_sources_bad/$(TOP).toml > $(CHECKS_DIR)/power_sources_bad/check.log 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/power_sources_bad/check.log; \
+		test $$status -ne 0 && grep -q 'differs from the strap ends' $(CHECKS_DIR)/power_sources_bad/check.log
