@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--insert-bad", action="store_true",
+                        help="simulate a copy of the netlist whose flops have their resets tied off")
     args = parser.parse_args()
 
     if bool(args.design) == bool(args.netlist):
@@ -86,6 +88,16 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    if args.insert_bad:
+        if not args.netlist:
+            fail("--insert-bad needs --netlist")
+        text, count = re.subn(r"\.RESET_B\(\s*[^()]*?\s*\)", ".RESET_B(1'b1)", Path(args.netlist).read_text())
+        if not count:
+            fail(f"--insert-bad: no reset pin in {args.netlist}")
+        bad = out / "bad_netlist.v"
+        bad.write_text(text)
+        print(f"bad input: {count} reset pins of {args.netlist} tied off in {bad}")
+        files[files.index(args.netlist)] = str(bad)
     dump = out / "end.vcd"
     dump.unlink(missing_ok=True)
     lines = [f"+define+{name}" for name in args.define] + [str(Path(f).resolve()) for f in files]

@@ -22,3 +22,13 @@ scan-shift-top: top-place part-route checks-simulator
 
 scan-shift-top-routed: top-route part-route checks-simulator
 	$(SCAN_SHIFT_TOP) --netlist $(TOP_DIR)/final.v --out $(CHECKS_DIR)/scan_$(TOP)_routed
+
+# One scan flop of the placed partition held in reset. The simulation must run and find the
+# wrong bits; a run that stops before that does not count.
+.PHONY: scan-shift-bad
+scan-shift-bad: part-place checks-simulator
+	@mkdir -p $(CHECKS_DIR)/scan_$(PART)_bad
+	$(SCAN_SHIFT) --netlist $(PART_DIR)/place.v --top $(PART) --chains 4 --clock clk --high rst_n \
+		--out $(CHECKS_DIR)/scan_$(PART)_bad --insert-bad > $(CHECKS_DIR)/scan_$(PART)_bad/check.log 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/scan_$(PART)_bad/check.log; \
+		test $$status -ne 0 && grep -q 'bits wrong, first at cycle' $(CHECKS_DIR)/scan_$(PART)_bad/check.log

@@ -773,6 +773,8 @@ def main():
     parser.add_argument("--extra", type=int, default=8, help="pattern bits beyond the chain length")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--insert-bad", action="store_true",
+                        help="simulate a copy of the netlist with one scan flop held in reset")
     args = parser.parse_args()
 
     for path in args.cells:
@@ -902,7 +904,20 @@ def main():
     (out / "scan_shift_tb.sv").write_text(harness(module, chains, patterns, args))
     (out / "black_boxes.v").write_text(stubs(black_boxes))
     block_files = sorted({str(sources[name][1]) for name in built})
-    files = [*args.cells, str(netlist), *block_files, str(out / "black_boxes.v"), str(out / "scan_shift_tb.sv")]
+    simulated = netlist
+    if args.insert_bad:
+        simulated = out / "bad_netlist.v"
+        text = netlist.read_text()
+        flops = list(re.finditer(r"^\s*sg13g2_sdf\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S))
+        if not flops:
+            fail(f"--insert-bad: no scan flop in {netlist}")
+        flop = flops[len(flops) // 2]
+        body, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b0)", flop.group(2))
+        if count != 1:
+            fail(f"--insert-bad: scan flop {flop.group(1)} has {count} reset pins")
+        simulated.write_text(text[:flop.start(2)] + body + text[flop.end(2):])
+        print(f"bad input: scan flop {flop.group(1)} held in reset in {simulated}")
+    files = [*args.cells, str(simulated), *block_files, str(out / "black_boxes.v"), str(out / "scan_shift_tb.sv")]
     (out / "files.f").write_text("\n".join(str(Path(f).resolve()) for f in files) + "\n")
     command = [part.format(files=(out / "files.f").resolve(), top="scan_shift_tb")
                for part in shlex.split(args.simulator)]

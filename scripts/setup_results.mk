@@ -72,3 +72,18 @@ stage-margins: stage-slack-place stage-slack-cts stage-slack-groute stage-slack-
 		--endpoints $(MARGIN_ENDPOINTS) $(addprefix --margin ,$(MARGIN_GIVEN)) --signoff $(MARGIN_CHECKS)/signoff.tsv \
 		--stage place=$(MARGIN_CHECKS)/place.tsv --stage cts=$(MARGIN_CHECKS)/cts.tsv \
 		--stage groute=$(MARGIN_CHECKS)/groute.tsv --out $(MARGIN_CHECKS)
+
+# The sign-off table with every slack 1 ns lower, as if routing had lost that much everywhere,
+# against the margins in use: endpoints that meet them at a stage then fail at sign-off, which
+# the check must find.
+.PHONY: stage-margins-bad
+stage-margins-bad: stage-margins
+	@mkdir -p $(MARGIN_CHECKS)_bad
+	awk -F '\t' -v OFS='\t' '/^#/ { print; next } { $$3 = sprintf("%.6f", $$3 - 1.0); print }' \
+		$(MARGIN_CHECKS)/signoff.tsv > $(MARGIN_CHECKS)_bad/signoff.tsv
+	python3 scripts/stage_margins.py --run $(SETUP_RUN) --limit $(MARGIN_LIMIT) \
+		--endpoints $(MARGIN_ENDPOINTS) $(addprefix --margin ,$(MARGIN_GIVEN)) --signoff $(MARGIN_CHECKS)_bad/signoff.tsv \
+		--stage place=$(MARGIN_CHECKS)/place.tsv --stage cts=$(MARGIN_CHECKS)/cts.tsv \
+		--stage groute=$(MARGIN_CHECKS)/groute.tsv --out $(MARGIN_CHECKS)_bad > $(MARGIN_CHECKS)_bad/check.log 2>&1; \
+		status=$$?; cat $(MARGIN_CHECKS)_bad/check.log; \
+		test $$status -ne 0 && grep -q '^FAIL place: .* endpoints meet the margin of 0.500 ns' $(MARGIN_CHECKS)_bad/check.log

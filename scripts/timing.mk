@@ -65,3 +65,31 @@ clock-insertion: platform $(TIMING_INPUTS)
 		$(call layout,scripts/clock_insertion.tcl,$(CLOCK_INSERTION_DIR)/$$corner.log) & \
 	done; wait
 	$(call timing_summary,$(CLOCK_INSERTION_DIR),$(CLOCK_CORNERS),clock insertion)
+
+# BAD INPUTS
+# Flat timing with 4 ns more setup uncertainty on clk, which register paths through the
+# hierarchy must miss; clock insertion against a skew limit below the measured skew. Each
+# session must run to its report and fail there.
+FLAT_TIMING_BAD_DIR ?= $(BUILD)/checks/flat_timing_bad
+CLOCK_INSERTION_BAD_DIR ?= $(BUILD)/checks/clock_insertion_bad
+
+.PHONY: flat-timing-bad clock-insertion-bad
+
+flat-timing-bad: FLOW_THREADS = $(TIMING_THREADS)
+flat-timing-bad: platform $(TIMING_INPUTS)
+	@rm -rf $(FLAT_TIMING_BAD_DIR) && mkdir -p $(FLAT_TIMING_BAD_DIR)
+	@printf 'source %s\nset_clock_uncertainty -setup 4.25 [get_clocks clk]\n' \
+		$(abspath $(TIMING_SDC_DIR)/$(TOP).func.sdc) > $(FLAT_TIMING_BAD_DIR)/bad.sdc
+	-$(call timing_env,slow,$(FLAT_TIMING_BAD_DIR)/bad.sdc,$(FLAT_TIMING_BAD_DIR)/func_slow.rpt) \
+		TIMING_MODE=func TIMING_SIGNOFF_REPORT=$(TIMING_SIGNOFF_REPORT) \
+		$(call layout,scripts/flat_timing.tcl,$(FLAT_TIMING_BAD_DIR)/func_slow.log)
+	cat $(FLAT_TIMING_BAD_DIR)/func_slow.rpt && grep -q 'flat timing func slow: FAIL' $(FLAT_TIMING_BAD_DIR)/func_slow.rpt
+
+clock-insertion-bad: FLOW_THREADS = $(TIMING_THREADS)
+clock-insertion-bad: platform $(TIMING_INPUTS)
+	@rm -rf $(CLOCK_INSERTION_BAD_DIR) && mkdir -p $(CLOCK_INSERTION_BAD_DIR)
+	-$(call timing_env,slow,$(TIMING_SDC_DIR)/$(TOP).$(CLOCK_MODE).sdc,$(CLOCK_INSERTION_BAD_DIR)/slow.rpt) \
+		CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=0.2 \
+		CLOCK_MAX_SRAM_OFFSET=$(CLOCK_MAX_SRAM_OFFSET) \
+		$(call layout,scripts/clock_insertion.tcl,$(CLOCK_INSERTION_BAD_DIR)/slow.log)
+	cat $(CLOCK_INSERTION_BAD_DIR)/slow.rpt && grep -q 'clock insertion slow: FAIL (skew' $(CLOCK_INSERTION_BAD_DIR)/slow.rpt
