@@ -243,24 +243,27 @@ its tab on the west edge only.
 ==============================================  ======================  =====================
 figure                                          top                     partition
 ==============================================  ======================  =====================
-static IR drop, worst net (limit 1.5% a level)  0.065% (0.78 mV, VDD)   0.051% (0.61 mV, VSS)
+static IR drop, worst net (limit 1.5% a level)  0.648% (7.77 mV, VDD)   0.051% (0.61 mV, VSS)
 power on the workload, typ corner               117.8 mW, all included  24.19 mW each
 ==============================================  ======================  =====================
 
 Power is taken on the testbench's sustained workload (``test=workload``) from activity
 without cell delays, so glitch power is left out. Each level has its own 1.5% share of the
-supply for IR drop. Both figures were taken with ideal supplies on every strap along its
-whole length, so the drop along the TopMetal2 straps is the chip's. At 117.8 mW the macro
-draws about 98 mA, or 4.3 mA a VDD strap. A strap is about 22.6 Ohm end to end (1,556
-squares at the kit's 0.0145 Ohm a square), so with an even load and both ends fed it drops
-about 12 mV (1.0%) at mid-die, and four times that if fed from one end. This is an estimate
-from the sheet resistance that ignores the lower layers, not a measured figure.
+supply for IR drop. The top's drop is taken with the supply only at the pin tabs, 1 um
+inside the west and east edges of each TopMetal2 strap (46 points on VDD and 47 on VSS, the
+short VSS strap being fed from the west alone), so it includes the drop along the straps.
+At 117.8 mW the worst drop is 7.77 mV on VDD and 7.63 mV on VSS (run r13). The partition's
+drop is taken with the supply on its TopMetal1 pins along their whole length, which the
+top's TopMetal2 straps cross every 60.48 um. The two levels together drop 0.70% at most. The
+chip must feed every strap at both ends, since an evenly loaded strap fed from one end
+drops four times as much along its length. ``make power-sources`` checks that the feed points in the top's
+sign-off configuration are the ends of the routed straps.
 
 Known limits and open items
 ---------------------------
 
 Both levels give SIGNOFF PASS in full sign-off runs (run r08) and at the release bars
-(runs r10 and r11), but the design is not signed off in full.
+(runs r10 and r11, and the top again in run r13), but the design is not signed off in full.
 
 * RC correlation. The flow's per-layer RC values, which placement and clock tree synthesis
   use, put 40.4% of the nets over 50 um within 10% of extraction on wire capacitance,

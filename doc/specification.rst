@@ -770,6 +770,12 @@ Sizes and margins
   capture registers.
 * SRAM input hold is about 1.0 ns at the slow corner and 0.37 ns at the fast one, so
   hold is repaired at both corners.
+* The search context carries the epoch start (``ebase``) beside the lanes and into the
+  fitter with its four low bits, which are always zero, in registers of their own: 20
+  flops a partition that hold 0 after their first load, and the fitter's time-zero adder
+  takes them as inputs. This was found in the routed netlist after RTL freeze (run r13),
+  where the first stage shows its data pins tied low. Removing them would save about 80
+  flops of the design's 77,000 cells, and was left for a later RTL change.
 
 Floorplan and clocking
 ----------------------

@@ -183,6 +183,17 @@ blank until a run reaches routing.
      - 0
      - 452,098 and 754,740
      - *Surviving mutants and the views' corners*
+   * - r13
+     - ``rugao_tpg``
+     - top release bars passed with the supply at the strap ends; flat port paths; bad
+       inputs of the project's checks
+     - 0.000 (worst +0.354)
+     - 0.000
+     - +0.079 (worst)
+     - 0
+     - 0
+     - 754,740
+     - *Top IR drop from the strap ends, flat port paths and bad inputs*
 
 Records
 -------
@@ -199,3 +210,4 @@ Records
 * *Release bars and hand-off views* (r10)
 * *Top views and the whole merged top* (r11)
 * *Surviving mutants and the views' corners* (r12)
+* *Top IR drop from the strap ends, flat port paths and bad inputs* (r13)
