@@ -10,7 +10,7 @@ switch $sdc_mode {
         set segment_budget 4.2
         set bus_budget 11.0
     }
-    shift {
+    shift - abstract_shift {
         set core_period 40.0
         set fabric_period 40.0
         set hit_budget 20.0
@@ -33,15 +33,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
 # scan_mode selects the reset bypass and is static within a mode.
-set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_mode]
+set_case_analysis [expr {$sdc_mode in {shift abstract_shift}}] [get_ports scan_mode]
 if {$sdc_mode ne "flow"} {
     # scan_en is held low in mission mode and high for shifting. The layout flow leaves it
     # free, so that the shift paths into the scan flops get hold repair too.
-    set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
+    set_case_analysis [expr {$sdc_mode in {shift abstract_shift}}] [get_ports scan_en]
 }
 
 # PORT ENVIRONMENT
-if {$sdc_mode ne "abstract"} {
+if {$sdc_mode ni {abstract abstract_shift}} {
     # The timing views of the block are written without a driving cell, since the model
     # would count it into every arc; the chip drives the pins with its own cells.
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -106,7 +106,7 @@ if {$sdc_mode eq "flow"} {
 # takes no scan data and the two clocks are unrelated, so the path is bounded like the other
 # crossings, to one core period, with no hold check.
 set lockup [get_cells -quiet scan_lockup_*]
-if {$sdc_mode ne "shift" && [llength $lockup]} {
+if {$sdc_mode ni {shift abstract_shift} && [llength $lockup]} {
     set lockup_outputs [get_pins -of_objects $lockup -filter "direction == output"]
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -through $lockup_outputs \
         -to [get_clocks hclk]

@@ -5,7 +5,8 @@
 HANDOFF_DIR := $(BUILD)/handoff
 
 # The top's abstract and timing views for the chip, from the routed layout on the partitions'
-# views, one corner a session as for the partition.
+# views, one corner a session as for the partition: the mission mode's, and the shift mode's
+# under the name $(TOP)_shift.
 .PHONY: top-views
 top-views: top-route part-views
 	$(call when_changed,top-views,$(TOP_DIR)/views.stamp,\
@@ -13,7 +14,10 @@ top-views: top-route part-views
 		$(TOP_SDC_FILES) $(PART_VIEWS) $(FLOW_RULES) flow/handoff.mk,\
 		$(foreach corner,slow typ fast,$(TOP_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 			FLOW_VIEW_SDC=constraints/$(TOP).abstract.sdc \
-			$(call layout,flow/stages/abstract.tcl,$(TOP_DIR)/views_$(corner).log) &&) true)
+			$(call layout,flow/stages/abstract.tcl,$(TOP_DIR)/views_$(corner).log) &&) \
+		$(foreach corner,slow typ fast,$(TOP_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
+			FLOW_VIEW_SDC=constraints/$(TOP).abstract_shift.sdc FLOW_VIEW_NAME=$(TOP)_shift \
+			$(call layout,flow/stages/abstract.tcl,$(TOP_DIR)/views_shift_$(corner).log) &&) true)
 
 .PHONY: handoff
 handoff: part-gds part-views top-gds top-views
@@ -27,7 +31,8 @@ handoff: part-gds part-views top-gds top-views
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
-	cp $(TOP_DIR)/views/$(TOP).lef $(foreach corner,slow typ fast,$(TOP_DIR)/views/$(TOP)_$(corner).lib) \
+	cp $(TOP_DIR)/views/$(TOP).lef $(foreach corner,slow typ fast,$(TOP_DIR)/views/$(TOP)_$(corner).lib \
+		$(TOP_DIR)/views/$(TOP)_shift_$(corner).lib) \
 		$(TOP_SDC_FILES) $(HANDOFF_DIR)/$(TOP)/
 	$(call resolved_sdc,$(PART_ENV),$(PART))
 	$(call resolved_sdc,$(TOP_ENV),$(TOP))

@@ -99,11 +99,11 @@ antenna-strict-bad:
 # view would take the slow clock-to-output and hide hold misses at the level above.
 .PHONY: view-corners view-corners-bad
 view-corners: part-views top-views
-	python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views
+	python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views --views $(TOP)_shift=$(TOP_DIR)/views
 
 # The slow views read in place of the fast ones, which must fail.
 view-corners-bad: part-views top-views
-	! python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views --insert-bad
+	! python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views --views $(TOP)_shift=$(TOP_DIR)/views --insert-bad
 
 # BAD INPUTS
 # Each of the project's own checks run once on an input that it must reject. The merged DRC

@@ -14,10 +14,14 @@ if {[file exists [stage_file $stage spef]]} {
     estimate_parasitics -placement
 }
 
+# A view of another mode than the mission mode carries its own name, and no abstract.
+set view_name $::flow_block
+if {[info exists ::env(FLOW_VIEW_NAME)]} {
+    set view_name $::env(FLOW_VIEW_NAME)
+}
 set views [file join $::flow_dir views]
 file mkdir $views
-write_block_timing $corner ${::flow_block}_$corner \
-    [file join $views ${::flow_block}_$corner.lib]
-if {$corner eq "slow"} {
+write_block_timing $corner ${view_name}_$corner [file join $views ${view_name}_$corner.lib]
+if {$corner eq "slow" && $view_name eq $::flow_block} {
     write_block_abstract [file join $views $::flow_block.lef]
 }
