@@ -37,8 +37,9 @@ outline as blocked on every layer.
        for each mode a resolved copy in which every budget is a number referred to a
        register's clock pin; the same for the partition
    * - macro views
-     - ``rugao_tpg.lef`` and Liberty for the slow, typ and fast corners
-       (``rugao_tpg_slow.lib`` and so on), written from the routed top
+     - ``rugao_tpg.lef`` and Liberty for the slow, typ and fast corners in mission mode
+       (``rugao_tpg_slow.lib`` and so on) and in shift mode (``rugao_tpg_shift_slow.lib``
+       and so on), written from the routed top
    * - partition views
      - ``tpg_partition.lef`` and Liberty for the slow, typ and fast corners, on which the top
        was built and signed off
@@ -52,7 +53,11 @@ the layers below closed as obstructions except along the edges. Its Liberty file
 timing models of the routed top on the partitions' views, written in one session a corner,
 so that each corner keeps its own delays. They come from the mission-mode constraints with
 ``scan_mode`` and ``scan_en`` held low and no driving cell on the inputs
-(``rugao_tpg.abstract.sdc``), so the shift mode is not modelled. Every arc counts from the
+(``rugao_tpg.abstract.sdc``). The shift-mode views come the same way from the shift
+constraints, with ``scan_mode`` and ``scan_en`` held high (``rugao_tpg.abstract_shift.sdc``),
+and are the ones to load for timing scan shift at chip level. Their arcs are the same as in
+mission mode, but some setup and hold tables of the inputs differ, since the held test
+controls select other paths (run r13). Every arc counts from the
 ``clk`` or ``hclk`` pin and so includes the macro's clock insertion. At the smallest load
 and input slew, ``seg_valid`` follows ``clk`` by 5.07 ns at the slow corner, 3.22 ns at typ
 and 2.16 ns at fast, and ``hit0_valid`` must be held 2.81, 1.79 and 1.21 ns after ``clk``

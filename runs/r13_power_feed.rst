@@ -121,6 +121,25 @@ bad input" in 50 minutes, most of it in the two decks.
 The floorplan check failed on a real placement in run r06, and the RC correlation check
 fails on the real design.
 
+Shift-mode views of the top
+---------------------------
+
+The top's Liberty views modelled the mission mode alone. A fourth constraint mode,
+``abstract_shift``, takes the shift mode's clocks and case analysis without the driving
+cell, and ``make top-views`` now writes ``rugao_tpg_shift_slow.lib``, ``_typ`` and ``_fast``
+after the mission-mode views, one corner a session. The arcs are the same in both modes;
+some input setup and hold tables differ, and the shift views add a fall constraint that the
+mission-mode views leave out. Both levels were rebuilt for the changed constraint file
+(``make top-gds part-views top-views view-corners``, 3.3 minutes on 8 threads), and the
+netlists, DEF, SPEF and every earlier view came out equal byte for byte. The top's sign-off
+was run once more on the changed constraint file, with the release bars (25 minutes), and
+passed with the same figures as above, IR drop included. The corner check now reads the
+shift views too, and its bad input finds 1,164 tables out of order in the three sets::
+
+    view_corners: rugao_tpg: 432 clock-to-output tables, smallest step between corners 0.255 ns; ...
+    view_corners: rugao_tpg_shift: 432 clock-to-output tables, smallest step between corners 0.255 ns; ...
+    VIEW CORNERS PASS
+
 A weakness found on the way
 ---------------------------
 
