@@ -13,10 +13,9 @@ IR drop with the supply at the strap ends
 -----------------------------------------
 
 Until run r12 the top's sign-off fed each supply net along the whole length of its
-TopMetal2 pins, which cover the full width of the die. The chip can only join those
-straps at their pin tabs on the west and east edges, so the drop along 6.2 mm of strap was
-left out and stood in the integration notes as an estimate from the sheet resistance
-(about 1.0%). The top's sign-off configuration now lists the supply points, 1 um inside
+TopMetal2 pins, which cover the full width of the die. The chip joins those straps at
+their pin tabs on the west and east edges, so the drop along 6.2 mm of strap was left out
+and stood in the integration notes as an estimate from the sheet resistance (about 1.0%). The top's sign-off configuration now lists the supply points, 1 um inside
 each strap end: 46 on VDD and 47 on VSS, whose strap at y = 22 um stops short of the east
 edge. ``scripts/power_sources.py`` writes that table from the routed DEF, and
 ``make power-sources``, a step of ``make signoff``, fails when the table and the layout
