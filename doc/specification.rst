@@ -770,12 +770,13 @@ Sizes and margins
   capture registers.
 * SRAM input hold is about 1.0 ns at the slow corner and 0.37 ns at the fast one, so
   hold is repaired at both corners.
-* The search context carries the epoch start (``ebase``) beside the lanes and into the
-  fitter with its four low bits, which are always zero, in registers of their own: 20
-  flops a partition that hold 0 after their first load, and the fitter's time-zero adder
-  takes them as inputs. This was found in the routed netlist after RTL freeze (run r13),
-  where the first stage shows its data pins tied low. Removing them would save about 80
-  flops of the design's 77,000 cells, and was left for a later RTL change.
+* Epochs start on multiples of 16 crossings, so the search context carries the epoch
+  start (``ebase``) beside the lanes and into the fitter as its crossing index over 16, in
+  four bits, and the fitter's time-zero adder takes it shifted left by nine (32 E with
+  E = 16 ``ebase``). Until run r13 the context carried the crossing index itself, whose
+  four low bits were always zero, in 20 flops a partition that held 0 after their first
+  load; the routed netlist showed their data pins tied low. They were removed after RTL
+  freeze for that reason (run r14, *RTL changes after freeze* below).
 
 Floorplan and clocking
 ----------------------
@@ -823,6 +824,15 @@ the tree, hold repair and fill excluded).
 
 The routed partition on this outline (run r06) holds the column at 52.0% and the bands
 at 48.2 to 51.6%.
+
+RTL changes after freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The epoch start in the search context and the fitter lost its four always-zero low
+  bits (section *Sizes and margins*). Reason: run r13, where the routed partition's
+  netlist showed the first context stage's four scan flops with their data pins tied low.
+  No output changes; the testbench, the equivalence proofs and sign-off ran again on the
+  changed RTL in run r14.
 
 Clock
 ~~~~~

@@ -106,7 +106,7 @@ module beta_fitter #(
   logic signed [13:0] pos_b1;
   logic signed [11:1] slope_a1;   // the solver's slopes are even
   logic signed [11:1] slope_b1;
-  logic [7:0]         ebase1;
+  logic [3:0]         ebase1;  // epoch start over 16
   logic [1:0]         layer1;
   logic               clk1;
 
@@ -212,12 +212,12 @@ module beta_fitter #(
     end
   end
 
-  // t0abs = 32 E + 2 t0c_A - t0c_B, modulo 8192
+  // t0abs = 32 E + 2 t0c_A - t0c_B, modulo 8192, where the epoch start E = 16 ebase1
   always_ff @(posedge clk2) begin
     quality2       <= quality1;
     sigma2         <= sigma1;
     layer2         <= layer1;
-    t0abs2         <= {ebase1, 5'b0} + (13'(t0c_a1) << 1) - 13'(t0c_b1);
+    t0abs2         <= {ebase1, 9'b0} + (13'(t0c_a1) << 1) - 13'(t0c_b1);
     pos2           <= 14'(pos_total >>> 1);
     slope2         <= 12'(slope_a1) + 12'(slope_b1);
     product_sum2   <= product_sum;

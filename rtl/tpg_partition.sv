@@ -185,7 +185,7 @@ module tpg_partition #(
   for (genvar d = 1; d < 5; d++) begin : g_ctx
     logic       ctx_clk;
     logic       valid_r;
-    logic [9:0] fields_r;
+    logic [5:0] fields_r;
 
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin

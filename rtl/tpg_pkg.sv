@@ -36,7 +36,7 @@ package tpg_pkg;
   typedef struct packed {
     logic       valid;
     logic [1:0] layer;          // layer of the searching hit
-    logic [7:0] ebase;          // crossing index of the epoch start
+    logic [3:0] ebase;          // epoch start: its crossing index over 16
   } search_ctx_t;
 
   // FITTED CANDIDATE

@@ -390,6 +390,6 @@ module triplet_search #(
 
   assign ctx.valid = ctx_valid;
   assign ctx.layer = ctx_layer;
-  assign ctx.ebase = {ctx_base, 4'd0};
+  assign ctx.ebase = ctx_base;
 
 endmodule
