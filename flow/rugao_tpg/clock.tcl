@@ -167,7 +167,13 @@ foreach {sram buffer leaf capture_names} $sram_feeds {
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [lindex $chain end]]
         lappend chain [buffer_output $pad]
     }
+    # The count kept brings the pin nearest its capture registers without passing them: a pin
+    # ahead of them leaves more time to the read path, which binds, and more margin to the
+    # SRAM's input hold. Taking the nearest either way put the SL3 SRAM's pin 0.04 ns behind
+    # its registers at placement and 0.10 ns behind after routing, the latest clock sink of the
+    # whole design (run r14). Where every count passes them, the nearest is kept.
     set best ""
+    set best_ahead ""
     for {set step 0} {$step < [llength $chain]} {incr step} {
         $input disconnect
         $input connect [lindex $chain $step]
@@ -177,6 +183,12 @@ foreach {sram buffer leaf capture_names} $sram_feeds {
         if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
             set best [list $step $offset]
         }
+        if {$offset >= 0 && ($best_ahead eq "" || $offset < [lindex $best_ahead 1])} {
+            set best_ahead [list $step $offset]
+        }
+    }
+    if {$best_ahead ne ""} {
+        set best $best_ahead
     }
     set kept [lindex $best 0]
     $input disconnect
