@@ -838,15 +838,16 @@ Clock
 ~~~~~
 
 The clock budget from the ``clk`` pin is 5.1 ns to every flop and SRAM clock pin with
-0.7 ns skew. The partition's own tree puts its flops about 1.70 ns behind its clock pin
-at the slow corner (1.697 ns in run r08), with every SRAM clock pin within 0.3 ns of its capture registers.
+0.7 ns skew. The partition's own tree puts its flops about 1.6 to 1.7 ns behind its clock pin
+at the slow corner (1.697 ns in run r08, 1.607 ns in run r14), with every SRAM clock pin within 0.3 ns of its capture registers.
 
 At the top a root buffer at the ``clk`` pin drives two parts. The trunk is one chain of
 buffers for each partition, a buffer every 300 um, along the middle of the south band to
 the channel east of the partition and up the channel to its clock pin. The top's own
 registers hang on a tree built under a tap buffer of their own, and each late-hold SRAM's
 clock pin has a buffer fed at the level above its capture registers' leaf that brings it
-nearest their mean arrival. Both parts are then
+nearest their mean arrival without passing it, since an SRAM clocked ahead of its
+capture registers leaves more time to its read path and more margin to its input hold. Both parts are then
 padded with buffers at their root until the mean latency of the top's flops equals that
 of the partitions' pins plus the partitions' own 1.70 ns. The longest chain, to the east
 partition, is about 3.5 mm and 2.2 ns at the slow corner, and the top's own tree takes

@@ -194,6 +194,26 @@ blank until a run reaches routing.
      - 0
      - 754,740
      - *Top IR drop from the strap ends, flat port paths and bad inputs*
+   * - r14a
+     - ``rugao_tpg``
+     - routed on the new partition views; flat clock skew 0.708 ns over 0.7, stopped
+     - 0.000 (flow, worst +0.635)
+     - 0.000
+     - +0.082 (flow, fast)
+     - 0
+     - 0
+     -
+     - *Epoch start without its constant bits, and both levels again*
+   * - r14
+     - both
+     - RTL change after freeze; both levels signed off in full and at their release bars
+     - 0.000 (worst +0.921 and +0.178)
+     - 0.000
+     - +0.088 and +0.082 (worst)
+     - 0
+     - 0
+     - 450,470 and 757,541
+     - *Epoch start without its constant bits, and both levels again*
 
 Records
 -------
@@ -211,3 +231,4 @@ Records
 * *Top views and the whole merged top* (r11)
 * *Surviving mutants and the views' corners* (r12)
 * *Top IR drop from the strap ends, flat port paths and bad inputs* (r13)
+* *Epoch start without its constant bits, and both levels again* (r14a, r14)
