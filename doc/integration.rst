@@ -279,9 +279,8 @@ design is not signed off in full.
   within 0.048 ns of 0.25 ns. The delivered SPEF comes from extraction and is not affected.
 * Merged GDS. Sign-off checks the top with the partitions and the kit's SRAMs as black
   boxes. The kit's deck, density aside and its extra rules included, was run on the whole
-  merged macro (``make drc-merged``, run r12, 4.5 hours) and found no marker in the
-  design's cells. That run was on the layout before run r14; on run r14's layout see the
-  run record *Epoch start without its constant bits, and both levels again*. It reports 768 off-grid markers on Metal1 pin shapes inside the kit's
+  merged macro (``make drc-merged``, run r14, 4 hours 38 minutes) and found no marker in
+  the design's cells. It reports 768 off-grid markers on Metal1 pin shapes inside the kit's
   own 1P SRAM layout, which we cannot change. A stricter copy of
   the kit's antenna deck, which counts a diode only where the lower layers already join it,
   found no marker on the merged macro (run r14). Density rules were not run, since fill is placed at

@@ -178,11 +178,17 @@ At the smallest load and slew the top's views now give ``seg_valid`` 4.40, 2.78 
 1.86 ns after ``clk`` (5.07, 3.22 and 2.16 in run r11), and ``hit0_valid`` a hold of
 2.74, 1.75 and 1.18 ns.
 
-Not run
--------
+Bad inputs, and the whole merged DRC
+------------------------------------
 
-The project's checks on bad inputs were not run again: the checks themselves are
-unchanged since run r13, where each rejected its bad input. The kit's whole DRC deck on
-the merged top (``make drc-merged``) was started on this layout at 05:25 and had not finished when this record was
-written; its extra rules run on one core for about 4.5 hours. Run r12's
-pass of that deck was on the layout before this run.
+``make checks-bad`` ran again on this layout (52 minutes) and ended with "checks-bad: every
+check rejected its bad input", the clock check now at "skew 0.656 ns over 0.2". The kit's whole DRC deck on
+the merged top, every table but density and all extra rules (``make drc-merged``, 3
+threads beside the other runs, 4 hours 38 minutes), passed on this layout::
+
+    drc_merged: 0 markers in the design, 768 inside the kit's macros
+    drc_merged:   kit macro RM_IHPSG13_1P_256x48_c2_bm_bist: metal1_pin_Offgrid 768
+    drc_merged: PASS
+
+The 768 off-grid Metal1 pin shapes are those of runs r11 and r12, inside the kit's own SRAM
+layout.
