@@ -159,12 +159,19 @@ foreach {sram buffer leaf capture_names} $sram_feeds {
     }
 
     # Buffers between the feed and the SRAM's own buffer bring it level with its capture
-    # registers; the count that comes nearest is kept.
+    # registers; the count that comes nearest is kept. The first stands beside the feed's
+    # driver and the rest beside the SRAM, so that the feed takes one short branch: with the
+    # whole chain beside the SRAM, the wire to it made the feed of the SL3 SRAM 0.29 ns slower
+    # at placement, and the capture gate on that feed with it, whose registers then were the
+    # latest clk sinks of the design (run r14, flat skew 0.656 ns).
     set chain [list $feed]
     lassign [$buffer getLocation] x y
+    lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
     for {set step 0} {$step < $::block(late_hold_pad_limit)} {incr step} {
+        set pad_x [expr {$step == 0 ? $feed_x : $x}]
+        set pad_y [expr {$step == 0 ? $feed_y : $y}]
         set pad [clock_buffer sram_clock_pad_${index}_$step [lindex $::kit::clock_buffers 0] \
-            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [lindex $chain end]]
+            [ord::dbu_to_microns $pad_x] [ord::dbu_to_microns $pad_y] [lindex $chain end]]
         lappend chain [buffer_output $pad]
     }
     # The count kept brings the pin nearest its capture registers without passing them: a pin

@@ -86,10 +86,11 @@ set ::block(tm2_pitch) 60.48
 # The requirements allow 5.1 ns from the clk pin to every flop and SRAM clock pin, and the
 # plan holds each SRAM clock pin within 0.3 ns of its capture registers. The trunk has a
 # buffer every 300 um, which keeps the slew of its 4 mm run low at the slow corner. The
-# partitions' own trees put their flops 1.70 ns on average behind their clk pin at the slow
-# corner (the partition's sign-off), and the top's registers are balanced to that. An SRAM's own
-# buffer may take up to eight pad buffers in front to meet its capture registers. Padding adds a
-# buffer of about 0.12 ns at a time. Leaves drive at most eight sinks, the kit's fanout limit.
+# partitions' own trees put their flops 1.60 ns on average behind their clk pin at the slow
+# corner (1.607 ns at the partition's sign-off and 1.594 ns in its flow, run r14; 1.70 ns in
+# run r08), and the top's registers are balanced to that. An SRAM's own buffer may take up to
+# eight pad buffers in front to meet its capture registers. Padding adds a buffer of about
+# 0.12 ns at a time. Leaves drive at most eight sinks, the kit's fanout limit.
 set ::block(clock_budget) 5.1
 set ::block(late_hold_capture_skew) 0.3
 set ::block(late_hold_pad_limit) 8
@@ -99,7 +100,7 @@ set ::block(clock_max_skew) 0.2
 set ::block(clock_cluster_levels) 3
 set ::block(clock_cluster_diameter) 200
 set ::block(trunk_spacing) 300.0
-set ::block(partition_latency) 1.70
+set ::block(partition_latency) 1.60
 set ::block(pad_delay) 0.12
 
 # HOLD
