@@ -59,9 +59,9 @@ and are the ones to load for timing scan shift at chip level. Their arcs are the
 mission mode, but some setup and hold tables of the inputs differ, since the held test
 controls select other paths (run r13). Every arc counts from the
 ``clk`` or ``hclk`` pin and so includes the macro's clock insertion. At the smallest load
-and input slew, ``seg_valid`` follows ``clk`` by 4.40 ns at the slow corner, 2.78 ns at typ
-and 1.86 ns at fast, and ``hit0_valid`` must be held 2.74, 1.75 and 1.18 ns after ``clk``
-(run r14). ``make view-corners`` fails where any clock-to-output arc of either level's
+and input slew, ``seg_valid`` follows ``clk`` by 4.32 ns at the slow corner, 2.75 ns at typ
+and 1.85 ns at fast, and ``hit0_valid`` must be held 2.62, 1.68 and 1.14 ns after ``clk``
+(run r15). ``make view-corners`` fails where any clock-to-output arc of either level's
 views is not smallest in the fast view and largest in the slow one (run r12). The timer
 writes no path exception that has a through or to point into the models, so a crossing
 bounded by such an exception is timed there in full and can only read tighter than in
@@ -72,9 +72,9 @@ The kit gives one nominal set of extraction rules, and the flow writes one SPEF 
 from it, which the flow reads at every corner. Sign-off extracts again from the same rules,
 with its own via resistances, and takes the capacitance 12% up at the slow corner and 12%
 down at the fast one. Timing with the hand-off SPEF at every corner is therefore optimistic
-at the slow corner. The flow's timing of the routed top on that SPEF gave +0.400 ns of setup
-slack at the slow corner, where sign-off found +0.178 ns (run r14). To come near sign-off, the chip
-scales the SPEF's capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
+at the slow corner. The flow's timing of the routed top on that SPEF gave +0.710 ns of setup
+slack at the slow corner, where sign-off found +0.394 ns (run r15). To come near sign-off,
+the chip scales the SPEF's capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
 
 ``make signoff`` rebuilds both levels from the sources to GDS and runs both sign-offs and
 the project's own checks. ``make handoff`` then copies the views into ``build/handoff/`` and
@@ -145,17 +145,16 @@ registers at one mean latency. Insertion from the pins through both levels:
 ======  =============================  ============  ==============================
 corner  ``clk`` min / mean / max (ns)  ``clk`` skew  ``hclk`` min / mean / max (ns)
 ======  =============================  ============  ==============================
-slow    3.288 / 3.481 / 3.944          0.656         0.938 / 0.951 / 0.958
-typ     2.028 / 2.154 / 2.418          0.390         0.581 / 0.590 / 0.595
-fast    1.337 / 1.422 / 1.575          0.238         0.382 / 0.389 / 0.395
+slow    3.185 / 3.389 / 3.655          0.470         0.914 / 0.931 / 0.938
+typ     1.964 / 2.099 / 2.259          0.295         0.567 / 0.578 / 0.584
+fast    1.286 / 1.386 / 1.495          0.209         0.374 / 0.382 / 0.389
 ======  =============================  ============  ==============================
 
 Minimum, maximum and skew are from the flat clock insertion check, and the means are the
-top sign-off's mean arrival at the top's registers (run r14). The specification's budget is
-5.1 ns with 0.7 ns skew. Sign-off reads a port skew of 0.143 ns at the slow corner. The
-latest ``clk`` sinks are the SL3 late-hold SRAM's capture registers, whose clock gate hangs
-two buffers deeper in the top's tree than the SL1 gate; run r08's tree had 0.363 ns of
-skew at the slow corner.
+top sign-off's mean arrival at the top's registers (run r15). The specification's budget is
+5.1 ns with 0.7 ns skew. Sign-off reads a port skew of 0.141 ns at the slow corner. The
+latest ``clk`` sinks are inside the partitions, whose own tree spreads their flops over
+about 0.43 ns at the slow corner.
 
 The port budgets count from that mean arrival, so the chip's clock tree must balance the
 TDC registers that launch hits and the serializer registers that take segments to the
@@ -181,9 +180,9 @@ ports                                                func                      s
 ``rst_n``, pin to every synchronizer, no hold check  8.316 ns                  40 ns
 ===================================================  ========================  =====  =====
 
-On these budgets the top signs off with +0.178 ns of setup slack (func, slow) and
-+0.082 ns of hold slack (fast), and flat register-to-register timing through both levels
-gives +0.176 ns and +0.082 ns (run r14). The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+On these budgets the top signs off with +0.394 ns of setup slack (func, slow) and
++0.064 ns of hold slack (fast), and flat register-to-register timing through both levels
+gives +0.394 ns and +0.064 ns (run r15). The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
 ``ahb_hwdata[7:6]`` and ``ahb_hwdata[31:24]`` are not read, because every register is a
 32-bit word and no field lies in those bits.
 
@@ -233,7 +232,7 @@ chain  partition    partition chains  top flops  length
 7      ``u_part3``  2 and 3           694        2,557
 =====  ===========  ================  =========  ======
 
-Every chain shifted clean on the routed top (scan shift check, run r14). Only shifting is checked,
+Every chain shifted clean on the routed top (scan shift check, run r15). Only shifting is checked,
 and no test patterns are delivered.
 
 Power
@@ -250,8 +249,8 @@ its tab on the west edge only.
 ==============================================  ======================  =====================
 figure                                          top                     partition
 ==============================================  ======================  =====================
-static IR drop, worst net (limit 1.5% a level)  0.659% (7.91 mV, VDD)   0.061% (0.74 mV)
-power on the workload, typ corner               116.8 mW, all included  23.93 mW each
+static IR drop, worst net (limit 1.5% a level)  0.651% (7.82 mV, VDD)   0.061% (0.74 mV)
+power on the workload, typ corner               116.7 mW, all included  23.93 mW each
 ==============================================  ======================  =====================
 
 Power is taken on the testbench's sustained workload (``test=workload``) from activity
@@ -259,9 +258,9 @@ without cell delays, so glitch power is left out. Each level has its own 1.5% sh
 supply for IR drop. The top's drop is taken with the supply only at the pin tabs, 1 um
 inside the west and east edges of each TopMetal2 strap (46 points on VDD and 47 on VSS, the
 short VSS strap being fed from the west alone), so it includes the drop along the straps.
-At 116.8 mW the worst drop is 7.91 mV on VDD and 7.76 mV on VSS (run r14). The partition's
+At 116.7 mW the worst drop is 7.82 mV on VDD and 7.68 mV on VSS (run r15). The partition's
 drop is taken with the supply on its TopMetal1 pins along their whole length, which the
-top's TopMetal2 straps cross every 60.48 um. The two levels together drop 0.72% at most. The
+top's TopMetal2 straps cross every 60.48 um. The two levels together drop 0.71% at most. The
 chip must feed every strap at both ends, since an evenly loaded strap fed from one end
 drops four times as much along its length. ``make power-sources`` checks that the feed points in the top's
 sign-off configuration are the ends of the routed straps.
@@ -269,9 +268,9 @@ sign-off configuration are the ends of the routed straps.
 Known limits and open items
 ---------------------------
 
-Both levels give SIGNOFF PASS in full sign-off runs and at the release bars (run r14, on
-the RTL with the epoch start's constant bits removed; before it runs r08 to r13), but the
-design is not signed off in full.
+Both levels give SIGNOFF PASS in full sign-off runs and at the release bars (run r14 for
+the partition and run r15 for the top, on the RTL with the epoch start's constant bits
+removed; before them runs r08 to r13), but the design is not signed off in full.
 
 * RC correlation. The flow's per-layer RC values, which placement and clock tree synthesis
   use, put 41.7% of the nets over 50 um within 10% of extraction on wire capacitance,

@@ -845,10 +845,13 @@ At the top a root buffer at the ``clk`` pin drives two parts. The trunk is one c
 buffers for each partition, a buffer every 300 um, along the middle of the south band to
 the channel east of the partition and up the channel to its clock pin. The top's own
 registers hang on a tree built under a tap buffer of their own, and each late-hold SRAM's
-clock pin has a buffer fed at the level above its capture registers' leaf that brings it
-nearest their mean arrival without passing it, since an SRAM clocked ahead of its
-capture registers leaves more time to its read path and more margin to its input hold. Both parts are then
-padded with buffers at their root until the mean latency of the top's flops equals that
-of the partitions' pins plus the partitions' own 1.70 ns. The longest chain, to the east
-partition, is about 3.5 mm and 2.2 ns at the slow corner, and the top's own tree takes
-about 3.4 ns, so every flop sits near 3.7 ns at the slow corner after placement.
+clock pin has a buffer fed at the level above its capture registers' clock gate, behind a
+chain of pad buffers that brings it nearest their mean arrival without passing it, since
+an SRAM clocked ahead of its capture registers leaves more time to its read path and more
+margin to its input hold. The chain's first buffer stands beside the driver of that level,
+so that the gate's own clock input sees one short branch and no wire across the north band.
+Both parts are then padded with buffers at their root until the mean latency of the top's
+flops equals that of the partitions' pins plus the partitions' own 1.60 ns (run r14). The
+longest chain, to the east partition, is about 3.5 mm and 2.2 ns at the slow corner, and
+the top's own tree takes about 3.4 ns, so every flop sits near 3.7 ns at the slow corner
+after placement.

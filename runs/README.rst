@@ -214,6 +214,17 @@ blank until a run reaches routing.
      - 0
      - 450,470 and 757,541
      - *Epoch start without its constant bits, and both levels again*
+   * - r15
+     - ``rugao_tpg``
+     - laid out again with the SRAM clock feed's first pad beside its driver; signed off in
+       full and at its release bars, flat skew 0.470 ns
+     - 0.000 (worst +0.394)
+     - 0.000
+     - +0.217 / +0.064
+     - 0
+     - 0
+     - 751,229
+     - *Top clock tree without the late SL3 branch*
 
 Records
 -------
@@ -232,3 +243,4 @@ Records
 * *Surviving mutants and the views' corners* (r12)
 * *Top IR drop from the strap ends, flat port paths and bad inputs* (r13)
 * *Epoch start without its constant bits, and both levels again* (r14a, r14)
+* *Top clock tree without the late SL3 branch* (r15)
