@@ -278,9 +278,9 @@ removed; before them runs r08 to r13), but the design is not signed off in full.
   within 0.048 ns of 0.25 ns. The delivered SPEF comes from extraction and is not affected.
 * Merged GDS. Sign-off checks the top with the partitions and the kit's SRAMs as black
   boxes. The kit's deck, density aside and its extra rules included, was run on the whole
-  merged macro (``make drc-merged``, run r14, 4 hours 38 minutes) and found no marker in
+  merged macro (``make drc-merged``, run r15, 2 hours 27 minutes) and found no marker in
   the design's cells. It reports 768 off-grid markers on Metal1 pin shapes inside the kit's
   own 1P SRAM layout, which we cannot change. A stricter copy of
   the kit's antenna deck, which counts a diode only where the lower layers already join it,
-  found no marker on the merged macro (run r14). Density rules were not run, since fill is placed at
+  found no marker on the merged macro (run r15). Density rules were not run, since fill is placed at
   chip level.

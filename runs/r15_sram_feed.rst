@@ -156,6 +156,13 @@ equivalence proofs, flat timing ("flat timing func slow: FAIL"), clock insertion
 0.470 ns over 0.2"), strict antennas ("FAIL 7 antenna markers"), DRC windows ("M2.d near (3833.000, 46.000)")
 and the merged DRC's metal table ("rugao_tpg: M2.a 1").
 
-The kit's whole DRC deck on the merged top (``make drc-merged``, every table but density and
-all extra rules) was started on this layout beside the sign-off runs and had not ended when
-this record was written. Its last result is run r14's, on the layout before this one.
+The kit's whole DRC deck on the merged top, every table but density and all extra rules
+(``make drc-merged``, 3 threads beside the sign-off runs, 2 hours 27 minutes), passed on
+this layout::
+
+    drc_merged: 0 markers in the design, 768 inside the kit's macros
+    drc_merged:   kit macro RM_IHPSG13_1P_256x48_c2_bm_bist: metal1_pin_Offgrid 768
+    drc_merged: PASS
+
+The 768 off-grid Metal1 pin shapes are those of runs r11 to r14, inside the kit's own SRAM
+layout.
