@@ -118,8 +118,9 @@ clocked late; the worst path now runs from the correlator's look-up slot
 (``u_correlator.lookup_slot[5]``) to the sorter. Hold at the fast corner is 0.018 ns
 smaller. Its worst path is a scan path, from the correlator's arrival register
 ``u_correlator.g_arrival[0].word[53]`` to the scan input of an SL1 late-hold capture
-register (``read_word[46]``), and holds +0.064 ns. The surviving mutant is run r12's mutant 18, answered there. With the partition's 0.061% the
-two levels drop 0.71% of the supply.
+register (``read_word[46]``), and holds +0.064 ns. The surviving mutant is run r12's
+mutant 18, answered there. With the partition's 0.061% the two levels drop 0.71% of the
+supply.
 
 The project's checks on the new layout
 --------------------------------------
@@ -138,6 +139,8 @@ power feed table                       46 VDD and 47 VSS points, as in the layou
 equivalence                            synthesized top: equivalent (unchanged since run r14)
 DRC windows of the merged top          3,305 markers in 16 windows, none away from the edges
 strict antennas of the merged top      0 markers
+set-up results, partition              stage margins pass; RC: 200 worst endpoints within 0.048 ns,
+                                       net capacitance 41.7% within 10% (open, as in run r14)
 landing test on a clean clone          passed in 15 minutes on 3 threads (before this record)
 =====================================  ================================================
 
@@ -153,8 +156,8 @@ Each of the project's checks ran once more on its bad input against this layout,
 step as ``make checks-bad`` runs them, and each rejected it: scan shift ("481 of 939 bits
 wrong"), four-state start, stage margins, power feed table, views by corner, both
 equivalence proofs, flat timing ("flat timing func slow: FAIL"), clock insertion ("skew
-0.470 ns over 0.2"), strict antennas ("FAIL 7 antenna markers"), DRC windows ("M2.d near (3833.000, 46.000)")
-and the merged DRC's metal table ("rugao_tpg: M2.a 1").
+0.470 ns over 0.2"), strict antennas ("FAIL 7 antenna markers"), DRC windows ("M2.d near
+(3833.000, 46.000)") and the merged DRC's metal table ("rugao_tpg: M2.a 1").
 
 The kit's whole DRC deck on the merged top, every table but density and all extra rules
 (``make drc-merged``, 3 threads beside the sign-off runs, 2 hours 27 minutes), passed on
