@@ -275,7 +275,9 @@ removed; before them runs r08 to r13), but the design is not signed off in full.
 * RC correlation. The flow's per-layer RC values, which placement and clock tree synthesis
   use, put 41.7% of the nets over 50 um within 10% of extraction on wire capacitance,
   against 90% (run r14; 40.4% in run r06). The slack of the 200 worst endpoints agrees
-  within 0.048 ns of 0.25 ns. The delivered SPEF comes from extraction and is not affected.
+  within 0.048 ns of 0.25 ns. No set of per-layer values that a search found does better
+  than 37.5% on the exact routed wires (run r16): the spread follows each net's
+  surroundings. The delivered SPEF comes from extraction and is not affected.
 * Merged GDS. Sign-off checks the top with the partitions and the kit's SRAMs as black
   boxes. The kit's deck, density aside and its extra rules included, was run on the whole
   merged macro (``make drc-merged``, run r15, 2 hours 27 minutes) and found no marker in

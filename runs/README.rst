@@ -225,6 +225,17 @@ blank until a run reaches routing.
      - 0
      - 751,229
      - *Top clock tree without the late SL3 branch*
+   * - r16
+     - ``tpg_partition``
+     - no new layout: the routed partition of r14 read against extraction, with a search for
+       the best per-layer capacitance values (37.5% of nets within 10% at best, 90% asked)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Per-layer values searched against extraction*
 
 Records
 -------
@@ -244,3 +255,4 @@ Records
 * *Top IR drop from the strap ends, flat port paths and bad inputs* (r13)
 * *Epoch start without its constant bits, and both levels again* (r14a, r14)
 * *Top clock tree without the late SL3 branch* (r15)
+* *Per-layer values searched against extraction* (r16)

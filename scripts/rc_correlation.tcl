@@ -233,6 +233,87 @@ proc relative_fit {rows targets} {
     return $result
 }
 
+# Per-layer values that bring the most nets within the tolerance, on the routed lengths. The count
+# is not smooth, so a least-squares fit does not maximize it; coordinate ascent does, one layer at a
+# time: with the other layers fixed, each net accepts an interval of the layer's value, and a sweep
+# over the interval ends finds the value inside the most intervals. It stops when no layer gains a
+# net. The result is the best set found from the given starts, not a proof that none is better.
+proc count_within {rows targets values tolerance} {
+    set inside 0
+    foreach row $rows target $targets {
+        set estimate 0.0
+        foreach length $row value $values {
+            set estimate [expr {$estimate + $length * $value}]
+        }
+        incr inside [expr {abs($estimate / $target - 1) <= $tolerance}]
+    }
+    return $inside
+}
+
+proc best_window_values {rows targets start tolerance} {
+    set width [llength $start]
+    set values $start
+    set best [count_within $rows $targets $values $tolerance]
+    set rounds 0
+    while {$rounds < 50} {
+        incr rounds
+        set gained 0
+        for {set column 0} {$column < $width} {incr column} {
+            set events {}
+            foreach row $rows target $targets {
+                set rest 0.0
+                set position 0
+                foreach length $row value $values {
+                    if {$position != $column} {
+                        set rest [expr {$rest + $length * $value}]
+                    }
+                    incr position
+                }
+                set length [lindex $row $column]
+                if {$length <= 0} {
+                    continue
+                }
+                set low [expr {((1 - $tolerance) * $target - $rest) / $length}]
+                set high [expr {((1 + $tolerance) * $target - $rest) / $length}]
+                if {$high < 0} {
+                    continue
+                }
+                lappend events [list [expr {max(0.0, $low)}] 0] [list $high 1]
+            }
+            if {![llength $events]} {
+                continue
+            }
+            set events [lsort -real -index 0 [lsort -integer -index 1 $events]]
+            set open 0
+            set most 0
+            set at [lindex $values $column]
+            foreach event $events next [lrange $events 1 end] {
+                if {[lindex $event 1] == 0} {
+                    incr open
+                    if {$open > $most} {
+                        set most $open
+                        set upper [expr {$next eq "" ? [lindex $event 0] : [lindex $next 0]}]
+                        set at [expr {([lindex $event 0] + $upper) / 2}]
+                    }
+                } else {
+                    incr open -1
+                }
+            }
+            set candidate [lreplace $values $column $column $at]
+            set counted [count_within $rows $targets $candidate $tolerance]
+            if {$counted > $best} {
+                set values $candidate
+                set best $counted
+                set gained 1
+            }
+        }
+        if {!$gained} {
+            break
+        }
+    }
+    return [list $best $values $rounds]
+}
+
 proc shown {value pattern} {
     if {$value eq ""} {
         return -
@@ -404,6 +485,34 @@ set fitted_errors [lmap lengths $length_rows target $targets {
     expr {$fitted / $target - 1}
 }]
 
+# BEST PER-LAYER VALUES
+# How many nets any per-layer values could bring within the tolerance even on the exact routed
+# lengths: the search starts from the values in use, from the fitted ones, from the values in use
+# scaled up and down, and from 24 sets drawn around them (fixed seed, each layer scaled by 0.6 to
+# 1.5 on its own), and the best set found is reported.
+set in_use_values [lmap layer $routing_layers {
+    expr {[dict exists $values $layer] ? [lindex [dict get $values $layer] 1] : 0.0}
+}]
+set fitted_values [lmap value [lrange $capacitance_fit 0 [llength $routing_layers]-1] {
+    expr {$value eq "" ? 0.0 : $value}
+}]
+set starts [list $in_use_values $fitted_values]
+foreach scale {0.8 0.9 1.1 1.2 1.3} {
+    lappend starts [lmap value $in_use_values { expr {$value * $scale} }]
+}
+expr {srand(1)}
+for {set draw 0} {$draw < 24} {incr draw} {
+    lappend starts [lmap value $in_use_values { expr {$value * (0.6 + 0.9 * rand())} }]
+}
+set best_search {0 {} 0}
+foreach start $starts {
+    set found [best_window_values $length_rows $targets $start $tolerance]
+    if {[lindex $found 0] > [lindex $best_search 0]} {
+        set best_search $found
+    }
+}
+lassign $best_search best_count best_values best_rounds
+
 # ENDPOINTS
 set ranked_extracted [lsort -real -stride 2 -index 1 $extracted_slack]
 set ranked_estimated [lsort -real -stride 2 -index 1 $estimated_slack]
@@ -482,6 +591,10 @@ foreach {label list} [list "global route estimate" $errors "per-layer values on 
         [quantile $list 0.25] [median $list] [quantile $list 0.75] [quantile $list 0.95] \
         [expr {100 * [fraction_within $list $tolerance]}]]
 }
+lappend lines [format "  best per-layer values found on routes (coordinate ascent from %d starts): %.1f%% within %.0f%%" \
+    [llength $starts] [expr {100.0 * $best_count / $count}] [expr {100 * $tolerance}]]
+lappend lines "    [join [lmap layer $routing_layers value $best_values {
+        if {$value <= 0} continue; format %s=%.4e $layer $value }] {, }] pF/um"
 set bins {-1e9 -0.3 -0.2 -0.1 0.0 0.1 0.2 0.3 1e9}
 set histogram {}
 foreach low [lrange $bins 0 end-1] high [lrange $bins 1 end] {
@@ -494,6 +607,26 @@ lappend lines "per-layer values on routes, median error by share of coupling in 
 dict for {bin list} [lsort -integer -stride 2 -index 0 $coupled_errors] {
     lappend lines [format "  %3d%% to %3d%%  %5d nets  median %+.3f" [expr {20 * $bin}] [expr {20 * $bin + 20}] \
         [llength $list] [median $list]]
+}
+# Nets with little coupling, by the layer that carries most of their length: how far their
+# capacitance per um spreads about their own group's median, which no value of the layer can
+# narrow.
+set quiet [dict create]
+foreach row $rows {
+    lassign $row name type length estimate extraction offset pins coupling reading lengths
+    if {$coupling >= 0.1} {
+        continue
+    }
+    set main_layer [lindex [lsort -real -decreasing -stride 2 -index 1 $lengths] 0]
+    dict lappend quiet $main_layer [expr {$extraction / $reading}]
+}
+lappend lines ""
+lappend lines "nets under 10% coupling by main layer: share within 10% of the group's median"
+lappend lines "(extraction over the per-layer values on routes)"
+dict for {layer list} [lsort -stride 2 -index 0 $quiet] {
+    set middle [median $list]
+    lappend lines [format "  %-10s %5d nets  median %.3f  within %.1f%%" $layer [llength $list] $middle \
+        [expr {100 * [fraction_within [lmap value $list { expr {$value / $middle - 1} }] $tolerance]}]]
 }
 lappend lines ""
 lappend lines "per layer: value in use, value fitted to the extraction, and the median error of the nets"
