@@ -56,3 +56,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# Outline fixed at RTL freeze: 6,224.16 x 1,406.16 um, four partitions in a row with channels under 40 um
+[[goal]]
+figure = "die_area_um2"
+min = 8752000
+max = 8752400

@@ -24,3 +24,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_hits_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 1,506.24 x 997.92 um, sized for 52% in the logic column
+[[goal]]
+figure = "die_area_um2"
+min = 1503000
+max = 1503200
