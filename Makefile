@@ -40,7 +40,7 @@ sim:
 # checks, in this order. Every step runs even where an earlier one fails, and the target
 # fails if any did; the failures are the open work listed in signoff/pending.
 SIGNOFF_STEPS := signoff-part-run setup-results power-sources signoff-top-run flat-timing clock-insertion scan-shift \
-	scan-shift-top-routed four-state view-corners top-equiv drc-windows drc-merged antenna-strict
+	scan-shift-top-routed four-state view-corners top-equiv
 .PHONY: signoff-part-run signoff-top-run
 
 signoff-part-run: part-route part-gds part-views

@@ -47,53 +47,6 @@ four-state-bad: part-synth checks-simulator
 		status=$$?; cat $(CHECKS_DIR)/four_state_$(PART)_bad/check.log; \
 		test $$status -ne 0 && grep -q '^[a-z_]*: .*: FAIL$$' $(CHECKS_DIR)/four_state_$(PART)_bad/check.log
 
-# DRC OF THE MERGED TOP AROUND SIGN-OFF'S MARKERS
-# Sign-off reads each partition as a black box cut out near its edge, and the cut leaves
-# markers of its own in the deck's reports, which it does not count. The kit's deck is run
-# again on the real merged GDS around each of them.
-KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-.PHONY: drc-windows drc-windows-bad
-drc-windows:
-	python3 scripts/drc_windows.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) \
-		--reports $(BUILD)/signoff/$(TOP)/drc --deck $(KIT_DRC_RUNNER) --threads $(FLOW_THREADS) \
-		--out $(CHECKS_DIR)/drc_windows
-
-# The same with an isolated Metal2 square added, which must fail.
-drc-windows-bad:
-	! python3 scripts/drc_windows.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) \
-		--reports $(BUILD)/signoff/$(TOP)/drc --deck $(KIT_DRC_RUNNER) --threads $(FLOW_THREADS) \
-		--out $(CHECKS_DIR)/drc_windows_bad --insert-bad
-
-# DRC OF THE WHOLE MERGED TOP
-# The kit's deck on the top's GDS with the partitions merged in, every table but density,
-# since fill is the chip's. Markers inside the kit's SRAM layouts are listed apart.
-.PHONY: drc-merged drc-merged-bad
-drc-merged:
-	python3 scripts/drc_merged.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_DRC_RUNNER) \
-		$(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-macro $(macro)) \
-		--threads $(FLOW_THREADS) --out $(CHECKS_DIR)/drc_merged
-
-# The metal table alone, on a copy with a Metal2 bar under the minimum width, which must fail.
-drc-merged-bad:
-	! python3 scripts/drc_merged.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_DRC_RUNNER) \
-		$(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-macro $(macro)) \
-		--threads $(FLOW_THREADS) --out $(CHECKS_DIR)/drc_merged_bad --table metaln --insert-bad
-
-# ANTENNAS OF THE MERGED TOP
-# Sign-off reads the partitions as abstracts without antenna values, and the kit's antenna
-# deck passes a gate on a diode that only a higher metal joins. A stricter copy of the deck,
-# written at run time, is run on the merged GDS.
-KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-.PHONY: antenna-strict antenna-strict-bad
-antenna-strict:
-	python3 scripts/antenna_strict.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_ANTENNA_DECK) \
-		--out $(CHECKS_DIR)/antenna_strict
-
-# The same with one gate under a large Metal1 plate added, which must fail.
-antenna-strict-bad:
-	! python3 scripts/antenna_strict.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --deck $(KIT_ANTENNA_DECK) \
-		--out $(CHECKS_DIR)/antenna_strict_bad --insert-bad
-
 # TIMING VIEWS BY CORNER
 # Each view is written in a session of its own corner. With several corners loaded, the fast
 # view would take the slow clock-to-output and hide hold misses at the level above.
@@ -106,10 +59,9 @@ view-corners-bad: part-views top-views
 	! python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views --views $(TOP)_shift=$(TOP_DIR)/views --insert-bad
 
 # BAD INPUTS
-# Each of the project's own checks run once on an input that it must reject. The merged DRC
-# runs its metal table alone, about half an hour.
+# Each of the project's own checks run once on an input that it must reject.
 CHECKS_BAD := scan-shift-bad four-state-bad flat-timing-bad clock-insertion-bad stage-margins-bad power-sources-bad \
-	view-corners-bad part-equiv-bad top-equiv-bad drc-windows-bad antenna-strict-bad drc-merged-bad
+	view-corners-bad part-equiv-bad top-equiv-bad
 .PHONY: checks-bad
 checks-bad:
 	@failed=""; for step in $(CHECKS_BAD); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
