@@ -43,10 +43,10 @@ SIGNOFF_STEPS := signoff-part-run setup-results power-sources signoff-top-run fl
 	scan-shift-top-routed four-state view-corners top-equiv
 .PHONY: signoff-part-run signoff-top-run
 
-signoff-part-run: part-route part-gds part-views
+signoff-part-run: part-final part-gds part-views
 	$(SIGNOFF) run signoff/tpg_partition.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tpg_partition
 
-signoff-top-run: top-route top-gds
+signoff-top-run: top-final top-gds
 	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/rugao_tpg
 
 signoff:

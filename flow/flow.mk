@@ -30,8 +30,10 @@ endef
 # SETUP MARGINS
 # Setup slack that repair keeps at each stage. The basis is the routed partition: the largest
 # slack lost from the stage to sign-off over the 200 worst sign-off endpoints, with the
-# per-layer values fitted to extraction (scripts/stage_margins.py, make stage-margins).
-SETUP_MARGINS := place=0.50 cts=0.05 groute=0.05
+# per-layer values fitted to extraction (scripts/stage_margins.py, make stage-margins). The
+# global route margin covers detailed routing and extraction. The routed layout is timed on
+# the RC corners' extraction that sign-off uses, so its ECO aims at zero.
+SETUP_MARGINS := place=0.50 cts=0.05 groute=0.05 route=0.00
 
 # Environment of a layout stage; hardened blocks come with a LEF and one Liberty file a corner.
 # $(call stage_env,block,sdc,netlist,blocks)
@@ -41,6 +43,14 @@ stage_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(2) FLOW_NETLIST=
 	FLOW_EXTRA_LIBS_TYP="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_typ.lib)" \
 	FLOW_EXTRA_LIBS_FAST="$(foreach b,$(4),$(BUILD)/$(b)/views/$(b)_fast.lib)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_SETUP_MARGINS="$(SETUP_MARGINS)"
+
+# EXTRACTION
+# The open extractor that sign-off runs, from the stage's DEF. The router's own extraction read
+# 2.4% more capacitance at the median and cost the top's worst setup endpoint 0.086 ns against
+# sign-off (run r18).
+EXTRACT_FILES = flow/stages/extract.tcl flow/lib/parasitics.tcl $(FLOW_RULES) $(PLATFORM_FILES)
+# $(call extract,stage,log); the environment of the stage comes from the caller.
+extract = FLOW_STAGE=$(1) $(OPENROAD) -no_splash -exit flow/stages/extract.tcl > $(2) 2>&1 || { tail -n 30 $(2); false; }
 
 # GDS
 # The kit's drawn cells and macros replace their abstracts; pins keep their drawing, pin and
@@ -75,7 +85,7 @@ PART_UNITS := hit_input hit_store triplet_search solver_lane beta_fitter ghost_a
 PART_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
 PART_ENV = $(call stage_env,$(PART),$(PART_FLOW_SDC),$(PART_DIR)/synth/netlist.v)
 
-.PHONY: part-synth part-units part-floorplan part-place part-cts part-groute part-route part-gds part-views part-equiv-bad \
+.PHONY: part-synth part-units part-floorplan part-place part-cts part-groute part-route part-route-rc part-eco part-final-rc part-final part-gds part-views part-equiv-bad \
 	part-picture part-route-picture part-check part-equiv part-ci signoff-part
 
 # The RTL is copied beside the netlist, so that the proof compares the netlist with the text
@@ -124,16 +134,40 @@ part-route: part-groute
 		$(PART_BLOCK_FILES) $(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
 		$(PART_ENV) $(call layout,flow/stages/route.tcl,$(PART_DIR)/route.log))
 
+# Extraction of the routed layout, timing at the RC corners and the ECO that repairs what misses,
+# then extraction and the reports of the final layout.
+part-route-rc: part-route
+	$(call when_changed,part-route-rc,$(PART_DIR)/route_rc.stamp,\
+		$(PART_DIR)/route.def $(EXTRACT_FILES),\
+		$(PART_ENV) $(call extract,route,$(PART_DIR)/route_rc.log))
+
+part-eco: part-route-rc
+	$(call when_changed,part-eco,$(PART_DIR)/eco.stamp,\
+		$(PART_DIR)/route.odb $(PART_DIR)/route.spef flow/stages/eco.tcl $(FLOW_LIBRARY) \
+		$(PART_BLOCK_FILES) $(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(PART_ENV) $(call layout,flow/stages/eco.tcl,$(PART_DIR)/eco.log))
+
+part-final-rc: part-eco
+	$(call when_changed,part-final-rc,$(PART_DIR)/final_rc.stamp,\
+		$(PART_DIR)/final.def $(EXTRACT_FILES),\
+		$(PART_ENV) $(call extract,final,$(PART_DIR)/final_rc.log))
+
+part-final: part-final-rc
+	$(call when_changed,part-final,$(PART_DIR)/final.stamp,\
+		$(PART_DIR)/final.odb $(PART_DIR)/final.spef flow/stages/report.tcl $(FLOW_LIBRARY) \
+		$(PART_BLOCK_FILES) $(PART_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(PART_ENV) $(call layout,flow/stages/report.tcl,$(PART_DIR)/final.log))
+
 # Streamed layout, the kit's cells and SRAMs merged in.
-part-gds: part-route
+part-gds: part-final
 	$(call when_changed,part-gds,$(PART_DIR)/gds.stamp,\
 		$(PART_DIR)/final.def flow/gds.py $(FLOW_RULES) $(PLATFORM_DIR)/platform.mk,\
 		$(call stream,$(PART_DIR)/final.def,$(PART_DIR)/final.gds,$(PART),$(PART_MACROS),$(PART_DIR)/gds.log))
 
 # Timing views and abstract for the top from the routed layout, one corner a session.
-part-views: part-route
+part-views: part-final
 	$(call when_changed,part-views,$(PART_DIR)/views.stamp,\
-		$(PART_DIR)/final.odb $(PART_DIR)/final.spef flow/stages/abstract.tcl $(FLOW_LIBRARY) $(HOOK_FILES) \
+		$(PART_DIR)/final.odb $(foreach rc,spef rc_max.spef rc_min.spef,$(PART_DIR)/final.$(rc)) flow/stages/abstract.tcl $(FLOW_LIBRARY) $(HOOK_FILES) \
 		$(PART_SDC_FILES) $(FLOW_RULES),\
 		$(foreach corner,slow typ fast,$(PART_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 			FLOW_VIEW_SDC=constraints/$(PART).abstract.sdc \
@@ -145,7 +179,7 @@ part-picture: part-place
 		$(PART_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1)
 
-part-route-picture: part-route
+part-route-picture: part-final
 	$(call when_changed,part-route-picture,$(PART_DIR)/route_picture.stamp,\
 		$(PART_DIR)/final.def flow/picture.tcl $(FLOW_RULES),\
 		$(PART_ENV) FLOW_STAGE=final FLOW_PICTURE=route QT_QPA_PLATFORM=offscreen \
@@ -155,7 +189,7 @@ part-check: part-place
 	$(PART_ENV) FLOW_STAGE=place $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The whole sign-off of the partition; its report lies in the output folder.
-signoff-part: part-route part-gds
+signoff-part: part-final part-gds
 	$(SIGNOFF) run signoff/$(PART).toml -j 6 --out $(BUILD)/signoff/$(PART)
 
 PART_EQUIV = $(shell mkdir -p $(PART_DIR) && cd $(PART_DIR) && pwd -P)/equiv
@@ -186,7 +220,7 @@ TOP_ENV = $(call stage_env,$(TOP),$(TOP_FLOW_SDC),$(TOP_DIR)/synth/netlist.v,$(P
 PART_VIEWS := $(PART_DIR)/views/$(PART).lef $(foreach c,slow typ fast,$(PART_DIR)/views/$(PART)_$(c).lib)
 TOP_SNAPSHOT = $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
 
-.PHONY: top-synth top-equiv top-equiv-bad top-floorplan top-place top-picture top-cts top-groute top-route top-gds top-route-picture
+.PHONY: top-synth top-equiv top-equiv-bad top-floorplan top-place top-picture top-cts top-groute top-route top-route-rc top-eco top-final-rc top-final top-gds top-route-picture
 
 top-synth: platform part-views
 	$(call when_changed,top-synth,$(TOP_DIR)/synth.stamp,\
@@ -250,18 +284,40 @@ top-route: top-groute
 		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
 		$(TOP_ENV) $(call layout,flow/stages/route.tcl,$(TOP_DIR)/route.log))
 
+top-route-rc: top-route
+	$(call when_changed,top-route-rc,$(TOP_DIR)/route_rc.stamp,\
+		$(TOP_DIR)/route.def $(PART_VIEWS) $(EXTRACT_FILES),\
+		$(TOP_ENV) $(call extract,route,$(TOP_DIR)/route_rc.log))
+
+top-eco: top-route-rc
+	$(call when_changed,top-eco,$(TOP_DIR)/eco.stamp,\
+		$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/stages/eco.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) $(call layout,flow/stages/eco.tcl,$(TOP_DIR)/eco.log))
+
+top-final-rc: top-eco
+	$(call when_changed,top-final-rc,$(TOP_DIR)/final_rc.stamp,\
+		$(TOP_DIR)/final.def $(PART_VIEWS) $(EXTRACT_FILES),\
+		$(TOP_ENV) $(call extract,final,$(TOP_DIR)/final_rc.log))
+
+top-final: top-final-rc
+	$(call when_changed,top-final,$(TOP_DIR)/final.stamp,\
+		$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/stages/report.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) $(call layout,flow/stages/report.tcl,$(TOP_DIR)/final.log))
+
 # Streamed layout; the partition's own GDS stands in for its abstract, beside the kit's
 # cells and SRAMs.
 TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
 KIT_LEF_$(PART) = $(abspath $(PART_DIR)/views/$(PART).lef)
 KIT_GDS_$(PART) = $(abspath $(PART_DIR)/final.gds)
-top-gds: top-route part-gds
+top-gds: top-final part-gds
 	$(call when_changed,top-gds,$(TOP_DIR)/gds.stamp,\
 		$(TOP_DIR)/final.def $(PART_DIR)/final.gds $(PART_DIR)/views/$(PART).lef flow/gds.py \
 		$(FLOW_RULES) $(PLATFORM_DIR)/platform.mk,\
 		$(call stream,$(TOP_DIR)/final.def,$(TOP_DIR)/final.gds,$(TOP),$(TOP_MACROS) $(PART),$(TOP_DIR)/gds.log))
 
-top-route-picture: top-route
+top-route-picture: top-final
 	$(call when_changed,top-route-picture,$(TOP_DIR)/route_picture.stamp,\
 		$(TOP_DIR)/final.def flow/picture.tcl $(FLOW_RULES),\
 		$(TOP_ENV) FLOW_STAGE=final FLOW_PICTURE=route QT_QPA_PLATFORM=offscreen \

@@ -8,9 +8,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 # views, one corner a session as for the partition: the mission mode's, and the shift mode's
 # under the name $(TOP)_shift.
 .PHONY: top-views
-top-views: top-route part-views
+top-views: top-final part-views
 	$(call when_changed,top-views,$(TOP_DIR)/views.stamp,\
-		$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/stages/abstract.tcl $(FLOW_LIBRARY) $(HOOK_FILES) \
+		$(TOP_DIR)/final.odb $(foreach rc,spef rc_max.spef rc_min.spef,$(TOP_DIR)/final.$(rc)) flow/stages/abstract.tcl $(FLOW_LIBRARY) $(HOOK_FILES) \
 		$(TOP_SDC_FILES) $(PART_VIEWS) $(FLOW_RULES) flow/handoff.mk,\
 		$(foreach corner,slow typ fast,$(TOP_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 			FLOW_VIEW_SDC=constraints/$(TOP).abstract.sdc \

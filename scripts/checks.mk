@@ -71,11 +71,11 @@ checks-bad:
 # TOP'S POWER FEED
 # The feed points in the top's sign-off configuration must be the ends of the routed straps.
 .PHONY: power-sources power-sources-bad
-power-sources: top-route
+power-sources: top-final
 	python3 scripts/power_sources.py --def $(TOP_DIR)/final.def --config signoff/$(TOP).toml
 
 # A copy whose first VDD point has moved 10 um along its strap, which must fail.
-power-sources-bad: top-route
+power-sources-bad: top-final
 	@mkdir -p $(CHECKS_DIR)/power_sources_bad
 	sed -e '/^sources.VDD/s/\["TopMetal2", 1.0,/["TopMetal2", 11.0,/' signoff/$(TOP).toml \
 		> $(CHECKS_DIR)/power_sources_bad/$(TOP).toml

@@ -17,10 +17,10 @@ scan-shift-part: part-place checks-simulator
 	$(SCAN_SHIFT) --netlist $(PART_DIR)/place.v --top $(PART) --chains 4 --clock clk --high rst_n \
 		--out $(CHECKS_DIR)/scan_$(PART)
 
-scan-shift-top: top-place part-route checks-simulator
+scan-shift-top: top-place part-final checks-simulator
 	$(SCAN_SHIFT_TOP) --netlist $(TOP_DIR)/place.v --out $(CHECKS_DIR)/scan_$(TOP)
 
-scan-shift-top-routed: top-route part-route checks-simulator
+scan-shift-top-routed: top-final part-final checks-simulator
 	$(SCAN_SHIFT_TOP) --netlist $(TOP_DIR)/final.v --out $(CHECKS_DIR)/scan_$(TOP)_routed
 
 # One scan flop of the placed partition held in reset. The simulation must run and find the

@@ -4,7 +4,7 @@ import math
 import sys
 from pathlib import Path
 
-STAGES = ("place", "cts", "groute")
+STAGES = ("place", "cts", "groute", "route")
 
 
 def fail(text):

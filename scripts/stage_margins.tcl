@@ -5,6 +5,17 @@ set database $::env(MARGIN_DB)
 set constraints $::env(MARGIN_SDC)
 set parasitics $::env(MARGIN_PARASITICS)
 set table $::env(MARGIN_TABLE)
+set corner slow
+if {[info exists ::env(MARGIN_CORNER)]} {
+    set corner $::env(MARGIN_CORNER)
+}
+set delay max
+if {[info exists ::env(MARGIN_DELAY)]} {
+    set delay $::env(MARGIN_DELAY)
+}
+if {$delay ni {max min}} {
+    error "stage margins: path delay $delay is neither max nor min"
+}
 
 foreach file [list $database $constraints] {
     if {![file isfile $file]} {
@@ -41,8 +52,8 @@ proc unannotated_routed_nets {} {
 }
 
 # DESIGN AND CONSTRAINTS
-# Setup is judged at the slow corner alone, as sign-off loads one corner a session.
-read_timing_views slow
+# One corner a session, as sign-off loads them.
+read_timing_views [list $corner]
 read_db $database
 read_wire_values
 
@@ -72,7 +83,7 @@ switch $parasitics {
 }
 
 # ENDPOINT SLACK
-set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1]
 if {![llength $ends]} {
     error "stage margins: no timed endpoint at $stage"
 }
@@ -83,8 +94,11 @@ puts $channel "# database [file normalize $database]"
 puts $channel "# constraints [file normalize $constraints]"
 puts $channel "# parasitics $parasitics"
 puts $channel "# period [get_property [lindex [all_clocks] 0] period]"
+puts $channel "# corner $corner"
+puts $channel "# delay $delay"
 foreach end $ends {
     puts $channel [format "%s\t%s\t%.6f" [get_full_name [$end pin]] [$end check_role] [expr {[$end slack] * 1e9}]]
 }
 close $channel
-puts [format "stage %s: %d endpoints, worst setup slack %.3f ns" $stage [llength $ends] [worst_slack -max]]
+puts [format "stage %s: %d endpoints, worst %s slack %.3f ns at the %s corner" $stage [llength $ends] \
+    [expr {$delay eq "max" ? "setup" : "hold"}] [worst_slack -$delay] $corner]

@@ -35,6 +35,8 @@ proc read_wire_values {} {
     source $::env(PLATFORM_DIR)/rc.tcl
 }
 
+source flow/lib/parasitics.tcl
+
 # Setup margin of a stage in ns, from FLOW_SETUP_MARGINS (place=0.5 cts=0.05 ...).
 proc setup_margin {stage} {
     foreach item $::env(FLOW_SETUP_MARGINS) {
@@ -636,6 +638,40 @@ proc remove_fences {created} {
 }
 
 # Markers in a report of the router's checker.
+# ECO
+# Master and place of every placed cell but fill, and the signal nets of those that an edit
+# added, resized or moved since.
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $states
+}
+
+proc nets_of_changed_instances {before} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 proc count_markers {file} {
     set channel [open $file]
     set count [regexp -all -line {^violation type:} [read $channel]]

@@ -106,6 +106,11 @@ set ::block(pad_delay) 0.12
 # HOLD
 set ::block(hold_margin) 0.1
 
+# ECO
+# The routed stage is timed with the RC corners' extraction that sign-off uses, so the ECO
+# repairs hold only where sign-off would fail.
+set ::block(eco_hold_margin) 0.0
+
 # ROUTING
 # The top's logic sits in two long bands, whose horizontal wires share few layers under the
 # SRAMs. Global routing keeps less of Metal2 and Metal3 in reserve than in the partition,

@@ -241,6 +241,8 @@ def main():
     lines.append(f"    variable cell_lef {cell_lef}")
     lines.append(f"    variable cell_gds {cell_gds}")
     lines.append(f"    variable rcx_rules {rcx_rules}")
+    scales = " ".join(f"{corner} {scale}" for corner, scale in CORNER_CAPACITANCE.items())
+    lines.append(f"    variable extraction_scale {{{scales}}}")
     lines.append(f"    variable site {SITE}")
     lines.append(f"    variable corners {tcl_list(CORNERS)}")
     for corner, path in cell_libs.items():

@@ -8,8 +8,8 @@ set stage $::env(FLOW_STAGE)
 load_stage $stage [list $corner]
 set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 read_constraints $::env(FLOW_VIEW_SDC)
-if {[file exists [stage_file $stage spef]]} {
-    read_spef [stage_file $stage spef]
+if {[file exists [spef_file $stage $corner]]} {
+    read_spef [spef_file $stage $corner]
 } else {
     estimate_parasitics -placement
 }

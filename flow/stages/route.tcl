@@ -17,31 +17,19 @@ connect_supplies
 check_placement -verbose
 check_supply_pins
 
-# The database and the DEF are written before extraction, which drops the router's patches.
 flow_hook route_end
-save_stage final
+save_stage route
 
 # CHECKS
-check_routed_layout [stage_file final drc.rpt]
-set violations [count_markers [stage_file final drc.rpt]]
-set antennas [check_antennas -report_file [stage_file final antenna.rpt]]
+# Timing follows in the ECO stage, on the extraction of this layout.
+check_routed_layout [stage_file route check.rpt]
+set violations [count_markers [stage_file route check.rpt]]
+set antennas [check_antennas -report_file [stage_file route antenna.rpt]]
 set wiring [check_wiring]
-
-# REPORTS
-extract_routed_layout $::kit::rcx_rules
-write_spef [stage_file final spef]
-foreach corner {slow fast} {
-    read_spef -corner $corner [stage_file final spef]
-}
-check_constraints
-report_stage final
-set ::flow_stage final
-source flow/$::flow_block/report.tcl
-report_clock_tree final
-append_report [stage_file final rpt] [list "router violations $violations" "antenna violations $antennas" \
-    "wiring faults $wiring"]
+set file [open [stage_file route rpt] w]
+puts $file "stage route\nrouter violations $violations\nantenna violations $antennas\nwiring faults $wiring"
+close $file
 
 if {$violations || $antennas || $wiring} {
     error "route: $violations router violations, $antennas antenna violations, $wiring wiring faults"
 }
-check_clock_tree

@@ -91,6 +91,11 @@ set ::block(clock_max_skew) 0.2
 # beyond the estimates; they ask for about 1.0 ns of hold at the slow corner.
 set ::block(hold_margin) 0.1
 
+# ECO
+# The routed stage is timed with the RC corners' extraction that sign-off uses, so the ECO
+# repairs hold only where sign-off would fail.
+set ::block(eco_hold_margin) 0.0
+
 # ROUTING
 # Global routing keeps a share of each layer free for the detailed router: most on the
 # crowded lower layers, whose pin access it needs.
