@@ -8,10 +8,10 @@ superlayers, holds late candidates and sends two 64-bit segment words per bunch
 crossing. The process is IHP SG13G2 and the core clock runs at 120.24 MHz, so a crossing
 is three core cycles.
 
-This document is the plan of record. It refines the architecture notes and gives its
-reasons where it departs from them. Everything that the reference model and the
-testbench need is stated here, once. Port and register tables are in the interface
-notes (*Rugao-TPG interface*).
+This document is binding for both levels, and it gives the reason for each choice that
+an engineer would not expect. Everything that the reference model and the testbench need
+is stated here, once. Port and register tables are in the interface notes
+(*Rugao-TPG interface*).
 
 Levels and clocks
 -----------------
@@ -317,13 +317,14 @@ Each layer has one ``sram_2p_512x32``. Word ``j`` (address ``{4'b0, j[4:0]}``, `
    * - 31:24
      - ``2j+1``, slot 1
 
-Only 25 of the 512 words are used. The macro size is the requirements'.
+Only 25 of the 512 words are used. The 512 x 32 macro is a fixed input of the design
+and is kept at its full size.
 
 Columns 1 to 48 are the partition's own tubes and live in the SRAMs. Columns 0 and 49
 are the guard columns and live in registers (four layers, two columns, two slots), not
-in the SRAMs. This departs from the architecture notes, where guard copies queue for a
-spare SRAM port: with registers, a guard copy is never delayed or dropped, and every
-search sees it without a bypass through a queue.
+in the SRAMs. Guard copies are not queued for a spare SRAM port. In registers a guard
+copy is never delayed or dropped, and every search sees it without a bypass through a
+queue.
 
 Each stored hit (SRAM byte or guard register) has a valid flag and an epoch parity in
 registers, and each column has a ``next`` bit that names the slot to overwrite when
@@ -700,7 +701,7 @@ The partitions' ``stat_*`` pulses pass one register at the top before they reach
 counters, for the same distance, so a partition's event counts one cycle after its pulse
 at the partition's pin. The top's own events count in the cycle of the event.
 
-The register map is in the interface notes.
+The register map is in *Rugao-TPG interface*, section *Register map*.
 
 Resets
 ------
@@ -761,8 +762,9 @@ Sizes and margins
   take 11,500, so ``SOLVER_LANES`` is 3. The top's own logic, estimated at 13,000, came to
   31,880 cells at the first synthesis and about 37,400 at RTL freeze, with the write
   lists, the second boundary register and the status register; most of it is in the
-  correlator, the sorter and the register file's counters. Both stay within the planned
-  sizes with their allowance.
+  correlator, the sorter and the register file's counters. Both stay within the cell
+  limits locked for sign-off with their allowance (48,000 cells for the partition, 39,000
+  for the top).
 * The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
   0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
   is left for wire and local skew. Every read data bit goes straight into a capture
