@@ -165,8 +165,8 @@ Every port is registered on its side of the boundary.
      - 4
      - scan chains
 
-The architecture notes list a crossing phase among the ``bx_*`` signals. The partition
-has no use for it, so it is not a port.
+The crossing phase (``bx_phase``) stays at the top. The partition has no use for it,
+so it is not a port.
 
 Register map
 ------------
