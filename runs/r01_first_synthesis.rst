@@ -5,7 +5,8 @@ The whole RTL was synthesized at the slow corner with registers kept (``make
 part-synth part-units top-synth``, 8 threads, wire load from the technology LEF). The
 partition was built twice: flat for the flow, and with its units kept apart for the
 counts below. The partition's units were counted with three solver lanes after the lane
-count was chosen; the four-lane figure comes from the flat build before that.
+count was chosen; the four-lane figure comes from the flat build before that. The run
+built commit 724fd89.
 
 Partition
 ---------

@@ -3,7 +3,8 @@ Partition placement
 
 Run r02 took ``tpg_partition`` (three lanes) from synthesis through floorplan, scan
 replacement, global placement, chain stitching, repair and detailed placement (``make
-part-ci``, 8 threads, 2 min 18 s from an empty build folder, the proof included).
+part-ci``, 8 threads, 2 min 18 s from an empty build folder, the proof included). The run
+built commit 724fd89.
 
 Floorplan
 ---------

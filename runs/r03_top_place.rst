@@ -3,7 +3,9 @@ Top placement
 
 Runs r03a and r03b placed ``rugao_tpg`` with the four partitions as hard blocks, each
 read from the views of the placed partition of r02 (LEF abstract and slow, typical and
-fast timing views written in a session a corner).
+fast timing views written in a session a corner). Run r03b built commit 724fd89. Run r03a
+came from the working tree before that commit, without the setup repair after global
+placement.
 
 Floorplan
 ---------

@@ -3,7 +3,8 @@ Top routing, first attempt
 
 Run r05 took ``rugao_tpg`` through the clock tree, hold repair, global routing and
 detailed routing, with the four partitions from their routed views (6 threads, 5 min 11 s
-from synthesis to the routed database). It did not finish clean.
+from synthesis to the routed database). It did not finish clean. The run built commit
+07f6d26.
 
 .. list-table::
    :header-rows: 1
