@@ -4,7 +4,9 @@ Partition on its frozen outline, and the set-up results
 Run r06 rebuilt ``tpg_partition`` from synthesis to its routed views on the outline fixed
 at RTL freeze (``make part-route part-gds part-views``, 8 threads, about 4 minutes), with
 the per-layer wire values fitted to extraction and the stage setup margins in the flow.
-The partition's RTL is unchanged since run r04.
+The partition's RTL is unchanged since run r04. The figures came from the working tree on
+top of commit 77a15ca. The outline and the floorplan check were then committed in 10072d4,
+and the wire values and stage margins in f18c92a.
 
 Outline
 -------

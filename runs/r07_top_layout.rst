@@ -6,7 +6,9 @@ Run r07 took ``rugao_tpg`` to a routed database on the frozen partition (1,506.2
 per-layer values fitted to extraction. It was judged stage by stage; each attempt below
 changed one cause that the reports named. Attempts a to e ran on the RTL of commit
 77a15ca, f and g on the RTL with the write lists (commit 2ee5577), which has 17% more
-cells at the top (37,460 after synthesis, 5,205 flops).
+cells at the top (37,460 after synthesis, 5,205 flops). The flow of every attempt came
+from the working tree. That of attempts a to e was then committed in commits 10072d4 to
+e41d052, and the north band of 96 rows from attempt g in 73e7e8b.
 
 Floorplan
 ---------

@@ -5,7 +5,8 @@ Run r08's top sign-off passed DRC, but the deck's own reports in its drc folder 
 markers: 9 Metal2 spacing (M2.b, in the back-end report) and 11 Metal2 minimum area (M2.d,
 in the last extra-rules report). All lay on partition wiring within 3 um of a partition's
 south or north edge, where the partition's own sign-off run had found none. We listed them
-as open until they were explained.
+as open until they were explained. The check ran from the working tree on top of commit
+252871b, on the merged GDS of run r08, and was committed with this record in 3eaf784.
 
 Cause
 -----
