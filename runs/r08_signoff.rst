@@ -2,8 +2,8 @@ Sign-off of both levels at RTL freeze
 =====================================
 
 Run r08 is the first whole sign-off of both levels on the frozen RTL (commit 7a22607) and
-outlines: ``tpg_partition`` as run r06 left it, and ``rugao_tpg`` from the flow of the
-commit that this record lands with, with the project's own checks beside them.
+outlines: ``tpg_partition`` as run r06 left it, and ``rugao_tpg`` from the flow of commit
+e96b0f8, which this record landed with, with the project's own checks beside them.
 
 Partition
 ---------

@@ -2,9 +2,10 @@ Release bars and hand-off views (r10)
 =====================================
 
 The layouts of run r08 were taken through sign-off's release bars, ``signoff run
-signoff/NAME.toml --release``, on 8 threads, the partition first. The release runs every
-check of a full run except the kit's extra DRC rules, which it leaves out above 10,000 cells,
-and requires that nothing is open. Both levels passed::
+signoff/NAME.toml --release``, on 8 threads, the partition first. These runs and the
+hand-off below used commit 09c7bee. The release runs every check of a full run except the
+kit's extra DRC rules, which it leaves out above 10,000 cells, and requires that nothing is
+open. Both levels passed::
 
     PASS  drc          3 of 3 items passed, 539 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
