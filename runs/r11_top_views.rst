@@ -5,7 +5,8 @@ This run gave the top its own abstract and timing views for the chip, made the G
 stream repeatable byte for byte, signed both levels off again on the result, and ran the
 kit's DRC and a stricter antenna deck on the whole merged top for the first time. The
 layout is run r08's: the rebuild on 8 threads gave the same DEF, netlists and SPEF at both
-levels, byte for byte, so run r08's picture of the routed top stands for it.
+levels, byte for byte, so run r08's picture of the routed top stands for it. The run built
+commit b2c79d2.
 
 .. image:: pictures/r08_rugao_tpg_route.png
    :width: 600

@@ -6,7 +6,8 @@ record answered. This run extends three cases so that each of them is caught, ad
 that every timing view keeps its own corner's delays, and signs both levels off again with
 the new cases. The kit's whole DRC deck, its extra rules included, finished on the merged
 top for the first time. The RTL, the constraints and the layout are unchanged since run
-r11, so run r08's picture of the routed top stands for this run too.
+r11, so run r08's picture of the routed top stands for this run too. The run built commit
+e76791b, and the orbit case's goal followed in 64f04b2.
 
 .. image:: pictures/r08_rugao_tpg_route.png
    :width: 600

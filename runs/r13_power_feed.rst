@@ -4,7 +4,7 @@ Top IR drop from the strap ends, flat port paths and bad inputs (r13)
 The layout is unchanged since run r08, so run r08's picture of the routed top stands for
 this run too. This run changes how the top's IR drop is taken, removes a false report from
 flat timing, and runs each of the project's own checks once on an input that it must
-reject.
+reject. The run built commit 0237e72, and its shift-mode views commit 178850d.
 
 .. image:: pictures/r08_rugao_tpg_route.png
    :width: 600

@@ -6,6 +6,8 @@ of the epoch start in the search context and the fitter, which the RTL built wit
 zero bits. This run removes them, the one RTL change since freeze, rebuilds both levels
 from the sources, and runs both sign-offs and every check of the project again on the new
 layout. One fault came up on the way, in the top's clock tree, and was fixed in the flow.
+The partition and the first top layout (r14a) built commit 6021997, and the top that
+signed off commit fab1c65.
 
 .. image:: pictures/r14_rugao_tpg_route.png
    :width: 600

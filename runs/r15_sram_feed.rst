@@ -6,7 +6,7 @@ registers were the latest ``clk`` sinks of the design, 0.45 ns behind the top's 
 put the flat skew at 0.656 ns against 0.7 and started the top's worst setup path. This run
 finds the cause, mends it in the flow, lays the top out again on the unchanged partition,
 and runs the top's sign-off and every check of the project that reads the top's layout.
-The RTL and the partition are those of run r14.
+The RTL and the partition are those of run r14. The run built commit 2cd6346.
 
 .. image:: pictures/r15_rugao_tpg_route.png
    :width: 600
