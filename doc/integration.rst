@@ -8,120 +8,212 @@ copies of the hardened partition ``tpg_partition`` stand in a row between a sout
 ports, crossing counter, clock trunk) and a north band (correlator, late-hold SRAMs, sorter,
 AHB slave). Function, formats and registers are given in *Rugao-TPG specification* and
 *Rugao-TPG interface*. These notes give what the chip needs to place, clock, time, power and
-test the macro. Run r08 is the sign-off of both levels on the RTL frozen at commit 7a22607,
-and every figure below comes from it unless another run is named. Run r11 rebuilt the same
-layout byte for byte, passed both levels again and added the macro's own views.
+test the macro.
 
-Delivered views
+Every measured figure below stands in a table that names its run. The latest full runs are
+run r14 for the partition and run r15 for the top, which was laid out again on the partition
+of run r14. The release run replaces these tables.
+
+Hand-off folder
 ---------------
 
-The macro is 6,224.16 x 1,406.16 um (8.752 mm2). Signals use Metal1 to TopMetal1, and
-TopMetal2 carries the supply straps across the whole outline. The chip must treat the
-outline as blocked on every layer.
+``make signoff`` rebuilds both levels from the sources to GDS and runs both sign-offs and the
+project's own checks. ``make handoff`` then collects the views below into ``build/handoff/``.
+It rebuilds a view whose inputs changed but runs no sign-off, so it must follow
+``make signoff`` on the same checkout. It stops, naming the files, where a view, a flow file or
+the set-up results of ``make setup-results`` are missing.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - ``rugao_tpg.gds``, with the partitions' GDS, the kit's cells and both SRAM types merged
-       in, and ``tpg_partition.gds`` beside it
-   * - netlist
-     - ``rugao_tpg.v``, the routed top with the four partitions as instances, and
-       ``tpg_partition.v``
-   * - parasitics
-     - ``rugao_tpg.spef`` and ``tpg_partition.spef``, one extraction a level
-   * - constraints
-     - ``rugao_tpg.func.sdc`` and ``rugao_tpg.shift.sdc`` with the common file they read, and
-       for each mode a resolved copy in which every budget is a number referred to a
-       register's clock pin; the same for the partition
-   * - macro views
-     - ``rugao_tpg.lef`` and Liberty for the slow, typ and fast corners in mission mode
-       (``rugao_tpg_slow.lib`` and so on) and in shift mode (``rugao_tpg_shift_slow.lib``
-       and so on), written from the routed top
-   * - partition views
-     - ``tpg_partition.lef`` and Liberty for the slow, typ and fast corners, on which the top
-       was built and signed off
-   * - technology set-up
-     - ``platform.tcl``, ``rc.tcl``, ``tracks.tcl`` and the stage setup margins
-   * - manifest
-     - SHA-256 of every file, and the commit that was checked out
+     - use in the chip
+   * - ``SOURCE``
+     - the commit that was checked out, and whether the working tree was clean
+       (``git status --porcelain`` empty) or which files differed
+     - ties the delivery to its commit
+   * - ``MANIFEST.sha256``
+     - SHA-256 of every other file
+     - checked with ``sha256sum -c MANIFEST.sha256`` after every copy
+   * - ``rugao_tpg/rugao_tpg.gds``
+     - the routed top with the partitions' GDS, the kit's cells and both SRAM types merged in
+     - streamed into the chip's GDS, and the layout for the chip's DRC and LVS
+   * - ``rugao_tpg/rugao_tpg.lef``
+     - outline, signal pins, TopMetal2 supply pins, obstructions
+     - placement and routing of the chip
+   * - ``rugao_tpg/rugao_tpg_slow.lib``, ``rugao_tpg_typ.lib``, ``rugao_tpg_fast.lib``
+     - timing model of the routed top in mission mode, one corner a file
+     - the chip's timing in mission mode
+   * - ``rugao_tpg/rugao_tpg_shift_slow.lib``, ``rugao_tpg_shift_typ.lib``,
+       ``rugao_tpg_shift_fast.lib``
+     - timing model of the routed top in shift mode
+     - the chip's timing of scan shift
+   * - ``rugao_tpg/rugao_tpg.v``
+     - routed netlist of the top, the four partitions as instances
+     - the chip's LVS netlist, and flat timing
+   * - ``rugao_tpg/rugao_tpg.rc_max.spef``, ``rugao_tpg.rc_nom.spef``, ``rugao_tpg.rc_min.spef``
+     - the top's parasitics at the max, nominal and min RC corners
+     - flat timing, at the slow, typ and fast corners in that order
+   * - ``rugao_tpg/constraints/rugao_tpg.func.sdc``, ``rugao_tpg.shift.sdc``,
+       ``rugao_tpg.common.sdc``
+     - the top's constraints of each mode as written; both modes read the common file
+     - reference for the chip's own constraints at the macro's pins
+   * - ``rugao_tpg/constraints/rugao_tpg.func.resolved.sdc``, ``rugao_tpg.shift.resolved.sdc``
+     - the same with every budget resolved to a number, from the routed top
+     - flat timing of the macro without the flow's helper files
+   * - ``rugao_tpg/constraints/rugao_tpg.flow.sdc``, ``rugao_tpg.abstract.sdc``,
+       ``rugao_tpg.abstract_shift.sdc``
+     - the constraints that the layout stages and the timing models were made with
+     - none; kept so the views can be made again
+   * - ``tpg_partition/tpg_partition.gds``, ``tpg_partition.lef``
+     - the routed partition and its abstract
+     - the layout that the top's run read as a black box; already merged into the top's GDS
+   * - ``tpg_partition/tpg_partition_slow.lib``, ``tpg_partition_typ.lib``,
+       ``tpg_partition_fast.lib``
+     - the partition's timing models, on which the top was built and signed off
+     - hierarchical timing of the macro
+   * - ``tpg_partition/tpg_partition.v``
+     - routed netlist of the partition
+     - flat timing and LVS below the top's netlist
+   * - ``tpg_partition/tpg_partition.rc_max.spef``, ``tpg_partition.rc_nom.spef``,
+       ``tpg_partition.rc_min.spef``
+     - the partition's parasitics at the three RC corners
+     - flat timing, read once for each instance ``u_part0`` to ``u_part3``
+   * - ``tpg_partition/constraints/``
+     - the partition's ``func``, ``shift``, ``common``, ``flow`` and ``abstract`` files, and
+       the resolved ``func`` and ``shift`` files, as for the top
+     - timing the partition on its own
+   * - ``flow_library/flow/setup/platform.py``
+     - the technology set-up, which writes the files of ``flow_library/platform/`` from the
+       installed kit
+     - repeating the flow's set-up
+   * - ``flow_library/platform/platform.tcl``, ``rc.tcl``, ``tracks.tcl``, ``platform.mk``
+     - the set-up's output as the flow reads it: kit files, cell lists, layers, per-layer
+       RC values at each corner, routing tracks
+     - same
+   * - ``flow_library/platform/dont_use.txt``, ``clock_cells.txt``, ``tie_cells.txt``,
+       ``fill_cells.txt``, ``hold_cells.txt``
+     - the same cell lists as plain tables, each barred cell with its reason
+     - the chip's own cell lists around the macro
+   * - ``flow_library/platform/layers.txt``, ``rc_table.txt``
+     - routing layers with pitch, width and use, and the per-layer resistance and
+       capacitance at the typ, slow and fast corners with their source
+     - same
+   * - ``flow_library/flow/flow.mk``, ``handoff.mk``, ``gds.py``, ``flow_library/tools/``
+     - the flow's rules, the streaming script, and the synthesis and layout commands with the
+       hook that the rules include
+     - repeating the flow
+   * - ``flow_library/flow/stages/``, ``flow_library/flow/lib/``
+     - one script a stage (``floorplan.tcl``, ``place.tcl``, ``cts.tcl``, ``groute.tcl``,
+       ``route.tcl``), the views (``abstract.tcl``) and the resolved constraints
+       (``sdc.tcl``), and the Tcl library they share (``flow.tcl``, ``scan.tcl``)
+     - same
+   * - ``flow_library/flow/tpg_partition/``, ``flow_library/flow/rugao_tpg/``
+     - each level's set-up, floorplan, clock tree, ECO and report files, and the top's
+       balancing and route edits
+     - same
+   * - ``flow_library/margins/setup_margins.mk``
+     - the setup slack that repair keeps at placement, clock tree and global route
+       (``SETUP_MARGINS``)
+     - same
+   * - ``flow_library/margins/stage_margins.rpt``, ``rc_correlation.rpt``
+     - the basis of those margins on the routed partition: the loss from each stage to
+       sign-off, and the per-layer RC values against extraction
+     - same
 
-The macro's LEF gives the outline, every signal pin and the TopMetal2 supply pins, with
-the layers below closed as obstructions except along the edges. Its Liberty files are
-timing models of the routed top on the partitions' views, written in one session a corner,
-so that each corner keeps its own delays. They come from the mission-mode constraints with
-``scan_mode`` and ``scan_en`` held low and no driving cell on the inputs
-(``rugao_tpg.abstract.sdc``). The shift-mode views come the same way from the shift
-constraints, with ``scan_mode`` and ``scan_en`` held high (``rugao_tpg.abstract_shift.sdc``),
-and are the ones to load for timing scan shift at chip level. Their arcs are the same as in
-mission mode, but some setup and hold tables of the inputs differ, since the held test
-controls select other paths (run r13). Every arc counts from the
-``clk`` or ``hclk`` pin and so includes the macro's clock insertion. At the smallest load
-and input slew, ``seg_valid`` follows ``clk`` by 4.32 ns at the slow corner, 2.75 ns at typ
-and 1.85 ns at fast, and ``hit0_valid`` must be held 2.62, 1.68 and 1.14 ns after ``clk``
-(run r15). ``make view-corners`` fails where any clock-to-output arc of either level's
-views is not smallest in the fast view and largest in the slow one (run r12). The timer
-writes no path exception that has a through or to point into the models, so a crossing
-bounded by such an exception is timed there in full and can only read tighter than in
-sign-off. For the closest result the macro is timed flat from its netlist
-and both levels' SPEF, with each partition's SPEF read for its instance.
+The top's LEF gives the outline, every signal pin and the TopMetal2 supply pins, with the
+layers below closed as obstructions except along the edges. The chip must treat the outline
+as blocked on every layer. The timing models are written from the routed top on the
+partitions' views, in one session a corner, so that each corner keeps its own delays. They
+come from the mission-mode constraints with ``scan_mode`` and ``scan_en`` held low and no
+driving cell on the inputs (``rugao_tpg.abstract.sdc``). The shift-mode models come the same
+way from the shift constraints, with ``scan_mode`` and ``scan_en`` held high
+(``rugao_tpg.abstract_shift.sdc``), and are the ones to load for scan shift at chip level.
+Their arcs are the same as in mission mode, but some setup and hold tables of the inputs
+differ, since the held test controls select other paths. Every arc counts from the ``clk`` or
+``hclk`` pin and so includes the macro's clock insertion. ``make view-corners`` fails where
+any clock-to-output arc of either level's models is not smallest in the fast model and
+largest in the slow one. The timer writes no path exception that has a through or to point
+into the models, so a crossing bounded by such an exception is timed there in full and can
+only read tighter than in sign-off.
 
-The kit gives one nominal set of extraction rules, and the flow writes one SPEF per level
-from it, which the flow reads at every corner. Sign-off extracts again from the same rules,
-with its own via resistances, and takes the capacitance 12% up at the slow corner and 12%
-down at the fast one. Timing with the hand-off SPEF at every corner is therefore optimistic
-at the slow corner. The flow's timing of the routed top on that SPEF gave +0.710 ns of setup
-slack at the slow corner, where sign-off found +0.394 ns (run r15). To come near sign-off,
-the chip scales the SPEF's capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
+The constraints as written source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``),
+which is not part of the hand-off. The resolved files stand alone.
 
-``make signoff`` rebuilds both levels from the sources to GDS and runs both sign-offs and
-the project's own checks. ``make handoff`` then copies the views into ``build/handoff/`` and
-writes the manifest. It rebuilds a view whose inputs changed but runs no sign-off, so it
-must follow ``make signoff`` on the same checkout.
+Parasitics
+~~~~~~~~~~
 
-Pins
-----
+The hand-off carries one SPEF per level and RC corner: ``NAME.rc_max.spef`` for the slow
+corner, ``NAME.rc_min.spef`` for the fast corner and ``NAME.rc_nom.spef`` for typ. The flow
+extracts them after its post-route ECO from the kit's nominal rules, the only set the kit
+gives, and scales the capacitance by 1.12 for the max file and by 0.88 for the min file, as
+sign-off does for its slow and fast corners. The chip reads each file at its own corner as it
+is. Sign-off extracts again from the same rules with its own via resistances, so small
+differences from sign-off's slack can remain. For the closest result the macro is timed flat
+from its netlist and both levels' SPEF of the corner, with the partition's SPEF read for each
+of its four instances.
 
-The partitions stand at x = 39.84 + 1,546.08 N um, each 1,506.24 um wide, above a south band
-of 45.36 um. Every pin shape is 0.2 x 0.72 um on the die edge, on Metal4 along the south and
-north edges and on Metal3 along the west edge.
+Outline and pins
+----------------
 
-.. list-table::
+Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply straps across the whole
+outline. Every signal pin shape is 0.2 x 0.72 um at the die edge, on Metal4 along the south
+and north edges and on Metal3 along the west edge. The east edge has no pins.
+
+.. list-table:: Outline, run r15 (top) and run r14 (partition)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top die
+     - 6,224.16 x 1,406.16 um (8,752,165 um2)
+   * - partition die
+     - 1,506.24 x 997.92 um (1,503,107 um2)
+   * - partition origins
+     - x = 39.84 + 1,546.08 N um for ``u_partN``, y = 45.36 um, unrotated
+
+.. list-table:: Signal pins from the top's LEF, run r15 (pin centres, um)
    :header-rows: 1
 
    * - ports
-     - edge, span (um)
+     - edge, span
      - layer
      - clock
-     - budget (func)
-   * - ``hitN_valid``, ``hitN_data``
-     - south, under ``u_partN``, x 1,332.96 to 1,544.16, 1,592.16 to 1,923.36,
-       3,168.96 to 4,606.56 and 4,678.56 to 4,872.96 for N = 0 to 3
+   * - ``hit0_valid``, ``hit0_data``
+     - south, x 1,280.16 to 1,522.56
      - Metal4
      - ``clk``
-     - input 3.3 ns
-   * - ``clk``, ``rst_n``, ``hit_bc0``
-     - south centre, x 3,144.96, 2,914.56 and 3,255.36
+   * - ``hit1_valid``, ``hit1_data``
+     - south, x 1,592.16 to 2,036.16
      - Metal4
      - ``clk``
-     - input 3.3 ns for ``hit_bc0``, ``rst_n`` asynchronous
+   * - ``hit2_valid``, ``hit2_data``
+     - south, x 3,132.96 to 4,625.76
+     - Metal4
+     - ``clk``
+   * - ``hit3_valid``, ``hit3_data``
+     - south, x 4,678.56 to 4,942.56
+     - Metal4
+     - ``clk``
+   * - ``rst_n``, ``hit_bc0``, ``clk``
+     - south, x 2,914.56, 3,003.36 and 3,142.56
+     - Metal4
+     - ``clk``, ``rst_n`` asynchronous
    * - ``seg_valid``, ``seg_first``, ``seg_data``
-     - north centre, x 2,914.56 to 3,310.56
+     - north, x 2,914.56 to 3,310.56
      - Metal4
      - ``clk``
-     - output 4.2 ns
    * - ``ahb_*``, ``hclk``, ``hresetn``
-     - west, y 1,043.70 to 1,371.30
+     - west, y 1,043.70 to 1,367.10
      - Metal3
      - ``hclk``
-     - input and output 11.0 ns
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - west, y 982.80 to 1,041.60
      - Metal3
      - ``clk``, ``scan_out[0]`` on ``hclk``
-     - static in mission mode
+
+The supply pins are described under Power.
 
 Clocks
 ------
@@ -135,26 +227,42 @@ both, mode shift  40 ns (25 MHz)         0.25 / 0.05 ns           same source, i
 ================  =====================  =======================  =========================
 
 Both modes carry 5% early and late derates on cells and nets. Sign-off corners are slow
-(1.08 V, 125 C, max RC), typ (1.20 V, 25 C) and fast (1.32 V, -40 C, min RC).
+(1.08 V, 125 C, max RC), typ (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, min RC).
 
 The macro's clock trees are complete from its pins, and the chip drives ``clk`` and
 ``hclk`` as single sinks. At the top a root buffer at ``clk`` feeds a buffered trunk to each
 partition's clock pin and a tree of the top's own registers, padded so that both reach the
-registers at one mean latency. Insertion from the pins through both levels:
+registers at one mean latency. The specification's budget is 5.1 ns from the ``clk`` pin with
+0.7 ns skew. Insertion from the pins through both levels:
 
-======  =============================  ============  ==============================
-corner  ``clk`` min / mean / max (ns)  ``clk`` skew  ``hclk`` min / mean / max (ns)
-======  =============================  ============  ==============================
-slow    3.185 / 3.389 / 3.655          0.470         0.914 / 0.931 / 0.938
-typ     1.964 / 2.099 / 2.259          0.295         0.567 / 0.578 / 0.584
-fast    1.286 / 1.386 / 1.495          0.209         0.374 / 0.382 / 0.389
-======  =============================  ============  ==============================
+.. list-table:: Clock insertion, run r15
+   :header-rows: 1
 
-Minimum, maximum and skew are from the flat clock insertion check, and the means are the
-top sign-off's mean arrival at the top's registers (run r15). The specification's budget is
-5.1 ns with 0.7 ns skew. Sign-off reads a port skew of 0.141 ns at the slow corner. The
-latest ``clk`` sinks are inside the partitions, whose own tree spreads their flops over
-about 0.43 ns at the slow corner.
+   * - corner
+     - ``clk`` min / mean / max (ns)
+     - ``clk`` skew (ns)
+     - ``clk`` port skew (ns)
+     - ``hclk`` min / mean / max (ns)
+   * - slow
+     - 3.185 / 3.389 / 3.655
+     - 0.470
+     - 0.141
+     - 0.914 / 0.931 / 0.938
+   * - typ
+     - 1.964 / 2.099 / 2.259
+     - 0.295
+     - 0.099
+     - 0.567 / 0.578 / 0.584
+   * - fast
+     - 1.286 / 1.386 / 1.495
+     - 0.209
+     - 0.071
+     - 0.374 / 0.382 / 0.389
+
+Minimum, maximum and skew are from the flat clock insertion check (``make clock-insertion``),
+the means and the port skew (the spread of the registers at the ports) from the top's
+sign-off, which gives the mean arrival at the top's registers. The latest ``clk`` sinks are
+inside the partitions, whose own tree spreads their flops behind the partition's clock pin.
 
 The port budgets count from that mean arrival, so the chip's clock tree must balance the
 TDC registers that launch hits and the serializer registers that take segments to the
@@ -180,11 +288,34 @@ ports                                                func                      s
 ``rst_n``, pin to every synchronizer, no hold check  8.316 ns                  40 ns
 ===================================================  ========================  =====  =====
 
-On these budgets the top signs off with +0.394 ns of setup slack (func, slow) and
-+0.064 ns of hold slack (fast), and flat register-to-register timing through both levels
-gives +0.394 ns and +0.064 ns (run r15). The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
-``ahb_hwdata[7:6]`` and ``ahb_hwdata[31:24]`` are not read, because every register is a
-32-bit word and no field lies in those bits.
+The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and
+``ahb_hwdata[31:24]`` are not read, because every register is a 32-bit word and no field lies
+in those bits.
+
+.. list-table:: Timing on these budgets, run r15
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - setup slack, func, slow
+     - +0.394 ns
+     - top sign-off, and flat timing through both levels
+   * - hold slack, fast
+     - +0.064 ns
+     - top sign-off, and flat timing through both levels
+   * - port paths, func, slow
+     - +3.175 ns from the inputs, +1.482 ns to the outputs
+     - flat timing
+   * - output hold, func, fast
+     - +0.012 ns
+     - flat timing
+   * - ``seg_valid`` after ``clk``, smallest load and slew
+     - 4.32 ns slow, 2.75 ns typ, 1.85 ns fast
+     - the top's timing models
+   * - ``hit0_valid`` hold after ``clk``, smallest slew
+     - 2.62 ns slow, 1.68 ns typ, 1.14 ns fast
+     - the top's timing models
 
 Resets
 ------
@@ -214,75 +345,195 @@ high throughout, which bypasses the reset synchronizers so that ``rst_n`` acts d
 the core flops. ``scan_en`` is high while shifting and is also the clock gates' test enable.
 Shifting runs both clocks at 40 ns in phase, with ``rst_n`` and ``hresetn`` held high.
 
-Each of the eight chains takes two whole partition chains of 931 or 932 flops and then a
-share of the top's flops nearest that partition. Chain 0 ends on the AHB slave's ``hclk``
-flops, behind the lockup latch ``scan_lockup_0`` (open while ``clk`` is low), and
-``scan_out[0]`` is therefore timed on ``hclk``.
+Each of the eight chains takes two whole partition chains and then a share of the top's flops
+nearest that partition. Chain 0 ends on the AHB slave's ``hclk`` flops, behind the lockup
+latch ``scan_lockup_0`` (open while ``clk`` is low), and ``scan_out[0]`` is therefore timed on
+``hclk``.
 
-=====  ===========  ================  =========  ======
-chain  partition    partition chains  top flops  length
-=====  ===========  ================  =========  ======
-0      ``u_part0``  0 and 1           693        2,555
-1      ``u_part0``  2 and 3           693        2,556
-2      ``u_part1``  0 and 1           694        2,556
-3      ``u_part1``  2 and 3           693        2,556
-4      ``u_part2``  0 and 1           693        2,555
-5      ``u_part2``  2 and 3           694        2,557
-6      ``u_part3``  0 and 1           693        2,555
-7      ``u_part3``  2 and 3           694        2,557
-=====  ===========  ================  =========  ======
+.. list-table:: Scan chains of the routed top, run r15
+   :header-rows: 1
 
-Every chain shifted clean on the routed top (scan shift check, run r15). Only shifting is checked,
-and no test patterns are delivered.
+   * - chain
+     - partition
+     - partition chains
+     - partition flops
+     - top flops
+     - length
+   * - 0
+     - ``u_part0``
+     - 0 and 1
+     - 1,862
+     - 693
+     - 2,555
+   * - 1
+     - ``u_part0``
+     - 2 and 3
+     - 1,863
+     - 693
+     - 2,556
+   * - 2
+     - ``u_part1``
+     - 0 and 1
+     - 1,862
+     - 694
+     - 2,556
+   * - 3
+     - ``u_part1``
+     - 2 and 3
+     - 1,863
+     - 693
+     - 2,556
+   * - 4
+     - ``u_part2``
+     - 0 and 1
+     - 1,862
+     - 693
+     - 2,555
+   * - 5
+     - ``u_part2``
+     - 2 and 3
+     - 1,863
+     - 694
+     - 2,557
+   * - 6
+     - ``u_part3``
+     - 0 and 1
+     - 1,862
+     - 693
+     - 2,555
+   * - 7
+     - ``u_part3``
+     - 2 and 3
+     - 1,863
+     - 694
+     - 2,557
+
+Every chain shifts clean on the routed top in the scan shift check
+(``make scan-shift-top-routed``). Only shifting is checked, and no test patterns are
+delivered.
 
 Power
 -----
 
 The macro has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are horizontal
-TopMetal2 straps, 4 um wide, VDD and VSS in turn at a pitch of 60.48 um a pair, across the
-full width (23 VDD and 24 VSS straps). Under them, TopMetal1 straps and Metal1 rails feed the
-top's cells, the partitions' TopMetal1 pins join the TopMetal2 straps, and the late-hold
-SRAMs get Metal5 straps. Each strap ends in a pin tab at the west and at the east edge,
-and the chip joins it at both. One VSS strap, at y = 22 um, stops at x = 6,200.3 um and has
-its tab on the west edge only.
+TopMetal2 straps, 4 um wide, VDD and VSS in turn across the full width. Under them, TopMetal1
+straps and Metal1 rails feed the top's cells, the partitions' TopMetal1 pins join the
+TopMetal2 straps, and the late-hold SRAMs get Metal5 straps. Each strap ends in a 2 x 4 um pin
+tab at the west and at the east edge, and the chip must join it at both, since an evenly
+loaded strap fed from one end drops four times as much along its length.
 
-==============================================  ======================  =====================
-figure                                          top                     partition
-==============================================  ======================  =====================
-static IR drop, worst net (limit 1.5% a level)  0.651% (7.82 mV, VDD)   0.061% (0.74 mV)
-power on the workload, typ corner               116.7 mW, all included  23.93 mW each
-==============================================  ======================  =====================
+.. list-table:: Supply pins from the top's LEF, run r15
+   :header-rows: 1
 
-Power is taken on the testbench's sustained workload (``test=workload``) from activity
-without cell delays, so glitch power is left out. Each level has its own 1.5% share of the
-supply for IR drop. The top's drop is taken with the supply only at the pin tabs, 1 um
-inside the west and east edges of each TopMetal2 strap (46 points on VDD and 47 on VSS, the
-short VSS strap being fed from the west alone), so it includes the drop along the straps.
-At 116.7 mW the worst drop is 7.82 mV on VDD and 7.68 mV on VSS (run r15). The partition's
-drop is taken with the supply on its TopMetal1 pins along their whole length, which the
-top's TopMetal2 straps cross every 60.48 um. The two levels together drop 0.71% at most. The
-chip must feed every strap at both ends, since an evenly loaded strap fed from one end
-drops four times as much along its length. ``make power-sources`` checks that the feed points in the top's
-sign-off configuration are the ends of the routed straps.
+   * - item
+     - value
+   * - straps
+     - 23 VDD and 23 VSS, pitch 60.48 um a pair; the lowest VDD strap spans y = 28.24 to
+       32.24 um, the lowest VSS strap of the pairs y = 58.48 to 62.48 um
+   * - short strap
+     - a 24th VSS strap at y = 20 to 24 um, which stops at x = 6,200.3 um and has its tab on
+       the west edge only
+   * - pin tabs
+     - 46 on VDD and 47 on VSS
+
+Each level has its own 1.5% share of the supply for IR drop. The top's drop is taken with the
+supply only at the pin tabs, 1 um inside the west and east edges of each strap, so it includes
+the drop along the straps. The partition's drop is taken with the supply on its TopMetal1
+pins along their whole length, which the top's straps cross every 60.48 um.
+``make power-sources`` checks that the feed points in the top's sign-off configuration are the
+ends of the routed straps. Power is taken on the testbench's sustained workload
+(``test=workload``) from activity without cell delays, so glitch power is left out.
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+
+   * - figure
+     - top
+     - partition
+     - run
+   * - power on the workload, typ corner
+     - 116.7 mW, partitions included
+     - 23.93 mW each
+     - r15 (top), r14 (partition)
+   * - static IR drop, VDD (limit 1.5% a level)
+     - 0.651% (7.82 mV)
+     - 0.061% (0.74 mV)
+     - r15 (top), r14 (partition)
+   * - static IR drop, VSS
+     - 7.68 mV
+     -
+     - r15
+   * - both levels together, worst net
+     - 0.71%
+     -
+     - r15 on the partition of r14
+
+Sign-off and physical checks
+----------------------------
+
+DRC, antennas and LVS are judged by the sign-off command's ``drc``, ``antenna`` and ``lvs``
+checks, with the kit's decks unchanged. The partition is signed off in a run of its own. The
+top's run reads the partition's GDS and treats the partition as a black box that passed in its
+own run, and it treats the kit's SRAMs as black boxes too. Density is not checked at either
+level, since fill is placed at chip level. The chip's own DRC of the merged GDS is the first
+check that sees the top's wiring over the partitions' layout, and the inside of the kit's
+SRAMs. A run of the kit's whole deck on the merged top in run r15 found no marker in the
+design's cells, and 768 off-grid Metal1 pin shapes inside the kit's own 1P SRAM layout, which
+we cannot change.
+
+.. list-table:: Sign-off of both levels
+   :header-rows: 1
+
+   * - level
+     - run
+     - verdict
+     - release bars
+     - DRC
+     - antennas
+     - LVS
+   * - ``tpg_partition``
+     - r14
+     - SIGNOFF PASS, 30 checks
+     - passed, 30 checks
+     - 0 markers
+     - 0 nets
+     - clean
+   * - ``rugao_tpg``
+     - r15
+     - SIGNOFF PASS, 30 checks
+     - passed, 31 checks
+     - 0 markers
+     - 0 nets
+     - clean
 
 Known limits and open items
 ---------------------------
 
-Both levels give SIGNOFF PASS in full sign-off runs and at the release bars (run r14 for
-the partition and run r15 for the top, on the RTL with the epoch start's constant bits
-removed; before them runs r08 to r13), but the design is not signed off in full.
+Both levels give SIGNOFF PASS, but the design is not signed off in full, because one of the
+project's own checks misses its target.
 
 * RC correlation. The flow's per-layer RC values, which placement and clock tree synthesis
-  use, put 41.7% of the nets over 50 um within 10% of extraction on wire capacitance,
-  against 90% (run r14; 40.4% in run r06). The slack of the 200 worst endpoints agrees
-  within 0.048 ns of 0.25 ns. No set of per-layer values that a search found does better
-  than 37.5% on the exact routed wires (run r16): the spread follows each net's
-  surroundings. The delivered SPEF comes from extraction and is not affected.
-* Merged GDS. Sign-off checks the top with the partitions and the kit's SRAMs as black
-  boxes. The kit's deck, density aside and its extra rules included, was run on the whole
-  merged macro (``make drc-merged``, run r15, 2 hours 27 minutes) and found no marker in
-  the design's cells. It reports 768 off-grid markers on Metal1 pin shapes inside the kit's
-  own 1P SRAM layout, which we cannot change. A stricter copy of
-  the kit's antenna deck, which counts a diode only where the lower layers already join it,
-  found no marker on the merged macro (run r15). Density rules were not run, since fill is placed at
-  chip level.
+  use, put too few nets within 10% of extraction on wire capacitance (table below). The
+  spread follows each net's surroundings, which no value per layer can follow. The slack of
+  the 200 worst endpoints agrees within its limit, and the delivered SPEF comes from
+  extraction and is not affected.
+
+.. list-table:: RC correlation on the routed partition
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - value
+     - run
+   * - nets over 50 um within 10% on wire capacitance
+     - 90%
+     - 41.7%
+     - r14
+   * - the same with the best per-layer values a search found, on the exact routed wires
+     - 90%
+     - 37.5%
+     - r16
+   * - slack of the 200 worst endpoints, largest difference
+     - 0.25 ns
+     - 0.048 ns
+     - r14
