@@ -49,6 +49,8 @@ signoff-part-run: part-route part-gds part-views
 signoff-top-run: top-route top-gds
 	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/rugao_tpg
 
+# Within a step make keeps going past a failed target, so that the stage margins are written
+# even where the RC correlation before them fails; make handoff needs both reports.
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
