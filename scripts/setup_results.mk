@@ -87,3 +87,19 @@ stage-margins-bad: stage-margins
 		--stage groute=$(MARGIN_CHECKS)/groute.tsv --out $(MARGIN_CHECKS)_bad > $(MARGIN_CHECKS)_bad/check.log 2>&1; \
 		status=$$?; cat $(MARGIN_CHECKS)_bad/check.log; \
 		test $$status -ne 0 && grep -q '^FAIL place: .* endpoints meet the margin of 0.500 ns' $(MARGIN_CHECKS)_bad/check.log
+
+# SURROUNDINGS OF THE NETS
+# What lies around each net over the length (metal above and below, supply, neighbours on its
+# track, vias, layers, SRAMs), and how extraction over the per-layer values spreads with each.
+RC_SURROUNDINGS ?= $(CHECKS_DIR)/rc_surroundings
+RC_WEAK_COUPLING ?= 0.10
+RC_GRID ?= 2.0
+
+.PHONY: rc-surroundings
+rc-surroundings: FLOW_THREADS = $(SETUP_THREADS)
+rc-surroundings: platform
+	@mkdir -p $(RC_SURROUNDINGS)
+	$(SETUP_ENV) RC_DB=$(SETUP_FINAL_DB) RC_SPEF=$(SETUP_SIGNOFF_SPEF) RC_OUT=$(RC_SURROUNDINGS) \
+		RC_MIN_LENGTH=$(RC_MIN_LENGTH) RC_TOLERANCE=$(RC_TOLERANCE) RC_WEAK_COUPLING=$(RC_WEAK_COUPLING) \
+		RC_GRID=$(RC_GRID) $(call layout,scripts/rc_surroundings.tcl,$(RC_SURROUNDINGS)/rc_surroundings.log)
+	@cat $(RC_SURROUNDINGS)/surroundings.rpt
