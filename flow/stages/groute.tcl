@@ -11,11 +11,6 @@ if {[file exists flow/$::flow_block/eco.tcl]} {
     source flow/$::flow_block/eco.tcl
 }
 
-# SPACED NETS
-if {[info exists ::block(spaced_span)]} {
-    source flow/$::flow_block/spacing.tcl
-}
-
 # GLOBAL ROUTE
 set_routing_layers -signal [join $::kit::signal_layers -] -clock [join $::kit::clock_layers -]
 foreach {layers share} $::block(route_adjustment) {

@@ -95,13 +95,4 @@ set ::block(hold_margin) 0.1
 # Global routing keeps a share of each layer free for the detailed router: most on the
 # crowded lower layers, whose pin access it needs.
 set ::block(route_adjustment) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
-
-# Nets whose pins span 40 um or more keep the next track on either side free on Metal2 to
-# Metal5, so that their capacitance per um no longer depends on what happens to run beside them.
-# In run r14 a neighbour at one track over half of a net's length raised its extraction over the
-# per-layer values from 0.85 to 1.34 at the median. A spacing of 0.5 um bars the next track (0.22
-# or 0.28 um away) and allows the one after, and the span takes 99.5% of the nets routed over
-# 50 um.
-set ::block(spaced_span) 40
-set ::block(spaced_rule) {Metal2:Metal5 0.5}
 set ::block(antenna_margin) 10
