@@ -236,6 +236,17 @@ blank until a run reaches routing.
      -
      -
      - *Per-layer values searched against extraction*
+   * - r17
+     - ``tpg_partition``
+     - the nets' surroundings read against extraction, then routed once with a spacing rule on
+       nets spanning 40 um or more; 31.9% of nets within 10% (41.7% without), rule taken out
+     - 0.000 (worst +0.897)
+     - 0.000
+     - +0.277 / +0.073
+     - 0
+     - 0
+     - 450,995
+     - *Surroundings of the nets, and a spacing rule on long nets*
 
 Records
 -------
@@ -256,3 +267,4 @@ Records
 * *Epoch start without its constant bits, and both levels again* (r14a, r14)
 * *Top clock tree without the late SL3 branch* (r15)
 * *Per-layer values searched against extraction* (r16)
+* *Surroundings of the nets, and a spacing rule on long nets* (r17)
