@@ -136,3 +136,19 @@ routed-slack-bad:
 		ROUTED_FLOW_SPEF='$(BUILD)/LEVEL/final.spef' > $(CHECKS_DIR)/routed_slack_bad.log 2>&1; \
 		status=$$?; cat $(CHECKS_DIR)/routed_slack_bad.log; \
 		test $$status -ne 0 && grep -q '^FAIL $(TOP)_slow_max: worst slack' $(CHECKS_DIR)/routed_slack_bad.log
+
+# SURROUNDINGS OF THE NETS
+# What lies around each net over the length (metal above and below, supply, neighbours on its
+# track, vias, layers, SRAMs), and how extraction over the per-layer values spreads with each.
+RC_SURROUNDINGS ?= $(CHECKS_DIR)/rc_surroundings
+RC_WEAK_COUPLING ?= 0.10
+RC_GRID ?= 2.0
+
+.PHONY: rc-surroundings
+rc-surroundings: FLOW_THREADS = $(SETUP_THREADS)
+rc-surroundings: platform
+	@mkdir -p $(RC_SURROUNDINGS)
+	$(SETUP_ENV) RC_DB=$(SETUP_FINAL_DB) RC_SPEF=$(SETUP_SIGNOFF_SPEF) RC_OUT=$(RC_SURROUNDINGS) \
+		RC_MIN_LENGTH=$(RC_MIN_LENGTH) RC_TOLERANCE=$(RC_TOLERANCE) RC_WEAK_COUPLING=$(RC_WEAK_COUPLING) \
+		RC_GRID=$(RC_GRID) $(call layout,scripts/rc_surroundings.tcl,$(RC_SURROUNDINGS)/rc_surroundings.log)
+	@cat $(RC_SURROUNDINGS)/surroundings.rpt
