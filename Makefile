@@ -39,15 +39,22 @@ sim:
 # Every level from the sources to GDS, then the whole sign-off of each and the project's own
 # checks, in this order. Every step runs even where an earlier one fails, and the target
 # fails if any did; the failures are the open work listed in signoff/pending.
-SIGNOFF_STEPS := signoff-part-run setup-results power-sources signoff-top-run flat-timing clock-insertion scan-shift \
-	scan-shift-top-routed four-state view-corners top-equiv
-.PHONY: signoff-part-run signoff-top-run
+SIGNOFF_STEPS := signoff-part-run setup-results power-sources signoff-top-run routed-slack flat-timing clock-insertion \
+	scan-shift scan-shift-top-routed four-state view-corners top-equiv signoff-part-release signoff-top-release
+.PHONY: signoff-part-run signoff-top-run signoff-part-release signoff-top-release
 
 signoff-part-run: part-final part-gds part-views
 	$(SIGNOFF) run signoff/tpg_partition.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tpg_partition
 
 signoff-top-run: top-final top-gds
 	$(SIGNOFF) run signoff/rugao_tpg.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/rugao_tpg
+
+# The release bars of each level, on the same build.
+signoff-part-release: part-final part-gds part-views
+	$(SIGNOFF) run signoff/tpg_partition.toml --release -j $(FLOW_THREADS) --out $(BUILD)/signoff/tpg_partition_release
+
+signoff-top-release: top-final top-gds
+	$(SIGNOFF) run signoff/rugao_tpg.toml --release -j $(FLOW_THREADS) --out $(BUILD)/signoff/rugao_tpg_release
 
 # Within a step make keeps going past a failed target, so that the stage margins are written
 # even where the RC correlation before them fails; make handoff needs both reports.

@@ -106,16 +106,18 @@ the set-up results of ``make setup-results`` are missing.
      - repeating the flow
    * - ``flow_library/flow/stages/``, ``flow_library/flow/lib/``
      - one script a stage (``floorplan.tcl``, ``place.tcl``, ``cts.tcl``, ``groute.tcl``,
-       ``route.tcl``), the views (``abstract.tcl``) and the resolved constraints
-       (``sdc.tcl``), and the Tcl library they share (``flow.tcl``, ``scan.tcl``)
+       ``route.tcl``, the extraction ``extract.tcl``, the post-route ECO ``eco.tcl`` and the
+       final reports ``report.tcl``), the views (``abstract.tcl``) and the resolved
+       constraints (``sdc.tcl``), and the Tcl library they share (``flow.tcl``,
+       ``parasitics.tcl``, ``scan.tcl``)
      - same
    * - ``flow_library/flow/tpg_partition/``, ``flow_library/flow/rugao_tpg/``
      - each level's set-up, floorplan, clock tree, ECO and report files, and the top's
        balancing and route edits
      - same
    * - ``flow_library/margins/setup_margins.mk``
-     - the setup slack that repair keeps at placement, clock tree and global route
-       (``SETUP_MARGINS``)
+     - the setup slack that repair keeps at placement, clock tree and global route, and
+       that the post-route ECO aims at (``SETUP_MARGINS``)
      - same
    * - ``flow_library/margins/stage_margins.rpt``, ``rc_correlation.rpt``
      - the basis of those margins on the routed partition: the loss from each stage to
@@ -145,14 +147,16 @@ Parasitics
 ~~~~~~~~~~
 
 The hand-off carries one SPEF per level and RC corner: ``NAME.rc_max.spef`` for the slow
-corner, ``NAME.rc_min.spef`` for the fast corner and ``NAME.rc_nom.spef`` for typ. The flow
-extracts them after its post-route ECO from the kit's nominal rules, the only set the kit
-gives, and scales the capacitance by 1.12 for the max file and by 0.88 for the min file, as
-sign-off does for its slow and fast corners. The chip reads each file at its own corner as it
-is. Sign-off extracts again from the same rules with its own via resistances, so small
-differences from sign-off's slack can remain. For the closest result the macro is timed flat
-from its netlist and both levels' SPEF of the corner, with the partition's SPEF read for each
-of its four instances.
+corner, ``NAME.rc_min.spef`` for the fast corner and ``NAME.rc_nom.spef`` for typ. The kit
+gives one nominal set of extraction rules, and sign-off takes their capacitance 1.12 times at
+the slow corner and 0.88 times at the fast one. The flow extracts the final layout with the
+same open extractor and rules as sign-off, and writes the max and min files with those
+factors in the capacitance unit of the SPEF header, so the chip reads each file at its own
+corner as it is. The flow times its routed layout and its post-route ECO on these files, and
+its slack then equals sign-off's at both corners, setup and hold, at the worst endpoint and
+over the 200 worst (``make routed-slack``, run r18). For the closest result at chip level the
+macro is timed flat from its netlist and both levels' SPEF of the corner, with the
+partition's SPEF read for each of its four instances.
 
 Outline and pins
 ----------------
