@@ -14,12 +14,6 @@ proc check_routed_layout {report} {
     detailed_route -check_only -output_drc $report
 }
 
-proc extract_routed_layout {rules} {
-    # Extraction keeps its result despite router violations, so that they are reported with
-    # the timing rather than in its place.
-    extract_parasitics -ext_model_file $rules -allow_connection_faults
-}
-
 proc write_block_timing {corner library file} {
     write_timing_model -corner $corner -library_name $library $file
 }
