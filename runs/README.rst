@@ -247,6 +247,17 @@ blank until a run reaches routing.
      - 0
      - 450,995
      - *Surroundings of the nets, and a spacing rule on long nets*
+   * - r18
+     - both
+     - routed and extracted at sign-off's RC corners by sign-off's extractor, post-route ECO
+       stage (nothing to repair); the flow's routed slack equals sign-off's on both levels
+     - 0.000 (worst +0.922 partition, +0.362 top)
+     - 0.000
+     - +0.283 / +0.081 (partition), +0.290 / +0.088 (top)
+     - 0
+     - 0
+     - 450,470 (partition), 758,501 (top)
+     - *The flow's routed timing at sign-off's RC corners*
 
 Records
 -------
@@ -268,3 +279,4 @@ Records
 * *Top clock tree without the late SL3 branch* (r15)
 * *Per-layer values searched against extraction* (r16)
 * *Surroundings of the nets, and a spacing rule on long nets* (r17)
+* *The flow's routed timing at sign-off's RC corners* (r18)

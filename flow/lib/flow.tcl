@@ -410,7 +410,7 @@ proc keep_supply_pins_on {layer_name} {
 }
 
 flow_hook setup
-foreach command {build_clock_tree check_routed_layout extract_routed_layout write_block_timing write_block_abstract} {
+foreach command {build_clock_tree check_routed_layout write_block_timing write_block_abstract} {
     if {[info commands $command] eq ""} {
         error "flow: the tool hooks define no $command"
     }
