@@ -10,9 +10,8 @@ AHB slave). Function, formats and registers are given in *Rugao-TPG specificatio
 *Rugao-TPG interface*. These notes give what the chip needs to place, clock, time, power and
 test the macro.
 
-Every measured figure below stands in a table that names its run. The latest full runs are
-run r14 for the partition and run r15 for the top, which was laid out again on the partition
-of run r14. The release run replaces these tables.
+Every measured figure below comes from the release run r19 on commit 85a8e60 (*Rugao-TPG
+release 1.0*), unless its table names another run.
 
 Hand-off folder
 ---------------
@@ -165,7 +164,7 @@ Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply straps across 
 outline. Every signal pin shape is 0.2 x 0.72 um at the die edge, on Metal4 along the south
 and north edges and on Metal3 along the west edge. The east edge has no pins.
 
-.. list-table:: Outline, run r15 (top) and run r14 (partition)
+.. list-table:: Outline, run r19
    :header-rows: 1
 
    * - item
@@ -177,7 +176,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
    * - partition origins
      - x = 39.84 + 1,546.08 N um for ``u_partN``, y = 45.36 um, unrotated
 
-.. list-table:: Signal pins from the top's LEF, run r15 (pin centres, um)
+.. list-table:: Signal pins from the top's LEF, run r19 (pin centres, um)
    :header-rows: 1
 
    * - ports
@@ -185,23 +184,23 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - layer
      - clock
    * - ``hit0_valid``, ``hit0_data``
-     - south, x 1,280.16 to 1,522.56
+     - south, x 1,342.56 to 1,515.36
      - Metal4
      - ``clk``
    * - ``hit1_valid``, ``hit1_data``
-     - south, x 1,592.16 to 2,036.16
+     - south, x 1,592.16 to 2,031.36
      - Metal4
      - ``clk``
    * - ``hit2_valid``, ``hit2_data``
-     - south, x 3,132.96 to 4,625.76
+     - south, x 3,132.96 to 4,604.16
      - Metal4
      - ``clk``
    * - ``hit3_valid``, ``hit3_data``
-     - south, x 4,678.56 to 4,942.56
+     - south, x 4,678.56 to 4,896.96
      - Metal4
      - ``clk``
    * - ``rst_n``, ``hit_bc0``, ``clk``
-     - south, x 2,914.56, 3,003.36 and 3,142.56
+     - south, x 2,914.56, 3,125.76 and 3,164.16
      - Metal4
      - ``clk``, ``rst_n`` asynchronous
    * - ``seg_valid``, ``seg_first``, ``seg_data``
@@ -209,7 +208,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - Metal4
      - ``clk``
    * - ``ahb_*``, ``hclk``, ``hresetn``
-     - west, y 1,043.70 to 1,367.10
+     - west, y 1,043.70 to 1,365.00
      - Metal3
      - ``hclk``
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -239,7 +238,7 @@ partition's clock pin and a tree of the top's own registers, padded so that both
 registers at one mean latency. The specification's budget is 5.1 ns from the ``clk`` pin with
 0.7 ns skew. Insertion from the pins through both levels:
 
-.. list-table:: Clock insertion, run r15
+.. list-table:: Clock insertion, run r19
    :header-rows: 1
 
    * - corner
@@ -248,20 +247,20 @@ registers at one mean latency. The specification's budget is 5.1 ns from the ``c
      - ``clk`` port skew (ns)
      - ``hclk`` min / mean / max (ns)
    * - slow
-     - 3.185 / 3.389 / 3.655
-     - 0.470
-     - 0.141
-     - 0.914 / 0.931 / 0.938
+     - 3.961 / 4.172 / 4.463
+     - 0.501
+     - 0.143
+     - 0.881 / 0.891 / 0.900
    * - typ
-     - 1.964 / 2.099 / 2.259
-     - 0.295
-     - 0.099
-     - 0.567 / 0.578 / 0.584
+     - 2.446 / 2.575 / 2.758
+     - 0.312
+     - 0.095
+     - 0.540 / 0.551 / 0.557
    * - fast
-     - 1.286 / 1.386 / 1.495
-     - 0.209
-     - 0.071
-     - 0.374 / 0.382 / 0.389
+     - 1.610 / 1.697 / 1.838
+     - 0.227
+     - 0.062
+     - 0.349 / 0.359 / 0.363
 
 Minimum, maximum and skew are from the flat clock insertion check (``make clock-insertion``),
 the means and the port skew (the spread of the registers at the ports) from the top's
@@ -296,29 +295,29 @@ The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and
 ``ahb_hwdata[31:24]`` are not read, because every register is a 32-bit word and no field lies
 in those bits.
 
-.. list-table:: Timing on these budgets, run r15
+.. list-table:: Timing on these budgets, run r19
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - setup slack, func, slow
-     - +0.394 ns
+     - +0.363 ns (flat +0.362 ns)
      - top sign-off, and flat timing through both levels
    * - hold slack, fast
-     - +0.064 ns
+     - +0.088 ns
      - top sign-off, and flat timing through both levels
    * - port paths, func, slow
-     - +3.175 ns from the inputs, +1.482 ns to the outputs
+     - +2.711 ns from the inputs, +1.185 ns to the outputs
      - flat timing
    * - output hold, func, fast
-     - +0.012 ns
+     - +0.052 ns
      - flat timing
    * - ``seg_valid`` after ``clk``, smallest load and slew
-     - 4.32 ns slow, 2.75 ns typ, 1.85 ns fast
+     - 5.50 ns slow, 3.35 ns typ, 2.15 ns fast
      - the top's timing models
    * - ``hit0_valid`` hold after ``clk``, smallest slew
-     - 2.62 ns slow, 1.68 ns typ, 1.14 ns fast
+     - 3.16 ns slow, 1.95 ns typ, 1.29 ns fast
      - the top's timing models
 
 Resets
@@ -354,7 +353,7 @@ nearest that partition. Chain 0 ends on the AHB slave's ``hclk`` flops, behind t
 latch ``scan_lockup_0`` (open while ``clk`` is low), and ``scan_out[0]`` is therefore timed on
 ``hclk``.
 
-.. list-table:: Scan chains of the routed top, run r15
+.. list-table:: Scan chains of the routed top, run r19
    :header-rows: 1
 
    * - chain
@@ -426,7 +425,7 @@ TopMetal2 straps, and the late-hold SRAMs get Metal5 straps. Each strap ends in 
 tab at the west and at the east edge, and the chip must join it at both, since an evenly
 loaded strap fed from one end drops four times as much along its length.
 
-.. list-table:: Supply pins from the top's LEF, run r15
+.. list-table:: Supply pins from the top's LEF, run r19
    :header-rows: 1
 
    * - item
@@ -456,21 +455,21 @@ ends of the routed straps. Power is taken on the testbench's sustained workload
      - partition
      - run
    * - power on the workload, typ corner
-     - 116.7 mW, partitions included
+     - 116.9 mW, partitions included
      - 23.93 mW each
-     - r15 (top), r14 (partition)
+     - r19
    * - static IR drop, VDD (limit 1.5% a level)
-     - 0.651% (7.82 mV)
-     - 0.061% (0.74 mV)
-     - r15 (top), r14 (partition)
+     - 0.649% (7.79 mV)
+     - 0.050% (0.60 mV)
+     - r19
    * - static IR drop, VSS
-     - 7.68 mV
-     -
-     - r15
+     - 0.637% (7.65 mV)
+     - 0.061% (0.74 mV)
+     - r19
    * - both levels together, worst net
      - 0.71%
      -
-     - r15 on the partition of r14
+     - r19
 
 Sign-off and physical checks
 ----------------------------
@@ -481,11 +480,9 @@ top's run reads the partition's GDS and treats the partition as a black box that
 own run, and it treats the kit's SRAMs as black boxes too. Density is not checked at either
 level, since fill is placed at chip level. The chip's own DRC of the merged GDS is the first
 check that sees the top's wiring over the partitions' layout, and the inside of the kit's
-SRAMs. A run of the kit's whole deck on the merged top in run r15 found no marker in the
-design's cells, and 768 off-grid Metal1 pin shapes inside the kit's own 1P SRAM layout, which
-we cannot change.
+SRAMs.
 
-.. list-table:: Sign-off of both levels
+.. list-table:: Sign-off of both levels, run r19
    :header-rows: 1
 
    * - level
@@ -496,15 +493,15 @@ we cannot change.
      - antennas
      - LVS
    * - ``tpg_partition``
-     - r14
+     - r19
      - SIGNOFF PASS, 30 checks
      - passed, 30 checks
      - 0 markers
      - 0 nets
      - clean
    * - ``rugao_tpg``
-     - r15
-     - SIGNOFF PASS, 30 checks
+     - r19
+     - SIGNOFF PASS, 31 checks
      - passed, 31 checks
      - 0 markers
      - 0 nets
@@ -518,7 +515,8 @@ project's own checks misses its target.
 
 * RC correlation. The flow's per-layer RC values, which placement and clock tree synthesis
   use, put too few nets within 10% of extraction on wire capacitance (table below). The
-  spread follows each net's surroundings, which no value per layer can follow. The slack of
+  spread follows each net's surroundings, mainly a neighbour on the next track and the metal
+  crossing above and below (run r17), which no value per layer can follow. The slack of
   the 200 worst endpoints agrees within its limit, and the delivered SPEF comes from
   extraction and is not affected.
 
@@ -532,7 +530,7 @@ project's own checks misses its target.
    * - nets over 50 um within 10% on wire capacitance
      - 90%
      - 41.7%
-     - r14
+     - r19 (the partition layout of r14)
    * - the same with the best per-layer values a search found, on the exact routed wires
      - 90%
      - 37.5%
@@ -540,4 +538,4 @@ project's own checks misses its target.
    * - slack of the 200 worst endpoints, largest difference
      - 0.25 ns
      - 0.048 ns
-     - r14
+     - r19

@@ -19,18 +19,20 @@ Release
    * - tag
      - ``sg13g2-r1``
    * - release commit
-     - the commit that the release run's hand-off names in its ``SOURCE`` file, on a clean
-       working tree
+     - ``85a8e60``, the commit of the release run r19, whose hand-off names it in
+       its ``SOURCE`` file with a clean working tree
    * - RTL
      - frozen at commit 7a22607, with one change after freeze (the epoch start without its
        four always-zero bits, *Rugao-TPG specification*, section RTL changes after freeze)
    * - outlines
-     - partition 1,506.24 x 997.92 um, top 6,224.16 x 1,406.16 um, fixed at RTL freeze
+     - partition 1,506.24 x 997.92 um, top 6,224.16 x 1,406.16 um, fixed at RTL freeze and
+       held by the locked limits
    * - process
      - IHP SG13G2, the kit's own decks and rules unchanged
 
 The hand-off of this commit is the folder that ``make handoff`` writes, described in
-*Rugao-TPG integration notes*, section Hand-off folder.
+*Rugao-TPG integration notes*, section Hand-off folder. Commits after the release commit
+add only the records and documents of the release run.
 
 Sign-off
 --------
@@ -38,135 +40,117 @@ Sign-off
 Each level is signed off by the sign-off command in a run of its own, the partition first.
 The top's run reads the partition's views and GDS and treats the partition as a black box
 that passed in its own run. Only the verdict SIGNOFF PASS counts as signed off, in the whole
-run and at the release bars.
+run and at the release bars. Run r19 ran both from a clean checkout of the release commit
+with an empty build folder.
 
-.. list-table:: Sign-off verdicts
+.. list-table:: Sign-off verdicts, run r19
    :header-rows: 1
 
    * - level
-     - run
      - whole run
      - release bars
    * - ``tpg_partition``
-     - r14
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - ``rugao_tpg``
-     - r15, on the partition of run r14
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
 
-Sign-off's DRC, antenna and LVS checks gave no marker, no antenna fault and a clean
-comparison at both levels (runs r14 and r15). The design is still not signed off in full,
-because one of the project's own checks misses its target (see Open items).
+Sign-off's DRC, antenna and LVS checks found no marker, no antenna fault and a clean
+comparison at both levels. The design is still not signed off in full, because one of the
+project's own checks misses its target (see Open items).
 
 Targets and results
 -------------------
 
 The limits are the specification's (*Rugao-TPG specification*), the locked limits of each
-level that sign-off reads (``signoff/tpg_partition.limits.toml`` and
-``signoff/rugao_tpg.limits.toml``), sign-off's own release bars, and the limits of the
-project's set-up checks. The measured figures are those of runs r14 and r15 until the release
-run replaces them.
+level that sign-off reads, sign-off's own release bars, and the limits of the project's
+set-up checks. Every measured figure is from run r19.
 
-.. list-table:: Targets against measured figures
+.. list-table:: Targets against measured figures, run r19
    :header-rows: 1
 
    * - target
      - limit
      - limit from
      - measured
-     - run
    * - setup at 8.316 ns, every mode and corner
      - no negative slack
-     - sign-off, on the specification's clocks (Levels and clocks)
-     - partition +0.921 ns, top +0.394 ns (func, slow)
-     - r14, r15
+     - sign-off, on the specification's clocks
+     - partition +0.921 ns, top +0.363 ns (func, slow); TNS 0
    * - hold, every mode and corner
      - no negative slack
-     - sign-off, on the specification's clocks (Levels and clocks)
-     - partition +0.088 ns, top +0.064 ns (fast)
-     - r14, r15
+     - sign-off, on the specification's clocks
+     - partition +0.088 ns, top +0.088 ns (fast); TNS 0
    * - own hits accepted per cycle, each partition
      - at least 1.0
      - locked limits of both levels
      - 1.000
-     - r14, r15
    * - latency from hit pin to ``seg_data``
      - at most 36 cycles
      - specification, Latency, and the top's locked limits
      - 34 cycles
-     - r15
    * - partition die area
      - 1,503,000 to 1,503,200 um2
      - partition's locked limits
      - 1,503,107 um2
-     - r14
    * - top die area
      - 8,752,000 to 8,752,400 um2
      - top's locked limits
      - 8,752,165 um2
-     - r15
    * - static IR drop
      - 1.5% a level
      - locked limits of both levels
-     - partition 0.061%, top 0.651% (0.71% both levels)
-     - r14, r15
+     - partition 0.061%, top 0.649% (0.71% both levels)
    * - port budgets (inputs 3.3 ns, outputs 4.2 ns, AHB 11.0 ns)
      - no negative slack
      - top's locked limits
-     - inputs +3.175 ns, outputs +1.482 ns (func, slow, flat timing)
-     - r15
+     - inputs +2.711 ns, outputs +1.185 ns (func, slow, flat timing)
    * - clock insertion from the ``clk`` pin, flat
      - at most 5.1 ns, skew at most 0.7 ns
      - specification, Clock
-     - 3.655 ns at most, skew 0.470 ns (slow)
-     - r15
+     - 4.463 ns at most, skew 0.501 ns (slow)
    * - SRAM clock pin against its capture registers
      - within 0.3 ns
      - specification, Sizes and margins
-     - 0.255 ns (partition), 0.092 ns (top)
-     - r15
+     - 0.255 ns (partition), 0.042 ns (top)
    * - partition utilization, column and each band
      - near 52%
      - specification, Outlines at RTL freeze
      - column 51.9%, bands 47.0 to 51.0%
-     - r14
+   * - the flow's routed slack against sign-off's
+     - within 0.010 ns
+     - set-up checks
+     - 0.000 ns, both levels, both corners, setup and hold
+   * - per-layer RC against extraction, nets over 50 um within 10%
+     - 90%
+     - specification, Technology set-up
+     - 41.7% (open)
+   * - per-layer RC against extraction, slack of the 200 worst endpoints
+     - within 0.25 ns
+     - specification, Technology set-up
+     - 0.048 ns at most
+   * - stage setup margins
+     - each at most 8% of the period
+     - specification, Technology set-up
+     - 0.50, 0.05 and 0.05 ns at placement, clock tree and global route (6.0%, 0.6%, 0.6%),
+       0 at the routed stage
    * - partition size
      - 16,000 cells (estimate)
      - specification, Sizes and margins
      - 22,439 cells
-     - r14
    * - top's own size
      - 13,000 cells (estimate)
      - specification, Sizes and margins
-     - 37,407 cells
-     - r15
+     - 37,381 cells
    * - mutants caught by the testbench, all and control logic
      - 85% and 70%
-     - sign-off's release bars
+     - sign-off
      - partition 93.3% and 100%, top 96.7% and 100%
-     - r14, r15
    * - line and branch coverage
      - 90% each
-     - sign-off's release bars
+     - sign-off
      - partition 98.77% and 96.88%, top 99.05% and 97.06%
-     - r14, r15
-   * - per-layer RC against extraction, nets over 50 um within 10%
-     - 90%
-     - set-up checks
-     - 41.7% (open)
-     - r14
-   * - per-layer RC against extraction, slack of the 200 worst endpoints
-     - within 0.25 ns
-     - set-up checks
-     - 0.048 ns at most
-     - r14
-   * - stage setup margins
-     - each at most 8% of the period
-     - set-up checks
-     - 0.50, 0.05 and 0.05 ns at placement, clock tree and global route (6.0%, 0.6%, 0.6%)
-     - r14
 
 The size estimates were made before the first synthesis and are not limits. The outlines
 fixed at RTL freeze and the utilization check bound the real size (*Rugao-TPG design
@@ -178,22 +162,27 @@ Open items
 The one row of signoff/pending:
 
 * RC correlation. The flow's per-layer RC values put 41.7% of the 9,486 nets over 50 um
-  within 10% of extraction on wire capacitance, against 90% (run r14). The error follows each
-  net's share of coupling capacitance (+14% median under 20% coupling, -27% at 40 to 60%),
-  which no value per layer can follow. The best per-layer values a search found reach 37.5% on
-  the exact routed wires (run r16). The endpoint half of the check holds (0.048 ns of
-  0.25 ns), and the delivered SPEF comes from extraction, so only the flow's estimates before
-  routing are affected.
+  within 10% of extraction on wire capacitance, against 90% (runs r14 and r19, one layout).
+  A net's extracted capacitance follows what runs beside and across it: a neighbour on the
+  next track over half its length takes it from 0.85 to 1.34 times its per-layer value, and
+  without neighbours the crossing metal above and below takes it from 0.76 to 0.91 (run
+  r17). The best per-layer values a search found reach 37.5% on the exact routed wires (run
+  r16), and a spacing rule on long nets gave 31.9% and was taken out (run r17). The endpoint
+  half of the check holds (0.048 ns of 0.25 ns). The delivered SPEF comes from extraction,
+  and the flow times its routed layout on it, so only the flow's estimates before routing
+  are affected.
 
 Known weaknesses:
 
 * Sign-off's own comparison of the synthesized top with its RTL leaves 2 of 17,693 points
-  (two bits of the sorter's drop backlog) to random runs. The project's equivalence proof of
-  the synthesized top is complete (``make top-equiv``, run r15).
-* Density is not checked at either level, since fill is placed at chip level. Sign-off's
-  top-level DRC treats the partitions and the kit's SRAMs as black boxes; a run of the kit's
-  whole deck on the merged top found 768 off-grid Metal1 pin shapes inside the kit's 1P SRAM
-  layout and none in the design (run r15).
+  (two bits of the sorter's drop backlog) to 20,000 random cycles. The project's equivalence
+  proof of the synthesized top is complete (``make top-equiv``).
+* Sign-off's top-level DRC treats the partitions and the kit's SRAMs as black boxes. Each
+  partition passes DRC in its own run, and the SRAM layouts are the kit's. Density is not
+  checked at either level, since fill is placed at chip level.
+* The top's clock tree came out deeper in this layout than in run r15 with the same
+  settings (23 to 27 levels against 14 to 18), so the insertion from the ``clk`` pin rose
+  from 3.655 to 4.463 ns at the slow corner, inside the 5.1 ns budget.
 * Only scan shift is checked (``make scan-shift-top-routed``); no test patterns are delivered.
 * Power is taken from activity without cell delays, so glitch power is left out.
 
@@ -224,27 +213,17 @@ Surviving mutants (*Top-level testbench*, section Surviving mutants, and run r12
 Rebuild, sign off and hand off
 ------------------------------
 
-From a clean checkout of the release commit, with the installed tools named in tools/ and
-the sign-off command:
+From a clean checkout of the release commit whose ``build`` folder is empty, with the
+installed tools named in tools/ and the sign-off command:
 
 #. ``make signoff`` rebuilds both levels from the sources to GDS, runs the whole sign-off of
-   the partition and then of the top, and runs the project's own checks with the set-up
-   results. It fails if any step failed, and the RC correlation is expected to be the only
-   failure.
-#. The release bars of each level, the partition first, each into an output folder of its
-   own::
-
-       signoff run signoff/tpg_partition.toml --release -j 8 --out build/signoff/release_tpg_partition
-       signoff run signoff/rugao_tpg.toml --release -j 8 --out build/signoff/release_rugao_tpg
-
-   Both must end with SIGNOFF PASS.
+   the partition and then of the top, the project's own checks with the set-up results, and
+   both levels again at their release bars (``build/signoff/NAME_release``). It fails if any
+   step failed, and the RC correlation is expected to be the only failure.
 #. ``make handoff`` collects the hand-off into ``build/handoff/``. Its ``SOURCE`` file must
    name the release commit and a clean working tree, and ``sha256sum -c MANIFEST.sha256`` in
    that folder must pass.
 #. The tag does not travel with a copy of the repository, so it is set where the release is
-   kept, on the release commit, and pushed::
+   kept, on the release commit::
 
-       git tag -a sg13g2-r1 -m "Rugao-TPG release 1.0, first SG13G2 release" COMMIT
-       git push origin sg13g2-r1
-
-   ``COMMIT`` is the release commit of the table under Release.
+       git tag -a sg13g2-r1 -m "Rugao-TPG release 1.0, first SG13G2 release" 85a8e60

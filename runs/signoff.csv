@@ -2,19 +2,19 @@ name,figure,value
 rugao_tpg,bench_cycles,5714
 rugao_tpg,bench_hits_per_cycle,1
 rugao_tpg,bench_latency_cycles,34
-rugao_tpg,cell_area_um2,751229
+rugao_tpg,cell_area_um2,758501
 rugao_tpg,core_area_um2,8.75216e+06
 rugao_tpg,die_area_um2,8.75216e+06
 rugao_tpg,excepted_endpoints,9448
 rugao_tpg,exceptions,15
-rugao_tpg,hold_slack_ns,0.064347
+rugao_tpg,hold_slack_ns,0.088456
 rugao_tpg,max_delays_ns,48.316
 rugao_tpg,period_ns,8.316
-rugao_tpg,power_mw,116.714
-rugao_tpg,setup_slack_ns,0.394381
-rugao_tpg,synth_cells,37407
+rugao_tpg,power_mw,116.942
+rugao_tpg,setup_slack_ns,0.363404
+rugao_tpg,synth_cells,37381
 rugao_tpg,timed_endpoints,27801
-rugao_tpg,wire_length_um,4.14817e+06
+rugao_tpg,wire_length_um,4.15432e+06
 tpg_partition,bench_cycles,5714
 tpg_partition,bench_hits_per_cycle,1
 tpg_partition,bench_latency_cycles,34
