@@ -124,15 +124,15 @@ set-up checks. Every measured figure is from run r19.
      - 0.000 ns, both levels, both corners, setup and hold
    * - per-layer RC against extraction, nets over 50 um within 10%
      - 90%
-     - specification, Technology set-up
+     - specification, Sizes and margins
      - 41.7% (open)
    * - per-layer RC against extraction, slack of the 200 worst endpoints
      - within 0.25 ns
-     - specification, Technology set-up
+     - specification, Sizes and margins
      - 0.048 ns at most
    * - stage setup margins
      - each at most 8% of the period
-     - specification, Technology set-up
+     - specification, Sizes and margins
      - 0.50, 0.05 and 0.05 ns at placement, clock tree and global route (6.0%, 0.6%, 0.6%),
        0 at the routed stage
    * - partition size

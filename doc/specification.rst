@@ -772,6 +772,17 @@ Sizes and margins
   capture registers.
 * SRAM input hold is about 1.0 ns at the slow corner and 0.37 ns at the fast one, so
   hold is repaired at both corners.
+* The per-layer R and C that the flow uses before routing are held against extraction on
+  the routed partition: net capacitance within 10% for 90% of the nets over 50 um, and the
+  slack of the 200 worst endpoints within 0.25 ns.
+* Setup margins by stage, each at most 8% of the period (0.665 ns). The basis is the routed
+  partition: the largest loss of setup slack from a stage to sign-off over the 200 worst
+  sign-off endpoints. Placement keeps 0.50 ns (6.0%), from 0.484 ns on run r04. The clock
+  tree keeps 0.05 ns, from 0.033 ns. Routing's margin is kept at global route, 0.05 ns,
+  from 0.036 ns on run r04 and 0.042 ns on run r18, and covers detailed routing, fill and
+  extraction up to sign-off. The routed layout is timed on sign-off's own extraction at its
+  RC corners, where the loss over the 200 worst endpoints is 0 (run r18), so the post-route
+  ECO aims at zero and detailed routing has no margin of its own.
 * Epochs start on multiples of 16 crossings, so the search context carries the epoch
   start (``ebase``) beside the lanes and into the fitter as its crossing index over 16, in
   four bits, and the fitter's time-zero adder takes it shifted left by nine (32 E with
