@@ -258,6 +258,17 @@ blank until a run reaches routing.
      - 0
      - 450,470 (partition), 758,501 (top)
      - *The flow's routed timing at sign-off's RC corners*
+   * - r19
+     - both
+     - release run of commit 85a8e60 from an empty build: both levels SIGNOFF PASS in full
+       and at the release bars, hand-off of 83 files; RC capacitance correlation still open
+     - 0.000 (worst +0.921 partition, +0.363 top, sign-off)
+     - 0.000
+     - +0.282 / +0.088 (partition), +0.290 / +0.088 (top)
+     - 0
+     - 0
+     - 450,470 (partition), 758,501 (top)
+     - *Release run of release 1.0*
 
 Records
 -------
@@ -280,3 +291,4 @@ Records
 * *Per-layer values searched against extraction* (r16)
 * *Surroundings of the nets, and a spacing rule on long nets* (r17)
 * *The flow's routed timing at sign-off's RC corners* (r18)
+* *Release run of release 1.0* (r19)
