@@ -60,7 +60,7 @@ the set-up results of ``make setup-results`` are missing.
      - reference for the chip's own constraints at the macro's pins
    * - ``rugao_tpg/constraints/rugao_tpg.func.resolved.sdc``, ``rugao_tpg.shift.resolved.sdc``
      - the same with every budget resolved to a number, from the routed top
-     - flat timing of the macro without the flow's helper files
+     - flat timing of the macro without the flow's own files
    * - ``rugao_tpg/constraints/rugao_tpg.flow.sdc``, ``rugao_tpg.abstract.sdc``,
        ``rugao_tpg.abstract_shift.sdc``
      - the constraints that the layout stages and the timing models were made with
@@ -139,7 +139,7 @@ largest in the slow one. The timer writes no path exception that has a through o
 into the models, so a crossing bounded by such an exception is timed there in full and can
 only read tighter than in sign-off.
 
-The constraints as written source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``),
+The constraints as written source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``),
 which is not part of the hand-off. The resolved files stand alone.
 
 Parasitics
