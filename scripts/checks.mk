@@ -60,7 +60,7 @@ view-corners-bad: part-views top-views
 
 # BAD INPUTS
 # Each of the project's own checks run once on an input that it must reject.
-CHECKS_BAD := scan-shift-bad four-state-bad flat-timing-bad clock-insertion-bad stage-margins-bad power-sources-bad \
+CHECKS_BAD := scan-shift-bad scan-chains-bad four-state-bad flat-timing-bad clock-insertion-bad stage-margins-bad power-sources-bad \
 	view-corners-bad part-equiv-bad top-equiv-bad routed-slack-bad
 .PHONY: checks-bad
 checks-bad:
