@@ -20,7 +20,8 @@ Hand-off folder
 project's own checks. ``make handoff`` then collects the views below into ``build/handoff/``.
 It rebuilds a view whose inputs changed but runs no sign-off, so it must follow
 ``make signoff`` on the same checkout. It stops, naming the files, where a view, a flow file or
-the set-up results of ``make setup-results`` are missing.
+the set-up results of ``make setup-results`` are missing, and it stops where a scan chain of
+either level does not trace clean (see Test).
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +52,10 @@ the set-up results of ``make setup-results`` are missing.
    * - ``rugao_tpg/rugao_tpg.v``
      - routed netlist of the top, the four partitions as instances
      - the chip's LVS netlist, and flat timing
+   * - ``rugao_tpg/rugao_tpg.scan_chains.rpt``
+     - the top's eight scan chains in shift order, traced from the routed netlist, with each
+       partition chain as one segment row
+     - the chip's scan chain definition for stitching and test patterns
    * - ``rugao_tpg/rugao_tpg.rc_max.spef``, ``rugao_tpg.rc_nom.spef``, ``rugao_tpg.rc_min.spef``
      - the top's parasitics at the max, nominal and min RC corners
      - flat timing, at the slow, typ and fast corners in that order
@@ -75,6 +80,9 @@ the set-up results of ``make setup-results`` are missing.
    * - ``tpg_partition/tpg_partition.v``
      - routed netlist of the partition
      - flat timing and LVS below the top's netlist
+   * - ``tpg_partition/tpg_partition.scan_chains.rpt``
+     - the partition's four scan chains in shift order, traced from its routed netlist
+     - the flops behind each segment row of the top's table
    * - ``tpg_partition/tpg_partition.rc_max.spef``, ``tpg_partition.rc_nom.spef``,
        ``tpg_partition.rc_min.spef``
      - the partition's parasitics at the three RC corners
@@ -343,15 +351,48 @@ Both resets are active low and asserted asynchronously. Their rules are in
 Test
 ----
 
-``scan_mode`` and ``scan_en`` are held low in mission mode. For test, ``scan_mode`` is held
-high throughout, which bypasses the reset synchronizers so that ``rst_n`` acts directly on
-the core flops. ``scan_en`` is high while shifting and is also the clock gates' test enable.
-Shifting runs both clocks at 40 ns in phase, with ``rst_n`` and ``hresetn`` held high.
+Every flop of both levels is a scan flop on exactly one of the top's eight chains, and the
+chains are reached only through the pins below. The macro holds no test controller and no
+compression, so the chip connects each ``scan_in`` bit to a tester channel or to the end of a
+chain of its own, and each ``scan_out`` bit to a tester channel or to the start of one.
 
-Each of the eight chains takes two whole partition chains and then a share of the top's flops
-nearest that partition. Chain 0 ends on the AHB slave's ``hclk`` flops, behind the lockup
-latch ``scan_lockup_0`` (open while ``clk`` is low), and ``scan_out[0]`` is therefore timed on
-``hclk``.
+.. list-table:: Test pins
+   :header-rows: 1
+
+   * - pin
+     - mission mode
+     - test
+   * - ``scan_mode``
+     - low
+     - high throughout, which bypasses the reset synchronizers so that ``rst_n`` acts
+       directly on the core flops
+   * - ``scan_en``
+     - low
+     - high while shifting and low for capture, and also the clock gates' test enable
+   * - ``scan_in[7:0]``
+     - not read
+     - serial data into chains 0 to 7
+   * - ``scan_out[7:0]``
+     - follows the last flop of each chain and must be ignored
+     - serial data out of chains 0 to 7, ``scan_out[0]`` launched by ``hclk`` and the
+       others by ``clk``
+   * - ``clk``, ``hclk``
+     - own sources
+     - one test clock at 40 ns, both pins in phase
+   * - ``rst_n``, ``hresetn``
+     - as under Resets
+     - held high while shifting
+
+``scan_en`` is buffered inside the macro to every scan flop and to each partition, so the chip
+drives it as a single input. The port budgets of shift mode are those of the Port timing
+table. Every chain shifts on the rising edge and none inverts, so a bit leaves ``scan_out``
+as it entered ``scan_in``, one clock per flop of the chain.
+
+Each chain runs through two whole partition chains of one partition, joined in the top's
+RTL, and then through a share of the top's flops nearest that partition. The partition's
+chains hold 931, 931, 931 and 932 flops (chains 0 to 3). The lengths below are traced from
+the routed netlist. A chip chain that takes a macro chain must shift at least that many
+clocks to load it, and the longest chain sets the load time.
 
 .. list-table:: Scan chains of the routed top, run r19
    :header-rows: 1
@@ -410,6 +451,107 @@ latch ``scan_lockup_0`` (open while ``clk`` is low), and ``scan_out[0]`` is ther
      - 1,863
      - 694
      - 2,557
+
+Chain 0 ends on the AHB slave's ``hclk`` flops. Its last 693 top flops are 620 on ``clk``
+followed by the lockup latch ``scan_lockup_0`` and 73 on ``hclk``. The two clock trees of the
+macro are built apart, with different insertion (see Clocks), and the chip brings its test
+clock to the two pins along its own paths. The latch is open while ``clk`` is low, so it
+holds the last ``clk`` bit from one rising edge to the next falling edge and the first
+``hclk`` flop cannot take the new bit early. The crossing therefore works with the ``hclk``
+pin up to about 15 ns ahead of ``clk`` or about 21 ns behind it, from the slack of that
+crossing in the top's sign-off in shift mode:
+
+.. list-table:: Lockup crossing of chain 0 in shift mode, top sign-off, run r19
+   :header-rows: 1
+
+   * - path
+     - check
+     - slack, slow
+     - slack, typ
+     - slack, fast
+   * - last ``clk`` flop to ``scan_lockup_0``
+     - setup
+     - 19.285 ns
+     - 19.489 ns
+     - 19.573 ns
+   * - last ``clk`` flop to ``scan_lockup_0``
+     - hold
+     - 0.444 ns
+     - 0.254 ns
+     - 0.150 ns
+   * - ``scan_lockup_0`` to the first ``hclk`` flop
+     - setup
+     - 15.304 ns
+     - 16.970 ns
+     - 17.911 ns
+   * - ``scan_lockup_0`` to the first ``hclk`` flop
+     - hold
+     - 23.657 ns
+     - 22.280 ns
+     - 21.488 ns
+
+The chip needs a lockup latch of its own wherever it joins a macro chain to flops on another
+clock or tree. A chip flop that takes ``scan_out[0]`` is fed from ``hclk`` flops, the others
+from ``clk`` flops, and the first flop behind every ``scan_in`` bit is a ``clk`` flop inside a
+partition.
+
+For shift timing at chip level the hand-off gives the shift mode's constraints of each level,
+as written (``NAME.shift.sdc`` on ``NAME.common.sdc``) and resolved (``NAME.shift.resolved.sdc``),
+and the top's shift-mode timing models. They hold ``scan_mode`` and ``scan_en`` high by case
+analysis, run ``clk`` and ``hclk`` at 40 ns from one edge, and time ``scan_out[0]`` on
+``hclk``. In shift mode the lockup crossing is timed as an ordinary path from ``clk`` to
+``hclk``.
+
+Scan chain tables
+~~~~~~~~~~~~~~~~~
+
+``make scan-chains`` traces each level's chains back from the scan outputs of its routed
+netlist and writes them as a plain table, the partition's first and then the top's, which
+``make handoff`` delivers as ``NAME.scan_chains.rpt``. A table is written only when every
+chain runs from its ``scan_in`` bit to its ``scan_out`` bit without a break, a loop or a fork,
+every scan flop and every partition chain lies on exactly one chain, every scan enable comes
+from ``scan_en`` without inversion, and the order equals the one that the scan shift check
+traces forward and simulates. ``make scan-chains-bad`` moves the scan data pin of one flop of
+the routed partition onto the scan data net of the flop before it, which the chain then passes
+by, and the trace must fail.
+
+Lines that begin with ``#`` form the header: the level, the netlist's name and SHA-256, the
+scan enable, and one line a chain with its ports, length, flops of the level, segments,
+lockup latches, spare flops and sense. The top's header also gives the SHA-256 of the
+partition's table that its segment rows refer to. The rest is one row an element, in shift
+order from ``scan_in``:
+
+.. list-table:: Columns of the scan chain tables
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``chain``
+     - chain number, which is the bit of ``scan_in`` and ``scan_out`` that it uses
+   * - ``position``
+     - shift position of the element's first flop, 0 next to ``scan_in``. A lockup latch
+       has the position of the flop after it.
+   * - ``kind``
+     - ``flop``, ``latch`` (a lockup latch) or ``segment`` (a whole partition chain)
+   * - ``instance``, ``cell``
+     - instance name in the level's netlist and its cell, ``tpg_partition`` for a segment
+   * - ``clock``, ``edge``
+     - the macro's clock pin behind the element, with the edge that shifts a flop (``rise``)
+       or the level that opens a latch (``low``)
+   * - ``entry``, ``exit``
+     - the scan data input and output pins, for a segment the partition's ``scan_in`` and
+       ``scan_out`` bits
+   * - ``length``
+     - flops in the element: 1, 0 for a latch, the partition chain's length for a segment
+   * - ``sense``
+     - ``inverted`` where the flop holds the complement of the bit shifted in, else ``direct``
+   * - ``spare``
+     - ``spare`` for a spare flop (an instance named ``spare_*``), else ``-``
+
+The full order of a top chain is rebuilt by putting in place of each segment row the rows of
+the partition's table for the chain from that entry to that exit bit, with the instance name
+and a slash before each flop's name (``u_part0/...``) and the segment's position added to
+each position. Spare flops shift like any other and count in every length.
 
 Every chain shifts clean on the routed top in the scan shift check
 (``make scan-shift-top-routed``). Only shifting is checked, and no test patterns are

@@ -23,7 +23,7 @@ top-views: top-final part-views
 HANDOFF_SPEF := rc_nom:final.spef rc_max:final.rc_max.spef rc_min:final.rc_min.spef
 
 # $(call level_files,level,folder)
-level_files = $(2)/final.gds $(2)/final.v $(2)/views/$(1).lef \
+level_files = $(2)/final.gds $(2)/final.v $(2)/final.scan_chains.rpt $(2)/views/$(1).lef \
 	$(foreach spef,$(HANDOFF_SPEF),$(2)/$(lastword $(subst :, ,$(spef))))
 
 PART_HANDOFF_VIEWS = $(foreach corner,slow typ fast,$(PART_DIR)/views/$(PART)_$(corner).lib)
@@ -46,9 +46,10 @@ HANDOFF_REQUIRED = $(call level_files,$(PART),$(PART_DIR)) $(PART_HANDOFF_VIEWS)
 	$(PART_SDC_FILES) $(TOP_SDC_FILES) $(HANDOFF_FLOW_FILES) $(HANDOFF_PLATFORM_FILES)
 
 # The set-up results time the routed partition for minutes, so they are not rebuilt here;
-# make signoff runs them before the hand-off is collected.
+# make signoff runs them before the hand-off is collected. The scan chain tables are traced
+# again, and a broken chain stops the hand-off.
 .PHONY: handoff
-handoff: part-gds part-views top-gds top-views
+handoff: part-gds part-views top-gds top-views scan-chains
 	@missing=""; for file in $(HANDOFF_REQUIRED); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing:$$missing"; exit 1; fi
 	@missing=""; for file in $(HANDOFF_MARGIN_FILES); do [ -f $$file ] || missing="$$missing $$file"; done; \
@@ -81,6 +82,7 @@ handoff: part-gds part-views top-gds top-views
 handoff_level = mkdir -p $(HANDOFF_DIR)/$(1)/constraints && \
 	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
 	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
+	cp $(2)/final.scan_chains.rpt $(HANDOFF_DIR)/$(1)/$(1).scan_chains.rpt && \
 	cp $(2)/views/$(1).lef $(3) $(HANDOFF_DIR)/$(1)/ && \
 	$(foreach spef,$(HANDOFF_SPEF),cp $(2)/$(lastword $(subst :, ,$(spef))) \
 		$(HANDOFF_DIR)/$(1)/$(1).$(firstword $(subst :, ,$(spef))).spef &&) \
