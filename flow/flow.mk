@@ -217,7 +217,8 @@ TOP_FLOW_SDC := constraints/$(TOP).flow.sdc
 TOP_SDC_FILES := $(wildcard constraints/$(TOP).*.sdc)
 TOP_BLOCK_FILES := $(wildcard flow/$(TOP)/*.tcl)
 TOP_ENV = $(call stage_env,$(TOP),$(TOP_FLOW_SDC),$(TOP_DIR)/synth/netlist.v,$(PART))
-PART_VIEWS := $(PART_DIR)/views/$(PART).lef $(foreach c,slow typ fast,$(PART_DIR)/views/$(PART)_$(c).lib)
+# The top balances its tree to the partition's clock latency in the final report.
+PART_VIEWS := $(PART_DIR)/views/$(PART).lef $(foreach c,slow typ fast,$(PART_DIR)/views/$(PART)_$(c).lib) $(PART_DIR)/final.rpt
 TOP_SNAPSHOT = $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
 
 .PHONY: top-synth top-equiv top-equiv-bad top-floorplan top-place top-picture top-cts top-groute top-route top-route-rc top-eco top-final-rc top-final top-gds top-route-picture

@@ -1,7 +1,7 @@
 # CLOCK BALANCE
-# The partitions' flops sit partition_latency behind their clock pin. Buffers are added at the
-# root of whichever side is early, the partitions' chains one by one or the top's own tap,
-# until the mean latencies agree at the slow corner. Where removal is allowed, a side that is
+# The partitions' flops sit partition_latency behind their clock pin. Pad buffers go in at the
+# root of every branch that is early, each tap of the top's tree and each partition's trunk,
+# until the mean latencies agree at the slow corner. Where removal is allowed, a branch that is
 # late loses pad buffers first.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
@@ -13,6 +13,123 @@ proc clock_buffer {name master x y input} {
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $net
     return $buffer
+}
+
+# A chain of buffers along a path of straight legs, one every trunk_spacing um and the last at
+# the end; the last takes the name given, if any. A launch buffer at the start keeps the long
+# first leg off the driver.
+proc clock_path {name input points {last_name ""} {launch 0}} {
+    if {$launch} {
+        lassign [lindex $points 0] x y
+        set input [buffer_output [clock_buffer ${name}_0 $::kit::clock_root_buffer $x $y $input]]
+    }
+    set legs {}
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        lappend legs [list $x1 $y1 $x2 $y2 $leg]
+        set length [expr {$length + $leg}]
+    }
+    set count [expr {max(1, int(ceil($length / $::block(trunk_spacing))))}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set distance [expr {$length * $step / $count}]
+        foreach leg $legs {
+            lassign $leg x1 y1 x2 y2 leg_length
+            if {$distance <= $leg_length + 1e-6 || $leg eq [lindex $legs end]} {
+                set share [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 0.0}]
+                set x [expr {$x1 + ($x2 - $x1) * $share}]
+                set y [expr {$y1 + ($y2 - $y1) * $share}]
+                break
+            }
+            set distance [expr {$distance - $leg_length}]
+        }
+        set buffer_name [expr {$step == $count && $last_name ne "" ? $last_name : "${name}_$step"}]
+        set buffer [clock_buffer $buffer_name $::kit::clock_root_buffer $x $y $input]
+        set input [buffer_output $buffer]
+    }
+    return $input
+}
+
+proc sink_location {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Middle of the channel between two partitions, or at the die's edge, nearest to x.
+proc nearest_channel {x} {
+    set edges [list 0.0]
+    foreach partition [lsort -command compare_x [macro_instances $::block(partition_master)]] {
+        set box [$partition getBBox]
+        lappend edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+    lappend edges [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+    set best ""
+    foreach {left right} $edges {
+        set middle [expr {($left + $right) / 2}]
+        if {$best eq "" || abs($middle - $x) < abs($best - $x)} {
+            set best $middle
+        }
+    }
+    return $best
+}
+
+proc compare_x {a b} {
+    return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
+
+# Register clock pins below a clock net, through buffers and clock gates.
+proc registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            if {[is_sequential $inst] && ![string match $::block(clock_gate_master) [[$inst getMaster] getName]]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# The tap above a clock pin, if any.
+proc tap_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match clock_tap_* [$driver getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 proc buffer_output {buffer} {
@@ -30,14 +147,18 @@ proc midpoint_arrival {pins} {
     return [mean $times]
 }
 
+# Pads stand in a row beside the root's buffer, since a stack of them at one point was spread
+# by legalization and came out up to 0.3 ns later than balanced.
 proc pad_root {name input_pin count} {
     set net [$input_pin getNet]
     set inst [$input_pin getInst]
     lassign [$inst getLocation] x y
+    set master [lindex $::kit::clock_buffers 0]
+    set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
     $input_pin disconnect
     for {set step 0} {$step < $count} {incr step} {
-        set buffer [clock_buffer ${name}_$step [lindex $::kit::clock_buffers 0] \
-            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
+        set buffer [clock_buffer ${name}_$step $master \
+            [expr {[ord::dbu_to_microns $x] - ($count - $step) * $width}] [ord::dbu_to_microns $y] $net]
         set net [buffer_output $buffer]
     }
     $input_pin connect $net
@@ -63,28 +184,45 @@ proc unpad_root {input_pin count} {
     return $removed
 }
 
-proc balance_clock {parasitics allow_removal} {
+# Roots of the core clock: each tap of the top's tree and each partition's trunk, with the
+# clock pins whose mean arrival it sets, a sample of them for a tap unless sample is 0. A
+# partition's flops sit partition_latency behind its pin.
+proc clock_roots {{sample 64}} {
     set db_block [ord::get_db_block]
-    set top_flops {}
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
-            lappend top_flops $pin
-        }
-    }
-    set roots [dict create top [[$db_block findInst clock_top_tap] findITerm A]]
-    foreach partition [macro_instances $::block(partition_master)] {
-        set name [$partition getName]
-        dict set roots $name [[$db_block findInst clock_trunk_${name}_1] findITerm A]
-    }
-    for {set round 0} {$round < 4} {incr round} {
-        estimate_parasitics -$parasitics
-        set arrivals [dict create top [midpoint_arrival $top_flops]]
-        foreach name [dict keys $roots] {
-            if {$name ne "top"} {
-                dict set arrivals $name [expr {[midpoint_arrival [get_pins $name/clk]] + $::block(partition_latency)}]
+    set roots {}
+    foreach inst [$db_block getInsts] {
+        if {[string match clock_tap_* [$inst getName]]} {
+            set pins [registers_below [buffer_output $inst]]
+            if {$sample} {
+                set step [expr {max(1, [llength $pins] / $sample)}]
+                set counter 0
+                set pins [lmap {pin} $pins {expr {[incr counter] % $step ? [continue] : $pin}}]
+            }
+            if {[llength $pins]} {
+                dict set roots [$inst getName] [list [$inst findITerm A] [get_pins $pins] 0.0]
             }
         }
+    }
+    foreach partition [macro_instances $::block(partition_master)] {
+        set name [$partition getName]
+        dict set roots $name [list [[$db_block findInst clock_trunk_${name}_0] findITerm A] \
+            [get_pins $name/clk] $::block(partition_latency)]
+    }
+    return $roots
+}
+
+proc root_arrival {root} {
+    lassign $root pin pins offset
+    return [expr {[midpoint_arrival $pins] + $offset}]
+}
+
+# Pads go in whole buffers at the slow corner until no root is a pad's delay from the target,
+# then the buffers nearest each root take the size that brings it closest.
+proc balance_clock {parasitics allow_removal} {
+    set roots [clock_roots]
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -$parasitics
+        set arrivals [dict map {name root} $roots {root_arrival $root}]
         set values [dict values $arrivals]
         if {$allow_removal} {
             set target [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
@@ -94,8 +232,9 @@ proc balance_clock {parasitics allow_removal} {
         puts [format "clock: %s round %d, %s ns" $parasitics $round \
             [join [lmap {name value} $arrivals {format "%s %.3f" $name $value}] ", "]]
         set changed 0
-        dict for {name pin} $roots {
-            set count [expr {int(round(($target - [dict get $arrivals $name]) / $::block(pad_delay)))}]
+        dict for {name root} $roots {
+            set pin [lindex $root 0]
+            set count [expr {int(floor(($target - [dict get $arrivals $name]) / $::block(pad_delay) + 0.3))}]
             if {$count > 0} {
                 pad_root clock_pad_${name}_${parasitics}_$round $pin $count
                 incr changed $count
@@ -107,4 +246,82 @@ proc balance_clock {parasitics allow_removal} {
             break
         }
     }
+    # A root's pads load the net above it a little, so the trim runs twice.
+    estimate_parasitics -$parasitics
+    set arrivals [dict map {name root} $roots {root_arrival $root}]
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        dict for {name root} $roots {
+            trim_root $name $root $target
+        }
+    }
+    set arrivals [dict map {name root} $roots {root_arrival $root}]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "clock: %s trimmed, %s ns from the latest" $parasitics \
+        [join [lmap {name value} $arrivals {format "%s %+.3f" $name [expr {$value - $latest}]}] ", "]]
+}
+
+# The last two pads before a root take the pair of sizes from the clock buffer list that
+# brings the root nearest the target. Where even the best pair leaves it early by more than
+# the span of sizes, or where it has no pad, one more pad goes in; it stays only if it helps.
+proc trim_root {name root target} {
+    set pin [lindex $root 0]
+    for {set round 0} {$round < 3} {incr round} {
+        set before [expr {[root_arrival $root] - $target}]
+        set added 0
+        if {$round > 0 || [llength [root_pads $name $pin]] == 0} {
+            pad_root clock_pad_${name}_trim_$round $pin 1
+            set added 1
+        }
+        set pads [root_pads $name $pin]
+        set best ""
+        foreach combination [size_combinations [llength $pads]] {
+            foreach pad $pads master $combination {
+                replace_cell [get_cells [$pad getName]] $master
+            }
+            set offset [expr {[root_arrival $root] - $target}]
+            if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+                set best [list $combination $offset]
+            }
+        }
+        foreach pad $pads master [lindex $best 0] {
+            replace_cell [get_cells [$pad getName]] $master
+        }
+        if {$added && abs($before) <= abs([lindex $best 1])} {
+            unpad_root $pin 1
+            break
+        }
+        if {[lindex $best 1] > -$::block(trim_step)} {
+            break
+        }
+    }
+}
+
+# Up to two pads just ahead of a root's pin, nearest first.
+proc root_pads {name pin} {
+    set pads {}
+    set net [$pin getNet]
+    while {[llength $pads] < 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_pad_${name}_* [[$driver getInst] getName]]} {
+            break
+        }
+        lappend pads [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $pads
+}
+
+proc size_combinations {count} {
+    set result [list {}]
+    for {set index 0} {$index < $count} {incr index} {
+        set longer {}
+        foreach combination $result {
+            foreach master $::kit::clock_buffers {
+                lappend longer [concat $combination [list $master]]
+            }
+        }
+        set result $longer
+    }
+    return $result
 }

@@ -1,9 +1,8 @@
-# The core clock has two parts below the clk pin. A trunk of buffers, one chain for each
-# partition, runs east or west along the south band and up the channel to the partition's
-# east-edge clock pin; the top's own registers hang on a tree that the builder makes under a
-# tap of their own. Both are then padded with buffers at their root until the partitions'
-# flops and the top's flops see the same mean latency. The builder alone put the partitions'
-# pins 0.35 ns apart and the late-hold SRAMs on the partitions' macro tree.
+# The core clock is drawn from the clk pin down to a tap in each region of the top and to each
+# partition's clock pin: a trunk of buffers for each partition along the south band and up the
+# channel east of it, an H-tree over the north band and a run along the south band to each
+# group of its registers. The builder clusters the registers and clock gates under each tap.
+# Every tap and trunk is then padded until all see the same mean latency at the slow corner.
 set db_block [ord::get_db_block]
 set db [ord::get_db]
 source flow/rugao_tpg/balance.tcl
@@ -35,34 +34,152 @@ foreach sram [macro_instances $::block(late_hold_master)] {
     }
 }
 
-# TOP REGISTERS
-# With the partitions and SRAMs off the net, the builder makes the top's own tree from the
-# pin, balancing the clock gates' branches with the rest; given only some nets to build, it
-# left the gated branches 1.2 ns behind. Over the top's two long bands its own clustering
-# made a tree of 29 levels and 4.2 ns; three levels of clusters up to 200 um across give 21
-# levels and 3.4 ns. The fabric clock gets its tree in the same build.
-set_cts_config -sink_clustering_size $::block(clock_cluster_size) -buf_list $::kit::clock_buffers \
-    -root_buf $::kit::clock_root_buffer
-build_clock_tree $::block(clock_max_skew) -sink_clustering_levels $::block(clock_cluster_levels) \
-    -sink_clustering_max_diameter $::block(clock_cluster_diameter)
-
-# ROOT AND TAP
-# A root buffer at the pin drives the trunk, and a tap buffer below it takes every load that
-# the builder hung on the pin, so that the top's tree can be padded on its own.
+# ROOT
+# The root buffer at the pin drives a launch buffer beside it for each drawn run: the
+# partitions' trunks, the rise to the north band and the south runs.
 set root [clock_buffer clock_root $::kit::clock_root_buffer $port_x [expr {$port_y + 2}] $port_net]
-set top_tap [clock_buffer clock_top_tap $::kit::clock_root_buffer $port_x [expr {$port_y + 6}] \
-    [buffer_output $root]]
+set top_sinks {}
 foreach iterm [$port_net getITerms] {
     if {[$iterm getInst] ne $root} {
-        $iterm disconnect
-        $iterm connect [buffer_output $top_tap]
+        lappend top_sinks $iterm
+    }
+}
+foreach iterm $top_sinks {
+    $iterm disconnect
+}
+
+# TOP REGISTERS BY BAND
+# Left to itself over the whole top, the builder laid its own wires across the 6.2 mm bands,
+# and whether it joined far clusters in twos to fours changed with small moves of the
+# placement: 14 to 18 levels in run r15, 23 to 27 in run r19 from the same settings. The long
+# wires are therefore drawn here, as an H-tree over the north band and a run along the south
+# band to each group of its registers, and the builder only clusters the registers under
+# each tap. The clock gates count as sinks of their tap, and the builder levels their branches
+# with the rest of that tap's tree.
+set site [find_site $::kit::site]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set north_edge [expr {[ord::dbu_to_microns [[$db_block getDieArea] yMax]] - $::block(north_rows) * $row_height}]
+set north_sinks {}
+set south_sinks {}
+foreach iterm $top_sinks {
+    lassign [sink_location $iterm] x y
+    if {$y >= $north_edge} {
+        lappend north_sinks [list $x $y $iterm]
+    } else {
+        lappend south_sinks [list $x $y $iterm]
     }
 }
 
+# NORTH H-TREE
+# The tree rises in the channel nearest the pin to the middle of the registers' span, then
+# halves the span at each level until it has north_taps taps, each at the middle of its share.
+set xs [lmap sink $north_sinks {lindex $sink 0}]
+set west [tcl::mathfunc::min {*}$xs]
+set east [tcl::mathfunc::max {*}$xs]
+set north_y [median [lmap sink $north_sinks {lindex $sink 1}]]
+set channel_x [nearest_channel $port_x]
+set hub_x [expr {($west + $east) / 2}]
+set hub [clock_path clock_rise [buffer_output $root] [list [list $port_x [expr {$port_y + 6}]] \
+    [list $channel_x [expr {$port_y + 6}]] [list $channel_x $north_y] [list $hub_x $north_y]] "" 1]
+set spans [list [list $hub $hub_x $west $east]]
+for {set level 0} {[llength $spans] < $::block(north_taps)} {incr level} {
+    set halves {}
+    set index 0
+    foreach span $spans {
+        lassign $span net from low high
+        set middle [expr {($low + $high) / 2}]
+        foreach {left right} [list $low $middle $middle $high] {
+            set x [expr {($left + $right) / 2}]
+            set tap [expr {2 * [llength $spans] >= $::block(north_taps) ? "clock_tap_north_$index" : ""}]
+            set out [clock_path clock_htree_${level}_$index $net [list [list $from $north_y] [list $x $north_y]] $tap]
+            lappend halves [list $out $x $left $right]
+            incr index
+        }
+    }
+    set spans $halves
+}
+set taps {}
+foreach span $spans {
+    lappend taps [list [lindex $span 0] [lindex $span 1] $north_y]
+}
+
+# SOUTH RUNS
+# The south band's registers stand in groups under the partitions. Each group further than
+# south_gap um from the next gets a run of its own from the tap along the middle of the band.
+set south_y [expr {$::block(south_rows) * $row_height / 2}]
+set groups {}
+set group {}
+set last ""
+foreach sink [lsort -real -index 0 $south_sinks] {
+    if {$last ne "" && [lindex $sink 0] - $last > $::block(south_gap)} {
+        lappend groups $group
+        set group {}
+    }
+    lappend group $sink
+    set last [lindex $sink 0]
+}
+if {[llength $group]} {
+    lappend groups $group
+}
+set index 0
+foreach group $groups {
+    set x [mean [lmap sink $group {lindex $sink 0}]]
+    set out [clock_path clock_south_$index [buffer_output $root] [list [list $port_x $south_y] [list $x $south_y]] \
+        clock_tap_south_$index 1]
+    lappend taps [list $out $x $south_y]
+    incr index
+}
+
+# SINKS TO TAPS
+# Each sink goes to the nearest tap of its band.
+set tap_nets {}
+foreach sink [concat $north_sinks $south_sinks] {
+    lassign $sink x y iterm
+    set best ""
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y
+        if {($y >= $north_edge) != ($tap_y >= $north_edge)} {
+            continue
+        }
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    $iterm connect [lindex $best 0]
+    dict incr tap_nets [[lindex $best 0] getName]
+}
+foreach tap $taps {
+    set name [[lindex $tap 0] getName]
+    puts [format "clock: tap %s at %.0f %.0f um, %d sinks" $name [lindex $tap 1] [lindex $tap 2] \
+        [expr {[dict exists $tap_nets $name] ? [dict get $tap_nets $name] : 0}]]
+}
+
+# TREES UNDER THE TAPS
+# The drawn buffers and wires are held for the build, since the builder would otherwise move,
+# copy and buffer them like its own.
+set drawn_cells {}
+set drawn_nets [list [$port_net getName]]
+foreach inst [$db_block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        lappend drawn_cells [$inst getName]
+        set out [buffer_output $inst]
+        if {![dict exists $tap_nets [$out getName]]} {
+            lappend drawn_nets [$out getName]
+        }
+    }
+}
+set_dont_touch [get_cells $drawn_cells]
+set_dont_touch [get_nets $drawn_nets]
+set_cts_config -sink_clustering_size $::block(clock_cluster_size) -buf_list $::kit::clock_buffers \
+    -root_buf $::kit::clock_root_buffer
+build_clock_tree $::block(clock_max_skew)
+unset_dont_touch [get_cells $drawn_cells]
+unset_dont_touch [get_nets $drawn_nets]
+
 # TRUNK
 # Each chain runs from the root along the middle of the south band to the channel east of its
-# partition, then up the channel to the pin, with a buffer every trunk_spacing um and the last
-# one in the channel beside the pin.
+# partition, then up the channel to the pin, with the last buffer in the channel beside it.
 set band_y [expr {$::block(south_rows) * [ord::dbu_to_microns [[find_site $::kit::site] getHeight]] / 2}]
 set channel [expr {$::block(channel_sites) * [ord::dbu_to_microns [[find_site $::kit::site] getWidth]]}]
 foreach iterm $partition_pins {
@@ -71,25 +188,9 @@ foreach iterm $partition_pins {
     set pin_x [ord::dbu_to_microns [$box xMax]]
     set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set lane_x [expr {$pin_x + $channel / 2}]
-    set along [expr {abs($lane_x - $port_x)}]
-    set length [expr {$along + abs($pin_y - $band_y)}]
-    set count [expr {max(1, int(ceil($length / $::block(trunk_spacing))))}]
-    set input [buffer_output $root]
-    for {set step 1} {$step <= $count} {incr step} {
-        set distance [expr {$length * $step / $count}]
-        if {$distance <= $along} {
-            set x [expr {$port_x + ($lane_x > $port_x ? $distance : -$distance)}]
-            set y $band_y
-        } else {
-            set x $lane_x
-            set y [expr {$band_y + ($distance - $along)}]
-        }
-        set buffer [clock_buffer clock_trunk_[$inst getName]_$step $::kit::clock_root_buffer \
-            [expr {$x - 2}] $y $input]
-        set input [buffer_output $buffer]
-    }
+    set input [clock_path clock_trunk_[$inst getName] [buffer_output $root] [list [list $port_x $band_y] \
+        [list $lane_x $band_y] [list $lane_x $pin_y]] "" 1]
     $iterm connect $input
-    puts [format "clock: trunk to %s, %.0f um in %d buffers" [$inst getName] $length $count]
 }
 
 # SRAM LEAVES

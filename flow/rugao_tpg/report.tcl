@@ -53,3 +53,32 @@ if {$::flow_stage ne "place"} {
     }
     append_report [stage_file $::flow_stage rpt] $lines
 }
+
+# CLOCK BRANCHES
+# Mean arrival at the slow corner of each tap's registers and each partition's flops against
+# the latest of them, and of each clock gate's registers against their tap's mean.
+if {$::flow_stage ne "place"} {
+    source flow/rugao_tpg/balance.tcl
+    set roots [clock_roots 0]
+    set arrivals [dict map {name root} $roots {root_arrival $root}]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set lines {}
+    dict for {name arrival} $arrivals {
+        lappend lines [format "clock branch %s mean %.3f ns, %+.3f ns from the latest" $name $arrival \
+            [expr {$arrival - $latest}]]
+    }
+    set gate_offsets {}
+    foreach inst [$db_block getInsts] {
+        if {![string match $::block(clock_gate_master) [[$inst getMaster] getName]]} {
+            continue
+        }
+        set tap [tap_above [$inst findITerm CLK]]
+        set pins [registers_below [[$inst findITerm GCLK] getNet]]
+        if {$tap ne "" && [llength $pins]} {
+            lappend gate_offsets [expr {[midpoint_arrival [get_pins $pins]] - [dict get $arrivals $tap]}]
+        }
+    }
+    lappend lines [format "clock gated branches %d, %+.3f to %+.3f ns from their tap's mean" \
+        [llength $gate_offsets] [tcl::mathfunc::min {*}$gate_offsets] [tcl::mathfunc::max {*}$gate_offsets]]
+    append_report [stage_file $::flow_stage rpt] $lines
+}

@@ -84,24 +84,35 @@ set ::block(tm2_pitch) 60.48
 
 # CLOCK TREE
 # The requirements allow 5.1 ns from the clk pin to every flop and SRAM clock pin, and the
-# plan holds each SRAM clock pin within 0.3 ns of its capture registers. The trunk has a
-# buffer every 300 um, which keeps the slew of its 4 mm run low at the slow corner. The
-# partitions' own trees put their flops 1.60 ns on average behind their clk pin at the slow
-# corner (1.607 ns at the partition's sign-off and 1.594 ns in its flow, run r14; 1.70 ns in
-# run r08), and the top's registers are balanced to that. An SRAM's own buffer may take up to
+# plan holds each SRAM clock pin within 0.3 ns of its capture registers. The drawn runs have
+# a buffer every 800 um at most: at 300 um a run took 0.50 ns a millimetre on placement
+# estimates, at 800 um 0.38. The H-tree ends in eight taps, each 740 um of the north band
+# wide; sixteen gave the same latency under the tap. South registers more than 300 um apart
+# get runs of their own. The partitions' own trees put their flops partition_latency behind
+# their clk pin at the slow corner, read from the partition's final report, which times the
+# routed partition on the extraction that sign-off uses. An SRAM's own buffer may take up to
 # eight pad buffers in front to meet its capture registers. Padding adds a buffer of about
-# 0.12 ns at a time. Leaves drive at most eight sinks, the kit's fanout limit.
+# 0.12 ns at a time, and sizing the last two pads of a branch trims it to within about
+# trim_step. Leaves drive at most eight sinks, the kit's fanout limit.
 set ::block(clock_budget) 5.1
 set ::block(late_hold_capture_skew) 0.3
 set ::block(late_hold_pad_limit) 8
 set ::block(clock_gate_master) sg13g2_slgcp_*
 set ::block(clock_cluster_size) 8
 set ::block(clock_max_skew) 0.2
-set ::block(clock_cluster_levels) 3
-set ::block(clock_cluster_diameter) 200
-set ::block(trunk_spacing) 300.0
-set ::block(partition_latency) 1.60
+set ::block(trunk_spacing) 800.0
+set ::block(north_taps) 8
+set ::block(south_gap) 300.0
 set ::block(pad_delay) 0.12
+set ::block(trim_step) 0.04
+
+set partition_report [file join [file dirname $::env(FLOW_BUILD)] $::block(partition_master) final.rpt]
+set report_file [open $partition_report]
+set report_text [read $report_file]
+close $report_file
+if {![regexp {clock slow latency \S+ to \S+ ns, mean (\S+) ns} $report_text -> ::block(partition_latency)]} {
+    error "setup: no slow clock latency in $partition_report"
+}
 
 # HOLD
 set ::block(hold_margin) 0.1
