@@ -43,7 +43,16 @@ define timing_summary
 	@cat $(1)/report.txt && tail -n 1 $(1)/report.txt | grep -q 'PASS$$'
 endef
 
-.PHONY: flat-timing clock-insertion
+.PHONY: flat-timing clock-insertion clock-levels
+
+# Depth of the top's clock tree by kind of cell, after the tree and on the final layout.
+clock-levels: platform $(TIMING_TOP_NETLIST)
+	@mkdir -p $(BUILD)/checks && rm -f $(BUILD)/checks/clock_levels.rpt
+	@for stage in cts final; do \
+		CLOCK_LEVELS_ODB=$(BUILD)/$(TOP)/$$stage.odb $(call layout,scripts/clock_levels.tcl,$(BUILD)/checks/clock_levels_$$stage.log) && \
+		grep -A4 '^clock levels' $(BUILD)/checks/clock_levels_$$stage.log >> $(BUILD)/checks/clock_levels.rpt; \
+	done
+	@cat $(BUILD)/checks/clock_levels.rpt
 
 flat-timing: FLOW_THREADS = $(TIMING_THREADS)
 flat-timing: platform $(TIMING_INPUTS)
