@@ -4,6 +4,8 @@ Rugao-TPG design review
 The plan was reviewed before design work by reading the requirements and the plan and
 working concrete cases through it. A second round of cases came later, also from
 reading alone, and the first pass of both levels through layout added three (L1 to L3).
+The plan for release 1.1 (a drawn top clock tree and spare cells) was reviewed the same
+way before its work began, which added M1 to M7.
 The table keeps each failing case, its severity, what the design does
 about it and the test or run that covers it. Runs are named by their testbench case
 (*Top-level testbench*) or by their flow record under runs/.
@@ -183,3 +185,58 @@ about it and the test or run that covers it. Runs are named by their testbench c
      - A false path to the partitions' ``scan_in`` pins in mission mode, proved by the
        partition's equivalence with ``scan_en`` held at 0; shift mode times the chains.
      - partition equivalence proof, scan shift check
+   * - M1
+     - A new structure of the top's tree drops a gated branch or the fabric clock: with
+       the gated nets listed to the builder apart (run r07) their registers came out
+       1.2 ns behind the rest, 3.37 to 5.65 ns.
+     - serious
+     - The clock gates stay sinks of their tap, so the builder levels each gated branch
+       with the rest of that tap's tree; ``hclk`` keeps its own tree from the same
+       build. Every stage's report gives each tap's and partition's mean against the
+       latest and the spread of the gated branches against their tap.
+     - branch lines of the cts, global route and final reports, flat clock insertion
+       check (runs r20, r21)
+   * - M2
+     - A spare flop off the chains, or on the wrong clock, fails the floorplan check and
+       the scan shift, and spares added to one chain only break the equal lengths.
+     - serious
+     - Spare flops are scan flops created between global placement and stitching, so
+       the stitching cuts them into the chains with the rest; the partition's chains
+       stay within one flop and the top's within 10%.
+     - floorplan check, scan shift at both levels, scan chain tables
+   * - M3
+     - A ``dont_touch`` on a spare flop stops the tree builder at it, which leaves the
+       flop without a clock.
+     - serious
+     - Only spare gates and their tie cells are kept by ``dont_touch``; spare flops
+       are free and get leaves like every other flop.
+     - flat clock insertion check (every flop has an arrival), scan shift
+   * - M4
+     - With the partition's latency still at run r14's 1.60 ns and pads of one buffer
+       (0.12 ns), the partitions' pins and the top's registers stay up to a pad apart,
+       against an aim of 3.7 ns insertion and 0.47 ns skew.
+     - serious
+     - The top reads the partition's mean latency from its final report, on the
+       extraction that sign-off uses, and the last two pads of each branch are sized
+       to bring it nearest the target.
+     - flat clock insertion check, branch lines of the reports (runs r20, r21)
+   * - M5
+     - It is not said which checks see the spares, so a check that runs on the
+       synthesized netlist could be taken to cover them.
+     - minor
+     - The specification's section *Spare cells* names the checks that see the spares
+       and those that run before they exist.
+     - specification, section *Spare cells*
+   * - M6
+     - Spare flops on the core clock beside the AHB slave cannot take a change to the
+       slave's own registers, which run on ``hclk``.
+     - minor
+     - The AHB slave's island has ``hclk`` flops, which the stitching appends to
+       chain 0 behind its lockup latch.
+     - scan chain table of the top (``hclk`` flops on chain 0)
+   * - M7
+     - One tie cell for every input of an island drives more than the kit's fanout
+       limit of 8.
+     - minor
+     - A tie cell drives at most 8 inputs.
+     - sign-off's fanout check on the final netlist

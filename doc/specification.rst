@@ -854,17 +854,44 @@ The clock budget from the ``clk`` pin is 5.1 ns to every flop and SRAM clock pin
 0.7 ns skew. The partition's own tree puts its flops about 1.6 to 1.7 ns behind its clock pin
 at the slow corner (1.697 ns in run r08, 1.607 ns in run r14), with every SRAM clock pin within 0.3 ns of its capture registers.
 
-At the top a root buffer at the ``clk`` pin drives two parts. The trunk is one chain of
-buffers for each partition, a buffer every 300 um, along the middle of the south band to
-the channel east of the partition and up the channel to its clock pin. The top's own
-registers hang on a tree built under a tap buffer of their own, and each late-hold SRAM's
-clock pin has a buffer fed at the level above its capture registers' clock gate, behind a
-chain of pad buffers that brings it nearest their mean arrival without passing it, since
-an SRAM clocked ahead of its capture registers leaves more time to its read path and more
-margin to its input hold. The chain's first buffer stands beside the driver of that level,
-so that the gate's own clock input sees one short branch and no wire across the north band.
-Both parts are then padded with buffers at their root until the mean latency of the top's
-flops equals that of the partitions' pins plus the partitions' own 1.60 ns (run r14). The
-longest chain, to the east partition, is about 3.5 mm and 2.2 ns at the slow corner, and
-the top's own tree takes about 3.4 ns, so every flop sits near 3.7 ns at the slow corner
-after placement.
+At the top the clock is drawn from the ``clk`` pin to a tap in each region, and the tree
+builder only clusters the registers and clock gates under each tap. A root buffer at the
+pin drives a launch buffer beside it for each drawn run, and every run has a buffer at
+least every 800 um:
+
+* a trunk to each partition, along the middle of the south band to the channel east of
+  the partition and up the channel to its clock pin;
+* a rise in the channel nearest the pin to the median row of the north band's registers,
+  and an H-tree that halves their span three times, to eight taps 740 um apart;
+* a run along the south band to each group of its registers (the hit ports under each
+  partition, the crossing counter), groups being more than 300 um apart.
+
+Each register and clock gate goes to the nearest tap of its band. The gates stay sinks of
+their tap, so the builder levels each gated branch with the rest of that tap's tree. The
+fabric clock ``hclk`` gets its own tree in the same build. Each late-hold SRAM's clock pin
+has a buffer fed at the level above its capture registers' clock gate, behind a chain of
+pad buffers that brings it nearest their mean arrival without passing it, since an SRAM
+clocked ahead of its capture registers leaves more time to its read path and more margin
+to its input hold. The chain's first buffer stands beside the driver of that level, so
+that the gate's own clock input sees one short branch.
+
+Every tap and trunk is then padded at its root until its mean latency at the slow corner
+equals the latest one. A partition's latency is its pin's arrival plus the partition's own
+mean latency, which the flow reads from the partition's final report, timed on the
+extraction that sign-off uses. Pads stand in a row beside the root, since a stack of them
+at one point was spread by legalization and came out up to 0.3 ns late. The last two pads
+of each branch then take the sizes that bring it nearest the target, which levels the
+branches to about 0.04 ns instead of one pad (0.12 ns). The balance runs after the build
+on placement estimates and again at global routing.
+
+We draw the long runs because the builder's own were not stable. Over the whole top, in
+run r19, it made 23 to 27 levels where run r15 had made 14 to 18 with the same settings.
+The registers' count, spread and wire values were the same in both runs. The extra levels
+were the builder's wire repeaters (10.3 a path against 3.8) and delay buffers (2.9
+against 1.1) on runs of its own across the 6.2 mm bands. In run r15 it had joined far
+clusters in twos to fours, which it reported for that run alone. The drawn runs depend
+on the outline, the partitions' places and the median row of the north band, which the
+placement does not move. The builder's trees span one tap's share of the band (740 x
+363 um), where it needs no long runs, and the padding measures every branch again. With
+this structure the top's registers are 14 to 34 levels deep, with 0.1 repeaters and 0.2
+delay buffers a path (run r20).
