@@ -218,10 +218,18 @@ proc root_arrival {root} {
 
 # Pads go in whole buffers at the slow corner until no root is a pad's delay from the target,
 # then the buffers nearest each root take the size that brings it closest.
+# Parasitics are placement or global_routing estimates, or extracted, which the routed
+# stages read from their SPEF files.
+proc update_parasitics {parasitics} {
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics -$parasitics
+    }
+}
+
 proc balance_clock {parasitics allow_removal} {
     set roots [clock_roots]
     for {set round 0} {$round < 4} {incr round} {
-        estimate_parasitics -$parasitics
+        update_parasitics $parasitics
         set arrivals [dict map {name root} $roots {root_arrival $root}]
         set values [dict values $arrivals]
         if {$allow_removal} {
@@ -247,7 +255,7 @@ proc balance_clock {parasitics allow_removal} {
         }
     }
     # A root's pads load the net above it a little, so the trim runs twice.
-    estimate_parasitics -$parasitics
+    update_parasitics $parasitics
     set arrivals [dict map {name root} $roots {root_arrival $root}]
     set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     for {set pass 0} {$pass < 2} {incr pass} {

@@ -22,13 +22,21 @@ puts "eco: $decision"
 # REPAIR
 # Only cells that are new, resized or moved lose their wires; the router then joins them
 # again and leaves the rest of the layout as it was.
+# A block whose clock is drawn and padded by its own script balances it again here, on the
+# extraction, since the global route's estimates leave its branches up to 0.14 ns apart.
 set repaired 0
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+set clock_edits [file exists flow/$::flow_block/route_clock.tcl]
+if {$clock_edits || $setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     remove_fillers
     set before [instance_states]
     global_route -start_incremental
-    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    if {$clock_edits} {
+        source flow/$::flow_block/route_clock.tcl
+    }
+    if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
     detailed_placement
     set nets [nets_of_changed_instances $before]
     foreach net $nets {
