@@ -70,6 +70,20 @@ set ::block(scan_options) {
     appended {hclk 0}
 }
 
+# SPARE CELLS
+# Regions that take islands of spare cells, by instance name. The AHB slave's island is
+# clocked by hclk like the slave, and its flops close chain 0 with the slave's own.
+set ::block(spare_regions) {
+    registers {u_register_file.*}
+    ahb_slave {u_ahb_slave.*}
+    correlator {u_correlator.*}
+    late_hold {g_late_hold*}
+    sorter {u_sorter.*}
+    hit_ports {g_hit_port*}
+}
+set ::block(spare_places) {}
+set ::block(spare_share) 0.01
+
 # POWER GRID
 # TopMetal2 carries supply only, in straps across the whole die that also join the
 # partitions' TopMetal1 pins.

@@ -79,6 +79,19 @@ ANTENNA_CELL = ("sg13g2_antennanp", "A")
 # stays on the don't-use list, so only the scan stitcher places it.
 LOCKUP_LATCH = ("sg13g2_dllrq_1", "D", "GATE_N", "RESET_B", "Q")
 PORT_DRIVER = "sg13g2_buf_4"
+
+# Spare cells of one island for metal-only fixes: kind, cell and count. The flops are the scan
+# twin of the design's own flop, so that they take their place on the scan chains.
+SPARE_MIX = [
+    ("flop", SCAN_EQUIVALENT["sg13g2_dfrbpq_1"], 2),
+    ("nand", "sg13g2_nand2_1", 2),
+    ("nor", "sg13g2_nor2_1", 2),
+    ("aoi", "sg13g2_a21oi_1", 1),
+    ("oai", "sg13g2_o21ai_1", 1),
+    ("mux", "sg13g2_mux2_1", 1),
+    ("inv", "sg13g2_inv_1", 2),
+    ("buf", "sg13g2_buf_1", 2),
+]
 SITE = "CoreSite"
 
 # LAYERS
@@ -130,6 +143,13 @@ def must_exist(path):
 def liberty_cells(path):
     text = path.read_text(errors="replace")
     return set(re.findall(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", text, re.M))
+
+
+def default_fanout(path):
+    found = re.search(r"^\s*default_max_fanout\s*:\s*([\d.]+)", path.read_text(errors="replace"), re.M)
+    if not found:
+        fail(f"no default_max_fanout in {path}")
+    return int(float(found.group(1)))
 
 
 def lef_layers(path):
@@ -229,13 +249,15 @@ def main():
     known = liberty_cells(cell_libs["slow"])
     named = (list(DONT_USE) + list(SYNTH_DONT_USE) + list(SCAN_EQUIVALENT) + list(SCAN_EQUIVALENT.values())
              + CLOCK_BUFFERS + CLOCK_INVERTERS + HOLD_CELLS + FILL_CELLS
-             + [TIE_HIGH[0], TIE_LOW[0], ANTENNA_CELL[0], LOCKUP_LATCH[0], PORT_DRIVER])
+             + [TIE_HIGH[0], TIE_LOW[0], ANTENNA_CELL[0], LOCKUP_LATCH[0], PORT_DRIVER]
+             + [cell for _, cell, _ in SPARE_MIX])
     unknown = sorted(set(named) - known)
     if unknown:
         fail("cells not in the kit's Liberty: " + " ".join(unknown))
     for cell in CLOCK_BUFFERS + CLOCK_INVERTERS + HOLD_CELLS + FILL_CELLS:
         if cell in DONT_USE:
             fail(f"{cell} is both barred and listed for use")
+    max_fanout = default_fanout(cell_libs["slow"])
 
     layers = lef_layers(tech_lef)
     names = [layer["name"] for layer in layers]
@@ -284,6 +306,8 @@ def main():
     lines.append(f"    variable antenna_cell {tcl_list(ANTENNA_CELL)}")
     lines.append(f"    variable lockup_latch {tcl_list(LOCKUP_LATCH)}")
     lines.append(f"    variable port_driver {PORT_DRIVER}")
+    lines.append(f"    variable max_fanout {max_fanout}")
+    lines.append("    variable spare_mix {" + " ".join(f"{kind} {cell} {count}" for kind, cell, count in SPARE_MIX) + "}")
     lines.append("")
     lines.append(f"    variable signal_layers {tcl_list(SIGNAL_LAYERS)}")
     lines.append(f"    variable clock_layers {tcl_list(CLOCK_LAYERS)}")

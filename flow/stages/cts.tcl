@@ -1,7 +1,9 @@
 source flow/lib/flow.tcl
+source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
 load_stage place
+set spares [spare_states]
 read_constraints
 flow_hook cts_start
 
@@ -34,6 +36,9 @@ report_stage cts
 set ::flow_stage cts
 source flow/$::flow_block/report.tcl
 report_clock_tree cts
+
+report_spares cts
+check_spares $spares 1
 
 flow_hook cts_end
 save_stage cts

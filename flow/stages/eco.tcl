@@ -1,7 +1,9 @@
 source flow/lib/flow.tcl
+source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
 load_stage route
+set spares [spare_states]
 set ::clock_tree_built 1
 read_constraints
 read_corner_parasitics route
@@ -47,6 +49,8 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     check_supply_pins
 }
 append_report [stage_file eco rpt] [list "eco $decision" "eco nets routed again $repaired"]
+report_spares eco
+check_spares $spares 1
 
 flow_hook eco_end
 save_stage final

@@ -1,7 +1,9 @@
 source flow/lib/flow.tcl
+source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
 load_stage cts
+set spares [spare_states]
 set ::clock_tree_built 1
 read_constraints
 flow_hook groute_start
@@ -45,6 +47,9 @@ set ::flow_stage groute
 source flow/$::flow_block/report.tcl
 report_clock_tree groute
 append_report [stage_file groute rpt] [concat $::global_route_figures [list "antenna nets [check_antennas]"]]
+
+report_spares groute
+check_spares $spares 1
 
 flow_hook groute_end
 save_stage groute

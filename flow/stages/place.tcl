@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
 load_stage floorplan
@@ -20,6 +21,12 @@ if {[llength [info procs placement_fences]]} {
 set options [expr {[info exists ::block(place_options)] ? $::block(place_options) : {}}]
 global_placement -timing_driven {*}$options -density $::block(place_density)
 remove_fences $fences
+
+# SPARE CELLS
+# Placed among the cells of their regions before stitching, so that the spare flops take
+# their place on the chains.
+add_spares $::block(spare_regions) $::block(spare_places) $::block(spare_share)
+set spares [spare_states]
 
 # SCAN CHAINS
 stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_domains) \
@@ -47,6 +54,8 @@ check_constraints
 report_stage place
 set ::flow_stage place
 source flow/$::flow_block/report.tcl
+report_spares place
+check_spares $spares
 
 flow_hook place_end
 save_stage place

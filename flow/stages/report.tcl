@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
 load_stage final
@@ -18,6 +19,9 @@ report_stage final
 set ::flow_stage final
 source flow/$::flow_block/report.tcl
 report_clock_tree final
+report_spares final
+write_spare_list [stage_file final spares.rpt]
+check_spares [spare_states] 1
 append_report [stage_file final rpt] [list "router violations $violations" "antenna violations $antennas" \
     "wiring faults $wiring"]
 

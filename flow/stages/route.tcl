@@ -1,7 +1,9 @@
 source flow/lib/flow.tcl
+source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
 load_stage groute
+set spares [spare_states]
 set ::clock_tree_built 1
 read_constraints
 flow_hook route_start
@@ -16,6 +18,7 @@ filler_placement $::kit::fill_cells
 connect_supplies
 check_placement -verbose
 check_supply_pins
+check_spares $spares 1
 
 flow_hook route_end
 save_stage route
@@ -29,6 +32,7 @@ set wiring [check_wiring]
 set file [open [stage_file route rpt] w]
 puts $file "stage route\nrouter violations $violations\nantenna violations $antennas\nwiring faults $wiring"
 close $file
+report_spares route
 
 if {$violations || $antennas || $wiring} {
     error "route: $violations router violations, $antennas antenna violations, $wiring wiring faults"

@@ -59,6 +59,25 @@ set ::block(scan_domains) {clk 4}
 set ::block(scan_tail_exclude) {*sync*stage1*}
 set ::block(scan_options) {}
 
+# SPARE CELLS
+# Regions that take islands of spare cells, by instance name. The history store has one island
+# in each SRAM band among the capture registers, beside the SRAM's pins, and the rest among its
+# flags in the column.
+set ::block(spare_regions) {
+    hit_input {u_hit_input.*}
+    lane_0 {g_lane[0].*}
+    lane_1 {g_lane[1].*}
+    lane_2 {g_lane[2].*}
+    fitter {u_beta_fitter.*}
+    arbiter {u_ghost_arbiter.*}
+    store {u_hit_store.*}
+}
+set ::block(spare_places) {
+    store {u_hit_store.g_capture[0].* u_hit_store.g_capture[1].* u_hit_store.g_capture[2].* u_hit_store.g_capture[3].*
+        u_hit_store.g_flags*}
+}
+set ::block(spare_share) 0.01
+
 # POWER GRID
 set ::block(rail_width) 0.44
 set ::block(m5_width) 1.6
