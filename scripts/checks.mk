@@ -58,10 +58,23 @@ view-corners: part-views top-views
 view-corners-bad: part-views top-views
 	! python3 scripts/view_corners.py --views $(PART)=$(PART_DIR)/views --views $(TOP)=$(TOP_DIR)/views --views $(TOP)_shift=$(TOP_DIR)/views --insert-bad
 
+# SPARE CELLS
+# The partition's clock-tree database with one spare gate resized and freed of its dont_touch,
+# one removed and one spare flop on the clock port; the stage check must name all four faults.
+.PHONY: spares-bad
+spares-bad: part-cts
+	@mkdir -p $(CHECKS_DIR)
+	$(PART_ENV) $(call layout,scripts/spares_bad.tcl,$(CHECKS_DIR)/spares_bad.log)
+	grep -q 'is gone$$' $(CHECKS_DIR)/spares_bad.log
+	grep -q 'changed from sg13g2_nand2_1 to sg13g2_nand2_2$$' $(CHECKS_DIR)/spares_bad.log
+	grep -q 'is on no leaf of the clock tree$$' $(CHECKS_DIR)/spares_bad.log
+	grep -q 'lost its dont_touch$$' $(CHECKS_DIR)/spares_bad.log
+	grep -q '^spares-bad: rejected, spares: 4 faults$$' $(CHECKS_DIR)/spares_bad.log
+
 # BAD INPUTS
 # Each of the project's own checks run once on an input that it must reject.
 CHECKS_BAD := scan-shift-bad four-state-bad flat-timing-bad clock-insertion-bad stage-margins-bad power-sources-bad \
-	view-corners-bad part-equiv-bad top-equiv-bad routed-slack-bad
+	view-corners-bad part-equiv-bad top-equiv-bad routed-slack-bad spares-bad
 .PHONY: checks-bad
 checks-bad:
 	@failed=""; for step in $(CHECKS_BAD); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
