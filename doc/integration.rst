@@ -51,6 +51,9 @@ the set-up results of ``make setup-results`` are missing.
    * - ``rugao_tpg/rugao_tpg.v``
      - routed netlist of the top, the four partitions as instances
      - the chip's LVS netlist, and flat timing
+   * - ``rugao_tpg/rugao_tpg.spares.rpt``
+     - every spare cell of the top with its cell, place in um and region
+     - finding the spares for a metal-only fix
    * - ``rugao_tpg/rugao_tpg.rc_max.spef``, ``rugao_tpg.rc_nom.spef``, ``rugao_tpg.rc_min.spef``
      - the top's parasitics at the max, nominal and min RC corners
      - flat timing, at the slow, typ and fast corners in that order
@@ -75,6 +78,9 @@ the set-up results of ``make setup-results`` are missing.
    * - ``tpg_partition/tpg_partition.v``
      - routed netlist of the partition
      - flat timing and LVS below the top's netlist
+   * - ``tpg_partition/tpg_partition.spares.rpt``
+     - every spare cell of the partition, as for the top
+     - same
    * - ``tpg_partition/tpg_partition.rc_max.spef``, ``tpg_partition.rc_nom.spef``,
        ``tpg_partition.rc_min.spef``
      - the partition's parasitics at the three RC corners
@@ -108,7 +114,7 @@ the set-up results of ``make setup-results`` are missing.
        ``route.tcl``, the extraction ``extract.tcl``, the post-route ECO ``eco.tcl`` and the
        final reports ``report.tcl``), the views (``abstract.tcl``) and the resolved
        constraints (``sdc.tcl``), and the Tcl library they share (``flow.tcl``,
-       ``parasitics.tcl``, ``scan.tcl``)
+       ``parasitics.tcl``, ``scan.tcl``, ``spares.tcl``)
      - same
    * - ``flow_library/flow/tpg_partition/``, ``flow_library/flow/rugao_tpg/``
      - each level's set-up, floorplan, clock tree, ECO and report files, and the top's

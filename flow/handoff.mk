@@ -23,7 +23,7 @@ top-views: top-final part-views
 HANDOFF_SPEF := rc_nom:final.spef rc_max:final.rc_max.spef rc_min:final.rc_min.spef
 
 # $(call level_files,level,folder)
-level_files = $(2)/final.gds $(2)/final.v $(2)/views/$(1).lef \
+level_files = $(2)/final.gds $(2)/final.v $(2)/final.spares.rpt $(2)/views/$(1).lef \
 	$(foreach spef,$(HANDOFF_SPEF),$(2)/$(lastword $(subst :, ,$(spef))))
 
 PART_HANDOFF_VIEWS = $(foreach corner,slow typ fast,$(PART_DIR)/views/$(PART)_$(corner).lib)
@@ -81,6 +81,7 @@ handoff: part-gds part-views top-gds top-views
 handoff_level = mkdir -p $(HANDOFF_DIR)/$(1)/constraints && \
 	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
 	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
+	cp $(2)/final.spares.rpt $(HANDOFF_DIR)/$(1)/$(1).spares.rpt && \
 	cp $(2)/views/$(1).lef $(3) $(HANDOFF_DIR)/$(1)/ && \
 	$(foreach spef,$(HANDOFF_SPEF),cp $(2)/$(lastword $(subst :, ,$(spef))) \
 		$(HANDOFF_DIR)/$(1)/$(1).$(firstword $(subst :, ,$(spef))).spef &&) \
