@@ -868,3 +868,214 @@ flops equals that of the partitions' pins plus the partitions' own 1.60 ns (run 
 longest chain, to the east partition, is about 3.5 mm and 2.2 ns at the slow corner, and
 the top's own tree takes about 3.4 ns, so every flop sits near 3.7 ns at the slow corner
 after placement.
+
+Spare cells
+-----------
+
+Release 1.0 had no spare cells, so a fix after tape-out would have needed every mask again.
+Both levels now carry islands of spare cells among the logic of each region, so that a
+small register or control change can be made in the metal layers alone.
+
+Island
+~~~~~~
+
+An island holds the mix below, 13 cells, or 16 with its three tie cells, in 240 um2. The flops are the
+scan twin of the design's own flop, with the same asynchronous reset, so that a changed
+register behaves like its neighbours and keeps its scan coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+   * - 2-input NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - 2-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+   * - inverter, buffer
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - 2 each
+   * - tie low
+     - ``sg13g2_tielo``
+     - 3
+
+A late fix in this design is most often a missed condition or a wrong bit in one block,
+which takes a few gates and one or two flops in one region. One island covers such a fix:
+with a multiplexer or an AOI21 in front of a spare flop a register can gain a load enable
+or a clear, and the NAND, NOR and inverters rebuild a decode term.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+Each region takes islands for 1% of its cells, rounded to whole islands and at least one:
+
+``islands = max(1, round(0.01 * cells / 13))``
+
+A region counts the cells that its instance names match and every gate whose output reaches
+them before it reaches another region's cell or any register, because synthesis leaves the
+gates without hierarchical names. At 1% a region of 1,300 cells gets one island, enough for
+one such fix, and the largest regions of 10,000 to 13,000 cells get 8 to 10, so that a fix in
+any part of them finds an island nearby. The spares then take 0.7% of the partition's cell
+area and 1.0% of the top's, which the partition's column and bands hold within their
+utilization targets.
+
+The islands of a region stand among its cells. Its cells are split into equal groups along
+x and an island is placed on the middle cell of each group, so that islands are spaced like
+the region's own cells and never land on a macro or in a keep-out. The history store has one
+island in each SRAM band among the capture registers, beside the SRAM's pins, and the other
+four among its flags in the column, about 170 um apart. On the top, the correlator's, late
+hold's and sorter's islands stand 80 to 1,200 um apart along the north band, following their
+logic.
+
+.. list-table:: Partition regions at placement
+   :header-rows: 1
+
+   * - region
+     - instances
+     - cells
+     - islands
+     - spare area
+   * - hit input
+     - ``u_hit_input``
+     - 149
+     - 1
+     - 240 um2
+   * - solver lanes 0, 1, 2
+     - ``g_lane[0]``, ``g_lane[1]``, ``g_lane[2]``
+     - 1,535, 1,607, 1,513
+     - 1 each
+     - 240 um2 each
+   * - beta fitter
+     - ``u_beta_fitter``
+     - 1,555
+     - 1
+     - 240 um2
+   * - ghost arbiter
+     - ``u_ghost_arbiter``
+     - 1,883
+     - 1
+     - 240 um2
+   * - history store
+     - ``u_hit_store``
+     - 10,854
+     - 8
+     - 1,916 um2
+   * - partition
+     -
+     -
+     - 14
+     - 3,353 um2, 0.74% of the routed partition's cell area
+
+.. list-table:: Top regions at placement
+   :header-rows: 1
+
+   * - region
+     - instances
+     - cells
+     - islands
+     - spare area
+   * - register file
+     - ``u_register_file``
+     - 6,868
+     - 5
+     - 1,198 um2
+   * - AHB slave
+     - ``u_ahb_slave``
+     - 111
+     - 1
+     - 240 um2
+   * - correlator
+     - ``u_correlator``
+     - 10,859
+     - 8
+     - 1,916 um2
+   * - late hold
+     - ``g_late_hold[*]``
+     - 9,732
+     - 7
+     - 1,677 um2
+   * - sorter
+     - ``u_sorter``
+     - 13,424
+     - 10
+     - 2,395 um2
+   * - hit ports, south band
+     - ``g_hit_port[*]``
+     - 687
+     - 1
+     - 240 um2
+   * - top
+     -
+     -
+     - 32
+     - 7,664 um2, 1.02% of the top's cell area after the clock tree
+
+The spares are added in the layout, so the synthesized netlists and their locked cell limits
+do not change. The routed partition holds 27,288 cells against 27,136 without spares.
+
+Connections
+~~~~~~~~~~~
+
+* Spare flops have their clock pin on the region's clock net before the tree is built, the
+  ``clk`` port's net, so that the tree builder gives them leaves like every other flop. The
+  AHB slave's island is on ``hclk`` and ``hresetn`` like the slave itself.
+* The reset pin goes on the reset net that most of the region's flops use. Flops without a
+  reset have the pin tied high, and those nets do not count.
+* The scan enable is on ``scan_en``, the data pin is tied low, and the output drives only the
+  next scan data pin.
+* Gate inputs are tied low and gate outputs are left open. A tie cell drives at most 8
+  inputs, the kit's fan-out limit.
+* Spare gates and tie cells are set dont_touch once they are wired, so that no repair,
+  resizing or removal of constant drivers touches them. Spare flops are not, since the tree
+  builder stops on a flop that it may not touch.
+* Every spare instance and net is named ``spare_<region>_<island>_<kind><n>`` (tie nets
+  ``..._low<n>``, flop outputs ``..._flop<n>_Q``). The frozen check of a later fix
+  accepts the spares by ``except = ["spare*"]``.
+
+A fix takes its cells from the nearest island, takes their inputs off the tie cells and
+wires them in metal. A spare flop that a fix uses keeps its place on the scan chain, and its
+data pin takes the fix's logic instead of the tie.
+
+Scan chains
+~~~~~~~~~~~
+
+The spares are created after the first global placement and before the chains are
+stitched, so the stitching orders the spare flops along its serpentine with every other
+flop. The partition's four chains hold 938, 938, 938 and 939 flops (931 to 932 without
+spares), and the top's eight chains 2,577 to 2,579, of which 701 or 702 are the top's own.
+Chain 0 takes the 75 ``hclk`` flops (the slave's 73 and its island's 2) behind the lockup
+latch.
+
+Stages and checks
+~~~~~~~~~~~~~~~~~
+
+Every stage from placement to the final report compares the spares at its end with those at
+its start, and stops if a spare is gone, a spare gate or tie cell has another cell or has
+lost its dont_touch, a spare flop has lost its scan pins, or, once the tree is built, a
+spare flop is not on a leaf of it. Each stage's report gives the islands, flops, gates, tie
+cells and area by region. The final stage writes the list of every spare with its cell, its
+place in um and its region (``build/LEVEL/final.spares.rpt``), which the hand-off carries.
+
+The spares are seen by these checks:
+
+* sign-off's structure, equivalence (``equiv`` and ``rtl``) and LVS checks, on the routed
+  netlist and GDS;
+* the proof of the placed partition (``make part-equiv``), where the spare flops are
+  registers without a match in the RTL that no output observes;
+* scan shift of the placed partition, the placed top and the routed top;
+* the floorplan check (``make part-check``), which counts the spare flops on the chains and
+  their area in the column and bands.
+
+The four-state start and the top's proof (``make top-equiv``) run on the synthesized
+netlists and do not see the spares. No ``[[allow]]`` entry is needed for them at either
+level, since the spare gates drive nothing and the structure check finds no constant output
+or unread input among them.
