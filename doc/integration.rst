@@ -56,6 +56,9 @@ either level does not trace clean (see Test).
      - the top's eight scan chains in shift order, traced from the routed netlist, with each
        partition chain as one segment row
      - the chip's scan chain definition for stitching and test patterns
+   * - ``rugao_tpg/rugao_tpg.spares.rpt``
+     - every spare cell of the top with its cell, place in um and region
+     - finding the spares for a metal-only fix
    * - ``rugao_tpg/rugao_tpg.rc_max.spef``, ``rugao_tpg.rc_nom.spef``, ``rugao_tpg.rc_min.spef``
      - the top's parasitics at the max, nominal and min RC corners
      - flat timing, at the slow, typ and fast corners in that order
@@ -83,6 +86,9 @@ either level does not trace clean (see Test).
    * - ``tpg_partition/tpg_partition.scan_chains.rpt``
      - the partition's four scan chains in shift order, traced from its routed netlist
      - the flops behind each segment row of the top's table
+   * - ``tpg_partition/tpg_partition.spares.rpt``
+     - every spare cell of the partition, as for the top
+     - same
    * - ``tpg_partition/tpg_partition.rc_max.spef``, ``tpg_partition.rc_nom.spef``,
        ``tpg_partition.rc_min.spef``
      - the partition's parasitics at the three RC corners
@@ -116,7 +122,7 @@ either level does not trace clean (see Test).
        ``route.tcl``, the extraction ``extract.tcl``, the post-route ECO ``eco.tcl`` and the
        final reports ``report.tcl``), the views (``abstract.tcl``) and the resolved
        constraints (``sdc.tcl``), and the Tcl library they share (``flow.tcl``,
-       ``parasitics.tcl``, ``scan.tcl``)
+       ``parasitics.tcl``, ``scan.tcl``, ``spares.tcl``)
      - same
    * - ``flow_library/flow/tpg_partition/``, ``flow_library/flow/rugao_tpg/``
      - each level's set-up, floorplan, clock tree, ECO and report files, and the top's
