@@ -231,14 +231,11 @@ proc balance_clock {parasitics allow_removal} {
     for {set round 0} {$round < 4} {incr round} {
         update_parasitics $parasitics
         set arrivals [dict map {name root} $roots {root_arrival $root}]
-        set values [dict values $arrivals]
-        if {$allow_removal} {
-            set target [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
-        } else {
-            set target [tcl::mathfunc::max {*}$values]
-        }
         puts [format "clock: %s round %d, %s ns" $parasitics $round \
             [join [lmap {name value} $arrivals {format "%s %.3f" $name $value}] ", "]]
+        if {$round == 0} {
+            set target [balance_target $roots $arrivals $allow_removal]
+        }
         set changed 0
         dict for {name root} $roots {
             set pin [lindex $root 0]
@@ -254,19 +251,33 @@ proc balance_clock {parasitics allow_removal} {
             break
         }
     }
+
     # A root's pads load the net above it a little, so the trim runs twice.
     update_parasitics $parasitics
-    set arrivals [dict map {name root} $roots {root_arrival $root}]
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     for {set pass 0} {$pass < 2} {incr pass} {
         dict for {name root} $roots {
             trim_root $name $root $target
         }
     }
     set arrivals [dict map {name root} $roots {root_arrival $root}]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts [format "clock: %s trimmed, %s ns from the latest" $parasitics \
-        [join [lmap {name value} $arrivals {format "%s %+.3f" $name [expr {$value - $latest}]}] ", "]]
+    puts [format "clock: %s trimmed to %.3f ns, %s ns from it" $parasitics $target \
+        [join [lmap {name value} $arrivals {format "%s %+.3f" $name [expr {$value - $target}]}] ", "]]
+}
+
+# The target is the latest root that has no pads, which nothing can bring earlier; where
+# pads may not be taken out, it is the latest root of all. The target stays for every round,
+# since one taken anew after each round climbed by the pads' overshoot.
+proc balance_target {roots arrivals allow_removal} {
+    set fixed {}
+    dict for {name root} $roots {
+        if {!$allow_removal || [llength [root_pads $name [lindex $root 0]]] == 0} {
+            lappend fixed [dict get $arrivals $name]
+        }
+    }
+    if {![llength $fixed]} {
+        set fixed [dict values $arrivals]
+    }
+    return [tcl::mathfunc::max {*}$fixed]
 }
 
 # The last two pads before a root take the pair of sizes from the clock buffer list that
