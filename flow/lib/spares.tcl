@@ -54,6 +54,9 @@ proc add_spares {regions places share} {
 
     # Gates and tie cells are kept from repair, resizing and removal. The flops are not, since
     # the tree builder stops on a flop that it may not touch.
+    if {!$total} {
+        error "spares: no region given"
+    }
     set_dont_touch [get_cells $kept]
     puts "spares: $total islands, [llength [spare_cells spare_*]] cells"
     return $total
