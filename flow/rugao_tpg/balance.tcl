@@ -57,6 +57,36 @@ proc sink_location {iterm} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Width plus height of the box around the loads of a net and the given instance.
+proc sink_span {net inst} {
+    lassign [sink_location [$inst findITerm CLK]] x y
+    set xs [list $x]
+    set ys [list $y]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [sink_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Middle of the box around the loads of a net, which halves the farthest one's distance.
+proc sink_middle {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [sink_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
 proc median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]

@@ -130,11 +130,43 @@ foreach group $groups {
     incr index
 }
 
+# WIDE CLOCK GATES
+# Some gates clock registers across much of the north band (the correlator's boundary, relay
+# and arrival gates span up to 3.1 mm), or stand far from them (a seam gate 2.4 mm away), so
+# their own trees took up to 2 ns. Under a tap, the builder delayed the whole tap to level
+# them, and such taps came out 1 ns late. Each gate whose registers and itself span more than
+# wide_gate_span um moves to the middle of its registers' box and gets a run of its own from the
+# hub, ending at the gate, and is padded like a tap.
+set wide_gates {}
+foreach sink $north_sinks {
+    set iterm [lindex $sink 2]
+    set inst [$iterm getInst]
+    if {[string match $::block(clock_gate_master) [[$inst getMaster] getName]] && \
+            [sink_span [[$inst findITerm GCLK] getNet] $inst] > $::block(wide_gate_span)} {
+        lappend wide_gates $sink
+    }
+}
+set index 0
+foreach sink $wide_gates {
+    set iterm [lindex $sink 2]
+    set inst [$iterm getInst]
+    lassign [sink_middle [[$inst findITerm GCLK] getNet]] x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    set out [clock_path clock_gate_$index $hub [list [list $hub_x $north_y] [list $x $north_y] [list $x $y]] \
+        clock_tap_gate_$index 1]
+    $iterm connect $out
+    puts [format "clock: gate %s at %.0f %.0f um on a run of its own" [[$iterm getInst] getName] $x $y]
+    incr index
+}
+
 # SINKS TO TAPS
-# Each sink goes to the nearest tap of its band.
+# Each other sink goes to the nearest tap of its band.
 set tap_nets {}
 foreach sink [concat $north_sinks $south_sinks] {
     lassign $sink x y iterm
+    if {$sink in $wide_gates} {
+        continue
+    }
     set best ""
     foreach tap $taps {
         lassign $tap net tap_x tap_y

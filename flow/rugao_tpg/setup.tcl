@@ -102,7 +102,8 @@ set ::block(tm2_pitch) 60.48
 # a buffer every 800 um at most: at 300 um a run took 0.50 ns a millimetre on placement
 # estimates, at 800 um 0.38. The H-tree ends in eight taps, each 740 um of the north band
 # wide; sixteen gave the same latency under the tap. South registers more than 300 um apart
-# get runs of their own. The partitions' own trees put their flops partition_latency behind
+# get runs of their own, as does each clock gate whose registers and itself span over
+# 800 um, which takes in the correlator's, sorter's and late hold's wide gates. The partitions' own trees put their flops partition_latency behind
 # their clk pin at the slow corner, read from the partition's final report, which times the
 # routed partition on the extraction that sign-off uses. An SRAM's own buffer may take up to
 # eight pad buffers in front to meet its capture registers. Padding adds a buffer of about
@@ -117,6 +118,7 @@ set ::block(clock_max_skew) 0.2
 set ::block(trunk_spacing) 800.0
 set ::block(north_taps) 8
 set ::block(south_gap) 300.0
+set ::block(wide_gate_span) 800.0
 set ::block(pad_delay) 0.12
 set ::block(trim_step) 0.04
 
