@@ -867,7 +867,13 @@ least every 800 um:
   partition, the crossing counter), groups being more than 300 um apart.
 
 Each register and clock gate goes to the nearest tap of its band. The gates stay sinks of
-their tap, so the builder levels each gated branch with the rest of that tap's tree. The
+their tap, so the builder levels each gated branch with the rest of that tap's tree. A gate
+whose registers and itself span more than 800 um is the exception. The correlator's
+boundary, relay and arrival gates clock registers across up to 3.1 mm of the band, and a
+seam gate stood 2.4 mm from its registers, so their own trees take up to 2 ns. Under a tap
+the builder delayed the whole tap to level such a gate, up to 4.4 ns against 2.9 to 3.5 ns
+for the other taps. Each wide gate is therefore moved to the middle of its registers' box
+and gets a run of its own from the hub of the H-tree, and is padded like a tap. The
 fabric clock ``hclk`` gets its own tree in the same build. Each late-hold SRAM's clock pin
 has a buffer fed at the level above its capture registers' clock gate, behind a chain of
 pad buffers that brings it nearest their mean arrival without passing it, since an SRAM
@@ -875,14 +881,15 @@ clocked ahead of its capture registers leaves more time to its read path and mor
 to its input hold. The chain's first buffer stands beside the driver of that level, so
 that the gate's own clock input sees one short branch.
 
-Every tap and trunk is then padded at its root until its mean latency at the slow corner
-equals the latest one. A partition's latency is its pin's arrival plus the partition's own
+Every tap, wide gate and trunk is then padded at its root until its mean latency at the
+slow corner equals the latest one that has no pads. A partition's latency is its pin's arrival plus the partition's own
 mean latency, which the flow reads from the partition's final report, timed on the
 extraction that sign-off uses. Pads stand in a row beside the root, since a stack of them
 at one point was spread by legalization and came out up to 0.3 ns late. The last two pads
 of each branch then take the sizes that bring it nearest the target, which levels the
 branches to about 0.04 ns instead of one pad (0.12 ns). The balance runs after the build
-on placement estimates and again at global routing.
+on placement estimates, again at global routing and a last time in the ECO stage on the
+routed layout's extraction, where it only adds pads.
 
 We draw the long runs because the builder's own were not stable. Over the whole top, in
 run r19, it made 23 to 27 levels where run r15 had made 14 to 18 with the same settings.

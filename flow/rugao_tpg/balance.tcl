@@ -72,19 +72,29 @@ proc sink_span {net inst} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Middle of the box around the loads of a net, which halves the farthest one's distance.
+# Place of the load of a net nearest the middle of the box around them all, which nearly
+# halves the farthest one's distance and stands where cells may be placed. The middle itself
+# fell on an SRAM once, and the gate moved there came out 1.2 ns late after legalization.
 proc sink_middle {net} {
-    set xs {}
-    set ys {}
+    set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lassign [sink_location $iterm] x y
-            lappend xs $x
-            lappend ys $y
+            lappend loads [sink_location $iterm]
         }
     }
-    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set best ""
+    foreach load $loads {
+        lassign $load x y
+        set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    return [lrange $best 1 2]
 }
 
 proc median {values} {

@@ -103,9 +103,10 @@ set ::block(tm2_pitch) 60.48
 # estimates, at 800 um 0.38. The H-tree ends in eight taps, each 740 um of the north band
 # wide; sixteen gave the same latency under the tap. South registers more than 300 um apart
 # get runs of their own, as does each clock gate whose registers and itself span over
-# 800 um, which takes in the correlator's, sorter's and late hold's wide gates. The partitions' own trees put their flops partition_latency behind
-# their clk pin at the slow corner, read from the partition's final report, which times the
-# routed partition on the extraction that sign-off uses. An SRAM's own buffer may take up to
+# 800 um (the correlator's, sorter's and late hold's wide gates). The partitions' own trees
+# put their flops partition_latency behind their clk pin at the slow corner, read from the
+# partition's final report, which times the routed partition on the extraction that
+# sign-off uses. An SRAM's own buffer may take up to
 # eight pad buffers in front to meet its capture registers. Padding adds a buffer of about
 # 0.12 ns at a time, and sizing the last two pads of a branch trims it to within about
 # trim_step. Leaves drive at most eight sinks, the kit's fanout limit.
