@@ -31,9 +31,12 @@ endef
 # Setup slack that repair keeps at each stage. The basis is the routed partition: the largest
 # slack lost from the stage to sign-off over the 200 worst sign-off endpoints, with the
 # per-layer values fitted to extraction (scripts/stage_margins.py, make stage-margins). The
-# global route margin covers detailed routing and extraction. The routed layout is timed on
-# the RC corners' extraction that sign-off uses, so its ECO aims at zero.
-SETUP_MARGINS := place=0.50 cts=0.05 groute=0.05 route=0.00
+# global route margin covers detailed routing and extraction: the partition lost 0.042 ns
+# there, but the top's congested sorter lost up to 1.1 ns (run r20), so repair at global
+# route keeps 0.40 ns, which the top's own repair reached only in part (+0.066 ns) and which
+# left the ECO little to do. The routed layout is timed on the RC corners' extraction that
+# sign-off uses, so its ECO aims at zero.
+SETUP_MARGINS := place=0.50 cts=0.05 groute=0.40 route=0.00
 
 # Environment of a layout stage; hardened blocks come with a LEF and one Liberty file a corner.
 # $(call stage_env,block,sdc,netlist,blocks)

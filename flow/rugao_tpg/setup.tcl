@@ -48,7 +48,12 @@ set ::block(scan_span) 200.0
 # The bands hold the top's logic at 15 to 35%. At a target density of 0.5 the placer spread
 # the north band's logic over the whole 6.2 mm and the builder's tree for it reached 4.5 ns;
 # at 0.65 the logic under the SRAMs overflowed global routing. At 0.6 the tree takes 3.0 ns.
-set ::block(place_density) 0.6
+# With the spare cells the partition's views changed, and the top's synthesis and placement
+# with them: at 0.6 the placed wire grew by 8% over run r19 and global routing first
+# overflowed by 51,000 tracks against 28,500, which detailed routing paid for in detours on
+# the sorter's nets. Routability-driven placement at 0.55 brought it to 30,000 (run r20).
+set ::block(place_density) 0.55
+set ::block(place_options) {-routability_driven}
 
 # SCAN
 # Each of the eight chains starts with two whole partition chains, joined in the RTL, and
@@ -103,10 +108,13 @@ set ::block(tm2_pitch) 60.48
 # estimates, at 800 um 0.38. The H-tree ends in eight taps, each 740 um of the north band
 # wide; sixteen gave the same latency under the tap. South registers more than 300 um apart
 # get runs of their own, as does each clock gate whose registers and itself span over
-# 800 um (the correlator's, sorter's and late hold's wide gates). The partitions' own trees
-# put their flops partition_latency behind their clk pin at the slow corner, read from the
-# partition's final report, which times the routed partition on the extraction that
-# sign-off uses. An SRAM's own buffer may take up to
+# 1,500 um (the correlator's and late hold's widest gates). At 800 um the sorter's entry
+# gates had runs too, and their clock came 0.74 ns ahead of their registers, which their
+# enable paths could not meet (run r20). The builder's trees under the taps keep their own
+# skew to 0.1 ns, which took 0.1 ns off the worst routed setup path against 0.2 ns. The
+# partitions' own trees put their flops partition_latency behind their clk pin at the slow
+# corner, read from the partition's final report, which times the routed partition on the
+# extraction that sign-off uses. An SRAM's own buffer may take up to
 # eight pad buffers in front to meet its capture registers. Padding adds a buffer of about
 # 0.12 ns at a time, and sizing the last two pads of a branch trims it to within about
 # trim_step. Leaves drive at most eight sinks, the kit's fanout limit.
@@ -115,11 +123,11 @@ set ::block(late_hold_capture_skew) 0.3
 set ::block(late_hold_pad_limit) 8
 set ::block(clock_gate_master) sg13g2_slgcp_*
 set ::block(clock_cluster_size) 8
-set ::block(clock_max_skew) 0.2
+set ::block(clock_max_skew) 0.1
 set ::block(trunk_spacing) 800.0
 set ::block(north_taps) 8
 set ::block(south_gap) 300.0
-set ::block(wide_gate_span) 800.0
+set ::block(wide_gate_span) 1500.0
 set ::block(pad_delay) 0.12
 set ::block(trim_step) 0.04
 

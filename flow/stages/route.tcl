@@ -12,6 +12,14 @@ flow_hook route_start
 set_routing_layers -signal [join $::kit::signal_layers -] -clock [join $::kit::clock_layers -]
 detailed_route -output_drc [stage_file route drc.rpt] -verbose 1
 
+# ANTENNAS AFTER ROUTING
+# The detailed router's detours can leave antenna faults that global routing did not show
+# (163 nets in one run of the top); diodes go in and the router runs again, up to three times.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas [lindex $::kit::antenna_cell 0] -ratio_margin $::block(antenna_margin)
+    detailed_route -output_drc [stage_file route drc.rpt] -verbose 1
+}
+
 # FILL
 # Plain fill cells only, since decoupling cells break rule M1.b.
 filler_placement $::kit::fill_cells
