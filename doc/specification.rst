@@ -778,9 +778,12 @@ Sizes and margins
 * Setup margins by stage, each at most 8% of the period (0.665 ns). The basis is the routed
   partition: the largest loss of setup slack from a stage to sign-off over the 200 worst
   sign-off endpoints. Placement keeps 0.50 ns (6.0%), from 0.484 ns on run r04. The clock
-  tree keeps 0.05 ns, from 0.033 ns. Routing's margin is kept at global route, 0.05 ns,
-  from 0.036 ns on run r04 and 0.042 ns on run r18, and covers detailed routing, fill and
-  extraction up to sign-off. The routed layout is timed on sign-off's own extraction at its
+  tree keeps 0.05 ns, from 0.033 ns. Routing's margin is kept at global route and covers
+  detailed routing, fill and extraction up to sign-off. The partition lost 0.036 ns there
+  on run r04 and 0.042 ns on run r18, but the top with spare cells lost up to 1.1 ns on the
+  sorter's nets, which detailed routing took round the congested north band (run r20).
+  Global route therefore keeps 0.40 ns (4.8%); the top's repair reaches part of it and the
+  ECO the rest. The routed layout is timed on sign-off's own extraction at its
   RC corners, where the loss over the 200 worst endpoints is 0 (run r18), so the post-route
   ECO aims at zero and detailed routing has no margin of its own.
 * Epochs start on multiples of 16 crossings, so the search context carries the epoch
