@@ -269,6 +269,17 @@ blank until a run reaches routing.
      - 0
      - 450,470 (partition), 758,501 (top)
      - *Release run of release 1.0*
+   * - r20
+     - top (partition for the spares)
+     - the top's tree drawn to taps, spare cells at both levels, the top's placement and
+       global-route margin for the new netlist, in working builds
+     - 0.000 (worst +0.003, top, routed)
+     - 0.000
+     - +0.306 / +0.095 (top, routed)
+     - 0
+     - 0
+     - 455,075 (partition), 779,983 (top)
+     - *Top clock at its cause, spare cells and the top's placement*
 
 Records
 -------
@@ -292,3 +303,4 @@ Records
 * *Surroundings of the nets, and a spacing rule on long nets* (r17)
 * *The flow's routed timing at sign-off's RC corners* (r18)
 * *Release run of release 1.0* (r19)
+* *Top clock at its cause, spare cells and the top's placement* (r20)
