@@ -1,5 +1,98 @@
-Rugao-TPG release 1.0
-=====================
+Rugao-TPG releases
+==================
+
+Rugao-TPG is the drift-tube trigger primitive generator of a barrel muon chamber trigger
+ASIC, on IHP SG13G2 at 120.24 MHz (8.316 ns). Four copies of the hardened partition
+``tpg_partition`` stand in a row under the top level ``rugao_tpg``, which feeds them hits,
+pairs the two superlayers' candidates, holds late candidates in two SRAMs and sends two
+64-bit segment words per bunch crossing. Release 1.0 was the platform's first release on
+SG13G2 (tag ``sg13g2-r1``). Release 1.1 (tag ``sg13g2-r1.1``) changes no function: it adds
+spare cells for fixes in metal alone, a clock tree at the top that no longer depends on
+where the tree builder clusters, and the scan chains as built in the hand-off.
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tag
+     - ``sg13g2-r1.1``
+   * - release commit
+     - ``R11_COMMIT``, the commit of the release run r21, whose hand-off names it in its
+       ``SOURCE`` file with a clean working tree
+   * - RTL, reference model, testbench cases
+     - as in release 1.0 (commit 85a8e60); the testbench files stand in the lock
+   * - outlines
+     - as in release 1.0, held by the locked limits
+   * - process
+     - IHP SG13G2, the kit's own decks and rules unchanged
+
+What changed against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Top clock tree.** In release 1.0 the tree builder laid its own runs across the 6.2 mm
+  bands, and its choice of how to join far clusters changed between two layouts with the
+  same settings: 23 to 27 levels and 4.463 ns of insertion in run r19 against 14 to 18 and
+  3.655 ns in run r15 (run r20). The top's clock script now draws the long runs itself (a
+  trunk to each partition, an H-tree of eight taps over the north band, runs to the south
+  band's register groups and to the widest clock gates) and the builder only clusters the
+  registers under each tap. Every tap, gate run and trunk is padded and trimmed to one mean
+  latency at the slow corner, at placement, at global routing and again in the ECO stage on
+  the routed layout's extraction. The partition's latency is read from its final report.
+  (*Rugao-TPG specification*, section Clock.)
+* **Spare cells.** Both levels carry islands of spare scan flops, NAND, NOR, AOI, OAI, MUX,
+  inverters and buffers among each region's logic, about 1% of the region's cells, created
+  before scan stitching so that the spare flops sit on the chains (*Rugao-TPG
+  specification*, section Spare cells). The hand-off carries each level's spare list.
+* **Scan view.** The hand-off carries each level's scan chains as traced from the routed
+  netlist, in shift order (*Rugao-TPG integration notes*, section Test).
+* **Top placement and margins.** With the spares the partition's views changed, and the
+  top's netlist and placement with them. The top now places routability-driven at a density
+  of 0.55, the builder's trees under the taps keep 0.1 ns of skew, repair at global route
+  keeps 0.40 ns, and the route stage repairs antenna faults that detailed routing leaves
+  (run r20; *Rugao-TPG specification*, section Sizes and margins).
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+R11_SIGNOFF
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+R11_TABLE
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R11_OPEN
+
+Rebuild, sign off and hand off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit whose ``build`` folder is empty, with the
+installed tools named in tools/ and the sign-off command:
+
+#. ``make signoff`` rebuilds both levels from the sources to GDS, runs the whole sign-off of
+   the partition and then of the top, the project's own checks with the set-up results, and
+   both levels again at their release bars. It fails if any step failed, and the RC
+   correlation is expected to be the only failure.
+#. ``make handoff`` collects the hand-off into ``build/handoff/``. Its ``SOURCE`` file must
+   name the release commit and a clean working tree, and ``sha256sum -c MANIFEST.sha256`` in
+   that folder must pass.
+#. ``make checks-bad`` shows every project check failing on its bad input.
+#. The tag is set where the release is kept, on the release commit::
+
+       git tag -a sg13g2-r1.1 -m "Rugao-TPG release 1.1: spare cells, drawn top clock, scan view" R11_COMMIT
+
+Release 1.0
+-----------
+
+The notes of release 1.0 follow as they were written; its commit stays buildable.
+
 
 Rugao-TPG is the drift-tube trigger primitive generator of a barrel muon chamber trigger
 ASIC, on IHP SG13G2 at 120.24 MHz (8.316 ns). Four copies of the hardened partition
@@ -9,7 +102,7 @@ pairs the two superlayers' candidates, holds late candidates in two SRAMs and se
 SG13G2 and carries the tag ``sg13g2-r1``.
 
 Release
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +128,7 @@ The hand-off of this commit is the folder that ``make handoff`` writes, describe
 add only the records and documents of the release run.
 
 Sign-off
---------
+~~~~~~~~
 
 Each level is signed off by the sign-off command in a run of its own, the partition first.
 The top's run reads the partition's views and GDS and treats the partition as a black box
@@ -61,7 +154,7 @@ comparison at both levels. The design is still not signed off in full, because o
 project's own checks misses its target (see Open items).
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The limits are the specification's (*Rugao-TPG specification*), the locked limits of each
 level that sign-off reads, sign-off's own release bars, and the limits of the project's
@@ -157,7 +250,7 @@ fixed at RTL freeze and the utilization check bound the real size (*Rugao-TPG de
 review*, R9).
 
 Open items
-----------
+~~~~~~~~~~
 
 The one row of signoff/pending:
 
@@ -211,7 +304,7 @@ Surviving mutants (*Top-level testbench*, section Surviving mutants, and run r12
      - ``req`` is withdrawn long before the end of a minimum-length core reset
 
 Rebuild, sign off and hand off
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout of the release commit whose ``build`` folder is empty, with the
 installed tools named in tools/ and the sign-off command:

@@ -699,3 +699,26 @@ proc global_route_checked {args} {
         error "global route: $overflow gcell edges carry more wires than free tracks"
     }
 }
+
+# Pins of standard cells over their capacitance, slew or fanout limit. The SRAMs' Liberty
+# puts a zero capacitance limit on their outputs, which sign-off leaves out, and so do we.
+proc electrical_violations {} {
+    with_output_to_variable text {
+        report_check_types -max_capacitance -max_slew -max_fanout -violators
+    }
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 1} {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+                continue
+            }
+        }
+        incr count
+    }
+    return $count
+}

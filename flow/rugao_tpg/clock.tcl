@@ -146,14 +146,21 @@ foreach sink $north_sinks {
         lappend wide_gates $sink
     }
 }
+# The runs' launch buffers hang on feed buffers at the hub, at most the kit's fanout limit on
+# each, since the hub's last buffer drove 17 pins in one run and sign-off refused it.
+set feeds {}
 set index 0
 foreach sink $wide_gates {
+    if {$index % $::kit::max_fanout == 0} {
+        lappend feeds [buffer_output [clock_buffer clock_gate_feed_[llength $feeds] $::kit::clock_root_buffer \
+            $hub_x $north_y $hub]]
+    }
     set iterm [lindex $sink 2]
     set inst [$iterm getInst]
     lassign [sink_middle [[$inst findITerm GCLK] getNet]] x y
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    set out [clock_path clock_gate_$index $hub [list [list $hub_x $north_y] [list $x $north_y] [list $x $y]] \
-        clock_tap_gate_$index 1]
+    set out [clock_path clock_gate_$index [lindex $feeds end] [list [list $hub_x $north_y] [list $x $north_y] \
+        [list $x $y]] clock_tap_gate_$index 1]
     $iterm connect $out
     puts [format "clock: gate %s at %.0f %.0f um on a run of its own" [[$iterm getInst] getName] $x $y]
     incr index
@@ -185,6 +192,16 @@ foreach tap $taps {
     set name [[lindex $tap 0] getName]
     puts [format "clock: tap %s at %.0f %.0f um, %d sinks" $name [lindex $tap 1] [lindex $tap 2] \
         [expr {[dict exists $tap_nets $name] ? [dict get $tap_nets $name] : 0}]]
+}
+
+# No drawn buffer may drive more pins than the kit's fanout limit.
+foreach inst [$db_block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        set loads [expr {[llength [[buffer_output $inst] getITerms]] - 1}]
+        if {$loads > $::kit::max_fanout && ![dict exists $tap_nets [[buffer_output $inst] getName]]} {
+            error "clock: [$inst getName] drives $loads pins, over the fanout limit of $::kit::max_fanout"
+        }
+    }
 }
 
 # TREES UNDER THE TAPS

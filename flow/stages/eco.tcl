@@ -26,14 +26,19 @@ puts "eco: $decision"
 # again and leaves the rest of the layout as it was.
 # A block whose clock is drawn and padded by its own script balances it again here, on the
 # extraction, since the global route's estimates leave its branches up to 0.14 ns apart.
+set electrical [electrical_violations]
+append decision ", $electrical capacitance, slew or fanout violations"
 set repaired 0
 set clock_edits [file exists flow/$::flow_block/route_clock.tcl]
-if {$clock_edits || $setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+if {$clock_edits || $electrical || $setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     remove_fillers
     set before [instance_states]
     global_route -start_incremental
     if {$clock_edits} {
         source flow/$::flow_block/route_clock.tcl
+    }
+    if {$electrical} {
+        repair_design
     }
     if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
         repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

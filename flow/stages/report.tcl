@@ -23,7 +23,7 @@ report_spares final
 write_spare_list [stage_file final spares.rpt]
 check_spares [spare_states] 1
 append_report [stage_file final rpt] [list "router violations $violations" "antenna violations $antennas" \
-    "wiring faults $wiring"]
+    "wiring faults $wiring" "electrical violations [electrical_violations]"]
 
 if {$violations || $antennas || $wiring} {
     error "final: $violations router violations, $antennas antenna violations, $wiring wiring faults"
