@@ -784,8 +784,10 @@ Sizes and margins
   sorter's nets, which detailed routing took round the congested north band (run r20).
   Global route therefore keeps 0.40 ns (4.8%); the top's repair reaches part of it and the
   ECO the rest. The routed layout is timed on sign-off's own extraction at its
-  RC corners, where the loss over the 200 worst endpoints is 0 (run r18), so the post-route
-  ECO aims at zero and detailed routing has no margin of its own.
+  RC corners, where the loss over the 200 worst endpoints is 0 (run r18). The ECO's repairs
+  are timed on estimates for the nets that it routes again, which read up to 0.07 ns
+  optimistic on the top (run r20), so the ECO keeps 0.05 ns; detailed routing has no margin
+  of its own.
 * Epochs start on multiples of 16 crossings, so the search context carries the epoch
   start (``ebase``) beside the lanes and into the fitter as its crossing index over 16, in
   four bits, and the fitter's time-zero adder takes it shifted left by nine (32 E with
