@@ -785,9 +785,9 @@ Sizes and margins
   Global route therefore keeps 0.40 ns (4.8%); the top's repair reaches part of it and the
   ECO the rest. The routed layout is timed on sign-off's own extraction at its
   RC corners, where the loss over the 200 worst endpoints is 0 (run r18). The ECO's repairs
-  are timed on estimates for the nets that it routes again, which read up to 0.07 ns
-  optimistic on the top (run r20), so the ECO keeps 0.05 ns; detailed routing has no margin
-  of its own.
+  are timed on estimates for the nets that it routes again, which read up to 0.074 ns
+  optimistic on the top (run r20), so the ECO keeps 0.10 ns (1.2%); detailed routing has no
+  margin of its own.
 * Epochs start on multiples of 16 crossings, so the search context carries the epoch
   start (``ebase``) beside the lanes and into the fitter as its crossing index over 16, in
   four bits, and the fitter's time-zero adder takes it shifted left by nine (32 E with

@@ -36,8 +36,8 @@ endef
 # route keeps 0.40 ns, which the top's own repair reached only in part (+0.066 ns) and which
 # left the ECO little to do. The routed layout is timed on the RC corners' extraction that
 # sign-off uses, but the ECO times the nets that it routes again on estimates, which read up
-# to 0.07 ns optimistic on the top (run r20), so its repair keeps 0.05 ns.
-SETUP_MARGINS := place=0.50 cts=0.05 groute=0.40 route=0.05
+# to 0.074 ns optimistic on the top (run r20), so its repair keeps 0.10 ns.
+SETUP_MARGINS := place=0.50 cts=0.05 groute=0.40 route=0.10
 
 # Environment of a layout stage; hardened blocks come with a LEF and one Liberty file a corner.
 # $(call stage_env,block,sdc,netlist,blocks)
