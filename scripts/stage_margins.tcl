@@ -43,7 +43,12 @@ proc unannotated_routed_nets {} {
         if {![llength $object]} {
             continue
         }
-        set net [sta::sta_to_db_net [get_nets -of_objects $object]]
+        # A pin on no net (a spare gate's open output) has no wire to annotate.
+        set sta_net [get_nets -quiet -of_objects $object]
+        if {![llength $sta_net] || $sta_net eq "NULL"} {
+            continue
+        }
+        set net [sta::sta_to_db_net $sta_net]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             lappend found [$net getName]
         }
