@@ -10,8 +10,8 @@ AHB slave). Function, formats and registers are given in *Rugao-TPG specificatio
 *Rugao-TPG interface*. These notes give what the chip needs to place, clock, time, power and
 test the macro.
 
-Every measured figure below comes from the release run r19 on commit 85a8e60 (*Rugao-TPG
-release 1.0*), unless its table names another run.
+Every measured figure below comes from the release run r21 on commit 2f934c3 (*Rugao-TPG
+releases*, section Release 1.1), unless its table names another run.
 
 Hand-off folder
 ---------------
@@ -178,7 +178,7 @@ Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply straps across 
 outline. Every signal pin shape is 0.2 x 0.72 um at the die edge, on Metal4 along the south
 and north edges and on Metal3 along the west edge. The east edge has no pins.
 
-.. list-table:: Outline, run r19
+.. list-table:: Outline, run r21
    :header-rows: 1
 
    * - item
@@ -190,7 +190,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
    * - partition origins
      - x = 39.84 + 1,546.08 N um for ``u_partN``, y = 45.36 um, unrotated
 
-.. list-table:: Signal pins from the top's LEF, run r19 (pin centres, um)
+.. list-table:: Signal pins from the top's LEF, run r21 (pin centres, um)
    :header-rows: 1
 
    * - ports
@@ -198,11 +198,11 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - layer
      - clock
    * - ``hit0_valid``, ``hit0_data``
-     - south, x 1,342.56 to 1,515.36
+     - south, x 1,347.36 to 1,544.16
      - Metal4
      - ``clk``
    * - ``hit1_valid``, ``hit1_data``
-     - south, x 1,592.16 to 2,031.36
+     - south, x 1,592.16 to 1,997.76
      - Metal4
      - ``clk``
    * - ``hit2_valid``, ``hit2_data``
@@ -210,11 +210,11 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - Metal4
      - ``clk``
    * - ``hit3_valid``, ``hit3_data``
-     - south, x 4,678.56 to 4,896.96
+     - south, x 4,678.56 to 4,865.76
      - Metal4
      - ``clk``
    * - ``rst_n``, ``hit_bc0``, ``clk``
-     - south, x 2,914.56, 3,125.76 and 3,164.16
+     - south, x 2,914.56, 3,154.56 and 3,188.16
      - Metal4
      - ``clk``, ``rst_n`` asynchronous
    * - ``seg_valid``, ``seg_first``, ``seg_data``
@@ -222,7 +222,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - Metal4
      - ``clk``
    * - ``ahb_*``, ``hclk``, ``hresetn``
-     - west, y 1,043.70 to 1,365.00
+     - west, y 1,043.70 to 1,377.60
      - Metal3
      - ``hclk``
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -247,12 +247,14 @@ Both modes carry 5% early and late derates on cells and nets. Sign-off corners a
 (1.08 V, 125 C, max RC), typ (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, min RC).
 
 The macro's clock trees are complete from its pins, and the chip drives ``clk`` and
-``hclk`` as single sinks. At the top a root buffer at ``clk`` feeds a buffered trunk to each
-partition's clock pin and a tree of the top's own registers, padded so that both reach the
-registers at one mean latency. The specification's budget is 5.1 ns from the ``clk`` pin with
-0.7 ns skew. Insertion from the pins through both levels:
+``hclk`` as single sinks. At the top a root buffer at ``clk`` feeds drawn runs of buffers: a
+trunk to each partition's clock pin, an H-tree of eight taps over the north band, runs to
+the south band's register groups and to the widest clock gates. The tree builder clusters the
+registers under each tap, and every tap, gate run and trunk is padded to one mean latency
+(*Rugao-TPG specification*, section Clock). The specification's budget is 5.1 ns from the
+``clk`` pin with 0.7 ns skew. Insertion from the pins through both levels:
 
-.. list-table:: Clock insertion, run r19
+.. list-table:: Clock insertion, run r21
    :header-rows: 1
 
    * - corner
@@ -261,25 +263,26 @@ registers at one mean latency. The specification's budget is 5.1 ns from the ``c
      - ``clk`` port skew (ns)
      - ``hclk`` min / mean / max (ns)
    * - slow
-     - 3.961 / 4.172 / 4.463
-     - 0.501
-     - 0.143
-     - 0.881 / 0.891 / 0.900
+     - 3.270 / 3.523 / 3.666
+     - 0.396
+     - 0.149
+     - 0.729 / 0.751 / 0.774
    * - typ
-     - 2.446 / 2.575 / 2.758
-     - 0.312
-     - 0.095
-     - 0.540 / 0.551 / 0.557
+     - 2.022 / 2.189 / 2.293
+     - 0.271
+     - 0.084
+     - 0.453 / 0.467 / 0.483
    * - fast
-     - 1.610 / 1.697 / 1.838
-     - 0.227
-     - 0.062
-     - 0.349 / 0.359 / 0.363
+     - 1.348 / 1.447 / 1.536
+     - 0.187
+     - 0.043
+     - 0.296 / 0.307 / 0.321
 
 Minimum, maximum and skew are from the flat clock insertion check (``make clock-insertion``),
 the means and the port skew (the spread of the registers at the ports) from the top's
-sign-off, which gives the mean arrival at the top's registers. The latest ``clk`` sinks are
-inside the partitions, whose own tree spreads their flops behind the partition's clock pin.
+sign-off, which gives the mean arrival at the top's registers. The latest ``clk`` sink is a
+hit port's register at the top, the earliest a partition flop. In release 1.0 the insertion
+was 3.961 to 4.463 ns with 0.501 ns of skew at the slow corner (run r19).
 
 The port budgets count from that mean arrival, so the chip's clock tree must balance the
 TDC registers that launch hits and the serializer registers that take segments to the
@@ -309,29 +312,29 @@ The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and
 ``ahb_hwdata[31:24]`` are not read, because every register is a 32-bit word and no field lies
 in those bits.
 
-.. list-table:: Timing on these budgets, run r19
+.. list-table:: Timing on these budgets, run r21
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - setup slack, func, slow
-     - +0.363 ns (flat +0.362 ns)
+     - +0.102 ns (flat +0.102 ns)
      - top sign-off, and flat timing through both levels
    * - hold slack, fast
-     - +0.088 ns
+     - +0.093 ns (flat +0.071 ns, inside a partition)
      - top sign-off, and flat timing through both levels
    * - port paths, func, slow
-     - +2.711 ns from the inputs, +1.185 ns to the outputs
+     - +2.995 ns from the inputs, +1.402 ns to the outputs
      - flat timing
    * - output hold, func, fast
-     - +0.052 ns
+     - +0.141 ns
      - flat timing
    * - ``seg_valid`` after ``clk``, smallest load and slew
-     - 5.50 ns slow, 3.35 ns typ, 2.15 ns fast
+     - 4.51 ns slow, 2.77 ns typ, 1.81 ns fast
      - the top's timing models
    * - ``hit0_valid`` hold after ``clk``, smallest slew
-     - 3.16 ns slow, 1.95 ns typ, 1.29 ns fast
+     - 2.56 ns slow, 1.61 ns typ, 1.10 ns fast
      - the top's timing models
 
 Resets
@@ -396,11 +399,11 @@ as it entered ``scan_in``, one clock per flop of the chain.
 
 Each chain runs through two whole partition chains of one partition, joined in the top's
 RTL, and then through a share of the top's flops nearest that partition. The partition's
-chains hold 931, 931, 931 and 932 flops (chains 0 to 3). The lengths below are traced from
+chains hold 938, 938, 938 and 939 flops (chains 0 to 3), spare flops included. The lengths below are traced from
 the routed netlist. A chip chain that takes a macro chain must shift at least that many
 clocks to load it, and the longest chain sets the load time.
 
-.. list-table:: Scan chains of the routed top, run r19
+.. list-table:: Scan chains of the routed top, run r21
    :header-rows: 1
 
    * - chain
@@ -412,62 +415,63 @@ clocks to load it, and the longest chain sets the load time.
    * - 0
      - ``u_part0``
      - 0 and 1
-     - 1,862
-     - 693
-     - 2,555
+     - 1,876
+     - 701
+     - 2,577
    * - 1
      - ``u_part0``
      - 2 and 3
-     - 1,863
-     - 693
-     - 2,556
+     - 1,877
+     - 701
+     - 2,578
    * - 2
      - ``u_part1``
      - 0 and 1
-     - 1,862
-     - 694
-     - 2,556
+     - 1,876
+     - 702
+     - 2,578
    * - 3
      - ``u_part1``
      - 2 and 3
-     - 1,863
-     - 693
-     - 2,556
+     - 1,877
+     - 701
+     - 2,578
    * - 4
      - ``u_part2``
      - 0 and 1
-     - 1,862
-     - 693
-     - 2,555
+     - 1,876
+     - 701
+     - 2,577
    * - 5
      - ``u_part2``
      - 2 and 3
-     - 1,863
-     - 694
-     - 2,557
+     - 1,877
+     - 702
+     - 2,579
    * - 6
      - ``u_part3``
      - 0 and 1
-     - 1,862
-     - 693
-     - 2,555
+     - 1,876
+     - 701
+     - 2,577
    * - 7
      - ``u_part3``
      - 2 and 3
-     - 1,863
-     - 694
-     - 2,557
+     - 1,877
+     - 702
+     - 2,579
 
-Chain 0 ends on the AHB slave's ``hclk`` flops. Its last 693 top flops are 620 on ``clk``
-followed by the lockup latch ``scan_lockup_0`` and 73 on ``hclk``. The two clock trees of the
+Chain 0 ends on the AHB slave's ``hclk`` flops. Its last 701 top flops are 626 on ``clk``
+followed by the lockup latch ``scan_lockup_0`` and 75 on ``hclk`` (the slave's 73 and the two
+spare flops of its island). The two clock trees of the
 macro are built apart, with different insertion (see Clocks), and the chip brings its test
 clock to the two pins along its own paths. The latch is open while ``clk`` is low, so it
 holds the last ``clk`` bit from one rising edge to the next falling edge and the first
 ``hclk`` flop cannot take the new bit early. The crossing therefore works with the ``hclk``
 pin up to about 15 ns ahead of ``clk`` or about 21 ns behind it, from the slack of that
-crossing in the top's sign-off in shift mode:
+crossing in shift mode, timed by the flow on the extraction that sign-off uses:
 
-.. list-table:: Lockup crossing of chain 0 in shift mode, top sign-off, run r19
+.. list-table:: Lockup crossing of chain 0 in shift mode, run r21 (the flow's timing on sign-off's extraction)
    :header-rows: 1
 
    * - path
@@ -477,24 +481,24 @@ crossing in the top's sign-off in shift mode:
      - slack, fast
    * - last ``clk`` flop to ``scan_lockup_0``
      - setup
-     - 19.285 ns
-     - 19.489 ns
-     - 19.573 ns
+     - 19.281 ns
+     - 19.480 ns
+     - 19.569 ns
    * - last ``clk`` flop to ``scan_lockup_0``
      - hold
-     - 0.444 ns
-     - 0.254 ns
-     - 0.150 ns
+     - 0.435 ns
+     - 0.249 ns
+     - 0.148 ns
    * - ``scan_lockup_0`` to the first ``hclk`` flop
      - setup
-     - 15.304 ns
-     - 16.970 ns
-     - 17.911 ns
+     - 15.798 ns
+     - 17.270 ns
+     - 18.105 ns
    * - ``scan_lockup_0`` to the first ``hclk`` flop
      - hold
-     - 23.657 ns
-     - 22.280 ns
-     - 21.488 ns
+     - 23.229 ns
+     - 22.020 ns
+     - 21.320 ns
 
 The chip needs a lockup latch of its own wherever it joins a macro chain to flops on another
 clock or tree. A chip flop that takes ``scan_out[0]`` is fed from ``hclk`` flops, the others
@@ -573,7 +577,7 @@ TopMetal2 straps, and the late-hold SRAMs get Metal5 straps. Each strap ends in 
 tab at the west and at the east edge, and the chip must join it at both, since an evenly
 loaded strap fed from one end drops four times as much along its length.
 
-.. list-table:: Supply pins from the top's LEF, run r19
+.. list-table:: Supply pins from the top's LEF, run r21
    :header-rows: 1
 
    * - item
@@ -603,21 +607,21 @@ ends of the routed straps. Power is taken on the testbench's sustained workload
      - partition
      - run
    * - power on the workload, typ corner
-     - 116.9 mW, partitions included
-     - 23.93 mW each
-     - r19
+     - 120.9 mW, partitions included
+     - 24.37 mW each
+     - r21
    * - static IR drop, VDD (limit 1.5% a level)
-     - 0.649% (7.79 mV)
-     - 0.050% (0.60 mV)
-     - r19
+     - TOP_IR_VDD
+     - 0.051% (0.62 mV)
+     - r21
    * - static IR drop, VSS
-     - 0.637% (7.65 mV)
-     - 0.061% (0.74 mV)
-     - r19
+     - TOP_IR_VSS
+     - 0.073% (0.87 mV)
+     - r21
    * - both levels together, worst net
-     - 0.71%
+     - BOTH_IR
      -
-     - r19
+     - r21
 
 Sign-off and physical checks
 ----------------------------
@@ -677,13 +681,13 @@ project's own checks misses its target.
      - run
    * - nets over 50 um within 10% on wire capacitance
      - 90%
-     - 41.7%
-     - r19 (the partition layout of r14)
+     - 42.0% of 9,461
+     - r21
    * - the same with the best per-layer values a search found, on the exact routed wires
      - 90%
      - 37.5%
      - r16
    * - slack of the 200 worst endpoints, largest difference
      - 0.25 ns
-     - 0.048 ns
-     - r19
+     - 0.034 ns
+     - r21

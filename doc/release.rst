@@ -21,7 +21,7 @@ Release 1.1
    * - tag
      - ``sg13g2-r1.1``
    * - release commit
-     - ``R11_COMMIT``, the commit of the release run r21, whose hand-off names it in its
+     - ``2f934c3``, the commit of the release run r21, whose hand-off names it in its
        ``SOURCE`` file with a clean working tree
    * - RTL, reference model, testbench cases
      - as in release 1.0 (commit 85a8e60); the testbench files stand in the lock
@@ -58,17 +58,131 @@ What changed against release 1.0
 Sign-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-R11_SIGNOFF
+Each level is signed off by the sign-off command in a run of its own, the partition first,
+and the top's run reads the partition's views and GDS. Run r21 ran both from a clean checkout
+of the release commit with an empty build folder.
+
+.. list-table:: Sign-off verdicts, run r21
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - release bars
+   * - ``tpg_partition``
+     - SIGNOFF PASS, 30 checks
+     - PART_RELEASE
+   * - ``rugao_tpg``
+     - TOP_WHOLE
+     - TOP_RELEASE
+
+.. list-table:: Setup and hold WNS by mode and corner, sign-off, run r21 (TNS 0 everywhere)
+   :header-rows: 1
+
+   * - level, mode
+     - setup slow / typ / fast (ns)
+     - hold slow / typ / fast (ns)
+   * - partition, func
+     - +0.847 / +2.947 / +3.328
+     - +0.213 / +0.126 / +0.071
+   * - partition, shift
+     - +18.088 / +18.789 / +19.170
+     - +0.213 / +0.126 / +0.071
+   * - top, func
+     - +0.102 / +2.576 / +3.049
+     - +0.274 / +0.167 / +0.093
+   * - top, shift
+     - +12.958 / +15.760 / +17.296
+     - +0.274 / +0.167 / +0.093
+
+The design is still not signed off in full, because the RC correlation misses its target
+(see Open items of release 1.1).
 
 Before and after
 ~~~~~~~~~~~~~~~~
 
-R11_TABLE
+.. list-table:: Release 1.0 (run r19) against release 1.1 (run r21)
+   :header-rows: 1
+
+   * - figure
+     - 1.0, r19
+     - 1.1, r21
+   * - flat ``clk`` insertion, slow (ns)
+     - 3.961 to 4.463
+     - 3.270 to 3.666
+   * - flat ``clk`` skew, slow / typ / fast (ns)
+     - 0.501 / 0.312 / 0.227
+     - 0.396 / 0.271 / 0.187
+   * - SRAM clock offsets, partitions / top (ns)
+     - 0.255 / 0.042
+     - 0.146 / 0.093
+   * - depth of the top's tree, registers (mean)
+     - 25 to 29 (25.8)
+     - 18 to 29 (21.6)
+   * - the builder's own repeaters and delay buffers a path
+     - 10.3 and 2.9
+     - 0.3 and 0.2
+   * - partitions' mean latencies apart (ns)
+     - 0.193
+     - 0.033
+   * - cells after synthesis, partition / top
+     - 22,439 / 37,381
+     - 22,439 / 37,449
+   * - cell area, partition / top (um2)
+     - 450,470 / 758,501
+     - 455,075 / 778,222
+   * - spare cells, share of the cell area
+     - none
+     - 0.74% (partition), 0.98% (top)
+   * - partition utilization, column / bands
+     - 51.9% / 47.0 to 51.0%
+     - 52.3% / 49.5 to 53.3%
+   * - setup, func, slow, partition / top (ns)
+     - +0.921 / +0.363
+     - +0.847 / +0.102
+   * - hold, fast, partition / top (ns)
+     - +0.088 / +0.088
+     - +0.071 / +0.093
+   * - power on the workload, partition / top (mW)
+     - 23.93 / 116.9
+     - 24.37 / 120.9
+   * - IR drop, partition / top, worse net
+     - 0.061% / 0.649%
+     - PART_IR2 / TOP_IR2
+   * - RC correlation, nets within 10% / endpoint slack
+     - 41.7% / 0.048 ns
+     - 42.0% / 0.034 ns
+   * - stage setup margins (ns)
+     - 0.50, 0.05, 0.05, 0
+     - 0.50, 0.05, 0.40, 0.10
+   * - scan chains of the top (flops)
+     - 2,555 to 2,557
+     - 2,577 to 2,579
+   * - hand-off files
+     - 83
+     - HANDOFF_FILES
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-R11_OPEN
+* RC correlation (the row of signoff/pending). The flow's per-layer values put 42.0% of the
+  9,461 nets over 50 um within 10% of extraction on wire capacitance, against 90% (run r21);
+  the cause and the attempts are those of release 1.0 below. The endpoint half holds (0.034
+  ns of 0.25 ns).
+* The top's setup slack is small: +0.102 ns at the slow corner, on the sorter's paths. The
+  netlist that came with the partition's new views placed with 8% more wire than in release
+  1.0, and the top closed only with routability-driven placement, a global-route margin of
+  0.40 ns and an ECO margin of 0.10 ns (run r20). A later change to either level may need
+  the same work again.
+* The partition's own tree is built by the tree builder alone and can flip between two
+  structures on small changes of its input: with another rule for the spare islands' places
+  it reached 2.269 ns against the partition's budget of 2.2 ns (run r20). The rule in use was
+  kept because it passed (1.802 ns).
+* The partitions' mean latencies lie 0.033 ns apart on the extraction, not the 0.02 ns that
+  the trim aims at, since the ECO's last pads are whole buffers.
+* Sign-off's own comparison of the synthesized top with its RTL leaves 2 of 17,693 points
+  to random cycles; the project's proof is complete. Surviving mutants 8 and 28 (partition)
+  and 18 (top) are those of release 1.0.
+* Only scan shift is checked; no test patterns are delivered. Power leaves out glitches.
 
 Rebuild, sign off and hand off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,7 +200,7 @@ installed tools named in tools/ and the sign-off command:
 #. ``make checks-bad`` shows every project check failing on its bad input.
 #. The tag is set where the release is kept, on the release commit::
 
-       git tag -a sg13g2-r1.1 -m "Rugao-TPG release 1.1: spare cells, drawn top clock, scan view" R11_COMMIT
+       git tag -a sg13g2-r1.1 -m "Rugao-TPG release 1.1: spare cells, drawn top clock, scan view" 2f934c3
 
 Release 1.0
 -----------

@@ -857,7 +857,7 @@ Clock
 
 The clock budget from the ``clk`` pin is 5.1 ns to every flop and SRAM clock pin with
 0.7 ns skew. The partition's own tree puts its flops about 1.6 to 1.7 ns behind its clock pin
-at the slow corner (1.697 ns in run r08, 1.607 ns in run r14), with every SRAM clock pin within 0.3 ns of its capture registers.
+at the slow corner (1.697 ns in run r08, 1.607 ns in run r14, 1.629 ns in run r21), with every SRAM clock pin within 0.3 ns of its capture registers.
 
 At the top the clock is drawn from the ``clk`` pin to a tap in each region, and the tree
 builder only clusters the registers and clock gates under each tap. A root buffer at the
@@ -873,12 +873,15 @@ least every 800 um:
 
 Each register and clock gate goes to the nearest tap of its band. The gates stay sinks of
 their tap, so the builder levels each gated branch with the rest of that tap's tree. A gate
-whose registers and itself span more than 800 um is the exception. The correlator's
+whose registers and itself span more than 1,500 um is the exception. The correlator's
 boundary, relay and arrival gates clock registers across up to 3.1 mm of the band, and a
 seam gate stood 2.4 mm from its registers, so their own trees take up to 2 ns. Under a tap
 the builder delayed the whole tap to level such a gate, up to 4.4 ns against 2.9 to 3.5 ns
-for the other taps. Each wide gate is therefore moved to the middle of its registers' box
-and gets a run of its own from the hub of the H-tree, and is padded like a tap. The
+for the other taps. Each wide gate is therefore moved to its register nearest the middle of
+their box and gets a run of its own from the hub of the H-tree, through feed buffers of at
+most eight loads, and is padded like a tap. The sorter's entry gates, which span about
+1 mm, stay under their taps: with runs of their own their clock came 0.74 ns ahead of their
+registers, and their enable paths could not meet it. The
 fabric clock ``hclk`` gets its own tree in the same build. Each late-hold SRAM's clock pin
 has a buffer fed at the level above its capture registers' clock gate, behind a chain of
 pad buffers that brings it nearest their mean arrival without passing it, since an SRAM
@@ -905,8 +908,8 @@ clusters in twos to fours, which it reported for that run alone. The drawn runs 
 on the outline, the partitions' places and the median row of the north band, which the
 placement does not move. The builder's trees span one tap's share of the band (740 x
 363 um), where it needs no long runs, and the padding measures every branch again. With
-this structure the top's registers are 14 to 34 levels deep, with 0.1 repeaters and 0.2
-delay buffers a path (run r20).
+this structure the top's registers are 18 to 29 levels deep, with 0.3 repeaters and 0.2
+delay buffers a path of the builder's own (run r21).
 
 Spare cells
 -----------

@@ -51,7 +51,7 @@ top's branches at placement (ns)   4.19 to 4.37         3.8 to 4.35      3.0 to 
 flat insertion, slow (ns)          3.961 to 4.463       not routed       2.789 to 3.212
 flat skew, slow / typ / fast (ns)  0.501 / 0.312 /      not routed       0.423 / 0.268 /
                                    0.227                                 0.177
-partitions' means apart (ns)       0.035                not routed       0.017
+partitions' means apart (ns)       0.193                not routed       0.017
 =================================  ===================  ===============  ===================
 
 (the 800 um trial on flat timing with the flow's own extraction, which is sign-off's.)
