@@ -611,15 +611,15 @@ ends of the routed straps. Power is taken on the testbench's sustained workload
      - 24.37 mW each
      - r21
    * - static IR drop, VDD (limit 1.5% a level)
-     - TOP_IR_VDD
+     - 0.739% (8.86 mV)
      - 0.051% (0.62 mV)
      - r21
    * - static IR drop, VSS
-     - TOP_IR_VSS
+     - 0.742% (8.90 mV)
      - 0.073% (0.87 mV)
      - r21
    * - both levels together, worst net
-     - BOTH_IR
+     - 0.82%
      -
      - r21
 
@@ -634,7 +634,7 @@ level, since fill is placed at chip level. The chip's own DRC of the merged GDS 
 check that sees the top's wiring over the partitions' layout, and the inside of the kit's
 SRAMs.
 
-.. list-table:: Sign-off of both levels, run r19
+.. list-table:: Sign-off of both levels, run r21
    :header-rows: 1
 
    * - level
@@ -645,14 +645,14 @@ SRAMs.
      - antennas
      - LVS
    * - ``tpg_partition``
-     - r19
+     - r21
      - SIGNOFF PASS, 30 checks
      - passed, 30 checks
      - 0 markers
      - 0 nets
      - clean
    * - ``rugao_tpg``
-     - r19
+     - r21
      - SIGNOFF PASS, 31 checks
      - passed, 31 checks
      - 0 markers

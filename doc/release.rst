@@ -70,10 +70,10 @@ of the release commit with an empty build folder.
      - release bars
    * - ``tpg_partition``
      - SIGNOFF PASS, 30 checks
-     - PART_RELEASE
+     - SIGNOFF PASS, 30 checks
    * - ``rugao_tpg``
-     - TOP_WHOLE
-     - TOP_RELEASE
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
 
 .. list-table:: Setup and hold WNS by mode and corner, sign-off, run r21 (TNS 0 everywhere)
    :header-rows: 1
@@ -147,7 +147,7 @@ Before and after
      - 24.37 / 120.9
    * - IR drop, partition / top, worse net
      - 0.061% / 0.649%
-     - PART_IR2 / TOP_IR2
+     - 0.073% / 0.742%
    * - RC correlation, nets within 10% / endpoint slack
      - 41.7% / 0.048 ns
      - 42.0% / 0.034 ns
@@ -159,7 +159,7 @@ Before and after
      - 2,577 to 2,579
    * - hand-off files
      - 83
-     - HANDOFF_FILES
+     - 89 (437 MB)
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

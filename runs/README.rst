@@ -280,6 +280,18 @@ blank until a run reaches routing.
      - 0
      - 455,075 (partition), 779,983 (top)
      - *Top clock at its cause, spare cells and the top's placement*
+   * - r21
+     - both
+     - release run of commit 2f934c3 from an empty build: both levels SIGNOFF PASS in full
+       and at the release bars, hand-off with scan chain tables and spare lists; RC
+       capacitance correlation still open
+     - 0.000 (worst +0.847 partition, +0.102 top, sign-off)
+     - 0.000
+     - +0.213 / +0.071 (partition), +0.274 / +0.093 (top)
+     - 0
+     - 0
+     - 455,075 (partition), 778,222 (top)
+     - *Release run of release 1.1*
 
 Records
 -------
@@ -304,3 +316,4 @@ Records
 * *The flow's routed timing at sign-off's RC corners* (r18)
 * *Release run of release 1.0* (r19)
 * *Top clock at its cause, spare cells and the top's placement* (r20)
+* *Release run of release 1.1* (r21)

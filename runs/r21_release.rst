@@ -13,9 +13,35 @@ else ran on that clone.
 .. image:: pictures/r21_tpg_partition_route.png
    :width: 350
 
-R21_TIMES
+``make signoff`` took 2 hours 31 minutes 53 seconds (9,113 s) and ``make handoff`` 17 s;
+``make checks-bad`` followed in the same clone. The longest single checks were the kit's
+extra DRC rules, 870 s on the partition and 6,168 s on the top in the whole runs (the
+release bars leave them out above 10,000 cells: 392 s and 1,149 s). The top's DRC took half
+an hour longer than in run r19 on its larger wiring.
 
-R21_SIGNOFF_LOG
+``make signoff`` exits 1, and the RC correlation is its only failure::
+
+    SIGNOFF PASS tpg_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL 42.0% of the nets within 10%, below 90%
+    RC CORRELATION FAIL
+    STAGE MARGINS PASS
+    POWER SOURCES PASS
+    SIGNOFF PASS rugao_tpg: 31 passed; not applicable: frozen, rebuilt, faults
+    ROUTED SLACK PASS
+    flat timing: PASS
+    clock insertion: PASS
+    SCAN SHIFT PASS        (placed partition, placed top, routed top)
+    FOUR STATE PASS        (both levels)
+    VIEW CORNERS PASS
+    SIGNOFF PASS tpg_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rugao_tpg: 31 passed; not applicable: frozen, rebuilt, faults
+    make signoff: failed: setup-results
+
+The top's equivalence proof ended with ``Verdict: EQUIVALENT (exit 0)``. ``make handoff``
+wrote 89 files (437 MB) under ``build/handoff``, among them ``tpg_partition.scan_chains.rpt``,
+``rugao_tpg.scan_chains.rpt``, ``tpg_partition.spares.rpt`` and ``rugao_tpg.spares.rpt``; its
+``SOURCE`` file reads ``commit 2f934c3167d9e4aff3063249001ffaae7525348a``, ``working tree
+clean``, and ``sha256sum -c MANIFEST.sha256`` passes on all 89.
 
 Layout
 ------
@@ -35,13 +61,13 @@ setup, shift, slow / fast            +18.088 / +19.170 ns    +12.958 / +17.296 n
 hold, shift, slow / fast             +0.213 / +0.071 ns      +0.274 / +0.093 ns
 TNS, every mode and corner           0                       0
 power on the workload, typ           24.37 mW                120.9 mW
-IR drop VDD / VSS (limit 1.5%)       0.051% / 0.073%         TOP_IR_PAIR
+IR drop VDD / VSS (limit 1.5%)       0.051% / 0.073%         0.739% / 0.742%
 cells after synthesis                22,439                  37,449
 cells placed, cell area              27,288, 455,075 um2     49,359, 778,222 um2
 wire length                          1,619,404 um            4,692,224 um
 clock latency, port skew (slow)      1.629 ns, 0.094 ns      3.523 ns, 0.149 ns
 die area (locked goal)               1,503,107 um2           8,752,165 um2
-DRC markers, antenna nets, LVS       0, 0, clean             TOP_DRC
+DRC markers, antenna nets, LVS       0, 0, clean             0, 0, clean
 lines / branches covered             98.77% / 96.88%         99.05% / 97.06%
 mutants caught, all / control        93.3% / 100%           96.7% / 100%
 hits per cycle, latency              1.000, 34 cycles        1.000, 34 cycles
@@ -133,11 +159,18 @@ hold at func, fast +0.141 ns.
 * Four-state start of both levels: no control output unknown after reset.
 * Timing views by corner: 300 arcs of the partition and 432 in each of the top's two modes
   in order, the closest corners 0.429 and 0.256 ns apart.
-* The top's equivalence proof: R21_EQUIV.
-* Routed slack against sign-off: R21_ROUTED_SLACK.
-* The top's power feed table: R21_POWER_FEED.
+* The top's equivalence proof of the synthesized top with its RTL: ``Verdict: EQUIVALENT
+  (exit 0)``.
+* Routed slack against sign-off (``make routed-slack``): 0.000 ns at the worst endpoint and
+  over the 200 worst, both levels, both corners, setup and hold (top +0.102 / +0.093 ns).
+* The top's power feed table: 46 VDD and 47 VSS points at the ends of the routed straps,
+  as committed (POWER SOURCES PASS).
 
-R21_CHECKS_BAD
+``make checks-bad`` ran in the same clone after ``make handoff`` (2 min 54 s) and ended with
+``checks-bad: every check rejected its bad input``: the twelve bad inputs of scan shift, the
+scan chain tables, the four-state start, flat timing, clock insertion, stage margins, the
+power feed, views by corner, both equivalence proofs, routed slack and the spare cells each
+failed their check.
 
 Before and after
 ----------------
