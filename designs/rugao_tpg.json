@@ -68,6 +68,7 @@
    "+test=late",
    "+test=replace",
    "+test=core_reset",
+   "+test=reset_output",
    "+test=fabric_reset",
    "+test=both_resets"
   ]

@@ -638,7 +638,7 @@ and a segment that finds the sorter full is dropped too. ``seg_first`` is high i
 cycle in which the registered counter's phase is 0, once aligned, whether or not
 ``seg_valid`` is high. With ``hit_bc0`` high at the pins in cycle *n*, ``seg_first`` is high
 in cycles *n+3*, *n+6* and so on. ``seg_data`` is zero in every cycle in which ``seg_valid``
-is low. A replacement looks for the segment identifier (bits 60:51) among the held
+is low, and ``rst_n`` clears it at once, with ``seg_valid`` and ``seg_first``. A replacement looks for the segment identifier (bits 60:51) among the held
 segments, skips those picked or dropped in the same cycle, and removes a whole pair.
 
 Latency

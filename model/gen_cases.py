@@ -1820,6 +1820,46 @@ def case_core_reset():
     return case
 
 
+def reset_output_build(falls):
+    case = Case("reset_output", seed=85, config=[(ADDR_CONTROL, 1)])
+    case.add_bc0(FIRST_BC0)
+    start = FIRST_BC0 + 30
+    for section, end in enumerate(falls + [None]):
+        # two layers of tracks, each from its own generator, so that the hits before a fall
+        # are the same whatever the section's end
+        for layer in range(2):
+            case.rng = random.Random(100 * section + layer)
+            light_traffic(case, start + 12 * layer, end + 60 if end is not None else start + 900,
+                          noise=0)
+        if end is not None:
+            release = case.reset_pulse(end)
+            case.add_bc0(release + 300)
+            start = release + 330
+    return case
+
+
+def case_reset_output():
+    """rst_n falls 1 ns after the edge that loads a segment into seg_data, once on a first
+    and once on a second segment of a crossing. The falls are found by running the model
+    without them; the hits before a fall do not change when it is added."""
+    falls, seen = [], []
+    for first in (True, False):
+        probe = reset_output_build(falls).run(3)
+        earliest = (falls[-1] + MIN_RESET + 630) if falls else FIRST_BC0 + 600
+        fall = next(cycle for cycle, (valid, leading, _) in enumerate(probe.outputs)
+                    if cycle >= earliest and valid and bool(leading) == first)
+        seen.append(probe.outputs[fall][2] != 0)
+        falls.append(fall)
+    case = reset_output_build(falls)
+    case.goals = [
+        ("a segment on seg_data at each fall of rst_n", lambda c, e: all(seen)),
+        ("no segment while rst_n is low", lambda c, e: all(
+            c.outputs[cycle] == (0, 0, 0) for fall in falls for cycle in range(fall, fall + MIN_RESET))),
+        ("traffic after each reset", lambda c, e: c.counter("SEGMENTS_SENT") > 10),
+    ]
+    return case
+
+
 def case_fabric_reset():
     case = Case("fabric_reset", seed=91, config=[(ADDR_WIDTH, 0x3F01), (ADDR_COUNTER_CLEAR, 0)])
     case.add_bc0(FIRST_BC0)
@@ -1897,6 +1937,7 @@ CASES = {
     "late": case_late,
     "replace": case_replace,
     "core_reset": case_core_reset,
+    "reset_output": case_reset_output,
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,
 }

@@ -326,7 +326,7 @@ module segment_sorter (
 
   // OUTPUT REGISTER
   // The first segment leaves with the pick, the second one cycle later; seg_data is
-  // zero in a cycle without a segment.
+  // zero in a cycle without a segment and clears with rst_n.
   logic        second_valid;
   logic [63:0] second_held;
   logic        second_clk;
@@ -359,8 +359,10 @@ module segment_sorter (
     second_held <= second_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_first) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_data <= '0;
+    end else if (load_first) begin
       seg_data <= first_word;
     end else if (load_second) begin
       seg_data <= second_held;

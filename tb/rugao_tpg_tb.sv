@@ -1178,8 +1178,8 @@ module rugao_tpg_tb;
 
   // OUTPUTS DURING RESET AND BEFORE ALIGNMENT
   outputs_idle: assert property (@(posedge clk) disable iff (!output_checks_armed)
-      outputs_must_idle |-> (!seg_valid && !seg_first))
-    else bench_fail($sformatf("cycle %0d: seg_valid or seg_first high in core reset or before alignment", cycle));
+      outputs_must_idle |-> (!seg_valid && !seg_first && seg_data == 64'd0))
+    else bench_fail($sformatf("cycle %0d: seg_valid or seg_first high, or seg_data not zero, in core reset or before alignment", cycle));
 
   // MAIN
 
