@@ -95,7 +95,8 @@ Top level ports (``rugao_tpg``)
 Partition ports (``tpg_partition``)
 -----------------------------------
 
-Every port is registered on its side of the boundary.
+Every port is registered on its side of the boundary. Edges count from the partition's
+input register, as in the specification's pipeline table.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +148,19 @@ Every port is registered on its side of the boundary.
    * - ``stat_hit_accepted``, ``stat_hit_filtered``, ``stat_guard_accepted``
      - out
      - 1 each
-     - one-cycle pulses from the decode stage
-   * - ``stat_triplet_overflow``, ``stat_cand_suppressed``, ``stat_cand_emitted``
+     - one-cycle pulses from the decode stage, at edge 1
+   * - ``stat_triplet_overflow``
      - out
-     - 1 each
-     - one-cycle pulses
+     - 1
+     - one-cycle pulse at edge 6
+   * - ``stat_cand_suppressed``
+     - out
+     - 1
+     - one-cycle pulse at edge 14
+   * - ``stat_cand_emitted``
+     - out
+     - 1
+     - one-cycle pulse, one cycle after ``cand_valid``
    * - ``cand_valid``, ``cand_data``
      - out
      - 1, 64
@@ -173,7 +182,9 @@ Register map
 
 Byte addresses on ``ahb_haddr``; every register is a 32-bit word. Counters are 32 bits,
 wrap, and are cleared by reset and by any write to ``COUNTER_CLEAR``. Addresses not
-listed read 0 and ignore writes, with an OKAY response.
+listed read 0 and ignore writes, with an OKAY response. Bits that a register does not
+list read 0, ``COUNTER_CLEAR`` reads 0, and writes to read-only registers are ignored,
+also with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +307,8 @@ listed read 0 and ignore writes, with an OKAY response.
      - replacements sent on with replace set, their first candidate not found in the top
 
 Register changes reach the partitions within four core cycles of the access's
-execution in the core. A change during traffic takes effect hit by hit.
+execution in the core. During traffic each stage uses a setting as it stands when a hit
+passes it, so a candidate in flight during a change can combine old and new values.
 
 Requests that meet
 ------------------
@@ -329,16 +341,31 @@ Requests that meet
      - the lowest group goes first, the others a cycle later each
    * - seam window
      - candidates of both partitions of a superlayer in one cycle that match
-     - the odd partition's is dropped
+     - the odd partition's is dropped, where the even one is kept
    * - pending queues
      - arrivals of both superlayers in one cycle
      - SL1 first, even partition first, as stated in the specification
+   * - pending queue place
+     - an arrival at a queue of four entries in a cycle in which an entry leaves
+     - an entry paired in flight or removed earlier in the cycle frees its place; a head
+       that leaves in the cycle still counts, and the arrival is released as a single
+   * - queue head
+     - the phase-0 look-up start and the head's leaving in the same cycle
+     - the crossing has no look-up
+   * - queue head
+     - a replacement of the head in its phase-2 cycle
+     - the removal acts first: no look-up pair and no write
    * - late-hold SRAM
      - write, look-up, release
      - one each a crossing, in phases 0, 1 and 2
    * - late-hold entry
      - write onto a valid entry
      - the new candidate is released as a single and counted
+   * - late-hold entry
+     - a look-up that takes the entry and the other superlayer's write test of the same
+       address in one phase-2 cycle
+     - the write test sees the flags of the start of the cycle: the head is released as a
+       single and counted in ``LATE_OVERFLOW``
    * - late-hold entry
      - removal by a replacement in the cycle of a release choice, look-up or write at
        the same address
@@ -357,6 +384,10 @@ Requests that meet
    * - sorter
      - more than eight segments held
      - the arriving segment is dropped and counted
+   * - sorter entries
+     - both picks of a phase-2 cycle and the segments entering in the next cycle
+     - both picked entries are free from the end of the phase-2 cycle; the second pick
+       waits in the output stage
    * - AHB access during core reset
      - any transfer while core-ready reads low
      - ERROR, no request to the core

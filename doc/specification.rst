@@ -227,9 +227,11 @@ input).
   the partitions in the same cycle. The guard stream of a partition is at most one
   copy a cycle, so no queue is needed.
 
-``hit_enable`` rises once the counter is aligned, the aligned state has had two cycles
-to reach the partitions' input registers, and at least 8 cycles have passed since the
-core reset released at the top. It falls only with reset. ``seg_valid`` and
+``hit_enable`` rises at the second edge after ``aligned`` is set, once the aligned state
+has reached the partitions' input registers, so with ``hit_bc0`` high at the pins in cycle
+*n* the hits from cycle *n+3* on are forwarded. It rises at the tenth ``clk`` edge after
+``rst_n`` rises at the earliest (eight after the top's reset synchronizer releases), and
+falls only with reset. ``seg_valid`` and
 ``seg_first`` stay low until ``aligned`` is set.
 
 Partition
@@ -460,19 +462,21 @@ In the cycle that the fitter's result for group ``g`` arrives (edge 13), entry `
 read, compared and written:
 
 * Empty, or sent and unrelated: the entry holds ``N``, the serial increments, replace
-  is 0, the hold count is 3.
+  is 0, the hold count is 2.
 * Holding and related: if ``N`` is better it takes the entry's place (serial, replace
   and hold count unchanged); otherwise ``N`` is suppressed.
 * Holding and unrelated: ``N`` is suppressed.
 * Sent and related: if ``N`` is better the entry holds ``N`` with replace 1 and the same
-  serial, hold count 3; otherwise ``N`` is suppressed.
+  serial, hold count 2; otherwise ``N`` is suppressed.
 
 A suppressed candidate pulses ``stat_cand_suppressed``. The hold count falls by one a
 cycle to 0. Each cycle, the lowest-numbered holding entry whose count is 0 at the start
 of the cycle is loaded into the output register and becomes sent, with a life of 24
 cycles; ``stat_cand_emitted`` pulses. A sent entry's life falls by one a cycle and the
-entry becomes empty at 0. A candidate arriving for an entry that is emitted in the same
-cycle sees it as sent. So the earliest output is at edge 16, three cycles after the
+entry becomes empty at 0, so a candidate whose table write comes up to 24 edges after the
+entry's emission sees it as sent. A candidate arriving for an entry that is emitted in the
+same cycle sees it as sent too. Reset empties every entry and sets its serial to 0, so a
+group's first candidate has serial 1. So the earliest output is at edge 16, three cycles after the
 table write: the hold window of one crossing merges the candidates of a track that
 arrive within a crossing.
 
@@ -496,16 +500,19 @@ odd)``, clamped to 0 to 12,287, and its identifier is ``{partition, group, seria
 the next cycle, per superlayer:
 
 * Seam duplicates. Each superlayer keeps the last four candidates whose ``spos`` lies
-  within 8 half-cells (512) of the seam at 6,144, each for 64 cycles. A new candidate
-  from the other partition with ``|spos - spos'| <= 64`` and time zeros within 16
-  quarter ticks of a kept one is a duplicate: it is dropped and counted in
-  ``SEAM_DUPLICATES``. Of two such candidates in one cycle, the odd partition's is
-  dropped. Surviving seam candidates are kept, overwriting the oldest. The comparisons
+  within 8 half-cells of the seam at 6,144 (``|spos - 6144| <= 512``). A kept candidate is
+  compared with the arrivals of the 64 cycles after the cycle that kept it. A new
+  candidate from the other partition with ``|spos - spos'| <= 64`` and time zeros within
+  16 quarter ticks of a kept one is a duplicate: it is dropped and counted in
+  ``SEAM_DUPLICATES``. Of two matching candidates in one cycle, the odd partition's is
+  dropped only where the even one is kept. Surviving seam candidates are kept, overwriting the oldest. The comparisons
   may be made a cycle early, against the kept candidates as they will stand, since
   only the result's timing is seen.
 * Replacements. A candidate with replace set removes the candidate of the same
   identifier wherever it still is in the top: in either pending queue, in the sorter
-  or in the late hold (see the write list). Where one is removed the replacement goes
+  or in the late hold (see the write list). A replacement that finds its first
+  candidate as a queue head in the head's phase-2 cycle removes it before its look-up
+  pair and its write. Where one is removed the replacement goes
   on with replace cleared. Where none is found the replacement goes on with replace set
   and counts in ``REPLACE_UNMATCHED``, and its segment tells the link that it replaces
   the segment of that identifier. This is the case where the first candidate has
@@ -514,8 +521,9 @@ the next cycle, per superlayer:
 
 Survivors that do not pair in flight enter their superlayer's pending queue (four
 entries) at the end of that cycle. A candidate arriving at a full queue is released at
-once as a single (``LATE_OVERFLOW``). A queue counts as full with four entries, also in the
-cycle in which its head leaves.
+once as a single (``LATE_OVERFLOW``). A queue counts as full with four entries. An entry
+that leaves earlier in the same cycle (paired in flight, or removed) frees its place for a
+later arrival of that cycle, while a head that leaves in that cycle still counts.
 
 Pairing
 ~~~~~~~
@@ -546,8 +554,9 @@ and ``old``. The single port serves one access a cycle, on a fixed schedule by t
 registered counter's phase. Its clock edge at the start of a cycle samples the address
 of that cycle's access:
 
-* Look-up (SRAM access in the phase-1 cycle). The queue head and its key are taken in
-  the phase-0 cycle, the word is captured at the end of the phase-1 cycle, and in the
+* Look-up (SRAM access in the phase-1 cycle). The queue head and its key are taken as
+  they stand at the start of the phase-0 cycle (if that head leaves in the same cycle,
+  the crossing has no look-up), the word is captured at the end of the phase-1 cycle, and in the
   phase-2 cycle the held time zero's crossing index is compared with the key. Equal, with
   the entry's flag still set: the pair is formed and the flag cleared. Otherwise it is a
   miss, and the miss also decides the write.
@@ -555,7 +564,9 @@ of that cycle's access:
   ``valid`` set and ``old`` set if its time zero is 16 or more crossings old (by the
   registered counter's index). If its time zero is already 32 or more crossings old, or
   the entry's ``valid`` is set, it is released as a single instead; the second case counts
-  in ``LATE_OVERFLOW``.
+  in ``LATE_OVERFLOW``. The test sees the flags as they stood at the start of the phase-2
+  cycle, so where the other superlayer's look-up takes the same entry in that cycle, the
+  head is still released as a single and counted.
 * Release (SRAM access in the phase-2 cycle). In the phase-1 cycle of a crossing whose
   index is ``i``, the row ``r = i mod 16`` is visited: the lowest bin with both flags set is
   chosen for release and its ``valid`` clears at the end of that cycle; every other valid
@@ -631,13 +642,13 @@ the cycle.
 
 In every phase-2 cycle the sorter picks the best two held segments: pairs before
 singles, then the higher quality sum, then the earlier entry cycle, then the lower entry
-number. The first is loaded into the output register at the end of that cycle, with
-``seg_first`` high, and the second one cycle later. The third cycle of the crossing
+number. Both picks leave their entries at the end of that cycle. The first is loaded
+into the output register then, with ``seg_first`` high, and the second waits in the
+output stage and is loaded one cycle later. The third cycle of the crossing
 carries no segment. A held segment that loses four times is dropped (``SORTER_DROPS``),
-and a segment that finds the sorter full is dropped too. ``seg_first`` is high in every
-cycle in which the registered counter's phase is 0, once aligned, whether or not
-``seg_valid`` is high. With ``hit_bc0`` high at the pins in cycle *n*, ``seg_first`` is high
-in cycles *n+3*, *n+6* and so on. ``seg_data`` is zero in every cycle in which ``seg_valid``
+and a segment that finds the sorter full is dropped too. Once aligned, ``seg_first`` is
+high every third cycle, whether or not ``seg_valid`` is high: with the first ``hit_bc0``
+high at the pins in cycle *n*, it is high from cycle *n+3* on (*n+3*, *n+6* and so on). ``seg_data`` is zero in every cycle in which ``seg_valid``
 is low, and ``rst_n`` clears it at once, with ``seg_valid`` and ``seg_first``. A replacement looks for the segment identifier (bits 60:51) among the held
 segments, skips those picked or dropped in the same cycle, and removes a whole pair.
 
@@ -668,8 +679,11 @@ candidate is already on its way or waiting, with no contention, the edges are:
    * - total
      - 23 to 32
 
-The testbench measures the largest value in the sustained workload and prints it as
-``FIGURE latency_cycles``. The limit is 36 cycles.
+The limit of 36 cycles is for such a track, without contention or late holding. The
+testbench prints the largest latency of the workload's probe tracks as ``FIGURE
+latency_cycles``. Every probe's candidate pairs without late holding, but a probe can
+still wait in the sorter behind other segments, so the figure can lie above the table's
+32 edges.
 
 Configuration and status
 ------------------------
@@ -706,8 +720,10 @@ The register map is in *Rugao-TPG interface*, section *Register map*.
 Resets
 ------
 
-* ``rst_n`` clears the core domain of both levels through a reset synchronizer in each
-  level, bypassed in ``scan_mode``. At the top it also clears the register file's
+* ``rst_n`` clears the core domain of both levels through a two-stage reset
+  synchronizer in each level, bypassed in ``scan_mode``. The core leaves reset at the
+  second ``clk`` edge after ``rst_n`` rises, and a ``hit_bc0`` at the pins in those cycles
+  may be missed. At the top it also clears the register file's
   ``ack`` and the ``req`` synchronizer. It must stay low for at least 12 ``hclk`` periods
   (300 ns) with both clocks running. That covers the slave's detection of core reset (3
   ``hclk`` cycles), the withdrawal of a waiting request (1), the fall of ``req`` through

@@ -12,8 +12,8 @@ module ghost_arbiter (
 
   localparam int GROUPS = 13;
 
-  // The hold count of 3 counts the cycle of the write, so the counter loads 2 and a
-  // candidate written at edge 13 reaches the output register at edge 16. The life
+  // The hold count loads 2 at the write, so a candidate written at edge 13 reaches the
+  // output register at edge 16, three cycles later. The life
   // counts from the edge that loads the output register: an entry sent at edge 16
   // reads as sent to a candidate written at edge 40 and as empty from edge 41.
   localparam logic [4:0] HOLD_LOAD = 5'd2;
