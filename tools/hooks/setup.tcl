@@ -1,7 +1,3 @@
-# The partitions' scan inputs are tied in the RTL until their chains are joined at the top,
-# and the timer warns of tied pins on a timing model (STA-3793) from check_setup.
-lappend ::accepted_warnings STA-3793
-
 # COMMANDS WITH OPTIONS OF THIS TOOL
 # The flow calls these under its own names, so that another place-and-route tool only
 # redefines them here.
