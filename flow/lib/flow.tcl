@@ -58,10 +58,7 @@ proc read_constraints {{sdc ""}} {
     with_output_to_variable text { read_sdc $sdc }
     puts -nonewline $text
     foreach warning [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $text] {
-        regexp {^\[WARNING (\S+)\]} $warning -> code
-        if {$code ni $::accepted_warnings} {
-            error "constraints: $warning"
-        }
+        error "constraints: $warning"
     }
     check_constraints
 }
@@ -74,9 +71,6 @@ proc check_constraints {} {
     set left {}
     set listing ""
     foreach line [split $text \n] {
-        if {[regexp {^\[WARNING (\S+)\]} $line -> code] && $code in $::accepted_warnings} {
-            continue
-        }
         # Once port delays count from a reference pin, the timer lists inputs that drive
         # nothing (the dropped low bits of a hit's fine time) as unconstrained endpoints.
         if {[regexp {unconstrained endpoints} $line]} {
@@ -163,9 +157,6 @@ proc check_supply_pins {{options {}}} {
         check_power_grid -net $net {*}$options
     }
 }
-
-# Warnings of the timer that the tool's hooks accept, each with its reason there.
-set ::accepted_warnings {}
 
 # Tool hooks are optional; each stage offers one at the start, one after loading and one
 # before saving.
