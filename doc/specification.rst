@@ -205,7 +205,10 @@ Crossing counter
   phase 2 pulses the ``BC0_ERRORS`` count. The counter still loads.
 
 So a ``hit_bc0`` that is high at the pins in cycle *n* makes the counter show crossing
-0, phase 0, in cycle *n+2*. The counter's state passes through one register
+0, phase 0, in cycle *n+2*. Out of step, it cuts the crossing short: phase 0 then follows
+phase 0 or 1, while phase 2 always follows phases 0 and 1. Where phase 0 follows phase 0,
+the late hold does not visit the row of the crossing that was cut, and its accesses in
+flight go on as the late hold gives. The counter's state passes through one register
 (``bx_number``, ``bx_index`` and ``bx_phase``, the *registered counter*). The first two go
 to every partition. The top's correlator, late hold and sorter run on the registered
 counter too, so their phase 0 falls in cycles *n+3*, *n+6* and so on.
@@ -570,9 +573,20 @@ of that cycle's access:
 * Release (SRAM access in the phase-2 cycle). In the phase-1 cycle of a crossing whose
   index is ``i``, the row ``r = i mod 16`` is visited: the lowest bin with both flags set is
   chosen for release and its ``valid`` clears at the end of that cycle; every other valid
-  entry of the row gets ``old`` set. The chosen word is read in the phase-2 cycle and
-  enters the sorter as a single two cycles after it was chosen, unless its replacement
-  discards it first (see the write list).
+  entry of the row gets ``old`` set. The chosen word is read in the next cycle and enters
+  the sorter as a single two cycles after it was chosen, unless its replacement discards it
+  first (see the write list).
+
+A ``hit_bc0`` out of step can bring phase 0 early (see the crossing counter). Each access
+in flight then goes on by its own state:
+
+* A look-up that meets phase 0 before its phase-2 cycle is dropped, with no compare, pair,
+  write or single. Its queue's head looks up again from that phase-0 cycle.
+* A write needs only its phase-2 cycle and the edge that closes it, so no step cuts it.
+* A release enters the sorter two cycles after its choice, completed with its own row and
+  bin. Its crossing number follows the counter of the cycle in which it enters.
+
+The port still serves one access a cycle, because the phase of each cycle drives it alone.
 
 The write's age tests use the index of the phase-2 cycle that decides the write. Rows
 are visited every 16 crossings and an entry's row is its time zero modulo 16, so an entry
@@ -597,10 +611,11 @@ identifier (partition bit, group and serial), a late-hold address and a flag.
 * Filling. At the end of every phase-2 cycle the slots move down by one and slot 7 is
   dropped. Slot 0 takes the write committed in that cycle, with its flag set, or stays
   empty. A head that is removed or paired before its write, or that becomes a single,
-  fills nothing. A slot is thus searched in the 24 cycles that follow its write.
+  fills nothing. A slot is thus searched in the 24 cycles that follow its write, or longer
+  where a ``hit_bc0`` out of step leaves out a phase-2 cycle.
 * Leaving. A slot's flag clears at the end of the cycle in which its entry leaves the
   store, which is the phase-2 cycle of a look-up that takes it for a pair, or the cycle
-  in which its released word enters the sorter.
+  in which its released word enters the sorter, whatever the phase of that cycle.
 * Search. In its arrival cycle a replacement compares its identifier with the flagged
   slots of its own superlayer's list. On a match the entry is removed, the slot's flag
   clears and ``LATE_REMOVED`` counts. If the entry's release has not been chosen, its
@@ -626,9 +641,10 @@ eight slots never overflow.
 An identifier recurs only after 16 new serials in its group. A new serial needs an empty
 or sent entry, and an entry that holds is sent three cycles after its write, so that
 takes at least 48 cycles. A write is committed at most 11 cycles after its arrival (with
-three entries ahead in the queue) and its slot is searched for 24 cycles more. A slot
-can therefore be matched only by the replacement of its own candidate. A replacement is
-a quadruplet, which is never replaced, so a slot is matched at most once.
+three entries ahead in the queue) and its slot is searched for 24 cycles more while the
+counter is in step. A slot can therefore be matched only by the replacement of its own
+candidate. A replacement is a quadruplet, which is never replaced, so a slot is matched at
+most once.
 
 Segment sorter
 ~~~~~~~~~~~~~~

@@ -586,6 +586,105 @@ def write_list_two_replacements():
            entered[("replacement", 102, 7, 11)][1].first.replace, 1)
 
 
+# HIT_BC0 OUT OF STEP
+
+def drive_steps(arrivals, cycles, steps):
+    """As drive_write_list, with the registered counter showing phase 0 and the next index in
+    each cycle of steps, as a hit_bc0 out of step makes it. Returns the backend and, by
+    origin, the cycle and segment of each part that entered the sorter."""
+    backend = Backend(RegisterFile())
+    entered = {}
+    timeline, phase, index = [], 0, 0
+    for cycle in range(cycles + 1):
+        if cycle in steps or (cycle and phase == 2):
+            phase, index = 0, index + 1
+        elif cycle:
+            phase += 1
+        timeline.append((phase, index))
+    for cycle in range(cycles):
+        phase, index = timeline[cycle]
+        backend.step(cycle, arrivals.get(cycle + TOP_STAGES, [None] * 4),
+                     (index % ORBIT, index % 256, phase, 1), timeline[cycle + 1][0], 1)
+        for segment in backend.sorter:
+            if segment is None:
+                continue
+            for part in (segment.first, segment.second):
+                if part is not None and part.origin not in entered:
+                    entered[part.origin] = (segment.since, segment)
+    return backend, entered
+
+
+def row_and_bin(segment):
+    part = segment.first
+    return part.t0 >> 5 & 0xF, part.spos >> 10
+
+
+@check
+def step_after_release_choice():
+    # row 2 is visited in cycle 1207 and bin 2 is chosen; phase 0 comes in cycle 1208
+    # instead of phase 2, and the word still enters in cycle 1209, now a phase-1 cycle. An
+    # SL3 head looks up SL1's store at 0xF7 from cycle 1208.
+    def run(arrival=None):
+        arrivals = {1199: [held_candidate(370, 5, 1), None, None, None],
+                    1202: [held_candidate(370, 2, 2), None, None, None],
+                    1206: [None, None, held_candidate(399, 7, 6), None]}
+        if arrival is not None:
+            arrivals[arrival] = [replacement(398, 9, 2), None, None, None]
+        return drive_steps(arrivals, 2000, {1208})
+
+    backend, entered = run()
+    since, segment = entered[(370, 2, 2)]
+    expect("entry cycle", (since, segment.how), (1209, "release"))
+    expect("own row and bin", row_and_bin(segment), (2, 2))
+    expect("released across the step", backend.events["release_across_step"], 1)
+    expect("bin 5 at the next visit of row 2, crossing 418", entered[(370, 5, 1)][0],
+           1209 + 3 * 15 + 2)
+    for arrival in (1208, 1209):
+        backend, entered = run(arrival)
+        expect(f"discarded, arrival {arrival}", (370, 2, 2) in entered, False)
+        expect(f"counted, arrival {arrival}", counts(backend)["removed"], 1)
+        expect(f"across the step, arrival {arrival}",
+               backend.events["release_discarded_across_step"], 1)
+    # one cycle after the entry the list no longer has it, and the phase-2 pick takes it
+    backend, entered = run(1210)
+    expect("sent before its replacement", (counts(backend)["removed"],
+                                           counts(backend)["unmatched"],
+                                           backend.events["replace_vs_pick"]), (0, 1, 1))
+
+
+@check
+def step_during_lookup():
+    # the SL3 head of key (80, 5) looks up from cycle 312; phase 0 in cycle 314 (after phase
+    # 1) or 313 (after phase 0) drops that look-up, and the head looks up again
+    arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                311: [None, None, held_candidate(80, 5, 4), None]}
+    for step, compare, after in ((314, 316, 1), (313, 315, 0)):
+        backend, entered = drive_steps(arrivals, 1000, {step})
+        since, segment = entered[(80, 5, 4)]
+        expect(f"pair, step in cycle {step}", (since, segment.how, counts(backend)["pairs"]),
+               (compare, "lookup", 1))
+        expect(f"dropped, step in cycle {step}", backend.events[f"lookup_dropped_after_{after}"],
+               1)
+
+    # a head without a partner is written at its second look-up's phase-2 cycle
+    arrivals = {311: [None, None, held_candidate(80, 5, 4), None],
+                318: [None, None, replacement(100, 9, 4), None]}
+    backend, entered = drive_steps(arrivals, 1000, {314})
+    expect("written, then removed", (counts(backend)["removed"], (80, 5, 4) in entered),
+           (1, False))
+
+
+@check
+def step_skips_visit():
+    # phase 0 after phase 0 in cycle 1207 cuts crossing 402 short, so row 2 waits for the
+    # visit of crossing 418 in cycle 1253
+    arrivals = {1202: [held_candidate(370, 2, 2), None, None, None]}
+    backend, entered = drive_steps(arrivals, 2000, {1207})
+    since, segment = entered[(370, 2, 2)]
+    expect("released at the next visit", (since, row_and_bin(segment)), (1253 + 2, (2, 2)))
+    expect("visit skipped", backend.events["visit_skipped"], 1)
+
+
 # CASE TARGETS
 
 @check

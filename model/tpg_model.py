@@ -685,6 +685,7 @@ class Backend:
         self.keep_pointer = [0, 0]
         self.queue = [[], []]
         self.lookup = [None, None]
+        self.last_phase = 2  # registered phase of the previous cycle
         self.late_valid = [[0] * 256 for _ in range(2)]
         self.late_old = [[0] * 256 for _ in range(2)]
         self.late_word = [[0] * 256 for _ in range(2)]
@@ -776,6 +777,11 @@ class Backend:
             if head is None or head.get("compare") != cycle:
                 continue
             self.lookup[s] = None
+            if phase != 2:
+                # a hit_bc0 out of step took the phase-2 cycle, and the look-up is dropped
+                self.events["lookup_dropped"] += 1
+                self.events[f"lookup_dropped_after_{self.last_phase}"] += 1
+                continue
             part = head["part"]
             if not self.queue[s] or self.queue[s][0] is not part:
                 self.events["lookup_discarded"] += 1
@@ -833,9 +839,15 @@ class Backend:
         # late hold: look-up read, phase 0
         for s in (0, 1):
             if starting[s] is not None:
+                if self.lookup[s] is not None:
+                    # phase 0 again after phase 0: the look-up starts over with the head
+                    self.events["lookup_dropped"] += 1
+                    self.events["lookup_dropped_after_0"] += 1
                 self.lookup[s] = {"part": starting[s], "compare": cycle + 2}
 
         # late hold: release choice and old flags, phase 1
+        if phase == 0 and self.last_phase == 0:
+            self.events["visit_skipped"] += 1
         if phase == 1:
             row = index & 0xF
             for s in (0, 1):
@@ -868,6 +880,8 @@ class Backend:
                 slot.flag = 0
                 entering["release"].append(Segment(part, None, "release"))
                 self.events["single_release"] += 1
+                if self.last_phase != 2:
+                    self.events["release_across_step"] += 1
             else:
                 still.append((due, s, part, slot))
         self.release = sorted(still, key=lambda r: (r[0], r[1]))
@@ -915,6 +929,7 @@ class Backend:
                       for p, c in enumerate(self.boundary)]
         self.boundary = self.boundary_near
         self.boundary_near = list(candidates)
+        self.last_phase = phase
 
     def _seam(self, s, arrivals):
         survivors, kept = [], []
@@ -979,6 +994,9 @@ class Backend:
             if chosen is not None:
                 self.release.remove(chosen)
                 self.events["replace_found_release"] += 1
+                if (chosen[0] == cycle and self.last_phase != 2) or \
+                        (chosen[0] == cycle + 1 and phase != 2):
+                    self.events["release_discarded_across_step"] += 1
                 continue
             if not self.late_valid[s][address] or self.late_slot[s][address] is not slot:
                 raise RuntimeError(f"write-list slot {address:02x} of SL{2 * s + 1} names no entry")

@@ -21,7 +21,7 @@ module late_hold (
   input  logic [1:0][8:0] search_identifier,
   input  logic [1:0]      search_arrived,     // their arrival cycle, seam duplicates dropped
   output logic [1:0]      search_found,
-  output logic            release_valid,      // phase 0
+  output logic            release_valid,      // two cycles after the choice
   output logic [47:0]     read_word,
   output logic [7:0]      read_address
 );
@@ -41,7 +41,10 @@ module late_hold (
 
   // PHASE SLOTS
   // The controls of each access are driven in its cycle and sampled by the SRAM at
-  // the closing edge: look-up in phase 0, release in phase 1, write in phase 2.
+  // the closing edge: look-up in phase 0, release in phase 1, write in phase 2. A
+  // hit_bc0 out of step can follow phase 0 or 1 with phase 0, so a release carries
+  // its own state from the choice on. Phase 2 always follows phases 0 and 1, so a
+  // look-up that sees no phase 2 is dropped.
   logic drive_lookup;
   logic drive_release;
   logic drive_write;
@@ -269,11 +272,13 @@ module late_hold (
     end else begin
       release_read <= release_issued;
       release_kept <= release_read && !discard;
-      unique case (phase)
-        2'd1:    release_slot <= release_issued ? release_match : '0;
-        2'd2:    release_slot <= {release_slot[SLOTS-2:0], 1'b0};
-        default: release_slot <= '0;
-      endcase
+      if (release_issued) begin
+        release_slot <= release_match;
+      end else if (release_read && drive_write) begin
+        release_slot <= {release_slot[SLOTS-2:0], 1'b0};
+      end else if (!release_read) begin
+        release_slot <= '0;
+      end
     end
   end
 
@@ -290,8 +295,9 @@ module late_hold (
     release_address <= {row, release_bin};
   end
 
-  // A released word is read out in phase 0, a looked-up one in phase 2.
-  assign read_address = drive_lookup ? release_address : lookup_address_held;
+  // A released word is read out two cycles after its choice, a looked-up one in phase 2.
+  // The two never meet, since a release's third cycle is never a phase 2.
+  assign read_address = release_kept ? release_address : lookup_address_held;
 
   // LIST UPDATE
   // A slot's flag clears when its entry leaves the store: taken by a look-up, its
@@ -304,7 +310,7 @@ module late_hold (
 
   assign take    = drive_write && lookup_take;
   assign commit  = drive_write && write_commit;
-  assign leaving = removed_slot | ({SLOTS{take}} & at_lookup) | ({SLOTS{drive_lookup}} & release_slot);
+  assign leaving = removed_slot | ({SLOTS{take}} & at_lookup) | ({SLOTS{release_kept}} & release_slot);
   assign staying = list_flag & ~leaving;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -883,7 +883,7 @@ module sl_correlator (
   // SEGMENTS TO THE SORTER
   // Ports 0 to 3 carry each arrival's in-flight pair or full-queue single, ports 4
   // and 5 each superlayer's look-up pair or write-slot single (phase 2), ports 6 and
-  // 7 the releases (phase 0). A pair's beta field is formed for every partner that an
+  // 7 the releases (never phase 2). A pair's beta field is formed for every partner that an
   // arrival could take and chosen with the partner, which keeps the adder off the
   // pairing path into the sorter.
   for (genvar part = 0; part < 2; part++) begin : g_sl1_port
