@@ -70,7 +70,8 @@
    "+test=core_reset",
    "+test=reset_output",
    "+test=fabric_reset",
-   "+test=both_resets"
+   "+test=both_resets",
+   "+test=bc0_step"
   ]
  },
  "spec": "doc/specification.rst",

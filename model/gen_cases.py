@@ -8,7 +8,7 @@ from collections import Counter, namedtuple
 
 from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
                         ADDR_WIDTH, GLOBAL_COUNTERS, GROUPS, ORBIT, PER_PORT_COUNTERS, Chip,
-                        counter_address, hit_fields, hit_word, solve_lane)
+                        Part, counter_address, hit_fields, hit_word, solve_lane)
 from .tracks import Hit, track_hits
 
 RESET_CYCLES = 40
@@ -372,6 +372,13 @@ class Case:
             + f"; mixed with a guard cell {events['laterality_mixed_guard']}, tied on sigma0 "
             f"{events['laterality_tie']}",
         ]
+        if events["lookup_dropped"] or events["release_across_step"]:
+            lines.append(f"  hit_bc0 out of step: look-ups dropped {events['lookup_dropped']} "
+                         f"({events['lookup_dropped_after_0']} after phase 0, "
+                         f"{events['lookup_dropped_after_1']} after phase 1), singles released "
+                         f"across a step {events['release_across_step']} and discarded "
+                         f"across one {events['release_discarded_across_step']}, visits cut "
+                         f"{events['visit_skipped']}")
         if self.probe_tags:
             latencies = [p[2] for p in self.probes] or [0]
             paths = Counter(p[3] for p in self.probes)
@@ -1765,6 +1772,166 @@ def case_replace():
     return case
 
 
+# HIT_BC0 OUT OF STEP
+
+STEP_START = 24  # first crossing of a window, counted from the step before it
+
+
+def step_at(case, cycle):
+    """A hit_bc0 at the pins that makes the top's registered counter show crossing 0 in phase 0
+    in the given cycle. Later tracks are timed from it."""
+    case.add_bc0(cycle - 3)
+    case.steps.append(cycle)
+
+
+def released_across_step(case, crossing):
+    """Entries of both superlayers written old and chosen at the visit 32 crossings after their
+    time zero, with phase 0 in the next cycle. A head of each superlayer looks up the other
+    store from the phase-0 cycle before the visit and again from the step: SL3's pairs with
+    an SL1 entry, SL1's is written."""
+    visit = top_cycle(case, crossing + 32, 1)
+    t0 = crossing * 32 + 12
+    released = [held_track(case, 0, 3, t0, top_cycle(case, crossing + 24, 1)),
+                held_track(case, 1, 9, t0, top_cycle(case, crossing + 24, 2))]
+    entry = held_track(case, 0, 5, t0 + 6 * 32, top_cycle(case, crossing + 29, 1))
+    partner = held_track(case, 1, 5, t0 + 6 * 32, visit - 2)
+    writer = held_track(case, 0, 10, t0 + 7 * 32, visit - 2)
+    step_at(case, visit + 1)
+    for hits, name in zip(released, ("SL1", "SL3")):
+        case.expect(f"{name} entry released across a step", "release", hits)
+    case.expect("look-up pair after a look-up dropped by the step", "lookup", entry, partner)
+    case.expect("head written after a look-up dropped by the step", "release", writer)
+
+
+STORM_BINS = (1, 2, 3, 4, 7, 8)
+
+
+def released_in_storm(case, crossing, steps=4):
+    """Entries due at consecutive visits, SL1's at the first three and SL3's at the next three,
+    with phase 0 after every visit from the first on. Each released word then enters in the
+    cycle of the next visit's choice. A head of each superlayer looks up through the steps:
+    SL3's pairs with an SL1 entry, SL1's is written."""
+    first_visit = top_cycle(case, crossing + 32, 1)
+    for k in range(3):
+        t0 = (crossing + k) * 32 + 12
+        sl1 = held_track(case, 0, STORM_BINS[k], t0, top_cycle(case, crossing + k + 24, 1))
+        sl3 = held_track(case, 1, STORM_BINS[k + 3], t0 + 32,
+                         top_cycle(case, crossing + k + 25, 2))
+        case.expect(f"SL1 entry due at visit {k} of a run of steps", "release", sl1)
+        case.expect(f"SL3 entry due at visit {k + 1} of a run of steps", "release", sl3)
+    t0 = (crossing + 5) * 32 + 12
+    entry = held_track(case, 0, 6, t0, top_cycle(case, crossing + 29, 1))
+    partner = held_track(case, 1, 6, t0, first_visit - 2)
+    writer = held_track(case, 0, 9, t0 + 2 * 32, first_visit - 2)
+    case.expect("look-up pair after a run of steps", "lookup", entry, partner)
+    case.expect("head written after a run of steps", "release", writer)
+    for k in range(steps):
+        step_at(case, first_visit + 1 + 2 * k)
+
+
+LOOKUP_BIN = 7
+WRITE_BIN = 2
+
+
+def lookup_across_step(case, crossing, superlayer, after):
+    """A head looks up its partner's entry in the other store from the phase-0 cycle of crossing
+    + 26, and a head of the other superlayer without a partner looks up this one's store in
+    the same cycle. Phase 0 comes again after the look-up's phase 0, 1 or 2 (after)."""
+    start = top_cycle(case, crossing + 26, 0)
+    t0 = crossing * 32 + 12
+    entry = held_track(case, 1 - superlayer, LOOKUP_BIN, t0, top_cycle(case, crossing + 22, 1))
+    head = held_track(case, superlayer, LOOKUP_BIN, t0, start - 1)
+    writer = held_track(case, 1 - superlayer, WRITE_BIN, t0 + 32, start - 1)
+    step_at(case, start + 1 + after)
+    name = f"SL{2 * superlayer + 1}"
+    case.expect(f"{name} look-up pair, step after its phase {after}", "lookup", entry, head)
+    case.expect(f"{name} head written, step after the look-up's phase {after}", "release",
+                writer)
+
+
+def discarded_across_step(case, crossing, afters):
+    """First candidates of both superlayers chosen at one visit, with phase 0 in the next
+    cycle. The replacement of each comes after cycles after the choice, in the step's cycle
+    (1) or in the cycle in which the released word would enter (2)."""
+    visit = top_cycle(case, crossing + 32, 1)
+    replacements = []
+    for superlayer, (position_bin, after) in enumerate(zip((2, 9), afters)):
+        first, repeat = replaced_track(case, superlayer, position_bin, crossing * 32 + 12,
+                                       top_cycle(case, crossing + 28, 1), 12 + after)
+        case.expect(f"SL{2 * superlayer + 1} release discarded {after} cycles after the "
+                    f"choice, across a step", "lost", first)
+        replacements.append((repeat, after))
+    step_at(case, visit + 1)
+
+    def happened(c, e):
+        for repeat, after in replacements:
+            r = replacement_of(c, repeat)
+            if (r is None or r.cycle != visit + after or r.entering != 2 - after
+                    or r.events.get("release_discarded_across_step") != 1):
+                return False
+        return True
+    return happened
+
+
+def visit_cut(case, crossing):
+    """Entries of both superlayers due at the visit 32 crossings after their time zero, with
+    phase 0 in that visit's cycle. They leave at their row's next visit."""
+    visit = top_cycle(case, crossing + 32, 1)
+    t0 = crossing * 32 + 12
+    tracks = [held_track(case, 0, 4, t0, top_cycle(case, crossing + 24, 1)),
+              held_track(case, 1, 8, t0, top_cycle(case, crossing + 24, 2))]
+    step_at(case, visit)
+    for hits, name in zip(tracks, ("SL1", "SL3")):
+        case.expect(f"{name} entry whose visit a step cut", "release", hits)
+
+    def happened(c, e):
+        return all(segment_of(c, hits)[1] is not None
+                   and segment_of(c, hits)[1].since >= visit + 3 * 16 for hits in tracks)
+    return happened
+
+
+def own_row_and_bin(case, events):
+    """Every released single carries the time zero and position of its candidate."""
+    for _, segment in case.chip.sent:
+        if segment.how != "release":
+            continue
+        partition, candidate = case.emitted[segment.first.origin]
+        written = Part(candidate, partition)
+        if (segment.first.t0, segment.first.spos) != (written.t0, written.spos):
+            return False
+    return True
+
+
+def case_bc0_step():
+    case = Case("bc0_step", seed=121)
+    case.steps = []
+    case.add_bc0(FIRST_BC0)
+
+    released_across_step(case, case.crossing_of(FIRST_BC0 + 40))
+    released_in_storm(case, STEP_START)
+    lookups = []
+    for superlayer in (0, 1):
+        for after in (0, 1, 2):
+            lookup_across_step(case, STEP_START, superlayer, after)
+    discards = [discarded_across_step(case, STEP_START, (1, 2)),
+                discarded_across_step(case, STEP_START, (2, 1))]
+    cut = visit_cut(case, STEP_START)
+
+    case.goals = [
+        ("every released single with its own row and bin", own_row_and_bin),
+        ("releases across a step", lambda c, e: e["release_across_step"] == 8),
+        ("look-ups dropped by a step after their phase 0 and 1", lambda c, e:
+         e["lookup_dropped_after_0"] >= 2 and e["lookup_dropped_after_1"] >= 2),
+        ("released words discarded across a step, in the step's cycle and the next",
+         lambda c, e: all(test(c, e) for test in discards)),
+        ("visits cut by a step", lambda c, e: e["visit_skipped"] >= 2 and cut(c, e)),
+        ("every step counted", lambda c, e: c.counter("BC0_ERRORS") == len(c.steps)),
+        ("no hit rejected", no_hit_rejected),
+        ("every hit accepted", every_hit_accepted),
+    ]
+    return case
+
+
 def light_traffic(case, first_cycle, last_cycle, noise=0.1):
     rng = case.rng
     crossing = case.pin_crossing(first_cycle) + 1
@@ -1940,6 +2107,7 @@ CASES = {
     "reset_output": case_reset_output,
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,
+    "bc0_step": case_bc0_step,
 }
 
 
