@@ -371,6 +371,10 @@ Requests that meet
        the same address
      - the removal acts first: the visit releases the next due entry, the look-up
        misses, the write is committed
+   * - late-hold accesses in flight
+     - a ``hit_bc0`` out of step that brings phase 0 early
+     - a look-up is dropped and its head looks up again; a release enters the sorter two
+       cycles after its choice with its own address
    * - late-hold release
      - replacement of the released candidate after the release choice, before its word
        enters the sorter
