@@ -67,6 +67,7 @@
    "+test=orbit",
    "+test=late",
    "+test=replace",
+   "+test=pair_replace",
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=both_resets"

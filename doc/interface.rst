@@ -354,6 +354,12 @@ Requests that meet
    * - replacements
      - two or more in one cycle
      - each removes its own first candidate, and every removal counts
+   * - sorter pair
+     - replacement of a part in a phase-2 cycle
+     - the pair sits out that pick and leaves at a later one with the replacement
+   * - sorter pair
+     - replacements of both parts in one cycle
+     - the pair takes both
    * - sorter
      - more than eight segments held
      - the arriving segment is dropped and counted

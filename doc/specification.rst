@@ -504,13 +504,14 @@ the next cycle, per superlayer:
   may be made a cycle early, against the kept candidates as they will stand, since
   only the result's timing is seen.
 * Replacements. A candidate with replace set removes the candidate of the same
-  identifier wherever it still is in the top: in either pending queue, in the sorter
-  or in the late hold (see the write list). Where one is removed the replacement goes
-  on with replace cleared. Where none is found the replacement goes on with replace set
-  and counts in ``REPLACE_UNMATCHED``, and its segment tells the link that it replaces
-  the segment of that identifier. This is the case where the first candidate has
-  already left the top or been dropped, or where it is the SL3 part of a pair in the
-  sorter, which the sorter finds by its SL1 identifier only.
+  identifier wherever it still is in the top: in either pending queue, as a single in the
+  sorter or in the late hold (see the write list). Where one is removed the replacement
+  goes on with replace cleared. Where the first candidate is a part of a pair held in the
+  sorter, the replacement takes its place in that pair and goes no further (see the segment
+  sorter). Where none is found the replacement goes on with replace set and counts in
+  ``REPLACE_UNMATCHED``, and its segment tells the link that it replaces the segment of
+  that identifier. This is the case where the first candidate has already left the top or
+  been dropped.
 
 Survivors that do not pair in flight enter their superlayer's pending queue (four
 entries) at the end of that cycle. A candidate arriving at a full queue is released at
@@ -638,8 +639,17 @@ and a segment that finds the sorter full is dropped too. ``seg_first`` is high i
 cycle in which the registered counter's phase is 0, once aligned, whether or not
 ``seg_valid`` is high. With ``hit_bc0`` high at the pins in cycle *n*, ``seg_first`` is high
 in cycles *n+3*, *n+6* and so on. ``seg_data`` is zero in every cycle in which ``seg_valid``
-is low. A replacement looks for the segment identifier (bits 60:51) among the held
-segments, skips those picked or dropped in the same cycle, and removes a whole pair.
+is low.
+
+An entry of a pair holds the identifier, position, quality and held beta of both parts, and
+the position difference and beta field are formed as the segment leaves. A replacement
+looks for its identifier among the held singles, skips those picked or dropped in the same
+cycle, and removes the single that it finds. Among the held pairs it looks for the
+identifier of the part of its own superlayer and takes that part's place: the SL3 part's
+fields, or the SL1 part's fields with its time zero, whose crossing number is converted in
+the replacement's arrival cycle. The pair keeps its entry, order of entry and losses. A pair
+with a part replaced in a phase-2 cycle takes no part in that cycle's pick. Replacements of
+both parts in one cycle both take effect.
 
 Latency
 -------

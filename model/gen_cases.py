@@ -359,7 +359,10 @@ class Case:
             f"{events['replace_flag_sent']}, late overflow {total('LATE_OVERFLOW')}, "
             f"bc0 errors {total('BC0_ERRORS')}",
             f"  replacements at the top: found in a queue {events['replace_found_queue']}, in "
-            f"the sorter {events['replace_found_sorter']}, in the late hold "
+            f"the sorter {events['replace_found_sorter']}, in a held pair "
+            f"{events['replace_in_pair_sl1']} SL1 and {events['replace_in_pair_sl3']} SL3 "
+            f"({events['replace_in_pair_at_pick']} in a pick, {events['replace_both_parts']} of "
+            f"both parts in one cycle), in the late hold "
             f"{events['replace_found_late']}, as a chosen release "
             f"{events['replace_found_release']}, not found {events['replace_not_found']} (first "
             f"candidate still held {events['replace_late_unlisted']})",
@@ -1595,7 +1598,8 @@ def replaced_after_leaving(case, crossing):
 
 def replaced_in_held_pair(case, crossing):
     """An SL3 triplet pairs in flight and loses its first pick in the sorter to two pairs of
-    quadruplets, so the pair is still held when the replacement arrives three cycles later."""
+    quadruplets, so the pair is still held when the replacement arrives three cycles later
+    and takes the triplet's place in it."""
     pairing = top_cycle(case, crossing + 24, 1)
     t0 = crossing * 32 + 12
     ahead = [held_track(case, superlayer, position_bin, t0, arrival)
@@ -1605,17 +1609,9 @@ def replaced_in_held_pair(case, crossing):
     first, repeat = replaced_track(case, 1, 2, t0, pairing, 3)
     case.expect("pair of quadruplets ahead in the sorter", "inflight", ahead[2], ahead[0])
     case.expect("second pair of quadruplets ahead in the sorter", "inflight", ahead[3], ahead[1])
-    case.expect("SL3 first candidate paired in flight", "inflight", partner, first)
-    case.expect("SL3 replacement of the SL3 part of a held pair", "release", [repeat])
-
-    def happened(c, e):
-        r, segment = flagged(c, first, repeat)
-        if r is None:
-            return False
-        sent = next(k for k, s in c.chip.sent if s is segment)
-        return (segment.second.origin in {h.tag for h in first}
-                and segment.since < r.cycle < sent - 1)
-    return happened
+    case.expect("SL3 replacement in the place of its triplet in a held pair", "inflight",
+                partner, first + [repeat])
+    return lambda c, e: replaced_in_pair(c, partner, first, repeat, flag=0)
 
 
 # SL1 part, SL3 part (quadruplet or triplet of layers 0 to 2, with the delay per layer of a
@@ -1753,14 +1749,140 @@ def case_replace():
         ("first candidates found in slot 2 between other writes, in each partition",
          every(besides)),
         ("replace flag on seg_data for a first candidate already sent", sent_first),
-        ("replace flag on seg_data for the SL3 part of a held pair", held_pair),
+        ("SL3 part of a held pair replaced in its place", held_pair),
         ("every removal and every unmatched replacement counted", lambda c, e:
-         c.counter("LATE_REMOVED") == removals and c.counter("REPLACE_UNMATCHED") == 2),
+         c.counter("LATE_REMOVED") == removals and c.counter("REPLACE_UNMATCHED") == 1),
         ("no replacement unmatched while its first candidate is held",
          lambda c, e: e["replace_late_unlisted"] == 0),
         ("beta field of every segment from its parts' beta terms", beta_fields),
         ("held betas saturated at both limits", beta_saturated),
         ("pair betas with two quadruplets, one and none", pair_betas),
+    ]
+    return case
+
+
+def replaced_in_pair(case, kept, first, repeat, flag):
+    """The segments with a part from kept, first or repeat are one pair, of the candidates of
+    kept and repeat, whose replace flag is flag."""
+    tags = {h.tag for h in kept + first + [repeat]}
+    segments = [s for _, s in case.chip.sent
+                if tags & {s.first.origin, s.second.origin if s.second else None}]
+    if len(segments) != 1 or not segments[0].is_pair:
+        return False
+    segment = segments[0]
+    origins = {segment.first.origin, segment.second.origin}
+    return (repeat.tag in origins and len(origins & {h.tag for h in kept}) == 1
+            and segment.word() >> 61 & 1 == flag)
+
+
+def pair_by_lookup_replaced(case, crossing, superlayer, gap, delay_per_layer=0, fine=12):
+    """The other superlayer's triplet waits in its late hold, the triplet of superlayer pairs
+    with it by look-up, and the quadruplet of superlayer arrives gap cycles after its triplet:
+    before the sorter's next pick (gap 4 or 5) or in its cycle (gap 6)."""
+    t0 = crossing * 32 + fine
+    position_bin = 3 + 2 * superlayer
+    kept = held_track(case, 1 - superlayer, position_bin, t0, top_cycle(case, crossing + 22, 1),
+                      (0, 1, 2), delay_per_layer)
+    first, repeat = replaced_track(case, superlayer, position_bin, t0,
+                                   top_cycle(case, crossing + 26, 2), gap, delay_per_layer)
+    parts = (first + [repeat], kept) if superlayer == 0 else (kept, first + [repeat])
+    case.expect(f"SL{2 * superlayer + 1} part of a look-up pair replaced {gap} cycles after it",
+                "lookup", *parts)
+    return lambda c, e: replaced_in_pair(c, kept, first, repeat, flag=0)
+
+
+def pair_in_flight_replaced(case, crossing, superlayer, gap):
+    """The triplet of superlayer waits in its queue, the other superlayer's quadruplet pairs
+    with it in flight two cycles later, in a phase-2 cycle, and the triplet's quadruplet
+    arrives gap cycles after the triplet, in the cycle after the pair entered the sorter
+    (gap 3) or in the pick (gap 5)."""
+    t0 = crossing * 32 + 12
+    position_bin = 2 + 6 * superlayer
+    arrival = top_cycle(case, crossing + 24, 0)
+    first, repeat = replaced_track(case, superlayer, position_bin, t0, arrival, gap)
+    kept = held_track(case, 1 - superlayer, position_bin, t0, arrival + 2)
+    parts = (first + [repeat], kept) if superlayer == 0 else (kept, first + [repeat])
+    case.expect(f"SL{2 * superlayer + 1} queue part of an in-flight pair replaced", "inflight",
+                *parts)
+    return lambda c, e: replaced_in_pair(c, kept, first, repeat, flag=0)
+
+
+def held_pair_sl1_replaced(case, crossing):
+    """An SL1 triplet pairs in flight with an SL3 quadruplet and loses its first pick to two
+    pairs of quadruplets, so the pair is still held when the SL1 quadruplet arrives."""
+    pairing = top_cycle(case, crossing + 24, 1)
+    t0 = crossing * 32 + 12
+    ahead = [held_track(case, superlayer, position_bin, t0, arrival)
+             for superlayer, position_bin, arrival in ((1, 8, pairing - 5), (1, 10, pairing - 4),
+                                                       (0, 8, pairing - 2), (0, 10, pairing - 1))]
+    kept = held_track(case, 1, 2, t0, pairing - 3, delay_per_layer=SLOW_DELAY)
+    first, repeat = replaced_track(case, 0, 2, t0, pairing, 3)
+    case.expect("pair of quadruplets ahead of the SL1 triplet", "inflight", ahead[2], ahead[0])
+    case.expect("second pair of quadruplets ahead of the SL1 triplet", "inflight", ahead[3],
+                ahead[1])
+    case.expect("SL1 part of a held in-flight pair replaced", "inflight", first + [repeat], kept)
+    return lambda c, e: replaced_in_pair(c, kept, first, repeat, flag=0)
+
+
+def both_parts_replaced(case, crossing):
+    """An in-flight pair of two triplets whose quadruplets both arrive in the sorter's next
+    pick, so the pair sits it out and leaves with both quadruplets. Slow particles, so that
+    each quadruplet has a beta term and a time zero 8 quarter ticks before its triplet's,
+    in the crossing before, from which the segment's crossing number is taken anew."""
+    t0 = crossing * 32 + SLOW_FINE
+    arrival = top_cycle(case, crossing + 24, 0)
+    sl3, sl3_repeat = replaced_track(case, 1, 4, t0, arrival, 5, SLOW_DELAY)
+    sl1, sl1_repeat = replaced_track(case, 0, 4, t0, arrival + 2, 3, SLOW_DELAY)
+    case.expect("both parts of a held pair replaced in one cycle", "inflight",
+                sl1 + [sl1_repeat], sl3 + [sl3_repeat])
+
+    def happened(c, e):
+        tags = {h.tag for h in sl1 + sl3 + [sl1_repeat, sl3_repeat]}
+        segments = [s for _, s in c.chip.sent
+                    if tags & {s.first.origin, s.second.origin if s.second else None}]
+        return (len(segments) == 1 and segments[0].is_pair
+                and (segments[0].first.origin, segments[0].second.origin)
+                == (sl1_repeat.tag, sl3_repeat.tag)
+                and all(c.emitted[h.tag][1].t0 >> 5 != segments[0].first.t0 >> 5
+                        for h in sl1 if h.tag in c.emitted)
+                and segments[0].word() & 0x3F != 0 and e["replace_both_parts"] == 1)
+    return happened
+
+
+def case_pair_replace():
+    case = Case("pair_replace", seed=121, config=[(ADDR_FIT, REPLACE_FIT)])
+    case.add_bc0(FIRST_BC0)
+    crossing = case.crossing_of(FIRST_BC0 + 40)
+    step = 20
+
+    # replacements of either part while the pair is held in the sorter
+    lookups = [pair_by_lookup_replaced(case, crossing + k * step, superlayer, gap)
+               for k, (superlayer, gap) in enumerate(((0, 5), (1, 5), (0, 6), (1, 6), (0, 4)))]
+    crossing += 5 * step
+    slow = pair_by_lookup_replaced(case, crossing, 1, 5, SLOW_DELAY, SLOW_FINE - 8)
+    crossing += step
+    inflight = [pair_in_flight_replaced(case, crossing + k * step, superlayer, gap)
+                for k, (superlayer, gap) in enumerate(((0, 3), (1, 3), (0, 5), (1, 5)))]
+    crossing += 4 * step
+    held = held_pair_sl1_replaced(case, crossing)
+    crossing += step
+    both = both_parts_replaced(case, crossing)
+
+    def every(tests):
+        return lambda c, e: all(test(c, e) for test in tests)
+
+    case.goals = [
+        ("either part of a look-up pair replaced in the sorter, before and in the pick",
+         every(lookups + [slow])),
+        ("either part of an in-flight pair replaced in the sorter, also the part taken from "
+         "the queue in the cycle before", every(inflight)),
+        ("SL1 part of a pair held behind two pairs replaced", held),
+        ("both parts of a pair replaced in one cycle", both),
+        ("no replacement of a pair's part unmatched or removing a pair", lambda c, e:
+         c.counter("REPLACE_UNMATCHED") == 0 and e["replace_found_sorter"] == 0),
+        ("every pair's part replaced in its pair",
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 13),
+        ("beta field of every segment from its parts' beta terms", beta_fields),
     ]
     return case
 
@@ -1896,6 +2018,7 @@ CASES = {
     "orbit": case_orbit,
     "late": case_late,
     "replace": case_replace,
+    "pair_replace": case_pair_replace,
     "core_reset": case_core_reset,
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,

@@ -586,6 +586,55 @@ def write_list_two_replacements():
            entered[("replacement", 102, 7, 11)][1].first.replace, 1)
 
 
+def quadruplet_replacement(t0_crossing, position_bin, group, beta):
+    candidate = replacement(t0_crossing, position_bin, group)
+    candidate.quality, candidate.beta = 2, beta
+    return candidate
+
+
+@check
+def held_pair_part_replaced():
+    # the SL3 head of key (80, 5) pairs by look-up in cycle 314 with the SL1 entry, and the
+    # pair enters the sorter at the end of that cycle; the next pick is in cycle 317
+    def run(arrival, partition, group, t0_crossing=80):
+        arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                    311: [None, None, held_candidate(80, 5, 4), None]}
+        inputs = [None] * 4
+        inputs[partition] = quadruplet_replacement(t0_crossing, 5, group, 40)
+        arrivals[arrival] = inputs
+        backend, _, _ = drive_write_list(arrivals, 1000)
+        return backend
+
+    for arrival, sent in ((315, 318), (316, 318), (317, 321)):
+        backend = run(arrival, 2, 4)
+        expect(f"SL3 part replaced in cycle {arrival}", counts(backend),
+               {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 1})
+        expect(f"one segment, cycle {arrival}", len(backend.sent), 1)
+        cycle, segment = backend.sent[0]
+        expect(f"pair of the SL1 entry and the replacement, cycle {arrival}",
+               (cycle, segment.first.origin, segment.second.origin),
+               (sent, (80, 5, 1), ("replacement", 80, 5, 4)))
+        expect(f"qualities, beta and flag, cycle {arrival}", segment.word() >> 61 & 1
+               | (segment.word() & 0x3FF) << 1, (0 << 8 | 2 << 6 | 10) << 1)
+
+    # the SL1 part: its time zero in the crossing before gives the segment's crossing number
+    backend = run(316, 0, 1, 79)
+    expect("SL1 part replaced", counts(backend),
+           {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 1})
+    cycle, segment = backend.sent[0]
+    expect("pair of the replacement and the SL3 head", (segment.first.origin,
+                                                        segment.second.origin),
+           (("replacement", 79, 5, 1), (80, 5, 4)))
+    expect("crossing number and identifier", (segment.word() >> 39 & 0xFFF,
+                                              segment.word() >> 51 & 0x3FF, segment.word() >> 61),
+           (79, 1 << 4, 3 << 1))
+
+    # an SL3 replacement does not take an SL1 part of the same group and serial
+    backend = run(316, 2, 1)
+    expect("SL3 replacement with the SL1 part's group", counts(backend),
+           {"removed": 0, "unmatched": 1, "overflow": 0, "pairs": 1})
+
+
 # CASE TARGETS
 
 @check

@@ -714,11 +714,21 @@ class Backend:
         number, index, phase, _ = bx
         entering = {"inflight": [], "lookup": [], "full": [], "write": [], "release": []}
 
-        # sorter pick
+        # correlator on the input stage: seam duplicates
+        arrivals = [[p for p in self.stage[0:2] if p is not None],
+                    [p for p in self.stage[2:4] if p is not None]]
+        survivors = [self._seam(s, arrivals[s]) for s in (0, 1)]
+
+        # replacements of a held pair's part, SL1 arrivals first
+        updates = self._replace_in_pairs(survivors)
+        if phase == 2:
+            self.events["replace_in_pair_at_pick"] += len(updates)
+
+        # sorter pick, without the pairs updated in this cycle
         picked = []
         removed = set()
         if phase == 2:
-            held = [i for i, s in enumerate(self.sorter) if s is not None]
+            held = [i for i, s in enumerate(self.sorter) if s is not None and i not in updates]
             ranked = sorted(held, key=lambda i: (0 if self.sorter[i].is_pair else 1,
                                                  -self.sorter[i].quality_sum,
                                                  self.sorter[i].since, i))
@@ -740,10 +750,6 @@ class Backend:
         # late hold: look-up start at phase 0 with the head as it stands
         starting = [self.queue[s][0] if phase == 0 and self.queue[s] else None for s in (0, 1)]
 
-        # correlator on the input stage
-        arrivals = [[p for p in self.stage[0:2] if p is not None],
-                    [p for p in self.stage[2:4] if p is not None]]
-        survivors = [self._seam(s, arrivals[s]) for s in (0, 1)]
         inflight_partitions = []
         for s in (0, 1):
             for part in survivors[s]:
@@ -881,6 +887,14 @@ class Backend:
             self.sorter[i] = None
         if sum(len(v) for v in entering.values()) > len(free) and removed:
             self.events["sorter_full_while_freeing"] += 1
+        for i, parts in updates.items():
+            segment = self.sorter[i]
+            for part in parts:
+                if part.superlayer == 0:
+                    segment.first = part
+                    segment.number = (number - ((index - (part.t0 >> 5)) % INDEX_WRAP)) % ORBIT
+                else:
+                    segment.second = part
         for kind in ("inflight", "lookup", "full", "write", "release"):
             for segment in entering[kind]:
                 if segment.is_pair and segment.first.t0 != segment.second.t0:
@@ -947,6 +961,30 @@ class Backend:
             self.keep_pointer[s] = (self.keep_pointer[s] + 1) % 4
         return survivors
 
+    def _replace_in_pairs(self, survivors):
+        """Replacements whose first candidate is a part of a held pair take its place there
+        and leave the arrivals. Returns the new parts by sorter entry."""
+        updates = {}
+        for s in (0, 1):
+            for part in list(survivors[s]):
+                if not part.replace:
+                    continue
+                for i, segment in enumerate(self.sorter):
+                    if segment is None or not segment.is_pair:
+                        continue
+                    held = segment.first if s == 0 else segment.second
+                    if held.identifier == part.identifier:
+                        part.replace = 0
+                        updates.setdefault(i, []).append(part)
+                        survivors[s].remove(part)
+                        self.events[f"replace_in_pair_sl{2 * s + 1}"] += 1
+                        if (segment.first if s == 1 else segment.second).quality == 2:
+                            self.events["replace_in_pair_beside_quadruplet"] += 1
+                        break
+        if any(len(parts) > 1 for parts in updates.values()):
+            self.events["replace_both_parts"] += 1
+        return updates
+
     def _replace(self, part, removed, cycle, phase, index):
         found = False
         for queue in self.queue:
@@ -956,7 +994,7 @@ class Backend:
                     found = True
                     self.events["replace_found_queue"] += 1
         for i, segment in enumerate(self.sorter):
-            if segment is None:
+            if segment is None or segment.is_pair:
                 continue
             if segment.identifier == part.identifier:
                 if i in removed:

@@ -354,8 +354,8 @@ module rugao_tpg (
   logic [7:0]       segment_valid;
   logic [7:0][1:0]  segment_kind;
   logic [7:0][55:0] segment_primary;
-  logic [7:0][11:0] segment_secondary;
-  logic [7:0][5:0]  segment_beta;
+  logic [7:0][32:0] segment_secondary;
+  logic [3:0]       pair_replaced;
   logic [1:0]       ev_seam_dup;
   logic [3:0]       ev_pairs;
   logic [3:0]       ev_late_overflow;
@@ -393,11 +393,11 @@ module rugao_tpg (
     .replace_valid           (replace_valid),
     .replace_id              (replace_id),
     .replace_found           (replace_found),
+    .pair_replaced           (pair_replaced),
     .segment_valid           (segment_valid),
     .segment_kind            (segment_kind),
     .segment_primary         (segment_primary),
     .segment_secondary       (segment_secondary),
-    .segment_beta            (segment_beta),
     .event_seam_duplicate    (ev_seam_dup),
     .event_pair              (ev_pairs),
     .event_late_overflow     (ev_late_overflow),
@@ -419,10 +419,10 @@ module rugao_tpg (
     .segment_kind      (segment_kind),
     .segment_primary   (segment_primary),
     .segment_secondary (segment_secondary),
-    .segment_beta      (segment_beta),
     .replace_valid     (replace_valid),
     .replace_id        (replace_id),
     .replace_found     (replace_found),
+    .pair_replaced     (pair_replaced),
     .seg_valid         (seg_valid),
     .seg_first         (seg_first),
     .seg_data          (seg_data),

@@ -11,11 +11,11 @@ module segment_sorter (
   input  logic [7:0]       segment_valid,
   input  logic [7:0][1:0]  segment_kind,
   input  logic [7:0][55:0] segment_primary,
-  input  logic [7:0][11:0] segment_secondary,
-  input  logic [7:0][5:0]  segment_beta,
+  input  logic [7:0][32:0] segment_secondary,   // a pair's SL3 part: identifier, position, beta, quality
   input  logic [3:0]       replace_valid,
   input  logic [3:0][9:0]  replace_id,
-  output logic [3:0]       replace_found,
+  output logic [3:0]       replace_found,       // a single removed
+  output logic [3:0]       pair_replaced,       // a part of a held pair replaced
   output logic             seg_valid,
   output logic             seg_first,
   output logic [63:0]      seg_data,
@@ -33,51 +33,63 @@ module segment_sorter (
   endfunction
 
   // ENTERING SEGMENTS
+  // An entry holds two parts, each written on its own: the SL1 part of a pair or the
+  // single (kind, replace, identifier, time zero, position, quality and held beta), and
+  // the SL3 part of a pair (identifier, position, held beta and quality) or the single's
+  // slope.
   logic [11:0] number_wrapped;
 
   assign number_wrapped = 12'(13'(number) + ORBIT);
 
-  logic [PORTS-1:0][63:0] port_word;
+  logic [PORTS-1:0][53:0] port_first;
+  logic [PORTS-1:0][32:0] port_second;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic        pair;
     // verilator lint_off UNUSEDSIGNAL
-    logic [55:0] primary;               // the held beta comes formed in segment_beta
+    logic [55:0] primary;               // the crossing index's low bits are only in the age
     // verilator lint_on UNUSEDSIGNAL
-    logic [11:0] secondary;
     logic [7:0]  age;
     logic        wrap;
     logic [11:0] crossing;
 
-    assign pair      = (segment_kind[port] == KIND_PAIR);
-    assign primary   = segment_primary[port];
-    assign secondary = segment_secondary[port];
+    assign pair    = (segment_kind[port] == KIND_PAIR);
+    assign primary = segment_primary[port];
 
     // crossing number of time zero, with the orbit wrap decided beside the subtraction
     assign age      = index - primary[55:48];
     assign wrap     = (number[11:8] == 4'd0) && (age > number[7:0]);
     assign crossing = wrap ? number_wrapped - 12'(age) : number - 12'(age);
 
-    // Bits 19:10 of a pair keep the SL3 position's low bits until the segment leaves.
-    assign port_word[port] = {segment_kind[port],
-                              primary[9],
-                              segment_kind[port] == KIND_SL3,
-                              primary[8],
-                              primary[7:4],
-                              primary[3:0],
-                              crossing,
-                              primary[47:43],
-                              primary[42:29],
-                              pair ? secondary[11:2] : {primary[28], primary[28:20]},
-                              primary[11:10],
-                              pair ? secondary[1:0] : 2'b00,
-                              segment_beta[port]};
+    assign port_first[port] = {segment_kind[port],
+                               primary[9],
+                               segment_kind[port] == KIND_SL3,
+                               primary[8],
+                               primary[7:4],
+                               primary[3:0],
+                               crossing,
+                               primary[47:43],
+                               primary[42:29],
+                               primary[11:10],
+                               primary[19:12]};
+
+    // A single's SL3 quality stays 0, so the rating adds both qualities alike.
+    assign port_second[port] = pair ? segment_secondary[port] : {14'd0, primary[28:20], 10'd0};
   end
 
   // ENTRIES
+  // First part: kind 53:52, replace 51, identifier 50:41, crossing number 40:29, quarter
+  // ticks 28:24, position 23:10, quality 9:8, held beta 7:0. Second part: identifier
+  // 32:24, position 23:10 (a single's slope in 18:10), held beta 9:2, quality 1:0.
   logic [ENTRIES-1:0]       entry_valid;
-  logic [ENTRIES-1:0][63:0] entry_word;
+  logic [ENTRIES-1:0][53:0] entry_first;
+  logic [ENTRIES-1:0][32:0] entry_second;
   logic [ENTRIES-1:0][1:0]  entry_losses;
+  logic [ENTRIES-1:0]       entry_pair;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_kind
+    assign entry_pair[entry] = (entry_first[entry][53:52] == KIND_PAIR);
+  end
 
   // ORDER OF ENTRY
   // In-flight pairs (ports 0 to 3), look-up pairs (4, 5), full-queue singles (0 to
@@ -151,6 +163,33 @@ module segment_sorter (
     assign full_drop[port] = segment_valid[port] && ({1'b0, port_place[port]} >= free_count);
   end
 
+  // PARTS OF HELD PAIRS
+  // A replacement takes the place of its first candidate in a held pair, found by the
+  // identifier of the part of its own superlayer. The pair keeps its entry, its order
+  // and its losses, and sits out a pick in the same cycle.
+  logic [3:0][ENTRIES-1:0] part_match;
+  logic [ENTRIES-1:0]      update_first;
+  logic [ENTRIES-1:0]      update_second;
+  logic [ENTRIES-1:0]      eligible;
+
+  for (genvar request = 0; request < 4; request++) begin : g_part_match
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      if (request < 2) begin : g_sl1
+        assign part_match[request][entry] = replace_valid[request] && entry_valid[entry] && entry_pair[entry]
+                                         && (entry_first[entry][50:41] == replace_id[request]);
+      end else begin : g_sl3
+        assign part_match[request][entry] = replace_valid[request] && entry_valid[entry] && entry_pair[entry]
+                                         && (entry_second[entry][32:24] == replace_id[request][8:0]);
+      end
+    end
+
+    assign pair_replaced[request] = |part_match[request];
+  end
+
+  assign update_first  = part_match[0] | part_match[1];
+  assign update_second = part_match[2] | part_match[3];
+  assign eligible      = entry_valid & ~update_first & ~update_second;
+
   // CHOICE
   // In each phase-2 cycle: pairs first, then the higher quality sum, the earlier
   // entry, the lower entry number.
@@ -167,8 +206,7 @@ module segment_sorter (
   assign choose = (phase == 2'd2);
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_rating
-    assign rating[entry] = {entry_word[entry][63:62] == KIND_PAIR,
-                            3'(entry_word[entry][9:8]) + 3'(entry_word[entry][7:6])};
+    assign rating[entry] = {entry_pair[entry], 3'(entry_first[entry][9:8]) + 3'(entry_second[entry][1:0])};
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_beats
@@ -188,10 +226,10 @@ module segment_sorter (
     logic [3:0] better;
 
     always_comb begin
-      first[i] = entry_valid[i];
+      first[i] = eligible[i];
       better   = '0;
       for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i && entry_valid[j]) begin
+        if (j != i && eligible[j]) begin
           if (!beats[i][j]) begin
             first[i] = 1'b0;
           end
@@ -202,9 +240,9 @@ module segment_sorter (
       end
     end
 
-    assign second[i]    = entry_valid[i] && (better == 4'd1);
+    assign second[i]    = eligible[i] && (better == 4'd1);
     assign picked[i]    = choose && (first[i] || second[i]);
-    assign loser[i]     = choose && entry_valid[i] && !first[i] && !second[i];
+    assign loser[i]     = choose && eligible[i] && !first[i] && !second[i];
     assign loss_drop[i] = loser[i] && (entry_losses[i] == 2'd3);
   end
 
@@ -224,16 +262,16 @@ module segment_sorter (
     end
   end
 
-  // REPLACEMENTS
-  // A segment picked or dropped in this cycle is no longer found.
+  // REPLACEMENTS OF SINGLES
+  // A single picked or dropped in this cycle is no longer found.
   logic [3:0][ENTRIES-1:0] found;
   logic [ENTRIES-1:0]      removed;
 
   for (genvar request = 0; request < 4; request++) begin : g_found
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      assign found[request][entry] = replace_valid[request] && entry_valid[entry]
+      assign found[request][entry] = replace_valid[request] && entry_valid[entry] && !entry_pair[entry]
                                   && !picked[entry] && !loss_drop[entry]
-                                  && (entry_word[entry][60:51] == replace_id[request]);
+                                  && (entry_first[entry][50:41] == replace_id[request]);
     end
 
     assign replace_found[request] = |found[request];
@@ -247,15 +285,26 @@ module segment_sorter (
   end
 
   // ENTRY UPDATE
+  // A replaced part is written from its replacement's port, like a new segment.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic        entry_clk;
-    logic [63:0] word_in;
-    logic [63:0] word;
+    logic             first_gated;
+    logic             second_gated;
+    logic [PORTS-1:0] first_source;
+    logic [PORTS-1:0] second_source;
+    logic [53:0]      first_in;
+    logic [32:0]      second_in;
+    logic [53:0]      first_stored;
+    logic [32:0]      second_stored;
+
+    assign first_source  = assign_map[entry] | {6'd0, part_match[1][entry], part_match[0][entry]};
+    assign second_source = assign_map[entry] | {4'd0, part_match[3][entry], part_match[2][entry], 2'd0};
 
     always_comb begin
-      word_in = '0;
+      first_in  = '0;
+      second_in = '0;
       for (int port = 0; port < PORTS; port++) begin
-        word_in = word_in | ({64{assign_map[entry][port]}} & port_word[port]);
+        first_in  = first_in  | ({54{first_source[port]}}  & port_first[port]);
+        second_in = second_in | ({33{second_source[port]}} & port_second[port]);
       end
     end
 
@@ -276,40 +325,89 @@ module segment_sorter (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (written[entry]),
+      .enable      (written[entry] || update_first[entry]),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (first_gated)
     );
 
-    always_ff @(posedge entry_clk) begin
-      word <= word_in;
+    clock_gate u_sl3_gate (
+      .clk         (clk),
+      .enable      (written[entry] || update_second[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (second_gated)
+    );
+
+    always_ff @(posedge first_gated) begin
+      first_stored <= first_in;
     end
 
-    assign entry_word[entry] = word;
+    always_ff @(posedge second_gated) begin
+      second_stored <= second_in;
+    end
+
+    assign entry_first[entry]  = first_stored;
+    assign entry_second[entry] = second_stored;
   end
 
   // OUTGOING WORDS
+  // Position difference: the positions' low ten bits give the field wherever the parts'
+  // bins are equal or adjacent and the difference is within range, since a whole bin adds
+  // 1024; the bins decide the saturation.
+  // Beta field: a pair of two quadruplets shifts the sum of its held betas by three, any
+  // other pair or a single by two. A triplet's held beta is 0, so below two quadruplets
+  // the sum is the bits of either part, and the field never overflows.
   logic [ENTRIES-1:0][63:0] leaving_word;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_leaving
-    logic [10:0] distance;
+    logic [53:0] first_part;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [32:0] second_part;           // the identifier is only searched
+    logic [8:0]  beta_sum;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [10:0] low_distance;
+    logic [4:0]  bin_distance;
     logic [9:0]  distance_field;
+    logic [5:0]  beta_field;
 
-    assign distance = {1'b0, entry_word[entry][19:10]} - {1'b0, entry_word[entry][29:20]};
+    assign first_part  = entry_first[entry];
+    assign second_part = entry_second[entry];
+
+    assign low_distance = {1'b0, second_part[19:10]} - {1'b0, first_part[19:10]};
+    assign bin_distance = {1'b0, second_part[23:20]} - {1'b0, first_part[23:20]};
 
     always_comb begin
-      if ($signed(distance) > 11'sd511) begin
-        distance_field = 10'h1FF;
-      end else if ($signed(distance) < -11'sd512) begin
-        distance_field = 10'h200;
+      unique casez ({bin_distance == 5'd0, bin_distance == 5'd1, bin_distance == 5'h1F, bin_distance[4]})
+        4'b1???: begin
+          if ($signed(low_distance) > 11'sd511) begin
+            distance_field = 10'h1FF;
+          end else if ($signed(low_distance) < -11'sd512) begin
+            distance_field = 10'h200;
+          end else begin
+            distance_field = low_distance[9:0];
+          end
+        end
+        4'b01??: distance_field = ($signed(low_distance) >= -11'sd512) ? 10'h1FF : low_distance[9:0];
+        4'b001?: distance_field = ($signed(low_distance) <= 11'sd511) ? 10'h200 : low_distance[9:0];
+        4'b0001: distance_field = 10'h200;
+        default: distance_field = 10'h1FF;
+      endcase
+    end
+
+    assign beta_sum = {first_part[7], first_part[7:0]} + {second_part[9], second_part[9:2]};
+
+    always_comb begin
+      if (entry_pair[entry] && (first_part[9:8] == 2'd2) && (second_part[1:0] == 2'd2)) begin
+        beta_field = beta_sum[8:3];
       end else begin
-        distance_field = distance[9:0];
+        beta_field = first_part[7:2] | second_part[9:4];
       end
     end
 
-    assign leaving_word[entry] = {entry_word[entry][63:20],
-                                  (entry_word[entry][63:62] == KIND_PAIR) ? distance_field : entry_word[entry][19:10],
-                                  entry_word[entry][9:0]};
+    assign leaving_word[entry] = {first_part[53:10],
+                                  entry_pair[entry] ? distance_field : {second_part[18], second_part[18:10]},
+                                  first_part[9:8],
+                                  second_part[1:0],
+                                  beta_field};
   end
 
   logic [63:0] first_word;

@@ -31,11 +31,11 @@ module sl_correlator (
   output logic [3:0]            replace_valid,
   output logic [3:0][9:0]       replace_id,
   input  logic [3:0]            replace_found,
+  input  logic [3:0]            pair_replaced,        // the replacement took its part's place in a held pair
   output logic [7:0]            segment_valid,
   output logic [7:0][1:0]       segment_kind,
   output logic [7:0][55:0]      segment_primary,
-  output logic [7:0][11:0]      segment_secondary,
-  output logic [7:0][5:0]       segment_beta,
+  output logic [7:0][32:0]      segment_secondary,
   output logic [1:0]            event_seam_duplicate,
   output logic [3:0]            event_pair,
   output logic [3:0]            event_late_overflow,
@@ -68,21 +68,9 @@ module sl_correlator (
     return {stored[47:44], address[7:4], stored[43:39], address[3:0], stored[38:0]};
   endfunction
 
-  // position bits 9:0 and quality of a pair's SL3 part
-  function automatic logic [11:0] secondary_fields(input logic [55:0] word);
-    return {word[38:29], word[11:10]};
-  endfunction
-
-  // Beta field of a segment. A pair of two quadruplets shifts the sum of its betas by
-  // three, any other pair by two; a triplet's beta is 0, so the field never overflows.
-  function automatic logic [5:0] single_beta(input logic [55:0] word);
-    return word[19:14];
-  endfunction
-
-  function automatic logic [5:0] pair_beta(input logic [55:0] first, input logic [55:0] second);
-    logic [8:0] sum;
-    sum = {first[19], first[19:12]} + {second[19], second[19:12]};
-    return ((first[11:10] == 2'd2) && (second[11:10] == 2'd2)) ? sum[8:3] : sum[7:2];
+  // identifier, position, held beta and quality of a pair's SL3 part
+  function automatic logic [32:0] secondary_fields(input logic [55:0] word);
+    return {word[8:0], word[42:29], word[19:12], word[11:10]};
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
@@ -137,15 +125,6 @@ module sl_correlator (
       word = word | ({56{choice[j]}} & words[j]);
     end
     return word;
-  endfunction
-
-  function automatic logic [5:0] select_beta(input logic [3:0] choice, input logic [3:0][5:0] betas);
-    logic [5:0] beta;
-    beta = '0;
-    for (int j = 0; j < 4; j++) begin
-      beta = beta | ({6{choice[j]}} & betas[j]);
-    end
-    return beta;
   endfunction
 
   // Counts beyond the width of an event vector carry over to the next cycles.
@@ -625,6 +604,7 @@ module sl_correlator (
   logic [1:0][3:0]  taken;
   logic [3:0][55:0] arrival_word;
   logic [3:0]       replace_unmatched;
+  logic [3:0]       arrival_open;       // arrival that takes part in the pairing
 
   for (genvar part = 0; part < 4; part++) begin : g_replace
     localparam int SL = part / 2;
@@ -638,12 +618,13 @@ module sl_correlator (
       assign replace_match[part][j] = replace_valid[part] && slot_valid[SL][j] && identifier_match_held[part][j];
     end
 
-    assign held_found              = |replace_match[part] || search_found[SL][part % 2];
+    assign held_found              = |replace_match[part] || search_found[SL][part % 2] || pair_replaced[part];
     assign replace_unmatched[part] = replace_valid[part] && !held_found && !replace_found[part];
 
     assign arrival_word[part] = {arrival_held[part][55:10],
                                  arrival_held[part][9] && !held_found && !replace_found[part],
                                  arrival_held[part][8:0]};
+    assign arrival_open[part] = arrival_valid[part] && !pair_replaced[part];
   end
 
   for (genvar sl = 0; sl < 2; sl++) begin : g_removed
@@ -669,7 +650,7 @@ module sl_correlator (
     localparam int OTHER = 1 - part / 2;
 
     for (genvar j = 0; j < 4; j++) begin : g_slot
-      assign key_match[part][j] = arrival_valid[part] && alive[OTHER][j] && key_match_held[part][j];
+      assign key_match[part][j] = arrival_open[part] && alive[OTHER][j] && key_match_held[part][j];
     end
   end
 
@@ -688,17 +669,17 @@ module sl_correlator (
   assign taken[1]       = partner[0] | partner[1];
 
   assign sl1_count      = 3'(alive[0][0]) + 3'(alive[0][1]) + 3'(alive[0][2]) + 3'(alive[0][3]);
-  assign enters[0]      = arrival_valid[0] && !paired[0] && (sl1_count < 3'd4);
-  assign enters[1]      = arrival_valid[1] && !paired[1] && ((sl1_count + 3'(enters[0])) < 3'd4);
-  assign full_single[0] = arrival_valid[0] && !paired[0] && !enters[0];
-  assign full_single[1] = arrival_valid[1] && !paired[1] && !enters[1];
+  assign enters[0]      = arrival_open[0] && !paired[0] && (sl1_count < 3'd4);
+  assign enters[1]      = arrival_open[1] && !paired[1] && ((sl1_count + 3'(enters[0])) < 3'd4);
+  assign full_single[0] = arrival_open[0] && !paired[0] && !enters[0];
+  assign full_single[1] = arrival_open[1] && !paired[1] && !enters[1];
 
   // SL3 arrivals
   logic [3:2][1:0] arrival_match;
 
   for (genvar part = 2; part < 4; part++) begin : g_sl3_arrival
     for (genvar early = 0; early < 2; early++) begin : g_early
-      assign arrival_match[part][early] = arrival_valid[part] && enters[early] && arrival_match_held[part][early];
+      assign arrival_match[part][early] = arrival_open[part] && enters[early] && arrival_match_held[part][early];
     end
   end
 
@@ -728,10 +709,10 @@ module sl_correlator (
 
   assign sl3_count   = 3'(alive[1][0] && !taken[1][0]) + 3'(alive[1][1] && !taken[1][1])
                      + 3'(alive[1][2] && !taken[1][2]) + 3'(alive[1][3] && !taken[1][3]);
-  assign enters[2]   = arrival_valid[2] && !paired[2] && (sl3_count < 3'd4);
-  assign enters[3]   = arrival_valid[3] && !paired[3] && ((sl3_count + 3'(enters[2])) < 3'd4);
-  assign full_single[2] = arrival_valid[2] && !paired[2] && !enters[2];
-  assign full_single[3] = arrival_valid[3] && !paired[3] && !enters[3];
+  assign enters[2]   = arrival_open[2] && !paired[2] && (sl3_count < 3'd4);
+  assign enters[3]   = arrival_open[3] && !paired[3] && ((sl3_count + 3'(enters[2])) < 3'd4);
+  assign full_single[2] = arrival_open[2] && !paired[2] && !enters[2];
+  assign full_single[3] = arrival_open[3] && !paired[3] && !enters[3];
 
   // LOOK-UP AND WRITE
   // The head at the start of a phase-0 cycle drives the other store's look-up. Its
@@ -883,51 +864,29 @@ module sl_correlator (
   // SEGMENTS TO THE SORTER
   // Ports 0 to 3 carry each arrival's in-flight pair or full-queue single, ports 4
   // and 5 each superlayer's look-up pair or write-slot single (phase 2), ports 6 and
-  // 7 the releases (phase 0). A pair's beta field is formed for every partner that an
-  // arrival could take and chosen with the partner, which keeps the adder off the
-  // pairing path into the sorter.
+  // 7 the releases (phase 0). A replacement that takes the place of a part of a held
+  // pair leaves its part's fields on its own port as a pair.
   for (genvar part = 0; part < 2; part++) begin : g_sl1_port
-    logic [3:0][5:0] slot_beta;
-
-    for (genvar j = 0; j < 4; j++) begin : g_slot
-      assign slot_beta[j] = pair_beta(arrival_word[part], slot_word[1][j]);
-    end
-
     assign segment_valid[part]     = paired[part] || full_single[part];
-    assign segment_kind[part]      = paired[part] ? KIND_PAIR : KIND_SL1;
+    assign segment_kind[part]      = (paired[part] || pair_replaced[part]) ? KIND_PAIR : KIND_SL1;
     assign segment_primary[part]   = arrival_word[part];
     assign segment_secondary[part] = secondary_fields(select_word(partner[part], slot_word[1]));
-    assign segment_beta[part]      = paired[part] ? select_beta(partner[part], slot_beta) : single_beta(arrival_word[part]);
   end
 
   for (genvar part = 2; part < 4; part++) begin : g_sl3_port
-    logic [1:0]      taken_arrival;
-    logic [47:0]     partner_word;       // all but the crossing index
-    logic [3:0][5:0] slot_beta;
-    logic [1:0][5:0] arrival_beta;
-    logic [5:0]      partner_beta;
+    logic [1:0]  taken_arrival;
+    logic [47:0] partner_word;       // all but the crossing index
 
     assign taken_arrival = (part == 2) ? even_partner_arrival : odd_partner_arrival;
     assign partner_word  = 48'(select_word(partner[part], slot_word[0])
                              | ({56{taken_arrival[0]}} & arrival_word[0])
                              | ({56{taken_arrival[1]}} & arrival_word[1]));
 
-    for (genvar j = 0; j < 4; j++) begin : g_slot
-      assign slot_beta[j] = pair_beta(slot_word[0][j], arrival_word[part]);
-    end
-
-    assign arrival_beta[0] = pair_beta(arrival_word[0], arrival_word[part]);
-    assign arrival_beta[1] = pair_beta(arrival_word[1], arrival_word[part]);
-    assign partner_beta    = select_beta(partner[part], slot_beta)
-                           | ({6{taken_arrival[0]}} & arrival_beta[0])
-                           | ({6{taken_arrival[1]}} & arrival_beta[1]);
-
     // The parts of a pair share their key, so the crossing index needs no partner.
     assign segment_valid[part]     = paired[part] || full_single[part];
-    assign segment_kind[part]      = paired[part] ? KIND_PAIR : KIND_SL3;
+    assign segment_kind[part]      = (paired[part] || pair_replaced[part]) ? KIND_PAIR : KIND_SL3;
     assign segment_primary[part]   = {arrival_word[part][55:48], paired[part] ? partner_word : arrival_word[part][47:0]};
     assign segment_secondary[part] = secondary_fields(arrival_word[part]);
-    assign segment_beta[part]      = paired[part] ? partner_beta : single_beta(arrival_word[part]);
   end
 
   // Words read from a store are completed from their address.
@@ -940,7 +899,6 @@ module sl_correlator (
   assign segment_kind[4]      = lookup_pair[0] ? KIND_PAIR : KIND_SL1;
   assign segment_primary[4]   = lookup_word[0];
   assign segment_secondary[4] = secondary_fields(hold_completed[1]);
-  assign segment_beta[4]      = lookup_pair[0] ? pair_beta(lookup_word[0], hold_completed[1]) : single_beta(lookup_word[0]);
 
   assign segment_valid[5]     = lookup_pair[1] || write_single[1];
   assign segment_kind[5]      = lookup_pair[1] ? KIND_PAIR : KIND_SL3;
@@ -948,19 +906,16 @@ module sl_correlator (
   // conversion does not wait for the hit.
   assign segment_primary[5]   = {lookup_word[1][55:48], lookup_pair[1] ? hold_completed[0][47:0] : lookup_word[1][47:0]};
   assign segment_secondary[5] = secondary_fields(lookup_word[1]);
-  assign segment_beta[5]      = lookup_pair[1] ? pair_beta(hold_completed[0], lookup_word[1]) : single_beta(lookup_word[1]);
 
   assign segment_valid[6]     = release_valid[0];
   assign segment_kind[6]      = KIND_SL1;
   assign segment_primary[6]   = hold_completed[0];
   assign segment_secondary[6] = '0;
-  assign segment_beta[6]      = single_beta(hold_completed[0]);
 
   assign segment_valid[7]     = release_valid[1];
   assign segment_kind[7]      = KIND_SL3;
   assign segment_primary[7]   = hold_completed[1];
   assign segment_secondary[7] = '0;
-  assign segment_beta[7]      = single_beta(hold_completed[1]);
 
   // PAIR AND OVERFLOW EVENTS
   logic [5:0] pair_seen;
