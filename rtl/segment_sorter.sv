@@ -71,7 +71,8 @@ module segment_sorter (
                                primary[47:43],
                                primary[42:29],
                                primary[11:10],
-                               primary[19:12]};
+                               primary[19:14],
+                               pair ? primary[13:12] : 2'b00};
 
     // A single's SL3 quality stays 0, so the rating adds both qualities alike.
     assign port_second[port] = pair ? segment_secondary[port] : {14'd0, primary[28:20], 10'd0};
@@ -350,9 +351,6 @@ module segment_sorter (
   end
 
   // OUTGOING WORDS
-  // Position difference: the positions' low ten bits give the field wherever the parts'
-  // bins are equal or adjacent and the difference is within range, since a whole bin adds
-  // 1024; the bins decide the saturation.
   // Beta field: a pair of two quadruplets shifts the sum of its held betas by three, any
   // other pair or a single by two. A triplet's held beta is 0, so below two quadruplets
   // the sum is the bits of either part, and the field never overflows.
@@ -364,33 +362,21 @@ module segment_sorter (
     logic [32:0] second_part;           // the identifier is only searched
     logic [8:0]  beta_sum;
     // verilator lint_on UNUSEDSIGNAL
-    logic [10:0] low_distance;
-    logic [4:0]  bin_distance;
+    logic [14:0] distance;
     logic [9:0]  distance_field;
     logic [5:0]  beta_field;
 
     assign first_part  = entry_first[entry];
     assign second_part = entry_second[entry];
 
-    assign low_distance = {1'b0, second_part[19:10]} - {1'b0, first_part[19:10]};
-    assign bin_distance = {1'b0, second_part[23:20]} - {1'b0, first_part[23:20]};
+    assign distance = {1'b0, second_part[23:10]} - {1'b0, first_part[23:10]};
 
     always_comb begin
-      unique casez ({bin_distance == 5'd0, bin_distance == 5'd1, bin_distance == 5'h1F, bin_distance[4]})
-        4'b1???: begin
-          if ($signed(low_distance) > 11'sd511) begin
-            distance_field = 10'h1FF;
-          end else if ($signed(low_distance) < -11'sd512) begin
-            distance_field = 10'h200;
-          end else begin
-            distance_field = low_distance[9:0];
-          end
-        end
-        4'b01??: distance_field = ($signed(low_distance) >= -11'sd512) ? 10'h1FF : low_distance[9:0];
-        4'b001?: distance_field = ($signed(low_distance) <= 11'sd511) ? 10'h200 : low_distance[9:0];
-        4'b0001: distance_field = 10'h200;
-        default: distance_field = 10'h1FF;
-      endcase
+      if (distance[14:9] == {6{distance[14]}}) begin
+        distance_field = distance[9:0];
+      end else begin
+        distance_field = distance[14] ? 10'h200 : 10'h1FF;
+      end
     end
 
     assign beta_sum = {first_part[7], first_part[7:0]} + {second_part[9], second_part[9:2]};
