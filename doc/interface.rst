@@ -293,7 +293,8 @@ listed read 0 and ignore writes, with an OKAY response.
      - ``REPLACE_UNMATCHED``
      - RO
      - 0
-     - replacements sent on with replace set, their first candidate not found in the top
+     - replacements sent on as singles with replace set, their first candidate not found in
+       the top
 
 Register changes reach the partitions within four core cycles of the access's
 execution in the core. A change during traffic takes effect hit by hit.
@@ -360,6 +361,10 @@ Requests that meet
    * - sorter pair
      - replacements of both parts in one cycle
      - the pair takes both
+   * - sorter entry
+     - a new segment while sent pairs hold entries
+     - those entries are not free, and a segment that finds no free entry is dropped and
+       counted
    * - sorter
      - more than eight segments held
      - the arriving segment is dropped and counted

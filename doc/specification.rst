@@ -154,7 +154,7 @@ Segment word (``seg_data``)
    * - 63:62
      - kind: 1 SL1 only, 2 SL3 only, 3 pair of SL1 and SL3
    * - 61
-     - replace flag, from the SL1 part of a pair or from the single
+     - replace flag: this segment replaces the one already sent with the same identifier
    * - 60:51
      - identifier: partition (2 bits), group (4), serial (4), of the SL1 part of a pair or of the single
    * - 50:39
@@ -506,12 +506,12 @@ the next cycle, per superlayer:
 * Replacements. A candidate with replace set removes the candidate of the same
   identifier wherever it still is in the top: in either pending queue, as a single in the
   sorter or in the late hold (see the write list). Where one is removed the replacement
-  goes on with replace cleared. Where the first candidate is a part of a pair held in the
-  sorter, the replacement takes its place in that pair and goes no further (see the segment
-  sorter). Where none is found the replacement goes on with replace set and counts in
-  ``REPLACE_UNMATCHED``, and its segment tells the link that it replaces the segment of
-  that identifier. This is the case where the first candidate has already left the top or
-  been dropped.
+  goes on with replace cleared. Where the first candidate is a part of a pair in the
+  sorter, held or sent, the replacement takes its place in that pair and goes no further
+  (see the segment sorter). Where none is found the replacement goes on with replace set
+  and counts in ``REPLACE_UNMATCHED``, and its segment tells the link that it replaces the
+  segment of that identifier. This is the case where the first candidate has already left
+  the top as a single or has been dropped.
 
 Survivors that do not pair in flight enter their superlayer's pending queue (four
 entries) at the end of that cycle. A candidate arriving at a full queue is released at
@@ -628,7 +628,7 @@ written at the next edge and converts its crossing index into a crossing number 
 registered counter:
 ``number = (bx_number - ((bx_index - t0 index) mod 256)) mod 3564``. A pair takes the time
 zero of its SL1 part. A new segment takes the lowest entry that is free at the start of
-the cycle.
+the cycle. An entry that holds a sent pair (below) is not free.
 
 In every phase-2 cycle the sorter picks the best two held segments: pairs before
 singles, then the higher quality sum, then the earlier entry cycle, then the lower entry
@@ -650,6 +650,16 @@ fields, or the SL1 part's fields with its time zero, whose crossing number is co
 the replacement's arrival cycle. The pair keeps its entry, order of entry and losses. A pair
 with a part replaced in a phase-2 cycle takes no part in that cycle's pick. Replacements of
 both parts in one cycle both take effect.
+
+A picked pair with a triplet part stays in its entry as a sent pair until the end of the
+ninth phase-2 cycle after its pick. A replacement of either of its parts takes it back: the
+part is replaced as in a held pair, and the pair is held again with replace set, in the
+order of the segments entering in that cycle and with no losses. The link then replaces the
+pair that it has, which it knows by the SL1 identifier. A replacement arrives at most 27
+cycles after its first candidate (see the write list), and a pair is picked at the earliest
+in the cycle after its later part arrived, so nine crossings cover every replacement of a
+sent pair, and an identifier does not recur within them. A pair of two quadruplets has no
+part to replace, and its entry is free once it is picked.
 
 Latency
 -------

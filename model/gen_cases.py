@@ -361,8 +361,9 @@ class Case:
             f"  replacements at the top: found in a queue {events['replace_found_queue']}, in "
             f"the sorter {events['replace_found_sorter']}, in a held pair "
             f"{events['replace_in_pair_sl1']} SL1 and {events['replace_in_pair_sl3']} SL3 "
-            f"({events['replace_in_pair_at_pick']} in a pick, {events['replace_both_parts']} of "
-            f"both parts in one cycle), in the late hold "
+            f"({events['replace_in_sent_pair']} after sending, {events['replace_in_pair_at_pick']} "
+            f"in a pick, {events['replace_both_parts']} of both parts in one cycle), in the late "
+            f"hold "
             f"{events['replace_found_late']}, as a chosen release "
             f"{events['replace_found_release']}, not found {events['replace_not_found']} (first "
             f"candidate still held {events['replace_late_unlisted']})",
@@ -1582,18 +1583,14 @@ def flagged(case, first, repeat):
 
 
 def replaced_after_leaving(case, crossing):
-    """An SL1 triplet pairs in flight and is sent before its replacement arrives."""
+    """An SL1 triplet pairs in flight and is sent before its replacement arrives, and a
+    release enters the sorter between the two."""
     arrival = top_cycle(case, crossing + 24, 1)
     t0 = crossing * 32 + 12
     partner = held_track(case, 1, 9, t0, arrival - 1)
     first, repeat = replaced_track(case, 0, 9, t0, arrival, 6)
     case.expect("SL1 first candidate paired in flight and sent", "inflight", first, partner)
-    case.expect("SL1 replacement of a segment already sent", "release", [repeat])
-
-    def happened(c, e):
-        r, segment = flagged(c, first, repeat)
-        return r is not None and next(k for k, s in c.chip.sent if s is segment) <= r.cycle
-    return happened
+    return lambda c, e: taken_back(c, partner, first, repeat)
 
 
 def replaced_in_held_pair(case, crossing):
@@ -1748,10 +1745,10 @@ def case_replace():
         ("first candidates found in slot 7 of the list", every(last_slots)),
         ("first candidates found in slot 2 between other writes, in each partition",
          every(besides)),
-        ("replace flag on seg_data for a first candidate already sent", sent_first),
+        ("a sent pair taken back by the replacement of its SL1 part", sent_first),
         ("SL3 part of a held pair replaced in its place", held_pair),
         ("every removal and every unmatched replacement counted", lambda c, e:
-         c.counter("LATE_REMOVED") == removals and c.counter("REPLACE_UNMATCHED") == 1),
+         c.counter("LATE_REMOVED") == removals and c.counter("REPLACE_UNMATCHED") == 0),
         ("no replacement unmatched while its first candidate is held",
          lambda c, e: e["replace_late_unlisted"] == 0),
         ("beta field of every segment from its parts' beta terms", beta_fields),
@@ -1775,6 +1772,28 @@ def replaced_in_pair(case, kept, first, repeat, flag):
             and segment.word() >> 61 & 1 == flag)
 
 
+def pair_segments(case, tracks):
+    """The sent segments with a part from the hits of tracks, in the order sent."""
+    tags = {h.tag for hits in tracks for h in hits}
+    return [s for _, s in case.chip.sent
+            if tags & {s.first.origin, s.second.origin if s.second else None}]
+
+
+def taken_back(case, kept, first, repeat):
+    """The segments with a part from first or repeat are the pair of kept and first, and
+    then the pair of kept and repeat with the replace flag and the same identifier."""
+    segments = pair_segments(case, [first, [repeat]])
+    if len(segments) != 2 or not all(s.is_pair for s in segments):
+        return False
+    kept_tags, first_tags = {h.tag for h in kept}, {h.tag for h in first}
+    before, after = ({s.first.origin, s.second.origin} for s in segments)
+    words = [s.word() for s in segments]
+    return (len(before & kept_tags) == 1 and len(before & first_tags) == 1
+            and len(after & kept_tags) == 1 and repeat.tag in after
+            and [w >> 61 & 1 for w in words] == [0, 1]
+            and words[0] >> 51 & 0x3FF == words[1] >> 51 & 0x3FF)
+
+
 def pair_by_lookup_replaced(case, crossing, superlayer, gap, delay_per_layer=0, fine=12):
     """The other superlayer's triplet waits in its late hold, the triplet of superlayer pairs
     with it by look-up, and the quadruplet of superlayer arrives gap cycles after its triplet:
@@ -1785,6 +1804,10 @@ def pair_by_lookup_replaced(case, crossing, superlayer, gap, delay_per_layer=0, 
                       (0, 1, 2), delay_per_layer)
     first, repeat = replaced_track(case, superlayer, position_bin, t0,
                                    top_cycle(case, crossing + 26, 2), gap, delay_per_layer)
+    if gap > 6:
+        parts = (first, kept) if superlayer == 0 else (kept, first)
+        case.expect(f"SL{2 * superlayer + 1} part of a sent look-up pair", "lookup", *parts)
+        return lambda c, e: taken_back(c, kept, first, repeat)
     parts = (first + [repeat], kept) if superlayer == 0 else (kept, first + [repeat])
     case.expect(f"SL{2 * superlayer + 1} part of a look-up pair replaced {gap} cycles after it",
                 "lookup", *parts)
@@ -1795,12 +1818,17 @@ def pair_in_flight_replaced(case, crossing, superlayer, gap):
     """The triplet of superlayer waits in its queue, the other superlayer's quadruplet pairs
     with it in flight two cycles later, in a phase-2 cycle, and the triplet's quadruplet
     arrives gap cycles after the triplet, in the cycle after the pair entered the sorter
-    (gap 3) or in the pick (gap 5)."""
+    (gap 3), in the pick (gap 5) or after the pair was sent (gap 12)."""
     t0 = crossing * 32 + 12
     position_bin = 2 + 6 * superlayer
     arrival = top_cycle(case, crossing + 24, 0)
     first, repeat = replaced_track(case, superlayer, position_bin, t0, arrival, gap)
     kept = held_track(case, 1 - superlayer, position_bin, t0, arrival + 2)
+    if gap > 5:
+        parts = (first, kept) if superlayer == 0 else (kept, first)
+        case.expect(f"SL{2 * superlayer + 1} queue part of a sent in-flight pair", "inflight",
+                    *parts)
+        return lambda c, e: taken_back(c, kept, first, repeat)
     parts = (first + [repeat], kept) if superlayer == 0 else (kept, first + [repeat])
     case.expect(f"SL{2 * superlayer + 1} queue part of an in-flight pair replaced", "inflight",
                 *parts)
@@ -1822,6 +1850,60 @@ def held_pair_sl1_replaced(case, crossing):
                 ahead[1])
     case.expect("SL1 part of a held in-flight pair replaced", "inflight", first + [repeat], kept)
     return lambda c, e: replaced_in_pair(c, kept, first, repeat, flag=0)
+
+
+def pair_in_flight_last_cycle(case, crossing, superlayer):
+    """The triplet of superlayer arrives in a phase-1 cycle and pairs in flight with the
+    other superlayer's quadruplet, which waits in its queue. The pair is picked in the next
+    cycle, and the triplet's quadruplet arrives 27 cycles after the triplet, the latest
+    that the arbiter allows, 26 cycles after the pick."""
+    t0 = crossing * 32 + 12
+    position_bin = 4 + 4 * superlayer
+    arrival = top_cycle(case, crossing + 25, 1)
+    kept = held_track(case, 1 - superlayer, position_bin, t0, arrival - 3)
+    first, repeat = replaced_track(case, superlayer, position_bin, t0, arrival, 27)
+    parts = (first, kept) if superlayer == 0 else (kept, first)
+    case.expect(f"SL{2 * superlayer + 1} part of an in-flight pair replaced 26 cycles after "
+                "its pick", "inflight", *parts)
+
+    def happened(c, e):
+        segments = pair_segments(c, [first, [repeat]])
+        if not segments:
+            return False
+        sent = next(k for k, s in c.chip.sent if s is segments[0])
+        arrived = next((k for k, origin, _ in c.chip.backend.pair_replacements
+                        if origin == repeat.tag), None)
+        return (arrived is not None and taken_back(c, kept, first, repeat)
+                and arrived - sent == 25)
+    return happened
+
+
+def sent_pair_replaced_twice(case, crossing):
+    """An in-flight pair of two triplets is sent; the SL1 quadruplet takes it back, the pair
+    is sent again with the replace flag, and the SL3 quadruplet takes it back once more.
+    Two pairs of quadruplets enter the sorter between the first sending and the first
+    replacement."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    sl3, sl3_repeat = replaced_track(case, 1, 10, t0, arrival, 24)
+    sl1, sl1_repeat = replaced_track(case, 0, 10, t0, arrival + 2, 9)
+    for k in range(2):
+        sl3_quad = held_track(case, 1, 2 + 4 * k, t0, arrival + 4 + 2 * k)
+        sl1_quad = held_track(case, 0, 2 + 4 * k, t0, arrival + 5 + 2 * k)
+        case.expect(f"pair {k} entering before the replacement", "inflight", sl1_quad, sl3_quad)
+    case.expect("pair of two triplets replaced twice after sending", "inflight", sl1, sl3)
+
+    def happened(c, e):
+        segments = pair_segments(c, [sl1, sl3, [sl1_repeat, sl3_repeat]])
+        if len(segments) != 3 or not all(s.is_pair for s in segments):
+            return False
+        origins = [(s.first.origin, s.second.origin) for s in segments]
+        words = [s.word() for s in segments]
+        return (origins[1] == (sl1_repeat.tag, origins[0][1])
+                and origins[2] == (sl1_repeat.tag, sl3_repeat.tag)
+                and [w >> 61 & 1 for w in words] == [0, 1, 1]
+                and len({w >> 51 & 0x3FF for w in words}) == 1)
+    return happened
 
 
 def both_parts_replaced(case, crossing):
@@ -1867,6 +1949,19 @@ def case_pair_replace():
     held = held_pair_sl1_replaced(case, crossing)
     crossing += step
     both = both_parts_replaced(case, crossing)
+    crossing += step
+
+    # replacements after the pair was sent, up to the end of the replacement window
+    sent = [pair_by_lookup_replaced(case, crossing + k * step, superlayer, gap)
+            for k, (superlayer, gap) in enumerate(((0, 10), (1, 10), (0, 24), (1, 24)))]
+    crossing += 4 * step
+    sent += [pair_in_flight_last_cycle(case, crossing + k * step, superlayer)
+             for k, superlayer in enumerate((0, 1))]
+    crossing += 2 * step
+    sent += [pair_in_flight_replaced(case, crossing + k * step, superlayer, 12)
+             for k, superlayer in enumerate((0, 1))]
+    crossing += 2 * step
+    twice = sent_pair_replaced_twice(case, crossing)
 
     def every(tests):
         return lambda c, e: all(test(c, e) for test in tests)
@@ -1878,10 +1973,14 @@ def case_pair_replace():
          "the queue in the cycle before", every(inflight)),
         ("SL1 part of a pair held behind two pairs replaced", held),
         ("both parts of a pair replaced in one cycle", both),
+        ("sent pairs taken back by the replacement of either part, up to 27 cycles after "
+         "the triplet", every(sent)),
+        ("a sent pair taken back twice, past two new pairs", twice),
         ("no replacement of a pair's part unmatched or removing a pair", lambda c, e:
          c.counter("REPLACE_UNMATCHED") == 0 and e["replace_found_sorter"] == 0),
-        ("every pair's part replaced in its pair",
-         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 13),
+        ("every pair's part replaced in its pair, 10 of them after the pair was sent",
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 23
+         and e["replace_in_sent_pair"] == 10),
         ("beta field of every segment from its parts' beta terms", beta_fields),
     ]
     return case

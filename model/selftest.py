@@ -635,6 +635,45 @@ def held_pair_part_replaced():
            {"removed": 0, "unmatched": 1, "overflow": 0, "pairs": 1})
 
 
+@check
+def sent_pair_taken_back():
+    # the look-up pair of cycle 314 is picked in cycle 317 and sent from cycle 318; its
+    # entry can be taken back up to cycle 344, nine crossing ends after the pick
+    def run(arrival, single=None):
+        arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                    311: [None, None, held_candidate(80, 5, 4), None],
+                    arrival: [None, None, quadruplet_replacement(80, 5, 4, -20), None]}
+        if single is not None:
+            arrivals[single] = [None, None, None, held_candidate(90, 7, 9)]
+        backend, _, _ = drive_write_list(arrivals, 1200)
+        return backend
+
+    for arrival in (318, 320, 344):
+        backend = run(arrival)
+        expect(f"counts, arrival {arrival}", counts(backend),
+               {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 1})
+        sent = [(cycle, s.second.origin, s.word() >> 61 & 1, s.word() >> 51 & 0x3FF)
+                for cycle, s in backend.sent]
+        expect(f"pair sent and taken back, arrival {arrival}", sent[0], (318, (80, 5, 4), 0, 1 << 4))
+        expect(f"pair sent again with replace set, arrival {arrival}", sent[1][1:],
+               (("replacement", 80, 5, 4), 1, 1 << 4))
+    backend = run(345)
+    expect("after its last crossing", counts(backend)["unmatched"], 1)
+
+    # a second look-up pair enters the sorter in cycle 320 and takes entry 1, so the sent
+    # pair in entry 0 can still be taken back, by its SL1 part's replacement
+    arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                305: [held_candidate(81, 3, 2), None, None, None],
+                311: [None, None, held_candidate(80, 5, 4), None],
+                317: [None, None, held_candidate(81, 3, 6), None],
+                326: [quadruplet_replacement(80, 5, 1, 30), None, None, None]}
+    backend, _, _ = drive_write_list(arrivals, 1200)
+    expect("second pair beside the sent pair", counts(backend),
+           {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 2})
+    expect("pairs sent", [(s.first.origin, s.word() >> 61 & 1) for _, s in backend.sent],
+           [((80, 5, 1), 0), ((81, 3, 2), 0), (("replacement", 80, 5, 1), 1)])
+
+
 # CASE TARGETS
 
 @check

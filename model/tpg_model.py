@@ -555,6 +555,10 @@ class Partition:
 
 # TOP: CORRELATOR, LATE HOLD AND SORTER
 
+# A replacement arrives at most 27 cycles after its first candidate, and a pair is picked at
+# the earliest in the cycle after its later part arrived.
+SENT_PAIR_CROSSINGS = 9
+
 class Part:
     """A candidate converted to its superlayer, as held in a queue or the late hold."""
     __slots__ = ("superlayer", "partition", "spos", "t0", "slope", "beta", "quality",
@@ -611,7 +615,7 @@ class Part:
 
 
 class Segment:
-    __slots__ = ("first", "second", "number", "since", "losses", "how")
+    __slots__ = ("first", "second", "number", "since", "losses", "how", "resent")
 
     def __init__(self, first, second, how):
         # first is the SL1 part of a pair or the single
@@ -621,6 +625,7 @@ class Segment:
         self.number = 0
         self.since = 0
         self.losses = 0
+        self.resent = 0  # a sent pair taken back with a replaced part
 
     @property
     def is_pair(self):
@@ -653,7 +658,7 @@ class Segment:
             kind = 1 if a.superlayer == 0 else 2
             field = a.slope
             quality_sl3 = 0
-        return (kind << 62 | (a.replace & 1) << 61 | (a.partition & 3) << 59
+        return (kind << 62 | (a.replace | self.resent) << 61 | (a.partition & 3) << 59
                 | (a.group & 0xF) << 55 | (a.serial & 0xF) << 51
                 | (self.number & 0xFFF) << 39 | (a.t0 & 0x1F) << 34
                 | (a.spos & 0x3FFF) << 20 | (field & 0x3FF) << 10 | (a.quality & 3) << 8
@@ -694,6 +699,9 @@ class Backend:
         self.write_list = [[None] * 8 for _ in range(2)]
         self.release = []
         self.sorter = [None] * 8
+        self.sent_pairs = [None] * 8  # a sent pair with a triplet, crossings left to take it back
+        self.taken_back = {}
+        self.pair_replacements = []  # arrival cycle, origin and whether the pair was sent
         self.second = None
         self.seg_valid = 0
         self.seg_first = 0
@@ -719,10 +727,12 @@ class Backend:
                     [p for p in self.stage[2:4] if p is not None]]
         survivors = [self._seam(s, arrivals[s]) for s in (0, 1)]
 
-        # replacements of a held pair's part, SL1 arrivals first
-        updates = self._replace_in_pairs(survivors)
+        # replacements of a pair's part, SL1 arrivals first
+        updates = self._replace_in_pairs(survivors, cycle)
+        sent_before = [p is not None for p in self.sent_pairs]
         if phase == 2:
-            self.events["replace_in_pair_at_pick"] += len(updates)
+            self.events["replace_in_pair_at_pick"] += sum(self.sorter[i] is not None
+                                                          for i in updates)
 
         # sorter pick, without the pairs updated in this cycle
         picked = []
@@ -733,6 +743,14 @@ class Backend:
                                                  -self.sorter[i].quality_sum,
                                                  self.sorter[i].since, i))
             picked = ranked[:2]
+            for i in range(8):
+                if self.sent_pairs[i] is not None:
+                    self.sent_pairs[i][1] -= 1
+                    if self.sent_pairs[i][1] == 0:
+                        self.sent_pairs[i] = None
+            for i in picked:
+                if self.sorter[i].is_pair and self.sorter[i].quality_sum < 4:
+                    self.sent_pairs[i] = [self.sorter[i], SENT_PAIR_CROSSINGS]
             by_losses = sorted(held, key=lambda i: (0 if self.sorter[i].is_pair else 1,
                                                     -self.sorter[i].quality_sum,
                                                     -self.sorter[i].losses, i))
@@ -882,13 +900,19 @@ class Backend:
         if entering["lookup"]:
             for partition in inflight_partitions:
                 self.events[f"inflight_{partition}_with_lookup"] += 1
-        free = [i for i, s in enumerate(self.sorter) if s is None]
+        free = [i for i, s in enumerate(self.sorter) if s is None and not sent_before[i]]
         for i in removed:
             self.sorter[i] = None
         if sum(len(v) for v in entering.values()) > len(free) and removed:
             self.events["sorter_full_while_freeing"] += 1
         for i, parts in updates.items():
             segment = self.sorter[i]
+            if segment is None:
+                # taken back: held again with replace set, as if entering now
+                held = self.taken_back[i]
+                segment = self.sorter[i] = Segment(held.first, held.second, held.how)
+                segment.number, segment.since, segment.resent = held.number, cycle, 1
+                self.sent_pairs[i] = None
             for part in parts:
                 if part.superlayer == 0:
                     segment.first = part
@@ -919,7 +943,7 @@ class Backend:
             self.seg_valid, self.seg_data = 1, load.word()
             self._count("SEGMENTS_SENT")
             self.sent.append((cycle + 1, load))
-            if load.first.replace:
+            if load.first.replace or load.resent:
                 self.events["replace_flag_sent"] += 1
         else:
             self.seg_valid, self.seg_data = 0, 0
@@ -961,15 +985,22 @@ class Backend:
             self.keep_pointer[s] = (self.keep_pointer[s] + 1) % 4
         return survivors
 
-    def _replace_in_pairs(self, survivors):
-        """Replacements whose first candidate is a part of a held pair take its place there
-        and leave the arrivals. Returns the new parts by sorter entry."""
-        updates = {}
+    def _replace_in_pairs(self, survivors, cycle):
+        """Replacements whose first candidate is a part of a held pair, or of a pair with a
+        triplet sent in the last SENT_PAIR_CROSSINGS crossings, take its place there and
+        leave the arrivals. Returns the new parts by sorter entry."""
+        updates, self.taken_back = {}, {}
         for s in (0, 1):
             for part in list(survivors[s]):
                 if not part.replace:
                     continue
-                for i, segment in enumerate(self.sorter):
+                for i in range(8):
+                    segment = self.sorter[i]
+                    if segment is None and self.sent_pairs[i] is not None:
+                        segment = self.sent_pairs[i][0]
+                        taken_back = True
+                    else:
+                        taken_back = False
                     if segment is None or not segment.is_pair:
                         continue
                     held = segment.first if s == 0 else segment.second
@@ -978,6 +1009,10 @@ class Backend:
                         updates.setdefault(i, []).append(part)
                         survivors[s].remove(part)
                         self.events[f"replace_in_pair_sl{2 * s + 1}"] += 1
+                        self.pair_replacements.append((cycle, part.origin, taken_back))
+                        if taken_back:
+                            self.taken_back[i] = segment
+                            self.events["replace_in_sent_pair"] += 1
                         if (segment.first if s == 1 else segment.second).quality == 2:
                             self.events["replace_in_pair_beside_quadruplet"] += 1
                         break

@@ -15,7 +15,7 @@ module segment_sorter (
   input  logic [3:0]       replace_valid,
   input  logic [3:0][9:0]  replace_id,
   output logic [3:0]       replace_found,       // a single removed
-  output logic [3:0]       pair_replaced,       // a part of a held pair replaced
+  output logic [3:0]       pair_replaced,       // a part of a held or sent pair replaced
   output logic             seg_valid,
   output logic             seg_first,
   output logic [63:0]      seg_data,
@@ -27,6 +27,9 @@ module segment_sorter (
   localparam logic [1:0]  KIND_SL3  = 2'd2;
   localparam logic [1:0]  KIND_PAIR = 2'd3;
   localparam logic [12:0] ORBIT     = 13'd3564;
+  // A replacement arrives at most 27 cycles after its first candidate, and a pair is
+  // picked at the earliest in the cycle after its later part arrived.
+  localparam logic [3:0]  SENT_CROSSINGS = 4'd9;
 
   function automatic logic [2:0] count_of(input logic [3:0] bits);
     return (3'(bits[0]) + 3'(bits[1])) + (3'(bits[2]) + 3'(bits[3]));
@@ -46,9 +49,7 @@ module segment_sorter (
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic        pair;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [55:0] primary;               // the crossing index's low bits are only in the age
-    // verilator lint_on UNUSEDSIGNAL
+    logic [55:0] primary;
     logic [7:0]  age;
     logic        wrap;
     logic [11:0] crossing;
@@ -86,6 +87,8 @@ module segment_sorter (
   logic [ENTRIES-1:0][53:0] entry_first;
   logic [ENTRIES-1:0][32:0] entry_second;
   logic [ENTRIES-1:0][1:0]  entry_losses;
+  logic [ENTRIES-1:0][3:0]  entry_life;
+  logic [ENTRIES-1:0]       entry_resent;
   logic [ENTRIES-1:0]       entry_pair;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_kind
@@ -132,8 +135,48 @@ module segment_sorter (
   assign port_place[6] = late_count + 3'(head_single[0]) + 3'(head_single[1]);
   assign port_place[7] = late_count + 3'(head_single[0]) + 3'(head_single[1]) + 3'(segment_valid[6]);
 
+  // PARTS OF PAIRS
+  // A replacement takes the place of its first candidate in a pair, found by the
+  // identifier of the part of its own superlayer. A held pair keeps its entry, its order
+  // and its losses, and sits out a pick in the same cycle. A sent pair with a triplet
+  // keeps its entry for nine crossings, and a replacement of one of its parts takes it
+  // back: held again with replace set, as if entering now.
+  logic [3:0][ENTRIES-1:0] part_match;
+  logic [ENTRIES-1:0]      update_first;
+  logic [ENTRIES-1:0]      update_second;
+  logic [ENTRIES-1:0]      taken_back;
+  logic [ENTRIES-1:0]      eligible;
+  logic [ENTRIES-1:0]      sent_pair;           // a pair that can still be taken back
+  logic [ENTRIES-1:0]      searched;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_sent
+    assign sent_pair[entry] = (entry_life[entry] != 4'd0);
+  end
+
+  assign searched = (entry_valid | sent_pair) & entry_pair;
+
+  for (genvar request = 0; request < 4; request++) begin : g_part_match
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      if (request < 2) begin : g_sl1
+        assign part_match[request][entry] = replace_valid[request] && searched[entry]
+                                         && (entry_first[entry][50:41] == replace_id[request]);
+      end else begin : g_sl3
+        assign part_match[request][entry] = replace_valid[request] && searched[entry]
+                                         && (entry_second[entry][32:24] == replace_id[request][8:0]);
+      end
+    end
+
+    assign pair_replaced[request] = |part_match[request];
+  end
+
+  assign update_first  = part_match[0] | part_match[1];
+  assign update_second = part_match[2] | part_match[3];
+  assign taken_back    = (update_first | update_second) & ~entry_valid;
+  assign eligible      = entry_valid & ~update_first & ~update_second;
+
   // FREE ENTRIES
-  // An entry freed in this cycle is taken only from the next cycle on.
+  // An entry freed in this cycle is taken only from the next cycle on, and an entry that
+  // holds a sent pair is not free.
   logic [ENTRIES-1:0]            free;
   logic [ENTRIES-1:0][3:0]       free_rank;
   logic [3:0]                    free_count;
@@ -141,7 +184,7 @@ module segment_sorter (
   logic [ENTRIES-1:0]            written;
   logic [PORTS-1:0]              full_drop;
 
-  assign free = ~entry_valid;
+  assign free = ~entry_valid & ~sent_pair;
 
   always_comb begin
     free_count = '0;
@@ -163,33 +206,6 @@ module segment_sorter (
   for (genvar port = 0; port < PORTS; port++) begin : g_full
     assign full_drop[port] = segment_valid[port] && ({1'b0, port_place[port]} >= free_count);
   end
-
-  // PARTS OF HELD PAIRS
-  // A replacement takes the place of its first candidate in a held pair, found by the
-  // identifier of the part of its own superlayer. The pair keeps its entry, its order
-  // and its losses, and sits out a pick in the same cycle.
-  logic [3:0][ENTRIES-1:0] part_match;
-  logic [ENTRIES-1:0]      update_first;
-  logic [ENTRIES-1:0]      update_second;
-  logic [ENTRIES-1:0]      eligible;
-
-  for (genvar request = 0; request < 4; request++) begin : g_part_match
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      if (request < 2) begin : g_sl1
-        assign part_match[request][entry] = replace_valid[request] && entry_valid[entry] && entry_pair[entry]
-                                         && (entry_first[entry][50:41] == replace_id[request]);
-      end else begin : g_sl3
-        assign part_match[request][entry] = replace_valid[request] && entry_valid[entry] && entry_pair[entry]
-                                         && (entry_second[entry][32:24] == replace_id[request][8:0]);
-      end
-    end
-
-    assign pair_replaced[request] = |part_match[request];
-  end
-
-  assign update_first  = part_match[0] | part_match[1];
-  assign update_second = part_match[2] | part_match[3];
-  assign eligible      = entry_valid & ~update_first & ~update_second;
 
   // CHOICE
   // In each phase-2 cycle: pairs first, then the higher quality sum, the earlier
@@ -247,14 +263,18 @@ module segment_sorter (
     assign loss_drop[i] = loser[i] && (entry_losses[i] == 2'd3);
   end
 
-  // entry order: an entry written now is later than every other, and entries
-  // written in one cycle are equal
+  // entry order: an entry written or taken back now is later than every other, and
+  // entries of one cycle are equal
+  logic [ENTRIES-1:0] entering;
+
+  assign entering = written | taken_back;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_order
     for (genvar j = 0; j < ENTRIES; j++) begin : g_other
       if (i != j) begin : g_pair
         always_ff @(posedge clk) begin
-          if (written[i] || written[j]) begin
-            entered_before[i][j] <= written[j] && !written[i];
+          if (entering[i] || entering[j]) begin
+            entered_before[i][j] <= entering[j] && !entering[i];
           end
         end
       end else begin : g_self
@@ -309,17 +329,32 @@ module segment_sorter (
       end
     end
 
+    // A sent pair's life counts the crossings in which it can still be taken back.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid[entry]  <= 1'b0;
         entry_losses[entry] <= '0;
+        entry_life[entry]   <= '0;
+        entry_resent[entry] <= 1'b0;
       end else begin
         entry_valid[entry] <= (entry_valid[entry] && !picked[entry] && !loss_drop[entry] && !removed[entry])
-                           || written[entry];
-        if (written[entry]) begin
+                           || entering[entry];
+        if (entering[entry]) begin
           entry_losses[entry] <= '0;
         end else if (loser[entry]) begin
           entry_losses[entry] <= entry_losses[entry] + 2'd1;
+        end
+        if (entering[entry]) begin
+          entry_life[entry] <= '0;
+        end else if (choose && picked[entry] && entry_pair[entry] && (rating[entry][2:0] < 3'd4)) begin
+          entry_life[entry] <= SENT_CROSSINGS;
+        end else if (choose && sent_pair[entry]) begin
+          entry_life[entry] <= entry_life[entry] - 4'd1;
+        end
+        if (written[entry]) begin
+          entry_resent[entry] <= 1'b0;
+        end else if (taken_back[entry]) begin
+          entry_resent[entry] <= 1'b1;
         end
       end
     end
@@ -389,7 +424,9 @@ module segment_sorter (
       end
     end
 
-    assign leaving_word[entry] = {first_part[53:10],
+    assign leaving_word[entry] = {first_part[53:52],
+                                  first_part[51] || entry_resent[entry],
+                                  first_part[50:10],
                                   entry_pair[entry] ? distance_field : {second_part[18], second_part[18:10]},
                                   first_part[9:8],
                                   second_part[1:0],

@@ -31,7 +31,7 @@ module sl_correlator (
   output logic [3:0]            replace_valid,
   output logic [3:0][9:0]       replace_id,
   input  logic [3:0]            replace_found,
-  input  logic [3:0]            pair_replaced,        // the replacement took its part's place in a held pair
+  input  logic [3:0]            pair_replaced,        // the replacement took its part's place in a pair
   output logic [7:0]            segment_valid,
   output logic [7:0][1:0]       segment_kind,
   output logic [7:0][55:0]      segment_primary,
@@ -864,8 +864,8 @@ module sl_correlator (
   // SEGMENTS TO THE SORTER
   // Ports 0 to 3 carry each arrival's in-flight pair or full-queue single, ports 4
   // and 5 each superlayer's look-up pair or write-slot single (phase 2), ports 6 and
-  // 7 the releases (phase 0). A replacement that takes the place of a part of a held
-  // pair leaves its part's fields on its own port as a pair.
+  // 7 the releases (phase 0). A replacement that takes the place of a part of a pair in
+  // the sorter leaves its part's fields on its own port as a pair.
   for (genvar part = 0; part < 2; part++) begin : g_sl1_port
     assign segment_valid[part]     = paired[part] || full_single[part];
     assign segment_kind[part]      = (paired[part] || pair_replaced[part]) ? KIND_PAIR : KIND_SL1;
