@@ -304,7 +304,8 @@ also with an OKAY response.
      - ``REPLACE_UNMATCHED``
      - RO
      - 0
-     - replacements sent on with replace set, their first candidate not found in the top
+     - replacements sent on as singles with replace set, their first candidate not found in
+       the top
 
 Register changes reach the partitions within four core cycles of the access's
 execution in the core. During traffic each stage uses a setting as it stands when a hit
@@ -385,6 +386,16 @@ Requests that meet
    * - replacements
      - two or more in one cycle
      - each removes its own first candidate, and every removal counts
+   * - sorter pair
+     - replacement of a part in a phase-2 cycle
+     - the pair sits out that pick and leaves at a later one with the replacement
+   * - sorter pair
+     - replacements of both parts in one cycle
+     - the pair takes both
+   * - sorter entry
+     - a new segment while sent pairs hold entries
+     - those entries are not free, and a segment that finds no free entry is dropped and
+       counted
    * - sorter
      - more than eight segments held
      - the arriving segment is dropped and counted

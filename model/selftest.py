@@ -685,6 +685,94 @@ def step_skips_visit():
     expect("visit skipped", backend.events["visit_skipped"], 1)
 
 
+def quadruplet_replacement(t0_crossing, position_bin, group, beta):
+    candidate = replacement(t0_crossing, position_bin, group)
+    candidate.quality, candidate.beta = 2, beta
+    return candidate
+
+
+@check
+def held_pair_part_replaced():
+    # the SL3 head of key (80, 5) pairs by look-up in cycle 314 with the SL1 entry, and the
+    # pair enters the sorter at the end of that cycle; the next pick is in cycle 317
+    def run(arrival, partition, group, t0_crossing=80):
+        arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                    311: [None, None, held_candidate(80, 5, 4), None]}
+        inputs = [None] * 4
+        inputs[partition] = quadruplet_replacement(t0_crossing, 5, group, 40)
+        arrivals[arrival] = inputs
+        backend, _, _ = drive_write_list(arrivals, 1000)
+        return backend
+
+    for arrival, sent in ((315, 318), (316, 318), (317, 321)):
+        backend = run(arrival, 2, 4)
+        expect(f"SL3 part replaced in cycle {arrival}", counts(backend),
+               {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 1})
+        expect(f"one segment, cycle {arrival}", len(backend.sent), 1)
+        cycle, segment = backend.sent[0]
+        expect(f"pair of the SL1 entry and the replacement, cycle {arrival}",
+               (cycle, segment.first.origin, segment.second.origin),
+               (sent, (80, 5, 1), ("replacement", 80, 5, 4)))
+        expect(f"qualities, beta and flag, cycle {arrival}", segment.word() >> 61 & 1
+               | (segment.word() & 0x3FF) << 1, (0 << 8 | 2 << 6 | 10) << 1)
+
+    # the SL1 part: its time zero in the crossing before gives the segment's crossing number
+    backend = run(316, 0, 1, 79)
+    expect("SL1 part replaced", counts(backend),
+           {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 1})
+    cycle, segment = backend.sent[0]
+    expect("pair of the replacement and the SL3 head", (segment.first.origin,
+                                                        segment.second.origin),
+           (("replacement", 79, 5, 1), (80, 5, 4)))
+    expect("crossing number and identifier", (segment.word() >> 39 & 0xFFF,
+                                              segment.word() >> 51 & 0x3FF, segment.word() >> 61),
+           (79, 1 << 4, 3 << 1))
+
+    # an SL3 replacement does not take an SL1 part of the same group and serial
+    backend = run(316, 2, 1)
+    expect("SL3 replacement with the SL1 part's group", counts(backend),
+           {"removed": 0, "unmatched": 1, "overflow": 0, "pairs": 1})
+
+
+@check
+def sent_pair_taken_back():
+    # the look-up pair of cycle 314 is picked in cycle 317 and sent from cycle 318; its
+    # entry can be taken back up to cycle 344, nine crossing ends after the pick
+    def run(arrival, single=None):
+        arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                    311: [None, None, held_candidate(80, 5, 4), None],
+                    arrival: [None, None, quadruplet_replacement(80, 5, 4, -20), None]}
+        if single is not None:
+            arrivals[single] = [None, None, None, held_candidate(90, 7, 9)]
+        backend, _, _ = drive_write_list(arrivals, 1200)
+        return backend
+
+    for arrival in (318, 320, 344):
+        backend = run(arrival)
+        expect(f"counts, arrival {arrival}", counts(backend),
+               {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 1})
+        sent = [(cycle, s.second.origin, s.word() >> 61 & 1, s.word() >> 51 & 0x3FF)
+                for cycle, s in backend.sent]
+        expect(f"pair sent and taken back, arrival {arrival}", sent[0], (318, (80, 5, 4), 0, 1 << 4))
+        expect(f"pair sent again with replace set, arrival {arrival}", sent[1][1:],
+               (("replacement", 80, 5, 4), 1, 1 << 4))
+    backend = run(345)
+    expect("after its last crossing", counts(backend)["unmatched"], 1)
+
+    # a second look-up pair enters the sorter in cycle 320 and takes entry 1, so the sent
+    # pair in entry 0 can still be taken back, by its SL1 part's replacement
+    arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                305: [held_candidate(81, 3, 2), None, None, None],
+                311: [None, None, held_candidate(80, 5, 4), None],
+                317: [None, None, held_candidate(81, 3, 6), None],
+                326: [quadruplet_replacement(80, 5, 1, 30), None, None, None]}
+    backend, _, _ = drive_write_list(arrivals, 1200)
+    expect("second pair beside the sent pair", counts(backend),
+           {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 2})
+    expect("pairs sent", [(s.first.origin, s.word() >> 61 & 1) for _, s in backend.sent],
+           [((80, 5, 1), 0), ((81, 3, 2), 0), (("replacement", 80, 5, 1), 1)])
+
+
 # CASE TARGETS
 
 @check
