@@ -1308,23 +1308,23 @@ def case_late():
             case.track(port >> 1, x, slope, t0, cycles=cycles)
     crossing += 50
 
-    # a better candidate after the first was sent: repeated middle-layer hit
-    for position_bin, superlayer, wire, repeat in ((2, 0, True, 12), (9, 1, True, 15),
-                                                   (4, 0, False, 9), (8, 1, False, 14)):
+    # a better candidate after the first was sent: the layer-3 hit comes last
+    for position_bin, superlayer, wire, later in ((2, 0, True, 12), (9, 1, True, 15),
+                                                  (4, 0, False, 9), (8, 1, False, 14)):
         if wire:
             x, slope = wire_track(8 * position_bin + 3, 1)
         else:
             x, slope = bin_centre(position_bin) + 0.4, 0.1
         hits = case.track(superlayer, x, slope, crossing * 32 + 12, delay=0, order=(0, 1, 2, 3),
-                          gap=1)
-        second = next(h for h in hits if h.layer == 2)
-        copy = Hit(superlayer, 2, second.tube, second.time, second.width + 1)
-        case.place(copy, case.hit_cycles[hits[-1].tag] + repeat)
+                          gap=1, layers=(0, 1, 2))
+        fourth = track_hits(superlayer, x, slope, crossing * 32 + 12, layers=(3,),
+                            width=hits[-1].width)[0]
+        case.place(fourth, case.hit_cycles[hits[-1].tag] + later)
         crossing += 25
 
-    # a better candidate while the first is held: a repeated layer-1 hit makes the
-    # quadruplet two cycles after a triplet, in every group, with the triplet written in each
-    # of the three cycles of the arbiter's slot rotation
+    # a better candidate while the first is held: the layer-3 hit makes the quadruplet two
+    # cycles after a triplet, in every group, with the triplet written in each of the three
+    # cycles of the arbiter's slot rotation
     start = case.pin_cycle(crossing)
     takes = []
     for k in range(3 * GROUPS):
@@ -1334,12 +1334,13 @@ def case_late():
         local = min(8 * group + 4.5, 96.5)
         for port in range(4):
             x = local - 2 + 96 * (port & 1)
-            hits = case.track(port >> 1, x, 0.0, 32 * hit_crossing + 12 - 256,
-                              cycles={layer: cycle + layer for layer in range(4)})
+            hits = case.track(port >> 1, x, 0.0, 32 * hit_crossing + 12 - 256, layers=(0, 1, 2),
+                              cycles={layer: cycle + layer for layer in range(3)})
             by_layer = {h.layer: h for h in hits}
-            repeat = Hit(port >> 1, 1, by_layer[1].tube, by_layer[1].time, by_layer[1].width + 1)
-            case.place(repeat, cycle + 4, search=1)
-            takes.append((by_layer[2], repeat))
+            fourth = track_hits(port >> 1, x, 0.0, 32 * hit_crossing + 12 - 256, layers=(3,),
+                                width=by_layer[2].width)[0]
+            case.place(fourth, cycle + 4, search=1)
+            takes.append((by_layer[2], fourth))
 
     case.goals = [
         ("quadruplets in place of held triplets", lambda c, e:
@@ -1400,17 +1401,15 @@ def held_track(case, superlayer, position_bin, t0, arrival, layers=(0, 1, 2, 3),
 def replaced_track(case, superlayer, position_bin, t0, arrival, gap, delay_per_layer=0,
                    offset=0.0):
     """A vertical track whose layer-1 search makes a triplet that arrives at the correlator in
-    the given cycle. Layer 3 follows, and a repeat of the layer-1 hit gap cycles later makes
-    the quadruplet that the arbiter sends as its replacement, gap cycles after it (3 to 27).
-    Returns the track's hits and the repeat."""
+    the given cycle. The layer-3 hit follows gap cycles later and makes the quadruplet that
+    the arbiter sends as its replacement, gap cycles after it (3 to 27). Returns the track's
+    first three hits and the layer-3 hit."""
     hits = late_hits(superlayer, position_bin, t0, delay_per_layer, offset)
     last = arrival - TOP_ARRIVAL
     case.place(hits[1], last, search=1)
-    case.place(hits[3], last + 1, search=1)
     place_before(case, [hits[0], hits[2]], last)
-    repeat = Hit(superlayer, 1, hits[1].tube, hits[1].time, hits[1].width + 1)
-    case.place(repeat, last + gap, search=1)
-    return list(hits.values()), repeat
+    case.place(hits[3], last + gap, search=1)
+    return [hits[0], hits[1], hits[2]], hits[3]
 
 
 def replacement_of(case, repeat):

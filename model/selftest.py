@@ -146,9 +146,12 @@ def track_across_epoch_in_chip():
     pins = dict(zip((boundary - 6, boundary - 3, boundary + 3, boundary + 6), hits))
     found = run_hits(chip, cycle, pins)
     t0_index = (index - (number - t0 // 32)) % 256
-    expect("candidates", len(found), 1)
-    expect("time zero", found[0].t0, t0_index * 32 + (t0 % 32) // 4 * 4)
-    expect("position", found[0].pos, int((20.5 + 2) * 64))
+    # the layer-2 search sends a triplet, and the layer-3 search its quadruplet
+    expect("qualities", [c.quality for c in found], [0, 2])
+    expect("replace flags", [c.replace for c in found], [0, 1])
+    for c in found:
+        expect("time zero", c.t0, t0_index * 32 + (t0 % 32) // 4 * 4)
+        expect("position", c.pos, int((20.5 + 2) * 64))
 
 
 # GHOST ARBITER

@@ -184,21 +184,38 @@ def search(hit_layer, hit_column, hit_time, hit_slot, entries, lanes):
     """entries maps (layer, column, slot) to the relative time of a valid entry."""
     eligible = []
     hit_position = cell_position(hit_layer, hit_column)
+
+    def near(layer, position, slot):
+        time = entries.get((layer, cell_column(layer, position), slot))
+        return time is not None and abs(time - hit_time) <= 128, time
+
     for typ in (0, 1):
-        if hit_layer not in TYPE_LAYERS[typ]:
-            continue
+        own = hit_layer in TYPE_LAYERS[typ]
         for index in range(16):
-            cells = triplet_cells(typ, hit_layer, hit_position, index)
+            # a hit in layer 0 or 3 forms the other type on the cells of its own triplet in
+            # layers 1 and 2, with the first outer cell beside them that is near in time
+            cells = triplet_cells(typ if own else 1 - typ, hit_layer, hit_position, index)
             times = []
             for layer, position, slot in cells:
-                time = entries.get((layer, cell_column(layer, position), slot))
-                if time is None or abs(time - hit_time) > 128:
+                ok, time = near(layer, position, slot)
+                if not ok:
                     break
                 times.append(time)
             else:
                 by_layer = {hit_layer: (hit_position, hit_time, hit_slot)}
                 for (layer, position, slot), time in zip(cells, times):
                     by_layer[layer] = (position, time, slot)
+                if not own:
+                    outer = 3 - hit_layer
+                    inner = cells[1][1]
+                    for position, slot in ((inner - 1, 0), (inner - 1, 1), (inner + 1, 0),
+                                           (inner + 1, 1)):
+                        ok, time = near(outer, position, slot)
+                        if ok:
+                            by_layer[outer] = (position, time, slot)
+                            break
+                    else:
+                        continue
                 eligible.append((typ, tuple(by_layer[layer] for layer in TYPE_LAYERS[typ])))
     return eligible[:lanes], len(eligible) > lanes
 
@@ -210,9 +227,11 @@ LATERALITIES = ((1, -1, 1), (-1, 1, -1), (1, 1, -1), (-1, -1, 1), (-1, 1, 1), (1
 
 
 class LaneResult:
-    __slots__ = ("typ", "t0c", "pos", "slope", "sigma", "cells", "laterality", "tied")
+    __slots__ = ("typ", "t0c", "pos", "slope", "sigma", "cells", "laterality", "tied",
+                 "options")
 
-    def __init__(self, typ, t0c, pos, slope, sigma, cells, laterality=0, tied=False):
+    def __init__(self, typ, t0c, pos, slope, sigma, cells, laterality=0, tied=False,
+                 options=()):
         self.typ = typ
         self.t0c = t0c
         self.pos = pos
@@ -221,6 +240,7 @@ class LaneResult:
         self.cells = cells
         self.laterality = laterality
         self.tied = tied
+        self.options = options  # the lateralities handed to the fitter
 
 
 def lane_solutions(triplet):
@@ -247,15 +267,22 @@ def solve_lane(typ, triplet, ivel):
     solutions = lane_solutions(triplet)
     if not solutions:
         return None
-    index, t0q, x = min(solutions, key=lambda s: abs(s[2][2] - s[2][0]))
-    m = x[2] - x[0]
-    # a tie whose lateralities differ in sigma0, the only field that the order can change
-    tied = any(abs(other[2][2] - other[2][0]) == abs(m)
-               and LATERALITIES[other[0]][0] != LATERALITIES[index][0] for other in solutions)
-    t0c = t0q - (1 + typ) * ivel
-    pos = (4 * x[1] + m) >> 5 if typ == 0 else (4 * x[1] - m) >> 5
     cells = tuple((cell[0], cell[2]) for cell in triplet)
-    return LaneResult(typ, t0c, pos, m >> 1, LATERALITIES[index][0], cells, index, tied)
+    options = []
+    for index, t0q, x in solutions:
+        m = x[2] - x[0]
+        t0c = t0q - (1 + typ) * ivel
+        pos = (4 * x[1] + m) >> 5 if typ == 0 else (4 * x[1] - m) >> 5
+        options.append(LaneResult(typ, t0c, pos, m >> 1, LATERALITIES[index][0], cells, index))
+    best = min(options, key=lambda o: abs(o.slope))
+    # the fitter sees the smallest |M| and the first other valid laterality
+    others = [o for o in options if o is not best][:1]
+    # a tie whose lateralities differ in sigma0, the only field that the order can change
+    best.tied = any(abs(o.slope) == abs(best.slope)
+                    and LATERALITIES[o.laterality][0] != LATERALITIES[best.laterality][0]
+                    for o in options)
+    return LaneResult(typ, best.t0c, best.pos, best.slope, best.sigma, cells, best.laterality,
+                      best.tied, (best, *others))
 
 
 # BETA FITTER
@@ -292,17 +319,25 @@ class Candidate:
                 | (self.beta & 0x7FF) << 3 | (self.layer & 3) << 1 | (self.laterality & 1))
 
 
+def shared_sides(a, b):
+    """A type A and a type B laterality that put the track on the same sides of the wires of
+    layers 1 and 2."""
+    return LATERALITIES[a.laterality][1:] == LATERALITIES[b.laterality][:2]
+
+
 def fit(results, epoch_index, hit_layer, config, origin=None):
     results = list(results)
     chosen = None
-    for a in results:
-        if a is None or a.typ != 0:
+    for a_lane in results:
+        if a_lane is None or a_lane.typ != 0:
             continue
-        for b in results:
-            if b is None or b.typ != 1:
+        for b_lane in results:
+            if b_lane is None or b_lane.typ != 1 or a_lane.cells[1:] != b_lane.cells[:2]:
                 continue
-            if a.cells[1:] == b.cells[:2] and abs(b.t0c - a.t0c) <= config.spread_max:
-                chosen = (a, b)
+            pairs = [(a, b) for a in a_lane.options for b in b_lane.options
+                     if shared_sides(a, b) and abs(b.t0c - a.t0c) <= config.spread_max]
+            if pairs:
+                chosen = min(pairs, key=lambda pair: abs(pair[1].t0c - pair[0].t0c))
                 break
         if chosen:
             break

@@ -14,54 +14,98 @@ module beta_fitter #(
 
   // STAGE 1: QUADRUPLET SEARCH AND LANE SELECTION
   // Type A triplets fill the lower lanes, so a quadruplet pair (i, j) always has
-  // i < j and the pairs with i > j are not built.
-  logic [LANES-1:0][LANES-1:0] pair_match;   // [i][j], i type A, j type B
-  logic signed [13:0]          spread_upper [LANES-1];   // t0c + spread
-  logic signed [13:0]          spread_lower [LANES-1];   // t0c - spread
+  // i < j and the pairs with i > j are not built. Each lane offers two lateralities, and
+  // a type A and a type B option join where they put the track on the same sides of the
+  // wires of layers 1 and 2. Of the joining options of a lane pair, the one with the
+  // smallest |t0c_B - t0c_A| is taken, the earlier in the order (A0, B0), (A0, B1),
+  // (A1, B0), (A1, B1) on a tie.
+  localparam int COMBOS = 4;
+
+  logic [LANES-1:0][LANES-1:0]             pair_match;   // [i][j], i type A, j type B
+  logic [LANES-1:0][LANES-1:0][COMBOS-1:0] pair_combo;   // one-hot choice of options
+  logic signed [13:0]                      spread_upper [LANES-1][2];   // t0c + spread
+  logic signed [13:0]                      spread_lower [LANES-1][2];   // t0c - spread
 
   for (genvar i = 0; i < LANES - 1; i++) begin : g_bounds
-    assign spread_upper[i] = 14'(lanes[i].t0c) + 14'(cfg_spread_max);
-    assign spread_lower[i] = 14'(lanes[i].t0c) - 14'(cfg_spread_max);
+    for (genvar a = 0; a < 2; a++) begin : g_option
+      assign spread_upper[i][a] = 14'(lanes[i].option[a].t0c) + 14'(cfg_spread_max);
+      assign spread_lower[i][a] = 14'(lanes[i].option[a].t0c) - 14'(cfg_spread_max);
+    end
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_first
     for (genvar j = 0; j < LANES; j++) begin : g_second
       if (j > i) begin : g_pair
-        logic cells_shared;
-        logic close;
+        logic              cells_shared;
+        logic [COMBOS-1:0] combo_ok;
+        logic [COMBOS-1:0] combo_best;
+        logic [7:0]        distance [COMBOS];   // |t0c_B - t0c_A| where within the spread
 
-        assign cells_shared = (lanes[i].p1 == lanes[j].p0)
+        assign cells_shared = lanes[i].valid && !lanes[i].ttype && lanes[j].valid && lanes[j].ttype
+                           && (lanes[i].p1 == lanes[j].p0)
                            && (lanes[i].p2 == lanes[j].p1)
                            && (lanes[i].s1 == lanes[j].s0)
                            && (lanes[i].s2 == lanes[j].s1);
-        assign close        = (14'(lanes[j].t0c) <= spread_upper[i])
-                           && (14'(lanes[j].t0c) >= spread_lower[i]);
 
-        assign pair_match[i][j] = lanes[i].valid && !lanes[i].ttype
-                               && lanes[j].valid && lanes[j].ttype
-                               && cells_shared && close;
+        for (genvar c = 0; c < COMBOS; c++) begin : g_combo
+          tpg_pkg::lane_option_t option_a;
+          tpg_pkg::lane_option_t option_b;
+          logic signed [13:0]    delta;
+          logic                  close;
+
+          assign option_a    = lanes[i].option[c / 2];
+          assign option_b    = lanes[j].option[c % 2];
+          assign delta       = 14'(option_b.t0c) - 14'(option_a.t0c);
+          assign close       = (14'(option_b.t0c) <= spread_upper[i][c / 2])
+                            && (14'(option_b.t0c) >= spread_lower[i][c / 2]);
+          assign distance[c] = delta[13] ? 8'(-delta) : delta[7:0];
+          assign combo_ok[c] = cells_shared && option_a.valid && option_b.valid && close
+                            && (option_a.sigma[2:1] == option_b.sigma[1:0]);
+        end
+
+        always_comb begin
+          combo_best = combo_ok;
+          for (int c = 0; c < COMBOS; c++) begin
+            for (int d = c + 1; d < COMBOS; d++) begin
+              if (combo_ok[c] && combo_ok[d]) begin
+                if (distance[c] <= distance[d]) begin
+                  combo_best[d] = 1'b0;
+                end else begin
+                  combo_best[c] = 1'b0;
+                end
+              end
+            end
+          end
+        end
+
+        assign pair_match[i][j] = combo_ok != '0;
+        assign pair_combo[i][j] = combo_best;
       end else begin : g_none
         assign pair_match[i][j] = 1'b0;
+        assign pair_combo[i][j] = '0;
       end
     end
   end
 
-  logic             quad;
-  logic [LANES-1:0] pick_a;
-  logic [LANES-1:0] pick_b;
-  logic [LANES-1:0] pick_first;
-  logic             any_lane;
+  logic              quad;
+  logic [LANES-1:0]  pick_a;
+  logic [LANES-1:0]  pick_b;
+  logic [COMBOS-1:0] quad_combo;
+  logic [LANES-1:0]  pick_first;
+  logic              any_lane;
 
   always_comb begin
-    quad   = 1'b0;
-    pick_a = '0;
-    pick_b = '0;
+    quad       = 1'b0;
+    pick_a     = '0;
+    pick_b     = '0;
+    quad_combo = '0;
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
         if (pair_match[i][j] && !quad) begin
-          quad      = 1'b1;
-          pick_a[i] = 1'b1;
-          pick_b[j] = 1'b1;
+          quad       = 1'b1;
+          pick_a[i]  = 1'b1;
+          pick_b[j]  = 1'b1;
+          quad_combo = pair_combo[i][j];
         end
       end
     end
@@ -78,15 +122,21 @@ module beta_fitter #(
     end
   end
 
-  // A triplet candidate takes its lane as both A and B, which gives delta 0 and
-  // leaves the joint time zero, position and slope equal to the lane's own.
-  logic [LANES-1:0]   take_a;
-  logic [LANES-1:0]   take_b;
-  tpg_pkg::lane_out_t lane_a;
-  tpg_pkg::lane_out_t lane_b;
+  // A triplet candidate takes option 0 of its lane as both A and B, which gives delta 0
+  // and leaves the joint time zero, position and slope equal to the lane's own.
+  logic [LANES-1:0]      take_a;
+  logic [LANES-1:0]      take_b;
+  logic                  second_a;
+  logic                  second_b;
+  tpg_pkg::lane_out_t    lane_a;
+  tpg_pkg::lane_out_t    lane_b;
+  tpg_pkg::lane_option_t option_a;
+  tpg_pkg::lane_option_t option_b;
 
-  assign take_a = quad ? pick_a : pick_first;
-  assign take_b = quad ? pick_b : pick_first;
+  assign take_a   = quad ? pick_a : pick_first;
+  assign take_b   = quad ? pick_b : pick_first;
+  assign second_a = quad && (quad_combo[2] || quad_combo[3]);
+  assign second_b = quad && (quad_combo[1] || quad_combo[3]);
 
   always_comb begin
     lane_a = '0;
@@ -97,6 +147,9 @@ module beta_fitter #(
     end
   end
 
+  assign option_a = lane_a.option[second_a];
+  assign option_b = lane_b.option[second_b];
+
   logic               valid1;
   logic [1:0]         quality1;
   logic               sigma1;
@@ -104,8 +157,8 @@ module beta_fitter #(
   logic signed [12:0] t0c_b1;
   logic signed [13:0] pos_a1;
   logic signed [13:0] pos_b1;
-  logic signed [11:1] slope_a1;   // the solver's slopes are even
-  logic signed [11:1] slope_b1;
+  logic signed [10:0] slope_a1;   // half of the solver's even slope
+  logic signed [10:0] slope_b1;
   logic [3:0]         ebase1;  // epoch start over 16
   logic [1:0]         layer1;
   logic               clk1;
@@ -127,13 +180,13 @@ module beta_fitter #(
 
   always_ff @(posedge clk1) begin
     quality1 <= quad ? 2'd2 : {1'b0, lane_a.ttype};
-    sigma1   <= lane_a.sigma;
-    t0c_a1   <= lane_a.t0c;
-    t0c_b1   <= lane_b.t0c;
-    pos_a1   <= lane_a.pos;
-    pos_b1   <= lane_b.pos;
-    slope_a1 <= lane_a.slope[11:1];
-    slope_b1 <= lane_b.slope[11:1];
+    sigma1   <= option_a.sigma[0];
+    t0c_a1   <= option_a.t0c;
+    t0c_b1   <= option_b.t0c;
+    pos_a1   <= option_a.pos;
+    pos_b1   <= option_b.pos;
+    slope_a1 <= option_a.quarter;
+    slope_b1 <= option_b.quarter;
     ebase1   <= ctx.ebase;
     layer1   <= ctx.layer;
   end

@@ -38,6 +38,7 @@ module solver_lane (
   localparam int         PAIRS        = LATERALITIES * (LATERALITIES - 1) / 2;
   localparam logic [5:0] SIGMA0       = 6'b100101;
   localparam logic [5:0] SIGMA1       = 6'b010110;
+  localparam logic [5:0] SIGMA2       = 6'b011001;
 
   function automatic int pair_index(input int first, input int second);
     return first * (2 * LATERALITIES - first - 1) / 2 + second - first - 1;
@@ -230,23 +231,30 @@ module solver_lane (
     order2 <= order;
   end
 
-  // STAGE 3: CHOICE OF LATERALITY
+  // STAGE 3: CHOICE OF LATERALITIES
+  // Option 0 takes the smallest |M| and serves a triplet candidate. Option 1 takes the
+  // first other valid laterality, so that the fitter can join the lateralities of a
+  // type A and a type B lane that agree.
+  typedef struct packed {
+    logic               valid;
+    logic [2:0]         sigma;
+    logic signed [10:0] offset;     // X1 - 512 p1 = sigma1 D1
+    logic signed [10:0] quarter;    // M / 4
+  } choice_t;
+
   sides_t             sides2;
   logic signed [10:0] wire_term2;
   logic signed [10:0] middle_rest2;
   logic signed [10:0] gap2;
   logic [5:0]         pick;
+  logic [5:0]         second;
   logic signed [10:0] candidate_offset [LATERALITIES];
   logic signed [10:0] candidate_m [LATERALITIES];
-  logic signed [10:0] offset;
-  logic signed [10:0] quarter;
+  choice_t            choice [2];
   logic               valid3;
   cells_t             cells3;
   logic signed [12:0] base3;
-  logic signed [10:0] offset3;      // X1 - 512 p1 = sigma1 D1
-  logic signed [10:0] quarter3;     // M / 4
-  logic               sigma0_3;
-  logic               sigma1_3;
+  choice_t            choice3 [2];
   logic               clk3;
 
   assign sides2       = sides_of(cells2.p0[1:0], cells2.p1[1:0], cells2.p2[1:0]);
@@ -284,11 +292,28 @@ module solver_lane (
   end
 
   always_comb begin
-    offset  = '0;
-    quarter = '0;
-    for (int i = 0; i < LATERALITIES; i++) begin
-      offset  = offset | (pick[i] ? candidate_offset[i] : 11'sd0);
-      quarter = quarter | (pick[i] ? candidate_m[i] : 11'sd0);
+    second = '0;
+    for (int i = LATERALITIES - 1; i >= 0; i--) begin
+      if (fits2[i] && !pick[i]) begin
+        second    = '0;
+        second[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [5:0] take;
+      take             = (k == 0) ? pick : second;
+      choice[k].valid  = take != 6'd0;
+      choice[k].sigma  = {(take & SIGMA2) != 6'd0, (take & SIGMA1) != 6'd0,
+                          (take & SIGMA0) != 6'd0};
+      choice[k].offset = '0;
+      choice[k].quarter = '0;
+      for (int i = 0; i < LATERALITIES; i++) begin
+        choice[k].offset  = choice[k].offset | (take[i] ? candidate_offset[i] : 11'sd0);
+        choice[k].quarter = choice[k].quarter | (take[i] ? candidate_m[i] : 11'sd0);
+      end
     end
   end
 
@@ -308,27 +333,33 @@ module solver_lane (
   end
 
   always_ff @(posedge clk3) begin
-    cells3   <= cells2;
-    base3    <= base2;
-    offset3  <= offset;
-    quarter3 <= quarter;
-    sigma0_3 <= (pick & SIGMA0) != 6'd0;
-    sigma1_3 <= (pick & SIGMA1) != 6'd0;
+    cells3  <= cells2;
+    base3   <= base2;
+    choice3 <= choice;
   end
 
-  // STAGE 4: TIME ZERO, CENTRE POSITION AND SLOPE
+  // STAGE 4: TIME ZERO, CENTRE POSITION AND SLOPE OF BOTH OPTIONS
   // With m = M / 4, pos = (4 X1 +- M) >>> 5 reduces to 64 p1 + ((X1 - 512 p1 +- m) >>> 3)
   // and slope = M >>> 1 to 2 m. The time zero is 4 T1 - D1.
-  logic signed [11:0] centre;
-  logic               valid4;
-  cells_t             cells4;
-  logic               sigma4;
-  logic signed [12:0] t0c4;
-  logic signed [13:0] pos4;
-  logic signed [10:0] quarter4;
-  logic               clk4;
+  tpg_pkg::lane_option_t [1:0] option;
+  logic                        valid4;
+  cells_t                      cells4;
+  tpg_pkg::lane_option_t [1:0] option4;
+  logic                        clk4;
 
-  assign centre = 12'(offset3) + (cells3.ttype ? -12'(quarter3) : 12'(quarter3));
+  for (genvar k = 0; k < 2; k++) begin : g_option
+    logic signed [11:0] centre;
+
+    assign centre = 12'(choice3[k].offset)
+                  + (cells3.ttype ? -12'(choice3[k].quarter) : 12'(choice3[k].quarter));
+
+    assign option[k].valid   = choice3[k].valid;
+    assign option[k].sigma   = choice3[k].sigma;
+    assign option[k].t0c     = choice3[k].sigma[1] ? base3 - 13'(choice3[k].offset)
+                                                   : base3 + 13'(choice3[k].offset);
+    assign option[k].pos     = 14'({cells3.p1, 6'b0}) + 14'(centre >>> 3);
+    assign option[k].quarter = choice3[k].quarter;
+  end
 
   clock_gate u_gate4 (
     .clk         (clk),
@@ -346,25 +377,19 @@ module solver_lane (
   end
 
   always_ff @(posedge clk4) begin
-    cells4   <= cells3;
-    sigma4   <= sigma0_3;
-    t0c4     <= sigma1_3 ? base3 - 13'(offset3) : base3 + 13'(offset3);
-    pos4     <= 14'({cells3.p1, 6'b0}) + 14'(centre >>> 3);
-    quarter4 <= quarter3;
+    cells4  <= cells3;
+    option4 <= option;
   end
 
   // RESULT
-  assign lane_out.valid = valid4;
-  assign lane_out.ttype = cells4.ttype;
-  assign lane_out.t0c   = t0c4;
-  assign lane_out.pos   = pos4;
-  assign lane_out.slope = {quarter4, 1'b0};
-  assign lane_out.sigma = sigma4;
-  assign lane_out.p0    = cells4.p0;
-  assign lane_out.p1    = cells4.p1;
-  assign lane_out.p2    = cells4.p2;
-  assign lane_out.s0    = cells4.s0;
-  assign lane_out.s1    = cells4.s1;
-  assign lane_out.s2    = cells4.s2;
+  assign lane_out.valid  = valid4;
+  assign lane_out.ttype  = cells4.ttype;
+  assign lane_out.option = option4;
+  assign lane_out.p0     = cells4.p0;
+  assign lane_out.p1     = cells4.p1;
+  assign lane_out.p2     = cells4.p2;
+  assign lane_out.s0     = cells4.s0;
+  assign lane_out.s1     = cells4.s1;
+  assign lane_out.s2     = cells4.s2;
 
 endmodule

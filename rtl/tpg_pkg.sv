@@ -16,20 +16,28 @@ package tpg_pkg;
     logic              s2;
   } lane_in_t;
 
-  // MEAN-TIMER RESULT
+  // ONE LATERALITY OF A MEAN-TIMER RESULT
   typedef struct packed {
     logic               valid;
-    logic               ttype;
-    logic signed [12:0] t0c;    // quarter ticks from the epoch base
-    logic signed [13:0] pos;    // 1/64 half-cell, partition-local
-    logic signed [11:0] slope;  // 1/256 half-cell per two layers
-    logic               sigma;  // 1 for sigma = +1
-    logic [6:0]         p0;
-    logic [6:0]         p1;
-    logic [6:0]         p2;
-    logic               s0;
-    logic               s1;
-    logic               s2;
+    logic [2:0]         sigma;    // bit k set for sigma_k = +1
+    logic signed [12:0] t0c;      // quarter ticks from the epoch base
+    logic signed [13:0] pos;      // 1/64 half-cell, partition-local
+    logic signed [10:0] quarter;  // M / 4, half the slope
+  } lane_option_t;
+
+  // MEAN-TIMER RESULT
+  // Option 0 has the smallest |M| of the valid lateralities, option 1 is the first other
+  // valid one in the solving order.
+  typedef struct packed {
+    logic                    valid;
+    logic                    ttype;
+    lane_option_t [1:0]      option;
+    logic [6:0]              p0;
+    logic [6:0]              p1;
+    logic [6:0]              p2;
+    logic                    s0;
+    logic                    s1;
+    logic                    s2;
   } lane_out_t;
 
   // SEARCH CONTEXT, TRAVELS BESIDE THE LANES

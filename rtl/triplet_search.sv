@@ -101,20 +101,70 @@ module triplet_search #(
     end
   end
 
+  // Cells of the outer layer three away from a hit in layer 0 or 3, at -3, -1, +1 and +3
+  // half-cells. The snapshot holds only four columns there, so the cell at -3 from a hit
+  // in layer 0 of an odd column, and the one at +3 from a hit in layer 3 of an even column,
+  // are out of reach.
+  logic              outer_hit;
+  logic [1:0]        outer_window;           // window of the outer layer: below or above
+  logic [3:0][1:0]   outer_ok;
+  logic [3:0][1:0][8:0] outer_time;
+
+  assign outer_hit    = (search_layer == 2'd0) || (search_layer == 2'd3);
+  assign outer_window = (search_layer == 2'd0) ? 2'd2 : 2'd0;
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      logic [2:0] column;   // window column, 7 where out of reach
+      if (search_layer == 2'd0) begin
+        column = 3'(u) + 3'(search_tube[0]) - 3'd1;
+      end else begin
+        column = 3'(u) + 3'(search_tube[0]);
+      end
+      for (int s = 0; s < 2; s++) begin
+        outer_time[u][s] = ticks(window_byte[outer_window][column[1:0]][s], snap_parity[outer_window][column[1:0]][s], epoch);
+        outer_ok[u][s]   = outer_hit && !column[2] && snap_valid[outer_window][column[1:0]][s]
+                        && near(outer_time[u][s], hit_time);
+      end
+    end
+  end
+
+  // Outer cell of the other type, by g1 + g2: the first eligible of the cell at -1 from the
+  // inner one (slot 0, then 1) and the cell at +1 (slot 0, then 1)
+  logic [2:0]        outer_any;
+  logic [2:0]        outer_right;
+  logic [2:0]        outer_slot;
+  logic [2:0][8:0]   outer_choice;
+
+  always_comb begin
+    for (int v = 0; v < 3; v++) begin
+      outer_any[v] = (outer_ok[v] != 2'b00) || (outer_ok[v + 1] != 2'b00);
+      outer_right[v] = (outer_ok[v] == 2'b00);
+      if (outer_ok[v] != 2'b00) begin
+        outer_slot[v]   = !outer_ok[v][0];
+        outer_choice[v] = outer_time[v][!outer_ok[v][0]];
+      end else begin
+        outer_slot[v]   = !outer_ok[v + 1][0];
+        outer_choice[v] = outer_time[v + 1][!outer_ok[v + 1][0]];
+      end
+    end
+  end
+
   // ELIGIBLE TRIPLETS
   // Triplet {type, g1, g2, sx, sy}; the hit's role r = layer - type is 0 or 2 when it
-  // is an outer layer and 1 when it is the middle one.
+  // is an outer layer and 1 when it is the middle one. Role 3 is the other type of a hit
+  // in layer 0 or 3: it takes the cells of the own type's triplet of the same number in
+  // layers 1 and 2, and the chosen outer cell beside them.
   logic [31:0] eligible;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       logic [1:0] role;
-      logic       exists;
       logic       first_ok;
       logic       second_ok;
-      role   = search_layer - 2'(i[4]);
-      exists = i[4] ? (search_layer != 2'd0) : (search_layer != 2'd3);
-      if (role == 2'd0) begin
+      logic       outer_found;
+      role = search_layer - 2'(i[4]);
+      if (role == 2'd0 || search_layer == 2'd0) begin
         first_ok = above_ok[i[3]][i[1]];
       end else begin
         first_ok = below_ok[i[3]][i[1]];
@@ -124,7 +174,8 @@ module triplet_search #(
       end else begin
         second_ok = far_ok[2'(i[3]) + 2'(i[2])][i[0]];
       end
-      eligible[i] = search_valid && exists && first_ok && second_ok;
+      outer_found = (role != 2'd3) || outer_any[2'(i[3]) + 2'(i[2])];
+      eligible[i] = search_valid && first_ok && second_ok && outer_found;
     end
   end
 
@@ -139,6 +190,9 @@ module triplet_search #(
   logic [1:0][1:0][8:0]        filter_above;
   logic [1:0][1:0][8:0]        filter_below;
   logic [2:0][1:0][8:0]        filter_far;
+  logic [2:0]                  filter_outer_right;
+  logic [2:0]                  filter_outer_slot;
+  logic [2:0][8:0]             filter_outer;
   logic                        filter_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,6 +221,9 @@ module triplet_search #(
     filter_above    <= above_time;
     filter_below    <= below_time;
     filter_far      <= far_time;
+    filter_outer_right <= outer_right;
+    filter_outer_slot  <= outer_slot;
+    filter_outer       <= outer_choice;
   end
 
   // RUNNING COUNT OF ELIGIBLE TRIPLETS
@@ -221,7 +278,8 @@ module triplet_search #(
       role = filter_layer - 2'(t);
       for (int g1 = 0; g1 < 2; g1++) begin
         for (int s = 0; s < 2; s++) begin
-          first_time[t][g1][s] = (role == 2'd0) ? filter_above[g1][s] : filter_below[g1][s];
+          first_time[t][g1][s] = (role == 2'd0 || filter_layer == 2'd0) ? filter_above[g1][s]
+                                                                          : filter_below[g1][s];
         end
         for (int g2 = 0; g2 < 2; g2++) begin
           for (int s = 0; s < 2; s++) begin
@@ -260,6 +318,10 @@ module triplet_search #(
         logic signed [8:0] second;
         logic [6:0]        first_position;
         logic [6:0]        second_position;
+        logic [1:0]        inner;
+        logic              outer_slot;
+        logic signed [8:0] outer;
+        logic [6:0]        outer_position;
 
         g1     = 1'b0;
         g2     = 1'b0;
@@ -290,6 +352,9 @@ module triplet_search #(
         end
 
         role           = filter_layer - 2'(t);
+        inner          = 2'(g1) + 2'(g2);
+        outer_slot     = filter_outer_slot[inner];
+        outer          = filter_outer[inner];
         first_position = g1 ? position_plus1 : position_minus1;
         if (role == 2'd1) begin
           second_position = g2 ? position_plus1 : position_minus1;
@@ -300,6 +365,7 @@ module triplet_search #(
         end else begin
           second_position = filter_position;
         end
+        outer_position = filter_outer_right[inner] ? second_position + 7'd1 : second_position - 7'd1;
 
         by_type[t].valid = 1'b0;
         by_type[t].ttype = t[0];
@@ -326,7 +392,7 @@ module triplet_search #(
             by_type[t].s1 = filter_slot;
             by_type[t].s2 = sy;
           end
-          default: begin
+          2'd2: begin
             by_type[t].p0 = second_position;
             by_type[t].p1 = first_position;
             by_type[t].p2 = filter_position;
@@ -336,6 +402,29 @@ module triplet_search #(
             by_type[t].s0 = sy;
             by_type[t].s1 = sx;
             by_type[t].s2 = filter_slot;
+          end
+          default: begin
+            if (filter_layer == 2'd0) begin
+              by_type[t].p0 = first_position;
+              by_type[t].p1 = second_position;
+              by_type[t].p2 = outer_position;
+              by_type[t].t0 = 10'(first);
+              by_type[t].t1 = 10'(second);
+              by_type[t].t2 = 10'(outer);
+              by_type[t].s0 = sx;
+              by_type[t].s1 = sy;
+              by_type[t].s2 = outer_slot;
+            end else begin
+              by_type[t].p0 = outer_position;
+              by_type[t].p1 = second_position;
+              by_type[t].p2 = first_position;
+              by_type[t].t0 = 10'(outer);
+              by_type[t].t1 = 10'(second);
+              by_type[t].t2 = 10'(first);
+              by_type[t].s0 = outer_slot;
+              by_type[t].s1 = sy;
+              by_type[t].s2 = sx;
+            end
           end
         endcase
       end
