@@ -8,7 +8,7 @@ from collections import Counter, namedtuple
 
 from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
                         ADDR_WIDTH, GLOBAL_COUNTERS, GROUPS, ORBIT, PER_PORT_COUNTERS, Chip,
-                        counter_address, hit_fields, hit_word, solve_lane)
+                        counter_address, hit_fields, hit_word, solve_lane, time_distance)
 from .tracks import Hit, track_hits
 
 RESET_CYCLES = 40
@@ -1887,6 +1887,108 @@ def case_both_resets():
     return case
 
 
+# JOINT FIT OF INCLINED TRACKS
+
+# the two tracks of the fit's fault report: (layer, tube, quarter ticks after the start of
+# crossing C), in time order, with the track's time zero and slope
+REPORTED_TRACKS = (
+    (((3, 11, 107), (0, 11, 122), (2, 11, 233), (1, 11, 459)), 2, 0.343),
+    (((1, 13, 107), (3, 13, 210), (2, 14, 363), (0, 14, 466)), 5, 0.1),
+)
+FIT_SLOPES = (0.3, 0.6)  # half-cells per layer, either sign
+FIT_DRIFTS = (0.06, 0.94)  # of a half-cell
+
+
+def fit_target(case, t0, slope):
+    """Time zero (crossing index and quarter ticks) and slope field of a track."""
+    index = (index_base(case) + t0 // 32) % 256
+    return index * 32 + t0 % 32, round(512 * slope)
+
+
+def fit_right(case, track):
+    """The candidate of the track's last hit is a quadruplet with the track's time zero (within
+    8 quarter ticks), a beta within 8 of 0 and the slope within 32."""
+    hits, t0, slope = track
+    last = max(hits, key=lambda h: case.hit_cycles[h.tag])
+    emitted = case.emitted.get(last.tag)
+    if emitted is None:
+        return False
+    candidate = emitted[1]
+    target_t0, target_slope = fit_target(case, t0, slope)
+    return (candidate.quality == 2 and time_distance(candidate.t0, target_t0) <= 8
+            and abs(candidate.beta) <= 8 and abs(candidate.slope - target_slope) <= 32)
+
+
+def inclined_track(rng, superlayer, half):
+    """A track at 0.3 to 0.6 half-cell per layer of either sign, all four drifts within 6 to 94%
+    of a half-cell, away from the seam and the chamber's edges."""
+    while True:
+        slope = rng.choice((-1, 1)) * rng.uniform(*FIT_SLOPES)
+        x = 96 * half + rng.uniform(10, 86)
+        hits = track_hits(superlayer, x, slope, 0)
+        drifts = [abs(x + slope * (h.layer - 1.5) - (2 * h.tube + (h.layer & 1))) for h in hits]
+        if len(hits) == 4 and all(FIT_DRIFTS[0] <= d <= FIT_DRIFTS[1] for d in drifts):
+            return x, slope
+
+
+def case_fit():
+    case = Case("fit", seed=57)
+    case.add_bc0(FIRST_BC0)
+    rng = case.rng
+    crossing = 20
+
+    # the reported tracks, each hit at the pins in its own crossing, in time order
+    reported = []
+    for hit_list, phase, slope in REPORTED_TRACKS:
+        hits, pin = [], crossing
+        for layer, tube, time in hit_list:
+            hit = Hit(0, layer, tube, 32 * crossing + time, STORE_WIDTH)
+            pin = max(pin + 1, hit.crossing)
+            case.place(hit, case.pin_cycle(pin), search=1)
+            hits.append(hit)
+        reported.append((hits, 32 * crossing + phase, slope))
+        crossing += 30
+
+    # inclined tracks in every arrival order, four at a time, one on each port
+    sample = []
+    orders = list(itertools.permutations(range(4))) * 2
+    for round_start in range(0, len(orders), 4):
+        for port, order in enumerate(orders[round_start:round_start + 4]):
+            # a hit reaches the pins at most 15 crossings after its time, which a track
+            # whose earliest hit comes last must leave room for
+            while True:
+                x, slope = inclined_track(rng, port >> 1, port & 1)
+                t0 = 32 * crossing + rng.randrange(32)
+                by_layer = {h.layer: h for h in track_hits(port >> 1, x, slope, t0)}
+                if max(by_layer[layer].crossing for layer in order[:3]) + 4 \
+                        <= by_layer[order[3]].crossing + 15:
+                    break
+            hits = case.track(port >> 1, x, slope, t0, layers=order[:3], order=order[:3],
+                              delay=0, width=STORE_WIDTH)
+            # the last hit comes after the hold window of the third one's triplet, so that
+            # a triplet with another time zero cannot suppress the quadruplet
+            last = track_hits(port >> 1, x, slope, t0, layers=order[3:], width=STORE_WIDTH)[0]
+            case.place(last, max(case.hit_cycles[hits[-1].tag] + 5,
+                                 case.pin_cycle(last.crossing)), search=45, age_limit=15)
+            sample.append((hits + [last], t0, slope))
+        crossing += 30
+    case.fit_tracks = reported, sample
+
+    def outer_last(c, e):
+        layers = {max(track[0], key=lambda h: c.hit_cycles[h.tag]).layer
+                  for track in sample if fit_right(c, track)}
+        return {0, 3} <= layers
+
+    case.goals = [
+        ("the reported tracks as quadruplets with their time zero, beta 0 and their slope",
+         lambda c, e: all(fit_right(c, track) for track in reported)),
+        ("nine in ten inclined tracks right",
+         lambda c, e: 10 * sum(fit_right(c, track) for track in sample) >= 9 * len(sample)),
+        ("right quadruplets completed in layers 0 and 3", outer_last),
+    ]
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "seam": case_seam,
@@ -1898,6 +2000,7 @@ CASES = {
     "core_reset": case_core_reset,
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,
+    "fit": case_fit,
 }
 
 
