@@ -4,9 +4,9 @@ import tempfile
 
 from .tpg_model import (ADDR_BC0_ERRORS, ADDR_COUNTER_CLEAR, ADDR_LATE_OVERFLOW,
                         ADDR_LATE_REMOVED, ADDR_PAIRS, ADDR_REPLACE_UNMATCHED, LATERALITIES,
-                        ORBIT, Backend, Candidate, Chip, Config, GhostArbiter, Part, RegisterFile,
-                        Segment, counter_address, fit, hit_word, lane_solutions, relative_time,
-                        search, solve_lane)
+                        ORBIT, Backend, Candidate, Chip, Config, GhostArbiter, LaneResult, Part,
+                        RegisterFile, Segment, counter_address, fit, hit_word, lane_solutions,
+                        relative_time, search, solve_lane)
 from .tracks import track_hits
 
 CHECKS = []
@@ -112,6 +112,86 @@ def quadruplet_fit():
     expect("beta", candidate.beta, (delta * 16) >> 4)
     expect("t0", candidate.t0, (32 * 32 + 2 * a.t0c - b.t0c) % 8192)
     expect("group", candidate.group, ((a.pos + b.pos) >> 1) >> 9)
+
+
+@check
+def lane_options():
+    # type A of the reported track at +0.343 half-cell per layer: the ghost (+1,-1,+1) has the
+    # smaller |M|, the track's own (-1,-1,+1) comes second
+    lane = solve_lane(0, ((24, 30, 0), (25, 114, 0), (24, 58, 0)), ivel=0)
+    expect("options", [(o.laterality, o.t0c, o.slope) for o in lane.options],
+           [(0, 60, 56), (3, 0, 176)])
+    expect("triplet laterality", (lane.laterality, lane.t0c), (0, 60))
+
+    # through three wires all six solve: the smallest |M| and the first other one
+    lane = solve_lane(1, ((21, 30, 0), (20, 30, 0), (19, 30, 0)), ivel=0)
+    expect("options through the wires", [o.laterality for o in lane.options], [0, 1])
+
+
+def option(typ, laterality, t0c, cells):
+    return LaneResult(typ, t0c, 0, 0, LATERALITIES[laterality][0], cells, laterality)
+
+
+def lane_of(typ, cells, *options):
+    first = options[0]
+    return LaneResult(typ, first.t0c, first.pos, first.slope, first.sigma, cells,
+                      first.laterality, False, options)
+
+
+@check
+def fit_laterality_pairs():
+    config = Config(fit=0x104000)
+    cells_a = ((20, 0), (21, 0), (20, 0))
+    cells_b = ((21, 0), (20, 0), (21, 0))
+
+    # sides in layers 1 and 2: (-1,+1) of A against (+1,+1) of B never join
+    a = lane_of(0, cells_a, option(0, 0, 100, cells_a))
+    b = lane_of(1, cells_b, option(1, 2, 100, cells_b))
+    expect("sides disagree", fit([a, b], 0, 1, config).quality, 0)
+
+    # of the pairs that join, the time zeros closest together win, the earlier on a tie
+    a = lane_of(0, cells_a, option(0, 0, 100, cells_a), option(0, 3, 140, cells_a))
+    b = lane_of(1, cells_b, option(1, 1, 150, cells_b), option(1, 4, 110, cells_b))
+    candidate = fit([a, b], 0, 1, config)
+    expect("closest pair", (candidate.quality, candidate.t0, candidate.beta), (2, 90, 10))
+    b = lane_of(1, cells_b, option(1, 1, 90, cells_b), option(1, 4, 110, cells_b))
+    expect("tie", fit([a, b], 0, 1, config).t0, 110)
+
+    # the reported track through tube 11 at +0.343 half-cell per layer, layer 1 last
+    entries = {(3, 12, 0): 107 // 4, (0, 12, 0): 122 // 4, (2, 12, 0): 233 // 4}
+    chosen, _ = search(1, 12, 459 // 4, 0, entries, 3)
+    candidate = fit([solve_lane(typ, triplet, 0) for typ, triplet in chosen], 0, 1, config)
+    expect("reported track", (candidate.quality, candidate.t0, candidate.beta, candidate.slope),
+           (2, 0, 0, 176))
+
+
+@check
+def outer_hit_other_type():
+    # the reported track at +0.1 half-cell per layer, layer 0 last, and the same with layer 3
+    hits = {1: (14, 107), 3: (14, 210), 2: (15, 363), 0: (15, 466)}
+    config = Config(fit=0x104000)
+    for last in (0, 3):
+        entries = {(layer, column, 0): time // 4 for layer, (column, time) in hits.items()
+                   if layer != last}
+        chosen, _ = search(last, hits[last][0], hits[last][1] // 4, 0, entries, 3)
+        expect(f"layer {last} lane types", [typ for typ, _ in chosen], [0, 1])
+        candidate = fit([solve_lane(typ, triplet, 0) for typ, triplet in chosen], 0, last,
+                        config)
+        expect(f"layer {last} quadruplet", (candidate.quality, candidate.beta, candidate.slope),
+               (2, 0, 52))
+
+
+@check
+def outer_cell_reach():
+    # a track stepping -1 half-cell a layer, layer 0 last: the layer-3 cell three half-cells
+    # away is read for a hit in an even column and not for one in an odd column
+    for x, want in ((20.4, [1, 2]), (22.4, [1])):
+        chip, cycle = aligned_chip()
+        number = chip.number + (chip.phase + 30) // 3
+        hits = {h.layer: h for h in track_hits(0, x, -0.6, (number - 14) * 32)}
+        pins = {cycle + 30 + 3 * k: hits[layer] for k, layer in enumerate((1, 2, 3, 0))}
+        found = run_hits(chip, cycle, pins)
+        expect(f"qualities at x {x}", [c.quality for c in found], want)
 
 
 # TIME RECONSTRUCTION
