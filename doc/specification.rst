@@ -370,10 +370,9 @@ and the relative time ``T = 8 * rc + f`` ticks, from -256 to 127. The searching 
 within 15 of its epoch's start, and this value is exact.
 
 Triplets. Only triplets of three consecutive layers are formed: type A (layers 0, 1, 2)
-and type B (layers 1, 2, 3). A hit in layer 0 forms type A, in layer 3 type B, and in
-layers 1 and 2 both. In a triplet with positions ``p0, p1, p2`` (half-cells, by layer)
-the middle cell is a staggered neighbour of both others: ``|p1 - p0| = 1`` and
-``|p2 - p1| = 1``.
+and type B (layers 1, 2, 3). Every hit forms both types. In a triplet with positions
+``p0, p1, p2`` (half-cells, by layer) the middle cell is a staggered neighbour of both
+others: ``|p1 - p0| = 1`` and ``|p2 - p1| = 1``.
 
 For each type the 16 triplets are numbered ``{g1, g2, sx, sy}`` (g1 most significant):
 
@@ -384,8 +383,15 @@ For each type the 16 triplets are numbered ``{g1, g2, sx, sy}`` (g1 most signifi
 * The searching hit is the middle layer (layer 1 of type A, layer 2 of type B): ``g1`` is
   1 if the lower layer's cell is to the right of the hit, ``g2`` likewise for the upper
   layer's, ``sx`` and ``sy`` are their slots.
+* The searching hit is not in the triplet (type B of a layer-0 hit, type A of a layer-3
+  hit): triplet ``n`` takes the cells and slots in layers 1 and 2 of the hit's own triplet
+  ``n``, and in the outer layer (3 or 0) the first eligible entry of the cell at -1
+  half-cell from the inner cell (layer 2 or 1), slot 0 then 1, then of the cell at +1,
+  slot 0 then 1. The outer cell three half-cells from the hit is not in the snapshot for
+  half the columns (at -3 from a layer-0 hit in an odd column, at +3 from a layer-3 hit in
+  an even column), so a track that steps three half-cells that way is not completed there.
 
-A triplet is eligible when both other entries are valid and each of their times lies
+A triplet is eligible when its other entries are valid and each of their times lies
 within 128 ticks of the searching hit's (``|T_k - T_hit| <= 128``). The eligible
 triplets are taken in the order type A 0 to 15, then type B 0 to 15, and the first
 ``SOLVER_LANES`` go to lanes 0 upward at edge 5. If any eligible triplet is left over,
@@ -413,10 +419,12 @@ solved, in this order: (+1, -1, +1), (-1, +1, -1), (+1, +1, -1), (-1, -1, +1),
   0 to 512.
 * Positions ``X_k = 512 p_k + sigma_k D_k`` and slope ``M = X2 - X0``.
 
-Of the valid lateralities the one with the smallest ``|M|`` is taken, the earlier in the
-order above on a tie. If none is valid the lane's result is invalid. The alternating
-lateralities solve tracks that cross between the wires, and the other four solve
-inclined tracks whose cells step the same way in all three layers. Then:
+The lane's result has two options. Option 0 is the valid laterality with the smallest
+``|M|``, the earlier in the order above on a tie. Option 1 is the first other valid
+laterality in that order, and is absent where only one is valid. If none is valid the
+lane's result is invalid. The alternating lateralities solve tracks that cross between
+the wires, and the other four solve inclined tracks whose cells step the same way in all
+three layers. For each option:
 
 * Inverse-velocity term: ``t0c = t0q - (1 + a) * cfg_ivel``, with ``a`` 0 for type A and
   1 for type B. ``cfg_ivel`` is the arrival delay per layer of a slow particle, in
@@ -433,14 +441,18 @@ Beta fitter
 The fitter turns the lanes' results of one search into at most one candidate, in three
 cycles.
 
-1. Quadruplet. The first pair of lanes ``(i, j)`` in the order of ``i`` then ``j`` where
-   lane ``i`` holds a valid type A, lane ``j`` a valid type B, both share the same cells
-   and slots in layers 1 and 2, and ``|t0c_B - t0c_A| <= cfg_spread_max``. Then
-   ``delta = t0c_B - t0c_A``, ``t0 = 2 t0c_A - t0c_B`` (the joint time zero),
-   ``beta = sat11((delta * cfg_beta_scale) >>> 4)``, ``pos = (pos_A + pos_B) >>> 1``,
-   ``slope = (slope_A + slope_B) >>> 1``, quality 2, laterality of lane ``i``.
-2. Otherwise the first valid lane gives a triplet candidate with its own ``t0c``, ``pos``,
-   ``slope`` and laterality, beta 0 and quality equal to its type.
+1. Quadruplet. An option ``a`` of a type A lane and an option ``b`` of a type B lane join
+   when both lanes share the same cells and slots in layers 1 and 2, ``a`` and ``b`` put
+   the track on the same sides of the wires of layers 1 and 2 (``sigma1, sigma2`` of
+   ``a`` equal ``sigma0, sigma1`` of ``b``), and ``|t0c_b - t0c_a| <= cfg_spread_max``.
+   The first pair of lanes ``(i, j)`` in the order of ``i`` then ``j`` with a joining pair
+   of options is taken, and of its joining pairs the one with the smallest
+   ``|t0c_b - t0c_a|``, the earlier in the order (0, 0), (0, 1), (1, 0), (1, 1) on a tie.
+   Then ``delta = t0c_b - t0c_a``, ``t0 = 2 t0c_a - t0c_b`` (the joint time zero),
+   ``beta = sat11((delta * cfg_beta_scale) >>> 4)``, ``pos = (pos_a + pos_b) >>> 1``,
+   ``slope = (slope_a + slope_b) >>> 1``, quality 2, laterality of ``a``.
+2. Otherwise the first valid lane gives a triplet candidate with ``t0c``, ``pos``,
+   ``slope`` and laterality of its option 0, beta 0 and quality equal to its type.
 3. Otherwise there is no candidate.
 
 The multiply is the fitter's single 13 x 8 bit product. ``sat11`` saturates to a signed
