@@ -891,6 +891,17 @@ def case_acceptance():
                        order=(0, 3, 1, 2))
         crossing += 8
 
+    # vertical tracks on a cell boundary: the hits of layers 0 and 2 drift a whole half-cell,
+    # 128 ticks after those of layers 1 and 3, the edge of the search window
+    boundary = []
+    for last in (0, 2):
+        for port in range(4):
+            x = 96 * (port & 1) + 2 * rng.randrange(6, 42) + 1
+            order = tuple(layer for layer in (1, 3, 0, 2) if layer != last) + (last,)
+            boundary.append(case.track(port >> 1, x, 0.0, crossing * 32 + rng.randrange(32),
+                                       delay=1, order=order))
+        crossing += 24
+
     # hits outside the acceptance of the ports and the partitions
     cycle = case.pin_cycle(crossing)
     raw = [
@@ -925,6 +936,9 @@ def case_acceptance():
         ("mixed lateralities on guard cells", lambda c, e: e["laterality_mixed_guard"] >= 10),
         ("a segment from every track across the seam", lambda c, e: all(
             c.outcome(track, None) != "lost" for track in steep)),
+        ("quadruplets from the last hits of tracks on a cell boundary", lambda c, e: all(
+            c.emitted.get(track[-1].tag, (None, None))[1] is not None
+            and c.emitted[track[-1].tag][1].quality == 2 for track in boundary)),
     ]
     return case
 
