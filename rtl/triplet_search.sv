@@ -105,9 +105,9 @@ module triplet_search #(
   // half-cells. The snapshot holds only four columns there, so the cell at -3 from a hit
   // in layer 0 of an odd column, and the one at +3 from a hit in layer 3 of an even column,
   // are out of reach.
-  logic              outer_hit;
-  logic [1:0]        outer_window;           // window of the outer layer: below or above
-  logic [3:0][1:0]   outer_ok;
+  logic                 outer_hit;
+  logic [1:0]           outer_window;   // window of the outer layer: below or above
+  logic [3:0][1:0]      outer_ok;
   logic [3:0][1:0][8:0] outer_time;
 
   assign outer_hit    = (search_layer == 2'd0) || (search_layer == 2'd3);
@@ -138,7 +138,7 @@ module triplet_search #(
 
   always_comb begin
     for (int v = 0; v < 3; v++) begin
-      outer_any[v] = (outer_ok[v] != 2'b00) || (outer_ok[v + 1] != 2'b00);
+      outer_any[v]   = (outer_ok[v] != 2'b00) || (outer_ok[v + 1] != 2'b00);
       outer_right[v] = (outer_ok[v] == 2'b00);
       if (outer_ok[v] != 2'b00) begin
         outer_slot[v]   = !outer_ok[v][0];
@@ -319,7 +319,7 @@ module triplet_search #(
         logic [6:0]        first_position;
         logic [6:0]        second_position;
         logic [1:0]        inner;
-        logic              outer_slot;
+        logic              sz;
         logic signed [8:0] outer;
         logic [6:0]        outer_position;
 
@@ -353,7 +353,7 @@ module triplet_search #(
 
         role           = filter_layer - 2'(t);
         inner          = 2'(g1) + 2'(g2);
-        outer_slot     = filter_outer_slot[inner];
+        sz             = filter_outer_slot[inner];
         outer          = filter_outer[inner];
         first_position = g1 ? position_plus1 : position_minus1;
         if (role == 2'd1) begin
@@ -413,7 +413,7 @@ module triplet_search #(
               by_type[t].t2 = 10'(outer);
               by_type[t].s0 = sx;
               by_type[t].s1 = sy;
-              by_type[t].s2 = outer_slot;
+              by_type[t].s2 = sz;
             end else begin
               by_type[t].p0 = outer_position;
               by_type[t].p1 = second_position;
@@ -421,7 +421,7 @@ module triplet_search #(
               by_type[t].t0 = 10'(outer);
               by_type[t].t1 = 10'(second);
               by_type[t].t2 = 10'(first);
-              by_type[t].s0 = outer_slot;
+              by_type[t].s0 = sz;
               by_type[t].s1 = sy;
               by_type[t].s2 = sx;
             end
