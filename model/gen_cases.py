@@ -892,14 +892,19 @@ def case_acceptance():
         crossing += 8
 
     # vertical tracks on a cell boundary: the hits of layers 0 and 2 drift a whole half-cell,
-    # 128 ticks after those of layers 1 and 3, the edge of the search window
+    # 128 ticks after those of layers 1 and 3, the edge of the search window. The early hits
+    # lie left or right of the last hit, in slot 0, or in slot 1 behind a hit three crossings
+    # older, which is outside the window.
     boundary = []
-    for last in (0, 2):
+    for last, side, older in itertools.product((0, 2), (0.0, -0.0005), (False, True)):
         for port in range(4):
-            x = 96 * (port & 1) + 2 * rng.randrange(6, 42) + 1
+            x = 96 * (port & 1) + 2 * rng.randrange(6, 42) + 1 + side
+            t0 = crossing * 32 + rng.randrange(32)
+            if older:
+                for hit in track_hits(port >> 1, x, 0.0, t0 - 96, layers=(1, 3)):
+                    case.place(hit, case.pin_cycle(hit.crossing + 1))
             order = tuple(layer for layer in (1, 3, 0, 2) if layer != last) + (last,)
-            boundary.append(case.track(port >> 1, x, 0.0, crossing * 32 + rng.randrange(32),
-                                       delay=1, order=order))
+            boundary.append(case.track(port >> 1, x, 0.0, t0, delay=1, order=order))
         crossing += 24
 
     # hits outside the acceptance of the ports and the partitions
