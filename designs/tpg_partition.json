@@ -58,7 +58,8 @@
    "+test=replace",
    "+test=core_reset",
    "+test=fabric_reset",
-   "+test=both_resets"
+   "+test=both_resets",
+   "+test=fit"
   ]
  },
  "spec": "doc/specification.rst",
