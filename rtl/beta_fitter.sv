@@ -23,15 +23,6 @@ module beta_fitter #(
 
   logic [LANES-1:0][LANES-1:0]             pair_match;   // [i][j], i type A, j type B
   logic [LANES-1:0][LANES-1:0][COMBOS-1:0] pair_combo;   // one-hot choice of options
-  logic signed [13:0]                      spread_upper [LANES-1][2];   // t0c + spread
-  logic signed [13:0]                      spread_lower [LANES-1][2];   // t0c - spread
-
-  for (genvar i = 0; i < LANES - 1; i++) begin : g_bounds
-    for (genvar a = 0; a < 2; a++) begin : g_option
-      assign spread_upper[i][a] = 14'(lanes[i].option[a].t0c) + 14'(cfg_spread_max);
-      assign spread_lower[i][a] = 14'(lanes[i].option[a].t0c) - 14'(cfg_spread_max);
-    end
-  end
 
   for (genvar i = 0; i < LANES; i++) begin : g_first
     for (genvar j = 0; j < LANES; j++) begin : g_second
@@ -51,14 +42,16 @@ module beta_fitter #(
           tpg_pkg::lane_option_t option_a;
           tpg_pkg::lane_option_t option_b;
           logic signed [13:0]    delta;
+          logic                  bounded;   // |delta| <= 255
           logic                  close;
 
           assign option_a    = lanes[i].option[c / 2];
           assign option_b    = lanes[j].option[c % 2];
           assign delta       = 14'(option_b.t0c) - 14'(option_a.t0c);
-          assign close       = (14'(option_b.t0c) <= spread_upper[i][c / 2])
-                            && (14'(option_b.t0c) >= spread_lower[i][c / 2]);
+          assign bounded     = (delta[13:8] == 6'b000000)
+                            || (delta[13:8] == 6'b111111 && delta[7:0] != 8'd0);
           assign distance[c] = delta[13] ? 8'(-delta) : delta[7:0];
+          assign close       = bounded && (distance[c] <= cfg_spread_max);
           assign combo_ok[c] = cells_shared && option_a.valid && option_b.valid && close
                             && (option_a.sigma[2:1] == option_b.sigma[1:0]);
         end
