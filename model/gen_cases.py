@@ -1991,7 +1991,24 @@ def case_fit():
                                  case.pin_cycle(last.crossing)), search=45, age_limit=15)
             sample.append((hits + [last], t0, slope))
         crossing += 30
-    case.fit_tracks = reported, sample
+    # in SL1's low partition, tracks whose pair is the second option of lanes 0 and 2 with
+    # t0c_B below t0c_A: a later hit in slot 1 of the layer-0 cell puts a second type A
+    # triplet into lane 1 (slope, position, phase, last layer, that hit's time in ticks)
+    second = []
+    for slope, x, phase, last, ticks in ((0.56, 54.443, 23, 1, 109), (0.56, 54.443, 23, 2, 28),
+                                         (-0.4, 41.467, 4, 1, 35), (-0.4, 41.467, 4, 2, 5),
+                                         (0.459, 28.56, 9, 1, 31), (0.459, 28.56, 9, 2, 6)):
+        hits = {h.layer: h for h in track_hits(0, x, slope, 32 * crossing + phase,
+                                                width=STORE_WIDTH)}
+        extra = Hit(0, 0, hits[0].tube, 32 * crossing + 4 * ticks, STORE_WIDTH)
+        other = 3 - last
+        cycle = case.pin_cycle(max(h.crossing for h in hits.values()) + 1)
+        for k, hit in enumerate((hits[0], extra, hits[3], hits[other], hits[last])):
+            case.place(hit, cycle + 2 * k, search=1)
+        second.append(([hits[layer] for layer in (0, 3, other, last)], 32 * crossing + phase,
+                       slope))
+        crossing += 30
+    case.fit_tracks = reported, sample + second
 
     def outer_last(c, e):
         layers = {max(track[0], key=lambda h: c.hit_cycles[h.tag]).layer
@@ -2004,6 +2021,8 @@ def case_fit():
         ("nine in ten inclined tracks right",
          lambda c, e: 10 * sum(fit_right(c, track) for track in sample) >= 9 * len(sample)),
         ("right quadruplets completed in layers 0 and 3", outer_last),
+        ("the tracks paired through the second options right",
+         lambda c, e: all(fit_right(c, track) for track in second)),
     ]
     return case
 
