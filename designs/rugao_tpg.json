@@ -72,7 +72,8 @@
    "+test=reset_output",
    "+test=fabric_reset",
    "+test=both_resets",
-   "+test=bc0_step"
+   "+test=bc0_step",
+   "+test=fit"
   ]
  },
  "spec": "doc/specification.rst",

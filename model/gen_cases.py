@@ -8,7 +8,7 @@ from collections import Counter, namedtuple
 
 from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
                         ADDR_WIDTH, GLOBAL_COUNTERS, GROUPS, ORBIT, PER_PORT_COUNTERS, Chip,
-                        Part, counter_address, hit_fields, hit_word, solve_lane)
+                        Part, counter_address, hit_fields, hit_word, solve_lane, time_distance)
 from .tracks import Hit, track_hits
 
 RESET_CYCLES = 40
@@ -902,6 +902,22 @@ def case_acceptance():
                        order=(0, 3, 1, 2))
         crossing += 8
 
+    # vertical tracks on a cell boundary: the hits of layers 0 and 2 drift a whole half-cell,
+    # 128 ticks after those of layers 1 and 3, the edge of the search window. The early hits
+    # lie left or right of the last hit, in slot 0, or in slot 1 behind a hit three crossings
+    # older, which is outside the window.
+    boundary = []
+    for last, side, older in itertools.product((0, 2), (0.0, -0.0005), (False, True)):
+        for port in range(4):
+            x = 96 * (port & 1) + 2 * rng.randrange(6, 42) + 1 + side
+            t0 = crossing * 32 + rng.randrange(32)
+            if older:
+                for hit in track_hits(port >> 1, x, 0.0, t0 - 96, layers=(1, 3)):
+                    case.place(hit, case.pin_cycle(hit.crossing + 1))
+            order = tuple(layer for layer in (1, 3, 0, 2) if layer != last) + (last,)
+            boundary.append(case.track(port >> 1, x, 0.0, t0, delay=1, order=order))
+        crossing += 24
+
     # hits outside the acceptance of the ports and the partitions
     cycle = case.pin_cycle(crossing)
     raw = [
@@ -936,6 +952,9 @@ def case_acceptance():
         ("mixed lateralities on guard cells", lambda c, e: e["laterality_mixed_guard"] >= 10),
         ("a segment from every track across the seam", lambda c, e: all(
             c.outcome(track, None) != "lost" for track in steep)),
+        ("quadruplets from the last hits of tracks on a cell boundary", lambda c, e: all(
+            c.emitted.get(track[-1].tag, (None, None))[1] is not None
+            and c.emitted[track[-1].tag][1].quality == 2 for track in boundary)),
     ]
     return case
 
@@ -1319,23 +1338,23 @@ def case_late():
             case.track(port >> 1, x, slope, t0, cycles=cycles)
     crossing += 50
 
-    # a better candidate after the first was sent: repeated middle-layer hit
-    for position_bin, superlayer, wire, repeat in ((2, 0, True, 12), (9, 1, True, 15),
-                                                   (4, 0, False, 9), (8, 1, False, 14)):
+    # a better candidate after the first was sent: the layer-3 hit comes last
+    for position_bin, superlayer, wire, later in ((2, 0, True, 12), (9, 1, True, 15),
+                                                  (4, 0, False, 9), (8, 1, False, 14)):
         if wire:
             x, slope = wire_track(8 * position_bin + 3, 1)
         else:
             x, slope = bin_centre(position_bin) + 0.4, 0.1
         hits = case.track(superlayer, x, slope, crossing * 32 + 12, delay=0, order=(0, 1, 2, 3),
-                          gap=1)
-        second = next(h for h in hits if h.layer == 2)
-        copy = Hit(superlayer, 2, second.tube, second.time, second.width + 1)
-        case.place(copy, case.hit_cycles[hits[-1].tag] + repeat)
+                          gap=1, layers=(0, 1, 2))
+        fourth = track_hits(superlayer, x, slope, crossing * 32 + 12, layers=(3,),
+                            width=hits[-1].width)[0]
+        case.place(fourth, case.hit_cycles[hits[-1].tag] + later)
         crossing += 25
 
-    # a better candidate while the first is held: a repeated layer-1 hit makes the
-    # quadruplet two cycles after a triplet, in every group, with the triplet written in each
-    # of the three cycles of the arbiter's slot rotation
+    # a better candidate while the first is held: the layer-3 hit makes the quadruplet two
+    # cycles after a triplet, in every group, with the triplet written in each of the three
+    # cycles of the arbiter's slot rotation
     start = case.pin_cycle(crossing)
     takes = []
     for k in range(3 * GROUPS):
@@ -1345,12 +1364,13 @@ def case_late():
         local = min(8 * group + 4.5, 96.5)
         for port in range(4):
             x = local - 2 + 96 * (port & 1)
-            hits = case.track(port >> 1, x, 0.0, 32 * hit_crossing + 12 - 256,
-                              cycles={layer: cycle + layer for layer in range(4)})
+            hits = case.track(port >> 1, x, 0.0, 32 * hit_crossing + 12 - 256, layers=(0, 1, 2),
+                              cycles={layer: cycle + layer for layer in range(3)})
             by_layer = {h.layer: h for h in hits}
-            repeat = Hit(port >> 1, 1, by_layer[1].tube, by_layer[1].time, by_layer[1].width + 1)
-            case.place(repeat, cycle + 4, search=1)
-            takes.append((by_layer[2], repeat))
+            fourth = track_hits(port >> 1, x, 0.0, 32 * hit_crossing + 12 - 256, layers=(3,),
+                                width=by_layer[2].width)[0]
+            case.place(fourth, cycle + 4, search=1)
+            takes.append((by_layer[2], fourth))
 
     case.goals = [
         ("quadruplets in place of held triplets", lambda c, e:
@@ -1411,17 +1431,15 @@ def held_track(case, superlayer, position_bin, t0, arrival, layers=(0, 1, 2, 3),
 def replaced_track(case, superlayer, position_bin, t0, arrival, gap, delay_per_layer=0,
                    offset=0.0):
     """A vertical track whose layer-1 search makes a triplet that arrives at the correlator in
-    the given cycle. Layer 3 follows, and a repeat of the layer-1 hit gap cycles later makes
-    the quadruplet that the arbiter sends as its replacement, gap cycles after it (3 to 27).
-    Returns the track's hits and the repeat."""
+    the given cycle. The layer-3 hit follows gap cycles later and makes the quadruplet that
+    the arbiter sends as its replacement, gap cycles after it (3 to 27). Returns the track's
+    first three hits and the layer-3 hit."""
     hits = late_hits(superlayer, position_bin, t0, delay_per_layer, offset)
     last = arrival - TOP_ARRIVAL
     case.place(hits[1], last, search=1)
-    case.place(hits[3], last + 1, search=1)
     place_before(case, [hits[0], hits[2]], last)
-    repeat = Hit(superlayer, 1, hits[1].tube, hits[1].time, hits[1].width + 1)
-    case.place(repeat, last + gap, search=1)
-    return list(hits.values()), repeat
+    case.place(hits[3], last + gap, search=1)
+    return [hits[0], hits[1], hits[2]], hits[3]
 
 
 def replacement_of(case, repeat):
@@ -2316,6 +2334,127 @@ def case_both_resets():
     return case
 
 
+# JOINT FIT OF INCLINED TRACKS
+
+# the two tracks of the fit's fault report: (layer, tube, quarter ticks after the start of
+# crossing C), in time order, with the track's time zero and slope
+REPORTED_TRACKS = (
+    (((3, 11, 107), (0, 11, 122), (2, 11, 233), (1, 11, 459)), 2, 0.343),
+    (((1, 13, 107), (3, 13, 210), (2, 14, 363), (0, 14, 466)), 5, 0.1),
+)
+FIT_SLOPES = (0.3, 0.6)  # half-cells per layer, either sign
+FIT_DRIFTS = (0.06, 0.94)  # of a half-cell
+
+
+def fit_target(case, t0, slope):
+    """Time zero (crossing index and quarter ticks) and slope field of a track."""
+    index = (index_base(case) + t0 // 32) % 256
+    return index * 32 + t0 % 32, round(512 * slope)
+
+
+def fit_right(case, track):
+    """The candidate of the track's last hit is a quadruplet with the track's time zero (within
+    8 quarter ticks), a beta within 8 of 0 and the slope within 32."""
+    hits, t0, slope = track
+    last = max(hits, key=lambda h: case.hit_cycles[h.tag])
+    emitted = case.emitted.get(last.tag)
+    if emitted is None:
+        return False
+    candidate = emitted[1]
+    target_t0, target_slope = fit_target(case, t0, slope)
+    return (candidate.quality == 2 and time_distance(candidate.t0, target_t0) <= 8
+            and abs(candidate.beta) <= 8 and abs(candidate.slope - target_slope) <= 32)
+
+
+def inclined_track(rng, superlayer, half):
+    """A track at 0.3 to 0.6 half-cell per layer of either sign, all four drifts within 6 to 94%
+    of a half-cell, away from the seam and the chamber's edges."""
+    while True:
+        slope = rng.choice((-1, 1)) * rng.uniform(*FIT_SLOPES)
+        x = 96 * half + rng.uniform(10, 86)
+        hits = track_hits(superlayer, x, slope, 0)
+        drifts = [abs(x + slope * (h.layer - 1.5) - (2 * h.tube + (h.layer & 1))) for h in hits]
+        if len(hits) == 4 and all(FIT_DRIFTS[0] <= d <= FIT_DRIFTS[1] for d in drifts):
+            return x, slope
+
+
+def case_fit():
+    case = Case("fit", seed=57)
+    case.add_bc0(FIRST_BC0)
+    rng = case.rng
+    crossing = 20
+
+    # the reported tracks, each hit at the pins in its own crossing, in time order
+    reported = []
+    for hit_list, phase, slope in REPORTED_TRACKS:
+        hits, pin = [], crossing
+        for layer, tube, time in hit_list:
+            hit = Hit(0, layer, tube, 32 * crossing + time, STORE_WIDTH)
+            pin = max(pin + 1, hit.crossing)
+            case.place(hit, case.pin_cycle(pin), search=1)
+            hits.append(hit)
+        reported.append((hits, 32 * crossing + phase, slope))
+        crossing += 30
+
+    # inclined tracks in every arrival order, four at a time, one on each port
+    sample = []
+    orders = list(itertools.permutations(range(4))) * 2
+    for round_start in range(0, len(orders), 4):
+        for port, order in enumerate(orders[round_start:round_start + 4]):
+            # a hit reaches the pins at most 15 crossings after its time, which a track
+            # whose earliest hit comes last must leave room for
+            while True:
+                x, slope = inclined_track(rng, port >> 1, port & 1)
+                t0 = 32 * crossing + rng.randrange(32)
+                by_layer = {h.layer: h for h in track_hits(port >> 1, x, slope, t0)}
+                if max(by_layer[layer].crossing for layer in order[:3]) + 4 \
+                        <= by_layer[order[3]].crossing + 15:
+                    break
+            hits = case.track(port >> 1, x, slope, t0, layers=order[:3], order=order[:3],
+                              delay=0, width=STORE_WIDTH)
+            # the last hit comes after the hold window of the third one's triplet, so that
+            # a triplet with another time zero cannot suppress the quadruplet
+            last = track_hits(port >> 1, x, slope, t0, layers=order[3:], width=STORE_WIDTH)[0]
+            case.place(last, max(case.hit_cycles[hits[-1].tag] + 5,
+                                 case.pin_cycle(last.crossing)), search=45, age_limit=15)
+            sample.append((hits + [last], t0, slope))
+        crossing += 30
+    # in SL1's low partition, tracks whose pair is the second option of lanes 0 and 2 with
+    # t0c_B below t0c_A: a later hit in slot 1 of the layer-0 cell puts a second type A
+    # triplet into lane 1 (slope, position, phase, last layer, that hit's time in ticks)
+    second = []
+    for slope, x, phase, last, ticks in ((0.56, 54.443, 23, 1, 109), (0.56, 54.443, 23, 2, 28),
+                                         (-0.4, 41.467, 4, 1, 35), (-0.4, 41.467, 4, 2, 5),
+                                         (0.459, 28.56, 9, 1, 31), (0.459, 28.56, 9, 2, 6)):
+        hits = {h.layer: h for h in track_hits(0, x, slope, 32 * crossing + phase,
+                                                width=STORE_WIDTH)}
+        extra = Hit(0, 0, hits[0].tube, 32 * crossing + 4 * ticks, STORE_WIDTH)
+        other = 3 - last
+        cycle = case.pin_cycle(max(h.crossing for h in hits.values()) + 1)
+        for k, hit in enumerate((hits[0], extra, hits[3], hits[other], hits[last])):
+            case.place(hit, cycle + 2 * k, search=1)
+        second.append(([hits[layer] for layer in (0, 3, other, last)], 32 * crossing + phase,
+                       slope))
+        crossing += 30
+    case.fit_tracks = reported, sample + second
+
+    def outer_last(c, e):
+        layers = {max(track[0], key=lambda h: c.hit_cycles[h.tag]).layer
+                  for track in sample if fit_right(c, track)}
+        return {0, 3} <= layers
+
+    case.goals = [
+        ("the reported tracks as quadruplets with their time zero, beta 0 and their slope",
+         lambda c, e: all(fit_right(c, track) for track in reported)),
+        ("nine in ten inclined tracks right",
+         lambda c, e: 10 * sum(fit_right(c, track) for track in sample) >= 9 * len(sample)),
+        ("right quadruplets completed in layers 0 and 3", outer_last),
+        ("the tracks paired through the second options right",
+         lambda c, e: all(fit_right(c, track) for track in second)),
+    ]
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "seam": case_seam,
@@ -2330,6 +2469,7 @@ CASES = {
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,
     "bc0_step": case_bc0_step,
+    "fit": case_fit,
 }
 
 
