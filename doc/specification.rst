@@ -916,6 +916,29 @@ RTL changes after freeze
   netlist showed the first context stage's four scan flops with their data pins tied low.
   No output changes; the testbench, the equivalence proofs and sign-off ran again on the
   changed RTL in run r14.
+* Every hit forms both triplet types: a hit in layer 0 or 3 forms the other type from its
+  own triplet's cells in layers 1 and 2 and the first eligible outer cell beside them.
+  Each solver lane hands the fitter two lateralities, and the fitter joins the type A and
+  type B options whose sides agree in layers 1 and 2 and whose time zeros lie closest
+  within ``cfg_spread_max`` (sections *Triplet search*, *Solver lane*, *Beta fitter*).
+  Reason: the testbench case ``fit``, which fails on release 1.1. Its track at +0.343
+  half-cell per layer came out with time zero 118 quarter ticks late, beta -60 and slope
+  116, and a track at +0.1 completed in layer 0 gave only a type B triplet. The pipeline
+  edges are unchanged.
+* A replacement of either part of a pair in the sorter takes that part's place in the
+  pair, while the pair is held and for nine crossings after it is sent, when it is sent
+  again with replace set (sections *Correlator input stage*, *Segment sorter*). Reason:
+  the testbench case ``pair_replace``, which fails on release 1.1, where the SL3 part of
+  a pair was lost when its SL1 part was replaced, and an SL3 part's replacement was sent
+  as a single beside its pair.
+* A late-hold release is completed with its own address, taken from the release
+  pipeline, and its write-list slot is held from the choice until the word enters the
+  sorter (sections *Late hold*, *Write list*). Reason: the testbench case ``bc0_step``,
+  which fails on release 1.1, where a ``hit_bc0`` out of step right after a release choice
+  sent an SL1 single of bin 3 with the row and bin of a look-up's address.
+* ``seg_data`` takes the asynchronous core reset, as ``seg_valid`` and ``seg_first`` do
+  (section *Segment sorter*). Reason: the testbench case ``reset_output``, which fails on
+  release 1.1, where ``seg_data`` kept its segment after ``rst_n`` fell.
 
 Clock
 ~~~~~
