@@ -67,9 +67,7 @@
    "+test=orbit",
    "+test=late",
    "+test=replace",
-   "+test=pair_replace",
    "+test=core_reset",
-   "+test=reset_output",
    "+test=fabric_reset",
    "+test=both_resets",
    "+test=bc0_step",

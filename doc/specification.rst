@@ -928,7 +928,7 @@ RTL changes after freeze
 * A replacement of either part of a pair in the sorter takes that part's place in the
   pair, while the pair is held and for nine crossings after it is sent, when it is sent
   again with replace set (sections *Correlator input stage*, *Segment sorter*). Reason:
-  the testbench case ``pair_replace``, which fails on release 1.1, where the SL3 part of
+  the testbench case ``replace``, which fails on release 1.1, where the SL3 part of
   a pair was lost when its SL1 part was replaced, and an SL3 part's replacement was sent
   as a single beside its pair.
 * A late-hold release is completed with its own address, taken from the release
@@ -937,7 +937,7 @@ RTL changes after freeze
   which fails on release 1.1, where a ``hit_bc0`` out of step right after a release choice
   sent an SL1 single of bin 3 with the row and bin of a look-up's address.
 * ``seg_data`` takes the asynchronous core reset, as ``seg_valid`` and ``seg_first`` do
-  (section *Segment sorter*). Reason: the testbench case ``reset_output``, which fails on
+  (section *Segment sorter*). Reason: the testbench case ``core_reset``, which fails on
   release 1.1, where ``seg_data`` kept its segment after ``rst_n`` fell.
 
 Clock

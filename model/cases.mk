@@ -4,7 +4,7 @@ MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 MODEL_BUILD := $(abspath $(or $(BUILD),$(MODEL_ROOT)/build))/model
 MODEL_PYTHON := cd $(MODEL_ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m
 SOLVER_LANES ?= 3
-MODEL_CASES ?= workload seam pairs acceptance orbit late replace pair_replace core_reset reset_output fabric_reset both_resets bc0_step fit
+MODEL_CASES ?= workload seam pairs acceptance orbit late replace core_reset fabric_reset both_resets bc0_step fit
 
 .PHONY: cases cases-check model-selftest
 

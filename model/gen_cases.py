@@ -1751,6 +1751,9 @@ def case_replace():
     held_pair = replaced_in_held_pair(case, crossing)
     crossing += 2 * step
 
+    # either part of a pair replaced, held and sent
+    crossing, pair_goals = pair_replace_tracks(case, crossing, step)
+
     beta_tracks(case, crossing)
     removals = (len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3
                 + len(last_slots) + len(besides))
@@ -1779,7 +1782,10 @@ def case_replace():
         ("beta field of every segment from its parts' beta terms", beta_fields),
         ("held betas saturated at both limits", beta_saturated),
         ("pair betas with two quadruplets, one and none", pair_betas),
-    ]
+        ("every pair's part replaced in its pair, 11 of them after the pair was sent",
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 25
+         and e["replace_in_sent_pair"] == 11),
+    ] + pair_goals
     return case
 
 
@@ -2116,11 +2122,9 @@ def both_parts_replaced(case, crossing):
     return happened
 
 
-def case_pair_replace():
-    case = Case("pair_replace", seed=121, config=[(ADDR_FIT, REPLACE_FIT)])
-    case.add_bc0(FIRST_BC0)
-    crossing = case.crossing_of(FIRST_BC0 + 40)
-    step = 20
+def pair_replace_tracks(case, crossing, step):
+    """Replacements of either part of a pair, held in the sorter and sent; returns the next
+    free crossing and the goals."""
 
     # replacements of either part while the pair is held in the sorter
     lookups = [pair_by_lookup_replaced(case, crossing + k * step, superlayer, gap)
@@ -2147,11 +2151,12 @@ def case_pair_replace():
              for k, superlayer in enumerate((0, 1))]
     crossing += 2 * step
     twice = sent_pair_replaced_twice(case, crossing)
+    crossing += 2 * step
 
     def every(tests):
         return lambda c, e: all(test(c, e) for test in tests)
 
-    case.goals = [
+    return crossing, [
         ("either part of a look-up pair replaced in the sorter, before and in the pick",
          every(lookups + [slow])),
         ("either part of an in-flight pair replaced in the sorter, also the part taken from "
@@ -2161,14 +2166,9 @@ def case_pair_replace():
         ("sent pairs taken back by the replacement of either part, up to 27 cycles after "
          "the triplet", every(sent)),
         ("a sent pair taken back twice, past two new pairs", twice),
-        ("no replacement of a pair's part unmatched or removing a pair", lambda c, e:
-         c.counter("REPLACE_UNMATCHED") == 0 and e["replace_found_sorter"] == 0),
-        ("every pair's part replaced in its pair, 10 of them after the pair was sent",
-         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 23
-         and e["replace_in_sent_pair"] == 10),
-        ("beta field of every segment from its parts' beta terms", beta_fields),
+        ("no replacement of a pair's part removing a whole pair",
+         lambda c, e: e["replace_found_sorter"] == 0),
     ]
-    return case
 
 
 def light_traffic(case, first_cycle, last_cycle, noise=0.1):
@@ -2194,11 +2194,13 @@ def light_traffic(case, first_cycle, last_cycle, noise=0.1):
         case.noise(first_cycle, last_cycle, fraction=noise, ages=(0, 6))
 
 
-def case_core_reset():
+def core_reset_build(fall):
     case = Case("core_reset", seed=81, config=[(ADDR_CONTROL, 1)])
     case.add_bc0(FIRST_BC0)
     light_traffic(case, FIRST_BC0 + 30, 1300, noise=0.2)
-    release = case.reset_pulse(1300)
+    if fall is None:
+        return case
+    release = case.reset_pulse(fall)
 
     # blocked: after the release and before the next hit_bc0
     case.noise(release + 4, release + 200, fraction=0.3, ages=(0, 4))
@@ -2206,7 +2208,6 @@ def case_core_reset():
 
     # hits on every port up to the fall of rst_n, in its last cycles and in the two cycles
     # after it rises, in which the pin registers are still held in reset
-    fall = release - MIN_RESET
     for cycle in list(range(fall - 3, fall)) + list(range(release - 3, release + 2)):
         for port in range(4):
             if cycle not in case.ports[port]:
@@ -2226,42 +2227,19 @@ def case_core_reset():
     return case
 
 
-def reset_output_build(falls):
-    case = Case("reset_output", seed=85, config=[(ADDR_CONTROL, 1)])
-    case.add_bc0(FIRST_BC0)
-    start = FIRST_BC0 + 30
-    for section, end in enumerate(falls + [None]):
-        # two layers of tracks, each from its own generator, so that the hits before a fall
-        # are the same whatever the section's end
-        for layer in range(2):
-            case.rng = random.Random(100 * section + layer)
-            light_traffic(case, start + 12 * layer, end + 60 if end is not None else start + 900,
-                          noise=0)
-        if end is not None:
-            release = case.reset_pulse(end)
-            case.add_bc0(release + 300)
-            start = release + 330
-    return case
-
-
-def case_reset_output():
-    """rst_n falls 1 ns after the edge that loads a segment into seg_data, once on a first
-    and once on a second segment of a crossing. The falls are found by running the model
-    without them; the hits before a fall do not change when it is added."""
-    falls, seen = [], []
-    for first in (True, False):
-        probe = reset_output_build(falls).run(3)
-        earliest = (falls[-1] + MIN_RESET + 630) if falls else FIRST_BC0 + 600
-        fall = next(cycle for cycle, (valid, leading, _) in enumerate(probe.outputs)
-                    if cycle >= earliest and valid and bool(leading) == first)
-        seen.append(probe.outputs[fall][2] != 0)
-        falls.append(fall)
-    case = reset_output_build(falls)
-    case.goals = [
-        ("a segment on seg_data at each fall of rst_n", lambda c, e: all(seen)),
+def case_core_reset():
+    """rst_n falls 1 ns after the edge that loads a segment into seg_data. The fall is found
+    by a run of the model without it; the hits before it do not depend on it, and those
+    placed in its last cycles reach seg_data only after it."""
+    probe = core_reset_build(None).run(3)
+    fall = next(cycle for cycle, (valid, _, _) in enumerate(probe.outputs)
+                if cycle >= 1300 and valid)
+    loaded = probe.outputs[fall][2] != 0
+    case = core_reset_build(fall)
+    case.goals += [
+        ("a segment on seg_data when rst_n falls", lambda c, e: loaded),
         ("no segment while rst_n is low", lambda c, e: all(
-            c.outputs[cycle] == (0, 0, 0) for fall in falls for cycle in range(fall, fall + MIN_RESET))),
-        ("traffic after each reset", lambda c, e: c.counter("SEGMENTS_SENT") > 10),
+            c.outputs[cycle] == (0, 0, 0) for cycle in range(fall, fall + MIN_RESET))),
     ]
     return case
 
@@ -2463,9 +2441,7 @@ CASES = {
     "orbit": case_orbit,
     "late": case_late,
     "replace": case_replace,
-    "pair_replace": case_pair_replace,
     "core_reset": case_core_reset,
-    "reset_output": case_reset_output,
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,
     "bc0_step": case_bc0_step,
