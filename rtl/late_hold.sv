@@ -21,6 +21,7 @@ module late_hold (
   input  logic [1:0][8:0] search_identifier,
   input  logic [1:0]      search_arrived,     // their arrival cycle, seam duplicates dropped
   output logic [1:0]      search_found,
+  output logic [1:0]      search_handed,      // input stage: the word handed to the sorter now is the one searched
   output logic            release_valid,      // two cycles after the choice
   output logic [47:0]     read_word,
   output logic [7:0]      read_address
@@ -75,14 +76,20 @@ module late_hold (
     end
   end
 
+  logic [1:0][SLOTS-1:0] search_same;
+
+  for (genvar k = 0; k < 2; k++) begin : g_search_same
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign search_same[k][slot] = (search_identifier[k] == next_identifier[slot]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_hit <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          search_hit[k][slot] <= search_valid[k] && (search_identifier[k] == next_identifier[slot]);
-        end
+        search_hit[k] <= {SLOTS{search_valid[k]}} & search_same[k];
       end
     end
   end
@@ -333,6 +340,22 @@ module late_hold (
   always_ff @(posedge list_clk) begin
     list_identifier <= {list_identifier[SLOTS-2:0], write_identifier};
     list_address    <= {list_address[SLOTS-2:0], write_address};
+  end
+
+  // WORDS HANDED TO THE SORTER
+  // A word that a look-up takes or a release brings to the sorter in this cycle is found
+  // there by its replacement from the next cycle on, so a replacement in the input stage is
+  // compared with it here. A take falls in phase 2, where the list moves on at the closing
+  // edge, so slot s is compared as next slot s + 1. Slot 7 leaves the list at that edge,
+  // and a replacement can no longer arrive for it. A released word never enters the
+  // sorter in phase 2, so its slot keeps its place.
+  logic [SLOTS-1:0] taken_slot;
+
+  assign taken_slot = {SLOTS{take}} & at_lookup & list_flag;
+
+  for (genvar k = 0; k < 2; k++) begin : g_handed
+    assign search_handed[k] = |(taken_slot[SLOTS-2:0] & search_same[k][SLOTS-1:1])
+                           || |({SLOTS{release_valid}} & release_slot & search_same[k]);
   end
 
   // FLAG UPDATE

@@ -314,6 +314,7 @@ module rugao_tpg (
   logic [1:0][1:0][8:0] search_identifier;
   logic [1:0][1:0]      search_arrived;
   logic [1:0][1:0]      search_found;
+  logic [1:0][1:0]      search_handed;
   logic [1:0]           release_valid;
   logic [1:0][47:0]     hold_word;
   logic [1:0][7:0]      read_address;
@@ -341,6 +342,7 @@ module rugao_tpg (
       .search_identifier (search_identifier[sl]),
       .search_arrived    (search_arrived[sl]),
       .search_found      (search_found[sl]),
+      .search_handed     (search_handed[sl]),
       .release_valid     (release_valid[sl]),
       .read_word         (hold_word[sl]),
       .read_address      (read_address[sl])
@@ -349,7 +351,7 @@ module rugao_tpg (
 
   // CORRELATOR
   logic [3:0]       replace_valid;
-  logic [3:0][9:0]  replace_id;
+  logic [3:0][7:0]  replace_port;
   logic [3:0]       replace_found;
   logic [7:0]       segment_valid;
   logic [7:0][1:0]  segment_kind;
@@ -387,11 +389,12 @@ module rugao_tpg (
     .search_identifier       (search_identifier),
     .search_arrived          (search_arrived),
     .search_found            (search_found),
+    .search_handed           (search_handed),
     .release_valid           (release_valid),
     .hold_word               (hold_word),
     .read_address            (read_address),
     .replace_valid           (replace_valid),
-    .replace_id              (replace_id),
+    .replace_port            (replace_port),
     .replace_found           (replace_found),
     .pair_replaced           (pair_replaced),
     .segment_valid           (segment_valid),
@@ -420,7 +423,8 @@ module rugao_tpg (
     .segment_primary   (segment_primary),
     .segment_secondary (segment_secondary),
     .replace_valid     (replace_valid),
-    .replace_id        (replace_id),
+    .search_identifier (search_identifier),
+    .search_port       (replace_port),
     .replace_found     (replace_found),
     .pair_replaced     (pair_replaced),
     .seg_valid         (seg_valid),

@@ -13,7 +13,8 @@ module segment_sorter (
   input  logic [7:0][55:0] segment_primary,
   input  logic [7:0][32:0] segment_secondary,   // a pair's SL3 part: identifier, position, beta, quality
   input  logic [3:0]       replace_valid,
-  input  logic [3:0][9:0]  replace_id,
+  input  logic [3:0][8:0]  search_identifier,   // the same replacements a cycle earlier, in the input stage
+  input  logic [3:0][7:0]  search_port,         // ports that bring their first candidates in that cycle
   output logic [3:0]       replace_found,       // a single removed
   output logic [3:0]       pair_replaced,       // a part of a held or sent pair replaced
   output logic             seg_valid,
@@ -75,14 +76,17 @@ module segment_sorter (
                                primary[19:14],
                                pair ? primary[13:12] : 2'b00};
 
-    // A single's SL3 quality stays 0, so the rating adds both qualities alike.
-    assign port_second[port] = pair ? segment_secondary[port] : {14'd0, primary[28:20], 10'd0};
+    // A single's SL3 quality stays 0, so the rating adds both qualities alike. The
+    // identifier bits carry an SL3 single's own identifier, where its replacement looks.
+    assign port_second[port] = {segment_secondary[port][32:24],
+                                pair ? segment_secondary[port][23:0] : {5'd0, primary[28:20], 10'd0}};
   end
 
   // ENTRIES
   // First part: kind 53:52, replace 51, identifier 50:41, crossing number 40:29, quarter
   // ticks 28:24, position 23:10, quality 9:8, held beta 7:0. Second part: identifier
-  // 32:24, position 23:10 (a single's slope in 18:10), held beta 9:2, quality 1:0.
+  // 32:24 (an SL3 single's own), position 23:10 (a single's slope in 18:10), held beta
+  // 9:2, quality 1:0.
   logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0][53:0] entry_first;
   logic [ENTRIES-1:0][32:0] entry_second;
@@ -140,7 +144,10 @@ module segment_sorter (
   // identifier of the part of its own superlayer. A held pair keeps its entry, its order
   // and its losses, and sits out a pick in the same cycle. A sent pair with a triplet
   // keeps its entry for nine crossings, and a replacement of one of its parts takes it
-  // back: held again with replace set, as if entering now.
+  // back: held again with replace set, as if entering now. The matches come registered
+  // from the search below, so the arrival cycle only masks them.
+  logic [3:0][ENTRIES-1:0] search_match;
+  logic [3:0]              search_pair;         // the match is a part of a held or sent pair
   logic [3:0][ENTRIES-1:0] part_match;
   logic [ENTRIES-1:0]      update_first;
   logic [ENTRIES-1:0]      update_second;
@@ -156,17 +163,8 @@ module segment_sorter (
   assign searched = (entry_valid | sent_pair) & entry_pair;
 
   for (genvar request = 0; request < 4; request++) begin : g_part_match
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      if (request < 2) begin : g_sl1
-        assign part_match[request][entry] = replace_valid[request] && searched[entry]
-                                         && (entry_first[entry][50:41] == replace_id[request]);
-      end else begin : g_sl3
-        assign part_match[request][entry] = replace_valid[request] && searched[entry]
-                                         && (entry_second[entry][32:24] == replace_id[request][8:0]);
-      end
-    end
-
-    assign pair_replaced[request] = |part_match[request];
+    assign part_match[request]    = {ENTRIES{replace_valid[request]}} & searched & search_match[request];
+    assign pair_replaced[request] = replace_valid[request] && search_pair[request];
   end
 
   assign update_first  = part_match[0] | part_match[1];
@@ -289,12 +287,8 @@ module segment_sorter (
   logic [ENTRIES-1:0]      removed;
 
   for (genvar request = 0; request < 4; request++) begin : g_found
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      assign found[request][entry] = replace_valid[request] && entry_valid[entry] && !entry_pair[entry]
-                                  && !picked[entry] && !loss_drop[entry]
-                                  && (entry_first[entry][50:41] == replace_id[request]);
-    end
-
+    assign found[request]         = {ENTRIES{replace_valid[request]}} & entry_valid & ~entry_pair
+                                  & ~picked & ~loss_drop & search_match[request];
     assign replace_found[request] = |found[request];
   end
 
@@ -303,6 +297,57 @@ module segment_sorter (
     for (int request = 0; request < 4; request++) begin
       removed = removed | found[request];
     end
+  end
+
+  // SEARCH, ONE CYCLE AHEAD
+  // Each replacement in the input stage is compared with the part of its own superlayer in
+  // every entry as the entry will stand in its arrival cycle: an entry written at this edge
+  // takes the match of its port, and an entry that holds on keeps its own compare. A pair
+  // still searched next cycle is one that is written now, taken back now, or stays held or
+  // sent. Identifiers never recur within a replacement's reach, so a part replaced now is
+  // not searched again.
+  logic [PORTS-1:0]        port_pair;
+  logic [PORTS-1:0]        port_kept;
+  logic [ENTRIES-1:0]      stays_searched;
+  logic [3:0][ENTRIES-1:0] stored_same;
+  logic [3:0][ENTRIES-1:0] search_next;
+  logic [3:0]              search_pair_next;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_kept
+    assign port_pair[port] = (segment_kind[port] == KIND_PAIR);
+    assign port_kept[port] = segment_valid[port] && !full_drop[port];
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_stays
+    logic held_on;
+    logic sent_on;
+
+    assign held_on = entry_valid[entry] && !loss_drop[entry] && !(picked[entry] && (rating[entry][2:0] == 3'd4));
+    assign sent_on = sent_pair[entry] && !(choose && (entry_life[entry] == 4'd1));
+    assign stays_searched[entry] = taken_back[entry] || (entry_pair[entry] && (held_on || sent_on));
+  end
+
+  for (genvar request = 0; request < 4; request++) begin : g_search
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      if (request < 2) begin : g_sl1
+        assign stored_same[request][entry] = entry_first[entry][52]
+                                          && (entry_first[entry][49:41] == search_identifier[request]);
+      end else begin : g_sl3
+        assign stored_same[request][entry] = entry_first[entry][53]
+                                          && (entry_second[entry][32:24] == search_identifier[request]);
+      end
+
+      assign search_next[request][entry] = written[entry] ? |(assign_map[entry] & search_port[request])
+                                                          : stored_same[request][entry];
+    end
+
+    assign search_pair_next[request] = |(search_port[request] & port_pair & port_kept)
+                                    || |(stored_same[request] & ~written & stays_searched);
+  end
+
+  always_ff @(posedge clk) begin
+    search_match <= search_next;
+    search_pair  <= search_pair_next;
   end
 
   // ENTRY UPDATE

@@ -25,11 +25,12 @@ module sl_correlator (
   output logic [1:0][1:0][8:0]  search_identifier,
   output logic [1:0][1:0]       search_arrived,       // arrival cycle
   input  logic [1:0][1:0]       search_found,
+  input  logic [1:0][1:0]       search_handed,        // input stage: the store's word handed to the sorter now
   input  logic [1:0]            release_valid,
   input  logic [1:0][47:0]      hold_word,
   input  logic [1:0][7:0]       read_address,
   output logic [3:0]            replace_valid,
-  output logic [3:0][9:0]       replace_id,
+  output logic [3:0][7:0]       replace_port,         // input stage: the ports that bring the searched part to the sorter now
   input  logic [3:0]            replace_found,
   input  logic [3:0]            pair_replaced,        // the replacement took its part's place in a pair
   output logic [7:0]            segment_valid,
@@ -535,6 +536,7 @@ module sl_correlator (
   // with the arrival written into it.
   logic [3:0][3:0] key_match_held;
   logic [3:0][3:0] identifier_match_held;
+  logic [3:0][3:0] identifier_same;      // input stage against its own superlayer's slots as they stand
   logic [3:2][1:0] arrival_match_held;
   logic [1:0][3:0] written;
   logic [1:0][3:0] written_first;
@@ -555,6 +557,8 @@ module sl_correlator (
       assign slot_match[j] = (key == pairing_key(slot_word[OTHER][j]));
       assign slot_same[j]  = (identifier[part] == slot_word[SL][j][8:0]);
     end
+
+    assign identifier_same[part] = slot_same;
 
     assign arrival_ahead[0] = (key == pairing_key(arrival_held[2 * OTHER]));
     assign arrival_ahead[1] = (key == pairing_key(arrival_held[2 * OTHER + 1]));
@@ -612,7 +616,6 @@ module sl_correlator (
     logic held_found;
 
     assign replace_valid[part] = arrival_valid[part] && arrival_held[part][9];
-    assign replace_id[part]    = {1'(SL), arrival_held[part][8:0]};
 
     for (genvar j = 0; j < 4; j++) begin : g_slot
       assign replace_match[part][j] = replace_valid[part] && slot_valid[SL][j] && identifier_match_held[part][j];
@@ -915,7 +918,34 @@ module sl_correlator (
   assign segment_valid[7]     = release_valid[1];
   assign segment_kind[7]      = KIND_SL3;
   assign segment_primary[7]   = hold_completed[1];
-  assign segment_secondary[7] = '0;
+  assign segment_secondary[7] = secondary_fields(hold_completed[1]);
+
+  // PARTS HANDED TO THE SORTER
+  // A replacement in the input stage is compared with the parts that enter the sorter in
+  // this cycle from a queue or a store, so that the sorter can register its search a
+  // cycle ahead. Arrivals of this cycle are left out: a replacement comes at least three
+  // cycles after its first candidate on the same path. Ports 4 and 5 carry a head's own
+  // part, or as a look-up pair the other store's word, and a store's take and release
+  // never fall in one cycle.
+  for (genvar part = 0; part < 2; part++) begin : g_sl1_search
+    assign replace_port[part] = {1'b0,
+                                 search_handed[0][part],
+                                 search_handed[0][part],
+                                 |(lookup_slot[0] & identifier_same[part]),
+                                 |(partner[3] & identifier_same[part]),
+                                 |(partner[2] & identifier_same[part]),
+                                 2'b00};
+  end
+
+  for (genvar part = 2; part < 4; part++) begin : g_sl3_search
+    assign replace_port[part] = {search_handed[1][part - 2],
+                                 1'b0,
+                                 |(lookup_slot[1] & identifier_same[part]),
+                                 search_handed[1][part - 2],
+                                 2'b00,
+                                 |(partner[1] & identifier_same[part]),
+                                 |(partner[0] & identifier_same[part])};
+  end
 
   // PAIR AND OVERFLOW EVENTS
   logic [5:0] pair_seen;
