@@ -33,6 +33,7 @@ module late_hold (
 
   logic [ROWS-1:0][BINS-1:0] valid;
   logic [ROWS-1:0][BINS-1:0] old;
+  logic [ROWS-1:0][BINS-1:0] valid_next;     // the flags at the closing edge
 
   function automatic logic valid_at(input logic [ROWS-1:0][BINS-1:0] store_valid, input logic [7:0] address);
     logic [15:0] bits;
@@ -231,9 +232,27 @@ module late_hold (
     lookup_crossing_held <= lookup_crossing;
   end
 
+  // FLAGS SEEN IN PHASE 2
+  // The look-up's compare and the write's test see the flags as they stand at the start
+  // of phase 2. Both addresses are known in phase 1, so the flags' next values are read
+  // there and registered, which keeps the flag array off the phase-2 paths into the
+  // sorter. Phase 2 always follows phase 1.
+  logic lookup_entry;
+  logic write_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_entry <= 1'b0;
+      write_entry  <= 1'b0;
+    end else if (drive_release) begin
+      lookup_entry <= valid_at(valid_next, lookup_address_held);
+      write_entry  <= valid_at(valid_next, write_address);
+    end
+  end
+
   // The address gives the crossing index's low bits, so only bits 7:4 are compared.
   // A release in the cycle between read and compare clears the flag first.
-  assign lookup_hit = drive_write && lookup_flag && valid_at(valid, lookup_address_held) && !lookup_removed
+  assign lookup_hit = drive_write && lookup_flag && lookup_entry && !lookup_removed
                    && (read_word[47:44] == lookup_crossing_held);
 
   // Slot addresses are compared with the look-up's and the write's in phase 1, when
@@ -362,7 +381,7 @@ module late_hold (
   // A visit sets old on every entry of its row. Old is read only together with
   // valid and is written with it, so an empty entry's old flag never matters and
   // takes no reset.
-  assign entry_valid = valid_at(valid, write_address) && !write_removed;
+  assign entry_valid = write_entry && !write_removed;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic            take_row;
@@ -412,8 +431,9 @@ module late_hold (
       row_old <= (row_old & ~set_bits) | ({BINS{write_old}} & set_bits) | {BINS{visit_row}};
     end
 
-    assign valid[r] = row_valid;
-    assign old[r]   = row_old;
+    assign valid[r]      = row_valid;
+    assign old[r]        = row_old;
+    assign valid_next[r] = (row_valid & ~clear_bits) | set_bits;
   end
 
 endmodule

@@ -766,8 +766,16 @@ module sl_correlator (
       end
     end
 
-    assign age                = index - lookup_word[sl][55:48];
-    assign too_old[sl]        = (age >= 8'd32);
+    // The crossing index holds from phase 1 to phase 2, so the age test for the write is
+    // registered in phase 1.
+    assign age = index - lookup_word[sl][55:48];
+
+    always_ff @(posedge clk) begin
+      if (phase == 2'd1) begin
+        too_old[sl] <= (age >= 8'd32);
+      end
+    end
+
     assign at_compare[sl]     = (phase == 2'd2) && lookup_active[sl];
     assign lookup_pair[sl]    = at_compare[sl] && lookup_hit[OTHER] && !lookup_removed[sl];
     assign miss[sl]           = at_compare[sl] && !lookup_hit[OTHER];
