@@ -1472,6 +1472,47 @@ def discarded_release(case, crossing, superlayer, after):
     return happened
 
 
+def single_replaced_in_sorter(case, crossing, superlayer, gap):
+    """A triplet one group higher holds the late-hold entry of the first candidate's key, so
+    the first candidate's write overflows and it enters the sorter as a single in its phase-2
+    cycle. Its quadruplet arrives gap cycles after it, in the next cycle (gap 4) or the one
+    after (gap 5), before the sorter's next pick, and removes it there."""
+    t0 = crossing * 32 + 12
+    position_bin = 3 + 4 * superlayer
+    arrival = top_cycle(case, crossing + 26, 2)
+    blocker = held_track(case, superlayer, position_bin, t0, top_cycle(case, crossing + 22, 1),
+                         (0, 1, 2))
+    first, repeat = replaced_track(case, superlayer, position_bin, t0, arrival, gap, offset=-4.0)
+    name = f"SL{2 * superlayer + 1}"
+    case.expect(f"{name} triplet holding the first candidate's entry", "release", blocker)
+    case.expect(f"{name} single removed from the sorter {gap - 3} cycles after it entered",
+                "lost", first)
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        return (r is not None and r.cycle == arrival + gap
+                and r.events.get("replace_found_sorter") == 1)
+    return happened
+
+
+def release_replaced_in_sorter(case, crossing, superlayer):
+    """The first candidate is released at the visit 32 crossings after its time zero, and its
+    replacement arrives in the cycle after the released word entered the sorter. The repeat
+    searches 33 crossings after the time zero, which reaches the track's first hits only with
+    the time zero early in an epoch, so the crossing is moved to two crossings into one."""
+    crossing += (2 - crossing) % 16
+    visit = top_cycle(case, crossing + 32, 1)
+    first, repeat = replaced_track(case, superlayer, 2, crossing * 32 + 12,
+                                   top_cycle(case, crossing + 29, 1), 12)
+    case.expect(f"SL{2 * superlayer + 1} release removed from the sorter", "lost", first)
+
+    def happened(c, e):
+        r = replacement_of(c, repeat)
+        return (r is not None and r.cycle == visit + 3
+                and r.events.get("replace_found_sorter") == 1)
+    return happened
+
+
 def removed_at_lookup(case, crossing, superlayer, position_bin):
     """The first candidate is a slow particle's triplet with its time zero in crossing + 1,
     and its replacement has its time zero in crossing, so the two do not share a key. A
@@ -1733,7 +1774,14 @@ def case_replace():
     held_pair = replaced_in_held_pair(case, crossing)
     crossing += 2 * step
 
-    beta_tracks(case, crossing)
+    crossing = beta_tracks(case, crossing) + step
+
+    # singles found in the sorter, one of them entering in the cycle before
+    singles = [single_replaced_in_sorter(case, crossing + k * step, superlayer, gap)
+               for k, (superlayer, gap) in enumerate(((0, 4), (1, 4), (0, 5), (1, 5)))]
+    crossing += 4 * step
+    singles += [release_replaced_in_sorter(case, crossing + 32 * k, superlayer)
+                for k, superlayer in enumerate((0, 1))]
     removals = (len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3
                 + len(last_slots) + len(besides))
 
@@ -1754,6 +1802,8 @@ def case_replace():
          every(besides)),
         ("a sent pair taken back by the replacement of its SL1 part", sent_first),
         ("SL3 part of a held pair replaced in its place", held_pair),
+        ("singles removed from the sorter, from the write slot and from a release, in the "
+         "cycle after they entered and later", every(singles)),
         ("every removal and every unmatched replacement counted", lambda c, e:
          c.counter("LATE_REMOVED") == removals and c.counter("REPLACE_UNMATCHED") == 0),
         ("no replacement unmatched while its first candidate is held",
@@ -1981,13 +2031,15 @@ def pair_by_lookup_replaced(case, crossing, superlayer, gap, delay_per_layer=0, 
     return lambda c, e: replaced_in_pair(c, kept, first, repeat, flag=0)
 
 
-def pair_in_flight_replaced(case, crossing, superlayer, gap):
+def pair_in_flight_replaced(case, crossing, superlayer, gap, position_bin=None):
     """The triplet of superlayer waits in its queue, the other superlayer's quadruplet pairs
     with it in flight two cycles later, in a phase-2 cycle, and the triplet's quadruplet
     arrives gap cycles after the triplet, in the cycle after the pair entered the sorter
-    (gap 3), in the pick (gap 5) or after the pair was sent (gap 12)."""
+    (gap 3), in the pick (gap 5) or after the pair was sent (gap 12). The bin decides the
+    partitions and so the sorter port of the pair."""
     t0 = crossing * 32 + 12
-    position_bin = 2 + 6 * superlayer
+    if position_bin is None:
+        position_bin = 2 + 6 * superlayer
     arrival = top_cycle(case, crossing + 24, 0)
     first, repeat = replaced_track(case, superlayer, position_bin, t0, arrival, gap)
     kept = held_track(case, 1 - superlayer, position_bin, t0, arrival + 2)
@@ -2000,6 +2052,27 @@ def pair_in_flight_replaced(case, crossing, superlayer, gap):
     case.expect(f"SL{2 * superlayer + 1} queue part of an in-flight pair replaced", "inflight",
                 *parts)
     return lambda c, e: replaced_in_pair(c, kept, first, repeat, flag=0)
+
+
+def held_part_of_lookup_pair_replaced(case, crossing, superlayer):
+    """The other superlayer's triplet waits in its late hold, the quadruplet of superlayer
+    pairs with it by look-up, and the triplet's own quadruplet arrives in the cycle after the
+    pair entered the sorter, 17 cycles after the triplet."""
+    t0 = crossing * 32 + 12
+    position_bin = 3 + 2 * superlayer
+    arrival = top_cycle(case, crossing + 26, 2)
+    first, repeat = replaced_track(case, 1 - superlayer, position_bin, t0,
+                                   top_cycle(case, crossing + 22, 1), 17)
+    head = held_track(case, superlayer, position_bin, t0, arrival)
+    parts = (head, first + [repeat]) if superlayer == 0 else (first + [repeat], head)
+    case.expect(f"SL{3 - 2 * superlayer} late-hold part of a look-up pair replaced in the cycle "
+                "after the pair entered", "lookup", *parts)
+
+    def happened(c, e):
+        arrived = next((k for k, origin, _ in c.chip.backend.pair_replacements
+                        if origin == repeat.tag), None)
+        return arrived == arrival + 4 and replaced_in_pair(c, head, first, repeat, flag=0)
+    return happened
 
 
 def held_pair_sl1_replaced(case, crossing):
@@ -2129,6 +2202,14 @@ def case_pair_replace():
              for k, superlayer in enumerate((0, 1))]
     crossing += 2 * step
     twice = sent_pair_replaced_twice(case, crossing)
+    crossing += step
+
+    # the cycle after the pair entered the sorter, by every port that can bring the part
+    entered = [pair_in_flight_replaced(case, crossing, 0, 3, 8),
+               pair_in_flight_replaced(case, crossing + step, 1, 3, 2),
+               pair_by_lookup_replaced(case, crossing + 2 * step, 1, 4),
+               held_part_of_lookup_pair_replaced(case, crossing + 3 * step, 0),
+               held_part_of_lookup_pair_replaced(case, crossing + 4 * step, 1)]
 
     def every(tests):
         return lambda c, e: all(test(c, e) for test in tests)
@@ -2143,10 +2224,12 @@ def case_pair_replace():
         ("sent pairs taken back by the replacement of either part, up to 27 cycles after "
          "the triplet", every(sent)),
         ("a sent pair taken back twice, past two new pairs", twice),
+        ("parts replaced in the cycle after their pair entered the sorter, from the odd SL1 "
+         "and even SL3 queues, an SL3 head's look-up and either late hold", every(entered)),
         ("no replacement of a pair's part unmatched or removing a pair", lambda c, e:
          c.counter("REPLACE_UNMATCHED") == 0 and e["replace_found_sorter"] == 0),
         ("every pair's part replaced in its pair, 10 of them after the pair was sent",
-         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 23
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 28
          and e["replace_in_sent_pair"] == 10),
         ("beta field of every segment from its parts' beta terms", beta_fields),
     ]
