@@ -930,7 +930,10 @@ RTL changes after freeze
   again with replace set (sections *Correlator input stage*, *Segment sorter*). Reason:
   the testbench case ``replace``, which fails on release 1.1, where the SL3 part of
   a pair was lost when its SL1 part was replaced, and an SL3 part's replacement was sent
-  as a single beside its pair.
+  as a single beside its pair. To meet timing, the sorter compares a replacement's
+  identifier with every entry in the input stage and registers the matches, and the
+  late hold reads its look-up's and write's flag tests, and the correlator the write's
+  age test, in phase 1 and registers them. These add no cycle.
 * A late-hold release is completed with its own address, taken from the release
   pipeline, and its write-list slot is held from the choice until the word enters the
   sorter (sections *Late hold*, *Write list*). Reason: the testbench case ``bc0_step``,
