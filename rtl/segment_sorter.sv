@@ -404,16 +404,20 @@ module segment_sorter (
       end
     end
 
+    // A free entry loads at every edge, since only the registered free state then opens
+    // its gates: the port selects arrive too late for a gate's enable, whose clock leads
+    // the flops' by the gated branch. Until a segment is written it loads zero, which no
+    // search or pick reads.
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (written[entry] || update_first[entry]),
+      .enable      (free[entry] || update_first[entry]),
       .test_enable (scan_en),
       .gated_clk   (first_gated)
     );
 
     clock_gate u_sl3_gate (
       .clk         (clk),
-      .enable      (written[entry] || update_second[entry]),
+      .enable      (free[entry] || update_second[entry]),
       .test_enable (scan_en),
       .gated_clk   (second_gated)
     );
