@@ -6,6 +6,11 @@ proc build_clock_tree {max_skew args} {
     clock_tree_synthesis -max_skew $max_skew {*}$args
 }
 
+proc raise_repair_effort {} {
+    # Not kept in the database, so each stage sets it again.
+    set_effort high
+}
+
 proc check_routed_layout {report} {
     detailed_route -check_only -output_drc $report
 }
