@@ -48,6 +48,14 @@ proc setup_margin {stage} {
     error "flow: no setup margin for $stage"
 }
 
+# Setup repair keeps the netlist's logic and pins unless the block lets it rebuild them.
+proc setup_repair_options {} {
+    if {[info exists ::block(rebuild_logic)] && $::block(rebuild_logic)} {
+        return {}
+    }
+    return {-skip_pin_swap}
+}
+
 # CONSTRAINTS
 # Every warning of the timer while reading constraints or checking them is an error, so that
 # a constraint that matches nothing or an endpoint left untimed stops the stage.

@@ -154,3 +154,13 @@ set ::block(eco_hold_margin) 0.0
 # channels kept free of logic none remain.
 set ::block(route_adjustment) {Metal2 0.5 Metal3 0.3 Metal4-TopMetal1 0.15}
 set ::block(antenna_margin) 10
+
+# SETUP REPAIR
+# The sorter's entry writes take 28 to 32 gates from the correlator's arrivals and the
+# registered search match, through the in-flight pairing and the port selects, and run
+# between the correlator and the sorter and back. With the logic kept as synthesized the
+# routed top missed setup by 0.13 to 0.33 ns at the slow corner (run r22). Repair may
+# therefore rebuild logic and swap pins here, at the higher effort, which adds rounds of
+# setup repair and places the new logic again: the routed top then met with +0.127 ns.
+set ::block(rebuild_logic) 1
+raise_repair_effort

@@ -19,7 +19,7 @@ read_constraints
 # REPAIR
 # Both corners are loaded: setup is repaired at the slow one and hold at both.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin [setup_margin cts]
+repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin cts]
 repair_timing -hold -hold_margin $::block(hold_margin)
 connect_supplies
 

@@ -41,7 +41,7 @@ if {$clock_edits || $electrical || $setup_slack < $setup_margin || $hold_slack <
         repair_design
     }
     if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+        repair_timing -setup {*}[setup_repair_options] -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
     detailed_placement

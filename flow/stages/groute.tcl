@@ -28,7 +28,7 @@ if {[file exists flow/$::flow_block/route_edits.tcl]} {
     source flow/$::flow_block/route_edits.tcl
 }
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin [setup_margin groute]
+repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin groute]
 repair_timing -hold -hold_margin $::block(hold_margin)
 detailed_placement
 global_route -end_incremental

@@ -39,7 +39,7 @@ stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_do
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin [setup_margin place]
+repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin place]
 connect_supplies
 
 # LEGALIZATION
