@@ -827,9 +827,13 @@ Sizes and margins
   take 11,500, so ``SOLVER_LANES`` is 3. The top's own logic, estimated at 13,000, came to
   31,880 cells at the first synthesis and about 37,400 at RTL freeze, with the write
   lists, the second boundary register and the status register; most of it is in the
-  correlator, the sorter and the register file's counters. Both stay within the cell
-  limits locked for sign-off with their allowance (48,000 cells for the partition, 39,000
-  for the top).
+  correlator, the sorter and the register file's counters. The RTL changes after freeze
+  for the failing cases of release 1.1 brought the partition to 27,137 cells (the lanes'
+  second laterality, both triplet types from every hit and the fitter's joint choice) and
+  the top's own logic to 38,906 logic cells in sign-off's count, which leaves out buffers
+  and ties (the sorter's pair parts and cycle-ahead search, run r22). Both stay within the
+  cell limits locked for sign-off with their allowance (48,000 cells for the partition,
+  39,000 for the top).
 * The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
   0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
   is left for wire and local skew. Every read data bit goes straight into a capture
@@ -933,7 +937,9 @@ RTL changes after freeze
   as a single beside its pair. To meet timing, the sorter compares a replacement's
   identifier with every entry in the input stage and registers the matches, and the
   late hold reads its look-up's and write's flag tests, and the correlator the write's
-  age test, in phase 1 and registers them. These add no cycle.
+  age test, in phase 1 and registers them, and an entry's clock gates open on its
+  registered free state or a part replacement, so that a free entry loads zero at every
+  edge. None of these changes an output.
 * A late-hold release is completed with its own address, taken from the release
   pipeline, and its write-list slot is held from the choice until the word enters the
   sorter (sections *Late hold*, *Write list*). Reason: the testbench case ``bc0_step``,
