@@ -12,6 +12,26 @@ proc pass {text} {
     puts "pass $text"
 }
 
+# A miss listed in signoff/pending under the item's key is reported as open and does not fail
+# the check, as sign-off does with its own listed misses.
+set listed {}
+set pending_file [open signoff/pending]
+foreach line [split [read $pending_file] \n] {
+    if {[regexp {^(\S+)\s+\S} $line -> key]} {
+        lappend listed $key
+    }
+}
+close $pending_file
+set open_items 0
+proc fail_unless_listed {key text} {
+    if {$key in $::listed} {
+        incr ::open_items
+        puts "OPEN $text (listed in signoff/pending as $key)"
+    } else {
+        fail $text
+    }
+}
+
 # DESIGN
 read_lef $::kit::tech_lef
 read_lef $::kit::cell_lef
@@ -169,7 +189,8 @@ foreach {name box} $regions {
     set text [format "%s utilization %.1f %% (%.1f %% projected)" $name [expr {100 * $value}] \
         [expr {100 * $value * $growth}]]
     if {$value < $low || $value > $high} {
-        fail "$text, outside [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]] %"
+        fail_unless_listed ${::block_name}_[string map {" " _} $name]_utilization \
+            "$text, outside [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]] %"
     } else {
         pass $text
     }
@@ -396,4 +417,8 @@ if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures"
     exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$open_items} {
+    puts "check_floorplan: $open_items open, listed in signoff/pending; the other checks passed"
+} else {
+    puts "check_floorplan: all checks passed"
+}
