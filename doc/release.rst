@@ -10,6 +10,34 @@ SG13G2 (tag ``sg13g2-r1``). Release 1.1 (tag ``sg13g2-r1.1``) changes no functio
 spare cells for fixes in metal alone, a clock tree at the top that no longer depends on
 where the tree builder clusters, and the scan chains as built in the hand-off.
 
+Since release 1.1
+-----------------
+
+Main carries the mends of six faults found after release 1.1, each shown by a testbench case
+that fails on release 1.1 (*Rugao-TPG specification*, section RTL changes after freeze). No
+release has been made of it yet. Its working sign-off is run r22 (commit db7d7ec): both
+levels SIGNOFF PASS in full and at their release bars.
+
+* **Fit.** Every hit forms both triplet types, each solver lane offers two lateralities, and
+  the fitter joins the type A and type B options whose sides agree in layers 1 and 2 and
+  whose time zeros lie closest. In the reference model 0.906 of in-time four-hit tracks at
+  0.3 to 0.6 half-cell per layer now come out with their time zero, beta and slope, against
+  0.262 before (case ``fit``).
+* **Replacement of a pair's part.** A replacement of either part of a pair takes that
+  part's place, in the sorter or within nine crossings after the pair was sent, when the
+  pair is sent again with replace set (case ``replace``).
+* **Late hold across a** ``hit_bc0`` **out of step.** A release carries its own address and
+  write-list slot (case ``bc0_step``).
+* ``seg_data`` **in reset.** It clears with ``rst_n`` (case ``core_reset``).
+* **Flow.** The timer's warning of tied pins on a timing model is no longer accepted; the
+  top's setup repair may rebuild logic and swap pins at the higher effort, since the sorter's
+  entry writes grew (run r22).
+
+The partition grew from 22,439 to 27,137 cells, so its logic column holds 60.5% on the
+locked outline against 52% (signoff/pending). The top's setup slack after routing is
++0.127 ns. Hits per cycle stay 1.000 and the workload's latency figure went from 34 to 33
+cycles.
+
 Release 1.1
 -----------
 

@@ -830,7 +830,7 @@ Sizes and margins
   correlator, the sorter and the register file's counters. The RTL changes after freeze
   for the failing cases of release 1.1 brought the partition to 27,137 cells (the lanes'
   second laterality, both triplet types from every hit and the fitter's joint choice) and
-  the top's own logic to 38,906 logic cells in sign-off's count, which leaves out buffers
+  the top's own logic to 38,680 logic cells in sign-off's count, which leaves out buffers
   and ties (the sorter's pair parts and cycle-ahead search, run r22). Both stay within the
   cell limits locked for sign-off with their allowance (48,000 cells for the partition,
   39,000 for the top).
@@ -948,6 +948,9 @@ RTL changes after freeze
 * ``seg_data`` takes the asynchronous core reset, as ``seg_valid`` and ``seg_first`` do
   (section *Segment sorter*). Reason: the testbench case ``core_reset``, which fails on
   release 1.1, where ``seg_data`` kept its segment after ``rst_n`` fell.
+
+The testbench, the equivalence proofs and both levels' sign-off ran again on the changed RTL
+in run r22.
 
 Clock
 ~~~~~

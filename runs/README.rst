@@ -292,6 +292,18 @@ blank until a run reaches routing.
      - 0
      - 455,075 (partition), 778,222 (top)
      - *Release run of release 1.1*
+   * - r22
+     - both
+     - working build of commit db7d7ec after the mends of six faults found after release 1.1:
+       both levels SIGNOFF PASS in full, the partition also at its release bars; partition
+       column at 60.5% and RC capacitance correlation open
+     - 0.000 (worst +0.799 partition, +0.127 top, sign-off)
+     - 0.000
+     - +0.304 / +0.093 (partition), +0.279 / +0.090 (top)
+     - 0
+     - 0
+     - 522,542 (partition), 827,789 (top)
+     - *Function faults after release 1.1, and closing the top again*
 
 Records
 -------
@@ -317,3 +329,4 @@ Records
 * *Release run of release 1.0* (r19)
 * *Top clock at its cause, spare cells and the top's placement* (r20)
 * *Release run of release 1.1* (r21)
+* *Function faults after release 1.1, and closing the top again* (r22)
