@@ -43,13 +43,14 @@ equiv_job = printf '%s\n' \
 	"budget_wall_s: 1800" \
 	"threads: $(FLOW_THREADS)" $(if $(6),"control_rule: $(6)") > $(2)
 
-# A copy of a proof's folder with one AND gate of the netlist turned into an OR gate, whose
-# proof must fail.
-# $(call disprove,folder,copy)
+# A copy of a proof's folder in which the netlist's first cell of one type becomes a cell of
+# another type with the same pins, whose proof must not pass. With a fifth argument the proof
+# must also have found the difference: an undecided proof then fails the target.
+# $(call disprove,folder,copy,type,new type[,found])
 disprove = rm -rf $(2) && cp -r $(1) $(2) && \
-	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(2)/in/netlist.v && \
+	sed -i '0,/sg13g2_$(3) /s//sg13g2_$(4) /' $(2)/in/netlist.v && \
 	! cmp -s $(1)/in/netlist.v $(2)/in/netlist.v && \
-	! $(call prove,$(2))
+	! $(call prove,$(2))$(if $(5), && grep -q 'Verdict: NOT-EQUIVALENT' $(2)/equiv.log)
 
 # SIMULATION
 # Four-state run of a harness from its file list; the checks fill in {files} and {top}.
