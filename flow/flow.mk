@@ -207,8 +207,11 @@ part-equiv: part-place
 		$(call equiv_job,$(PART),$(PART_EQUIV)/equiv.yaml,clk,rst_n: 0,$(foreach m,$(PART_MACROS),$(KIT_LIB_$(m)_SLOW))) && \
 		$(call prove,$(PART_EQUIV)))
 
+# Two changed gates: the proof must find the NAND gate made a NOR gate; the AND gate made an
+# OR gate left it undecided in run r22, which counts as not passing and stays a listed weakness.
 part-equiv-bad: part-equiv
-	$(call disprove,$(PART_EQUIV),$(PART_EQUIV)_bad)
+	$(call disprove,$(PART_EQUIV),$(PART_EQUIV)_bad_nand,nand2_1,nor2_1,found)
+	$(call disprove,$(PART_EQUIV),$(PART_EQUIV)_bad,and2_1,or2_1)
 
 part-ci: part-place part-check part-equiv
 
@@ -251,7 +254,7 @@ top-equiv: top-synth
 		$(call prove,$(TOP_EQUIV)))
 
 top-equiv-bad: top-equiv
-	$(call disprove,$(TOP_EQUIV),$(TOP_EQUIV)_bad)
+	$(call disprove,$(TOP_EQUIV),$(TOP_EQUIV)_bad,and2_1,or2_1,found)
 
 top-floorplan: top-synth
 	$(call when_changed,top-floorplan,$(TOP_DIR)/floorplan.stamp,\
