@@ -10,8 +10,9 @@ AHB slave). Function, formats and registers are given in *Rugao-TPG specificatio
 *Rugao-TPG interface*. These notes give what the chip needs to place, clock, time, power and
 test the macro.
 
-Every measured figure below comes from the release run r21 on commit 2f934c3 (*Rugao-TPG
-releases*, section Release 1.1), unless its table names another run.
+Every measured figure below comes from run r22, the working build of commit db7d7ec
+(*Function faults after release 1.1, and closing the top again (r22)*, section Sign-off of the
+working build), unless its table names another run.
 
 Hand-off folder
 ---------------
@@ -178,7 +179,7 @@ Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply straps across 
 outline. Every signal pin shape is 0.2 x 0.72 um at the die edge, on Metal4 along the south
 and north edges and on Metal3 along the west edge. The east edge has no pins.
 
-.. list-table:: Outline, run r21
+.. list-table:: Outline, run r22
    :header-rows: 1
 
    * - item
@@ -190,7 +191,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
    * - partition origins
      - x = 39.84 + 1,546.08 N um for ``u_partN``, y = 45.36 um, unrotated
 
-.. list-table:: Signal pins from the top's LEF, run r21 (pin centres, um)
+.. list-table:: Signal pins from the top's LEF, run r22 (pin centres, um)
    :header-rows: 1
 
    * - ports
@@ -198,23 +199,23 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - layer
      - clock
    * - ``hit0_valid``, ``hit0_data``
-     - south, x 1,347.36 to 1,544.16
+     - south, x 1,335.36 to 1,534.56
      - Metal4
      - ``clk``
    * - ``hit1_valid``, ``hit1_data``
-     - south, x 1,592.16 to 1,997.76
+     - south, x 1,592.16 to 1,904.16
      - Metal4
      - ``clk``
    * - ``hit2_valid``, ``hit2_data``
-     - south, x 3,132.96 to 4,604.16
+     - south, x 3,416.16 to 4,551.36
      - Metal4
      - ``clk``
    * - ``hit3_valid``, ``hit3_data``
-     - south, x 4,678.56 to 4,865.76
+     - south, x 4,678.56 to 4,844.16
      - Metal4
      - ``clk``
    * - ``rst_n``, ``hit_bc0``, ``clk``
-     - south, x 2,914.56, 3,154.56 and 3,188.16
+     - south, x 2,976.96, 3,128.16 and 3,197.76
      - Metal4
      - ``clk``, ``rst_n`` asynchronous
    * - ``seg_valid``, ``seg_first``, ``seg_data``
@@ -222,7 +223,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - Metal4
      - ``clk``
    * - ``ahb_*``, ``hclk``, ``hresetn``
-     - west, y 1,043.70 to 1,377.60
+     - west, y 1,043.70 to 1,388.10
      - Metal3
      - ``hclk``
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -254,7 +255,7 @@ registers under each tap, and every tap, gate run and trunk is padded to one mea
 (*Rugao-TPG specification*, section Clock). The specification's budget is 5.1 ns from the
 ``clk`` pin with 0.7 ns skew. Insertion from the pins through both levels:
 
-.. list-table:: Clock insertion, run r21
+.. list-table:: Clock insertion, run r22
    :header-rows: 1
 
    * - corner
@@ -263,26 +264,27 @@ registers under each tap, and every tap, gate run and trunk is padded to one mea
      - ``clk`` port skew (ns)
      - ``hclk`` min / mean / max (ns)
    * - slow
-     - 3.270 / 3.523 / 3.666
-     - 0.396
-     - 0.149
-     - 0.729 / 0.751 / 0.774
+     - 3.163 / 3.439 / 3.622
+     - 0.459
+     - 0.164
+     - 0.876 / 0.886 / 0.903
    * - typ
-     - 2.022 / 2.189 / 2.293
-     - 0.271
-     - 0.084
-     - 0.453 / 0.467 / 0.483
+     - 1.966 / 2.139 / 2.222
+     - 0.256
+     - 0.093
+     - 0.545 / 0.551 / 0.562
    * - fast
-     - 1.348 / 1.447 / 1.536
-     - 0.187
-     - 0.043
-     - 0.296 / 0.307 / 0.321
+     - 1.293 / 1.412 / 1.468
+     - 0.175
+     - 0.064
+     - 0.362 / 0.366 / 0.374
 
 Minimum, maximum and skew are from the flat clock insertion check (``make clock-insertion``),
 the means and the port skew (the spread of the registers at the ports) from the top's
-sign-off, which gives the mean arrival at the top's registers. The latest ``clk`` sink is a
-hit port's register at the top, the earliest a partition flop. In release 1.0 the insertion
-was 3.961 to 4.463 ns with 0.501 ns of skew at the slow corner (run r19).
+sign-off, which gives the mean arrival at the top's registers. At the slow corner the latest
+``clk`` sink is a correlator register at the top and the earliest the clock pin of a hit-store
+SRAM in ``u_part3``. In release 1.0 the insertion was 3.961 to 4.463 ns with 0.501 ns of skew
+at the slow corner (run r19).
 
 The port budgets count from that mean arrival, so the chip's clock tree must balance the
 TDC registers that launch hits and the serializer registers that take segments to the
@@ -312,29 +314,29 @@ The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and
 ``ahb_hwdata[31:24]`` are not read, because every register is a 32-bit word and no field lies
 in those bits.
 
-.. list-table:: Timing on these budgets, run r21
+.. list-table:: Timing on these budgets, run r22
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - setup slack, func, slow
-     - +0.102 ns (flat +0.102 ns)
+     - +0.127 ns (flat +0.127 ns)
      - top sign-off, and flat timing through both levels
    * - hold slack, fast
-     - +0.093 ns (flat +0.071 ns, inside a partition)
+     - +0.090 ns (flat +0.090 ns, on the same path at the top)
      - top sign-off, and flat timing through both levels
    * - port paths, func, slow
-     - +2.995 ns from the inputs, +1.402 ns to the outputs
+     - +2.743 ns from the inputs, +1.076 ns to the outputs
      - flat timing
    * - output hold, func, fast
-     - +0.141 ns
+     - +0.138 ns
      - flat timing
    * - ``seg_valid`` after ``clk``, smallest load and slew
-     - 4.51 ns slow, 2.77 ns typ, 1.81 ns fast
+     - 4.98 ns slow, 3.05 ns typ, 1.97 ns fast
      - the top's timing models
    * - ``hit0_valid`` hold after ``clk``, smallest slew
-     - 2.56 ns slow, 1.61 ns typ, 1.10 ns fast
+     - 2.65 ns slow, 1.64 ns typ, 1.09 ns fast
      - the top's timing models
 
 Resets
@@ -399,11 +401,11 @@ as it entered ``scan_in``, one clock per flop of the chain.
 
 Each chain runs through two whole partition chains of one partition, joined in the top's
 RTL, and then through a share of the top's flops nearest that partition. The partition's
-chains hold 938, 938, 938 and 939 flops (chains 0 to 3), spare flops included. The lengths below are traced from
-the routed netlist. A chip chain that takes a macro chain must shift at least that many
-clocks to load it, and the longest chain sets the load time.
+chains hold 1,001, 1,002, 1,002 and 1,002 flops (chains 0 to 3), spare flops included. The
+lengths below are traced from the routed netlist. A chip chain that takes a macro chain must
+shift at least that many clocks to load it, and the longest chain sets the load time.
 
-.. list-table:: Scan chains of the routed top, run r21
+.. list-table:: Scan chains of the routed top, run r22
    :header-rows: 1
 
    * - chain
@@ -415,63 +417,63 @@ clocks to load it, and the longest chain sets the load time.
    * - 0
      - ``u_part0``
      - 0 and 1
-     - 1,876
-     - 701
-     - 2,577
+     - 2,003
+     - 735
+     - 2,738
    * - 1
      - ``u_part0``
      - 2 and 3
-     - 1,877
-     - 701
-     - 2,578
+     - 2,004
+     - 736
+     - 2,740
    * - 2
      - ``u_part1``
      - 0 and 1
-     - 1,876
-     - 702
-     - 2,578
+     - 2,003
+     - 735
+     - 2,738
    * - 3
      - ``u_part1``
      - 2 and 3
-     - 1,877
-     - 701
-     - 2,578
+     - 2,004
+     - 736
+     - 2,740
    * - 4
      - ``u_part2``
      - 0 and 1
-     - 1,876
-     - 701
-     - 2,577
+     - 2,003
+     - 736
+     - 2,739
    * - 5
      - ``u_part2``
      - 2 and 3
-     - 1,877
-     - 702
-     - 2,579
+     - 2,004
+     - 735
+     - 2,739
    * - 6
      - ``u_part3``
      - 0 and 1
-     - 1,876
-     - 701
-     - 2,577
+     - 2,003
+     - 736
+     - 2,739
    * - 7
      - ``u_part3``
      - 2 and 3
-     - 1,877
-     - 702
-     - 2,579
+     - 2,004
+     - 736
+     - 2,740
 
-Chain 0 ends on the AHB slave's ``hclk`` flops. Its last 701 top flops are 626 on ``clk``
+Chain 0 ends on the AHB slave's ``hclk`` flops. Its last 735 top flops are 660 on ``clk``
 followed by the lockup latch ``scan_lockup_0`` and 75 on ``hclk`` (the slave's 73 and the two
 spare flops of its island). The two clock trees of the
 macro are built apart, with different insertion (see Clocks), and the chip brings its test
 clock to the two pins along its own paths. The latch is open while ``clk`` is low, so it
 holds the last ``clk`` bit from one rising edge to the next falling edge and the first
 ``hclk`` flop cannot take the new bit early. The crossing therefore works with the ``hclk``
-pin up to about 15 ns ahead of ``clk`` or about 21 ns behind it, from the slack of that
+pin up to about 16 ns ahead of ``clk`` or about 21 ns behind it, from the slack of that
 crossing in shift mode, timed by the flow on the extraction that sign-off uses:
 
-.. list-table:: Lockup crossing of chain 0 in shift mode, run r21 (the flow's timing on sign-off's extraction)
+.. list-table:: Lockup crossing of chain 0 in shift mode, run r22 (the flow's timing on sign-off's extraction)
    :header-rows: 1
 
    * - path
@@ -481,24 +483,24 @@ crossing in shift mode, timed by the flow on the extraction that sign-off uses:
      - slack, fast
    * - last ``clk`` flop to ``scan_lockup_0``
      - setup
-     - 19.281 ns
-     - 19.480 ns
-     - 19.569 ns
+     - 19.205 ns
+     - 19.430 ns
+     - 19.545 ns
    * - last ``clk`` flop to ``scan_lockup_0``
      - hold
-     - 0.435 ns
-     - 0.249 ns
-     - 0.148 ns
+     - 0.434 ns
+     - 0.246 ns
+     - 0.145 ns
    * - ``scan_lockup_0`` to the first ``hclk`` flop
      - setup
-     - 15.798 ns
-     - 17.270 ns
-     - 18.105 ns
+     - 16.071 ns
+     - 17.430 ns
+     - 18.202 ns
    * - ``scan_lockup_0`` to the first ``hclk`` flop
      - hold
-     - 23.229 ns
-     - 22.020 ns
-     - 21.320 ns
+     - 22.961 ns
+     - 21.862 ns
+     - 21.222 ns
 
 The chip needs a lockup latch of its own wherever it joins a macro chain to flops on another
 clock or tree. A chip flop that takes ``scan_out[0]`` is fed from ``hclk`` flops, the others
@@ -577,7 +579,7 @@ TopMetal2 straps, and the late-hold SRAMs get Metal5 straps. Each strap ends in 
 tab at the west and at the east edge, and the chip must join it at both, since an evenly
 loaded strap fed from one end drops four times as much along its length.
 
-.. list-table:: Supply pins from the top's LEF, run r21
+.. list-table:: Supply pins from the top's LEF, run r22
    :header-rows: 1
 
    * - item
@@ -607,21 +609,21 @@ ends of the routed straps. Power is taken on the testbench's sustained workload
      - partition
      - run
    * - power on the workload, typ corner
-     - 120.9 mW, partitions included
-     - 24.37 mW each
-     - r21
+     - 133.7 mW, partitions included
+     - 25.64 mW each
+     - r22
    * - static IR drop, VDD (limit 1.5% a level)
-     - 0.739% (8.86 mV)
-     - 0.051% (0.62 mV)
-     - r21
+     - 1.087% (13.04 mV)
+     - 0.049% (0.59 mV)
+     - r22
    * - static IR drop, VSS
-     - 0.742% (8.90 mV)
-     - 0.073% (0.87 mV)
-     - r21
+     - 1.058% (12.70 mV)
+     - 0.099% (1.19 mV)
+     - r22
    * - both levels together, worst net
-     - 0.82%
+     - 1.16%
      -
-     - r21
+     - r22
 
 Sign-off and physical checks
 ----------------------------
@@ -634,7 +636,7 @@ level, since fill is placed at chip level. The chip's own DRC of the merged GDS 
 check that sees the top's wiring over the partitions' layout, and the inside of the kit's
 SRAMs.
 
-.. list-table:: Sign-off of both levels, run r21
+.. list-table:: Sign-off of both levels, run r22
    :header-rows: 1
 
    * - level
@@ -645,15 +647,15 @@ SRAMs.
      - antennas
      - LVS
    * - ``tpg_partition``
-     - r21
-     - SIGNOFF PASS, 30 checks
+     - r22
+     - SIGNOFF PASS, 29 checks
      - passed, 30 checks
      - 0 markers
      - 0 nets
      - clean
    * - ``rugao_tpg``
-     - r21
-     - SIGNOFF PASS, 31 checks
+     - r22
+     - SIGNOFF PASS, 30 checks
      - passed, 31 checks
      - 0 markers
      - 0 nets
@@ -662,8 +664,8 @@ SRAMs.
 Known limits and open items
 ---------------------------
 
-Both levels give SIGNOFF PASS, but the design is not signed off in full, because one of the
-project's own checks misses its target.
+Both levels give SIGNOFF PASS, but the design is not signed off in full, because two of the
+project's own targets are missed.
 
 * RC correlation. The flow's per-layer RC values, which placement and clock tree synthesis
   use, put too few nets within 10% of extraction on wire capacitance (table below). The
@@ -681,13 +683,18 @@ project's own checks misses its target.
      - run
    * - nets over 50 um within 10% on wire capacitance
      - 90%
-     - 42.0% of 9,461
-     - r21
+     - 42.3% of 10,829
+     - r22
    * - the same with the best per-layer values a search found, on the exact routed wires
      - 90%
      - 37.5%
      - r16
    * - slack of the 200 worst endpoints, largest difference
      - 0.25 ns
-     - 0.034 ns
-     - r21
+     - 0.026 ns
+     - r22
+
+* Partition utilization. The partition's logic column holds 60.5% after routing against a
+  target of 52%, on the outline locked at RTL freeze, while its bands hold 50.4 to 53.8%. The
+  partition grew with the mends after release 1.1, to 27,137 cells after synthesis (22,439 in
+  release 1.1). The routed partition still signs off.
