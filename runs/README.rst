@@ -304,6 +304,18 @@ blank until a run reaches routing.
      - 0
      - 522,542 (partition), 827,789 (top)
      - *Function faults after release 1.1, and closing the top again*
+   * - r24
+     - partition
+     - global routing, three trials for the column's area: area recovery in setup repair,
+       synthesis aimed at area, placement without its own buffering (stopped at the clock
+       tree); none adopted
+     - +0.512 to +0.781 (+0.809 in r22)
+     - 0.000
+     - +0.100 fast
+     - 0
+     -
+     - 513,889 to 519,279 (522,542 in r22)
+     - *Partition column area against its utilization target*
 
 Records
 -------
@@ -330,3 +342,4 @@ Records
 * *Top clock at its cause, spare cells and the top's placement* (r20)
 * *Release run of release 1.1* (r21)
 * *Function faults after release 1.1, and closing the top again* (r22)
+* *Partition column area against its utilization target* (r24)
