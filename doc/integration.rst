@@ -10,9 +10,8 @@ AHB slave). Function, formats and registers are given in *Rugao-TPG specificatio
 *Rugao-TPG interface*. These notes give what the chip needs to place, clock, time, power and
 test the macro.
 
-Every measured figure below comes from run r22, the working build of commit db7d7ec
-(*Function faults after release 1.1, and closing the top again (r22)*, section Sign-off of the
-working build), unless its table names another run.
+Every measured figure below comes from the release run r23 on commit a55d2ae (*Rugao-TPG
+releases*, section Release 1.2), unless its table names another run.
 
 Hand-off folder
 ---------------
@@ -179,7 +178,7 @@ Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply straps across 
 outline. Every signal pin shape is 0.2 x 0.72 um at the die edge, on Metal4 along the south
 and north edges and on Metal3 along the west edge. The east edge has no pins.
 
-.. list-table:: Outline, run r22
+.. list-table:: Outline, run r23
    :header-rows: 1
 
    * - item
@@ -191,7 +190,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
    * - partition origins
      - x = 39.84 + 1,546.08 N um for ``u_partN``, y = 45.36 um, unrotated
 
-.. list-table:: Signal pins from the top's LEF, run r22 (pin centres, um)
+.. list-table:: Signal pins from the top's LEF, run r23 (pin centres, um)
    :header-rows: 1
 
    * - ports
@@ -255,7 +254,7 @@ registers under each tap, and every tap, gate run and trunk is padded to one mea
 (*Rugao-TPG specification*, section Clock). The specification's budget is 5.1 ns from the
 ``clk`` pin with 0.7 ns skew. Insertion from the pins through both levels:
 
-.. list-table:: Clock insertion, run r22
+.. list-table:: Clock insertion, run r23
    :header-rows: 1
 
    * - corner
@@ -314,7 +313,7 @@ The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and
 ``ahb_hwdata[31:24]`` are not read, because every register is a 32-bit word and no field lies
 in those bits.
 
-.. list-table:: Timing on these budgets, run r22
+.. list-table:: Timing on these budgets, run r23
    :header-rows: 1
 
    * - figure
@@ -405,7 +404,7 @@ chains hold 1,001, 1,002, 1,002 and 1,002 flops (chains 0 to 3), spare flops inc
 lengths below are traced from the routed netlist. A chip chain that takes a macro chain must
 shift at least that many clocks to load it, and the longest chain sets the load time.
 
-.. list-table:: Scan chains of the routed top, run r22
+.. list-table:: Scan chains of the routed top, run r23
    :header-rows: 1
 
    * - chain
@@ -473,7 +472,7 @@ holds the last ``clk`` bit from one rising edge to the next falling edge and the
 pin up to about 16 ns ahead of ``clk`` or about 21 ns behind it, from the slack of that
 crossing in shift mode, timed by the flow on the extraction that sign-off uses:
 
-.. list-table:: Lockup crossing of chain 0 in shift mode, run r22 (the flow's timing on sign-off's extraction)
+.. list-table:: Lockup crossing of chain 0 in shift mode, run r23 (the flow's timing on sign-off's extraction)
    :header-rows: 1
 
    * - path
@@ -579,7 +578,7 @@ TopMetal2 straps, and the late-hold SRAMs get Metal5 straps. Each strap ends in 
 tab at the west and at the east edge, and the chip must join it at both, since an evenly
 loaded strap fed from one end drops four times as much along its length.
 
-.. list-table:: Supply pins from the top's LEF, run r22
+.. list-table:: Supply pins from the top's LEF, run r23
    :header-rows: 1
 
    * - item
@@ -611,19 +610,19 @@ ends of the routed straps. Power is taken on the testbench's sustained workload
    * - power on the workload, typ corner
      - 133.7 mW, partitions included
      - 25.64 mW each
-     - r22
+     - r23
    * - static IR drop, VDD (limit 1.5% a level)
      - 1.087% (13.04 mV)
      - 0.049% (0.59 mV)
-     - r22
+     - r23
    * - static IR drop, VSS
      - 1.058% (12.70 mV)
      - 0.099% (1.19 mV)
-     - r22
+     - r23
    * - both levels together, worst net
      - 1.16%
      -
-     - r22
+     - r23
 
 Sign-off and physical checks
 ----------------------------
@@ -636,7 +635,7 @@ level, since fill is placed at chip level. The chip's own DRC of the merged GDS 
 check that sees the top's wiring over the partitions' layout, and the inside of the kit's
 SRAMs.
 
-.. list-table:: Sign-off of both levels, run r22
+.. list-table:: Sign-off of both levels, run r23
    :header-rows: 1
 
    * - level
@@ -647,15 +646,15 @@ SRAMs.
      - antennas
      - LVS
    * - ``tpg_partition``
-     - r22
-     - SIGNOFF PASS, 29 checks
+     - r23
+     - SIGNOFF PASS, 30 checks
      - passed, 30 checks
      - 0 markers
      - 0 nets
      - clean
    * - ``rugao_tpg``
-     - r22
-     - SIGNOFF PASS, 30 checks
+     - r23
+     - SIGNOFF PASS, 31 checks
      - passed, 31 checks
      - 0 markers
      - 0 nets
@@ -684,7 +683,7 @@ project's own targets are missed.
    * - nets over 50 um within 10% on wire capacitance
      - 90%
      - 42.3% of 10,829
-     - r22
+     - r23
    * - the same with the best per-layer values a search found, on the exact routed wires
      - 90%
      - 37.5%
@@ -692,7 +691,7 @@ project's own targets are missed.
    * - slack of the 200 worst endpoints, largest difference
      - 0.25 ns
      - 0.026 ns
-     - r22
+     - r23
 
 * Partition utilization. The partition's logic column holds 60.5% after routing against a
   target of 52%, on the outline locked at RTL freeze, while its bands hold 50.4 to 53.8%. The

@@ -8,15 +8,34 @@ pairs the two superlayers' candidates, holds late candidates in two SRAMs and se
 64-bit segment words per bunch crossing. Release 1.0 was the platform's first release on
 SG13G2 (tag ``sg13g2-r1``). Release 1.1 (tag ``sg13g2-r1.1``) changes no function: it adds
 spare cells for fixes in metal alone, a clock tree at the top that no longer depends on
-where the tree builder clusters, and the scan chains as built in the hand-off.
+where the tree builder clusters, and the scan chains as built in the hand-off. Release 1.2
+(tag ``sg13g2-r1.2``) mends six faults found after release 1.1, in the fit, the replacement
+of a pair's part, the late hold after a ``hit_bc0`` out of step and ``seg_data`` in reset.
 
-Since release 1.1
------------------
+Release 1.2
+-----------
 
-Main carries the mends of six faults found after release 1.1, each shown by a testbench case
-that fails on release 1.1 (*Rugao-TPG specification*, section RTL changes after freeze). No
-release has been made of it yet. Its working sign-off is run r22 (commit db7d7ec): both
-levels SIGNOFF PASS in full and at their release bars.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tag
+     - ``sg13g2-r1.2``
+   * - release commit
+     - ``a55d2ae``, the commit of the release run r23, whose hand-off names it in its
+       ``SOURCE`` file with a clean working tree
+   * - RTL, reference model, testbench cases
+     - changed after freeze for six faults, each with a case that fails on release 1.1
+       (*Rugao-TPG specification*, section RTL changes after freeze); the locked top-level
+       testbench's idle-output assertion holds ``seg_data`` at zero
+   * - outlines
+     - as in release 1.0, held by the locked limits
+   * - process
+     - IHP SG13G2, the kit's own decks and rules unchanged
+
+What changed against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * **Fit.** Every hit forms both triplet types, each solver lane offers two lateralities, and
   the fitter joins the type A and type B options whose sides agree in layers 1 and 2 and
@@ -29,14 +48,151 @@ levels SIGNOFF PASS in full and at their release bars.
 * **Late hold across a** ``hit_bc0`` **out of step.** A release carries its own address and
   write-list slot (case ``bc0_step``).
 * ``seg_data`` **in reset.** It clears with ``rst_n`` (case ``core_reset``).
-* **Flow.** The timer's warning of tied pins on a timing model is no longer accepted; the
-  top's setup repair may rebuild logic and swap pins at the higher effort, since the sorter's
-  entry writes grew (run r22).
+* **Flow.** The timer's warning of tied pins on a timing model is no longer accepted. The
+  top's setup repair may rebuild logic and swap pins at the higher effort, since the
+  sorter's entry writes grew (run r22).
 
-The partition grew from 22,439 to 27,137 cells, so its logic column holds 60.5% on the
-locked outline against 52% (signoff/pending). The top's setup slack after routing is
-+0.127 ns. Hits per cycle stay 1.000 and the workload's latency figure went from 34 to 33
-cycles.
+The partition grew from 22,439 to 27,137 cells after synthesis and the top from 37,449 to
+40,128 (38,680 logic cells against the ceiling of 39,000). Hits per cycle stay 1.000 and the
+workload's latency figure went from 34 to 33 cycles, against the limit of 36.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r23 rebuilt both levels from a clean checkout of the release commit with an empty build
+folder and ran each level's sign-off in a run of its own, the partition first. Its final
+DEF, GDS and netlists are byte for byte those of the working build of run r22, on which
+runs/signoff.csv was renewed.
+
+.. list-table:: Sign-off verdicts, run r23
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - release bars
+   * - ``tpg_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``rugao_tpg``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+
+.. list-table:: Setup and hold WNS by mode and corner, sign-off, run r23 (TNS 0 everywhere)
+   :header-rows: 1
+
+   * - level, mode
+     - setup slow / typ / fast (ns)
+     - hold slow / typ / fast (ns)
+   * - partition, func
+     - +0.799 / +2.669 / +3.162
+     - +0.304 / +0.172 / +0.093
+   * - partition, shift
+     - +17.644 / +18.511 / +19.004
+     - +0.304 / +0.172 / +0.093
+   * - top, func
+     - +0.127 / +2.440 / +2.901
+     - +0.279 / +0.170 / +0.090
+   * - top, shift
+     - +11.784 / +15.074 / +16.905
+     - +0.279 / +0.170 / +0.090
+
+The design is not signed off in full, because the RC correlation and the partition's column
+utilization miss their targets (see Open items of release 1.2).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.1 (run r21) against release 1.2 (run r23)
+   :header-rows: 1
+
+   * - figure
+     - 1.1, r21
+     - 1.2, r23
+   * - cells after synthesis, partition / top
+     - 22,439 / 37,449
+     - 27,137 / 40,128
+   * - cell area, partition / top (um2)
+     - 455,075 / 778,222
+     - 522,542 / 827,789
+   * - partition utilization, column / bands
+     - 52.3% / 49.5 to 53.3%
+     - 60.5% / 50.4 to 53.8%
+   * - setup, func, slow, partition / top (ns)
+     - +0.847 / +0.102
+     - +0.799 / +0.127
+   * - hold, fast, partition / top (ns)
+     - +0.071 / +0.093
+     - +0.093 / +0.090
+   * - flat ``clk`` insertion and skew, slow (ns)
+     - 3.270 to 3.666, 0.396
+     - 3.163 to 3.622, 0.459
+   * - flat skew, typ / fast (ns)
+     - 0.271 / 0.187
+     - 0.256 / 0.175
+   * - SRAM clock offsets, partitions / top (ns)
+     - 0.146 / 0.093
+     - 0.178 / 0.091
+   * - depth of the top's tree, registers (mean)
+     - 18 to 29 (21.6)
+     - 17 to 33 (19.6)
+   * - power on the workload, partition / top (mW)
+     - 24.37 / 120.9
+     - 25.64 / 133.7
+   * - IR drop, partition / top, worse net
+     - 0.073% / 0.742%
+     - 0.099% / 1.087%
+   * - RC correlation, nets within 10% / endpoint slack
+     - 42.0% of 9,461 / 0.034 ns
+     - 42.3% of 10,829 / 0.026 ns
+   * - scan chains, partition / top (flops)
+     - 938 to 939 / 2,577 to 2,579
+     - 1,001 to 1,002 / 2,738 to 2,740
+   * - spare islands, partition / top
+     - 14 (0.74%) / 32 (0.98%)
+     - 17 (0.78%) / 36 (1.04%)
+   * - hits per cycle, latency (cycles)
+     - 1.000, 34
+     - 1.000, 33
+   * - coverage, lines / branches, top
+     - 99.05% / 97.06%
+     - 99.12% / 97.25%
+   * - mutants caught, partition / top (all)
+     - 93.3% / 96.7%
+     - 96.7% / 96.7%
+   * - hand-off files
+     - 89 (437 MB)
+     - 89 (491 MB)
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RC correlation (signoff/pending). The flow's per-layer values put 42.3% of the 10,829 nets
+  over 50 um within 10% of extraction on wire capacitance, against 90%; the endpoint half
+  holds (0.026 ns of 0.25 ns). The cause and the attempts are those of release 1.0 below.
+* Partition column utilization (signoff/pending). The column holds 60.5% after routing
+  against 52% within 6 points, on the outline locked at RTL freeze, since the mends added
+  4,700 cells. No flow setting gives the 20,000 um2 that it needs (run r24).
+* The top's setup slack is +0.127 ns at the slow corner, on the sorter's entry writes, which
+  run between the sorter and the correlator and back within one cycle.
+* The sorter's replacement search rests on bounds that the testbench cannot enforce: a
+  replacement comes at least three cycles after its first candidate, an identifier does not
+  recur within a replacement's reach, and a word handed over from write-list slot 7 or
+  older is no longer replaced.
+* The arbiter suppresses a right quadruplet where a triplet of another time zero still holds
+  its group. Triplet overflows in the workload rose from 663 to 1,046.
+* The partition's equivalence proof leaves its AND-gate bad copy undecided; the NAND-gate
+  copy is found different (run r24).
+* Sign-off's own comparison of the synthesized top leaves 1 of 18,491 compare points to
+  random cycles (the project's proof is complete). Only scan shift is checked, and power
+  leaves out glitches.
+
+Rebuild, sign off and hand off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps are those of release 1.1 below, on the release commit ``a55d2ae``. The tag is set
+where the release is kept::
+
+    git tag -a sg13g2-r1.2 -m "Rugao-TPG release 1.2: fit, pair-part replacement, late hold and seg_data mends" a55d2ae
 
 Release 1.1
 -----------

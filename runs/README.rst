@@ -304,6 +304,18 @@ blank until a run reaches routing.
      - 0
      - 522,542 (partition), 827,789 (top)
      - *Function faults after release 1.1, and closing the top again*
+   * - r23
+     - both
+     - release run of release 1.2 (commit a55d2ae) from a clean clone: both levels SIGNOFF
+       PASS in full and at their release bars, hand-off of 89 files; the layout of run r22
+       byte for byte; RC capacitance correlation and partition column open
+     - 0.000 (worst +0.799 partition, +0.127 top, sign-off)
+     - 0.000
+     - +0.304 / +0.093 (partition), +0.279 / +0.090 (top)
+     - 0
+     - 0
+     - 522,542 (partition), 827,789 (top)
+     - *Release run of release 1.2*
    * - r24
      - partition
      - global routing, three trials for the column's area: area recovery in setup repair,
@@ -342,4 +354,5 @@ Records
 * *Top clock at its cause, spare cells and the top's placement* (r20)
 * *Release run of release 1.1* (r21)
 * *Function faults after release 1.1, and closing the top again* (r22)
+* *Release run of release 1.2* (r23)
 * *Partition column area against its utilization target* (r24)
