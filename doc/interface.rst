@@ -284,7 +284,8 @@ also with an OKAY response.
      - ``SORTER_DROPS``
      - RO
      - 0
-     - segments dropped by the sorter
+     - segments dropped by the sorter, and replacements of parts of sent pairs dropped
+       because another sent pair is taken back in the same cycle
    * - 0x0A4
      - ``SEGMENTS_SENT``
      - RO
@@ -304,8 +305,8 @@ also with an OKAY response.
      - ``REPLACE_UNMATCHED``
      - RO
      - 0
-     - replacements sent on as singles with replace set, their first candidate not found in
-       the top
+     - replacements sent on with replace set, their first candidate not found in the top;
+       an SL3 replacement goes on at once as a single
 
 Register changes reach the partitions within four core cycles of the access's
 execution in the core. During traffic each stage uses a setting as it stands when a hit
@@ -393,9 +394,20 @@ Requests that meet
      - replacements of both parts in one cycle
      - the pair takes both
    * - sorter entry
-     - a new segment while sent pairs hold entries
-     - those entries are not free, and a segment that finds no free entry is dropped and
-       counted
+     - a new segment in the cycles after a pair with a triplet part is picked
+     - the pair's entry is free from the end of its phase-2 cycle; the pair waits in the
+       sent list, which takes no entry
+   * - sorter single
+     - its replacement in a phase-2 cycle
+     - the single sits out that pick and is removed
+   * - sent list
+     - both picks of a phase-2 cycle are pairs with a triplet part
+     - the first is kept for taking back, the second is not
+   * - sent list
+     - replacements of parts of two or more sent pairs in one cycle
+     - the first (SL1 before SL3, even partition first) takes its pair back, with the
+       replacement of the pair's other part where that arrives too; each of the others is
+       dropped and counted in ``SORTER_DROPS``
    * - sorter
      - more than eight segments held
      - the arriving segment is dropped and counted

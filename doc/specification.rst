@@ -531,7 +531,10 @@ the next cycle, per superlayer:
   (see the segment sorter). Where none is found the replacement goes on with replace set
   and counts in ``REPLACE_UNMATCHED``, and its segment tells the link that it replaces the
   segment of that identifier. This is the case where the first candidate has already left
-  the top as a single or has been dropped. A replacement that finds its first candidate
+  the top as a single or has been dropped. An unmatched SL3 replacement is released at
+  once as a single and takes no part in the pairing, because a pair carries the
+  identifier and replace flag of its SL1 part alone and would lose its own. An unmatched
+  SL1 replacement pairs like any candidate, and its pair carries its flag. A replacement that finds its first candidate
   as a queue head in the head's phase-2 cycle removes it before its look-up pair and its
   write.
 
@@ -611,8 +614,9 @@ entry counts in ``LATE_OVERFLOW`` even where the head is also too old to hold.
 A queue head that is paired by an arrival while its look-up is under way leaves the
 queue, and the look-up result is discarded. Pairs and singles go to the sorter. Where
 several enter in one cycle they are taken in this order: in-flight pairs in the order
-of their arrivals, look-up pairs (SL1's head first), singles from full queues, singles
-from the write slot, late-hold releases (SL1 first).
+of their arrivals, look-up pairs (SL1's head first), singles from full queues and
+unmatched SL3 replacements (by port), singles from the write slot, late-hold releases (SL1
+first).
 
 Write list
 ~~~~~~~~~~
@@ -667,7 +671,7 @@ written at the next edge and converts its crossing index into a crossing number 
 registered counter:
 ``number = (bx_number - ((bx_index - t0 index) mod 256)) mod 3564``. A pair takes the time
 zero of its SL1 part. A new segment takes the lowest entry that is free at the start of
-the cycle. An entry that holds a sent pair (below) is not free.
+the cycle.
 
 In every phase-2 cycle the sorter picks the best two held segments: pairs before
 singles, then the higher quality sum, then the earlier entry cycle, then the lower entry
@@ -683,23 +687,47 @@ at once, with ``seg_valid`` and ``seg_first``.
 
 An entry of a pair holds the identifier, position, quality and held beta of both parts, and
 the position difference and beta field are formed as the segment leaves. A replacement
-looks for its identifier among the held singles, skips those picked or dropped in the same
-cycle, and removes the single that it finds. Among the held pairs it looks for the
+looks for its identifier among the held singles and removes the single that it finds. A
+single whose replacement arrives in a phase-2 cycle takes no part in that cycle's pick, so
+it is always found. Among the held pairs it looks for the
 identifier of the part of its own superlayer and takes that part's place: the SL3 part's
 fields, or the SL1 part's fields with its time zero, whose crossing number is converted in
 the replacement's arrival cycle. The pair keeps its entry, order of entry and losses. A pair
 with a part replaced in a phase-2 cycle takes no part in that cycle's pick. Replacements of
 both parts in one cycle both take effect.
 
-A picked pair with a triplet part stays in its entry as a sent pair until the end of the
-ninth phase-2 cycle after its pick. A replacement of either of its parts takes it back: the
-part is replaced as in a held pair, and the pair is held again with replace set, in the
-order of the segments entering in that cycle and with no losses. The link then replaces the
-pair that it has, which it knows by the SL1 identifier. A replacement arrives at most 27
-cycles after its first candidate (see the write list), and a pair is picked at the earliest
-in the cycle after its later part arrived, so nine crossings cover every replacement of a
-sent pair, and an identifier does not recur within them. A pair of two quadruplets has no
-part to replace, and its entry is free once it is picked.
+Each phase-2 cycle also writes one of its picks into the sent list: the first pick where
+it is a pair with a triplet part, and otherwise the second where that one is. The list
+has nine places. At the end of every phase-2 cycle the places move on by one, the last is
+dropped and place 0 takes the new pair, so a sent pair stays in the list until the end of
+the ninth phase-2 cycle after its pick. A place keeps what the pair's word needs again:
+the identifiers of both parts, the SL1 part's crossing number, quarter ticks, position
+and quality, the SL3 part's position and quality, and the held beta of a quadruplet part.
+A pair of two quadruplets has no part to replace and is not written. The sent list takes
+no sorter entry, so the eight entries hold only segments still to be sent, whatever their
+qualities.
+
+A replacement of a part of a sent pair in the list takes the pair back. The pair, with
+that part replaced, enters the sorter on the replacement's own port as a pair with
+replace set, in the order of the segments entering in that cycle, and its place is
+cleared. The other part comes from the list, or from its own replacement where that
+arrives in the same cycle. The pair's crossing number is the one kept in the list, or
+where the SL1 part is replaced, the replacement's, converted in its arrival cycle. The
+link then replaces the pair that it has, which it knows by the SL1 identifier. One pair
+is taken back a cycle. Where replacements of parts of different sent pairs arrive in one
+cycle, the first in the order SL1 before SL3, even partition first, takes its pair back,
+and each of the others is dropped and counted in ``SORTER_DROPS``, so the link keeps that
+pair as it was sent.
+
+A replacement arrives at most 27 cycles after its first candidate (see the write list),
+and a pair is picked at the earliest in the cycle after its later part arrived, so nine
+crossings cover every replacement of a sent pair, and an identifier does not recur within
+them. The list keeps one pair a crossing, which covers one segment with a triplet part
+every crossing, half the sorter's rate. Where both picks of a phase-2 cycle are pairs with
+a triplet part, the second is not kept, and a replacement of one of its parts finds
+nothing and goes on unmatched. Nine places of 75 bits are what the top's cell limit
+leaves room for; a second place a crossing took about 2,000 more cells in the sorter's
+own synthesis (run r25).
 
 Latency
 -------
@@ -831,9 +859,11 @@ Sizes and margins
   for the failing cases of release 1.1 brought the partition to 27,137 cells (the lanes'
   second laterality, both triplet types from every hit and the fitter's joint choice) and
   the top's own logic to 38,680 logic cells in sign-off's count, which leaves out buffers
-  and ties (the sorter's pair parts and cycle-ahead search, run r22). Both stay within the
-  cell limits locked for sign-off with their allowance (48,000 cells for the partition,
-  39,000 for the top).
+  and ties (the sorter's pair parts and cycle-ahead search, run r22). The sorter's sent
+  list, with the entries' shared inputs, brought it to 40,364 at the default synthesis
+  effort, and at the highest effort it holds 38,588 (run r25). Both stay within the cell limits
+  locked for sign-off with their allowance (48,000 cells for the partition, 39,000 for the
+  top), the top by 412 cells.
 * The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
   0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
   is left for wire and local skew. Every read data bit goes straight into a capture
@@ -930,16 +960,32 @@ RTL changes after freeze
   116, and a track at +0.1 completed in layer 0 gave only a type B triplet. The pipeline
   edges are unchanged.
 * A replacement of either part of a pair in the sorter takes that part's place in the
-  pair, while the pair is held and for nine crossings after it is sent, when it is sent
-  again with replace set (sections *Correlator input stage*, *Segment sorter*). Reason:
-  the testbench case ``replace``, which fails on release 1.1, where the SL3 part of
-  a pair was lost when its SL1 part was replaced, and an SL3 part's replacement was sent
-  as a single beside its pair. To meet timing, the sorter compares a replacement's
-  identifier with every entry in the input stage and registers the matches, and the
-  late hold reads its look-up's and write's flag tests, and the correlator the write's
-  age test, in phase 1 and registers them, and an entry's clock gates open on its
+  pair while the pair is held, and takes a sent pair back from the sent list, when it is
+  sent again with replace set (sections *Correlator input stage*, *Segment sorter*).
+  Reason: the testbench case ``replace``, which fails on release 1.1, where the SL3 part
+  of a pair was lost when its SL1 part was replaced, and an SL3 part's replacement was
+  sent as a single beside its pair. To meet timing, the sorter compares a replacement's
+  identifier with every entry and place in the input stage and registers the matches,
+  and the late hold reads its look-up's and write's flag tests, and the correlator the
+  write's age test, in phase 1 and registers them, and an entry's clock gates open on its
   registered free state or a part replacement, so that a free entry loads zero at every
   edge. None of these changes an output.
+* A picked pair with a triplet part leaves its sorter entry and waits in the sent list
+  (section *Segment sorter*). Reason: the testbench case ``pairs``, which fails on release
+  1.2, where 90 pairs of triplets at one a crossing filled the eight entries with sent
+  pairs and 18 of them were dropped. The list takes one pair a crossing, because a list
+  for both picks does not fit under the top's cell limit. To make room, the entries take
+  ports 4 and 6, and ports 5 and 7, through one input each, since the look-up ports carry
+  segments in phase 2 only and the release ports never do, and the top is synthesized at
+  the highest effort. Neither changes an output.
+* An unmatched SL3 replacement is released at once as a single and takes no part in the
+  pairing (section *Correlator input stage*). Reason: the testbench case ``replace``,
+  which fails on release 1.2, where such a replacement paired with the SL1 triplet of its
+  muon, lost its replace flag in the pair, and the link received the SL3 track twice. A
+  held single whose replacement arrives in a phase-2 cycle now sits out that pick, so
+  that the replacement always finds it and whether it is unmatched is known early in the
+  cycle; on release 1.2 the single was sent and its replacement followed as a second
+  segment of the same track (case ``replace``).
 * A late-hold release is completed with its own address, taken from the release
   pipeline, and its write-list slot is held from the choice until the word enters the
   sorter (sections *Late hold*, *Write list*). Reason: the testbench case ``bc0_step``,
@@ -950,7 +996,7 @@ RTL changes after freeze
   release 1.1, where ``seg_data`` kept its segment after ``rst_n`` fell.
 
 The testbench, the equivalence proofs and both levels' sign-off ran again on the changed RTL
-in run r22.
+in run r22, and after the last three changes in run r25.
 
 Clock
 ~~~~~

@@ -17,9 +17,10 @@ ORBIT_CYCLES = 3 * ORBIT
 MIN_RESET = 37
 MAX_AGE = 14
 STORE_WIDTH = 24  # pulse width of the hits placed for the history store and guard tests
-CORNER_EVENTS = ("arbiter_life_edge", "lookup_release_same_entry", "replace_vs_pick",
-                 "full_queue_head_leaving", "sorter_full_while_freeing", "sorter_wait_reading",
-                 "pair_time_zeros_differ", "overflow_too_old")
+CORNER_EVENTS = ("arbiter_life_edge", "lookup_release_same_entry",
+                 "replace_single_instead_of_pick", "full_queue_head_leaving",
+                 "sorter_full_while_freeing", "sorter_wait_reading", "pair_time_zeros_differ",
+                 "overflow_too_old")
 
 
 # CASE BUILDER
@@ -354,7 +355,8 @@ class Case:
             f"expired {events['single_release']})",
             f"  drops: seam duplicates {total('SEAM_DUPLICATES')}, sorter "
             f"{total('SORTER_DROPS')} (full {events['sorter_drop_full']}, lost "
-            f"{events['sorter_drop_lost']})",
+            f"{events['sorter_drop_lost']}, replacements of sent pairs "
+            f"{events['sent_pair_replacement_dropped']})",
             f"  segments sent {total('SEGMENTS_SENT')}, with replace flag "
             f"{events['replace_flag_sent']}, late overflow {total('LATE_OVERFLOW')}, "
             f"bc0 errors {total('BC0_ERRORS')}",
@@ -365,8 +367,9 @@ class Case:
             f"in a pick, {events['replace_both_parts']} of both parts in one cycle), in the late "
             f"hold "
             f"{events['replace_found_late']}, as a chosen release "
-            f"{events['replace_found_release']}, not found {events['replace_not_found']} (first "
-            f"candidate still held {events['replace_late_unlisted']})",
+            f"{events['replace_found_release']}, not found {events['replace_not_found']} (SL3 "
+            f"sent at once {events['single_unmatched_sl3']}, first candidate still held "
+            f"{events['replace_late_unlisted']})",
             f"  late-hold removals: {total('LATE_REMOVED')}, in the cycle of a visit of the row "
             f"{events['late_removed_at_visit']}, of a look-up of the entry "
             f"{events['late_removed_at_lookup']}, of a write to its address "
@@ -714,6 +717,60 @@ def single_at(case, crossing, position_bin, superlayer, drift=None, lag=0):
                       order=(0, 2, 1, 3), gap=1)
 
 
+LOAD_MUONS = 90
+LOAD_PLACES = (2.5, 9.5, 5.5, 12.5)  # half-cells into a bin, the two groups in turn
+LOAD_REPLACED = 45  # a type A muon of the upper half, five crossings before a type B muon
+
+
+def sent_pair_load(case, crossing):
+    """One muon a crossing from crossing on, through both superlayers at one position, with
+    its time zero in the middle of the crossing 15 before the one in which the three hits of
+    each superlayer reach the pins, one a cycle. Both triplets arrive in one cycle and pair in
+    flight. The muons take the chamber's halves in turn and rotate over the six bins of a half
+    and four places a bin, so that a group sees a new muon every twelve turns of its half.
+    Muon LOAD_REPLACED gets its SL3 layer-3 hit in the last cycle of the crossing five later,
+    and the quadruplet takes the sent pair back on port 3 in the cycle in which the pair of two
+    type B triplets of that crossing enters on port 2. Returns the hits of each muon by
+    superlayer and that layer-3 hit."""
+    muons = []
+    for k in range(LOAD_MUONS):
+        half, turn = k % 2, k // 2
+        x = 16 * (6 * half + turn % 6) + LOAD_PLACES[turn // 6 % 4]
+        t0 = (crossing + k - 15) * 32 + 16
+        layers = (0, 1, 2) if turn % 2 == 0 else (3, 2, 1)
+        width = case.rng.randint(8, 40)
+        placed = []
+        for superlayer in (0, 1):
+            hits = {h.layer: h for h in track_hits(superlayer, x, 0.0, t0, width=width)}
+            for offset, layer in enumerate(layers):
+                case.place(hits[layer], case.pin_cycle(crossing + k) + offset, search=1)
+            placed.append([hits[layer] for layer in layers])
+            if superlayer == 1 and k == LOAD_REPLACED:
+                repeat = hits[3]
+                case.place(repeat, case.pin_cycle(crossing + k + 5) + 2, search=1)
+        muons.append(placed)
+    return muons, repeat
+
+
+def load_sent(case, muons, repeat):
+    """Every muon's pair sent once as it was formed, and the replaced one again, taken back
+    with its SL3 part's quadruplet and sent right after the pair that entered beside it."""
+    tags = {h.tag for placed in muons for hits in placed for h in hits} | {repeat.tag}
+    sent = [(cycle, s) for cycle, s in case.chip.sent if s.first.origin in tags]
+    first = [s for _, s in sent if not s.resent]
+    again = next((k for k, (_, s) in enumerate(sent) if s.resent), None)
+    if again is None or len(sent) != LOAD_MUONS + 1 or len(first) != LOAD_MUONS:
+        return False
+    (cycle, before), (resent_cycle, resent) = sent[again - 1], sent[again]
+    sl1, sl3 = muons[LOAD_REPLACED]
+    beside = {h.tag for hits in muons[LOAD_REPLACED + 5] for h in hits}
+    return (all(s.is_pair and s.how == "inflight" for s in first)
+            and taken_back(case, sl1, sl3, repeat)
+            and {before.first.origin, before.second.origin} <= beside
+            and before.since == resent.since and resent_cycle == cycle + 1
+            and before.quality_sum == resent.quality_sum == 2)
+
+
 def case_pairs():
     case = Case("pairs", seed=31, config=[(ADDR_COUNTER_CLEAR, 0)])
     case.add_bc0(FIRST_BC0)
@@ -781,7 +838,15 @@ def case_pairs():
             crossing += 12
             step += 1
 
+    # a pair a crossing, each sent as soon as it is formed
+    muons, repeat = sent_pair_load(case, crossing + 60)
+    for k, (sl1, sl3) in enumerate(muons):
+        case.expect(f"muon {k} of the load", "inflight", sl1, sl3)
+
     case.goals = [
+        ("a pair sent every crossing for 90 crossings, one taken back", lambda c, e:
+         load_sent(c, muons, repeat)),
+        ("no sorter drop", lambda c, e: c.counter("SORTER_DROPS") == 0),
         ("in-flight pair from each partition beside a look-up pair", lambda c, e:
          all(e[f"inflight_{partition}_with_lookup"] >= 1 for partition in range(4))),
         ("pairs in flight", lambda c, e: e["pair_inflight"] >= 15),
@@ -1494,7 +1559,8 @@ def single_replaced_in_sorter(case, crossing, superlayer, gap):
     """A triplet one group higher holds the late-hold entry of the first candidate's key, so
     the first candidate's write overflows and it enters the sorter as a single in its phase-2
     cycle. Its quadruplet arrives gap cycles after it, in the next cycle (gap 4) or the one
-    after (gap 5), before the sorter's next pick, and removes it there."""
+    after (gap 5), before the sorter's next pick, or in that pick (gap 6), which the single
+    then sits out, and removes it there."""
     t0 = crossing * 32 + 12
     position_bin = 3 + 4 * superlayer
     arrival = top_cycle(case, crossing + 26, 2)
@@ -1677,6 +1743,41 @@ def replaced_in_held_pair(case, crossing):
     return lambda c, e: replaced_in_pair(c, partner, first, repeat, flag=0)
 
 
+FILLER_ARRIVALS = (9, 7, 6, 5, 4, 2)  # cycles before the full queue's arrival
+FILLER_BINS = (1, 7, 2, 10, 3, 11)
+
+
+def unmatched_sl3_replacement(case, crossing, partner, position_bin):
+    """Six SL3 triplets of other bins, with no SL1 partner, arrive in the two crossings before
+    the phase-2 cycle of crossing + 24, so that four of them wait in the SL3 queue then and
+    the SL3 triplet arriving in that cycle is released at once as a single. Its quadruplet
+    arrives ten cycles later, finds nothing and must leave at once as a single with replace
+    set. The SL1 triplet of its key arrives partner cycles after the SL3 triplet: before
+    the quadruplet's look-up would find it in the late hold (3), in flight with the
+    quadruplet waiting in the queue (12), or after the quadruplet's write (18). Each test
+    takes its own bin, since the last one's hits are still stored."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 2)
+    for k, (before, filler_bin) in enumerate(zip(FILLER_ARRIVALS, FILLER_BINS)):
+        filler = held_track(case, 1, filler_bin, t0 - (6 - k) * 32, arrival - before, (0, 1, 2))
+        case.expect(f"SL3 triplet {k} filling the queue", "release", filler)
+    first, repeat = replaced_track(case, 1, position_bin, t0, arrival, 10)
+    partner_hits = held_track(case, 0, position_bin, t0, arrival + partner, (0, 1, 2))
+    case.expect("SL3 triplet at a full queue", "full", first)
+    case.expect(f"unmatched SL3 replacement, SL1 triplet {partner} cycles after", "unmatched",
+                [repeat])
+    case.expect(f"SL1 triplet {partner} cycles after an unmatched SL3 replacement", "release",
+                partner_hits)
+
+    def happened(c, e):
+        r, _ = flagged(c, first, repeat)
+        _, single = segment_of(c, [repeat])
+        return (r is not None and r.cycle == arrival + 10 and not single.is_pair
+                and all(repeat.tag not in (s.first.origin, s.second.origin)
+                        for _, s in c.chip.sent if s.is_pair))
+    return happened
+
+
 # SL1 part, SL3 part (quadruplet or triplet of layers 0 to 2, with the delay per layer of a
 # slow particle in quarter ticks, or none) and the way the candidates leave
 BETA_TRACKS = (
@@ -1803,6 +1904,20 @@ def case_replace():
     crossing += 4 * step
     singles += [release_replaced_in_sorter(case, crossing + 32 * k, superlayer)
                 for k, superlayer in enumerate((0, 1))]
+    crossing += 64 + 2 * step
+
+    # singles replaced in the cycle of a pick that would take them
+    picks = [single_replaced_in_sorter(case, crossing + k * step, superlayer, 6)
+             for k, superlayer in enumerate((0, 1))]
+    crossing += 2 * step
+
+    # SL3 replacements that find nothing, with the SL1 triplet of their key coming after
+    unmatched = [unmatched_sl3_replacement(case, crossing + k * step, partner, position_bin)
+                 for k, (partner, position_bin) in enumerate(((12, 8), (3, 9), (18, 6)))]
+    crossing += 3 * step
+
+    # replacements of two sent pairs in one cycle
+    dropped = sent_pairs_replaced_together(case, crossing)
     removals = (len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3
                 + len(last_slots) + len(besides))
 
@@ -1825,16 +1940,23 @@ def case_replace():
         ("SL3 part of a held pair replaced in its place", held_pair),
         ("singles removed from the sorter, from the write slot and from a release, in the "
          "cycle after they entered and later", every(singles)),
+        ("singles replaced in the pick that would take them, in both superlayers",
+         lambda c, e: every(picks)(c, e) and e["replace_single_instead_of_pick"] == 2),
+        ("unmatched SL3 replacements sent at once as singles with replace set, never in a pair, "
+         "with the SL1 triplet of their key in flight, before a look-up and after a write",
+         every(unmatched)),
         ("every removal and every unmatched replacement counted", lambda c, e:
-         c.counter("LATE_REMOVED") == removals and c.counter("REPLACE_UNMATCHED") == 0),
+         c.counter("LATE_REMOVED") == removals
+         and c.counter("REPLACE_UNMATCHED") == len(unmatched)),
         ("no replacement unmatched while its first candidate is held",
          lambda c, e: e["replace_late_unlisted"] == 0),
         ("beta field of every segment from its parts' beta terms", beta_fields),
         ("held betas saturated at both limits", beta_saturated),
         ("pair betas with two quadruplets, one and none", pair_betas),
-        ("every pair's part replaced in its pair, 11 of them after the pair was sent",
-         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 30
-         and e["replace_in_sent_pair"] == 11),
+        ("every pair's part replaced in its pair, 12 of them after the pair was sent",
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 31
+         and e["replace_in_sent_pair"] == 12),
+        ("one sent pair taken back a cycle, the other replacement dropped and counted", dropped),
     ] + pair_goals
     return case
 
@@ -2167,6 +2289,29 @@ def sent_pair_replaced_twice(case, crossing):
                 and origins[2] == (sl1_repeat.tag, sl3_repeat.tag)
                 and [w >> 61 & 1 for w in words] == [0, 1, 1]
                 and len({w >> 51 & 0x3FF for w in words}) == 1)
+    return happened
+
+
+def sent_pairs_replaced_together(case, crossing):
+    """Two in-flight pairs are picked in consecutive crossings, so both stay in the sent list,
+    and the quadruplets of the SL1 triplet of one and of the SL3 triplet of the other arrive
+    in one cycle. One pair is taken back a cycle: the SL1 quadruplet takes its pair back, and
+    the SL3 quadruplet is dropped and counted, so its pair stays as sent."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    sl1, sl1_repeat = replaced_track(case, 0, 3, t0, arrival, 12)
+    sl3, sl3_repeat = replaced_track(case, 1, 9, t0, arrival + 3, 9)
+    sl1_kept = held_track(case, 1, 3, t0, arrival + 2)
+    sl3_kept = held_track(case, 0, 9, t0, arrival + 5)
+    case.expect("sent pair taken back beside another sent pair's replacement", "inflight", sl1,
+                sl1_kept)
+    case.expect("sent pair whose replacement is dropped", "inflight", sl3_kept, sl3)
+    case.expect("replacement dropped beside a take-back", "lost", [sl3_repeat])
+
+    def happened(c, e):
+        return (taken_back(c, sl1_kept, sl1, sl1_repeat) and len(pair_segments(c, [sl3])) == 1
+                and e["sent_pair_replacement_dropped"] == 1
+                and c.counter("SORTER_DROPS") == 1)
     return happened
 
 

@@ -3,10 +3,11 @@ import sys
 import tempfile
 
 from .tpg_model import (ADDR_BC0_ERRORS, ADDR_COUNTER_CLEAR, ADDR_LATE_OVERFLOW,
-                        ADDR_LATE_REMOVED, ADDR_PAIRS, ADDR_REPLACE_UNMATCHED, LATERALITIES,
-                        ORBIT, Backend, Candidate, Chip, Config, GhostArbiter, LaneResult, Part,
-                        RegisterFile, Segment, counter_address, fit, hit_word, lane_solutions,
-                        relative_time, search, solve_lane)
+                        ADDR_LATE_REMOVED, ADDR_PAIRS, ADDR_REPLACE_UNMATCHED,
+                        ADDR_SORTER_DROPS, LATERALITIES, ORBIT, Backend, Candidate, Chip,
+                        Config, GhostArbiter, LaneResult, Part, RegisterFile, Segment,
+                        counter_address, fit, hit_word, lane_solutions, relative_time, search,
+                        solve_lane)
 from .tracks import track_hits
 
 CHECKS = []
@@ -728,11 +729,15 @@ def step_after_release_choice():
         expect(f"counted, arrival {arrival}", counts(backend)["removed"], 1)
         expect(f"across the step, arrival {arrival}",
                backend.events["release_discarded_across_step"], 1)
-    # one cycle after the entry the list no longer has it, and the phase-2 pick takes it
+    # one cycle after the entry the list no longer has it; the single sits out the phase-2
+    # pick and is removed from the sorter
     backend, entered = run(1210)
-    expect("sent before its replacement", (counts(backend)["removed"],
-                                           counts(backend)["unmatched"],
-                                           backend.events["replace_vs_pick"]), (0, 1, 1))
+    expect("removed from the sorter in the pick", (counts(backend)["removed"],
+                                                   counts(backend)["unmatched"],
+                                                   backend.events["replace_found_sorter"],
+                                                   backend.events["replace_single_at_pick"]),
+           (0, 0, 1, 1))
+    expect("never sent", [s.first.origin for _, s in backend.sent].count((370, 2, 2)), 0)
 
 
 @check
@@ -819,8 +824,8 @@ def held_pair_part_replaced():
 
 @check
 def sent_pair_taken_back():
-    # the look-up pair of cycle 314 is picked in cycle 317 and sent from cycle 318; its
-    # entry can be taken back up to cycle 344, nine crossing ends after the pick
+    # the look-up pair of cycle 314 is picked in cycle 317 and sent from cycle 318; it stays
+    # in the sent list and can be taken back up to cycle 344, nine crossing ends after the pick
     def run(arrival, single=None):
         arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
                     311: [None, None, held_candidate(80, 5, 4), None],
@@ -842,8 +847,8 @@ def sent_pair_taken_back():
     backend = run(345)
     expect("after its last crossing", counts(backend)["unmatched"], 1)
 
-    # a second look-up pair enters the sorter in cycle 320 and takes entry 1, so the sent
-    # pair in entry 0 can still be taken back, by its SL1 part's replacement
+    # a second look-up pair enters the sorter in cycle 320 and takes entry 0, which the sent
+    # pair left at its pick; the sent pair is still taken back, by its SL1 part's replacement
     arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
                 305: [held_candidate(81, 3, 2), None, None, None],
                 311: [None, None, held_candidate(80, 5, 4), None],
@@ -854,6 +859,112 @@ def sent_pair_taken_back():
            {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 2})
     expect("pairs sent", [(s.first.origin, s.word() >> 61 & 1) for _, s in backend.sent],
            [((80, 5, 1), 0), ((81, 3, 2), 0), (("replacement", 80, 5, 1), 1)])
+
+
+def candidate_of(partition, t0_crossing, position_bin, group, quality=0):
+    """A candidate of partition whose key has position_bin in its superlayer."""
+    candidate = held_candidate(t0_crossing, position_bin - 6 * (partition & 1), group)
+    candidate.quality = quality
+    return candidate
+
+
+def replacement_of(partition, t0_crossing, position_bin, group):
+    return quadruplet_replacement(t0_crossing, position_bin - 6 * (partition & 1), group, 0)
+
+
+def in_flight(arrivals, cycle, t0_crossing, position_bin, partitions, groups, qualities=(0, 0)):
+    """An SL1 candidate in cycle and its SL3 partner in the next, which pair in flight."""
+    for k, (partition, group, quality) in enumerate(zip(partitions, groups, qualities)):
+        inputs = arrivals.setdefault(cycle + k, [None] * 4)
+        inputs[partition] = candidate_of(partition, t0_crossing, position_bin, group, quality)
+
+
+@check
+def sent_pairs_take_no_entry():
+    # one pair of triplets a crossing for 30 crossings: each is sent, and nine sent pairs
+    # would have needed nine entries
+    arrivals = {}
+    for k in range(30):
+        in_flight(arrivals, 300 + 3 * k, 100 + k, 2 + k % 8, (0, 2), (1 + k % 12, 1 + k % 12))
+    backend, _, _ = drive_write_list(arrivals, 1000)
+    expect("pairs sent", len(backend.sent), 30)
+    expect("no drop", backend.registers.read(ADDR_SORTER_DROPS), 0)
+
+
+@check
+def sent_list_one_pair_a_cycle():
+    # pairs A (picked in 305), B (308) and C (311); in cycle 320 the replacements of B's SL1
+    # part and of A's SL3 part arrive, and B is taken back; in cycle 323 both parts of C; in
+    # cycle 326 A's SL1 part, which takes A back as it was sent
+    arrivals = {}
+    in_flight(arrivals, 302, 80, 5, (0, 2), (1, 4))
+    in_flight(arrivals, 305, 81, 8, (1, 3), (2, 6))
+    in_flight(arrivals, 308, 82, 7, (0, 3), (3, 7))
+    arrivals[320] = [None, replacement_of(1, 81, 8, 2), replacement_of(2, 80, 5, 4), None]
+    arrivals[323] = [replacement_of(0, 82, 7, 3), None, None, replacement_of(3, 82, 7, 7)]
+    arrivals[326] = [replacement_of(0, 80, 5, 1), None, None, None]
+    backend, _, _ = drive_write_list(arrivals, 1200)
+    expect("counts", counts(backend), {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 3})
+    expect("drops", backend.registers.read(ADDR_SORTER_DROPS), 1)
+    sent = [(cycle, s.first.origin, s.second.origin, s.word() >> 61 & 1)
+            for cycle, s in backend.sent]
+    expect("sent", sent, [
+        (306, (80, 5, 1), (80, 5, 4), 0),
+        (309, (81, 2, 2), (81, 2, 6), 0),
+        (312, (82, 7, 3), (82, 1, 7), 0),
+        (324, ("replacement", 81, 2, 2), (81, 2, 6), 1),
+        (327, ("replacement", 82, 7, 3), ("replacement", 82, 1, 7), 1),
+        (330, ("replacement", 80, 5, 1), (80, 5, 4), 1)])
+
+
+@check
+def taken_back_by_port():
+    # pair D is sent from cycle 306; in cycle 313 an in-flight pair enters on port 1, D
+    # taken back on port 2 and another in-flight pair on port 3, all of quality sum 2
+    arrivals = {}
+    in_flight(arrivals, 302, 90, 5, (0, 2), (1, 4))
+    arrivals[310] = [None, candidate_of(1, 92, 8, 2), None, candidate_of(3, 91, 7, 6, 2)]
+    arrivals[313] = [None, candidate_of(1, 91, 7, 3), replacement_of(2, 90, 5, 4),
+                     candidate_of(3, 92, 8, 7, 2)]
+    backend, _, _ = drive_write_list(arrivals, 1200)
+    sent = [(cycle, s.first.origin, s.word() >> 61 & 1) for cycle, s in backend.sent]
+    expect("order of entry by port", sent, [(306, (90, 5, 1), 0), (315, (91, 1, 3), 0),
+                                            (316, (90, 5, 1), 1), (318, (92, 2, 2), 0)])
+
+
+@check
+def unmatched_sl3_replacement_single():
+    # an SL3 replacement whose first candidate is gone meets an SL1 candidate of its key in
+    # the queue (cycle 303) or in the late hold (cycle 340), and leaves as a single both
+    # times; an unmatched SL1 replacement pairs in flight with its flag (cycle 361)
+    arrivals = {302: [held_candidate(80, 5, 1), None, None, None],
+                303: [None, None, quadruplet_replacement(80, 5, 4, 0), None],
+                330: [held_candidate(85, 6, 1), None, None, None],
+                340: [None, None, quadruplet_replacement(85, 6, 4, 0), None],
+                360: [None, None, held_candidate(88, 3, 4), None],
+                361: [quadruplet_replacement(88, 3, 1, 0), None, None, None]}
+    backend, entered, _ = drive_write_list(arrivals, 1200)
+    expect("counts", counts(backend), {"removed": 0, "unmatched": 3, "overflow": 0, "pairs": 1})
+    singles = {s.first.origin: (cycle, s.word() >> 61) for cycle, s in backend.sent
+               if not s.is_pair}
+    expect("SL3 singles with replace set, at once", (singles[("replacement", 80, 5, 4)],
+                                                     singles[("replacement", 85, 6, 4)]),
+           ((306, 2 << 1 | 1), (342, 2 << 1 | 1)))
+    expect("SL1 candidates released", (entered[(80, 5, 1)][1].how, entered[(85, 6, 1)][1].how),
+           ("release", "release"))
+    pairs = [(s.first.origin, s.second.origin, s.word() >> 61) for _, s in backend.sent
+             if s.is_pair]
+    expect("SL1 replacement paired", pairs, [(("replacement", 88, 3, 1), (88, 3, 4), 3 << 1 | 1)])
+
+    # with four SL3 candidates in the queue, an unmatched replacement on port 2 and a
+    # quadruplet at the full queue on port 3 enter in one cycle, by port
+    arrivals = {400: [None, None, candidate_of(2, 60, 1, 1), candidate_of(3, 60, 7, 1)],
+                401: [None, None, candidate_of(2, 61, 2, 2), candidate_of(3, 61, 8, 2)],
+                403: [None, None, replacement_of(2, 90, 3, 3), candidate_of(3, 62, 9, 3, 2)]}
+    backend, _, _ = drive_write_list(arrivals, 1200)
+    expect("full queue", counts(backend)["overflow"], 1)
+    expect("order of entry", [(cycle, s.first.origin) for cycle, s in backend.sent][:2],
+           [(405, ("replacement", 90, 3, 3)), (406, (62, 3, 3))])
 
 
 # CASE TARGETS

@@ -592,7 +592,7 @@ class Partition:
 
 # A replacement arrives at most 27 cycles after its first candidate, and a pair is picked at
 # the earliest in the cycle after its later part arrived.
-SENT_PAIR_CROSSINGS = 9
+SENT_PLACES = 9
 
 class Part:
     """A candidate converted to its superlayer, as held in a queue or the late hold."""
@@ -710,6 +710,10 @@ class ListSlot:
         self.flag = 1
 
 
+def crossing_number(part, number, index):
+    return (number - ((index - (part.t0 >> 5)) % INDEX_WRAP)) % ORBIT
+
+
 def make_pair(x, y, how):
     first, second = (x, y) if x.superlayer == 0 else (y, x)
     return Segment(first, second, how)
@@ -735,8 +739,7 @@ class Backend:
         self.write_list = [[None] * 8 for _ in range(2)]
         self.release = []
         self.sorter = [None] * 8
-        self.sent_pairs = [None] * 8  # a sent pair with a triplet, crossings left to take it back
-        self.taken_back = {}
+        self.sent_list = [None] * SENT_PLACES  # sent pairs with a triplet, newest first
         self.pair_replacements = []  # arrival cycle, origin and whether the pair was sent
         self.second = None
         self.seg_valid = 0
@@ -764,29 +767,36 @@ class Backend:
         survivors = [self._seam(s, arrivals[s]) for s in (0, 1)]
 
         # replacements of a pair's part, SL1 arrivals first
-        updates = self._replace_in_pairs(survivors, cycle)
-        sent_before = [p is not None for p in self.sent_pairs]
+        updates, taken = self._replace_in_pairs(survivors, cycle, number, index)
         if phase == 2:
-            self.events["replace_in_pair_at_pick"] += sum(self.sorter[i] is not None
-                                                          for i in updates)
+            self.events["replace_in_pair_at_pick"] += len(updates)
 
-        # sorter pick, without the pairs updated in this cycle
+        # held singles whose replacements arrive now
+        searched = {part.identifier for s in (0, 1) for part in survivors[s] if part.replace}
+        replaced = {i for i, segment in enumerate(self.sorter) if segment is not None
+                    and not segment.is_pair and segment.identifier in searched}
+
+        # sorter pick, without the pairs updated and the singles replaced in this cycle
         picked = []
         removed = set()
         if phase == 2:
-            held = [i for i, s in enumerate(self.sorter) if s is not None and i not in updates]
-            ranked = sorted(held, key=lambda i: (0 if self.sorter[i].is_pair else 1,
-                                                 -self.sorter[i].quality_sum,
-                                                 self.sorter[i].since, i))
+            def rank(i):
+                return (0 if self.sorter[i].is_pair else 1, -self.sorter[i].quality_sum,
+                        self.sorter[i].since, i)
+
+            held = [i for i, s in enumerate(self.sorter)
+                    if s is not None and i not in updates and i not in replaced]
+            ranked = sorted(held, key=rank)
             picked = ranked[:2]
-            for i in range(8):
-                if self.sent_pairs[i] is not None:
-                    self.sent_pairs[i][1] -= 1
-                    if self.sent_pairs[i][1] == 0:
-                        self.sent_pairs[i] = None
-            for i in picked:
-                if self.sorter[i].is_pair and self.sorter[i].quality_sum < 4:
-                    self.sent_pairs[i] = [self.sorter[i], SENT_PAIR_CROSSINGS]
+            if replaced:
+                self.events["replace_single_at_pick"] += len(replaced)
+                unchanged = sorted(held + list(replaced), key=rank)[:2]
+                self.events["replace_single_instead_of_pick"] += len(replaced & set(unchanged))
+
+            # sent list: the first pick with a triplet part, the places move on
+            kept = next((self.sorter[i] for i in picked if self.sorter[i].is_pair
+                         and self.sorter[i].quality_sum < 4), None)
+            self.sent_list = [kept] + self.sent_list[:SENT_PLACES - 1]
             by_losses = sorted(held, key=lambda i: (0 if self.sorter[i].is_pair else 1,
                                                     -self.sorter[i].quality_sum,
                                                     -self.sorter[i].losses, i))
@@ -809,13 +819,19 @@ class Backend:
             for part in survivors[s]:
                 if part.replace:
                     self._replace(part, removed, cycle, phase, index)
+        inflight = [taken] if taken is not None else []
         for s in (0, 1):
             for part in survivors[s]:
+                if s == 1 and part.replace:
+                    # an unmatched SL3 replacement never pairs, since a pair would lose its flag
+                    entering["full"].append(Segment(part, None, "unmatched"))
+                    self.events["single_unmatched_sl3"] += 1
+                    continue
                 other = self.queue[1 - s]
                 match = next((q for q in other if q.key == part.key), None)
                 if match is not None:
                     other.remove(match)
-                    entering["inflight"].append(make_pair(part, match, "inflight"))
+                    inflight.append((part.partition, make_pair(part, match, "inflight")))
                     inflight_partitions.append(part.partition)
                     self._count("PAIRS")
                     self.events["pair_inflight"] += 1
@@ -828,6 +844,7 @@ class Backend:
                     self.events["single_full_queue"] += 1
                 else:
                     self.queue[s].append(part)
+        entering["inflight"] = [segment for _, segment in sorted(inflight, key=lambda p: p[0])]
 
         # late hold: compare and write slot, phase 2
         decisions = []
@@ -949,31 +966,25 @@ class Backend:
         if entering["lookup"]:
             for partition in inflight_partitions:
                 self.events[f"inflight_{partition}_with_lookup"] += 1
-        free = [i for i, s in enumerate(self.sorter) if s is None and not sent_before[i]]
+        free = [i for i, s in enumerate(self.sorter) if s is None]
         for i in removed:
             self.sorter[i] = None
         if sum(len(v) for v in entering.values()) > len(free) and removed:
             self.events["sorter_full_while_freeing"] += 1
         for i, parts in updates.items():
             segment = self.sorter[i]
-            if segment is None:
-                # taken back: held again with replace set, as if entering now
-                held = self.taken_back[i]
-                segment = self.sorter[i] = Segment(held.first, held.second, held.how)
-                segment.number, segment.since, segment.resent = held.number, cycle, 1
-                self.sent_pairs[i] = None
             for part in parts:
                 if part.superlayer == 0:
                     segment.first = part
-                    segment.number = (number - ((index - (part.t0 >> 5)) % INDEX_WRAP)) % ORBIT
+                    segment.number = crossing_number(part, number, index)
                 else:
                     segment.second = part
         for kind in ("inflight", "lookup", "full", "write", "release"):
             for segment in entering[kind]:
                 if segment.is_pair and segment.first.t0 != segment.second.t0:
                     self.events["pair_time_zeros_differ"] += 1
-                segment.number = (number - ((index - (segment.first.t0 >> 5)) % INDEX_WRAP)) \
-                    % ORBIT
+                if not segment.resent:
+                    segment.number = crossing_number(segment.first, number, index)
                 segment.since = cycle
                 if free:
                     self.sorter[free.pop(0)] = segment
@@ -1035,40 +1046,60 @@ class Backend:
             self.keep_pointer[s] = (self.keep_pointer[s] + 1) % 4
         return survivors
 
-    def _replace_in_pairs(self, survivors, cycle):
-        """Replacements whose first candidate is a part of a held pair, or of a pair with a
-        triplet sent in the last SENT_PAIR_CROSSINGS crossings, take its place there and
-        leave the arrivals. Returns the new parts by sorter entry."""
-        updates, self.taken_back = {}, {}
+    def _replace_in_pairs(self, survivors, cycle, number, index):
+        """Replacements whose first candidate is a part of a held pair take its place there,
+        and those of a part of a pair in the sent list take that pair back; either way they
+        leave the arrivals. Returns the new parts by sorter entry, and the pair taken back with
+        its port or None."""
+        updates, claims = {}, []
         for s in (0, 1):
             for part in list(survivors[s]):
                 if not part.replace:
                     continue
-                for i in range(8):
-                    segment = self.sorter[i]
-                    if segment is None and self.sent_pairs[i] is not None:
-                        segment = self.sent_pairs[i][0]
-                        taken_back = True
-                    else:
-                        taken_back = False
-                    if segment is None or not segment.is_pair:
+                entry = next((i for i, segment in enumerate(self.sorter)
+                              if segment is not None and segment.is_pair
+                              and (segment.first, segment.second)[s].identifier
+                              == part.identifier), None)
+                place = next((k for k, segment in enumerate(self.sent_list) if segment is not None
+                              and (segment.first, segment.second)[s].identifier
+                              == part.identifier), None)
+                if entry is None and place is None:
+                    continue
+                survivors[s].remove(part)
+                part.replace = 0
+                if entry is not None:
+                    updates.setdefault(entry, []).append(part)
+                    segment = self.sorter[entry]
+                else:
+                    claims.append((place, part))
+                    segment = self.sent_list[place]
+                    if place != claims[0][0]:
+                        # one pair taken back a cycle
+                        self._count("SORTER_DROPS")
+                        self.events["sent_pair_replacement_dropped"] += 1
                         continue
-                    held = segment.first if s == 0 else segment.second
-                    if held.identifier == part.identifier:
-                        part.replace = 0
-                        updates.setdefault(i, []).append(part)
-                        survivors[s].remove(part)
-                        self.events[f"replace_in_pair_sl{2 * s + 1}"] += 1
-                        self.pair_replacements.append((cycle, part.origin, taken_back))
-                        if taken_back:
-                            self.taken_back[i] = segment
-                            self.events["replace_in_sent_pair"] += 1
-                        if (segment.first if s == 1 else segment.second).quality == 2:
-                            self.events["replace_in_pair_beside_quadruplet"] += 1
-                        break
-        if any(len(parts) > 1 for parts in updates.values()):
+                    self.events["replace_in_sent_pair"] += 1
+                self.events[f"replace_in_pair_sl{2 * s + 1}"] += 1
+                self.pair_replacements.append((cycle, part.origin, entry is None))
+                if (segment.first if s == 1 else segment.second).quality == 2:
+                    self.events["replace_in_pair_beside_quadruplet"] += 1
+        both = any(len(parts) > 1 for parts in updates.values())
+        taken = None
+        if claims:
+            # taken back on the port of its first replacement, as a new segment
+            k = claims[0][0]
+            held = self.sent_list[k]
+            self.sent_list[k] = None
+            parts = {part.superlayer: part for place, part in claims if place == k}
+            segment = Segment(parts.get(0, held.first), parts.get(1, held.second), held.how)
+            segment.resent = 1
+            segment.number = crossing_number(parts[0], number, index) if 0 in parts \
+                else held.number
+            taken = (claims[0][1].partition, segment)
+            both = both or len(parts) > 1
+        if both:
             self.events["replace_both_parts"] += 1
-        return updates
+        return updates, taken
 
     def _replace(self, part, removed, cycle, phase, index):
         found = False
@@ -1082,9 +1113,6 @@ class Backend:
             if segment is None or segment.is_pair:
                 continue
             if segment.identifier == part.identifier:
-                if i in removed:
-                    self.events["replace_vs_pick"] += 1
-                    continue
                 removed.add(i)
                 found = True
                 self.events["replace_found_sorter"] += 1

@@ -25,12 +25,13 @@ module segment_sorter (
 
   localparam int          ENTRIES   = 8;
   localparam int          PORTS     = 8;
+  localparam int          INPUTS    = 6;
   localparam logic [1:0]  KIND_SL3  = 2'd2;
   localparam logic [1:0]  KIND_PAIR = 2'd3;
   localparam logic [12:0] ORBIT     = 13'd3564;
   // A replacement arrives at most 27 cycles after its first candidate, and a pair is
   // picked at the earliest in the cycle after its later part arrived.
-  localparam logic [3:0]  SENT_CROSSINGS = 4'd9;
+  localparam int          PLACES = 9;
 
   function automatic logic [2:0] count_of(input logic [3:0] bits);
     return (3'(bits[0]) + 3'(bits[1])) + (3'(bits[2]) + 3'(bits[3]));
@@ -45,41 +46,58 @@ module segment_sorter (
 
   assign number_wrapped = 12'(13'(number) + ORBIT);
 
-  logic [PORTS-1:0][53:0] port_first;
-  logic [PORTS-1:0][32:0] port_second;
+  // Ports 4 and 5 carry segments in phase 2 only and ports 6 and 7 never, so each pair
+  // shares one input of the entries.
+  logic [INPUTS-1:0][1:0]  input_kind;
+  logic [INPUTS-1:0][55:0] input_primary;
+  logic [INPUTS-1:0][32:0] input_secondary;
+  logic [INPUTS-1:0][53:0] incoming_first;
+  logic [INPUTS-1:0][32:0] incoming_second;
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_port
+  for (genvar port = 0; port < INPUTS; port++) begin : g_input
+    if (port < 4) begin : g_own
+      assign input_kind[port]      = segment_kind[port];
+      assign input_primary[port]   = segment_primary[port];
+      assign input_secondary[port] = segment_secondary[port];
+    end else begin : g_shared
+      assign input_kind[port]      = choose ? segment_kind[port]      : segment_kind[port + 2];
+      assign input_primary[port]   = choose ? segment_primary[port]   : segment_primary[port + 2];
+      assign input_secondary[port] = choose ? segment_secondary[port] : segment_secondary[port + 2];
+    end
+  end
+
+  for (genvar port = 0; port < INPUTS; port++) begin : g_port
     logic        pair;
     logic [55:0] primary;
     logic [7:0]  age;
     logic        wrap;
     logic [11:0] crossing;
 
-    assign pair    = (segment_kind[port] == KIND_PAIR);
-    assign primary = segment_primary[port];
+    assign pair    = (input_kind[port] == KIND_PAIR);
+    assign primary = input_primary[port];
 
     // crossing number of time zero, with the orbit wrap decided beside the subtraction
     assign age      = index - primary[55:48];
     assign wrap     = (number[11:8] == 4'd0) && (age > number[7:0]);
     assign crossing = wrap ? number_wrapped - 12'(age) : number - 12'(age);
 
-    assign port_first[port] = {segment_kind[port],
-                               primary[9],
-                               segment_kind[port] == KIND_SL3,
-                               primary[8],
-                               primary[7:4],
-                               primary[3:0],
-                               crossing,
-                               primary[47:43],
-                               primary[42:29],
-                               primary[11:10],
-                               primary[19:14],
-                               pair ? primary[13:12] : 2'b00};
+    assign incoming_first[port] = {input_kind[port],
+                                   primary[9],
+                                   input_kind[port] == KIND_SL3,
+                                   primary[8],
+                                   primary[7:4],
+                                   primary[3:0],
+                                   crossing,
+                                   primary[47:43],
+                                   primary[42:29],
+                                   primary[11:10],
+                                   primary[19:14],
+                                   pair ? primary[13:12] : 2'b00};
 
     // A single's SL3 quality stays 0, so the rating adds both qualities alike. The
     // identifier bits carry an SL3 single's own identifier, where its replacement looks.
-    assign port_second[port] = {segment_secondary[port][32:24],
-                                pair ? segment_secondary[port][23:0] : {5'd0, primary[28:20], 10'd0}};
+    assign incoming_second[port] = {input_secondary[port][32:24],
+                                    pair ? input_secondary[port][23:0] : {5'd0, primary[28:20], 10'd0}};
   end
 
   // ENTRIES
@@ -91,13 +109,21 @@ module segment_sorter (
   logic [ENTRIES-1:0][53:0] entry_first;
   logic [ENTRIES-1:0][32:0] entry_second;
   logic [ENTRIES-1:0][1:0]  entry_losses;
-  logic [ENTRIES-1:0][3:0]  entry_life;
-  logic [ENTRIES-1:0]       entry_resent;
   logic [ENTRIES-1:0]       entry_pair;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_kind
     assign entry_pair[entry] = (entry_first[entry][53:52] == KIND_PAIR);
   end
+
+  // TAKE-BACK PORTS
+  // A pair taken back from the sent list enters on its replacement's port, which the
+  // replacement itself leaves free.
+  logic [3:0]             back_port;
+  logic [PORTS-1:0]       port_valid;
+  logic [INPUTS-1:0][53:0] port_first;
+  logic [INPUTS-1:0][32:0] port_second;
+
+  assign port_valid = segment_valid | {4'd0, back_port};
 
   // ORDER OF ENTRY
   // In-flight pairs (ports 0 to 3), look-up pairs (4, 5), full-queue singles (0 to
@@ -113,8 +139,8 @@ module segment_sorter (
   logic [PORTS-1:0][2:0]  port_place;
 
   for (genvar port = 0; port < 4; port++) begin : g_arrival_bits
-    assign arrival_pair[port]   = segment_valid[port] && (segment_kind[port] == KIND_PAIR);
-    assign arrival_single[port] = segment_valid[port] && (segment_kind[port] != KIND_PAIR);
+    assign arrival_pair[port]   = port_valid[port] && (segment_kind[port] == KIND_PAIR);
+    assign arrival_single[port] = port_valid[port] && (segment_kind[port] != KIND_PAIR);
   end
 
   for (genvar head = 0; head < 2; head++) begin : g_head_bits
@@ -124,7 +150,7 @@ module segment_sorter (
 
   assign pairs_in_flight      = count_of(arrival_pair);
   assign pairs_before_singles = pairs_in_flight + 3'(head_pair[0]) + 3'(head_pair[1]);
-  assign late_count           = count_of(segment_valid[3:0]) + 3'(head_pair[0]) + 3'(head_pair[1]);
+  assign late_count           = count_of(port_valid[3:0]) + 3'(head_pair[0]) + 3'(head_pair[1]);
 
   for (genvar port = 0; port < 4; port++) begin : g_arrival_place
     logic [3:0] lower;
@@ -140,41 +166,35 @@ module segment_sorter (
   assign port_place[7] = late_count + 3'(head_single[0]) + 3'(head_single[1]) + 3'(segment_valid[6]);
 
   // PARTS OF PAIRS
-  // A replacement takes the place of its first candidate in a pair, found by the
-  // identifier of the part of its own superlayer. A held pair keeps its entry, its order
-  // and its losses, and sits out a pick in the same cycle. A sent pair with a triplet
-  // keeps its entry for nine crossings, and a replacement of one of its parts takes it
-  // back: held again with replace set, as if entering now. The matches come registered
-  // from the search below, so the arrival cycle only masks them.
+  // A replacement takes the place of its first candidate in a held pair, found by the
+  // identifier of the part of its own superlayer. The pair keeps its entry, its order and
+  // its losses, and sits out a pick in the same cycle; so does a single that its
+  // replacement removes. The matches come registered from the search below, so the
+  // arrival cycle only masks them.
   logic [3:0][ENTRIES-1:0] search_match;
-  logic [3:0]              search_pair;         // the match is a part of a held or sent pair
+  logic [3:0]              search_pair;         // the match is a part of a held pair
   logic [3:0][ENTRIES-1:0] part_match;
+  logic [3:0][ENTRIES-1:0] found;
   logic [ENTRIES-1:0]      update_first;
   logic [ENTRIES-1:0]      update_second;
-  logic [ENTRIES-1:0]      taken_back;
+  logic [ENTRIES-1:0]      removed;
   logic [ENTRIES-1:0]      eligible;
-  logic [ENTRIES-1:0]      sent_pair;           // a pair that can still be taken back
-  logic [ENTRIES-1:0]      searched;
-
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_sent
-    assign sent_pair[entry] = (entry_life[entry] != 4'd0);
-  end
-
-  assign searched = (entry_valid | sent_pair) & entry_pair;
+  logic [3:0]              sent_found;
 
   for (genvar request = 0; request < 4; request++) begin : g_part_match
-    assign part_match[request]    = {ENTRIES{replace_valid[request]}} & searched & search_match[request];
-    assign pair_replaced[request] = replace_valid[request] && search_pair[request];
+    assign part_match[request]    = {ENTRIES{replace_valid[request]}} & entry_valid & entry_pair & search_match[request];
+    assign found[request]         = {ENTRIES{replace_valid[request]}} & entry_valid & ~entry_pair & search_match[request];
+    assign replace_found[request] = |found[request];
+    assign pair_replaced[request] = replace_valid[request] && (search_pair[request] || sent_found[request]);
   end
 
   assign update_first  = part_match[0] | part_match[1];
   assign update_second = part_match[2] | part_match[3];
-  assign taken_back    = (update_first | update_second) & ~entry_valid;
-  assign eligible      = entry_valid & ~update_first & ~update_second;
+  assign removed       = found[0] | found[1] | found[2] | found[3];
+  assign eligible      = entry_valid & ~update_first & ~update_second & ~removed;
 
   // FREE ENTRIES
-  // An entry freed in this cycle is taken only from the next cycle on, and an entry that
-  // holds a sent pair is not free.
+  // An entry freed in this cycle is taken only from the next cycle on.
   logic [ENTRIES-1:0]            free;
   logic [ENTRIES-1:0][3:0]       free_rank;
   logic [3:0]                    free_count;
@@ -182,7 +202,7 @@ module segment_sorter (
   logic [ENTRIES-1:0]            written;
   logic [PORTS-1:0]              full_drop;
 
-  assign free = ~entry_valid & ~sent_pair;
+  assign free = ~entry_valid;
 
   always_comb begin
     free_count = '0;
@@ -194,7 +214,7 @@ module segment_sorter (
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_assign
     for (genvar port = 0; port < PORTS; port++) begin : g_port
-      assign assign_map[entry][port] = free[entry] && segment_valid[port]
+      assign assign_map[entry][port] = free[entry] && port_valid[port]
                                     && ({1'b0, port_place[port]} == free_rank[entry]);
     end
 
@@ -202,7 +222,7 @@ module segment_sorter (
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_full
-    assign full_drop[port] = segment_valid[port] && ({1'b0, port_place[port]} >= free_count);
+    assign full_drop[port] = port_valid[port] && ({1'b0, port_place[port]} >= free_count);
   end
 
   // CHOICE
@@ -220,8 +240,11 @@ module segment_sorter (
 
   assign choose = (phase == 2'd2);
 
+  logic [ENTRIES-1:0]              quadruplets;         // a pair of two quadruplets
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_rating
-    assign rating[entry] = {entry_pair[entry], 3'(entry_first[entry][9:8]) + 3'(entry_second[entry][1:0])};
+    assign rating[entry]      = {entry_pair[entry], 3'(entry_first[entry][9:8]) + 3'(entry_second[entry][1:0])};
+    assign quadruplets[entry] = (rating[entry][2:0] == 3'd4);
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_beats
@@ -261,18 +284,14 @@ module segment_sorter (
     assign loss_drop[i] = loser[i] && (entry_losses[i] == 2'd3);
   end
 
-  // entry order: an entry written or taken back now is later than every other, and
-  // entries of one cycle are equal
-  logic [ENTRIES-1:0] entering;
-
-  assign entering = written | taken_back;
-
+  // entry order: an entry written now is later than every other, and entries of one
+  // cycle are equal
   for (genvar i = 0; i < ENTRIES; i++) begin : g_order
     for (genvar j = 0; j < ENTRIES; j++) begin : g_other
       if (i != j) begin : g_pair
         always_ff @(posedge clk) begin
-          if (entering[i] || entering[j]) begin
-            entered_before[i][j] <= entering[j] && !entering[i];
+          if (written[i] || written[j]) begin
+            entered_before[i][j] <= written[j] && !written[i];
           end
         end
       end else begin : g_self
@@ -281,50 +300,27 @@ module segment_sorter (
     end
   end
 
-  // REPLACEMENTS OF SINGLES
-  // A single picked or dropped in this cycle is no longer found.
-  logic [3:0][ENTRIES-1:0] found;
-  logic [ENTRIES-1:0]      removed;
-
-  for (genvar request = 0; request < 4; request++) begin : g_found
-    assign found[request]         = {ENTRIES{replace_valid[request]}} & entry_valid & ~entry_pair
-                                  & ~picked & ~loss_drop & search_match[request];
-    assign replace_found[request] = |found[request];
-  end
-
-  always_comb begin
-    removed = '0;
-    for (int request = 0; request < 4; request++) begin
-      removed = removed | found[request];
-    end
-  end
-
   // SEARCH, ONE CYCLE AHEAD
   // Each replacement in the input stage is compared with the part of its own superlayer in
   // every entry as the entry will stand in its arrival cycle: an entry written at this edge
   // takes the match of its port, and an entry that holds on keeps its own compare. A pair
-  // still searched next cycle is one that is written now, taken back now, or stays held or
-  // sent. Identifiers never recur within a replacement's reach, so a part replaced now is
-  // not searched again.
+  // still searched next cycle is one that is written now or stays held. Identifiers never
+  // recur within a replacement's reach, so a part replaced now is not searched again.
   logic [PORTS-1:0]        port_pair;
   logic [PORTS-1:0]        port_kept;
   logic [ENTRIES-1:0]      stays_searched;
   logic [3:0][ENTRIES-1:0] stored_same;
   logic [3:0][ENTRIES-1:0] search_next;
   logic [3:0]              search_pair_next;
+  logic [3:0][PORTS-1:0]   entering_same;       // ports that bring the first candidate in
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port_kept
     assign port_pair[port] = (segment_kind[port] == KIND_PAIR);
-    assign port_kept[port] = segment_valid[port] && !full_drop[port];
+    assign port_kept[port] = port_valid[port] && !full_drop[port];
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_stays
-    logic held_on;
-    logic sent_on;
-
-    assign held_on = entry_valid[entry] && !loss_drop[entry] && !(picked[entry] && (rating[entry][2:0] == 3'd4));
-    assign sent_on = sent_pair[entry] && !(choose && (entry_life[entry] == 4'd1));
-    assign stays_searched[entry] = taken_back[entry] || (entry_pair[entry] && (held_on || sent_on));
+    assign stays_searched[entry] = entry_pair[entry] && entry_valid[entry] && !loss_drop[entry] && !picked[entry];
   end
 
   for (genvar request = 0; request < 4; request++) begin : g_search
@@ -337,11 +333,11 @@ module segment_sorter (
                                           && (entry_second[entry][32:24] == search_identifier[request]);
       end
 
-      assign search_next[request][entry] = written[entry] ? |(assign_map[entry] & search_port[request])
+      assign search_next[request][entry] = written[entry] ? |(assign_map[entry] & entering_same[request])
                                                           : stored_same[request][entry];
     end
 
-    assign search_pair_next[request] = |(search_port[request] & port_pair & port_kept)
+    assign search_pair_next[request] = |(entering_same[request] & port_pair & port_kept)
                                     || |(stored_same[request] & ~written & stays_searched);
   end
 
@@ -355,51 +351,38 @@ module segment_sorter (
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic             first_gated;
     logic             second_gated;
-    logic [PORTS-1:0] first_source;
-    logic [PORTS-1:0] second_source;
+    logic [INPUTS-1:0] first_source;
+    logic [INPUTS-1:0] second_source;
     logic [53:0]      first_in;
     logic [32:0]      second_in;
     logic [53:0]      first_stored;
     logic [32:0]      second_stored;
 
-    assign first_source  = assign_map[entry] | {6'd0, part_match[1][entry], part_match[0][entry]};
-    assign second_source = assign_map[entry] | {4'd0, part_match[3][entry], part_match[2][entry], 2'd0};
+    assign first_source  = {assign_map[entry][5] | assign_map[entry][7], assign_map[entry][4] | assign_map[entry][6],
+                            assign_map[entry][3:0] | {2'd0, part_match[1][entry], part_match[0][entry]}};
+    assign second_source = {assign_map[entry][5] | assign_map[entry][7], assign_map[entry][4] | assign_map[entry][6],
+                            assign_map[entry][3:0] | {part_match[3][entry], part_match[2][entry], 2'd0}};
 
     always_comb begin
       first_in  = '0;
       second_in = '0;
-      for (int port = 0; port < PORTS; port++) begin
+      for (int port = 0; port < INPUTS; port++) begin
         first_in  = first_in  | ({54{first_source[port]}}  & port_first[port]);
         second_in = second_in | ({33{second_source[port]}} & port_second[port]);
       end
     end
 
-    // A sent pair's life counts the crossings in which it can still be taken back.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid[entry]  <= 1'b0;
         entry_losses[entry] <= '0;
-        entry_life[entry]   <= '0;
-        entry_resent[entry] <= 1'b0;
       end else begin
         entry_valid[entry] <= (entry_valid[entry] && !picked[entry] && !loss_drop[entry] && !removed[entry])
-                           || entering[entry];
-        if (entering[entry]) begin
+                           || written[entry];
+        if (written[entry]) begin
           entry_losses[entry] <= '0;
         end else if (loser[entry]) begin
           entry_losses[entry] <= entry_losses[entry] + 2'd1;
-        end
-        if (entering[entry]) begin
-          entry_life[entry] <= '0;
-        end else if (choose && picked[entry] && entry_pair[entry] && (rating[entry][2:0] < 3'd4)) begin
-          entry_life[entry] <= SENT_CROSSINGS;
-        end else if (choose && sent_pair[entry]) begin
-          entry_life[entry] <= entry_life[entry] - 4'd1;
-        end
-        if (written[entry]) begin
-          entry_resent[entry] <= 1'b0;
-        end else if (taken_back[entry]) begin
-          entry_resent[entry] <= 1'b1;
         end
       end
     end
@@ -474,7 +457,7 @@ module segment_sorter (
     end
 
     assign leaving_word[entry] = {first_part[53:52],
-                                  first_part[51] || entry_resent[entry],
+                                  first_part[51],
                                   first_part[50:10],
                                   entry_pair[entry] ? distance_field : {second_part[18], second_part[18:10]},
                                   first_part[9:8],
@@ -491,6 +474,180 @@ module segment_sorter (
     for (int entry = 0; entry < ENTRIES; entry++) begin
       first_word  = first_word  | ({64{first[entry]}}  & leaving_word[entry]);
       second_word = second_word | ({64{second[entry]}} & leaving_word[entry]);
+    end
+  end
+
+  // SENT LIST
+  // Each phase-2 cycle writes its first pick into place 0, or its second where only that
+  // one is a pair with a triplet part, and moves the other places on by one. A place keeps
+  // the sent word's SL1 fields, qualities and beta field, the SL3 part's identifier and
+  // position, and the two low bits of a quadruplet part's held beta, which the beta field
+  // leaves out. Place bits: SL1 identifier 74:66, crossing number 65:54, quarter ticks
+  // 53:49, SL1 position 48:35, qualities 34:31, beta field 30:25, SL3 identifier 24:16,
+  // SL3 position 15:2, low beta bits 1:0.
+  localparam int PLACE_BITS = 75;
+
+  logic [PLACES-1:0]                 place_valid;
+  logic [PLACES-1:0][PLACE_BITS-1:0] place_data;
+  logic [ENTRIES-1:0][24:0]          entry_extra;
+  logic [ENTRIES-1:0]                kept;
+  logic                              kept_first;
+  logic                              kept_valid;
+  logic [24:0]                       kept_extra;
+  logic [49:0]                       kept_word;          // SL1 fields, qualities, beta field
+  logic [PLACE_BITS-1:0]             kept_data;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_extra
+    assign entry_extra[entry] = {entry_second[entry][32:10],
+                                 (entry_first[entry][9:8] == 2'd2) ? entry_first[entry][1:0] : entry_second[entry][3:2]};
+  end
+
+  assign kept_first = |(first & entry_pair & ~quadruplets);
+  assign kept       = kept_first ? first : (second & entry_pair & ~quadruplets);
+  assign kept_valid = |kept;
+  assign kept_word  = kept_first ? {first_word[59:20], first_word[9:0]} : {second_word[59:20], second_word[9:0]};
+
+  always_comb begin
+    kept_extra = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      kept_extra = kept_extra | ({25{kept[entry]}} & entry_extra[entry]);
+    end
+  end
+
+  assign kept_data = {kept_word, kept_extra};
+
+  for (genvar place = 0; place < PLACES; place++) begin : g_place
+    logic                  place_clk;
+    logic [PLACE_BITS-1:0] stored;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (choose),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    if (place == 0) begin : g_first
+      always_ff @(posedge place_clk) begin
+        stored <= kept_data;
+      end
+    end else begin : g_later
+      always_ff @(posedge place_clk) begin
+        stored <= place_data[place - 1];
+      end
+    end
+
+    assign place_data[place] = stored;
+  end
+
+  // TAKE-BACK
+  // The search runs a cycle ahead like the entries' own, against the places as they will
+  // stand. The first replacement in port order takes its pair back, with the replacement
+  // of the pair's other part where that arrives too; a replacement of another sent pair
+  // in the same cycle is dropped.
+  logic [3:0][PLACES-1:0]  place_same;
+  logic [3:0][PLACES-1:0]  place_next;
+  logic [3:0][PLACES-1:0]  place_match;
+  logic [3:0][PLACES-1:0]  place_hit;
+  logic [3:0]              taker;
+  logic [3:0]              joined;
+  logic [3:0]              sent_drop;
+  logic [PLACES-1:0]       back_place;
+  logic [PLACE_BITS-1:0]   back_data;
+  logic [7:0]              back_sl1_beta;
+  logic [7:0]              back_sl3_beta;
+  logic [53:0]             back_first;
+  logic [32:0]             back_second;
+
+  for (genvar request = 0; request < 4; request++) begin : g_place_search
+    for (genvar place = 0; place < PLACES; place++) begin : g_place
+      if (request < 2) begin : g_sl1
+        assign place_same[request][place] = (place_data[place][74:66] == search_identifier[request]);
+      end else begin : g_sl3
+        assign place_same[request][place] = (place_data[place][24:16] == search_identifier[request]);
+      end
+
+      if (place == 0) begin : g_new
+        assign place_next[request][place] = choose ? |(stored_same[request] & kept) : place_same[request][place];
+      end else begin : g_moved
+        assign place_next[request][place] = choose ? place_same[request][place - 1] : place_same[request][place];
+      end
+    end
+
+    assign place_hit[request]  = {PLACES{replace_valid[request]}} & place_valid & place_match[request];
+    assign sent_found[request] = |place_hit[request];
+  end
+
+  always_ff @(posedge clk) begin
+    place_match <= place_next;
+  end
+
+  assign taker[0] = sent_found[0];
+  assign taker[1] = sent_found[1] && !sent_found[0];
+  assign taker[2] = sent_found[2] && !(|sent_found[1:0]);
+  assign taker[3] = sent_found[3] && !(|sent_found[2:0]);
+
+  always_comb begin
+    back_place = '0;
+    for (int request = 0; request < 4; request++) begin
+      back_place = back_place | ({PLACES{taker[request]}} & place_hit[request]);
+    end
+  end
+
+  for (genvar request = 0; request < 4; request++) begin : g_joined
+    if (request < 2) begin : g_sl1
+      assign joined[request] = 1'b0;
+    end else begin : g_sl3
+      assign joined[request] = sent_found[request] && !taker[request] && |(place_hit[request] & back_place);
+    end
+
+    assign sent_drop[request] = sent_found[request] && !taker[request] && !joined[request];
+  end
+
+  always_comb begin
+    back_data = '0;
+    for (int place = 0; place < PLACES; place++) begin
+      back_data = back_data | ({PLACE_BITS{back_place[place]}} & place_data[place]);
+    end
+  end
+
+  // A triplet's held beta is 0, so the beta field and low bits belong to the quadruplet part.
+  assign back_sl1_beta = (back_data[34:33] == 2'd2) ? {back_data[30:25], back_data[1:0]} : 8'd0;
+  assign back_sl3_beta = (back_data[32:31] == 2'd2) ? {back_data[30:25], back_data[1:0]} : 8'd0;
+
+  assign back_first  = {KIND_PAIR, 1'b1, 1'b0, back_data[74:35], back_data[34:33], back_sl1_beta};
+  assign back_second = {back_data[24:2], back_sl3_beta, back_data[32:31]};
+  assign back_port   = taker;
+
+  for (genvar port = 0; port < INPUTS; port++) begin : g_port_word
+    if (port < 2) begin : g_sl1
+      assign port_first[port]  = {incoming_first[port][53:52], incoming_first[port][51] || back_port[port],
+                                  incoming_first[port][50:0]};
+      assign port_second[port] = !back_port[port] ? incoming_second[port]
+                               : joined[2]        ? incoming_second[2]
+                               : joined[3]        ? incoming_second[3]
+                               :                    back_second;
+    end else if (port < 4) begin : g_sl3
+      assign port_first[port]  = back_port[port] ? back_first : incoming_first[port];
+      assign port_second[port] = incoming_second[port];
+    end else begin : g_other
+      assign port_first[port]  = incoming_first[port];
+      assign port_second[port] = incoming_second[port];
+    end
+  end
+
+  for (genvar request = 0; request < 4; request++) begin : g_entering_same
+    assign entering_same[request] = search_port[request]
+                                  | {4'd0, back_port & {4{|(place_same[request] & back_place)}}};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place_valid <= '0;
+    end else if (choose) begin
+      place_valid <= {place_valid[PLACES-2:0] & ~back_place[PLACES-2:0], kept_valid};
+    end else begin
+      place_valid <= place_valid & ~back_place;
     end
   end
 
@@ -545,6 +702,7 @@ module segment_sorter (
   // Counts beyond four a cycle carry over to the next cycles.
   logic [ENTRIES-1:0] loss_seen;
   logic [PORTS-1:0]   full_seen;
+  logic [3:0]         sent_drop_seen;
   logic [4:0]         drop_total;
   logic [3:0]         drop_backlog;
   logic [4:0]         drop_rest;
@@ -557,19 +715,24 @@ module segment_sorter (
     for (int port = 0; port < PORTS; port++) begin
       drop_total = drop_total + 5'(full_seen[port]);
     end
+    for (int request = 0; request < 4; request++) begin
+      drop_total = drop_total + 5'(sent_drop_seen[request]);
+    end
   end
 
   assign drop_rest = (drop_total > 5'd4) ? drop_total - 5'd4 : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loss_seen    <= '0;
-      full_seen    <= '0;
+      loss_seen      <= '0;
+      full_seen      <= '0;
+      sent_drop_seen <= '0;
       drop_backlog <= '0;
       event_drop   <= '0;
     end else begin
-      loss_seen    <= loss_drop;
-      full_seen    <= full_drop;
+      loss_seen      <= loss_drop;
+      full_seen      <= full_drop;
+      sent_drop_seen <= sent_drop;
       drop_backlog <= drop_rest[4] ? 4'd15 : drop_rest[3:0];
       event_drop   <= {drop_total > 5'd3, drop_total > 5'd2, drop_total > 5'd1, drop_total > 5'd0};
     end

@@ -608,6 +608,7 @@ module sl_correlator (
   logic [1:0][3:0]  taken;
   logic [3:0][55:0] arrival_word;
   logic [3:0]       replace_unmatched;
+  logic [3:0]       alone;              // unmatched SL3 replacement, sent on as a single
   logic [3:0]       arrival_open;       // arrival that takes part in the pairing
 
   for (genvar part = 0; part < 4; part++) begin : g_replace
@@ -627,7 +628,10 @@ module sl_correlator (
     assign arrival_word[part] = {arrival_held[part][55:10],
                                  arrival_held[part][9] && !held_found && !replace_found[part],
                                  arrival_held[part][8:0]};
-    assign arrival_open[part] = arrival_valid[part] && !pair_replaced[part];
+    // A pair carries the SL1 part's identifier and replace flag only, so an unmatched SL3
+    // replacement must not pair.
+    assign alone[part]        = (part >= 2) && replace_unmatched[part];
+    assign arrival_open[part] = arrival_valid[part] && !pair_replaced[part] && !alone[part];
   end
 
   for (genvar sl = 0; sl < 2; sl++) begin : g_removed
@@ -873,10 +877,10 @@ module sl_correlator (
   end
 
   // SEGMENTS TO THE SORTER
-  // Ports 0 to 3 carry each arrival's in-flight pair or full-queue single, ports 4
-  // and 5 each superlayer's look-up pair or write-slot single (phase 2), ports 6 and
-  // 7 the releases (never phase 2). A replacement that takes the place of a part of a
-  // pair in the sorter leaves its part's fields on its own port as a pair.
+  // Ports 0 to 3 carry each arrival's in-flight pair, full-queue single or unmatched SL3
+  // replacement, ports 4 and 5 each superlayer's look-up pair or write-slot single (phase
+  // 2), ports 6 and 7 the releases (never phase 2). A replacement that takes the place of
+  // a part of a pair in the sorter leaves its part's fields on its own port as a pair.
   for (genvar part = 0; part < 2; part++) begin : g_sl1_port
     assign segment_valid[part]     = paired[part] || full_single[part];
     assign segment_kind[part]      = (paired[part] || pair_replaced[part]) ? KIND_PAIR : KIND_SL1;
@@ -894,7 +898,7 @@ module sl_correlator (
                              | ({56{taken_arrival[1]}} & arrival_word[1]));
 
     // The parts of a pair share their key, so the crossing index needs no partner.
-    assign segment_valid[part]     = paired[part] || full_single[part];
+    assign segment_valid[part]     = paired[part] || full_single[part] || alone[part];
     assign segment_kind[part]      = (paired[part] || pair_replaced[part]) ? KIND_PAIR : KIND_SL3;
     assign segment_primary[part]   = {arrival_word[part][55:48], paired[part] ? partner_word : arrival_word[part][47:0]};
     assign segment_secondary[part] = secondary_fields(arrival_word[part]);
