@@ -44,7 +44,11 @@ read_rtl -top $top {*}$boxes {*}$env(SYNTH_RTL)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages
+set effort {}
+if {$env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt

@@ -1,9 +1,13 @@
 # SYNTHESIS
-# $(call synthesize,top,rtl files,sdc,out folder,kept modules,black boxes,their libraries,their lefs)
+# $(call synthesize,top,rtl files,sdc,out folder,kept modules,black boxes,their libraries,their lefs,effort)
 synthesize = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) \
 	SYNTH_SDC_DIR=$(SIGNOFF_HOME) SYNTH_OUT=$(4) SYNTH_KEEP="$(5)" SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_BLACKBOX="$(6)" SYNTH_BLOCK_LIBS="$(7)" SYNTH_BLOCK_LEFS="$(8)" \
+	SYNTH_BLACKBOX="$(6)" SYNTH_BLOCK_LIBS="$(7)" SYNTH_BLOCK_LEFS="$(8)" SYNTH_EFFORT="$(9)" \
 	gatesyn --run-record $(4)/run.json tools/synth.tcl > $(4)/synth.log 2>&1
+
+# The top's own logic lies close to its cell limit, so it is synthesized at the highest
+# effort, which gave about 2,000 fewer cells than the default (run r25).
+TOP_SYNTH_EFFORT := max
 
 # LAYOUT
 # $(call layout,script,log); the environment of the stage comes from the caller.
