@@ -235,7 +235,7 @@ top-synth: platform part-views
 		$(TOP_RTL) $(TOP_SDC_FILES) $(PART_VIEWS) tools/synth.tcl $(FLOW_RULES) $(PLATFORM_FILES),\
 		rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth/rtl && cp $(TOP_RTL) $(TOP_DIR)/synth/rtl/ && \
 		$(call synthesize,$(TOP),$(TOP_SNAPSHOT),$(TOP_SDC),$(TOP_DIR)/synth,,$(PART),\
-			$(PART_DIR)/views/$(PART)_slow.lib,$(PART_DIR)/views/$(PART).lef))
+			$(PART_DIR)/views/$(PART)_slow.lib,$(PART_DIR)/views/$(PART).lef,$(TOP_SYNTH_EFFORT)))
 
 # The synthesized top against its RTL, with the partitions and SRAMs compared at their pins.
 # The reference is the one that synthesis writes from the same RTL.

@@ -72,9 +72,11 @@ proc sink_span {net inst} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Place of the load of a net nearest the middle of the box around them all, which nearly
-# halves the farthest one's distance and stands where cells may be placed. The middle itself
-# fell on an SRAM once, and the gate moved there came out 1.2 ns late after legalization.
+# Place of the load of a net nearest the median of them all, which stands where cells may be
+# placed. The middle of their box fell on an SRAM once, and the gate moved there came out
+# 1.2 ns late after legalization. With a few loads far from the rest, the load nearest the
+# box's middle stood among those few: a queue slot gate with seven of its 56 registers in the
+# south band went there, 1.1 mm from the others, and its run came out 1.2 ns late (run r25).
 proc sink_middle {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -82,10 +84,8 @@ proc sink_middle {net} {
             lappend loads [sink_location $iterm]
         }
     }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set middle_x [median [lmap load $loads {lindex $load 0}]]
+    set middle_y [median [lmap load $loads {lindex $load 1}]]
     set best ""
     foreach load $loads {
         lassign $load x y

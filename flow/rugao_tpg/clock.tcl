@@ -328,7 +328,9 @@ foreach {sram buffer leaf capture_names} $sram_feeds {
     # ahead of them leaves more time to the read path, which binds, and more margin to the
     # SRAM's input hold. Taking the nearest either way put the SL3 SRAM's pin 0.04 ns behind
     # its registers at placement and 0.10 ns behind after routing, the latest clock sink of the
-    # whole design (run r14). Where every count passes them, the nearest is kept.
+    # whole design (run r14). Where every count passes them, or the nearest count ahead lies
+    # further from them than the limit, the nearest is kept: the first pad beside the feed once
+    # moved the pin 0.40 ns, from 0.37 ns ahead to 0.03 ns behind (run r25).
     set best ""
     set best_ahead ""
     for {set step 0} {$step < [llength $chain]} {incr step} {
@@ -344,7 +346,7 @@ foreach {sram buffer leaf capture_names} $sram_feeds {
             set best_ahead [list $step $offset]
         }
     }
-    if {$best_ahead ne ""} {
+    if {$best_ahead ne "" && [lindex $best_ahead 1] <= $::block(late_hold_capture_skew)} {
         set best $best_ahead
     }
     set kept [lindex $best 0]
