@@ -146,6 +146,12 @@ set ::block(hold_margin) 0.1
 # The routed stage is timed with the RC corners' extraction that sign-off uses, so the ECO
 # repairs hold only where sign-off would fail.
 set ::block(eco_hold_margin) 0.0
+# The ECO's repair keeps a fifth of each capacitance limit in hand (run r25). On a routed net
+# of 2 mm that an inv_2 drove at 0.588 pF of its 0.6 pF limit, the router's timer read
+# 1.49 ns at the far end and sign-off 2.63 ns, over the 2.51 ns limit; with a tenth kept,
+# the ECO's own routing took another net from 0.219 to 0.268 pF of wire and its inv_1 over
+# its 0.3 pF limit.
+set ::block(eco_cap_margin) 20
 
 # ROUTING
 # The top's logic sits in two long bands, whose horizontal wires share few layers under the

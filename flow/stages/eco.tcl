@@ -37,12 +37,17 @@ if {$clock_edits || $electrical || $setup_slack < $setup_margin || $hold_slack <
     if {$clock_edits} {
         source flow/$::flow_block/route_clock.tcl
     }
+    set cap_margin [expr {[info exists ::block(eco_cap_margin)] ? $::block(eco_cap_margin) : 0}]
     if {$electrical} {
-        repair_design
+        repair_design -cap_margin $cap_margin
     }
     if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
         repair_timing -setup {*}[setup_repair_options] -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
+        # The timing repair's larger and new loads can bring a net near its limit again.
+        if {$cap_margin > 0} {
+            repair_design -cap_margin $cap_margin
+        }
     }
     detailed_placement
     set nets [nets_of_changed_instances $before]
