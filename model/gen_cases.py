@@ -1918,6 +1918,10 @@ def case_replace():
 
     # replacements of two sent pairs in one cycle
     dropped = sent_pairs_replaced_together(case, crossing)
+    crossing += step
+
+    # a pair of two quadruplets and a pair with a triplet part picked together
+    second_kept = second_pick_kept(case, crossing)
     removals = (len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3
                 + len(last_slots) + len(besides))
 
@@ -1953,10 +1957,12 @@ def case_replace():
         ("beta field of every segment from its parts' beta terms", beta_fields),
         ("held betas saturated at both limits", beta_saturated),
         ("pair betas with two quadruplets, one and none", pair_betas),
-        ("every pair's part replaced in its pair, 12 of them after the pair was sent",
-         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 31
-         and e["replace_in_sent_pair"] == 12),
+        ("every pair's part replaced in its pair, 13 of them after the pair was sent",
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 32
+         and e["replace_in_sent_pair"] == 13),
         ("one sent pair taken back a cycle, the other replacement dropped and counted", dropped),
+        ("the second pick kept for taking back where the first is a pair of two quadruplets",
+         second_kept),
     ] + pair_goals
     return case
 
@@ -2312,6 +2318,49 @@ def sent_pairs_replaced_together(case, crossing):
         return (taken_back(c, sl1_kept, sl1, sl1_repeat) and len(pair_segments(c, [sl3])) == 1
                 and e["sent_pair_replacement_dropped"] == 1
                 and c.counter("SORTER_DROPS") == 1)
+    return happened
+
+
+def second_pick_kept(case, crossing):
+    """Over three crossings, pairs of two triplets that lose their picks fill the sorter's
+    entries 0 to 3, so that a pair of two quadruplets and a pair of an SL1 triplet and an
+    SL3 quadruplet take entries 4 and 5 and are picked together, the quadruplets first.
+    The sent list keeps the second pick, and the SL1 quadruplet that arrives twelve cycles
+    after its triplet takes that pair back. Each crossing brings two pairs at once in its
+    phase-0 cycle and two in its phase-1 cycle, one in each half of the chamber."""
+    t0 = crossing * 32 + 12
+    start = top_cycle(case, crossing + 24, 0)
+    triplet = (0, 1, 2)
+
+    def pair(position_bin, arrival, sl1_layers=(0, 1, 2, 3), sl3_layers=(0, 1, 2, 3)):
+        sl1 = held_track(case, 0, position_bin, t0, arrival, sl1_layers)
+        sl3 = held_track(case, 1, position_bin, t0, arrival, sl3_layers)
+        case.expect(f"pair in bin {position_bin} arriving in cycle {arrival}", "inflight",
+                    sl1, sl3)
+        return sl1, sl3
+
+    # losers in entries 0 to 3, winners above them
+    for offset, (low, high) in enumerate(((0, 1), (2, 3))):
+        arrival = start + 3 * offset
+        pair(low, arrival, triplet, triplet)
+        pair(low + 6, arrival, triplet, triplet)
+        pair(high, arrival + 1, triplet)
+        pair(high + 6, arrival + 1, triplet)
+
+    # the pair of two quadruplets and the pair with a triplet part, picked together
+    arrival = start + 6
+    quadruplets = pair(4, arrival)
+    sl1, sl1_repeat = replaced_track(case, 0, 10, t0, arrival, 12)
+    sl3 = held_track(case, 1, 10, t0, arrival)
+    case.expect("pair with a triplet part picked second and kept", "inflight", sl1, sl3)
+
+    def happened(c, e):
+        first = next((cycle for cycle, s in c.chip.sent
+                      if s.first.origin in {h.tag for h in quadruplets[0]}), None)
+        second = next((cycle for cycle, s in c.chip.sent
+                       if s.first.origin in {h.tag for h in sl1}), None)
+        return (first is not None and second == first + 1
+                and taken_back(c, sl3, sl1, sl1_repeat))
     return happened
 
 
