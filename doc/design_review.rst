@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading the requirements and the pla
 working concrete cases through it. A second round of cases came later, also from
 reading alone, and the first pass of both levels through layout added three (L1 to L3).
 The plan for release 1.1 (a drawn top clock tree and spare cells) was reviewed the same
-way before its work began, which added M1 to M7.
+way before its work began, which added M1 to M7. The sorter's sent list and the shared
+entry inputs of release 1.3 were reviewed the same way, which added N1 to N3.
 The table keeps each failing case, its severity, what the design does
 about it and the test or run that covers it. Runs are named by their testbench case
 (*Top-level testbench*) or by their flow record under runs/.
@@ -240,3 +241,29 @@ about it and the test or run that covers it. Runs are named by their testbench c
      - minor
      - A tie cell drives at most 8 inputs.
      - sign-off's fanout check on the final netlist
+   * - N1
+     - Both picks of one phase-2 cycle are pairs with a triplet part. The sent list keeps
+       only the first, so a replacement of a part of the second goes on unmatched: an SL1
+       one replaces the pair at the link by a single or another pair, an SL3 one stands
+       beside the pair.
+     - moderate
+     - None in the design. A place for both picks took about 2,000 more cells, past the
+       top's cell limit (run r25). One such pair a crossing, half the sorter's rate, is
+       always kept.
+     - listed in the specification, section *Segment sorter*; no case
+   * - N2
+     - Replacements of parts of two different sent pairs arrive in one cycle, and only
+       one pair can be taken back.
+     - minor
+     - The first in port order takes its pair back; the other is dropped and counted in
+       ``SORTER_DROPS``, and the link keeps that pair as sent.
+     - ``replace``
+   * - N3
+     - The sorter's entries take ports 4 and 6, and 5 and 7, through one input chosen by
+       the phase, so a segment on a look-up port outside phase 2, or on a release port in
+       phase 2, would be written with the other port's fields.
+     - serious
+     - The look-up compare and the write decision happen in phase 2 only, and a release
+       enters two cycles after a phase-1 choice, which is never a phase 2, also across a
+       ``hit_bc0`` out of step (*Rugao-TPG specification*, section *Late hold*).
+     - every bench case, ``bc0_step`` across steps

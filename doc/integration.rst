@@ -10,8 +10,8 @@ AHB slave). Function, formats and registers are given in *Rugao-TPG specificatio
 *Rugao-TPG interface*. These notes give what the chip needs to place, clock, time, power and
 test the macro.
 
-Every measured figure below comes from the release run r23 on commit a55d2ae (*Rugao-TPG
-releases*, section Release 1.2), unless its table names another run.
+Every measured figure below comes from the release run r26 on commit 9d5b134 (*Rugao-TPG
+releases*, section Release 1.3), unless its table names another run.
 
 Hand-off folder
 ---------------
@@ -178,7 +178,7 @@ Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply straps across 
 outline. Every signal pin shape is 0.2 x 0.72 um at the die edge, on Metal4 along the south
 and north edges and on Metal3 along the west edge. The east edge has no pins.
 
-.. list-table:: Outline, run r23
+.. list-table:: Outline, run r26
    :header-rows: 1
 
    * - item
@@ -190,7 +190,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
    * - partition origins
      - x = 39.84 + 1,546.08 N um for ``u_partN``, y = 45.36 um, unrotated
 
-.. list-table:: Signal pins from the top's LEF, run r23 (pin centres, um)
+.. list-table:: Signal pins from the top's LEF, run r26 (pin centres, um)
    :header-rows: 1
 
    * - ports
@@ -198,23 +198,23 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - layer
      - clock
    * - ``hit0_valid``, ``hit0_data``
-     - south, x 1,335.36 to 1,534.56
+     - south, x 1,292.16 to 1,544.16
      - Metal4
      - ``clk``
    * - ``hit1_valid``, ``hit1_data``
-     - south, x 1,592.16 to 1,904.16
+     - south, x 1,592.16 to 1,820.16
      - Metal4
      - ``clk``
    * - ``hit2_valid``, ``hit2_data``
-     - south, x 3,416.16 to 4,551.36
+     - south, x 3,310.56 to 4,515.36
      - Metal4
      - ``clk``
    * - ``hit3_valid``, ``hit3_data``
-     - south, x 4,678.56 to 4,844.16
+     - south, x 4,678.56 to 4,812.96
      - Metal4
      - ``clk``
    * - ``rst_n``, ``hit_bc0``, ``clk``
-     - south, x 2,976.96, 3,128.16 and 3,197.76
+     - south, x 2,916.96, 2,914.56 and 3,243.36
      - Metal4
      - ``clk``, ``rst_n`` asynchronous
    * - ``seg_valid``, ``seg_first``, ``seg_data``
@@ -222,7 +222,7 @@ and north edges and on Metal3 along the west edge. The east edge has no pins.
      - Metal4
      - ``clk``
    * - ``ahb_*``, ``hclk``, ``hresetn``
-     - west, y 1,043.70 to 1,388.10
+     - west, y 1,043.70 to 1,371.30
      - Metal3
      - ``hclk``
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -254,7 +254,7 @@ registers under each tap, and every tap, gate run and trunk is padded to one mea
 (*Rugao-TPG specification*, section Clock). The specification's budget is 5.1 ns from the
 ``clk`` pin with 0.7 ns skew. Insertion from the pins through both levels:
 
-.. list-table:: Clock insertion, run r23
+.. list-table:: Clock insertion, run r26
    :header-rows: 1
 
    * - corner
@@ -263,26 +263,26 @@ registers under each tap, and every tap, gate run and trunk is padded to one mea
      - ``clk`` port skew (ns)
      - ``hclk`` min / mean / max (ns)
    * - slow
-     - 3.163 / 3.439 / 3.622
-     - 0.459
-     - 0.164
-     - 0.876 / 0.886 / 0.903
+     - 3.460 / 3.709 / 4.135
+     - 0.675
+     - 0.134
+     - 0.747 / 0.753 / 0.759
    * - typ
-     - 1.966 / 2.139 / 2.222
-     - 0.256
+     - 2.151 / 2.305 / 2.566
+     - 0.415
      - 0.093
-     - 0.545 / 0.551 / 0.562
+     - 0.465 / 0.470 / 0.474
    * - fast
-     - 1.293 / 1.412 / 1.468
-     - 0.175
-     - 0.064
-     - 0.362 / 0.366 / 0.374
+     - 1.440 / 1.518 / 1.692
+     - 0.251
+     - 0.055
+     - 0.309 / 0.313 / 0.315
 
 Minimum, maximum and skew are from the flat clock insertion check (``make clock-insertion``),
 the means and the port skew (the spread of the registers at the ports) from the top's
 sign-off, which gives the mean arrival at the top's registers. At the slow corner the latest
 ``clk`` sink is a correlator register at the top and the earliest the clock pin of a hit-store
-SRAM in ``u_part3``. In release 1.0 the insertion was 3.961 to 4.463 ns with 0.501 ns of skew
+SRAM in ``u_part1``. In release 1.0 the insertion was 3.961 to 4.463 ns with 0.501 ns of skew
 at the slow corner (run r19).
 
 The port budgets count from that mean arrival, so the chip's clock tree must balance the
@@ -313,29 +313,29 @@ The inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and
 ``ahb_hwdata[31:24]`` are not read, because every register is a 32-bit word and no field lies
 in those bits.
 
-.. list-table:: Timing on these budgets, run r23
+.. list-table:: Timing on these budgets, run r26
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - setup slack, func, slow
-     - +0.127 ns (flat +0.127 ns)
+     - +0.089 ns (flat +0.089 ns)
      - top sign-off, and flat timing through both levels
    * - hold slack, fast
-     - +0.090 ns (flat +0.090 ns, on the same path at the top)
+     - +0.089 ns (flat +0.089 ns, on the same path at the top)
      - top sign-off, and flat timing through both levels
    * - port paths, func, slow
-     - +2.743 ns from the inputs, +1.076 ns to the outputs
+     - +3.025 ns from the inputs, +0.734 ns to the outputs
      - flat timing
    * - output hold, func, fast
-     - +0.138 ns
+     - +0.168 ns
      - flat timing
    * - ``seg_valid`` after ``clk``, smallest load and slew
-     - 4.98 ns slow, 3.05 ns typ, 1.97 ns fast
+     - 4.86 ns slow, 3.01 ns typ, 1.98 ns fast
      - the top's timing models
    * - ``hit0_valid`` hold after ``clk``, smallest slew
-     - 2.65 ns slow, 1.64 ns typ, 1.09 ns fast
+     - 2.89 ns slow, 1.79 ns typ, 1.19 ns fast
      - the top's timing models
 
 Resets
@@ -404,7 +404,7 @@ chains hold 1,001, 1,002, 1,002 and 1,002 flops (chains 0 to 3), spare flops inc
 lengths below are traced from the routed netlist. A chip chain that takes a macro chain must
 shift at least that many clocks to load it, and the longest chain sets the load time.
 
-.. list-table:: Scan chains of the routed top, run r23
+.. list-table:: Scan chains of the routed top, run r26
    :header-rows: 1
 
    * - chain
@@ -417,52 +417,52 @@ shift at least that many clocks to load it, and the longest chain sets the load 
      - ``u_part0``
      - 0 and 1
      - 2,003
-     - 735
-     - 2,738
+     - 821
+     - 2,824
    * - 1
      - ``u_part0``
      - 2 and 3
      - 2,004
-     - 736
-     - 2,740
+     - 822
+     - 2,826
    * - 2
      - ``u_part1``
      - 0 and 1
      - 2,003
-     - 735
-     - 2,738
+     - 821
+     - 2,824
    * - 3
      - ``u_part1``
      - 2 and 3
      - 2,004
-     - 736
-     - 2,740
+     - 822
+     - 2,826
    * - 4
      - ``u_part2``
      - 0 and 1
      - 2,003
-     - 736
-     - 2,739
+     - 822
+     - 2,825
    * - 5
      - ``u_part2``
      - 2 and 3
      - 2,004
-     - 735
-     - 2,739
+     - 821
+     - 2,825
    * - 6
      - ``u_part3``
      - 0 and 1
      - 2,003
-     - 736
-     - 2,739
+     - 822
+     - 2,825
    * - 7
      - ``u_part3``
      - 2 and 3
      - 2,004
-     - 736
-     - 2,740
+     - 822
+     - 2,826
 
-Chain 0 ends on the AHB slave's ``hclk`` flops. Its last 735 top flops are 660 on ``clk``
+Chain 0 ends on the AHB slave's ``hclk`` flops. Its last 821 top flops are 746 on ``clk``
 followed by the lockup latch ``scan_lockup_0`` and 75 on ``hclk`` (the slave's 73 and the two
 spare flops of its island). The two clock trees of the
 macro are built apart, with different insertion (see Clocks), and the chip brings its test
@@ -470,9 +470,9 @@ clock to the two pins along its own paths. The latch is open while ``clk`` is lo
 holds the last ``clk`` bit from one rising edge to the next falling edge and the first
 ``hclk`` flop cannot take the new bit early. The crossing therefore works with the ``hclk``
 pin up to about 16 ns ahead of ``clk`` or about 21 ns behind it, from the slack of that
-crossing in shift mode, timed by the flow on the extraction that sign-off uses:
+crossing in shift mode, timed by the top's sign-off:
 
-.. list-table:: Lockup crossing of chain 0 in shift mode, run r23 (the flow's timing on sign-off's extraction)
+.. list-table:: Lockup crossing of chain 0 in shift mode, run r26 (the top's sign-off timing)
    :header-rows: 1
 
    * - path
@@ -482,24 +482,24 @@ crossing in shift mode, timed by the flow on the extraction that sign-off uses:
      - slack, fast
    * - last ``clk`` flop to ``scan_lockup_0``
      - setup
-     - 19.205 ns
-     - 19.430 ns
-     - 19.545 ns
+     - 19.132 ns
+     - 19.378 ns
+     - 19.510 ns
    * - last ``clk`` flop to ``scan_lockup_0``
      - hold
-     - 0.434 ns
-     - 0.246 ns
-     - 0.145 ns
+     - 0.443 ns
+     - 0.256 ns
+     - 0.153 ns
    * - ``scan_lockup_0`` to the first ``hclk`` flop
      - setup
-     - 16.071 ns
-     - 17.430 ns
-     - 18.202 ns
+     - 15.728 ns
+     - 17.253 ns
+     - 18.109 ns
    * - ``scan_lockup_0`` to the first ``hclk`` flop
      - hold
-     - 22.961 ns
-     - 21.862 ns
-     - 21.222 ns
+     - 23.291 ns
+     - 22.031 ns
+     - 21.314 ns
 
 The chip needs a lockup latch of its own wherever it joins a macro chain to flops on another
 clock or tree. A chip flop that takes ``scan_out[0]`` is fed from ``hclk`` flops, the others
@@ -578,7 +578,7 @@ TopMetal2 straps, and the late-hold SRAMs get Metal5 straps. Each strap ends in 
 tab at the west and at the east edge, and the chip must join it at both, since an evenly
 loaded strap fed from one end drops four times as much along its length.
 
-.. list-table:: Supply pins from the top's LEF, run r23
+.. list-table:: Supply pins from the top's LEF, run r26
    :header-rows: 1
 
    * - item
@@ -608,21 +608,21 @@ ends of the routed straps. Power is taken on the testbench's sustained workload
      - partition
      - run
    * - power on the workload, typ corner
-     - 133.7 mW, partitions included
+     - 141.7 mW, partitions included
      - 25.64 mW each
-     - r23
+     - r26
    * - static IR drop, VDD (limit 1.5% a level)
-     - 1.087% (13.04 mV)
+     - 1.300% (15.60 mV)
      - 0.049% (0.59 mV)
-     - r23
+     - r26
    * - static IR drop, VSS
-     - 1.058% (12.70 mV)
+     - 1.250% (15.00 mV)
      - 0.099% (1.19 mV)
-     - r23
+     - r26
    * - both levels together, worst net
-     - 1.16%
+     - 1.35%
      -
-     - r23
+     - r26
 
 Sign-off and physical checks
 ----------------------------
@@ -635,7 +635,7 @@ level, since fill is placed at chip level. The chip's own DRC of the merged GDS 
 check that sees the top's wiring over the partitions' layout, and the inside of the kit's
 SRAMs.
 
-.. list-table:: Sign-off of both levels, run r23
+.. list-table:: Sign-off of both levels, run r26
    :header-rows: 1
 
    * - level
@@ -646,14 +646,14 @@ SRAMs.
      - antennas
      - LVS
    * - ``tpg_partition``
-     - r23
+     - r26
      - SIGNOFF PASS, 30 checks
      - passed, 30 checks
      - 0 markers
      - 0 nets
      - clean
    * - ``rugao_tpg``
-     - r23
+     - r26
      - SIGNOFF PASS, 31 checks
      - passed, 31 checks
      - 0 markers
@@ -683,7 +683,7 @@ project's own targets are missed.
    * - nets over 50 um within 10% on wire capacitance
      - 90%
      - 42.3% of 10,829
-     - r23
+     - r26
    * - the same with the best per-layer values a search found, on the exact routed wires
      - 90%
      - 37.5%
@@ -691,7 +691,7 @@ project's own targets are missed.
    * - slack of the 200 worst endpoints, largest difference
      - 0.25 ns
      - 0.026 ns
-     - r23
+     - r26
 
 * Partition utilization. The partition's logic column holds 60.5% after routing against a
   target of 52%, on the outline locked at RTL freeze, while its bands hold 50.4 to 53.8%. The

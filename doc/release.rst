@@ -11,6 +11,190 @@ spare cells for fixes in metal alone, a clock tree at the top that no longer dep
 where the tree builder clusters, and the scan chains as built in the hand-off. Release 1.2
 (tag ``sg13g2-r1.2``) mends six faults found after release 1.1, in the fit, the replacement
 of a pair's part, the late hold after a ``hit_bc0`` out of step and ``seg_data`` in reset.
+Release 1.3 (tag ``sg13g2-r1.3``) mends two faults of the top found after release 1.2: the
+sorter dropped pairs whose entries sent pairs still held, and an unmatched SL3 replacement
+paired and lost its replace flag.
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tag
+     - ``sg13g2-r1.3``
+   * - release commit
+     - ``9d5b134``, the commit of the release run r26, whose hand-off names it in its
+       ``SOURCE`` file with a clean working tree
+   * - RTL, reference model, testbench cases
+     - the sorter and the correlator changed after freeze for two faults, each with a case
+       that fails on release 1.2 (*Rugao-TPG specification*, section RTL changes after
+       freeze); the partition's RTL and layout are those of release 1.2
+   * - outlines
+     - as in release 1.0, held by the locked limits
+   * - process
+     - IHP SG13G2, the kit's own decks and rules unchanged
+
+What changed against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Sent list.** A picked pair with a triplet part leaves its sorter entry at its pick and
+  waits in a sent list of nine places, one a crossing, where a replacement of a part can
+  still take it back. The eight entries now hold only segments still to be sent, so 90
+  pairs at one a crossing all reach ``seg_data`` (case ``pairs``; 18 were dropped on the
+  old rules). Only the first pick of a phase-2 cycle with a triplet part is kept, because
+  a place for both does not fit under the top's cell limit; one pair is taken back a
+  cycle, and a second sent pair's replacement in that cycle is dropped and counted in
+  ``SORTER_DROPS``.
+* **Unmatched SL3 replacements.** They leave at once as singles with replace set and take
+  no part in the pairing, and a held single whose replacement arrives in a phase-2 cycle
+  sits out that pick (case ``replace``).
+* **Cells.** The sorter's entries take the look-up and release ports, which never carry
+  segments in the same phase, through one input each, and the top is synthesized at the
+  highest effort: 39,897 cells, 38,582 of them logic cells against the ceiling of 39,000
+  (run r25).
+* **Flow.** A wide clock gate of the top stands at the median of its registers, an SRAM's
+  clock pin may trail its capture registers where the pin ahead of them would be further
+  than 0.3 ns away, and the top's ECO keeps a fifth of each capacitance limit in hand and
+  repairs again after its timing repair (run r25).
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r26 rebuilt both levels from a clean checkout of the release commit with an empty build
+folder and ran each level's sign-off in a run of its own, the partition first. Its final
+DEF and GDS of both levels are byte for byte those of the working build of run r25, on
+which runs/signoff.csv was renewed, and the partition's are those of release 1.2.
+
+.. list-table:: Sign-off verdicts, run r26
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - release bars
+   * - ``tpg_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``rugao_tpg``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+
+.. list-table:: Setup and hold WNS by mode and corner, sign-off, run r26 (TNS 0 everywhere)
+   :header-rows: 1
+
+   * - level, mode
+     - setup slow / typ / fast (ns)
+     - hold slow / typ / fast (ns)
+   * - partition, func
+     - +0.799 / +2.669 / +3.162
+     - +0.304 / +0.172 / +0.093
+   * - partition, shift
+     - +17.644 / +18.511 / +19.004
+     - +0.304 / +0.172 / +0.093
+   * - top, func
+     - +0.089 / +2.278 / +2.924
+     - +0.245 / +0.154 / +0.089
+   * - top, shift
+     - +11.663 / +14.803 / +16.618
+     - +0.245 / +0.154 / +0.089
+
+The design is not signed off in full, because the RC correlation and the partition's column
+utilization miss their targets (see Open items of release 1.3).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.2 (run r23) against release 1.3 (run r26), the top
+   :header-rows: 1
+
+   * - figure
+     - 1.2, r23
+     - 1.3, r26
+   * - pairs of the case ``pairs`` sent, of 90
+     - 72 in the reference model on the old rules; the bench misses the first at cycle 2083
+     - 90
+   * - cells after synthesis / logic cells (ceiling 39,000)
+     - 40,128 / 38,680
+     - 39,897 / 38,582
+   * - registers
+     - 5,813
+     - 6,497
+   * - cells placed, cell area (um2)
+     - 53,417, 827,789
+     - 58,165, 933,215
+   * - setup, func, slow / hold, fast (ns)
+     - +0.127 / +0.090
+     - +0.089 / +0.089
+   * - flat ``clk`` insertion and skew, slow (ns)
+     - 3.163 to 3.622, 0.459
+     - 3.460 to 4.135, 0.675
+   * - flat skew, typ / fast (ns)
+     - 0.256 / 0.175
+     - 0.415 / 0.251
+   * - SRAM clock offsets, partitions / top (ns)
+     - 0.178 / 0.091
+     - 0.178 / 0.025
+   * - power on the workload (mW)
+     - 133.7
+     - 141.7
+   * - IR drop, worse net
+     - 1.087%
+     - 1.300%
+   * - wire length (m)
+     - 5.09
+     - 5.79
+   * - scan chains (flops)
+     - 2,738 to 2,740
+     - 2,824 to 2,826
+   * - spare islands
+     - 36 (1.04%)
+     - 38 (0.98%)
+   * - hits per cycle, latency (cycles)
+     - 1.000, 33
+     - 1.000, 33
+   * - coverage, lines / branches
+     - 99.12% / 97.25%
+     - 99.14% / 97.39%
+   * - mutants caught, all / control
+     - 96.7% / 100%
+     - 93.3% / 100%
+
+The partition's figures are those of release 1.2.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RC correlation and the partition's column utilization (signoff/pending), as in release
+  1.2: 42.3% of 10,829 nets within 10% against 90%, and 60.5% against 52% within 6 points.
+* The sent list keeps one pair with a triplet part a phase-2 cycle. Where both picks are
+  such pairs, a replacement of a part of the second goes on unmatched (*Rugao-TPG design
+  review*, N1). Two replacements of different sent pairs in one cycle keep the second pair
+  as sent.
+* The top's setup slack is +0.089 ns, on the correlator's look-up slot into the sorter.
+  Routing lost 1.1 ns there from global routing, which the ECO regained.
+* Flat ``clk`` skew is 0.675 ns at the slow corner against the limit of 0.7 ns; the latest
+  sinks are SL1 queue slot registers placed in the south band, 1.1 mm from the rest of
+  their gate's registers. The top's tree has 0.9 repeaters and 0.9 delay buffers of the
+  builder a path under the wide gates of the sent list.
+* The router's timer reads the far-end slew of long nets well below sign-off's; only
+  sign-off's electrical check judges slew as sign-off does.
+* Sign-off's mutant draw of run r26 left two of the top's 30 mutants alive. The case
+  ``replace`` catches the one in the sorter since commit 76a41db, after the release commit
+  (a sign-off run of the mutant group on that commit: 29 of 30, 96.7%); the other makes a
+  synchronizer's first stage unreset, which no case at the pins sees.
+* The weaknesses of release 1.2 stand: the sorter's cycle-ahead search bounds, the
+  arbiter's suppression of a right quadruplet, the partition's AND-gate bad copy left
+  undecided, and only scan shift checked.
+
+Rebuild, sign off and hand off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps are those of release 1.1 below, on the release commit ``9d5b134``. The tag is set
+where the release is kept::
+
+    git tag -a sg13g2-r1.3 -m "Rugao-TPG release 1.3: sorter sent list and unmatched SL3 replacements" 9d5b134
 
 Release 1.2
 -----------
