@@ -105,7 +105,11 @@ checked certificate. ``make handoff`` wrote 89 files (516 MB) under ``build/hand
 ``SOURCE`` file reads ``commit 9d5b134fb891d1b44573f5f1202f1b38ffcaa35c``, ``working tree
 clean``, and ``sha256sum -c MANIFEST.sha256`` passes on all 89.
 
-CHECKSBAD
+``make checks-bad`` ran in the same clone after ``make handoff`` (2,030 s) and ended with
+``checks-bad: every check rejected its bad input``. The top's equivalence proof found its
+bad copy different, and so did the partition's proof on its NAND-gate copy. The partition's
+proof left its AND-gate copy undecided after 1,687 s, which its rule counts as rejected; this
+stays a listed weakness.
 
 Before and after
 ----------------
