@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+cells = 28000
 
 [limits]
 ir_drop_pct = 1.5
