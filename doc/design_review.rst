@@ -242,22 +242,19 @@ about it and the test or run that covers it. Runs are named by their testbench c
      - A tie cell drives at most 8 inputs.
      - sign-off's fanout check on the final netlist
    * - N1
-     - Both picks of one phase-2 cycle are pairs with a triplet part. The sent list keeps
-       only the first, so a replacement of a part of the second goes on unmatched: an SL1
-       one replaces the pair at the link by a single or another pair, an SL3 one stands
-       beside the pair.
-     - moderate
-     - None in the design. A place for both picks took about 2,000 more cells, past the
-       top's cell limit (run r25). One such pair a crossing, half the sorter's rate, is
-       always kept.
-     - listed in the specification, section *Segment sorter*; no case
+     - Both picks of one phase-2 cycle are pairs with a triplet part, and a part of the
+       second is replaced after it was sent. Were only one pick kept, an SL1 replacement
+       would replace the pair at the link by a single and an SL3 one would stand beside
+       the pair.
+     - serious
+     - The sent list keeps both picks, each in its own lane of nine places.
+     - ``pairs``, ``replace``
    * - N2
-     - Replacements of parts of two different sent pairs arrive in one cycle, and only
-       one pair can be taken back.
-     - minor
-     - The first in port order takes its pair back; the other is dropped and counted in
-       ``SORTER_DROPS``, and the link keeps that pair as sent.
-     - ``replace``
+     - Replacements of parts of two or more different sent pairs arrive in one cycle.
+     - serious
+     - Each takes its own pair back on its own port, so up to four pairs enter in one
+       cycle. A replacement of the other part of the same pair joins it.
+     - ``pairs``, ``replace``
    * - N3
      - The sorter's entries take ports 4 and 6, and 5 and 7, through one input chosen by
        the phase, so a segment on a look-up port outside phase 2, or on a release port in

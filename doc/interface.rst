@@ -284,8 +284,7 @@ also with an OKAY response.
      - ``SORTER_DROPS``
      - RO
      - 0
-     - segments dropped by the sorter, and replacements of parts of sent pairs dropped
-       because another sent pair is taken back in the same cycle
+     - segments dropped by the sorter, after four lost picks or with every entry full
    * - 0x0A4
      - ``SEGMENTS_SENT``
      - RO
@@ -393,6 +392,9 @@ Requests that meet
    * - sorter pair
      - replacements of both parts in one cycle
      - the pair takes both
+   * - sorter pair
+     - replacement of a part of a pair taken back from the sent list
+     - the pair takes the part and keeps replace set
    * - sorter entry
      - a new segment in the cycles after a pair with a triplet part is picked
      - the pair's entry is free from the end of its phase-2 cycle; the pair waits in the
@@ -402,12 +404,11 @@ Requests that meet
      - the single sits out that pick and is removed
    * - sent list
      - both picks of a phase-2 cycle are pairs with a triplet part
-     - the first is kept for taking back, the second is not
+     - both are kept for taking back, each in its own lane
    * - sent list
      - replacements of parts of two or more sent pairs in one cycle
-     - the first (SL1 before SL3, even partition first) takes its pair back, with the
-       replacement of the pair's other part where that arrives too; each of the others is
-       dropped and counted in ``SORTER_DROPS``
+     - each takes its own pair back on its own port; a replacement of the other part of
+       the same pair joins it on the SL1 replacement's port
    * - sorter
      - more than eight segments held
      - the arriving segment is dropped and counted

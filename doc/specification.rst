@@ -692,15 +692,17 @@ single whose replacement arrives in a phase-2 cycle takes no part in that cycle'
 it is always found. Among the held pairs it looks for the
 identifier of the part of its own superlayer and takes that part's place: the SL3 part's
 fields, or the SL1 part's fields with its time zero, whose crossing number is converted in
-the replacement's arrival cycle. The pair keeps its entry, order of entry and losses. A pair
+the replacement's arrival cycle. The pair keeps its entry, order of entry, losses and
+replace flag, so a pair taken back from the sent list still carries replace when a part of
+it is replaced while it is held. A pair
 with a part replaced in a phase-2 cycle takes no part in that cycle's pick. Replacements of
 both parts in one cycle both take effect.
 
-Each phase-2 cycle also writes one of its picks into the sent list: the first pick where
-it is a pair with a triplet part, and otherwise the second where that one is. The list
-has nine places. At the end of every phase-2 cycle the places move on by one, the last is
-dropped and place 0 takes the new pair, so a sent pair stays in the list until the end of
-the ninth phase-2 cycle after its pick. A place keeps what the pair's word needs again:
+Each phase-2 cycle also writes both of its picks into the sent list, each where it is a
+pair with a triplet part. The list has two lanes of nine places, one for first picks and
+one for second picks. At the end of every phase-2 cycle the places of both lanes move on
+by one, the last of each lane is dropped and place 0 of each lane takes its pick, so a
+sent pair stays in the list until the end of the ninth phase-2 cycle after its pick. A place keeps what the pair's word needs again:
 the identifiers of both parts, the SL1 part's crossing number, quarter ticks, position
 and quality, the SL3 part's position and quality, and the held beta of a quadruplet part.
 A pair of two quadruplets has no part to replace and is not written. The sent list takes
@@ -713,21 +715,17 @@ replace set, in the order of the segments entering in that cycle, and its place 
 cleared. The other part comes from the list, or from its own replacement where that
 arrives in the same cycle. The pair's crossing number is the one kept in the list, or
 where the SL1 part is replaced, the replacement's, converted in its arrival cycle. The
-link then replaces the pair that it has, which it knows by the SL1 identifier. One pair
-is taken back a cycle. Where replacements of parts of different sent pairs arrive in one
-cycle, the first in the order SL1 before SL3, even partition first, takes its pair back,
-and each of the others is dropped and counted in ``SORTER_DROPS``, so the link keeps that
-pair as it was sent.
+link then replaces the pair that it has, which it knows by the SL1 identifier. Every
+replacement of a sent pair's part takes its pair back in its arrival cycle, so up to four
+pairs are taken back in one cycle, one on each of ports 0 to 3. Where the replacements of
+both parts of one sent pair arrive together, the pair enters on the SL1 replacement's
+port.
 
 A replacement arrives at most 27 cycles after its first candidate (see the write list),
 and a pair is picked at the earliest in the cycle after its later part arrived, so nine
 crossings cover every replacement of a sent pair, and an identifier does not recur within
-them. The list keeps one pair a crossing, which covers one segment with a triplet part
-every crossing, half the sorter's rate. Where both picks of a phase-2 cycle are pairs with
-a triplet part, the second is not kept, and a replacement of one of its parts finds
-nothing and goes on unmatched. Nine places of 75 bits are what the top's cell limit
-leaves room for; a second place a crossing took about 2,000 more cells in the sorter's
-own synthesis (run r25).
+them. The two lanes keep both picks of every crossing, the sorter's full rate, in 18
+places of 75 bits.
 
 Latency
 -------
@@ -861,9 +859,11 @@ Sizes and margins
   the top's own logic to 38,680 logic cells in sign-off's count, which leaves out buffers
   and ties (the sorter's pair parts and cycle-ahead search, run r22). The sorter's sent
   list, with the entries' shared inputs, brought it to 40,364 at the default synthesis
-  effort, and at the highest effort it holds 38,588 (run r25). Both stay within the cell limits
-  locked for sign-off with their allowance (48,000 cells for the partition, 39,000 for the
-  top), the top by 412 cells.
+  effort, and at the highest effort it holds 38,588 (run r25). The list's second lane and a
+  take-back on each of ports 0 to 3 bring it to 41,652 (run r27), with 7,213 registers.
+  Both stay within the cell limits locked for sign-off with their allowance of 1.5 times
+  the planned size (48,000 cells for the partition, 42,000 for the top, planned at 28,000
+  cells), the top by 348 cells.
 * The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
   0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
   is left for wire and local skew. Every read data bit goes straight into a capture
@@ -973,11 +973,21 @@ RTL changes after freeze
 * A picked pair with a triplet part leaves its sorter entry and waits in the sent list
   (section *Segment sorter*). Reason: the testbench case ``pairs``, which fails on release
   1.2, where 90 pairs of triplets at one a crossing filled the eight entries with sent
-  pairs and 18 of them were dropped. The list takes one pair a crossing, because a list
-  for both picks does not fit under the top's cell limit. To make room, the entries take
-  ports 4 and 6, and ports 5 and 7, through one input each, since the look-up ports carry
-  segments in phase 2 only and the release ports never do, and the top is synthesized at
-  the highest effort. Neither changes an output.
+  pairs and 18 of them were dropped. To make room, the entries take ports 4 and 6, and
+  ports 5 and 7, through one input each, since the look-up ports carry segments in phase 2
+  only and the release ports never do, and the top is synthesized at the highest effort.
+  Neither changes an output.
+* The sent list keeps both picks of a phase-2 cycle in two lanes, and every replacement
+  of a sent pair's part takes its pair back on its own port in its arrival cycle (section
+  *Segment sorter*). Reason: the testbench cases ``pairs`` and ``replace``, which fail on
+  release 1.3, where the list kept one pick a cycle and took back one pair a cycle. A
+  replacement of a part of the second pick's pair then went on as an unmatched single,
+  and a second take-back in a cycle was dropped, so the link kept a muon's SL3 track twice
+  or lost it.
+* A part replaced in a held pair keeps the pair's replace flag (section *Segment
+  sorter*). Reason: the testbench case ``replace``, which fails on release 1.3, where a
+  pair taken back by its SL3 part's replacement left again with replace clear after its
+  SL1 part was replaced while it was held, so the link kept the muon twice.
 * An unmatched SL3 replacement is released at once as a single and takes no part in the
   pairing (section *Correlator input stage*). Reason: the testbench case ``replace``,
   which fails on release 1.2, where such a replacement paired with the SL1 triplet of its
@@ -996,7 +1006,8 @@ RTL changes after freeze
   release 1.1, where ``seg_data`` kept its segment after ``rst_n`` fell.
 
 The testbench, the equivalence proofs and both levels' sign-off ran again on the changed RTL
-in run r22, and after the last three changes in run r25.
+in run r22, after the three changes that followed in run r25, and after the sent list's
+second lane and the kept replace flag in run r27.
 
 Clock
 ~~~~~

@@ -355,8 +355,7 @@ class Case:
             f"expired {events['single_release']})",
             f"  drops: seam duplicates {total('SEAM_DUPLICATES')}, sorter "
             f"{total('SORTER_DROPS')} (full {events['sorter_drop_full']}, lost "
-            f"{events['sorter_drop_lost']}, replacements of sent pairs "
-            f"{events['sent_pair_replacement_dropped']})",
+            f"{events['sorter_drop_lost']})",
             f"  segments sent {total('SEGMENTS_SENT')}, with replace flag "
             f"{events['replace_flag_sent']}, late overflow {total('LATE_OVERFLOW')}, "
             f"bc0 errors {total('BC0_ERRORS')}",
@@ -364,8 +363,9 @@ class Case:
             f"the sorter {events['replace_found_sorter']}, in a held pair "
             f"{events['replace_in_pair_sl1']} SL1 and {events['replace_in_pair_sl3']} SL3 "
             f"({events['replace_in_sent_pair']} after sending, {events['replace_in_pair_at_pick']} "
-            f"in a pick, {events['replace_both_parts']} of both parts in one cycle), in the late "
-            f"hold "
+            f"in a pick, {events['replace_both_parts']} of both parts in one cycle, "
+            f"{events['sent_pairs_taken_together']} cycles with more than one pair taken back), "
+            f"in the late hold "
             f"{events['replace_found_late']}, as a chosen release "
             f"{events['replace_found_release']}, not found {events['replace_not_found']} (SL3 "
             f"sent at once {events['single_unmatched_sl3']}, first candidate still held "
@@ -719,7 +719,8 @@ def single_at(case, crossing, position_bin, superlayer, drift=None, lag=0):
 
 LOAD_MUONS = 90
 LOAD_PLACES = (2.5, 9.5, 5.5, 12.5)  # half-cells into a bin, the two groups in turn
-LOAD_REPLACED = 45  # a type A muon of the upper half, five crossings before a type B muon
+LOAD_REPLACED = {45: 1, 47: 0}  # muon and the superlayer of its triplet completed later
+LOAD_BESIDE = 50  # muon whose pair enters the sorter with the pairs taken back
 
 
 def sent_pair_load(case, crossing):
@@ -728,11 +729,11 @@ def sent_pair_load(case, crossing):
     each superlayer reach the pins, one a cycle. Both triplets arrive in one cycle and pair in
     flight. The muons take the chamber's halves in turn and rotate over the six bins of a half
     and four places a bin, so that a group sees a new muon every twelve turns of its half.
-    Muon LOAD_REPLACED gets its SL3 layer-3 hit in the last cycle of the crossing five later,
-    and the quadruplet takes the sent pair back on port 3 in the cycle in which the pair of two
-    type B triplets of that crossing enters on port 2. Returns the hits of each muon by
-    superlayer and that layer-3 hit."""
-    muons = []
+    Muons 45 and 47 get the missing hit of their SL3 and SL1 triplet in the last cycle of
+    crossing LOAD_BESIDE, so that both quadruplets take their sent pairs back, on ports 3 and
+    1, in the cycle in which the pair of two type B triplets of that crossing enters on port
+    2. Returns the hits of each muon by superlayer and the later hits by muon."""
+    muons, repeats = [], {}
     for k in range(LOAD_MUONS):
         half, turn = k % 2, k // 2
         x = 16 * (6 * half + turn % 6) + LOAD_PLACES[turn // 6 % 4]
@@ -745,30 +746,35 @@ def sent_pair_load(case, crossing):
             for offset, layer in enumerate(layers):
                 case.place(hits[layer], case.pin_cycle(crossing + k) + offset, search=1)
             placed.append([hits[layer] for layer in layers])
-            if superlayer == 1 and k == LOAD_REPLACED:
-                repeat = hits[3]
-                case.place(repeat, case.pin_cycle(crossing + k + 5) + 2, search=1)
+            if LOAD_REPLACED.get(k) == superlayer:
+                repeats[k] = hits[3 - layers[0]]
+                case.place(repeats[k], case.pin_cycle(crossing + LOAD_BESIDE) + 2, search=1)
         muons.append(placed)
-    return muons, repeat
+    return muons, repeats
 
 
-def load_sent(case, muons, repeat):
-    """Every muon's pair sent once as it was formed, and the replaced one again, taken back
-    with its SL3 part's quadruplet and sent right after the pair that entered beside it."""
-    tags = {h.tag for placed in muons for hits in placed for h in hits} | {repeat.tag}
-    sent = [(cycle, s) for cycle, s in case.chip.sent if s.first.origin in tags]
-    first = [s for _, s in sent if not s.resent]
-    again = next((k for k, (_, s) in enumerate(sent) if s.resent), None)
-    if again is None or len(sent) != LOAD_MUONS + 1 or len(first) != LOAD_MUONS:
+def load_sent(case, muons, repeats):
+    """Every muon's pair sent once as it was formed, and each replaced one again, taken back
+    with its quadruplet. The two pairs taken back and the pair that entered beside them are
+    sent by rank: the one taken back by its SL1 part, beside a type B triplet, first, then
+    the two of quality sum 2 in port order."""
+    tags = {h.tag for placed in muons for hits in placed for h in hits}
+    tags |= {h.tag for h in repeats.values()}
+    sent = [s for _, s in case.chip.sent if s.first.origin in tags]
+    first = [s for s in sent if not s.resent]
+    if len(sent) != LOAD_MUONS + len(repeats) or len(first) != LOAD_MUONS:
         return False
-    (cycle, before), (resent_cycle, resent) = sent[again - 1], sent[again]
-    sl1, sl3 = muons[LOAD_REPLACED]
-    beside = {h.tag for hits in muons[LOAD_REPLACED + 5] for h in hits}
-    return (all(s.is_pair and s.how == "inflight" for s in first)
-            and taken_back(case, sl1, sl3, repeat)
-            and {before.first.origin, before.second.origin} <= beside
-            and before.since == resent.since and resent_cycle == cycle + 1
-            and before.quality_sum == resent.quality_sum == 2)
+    for k, repeat in repeats.items():
+        replaced = muons[k][LOAD_REPLACED[k]]
+        if not taken_back(case, muons[k][1 - LOAD_REPLACED[k]], replaced, repeat):
+            return False
+    beside = {h.tag for hits in muons[LOAD_BESIDE] for h in hits}
+    entering = [s for s in sent if s.resent or s.first.origin in beside]
+    origins = [{s.first.origin, s.second.origin} for s in entering]
+    sl1_repeat, sl3_repeat = (repeats[k] for k in sorted(LOAD_REPLACED, key=LOAD_REPLACED.get))
+    return (all(s.is_pair and s.how == "inflight" for s in first) and len(entering) == 3
+            and len({s.since for s in entering}) == 1 and sl1_repeat.tag in origins[0]
+            and origins[1] <= beside and sl3_repeat.tag in origins[2])
 
 
 def case_pairs():
@@ -839,13 +845,13 @@ def case_pairs():
             step += 1
 
     # a pair a crossing, each sent as soon as it is formed
-    muons, repeat = sent_pair_load(case, crossing + 60)
+    muons, repeats = sent_pair_load(case, crossing + 60)
     for k, (sl1, sl3) in enumerate(muons):
         case.expect(f"muon {k} of the load", "inflight", sl1, sl3)
 
     case.goals = [
-        ("a pair sent every crossing for 90 crossings, one taken back", lambda c, e:
-         load_sent(c, muons, repeat)),
+        ("a pair sent every crossing for 90 crossings, two taken back in one cycle beside a "
+         "new pair", lambda c, e: load_sent(c, muons, repeats)),
         ("no sorter drop", lambda c, e: c.counter("SORTER_DROPS") == 0),
         ("in-flight pair from each partition beside a look-up pair", lambda c, e:
          all(e[f"inflight_{partition}_with_lookup"] >= 1 for partition in range(4))),
@@ -1917,11 +1923,28 @@ def case_replace():
     crossing += 3 * step
 
     # replacements of two sent pairs in one cycle
-    dropped = sent_pairs_replaced_together(case, crossing)
-    crossing += step
+    taken_together = [sent_pairs_replaced_together(case, crossing),
+                      sent_pairs_sl3_together(case, crossing + step)]
+    crossing += 2 * step
 
     # a pair of two quadruplets and a pair with a triplet part picked together
     second_kept = second_pick_kept(case, crossing)
+    crossing += step
+
+    # the second of two picks with triplet parts taken back, by either part
+    second_picks = [second_pick_taken_back(case, crossing + k * step, superlayer, bins)
+                    for k, (superlayer, bins) in enumerate(((1, (5, 11)), (0, (2, 8))))]
+    crossing += 2 * step
+
+    # four sent pairs taken back in one cycle, and a pair by both parts beside another
+    four = four_sent_pairs_taken_back(case, crossing)
+    crossing += step
+    both_beside = sent_pair_both_parts_beside(case, crossing)
+    crossing += step
+
+    # a pair taken back by one part and replaced again in the other while held
+    held_again = [held_again_part_replaced(case, crossing + k * step, superlayer, position_bin)
+                  for k, (superlayer, position_bin) in enumerate(((1, 2), (0, 8)))]
     removals = (len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3
                 + len(last_slots) + len(besides))
 
@@ -1957,12 +1980,22 @@ def case_replace():
         ("beta field of every segment from its parts' beta terms", beta_fields),
         ("held betas saturated at both limits", beta_saturated),
         ("pair betas with two quadruplets, one and none", pair_betas),
-        ("every pair's part replaced in its pair, 13 of them after the pair was sent",
-         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 32
-         and e["replace_in_sent_pair"] == 13),
-        ("one sent pair taken back a cycle, the other replacement dropped and counted", dropped),
+        ("every pair's part replaced in its pair, 27 of them after the pair was sent",
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 48
+         and e["replace_in_sent_pair"] == 27),
         ("the second pick kept for taking back where the first is a pair of two quadruplets",
          second_kept),
+        ("two sent pairs taken back in one cycle, by an SL1 and an SL3 part and by two SL3 "
+         "parts", every(taken_together)),
+        ("the second of two picks with triplet parts taken back by its SL3 and its SL1 part",
+         every(second_picks)),
+        ("four sent pairs taken back in one cycle on ports 0 to 3, two of them from one pick",
+         four),
+        ("a sent pair taken back by both parts in one cycle beside another sent pair",
+         both_beside),
+        ("a pair taken back by either part and replaced in the other while held, sent again "
+         "with replace set", every(held_again)),
+        ("no sorter drop", lambda c, e: c.counter("SORTER_DROPS") == 0),
     ] + pair_goals
     return case
 
@@ -2299,25 +2332,25 @@ def sent_pair_replaced_twice(case, crossing):
 
 
 def sent_pairs_replaced_together(case, crossing):
-    """Two in-flight pairs are picked in consecutive crossings, so both stay in the sent list,
+    """Two in-flight pairs are picked in consecutive crossings, each the only pair of its pick,
     and the quadruplets of the SL1 triplet of one and of the SL3 triplet of the other arrive
-    in one cycle. One pair is taken back a cycle: the SL1 quadruplet takes its pair back, and
-    the SL3 quadruplet is dropped and counted, so its pair stays as sent."""
+    in one cycle, on ports 0 and 3. Both pairs are taken back, each on its replacement's
+    port, and nothing is dropped."""
     t0 = crossing * 32 + 12
     arrival = top_cycle(case, crossing + 24, 0)
     sl1, sl1_repeat = replaced_track(case, 0, 3, t0, arrival, 12)
     sl3, sl3_repeat = replaced_track(case, 1, 9, t0, arrival + 3, 9)
     sl1_kept = held_track(case, 1, 3, t0, arrival + 2)
     sl3_kept = held_track(case, 0, 9, t0, arrival + 5)
-    case.expect("sent pair taken back beside another sent pair's replacement", "inflight", sl1,
-                sl1_kept)
-    case.expect("sent pair whose replacement is dropped", "inflight", sl3_kept, sl3)
-    case.expect("replacement dropped beside a take-back", "lost", [sl3_repeat])
+    case.expect("sent pair taken back by its SL1 part beside another sent pair's take-back",
+                "inflight", sl1, sl1_kept)
+    case.expect("sent pair taken back by its SL3 part beside another sent pair's take-back",
+                "inflight", sl3_kept, sl3)
 
     def happened(c, e):
-        return (taken_back(c, sl1_kept, sl1, sl1_repeat) and len(pair_segments(c, [sl3])) == 1
-                and e["sent_pair_replacement_dropped"] == 1
-                and c.counter("SORTER_DROPS") == 1)
+        return (arrived_together(c, [sl1_repeat, sl3_repeat])
+                and taken_back(c, sl1_kept, sl1, sl1_repeat)
+                and taken_back(c, sl3_kept, sl3, sl3_repeat))
     return happened
 
 
@@ -2364,6 +2397,180 @@ def second_pick_kept(case, crossing):
     return happened
 
 
+def triplet_pair(case, position_bin, t0, arrival, gaps):
+    """An SL1 and an SL3 triplet of layers 0 to 2 in one bin that reach the correlator in one
+    cycle and pair in flight, on the SL3 port. gaps gives for each superlayer the cycles from
+    the triplet to its quadruplet, or None for a triplet that stays. Returns the first three
+    hits and the layer-3 hit (or None) of each superlayer."""
+    tracks, repeats = [], []
+    for superlayer, gap in enumerate(gaps):
+        if gap is None:
+            tracks.append(held_track(case, superlayer, position_bin, t0, arrival, (0, 1, 2)))
+            repeats.append(None)
+        else:
+            first, repeat = replaced_track(case, superlayer, position_bin, t0, arrival, gap)
+            tracks.append(first)
+            repeats.append(repeat)
+    return tracks, repeats
+
+
+def sent_again(case, tracks, repeats):
+    """The segments with a part from the pair's tracks or their quadruplets are the pair as
+    first sent, with replace 0, and then the pair once more with replace 1, the same
+    identifier and each replaced part's quadruplet in place of its triplet."""
+    segments = pair_segments(case, list(tracks) + [[r for r in repeats if r is not None]])
+    if len(segments) != 2 or not all(s.is_pair for s in segments):
+        return False
+    before, after = segments
+    if before.first.origin not in {h.tag for h in tracks[0]} \
+            or before.second.origin not in {h.tag for h in tracks[1]}:
+        return False
+    parts = [(repeat.tag, 2) if repeat is not None else (part.origin, part.quality)
+             for repeat, part in zip(repeats, (before.first, before.second))]
+    words = [s.word() for s in segments]
+    return ([(part.origin, part.quality) for part in (after.first, after.second)] == parts
+            and [w >> 61 & 1 for w in words] == [0, 1]
+            and words[0] >> 51 & 0x3FF == words[1] >> 51 & 0x3FF)
+
+
+def take_backs(case, repeats):
+    """Arrival cycle and port of each replacement that took a sent pair back, or None."""
+    found = []
+    for repeat in repeats:
+        cycle = next((k for k, origin, sent in case.chip.backend.pair_replacements
+                      if origin == repeat.tag and sent), None)
+        found.append(None if cycle is None else (cycle, case.emitted[repeat.tag][0]))
+    return found
+
+
+def arrived_together(case, repeats):
+    """Every replacement took a sent pair back, all in one cycle."""
+    found = take_backs(case, repeats)
+    return None not in found and len({cycle for cycle, _ in found}) == 1
+
+
+def sent_cycle(case, hits):
+    return segment_of(case, hits)[0]
+
+
+def second_pick_taken_back(case, crossing, superlayer, bins):
+    """Two in-flight pairs of two triplets, one in each half of the chamber, enter the sorter
+    in one cycle and are picked together, the even half's first. The quadruplet of the
+    second pick's triplet of superlayer arrives twelve cycles later and takes that pair back
+    on its own port, so the second pick must be in the sent list. bins gives the even and
+    the odd half's bin."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    first, _ = triplet_pair(case, bins[0], t0, arrival, (None, None))
+    gaps = (12, None) if superlayer == 0 else (None, 12)
+    second, repeats = triplet_pair(case, bins[1], t0, arrival, gaps)
+    name = f"SL{2 * superlayer + 1}"
+    case.expect(f"first pick beside a second pick taken back by its {name} part", "inflight",
+                *first)
+    case.expect(f"second pick taken back by its {name} part", "inflight", *second)
+
+    def happened(c, e):
+        cycle = sent_cycle(c, first[0])
+        return (cycle is not None and len(pair_segments(c, first)) == 1
+                and sent_cycle(c, second[0]) == cycle + 1
+                and None not in take_backs(c, [r for r in repeats if r is not None])
+                and sent_again(c, second, repeats))
+    return happened
+
+
+def sent_pairs_sl3_together(case, crossing):
+    """Two in-flight pairs of two triplets, two crossings apart and each the only pair of
+    its pick. The SL3 quadruplets of both arrive in one cycle, on ports 2 and 3, and each
+    takes its pair back on its own port."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    early, early_repeats = triplet_pair(case, 5, t0, arrival, (None, 18))
+    late, late_repeats = triplet_pair(case, 11, t0 + 64, arrival + 6, (None, 12))
+    case.expect("earlier pair taken back with another by SL3 parts", "inflight", *early)
+    case.expect("later pair taken back with another by SL3 parts", "inflight", *late)
+
+    def happened(c, e):
+        return (arrived_together(c, [early_repeats[1], late_repeats[1]])
+                and sent_cycle(c, late[0]) >= sent_cycle(c, early[0]) + 3
+                and sent_again(c, early, early_repeats) and sent_again(c, late, late_repeats))
+    return happened
+
+
+def four_sent_pairs_taken_back(case, crossing):
+    """Two picks of two in-flight pairs of triplets, a crossing apart. The SL1 quadruplets
+    of the first pick's pairs and the SL3 quadruplets of the second pick's arrive in one
+    cycle, on ports 0, 1, 2 and 3, and all four pairs are taken back, in port order."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    pairs = [triplet_pair(case, 1, t0, arrival, (15, None)),
+             triplet_pair(case, 7, t0, arrival, (15, None)),
+             triplet_pair(case, 3, t0 + 32, arrival + 3, (None, 12)),
+             triplet_pair(case, 9, t0 + 32, arrival + 3, (None, 12))]
+    for port, (tracks, _) in enumerate(pairs):
+        case.expect(f"sent pair taken back on port {port}, four in one cycle", "inflight",
+                    *tracks)
+
+    def happened(c, e):
+        repeats = [sl1_repeat or sl3_repeat for _, (sl1_repeat, sl3_repeat) in pairs]
+        found = take_backs(c, repeats)
+        if None in found or not all(sent_again(c, tracks, r) for tracks, r in pairs):
+            return False
+        resent = [pair_segments(c, tracks)[-1] for tracks, _ in pairs]
+        order = [next(k for k, (_, s) in enumerate(c.chip.sent) if s is segment)
+                 for segment in resent]
+        return (arrived_together(c, repeats) and [port for _, port in found] == [0, 1, 2, 3]
+                and sent_cycle(c, pairs[0][0][0]) + 1 == sent_cycle(c, pairs[1][0][0])
+                and order == sorted(order))
+    return happened
+
+
+def sent_pair_both_parts_beside(case, crossing):
+    """Two in-flight pairs of triplets, each the only pair of its pick. The SL1 and SL3
+    quadruplets of the first and the SL1 quadruplet of the second arrive in one cycle, on
+    ports 0, 2 and 1. The first pair is taken back on port 0 with both quadruplets, and the
+    second on port 1."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    both, both_repeats = triplet_pair(case, 4, t0, arrival, (15, 15))
+    beside, beside_repeats = triplet_pair(case, 10, t0 + 32, arrival + 3, (12, None))
+    case.expect("sent pair taken back by both parts in one cycle", "inflight", *both)
+    case.expect("sent pair taken back beside one replaced in both parts", "inflight", *beside)
+
+    def happened(c, e):
+        repeats = both_repeats + [beside_repeats[0]]
+        found = take_backs(c, repeats)
+        return (arrived_together(c, repeats) and [port for _, port in found] == [0, 2, 1]
+                and sent_again(c, both, both_repeats)
+                and sent_again(c, beside, beside_repeats))
+    return happened
+
+
+def held_again_part_replaced(case, crossing, superlayer, position_bin):
+    """An in-flight pair of two triplets is sent. The quadruplet of superlayer's triplet
+    arrives in a phase-2 cycle, after that cycle's pick, and takes the pair back into the
+    sorter with replace set. The other triplet's quadruplet arrives two cycles later, while
+    the pair waits for the next pick, and takes its part's place in the held pair, which must
+    keep its replace flag."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    gaps = (13, 11) if superlayer == 1 else (11, 13)
+    tracks, repeats = triplet_pair(case, position_bin, t0, arrival, gaps)
+    name = f"SL{2 * superlayer + 1}"
+    case.expect(f"pair taken back by its {name} part and replaced again while held",
+                "inflight", *tracks)
+
+    def happened(c, e):
+        backend = c.chip.backend
+        found = {origin: (cycle, sent) for cycle, origin, sent in backend.pair_replacements}
+        taking, joining = repeats[superlayer], repeats[1 - superlayer]
+        if taking.tag not in found or joining.tag not in found:
+            return False
+        (taken, from_list), (joined, joined_from_list) = found[taking.tag], found[joining.tag]
+        return (from_list and not joined_from_list and joined == taken + 2
+                and sent_again(c, tracks, repeats))
+    return happened
+
+
 def both_parts_replaced(case, crossing):
     """An in-flight pair of two triplets whose quadruplets both arrive in the sorter's next
     pick, so the pair sits it out and leaves with both quadruplets. Slow particles, so that
@@ -2385,7 +2592,9 @@ def both_parts_replaced(case, crossing):
                 == (sl1_repeat.tag, sl3_repeat.tag)
                 and all(c.emitted[h.tag][1].t0 >> 5 != segments[0].first.t0 >> 5
                         for h in sl1 if h.tag in c.emitted)
-                and segments[0].word() & 0x3F != 0 and e["replace_both_parts"] == 1)
+                and segments[0].word() & 0x3F != 0
+                and len({k for k, origin, _ in c.chip.backend.pair_replacements
+                         if origin in (sl1_repeat.tag, sl3_repeat.tag)}) == 1)
     return happened
 
 

@@ -892,10 +892,11 @@ def sent_pairs_take_no_entry():
 
 
 @check
-def sent_list_one_pair_a_cycle():
+def sent_pairs_taken_back_together():
     # pairs A (picked in 305), B (308) and C (311); in cycle 320 the replacements of B's SL1
-    # part and of A's SL3 part arrive, and B is taken back; in cycle 323 both parts of C; in
-    # cycle 326 A's SL1 part, which takes A back as it was sent
+    # part and of A's SL3 part arrive and take both pairs back, B on port 1 ahead of A on
+    # port 2; in cycle 323 both parts of C; in cycle 326 A's SL1 part, which takes A back once
+    # more from its pick in 323, now with both quadruplets
     arrivals = {}
     in_flight(arrivals, 302, 80, 5, (0, 2), (1, 4))
     in_flight(arrivals, 305, 81, 8, (1, 3), (2, 6))
@@ -905,7 +906,8 @@ def sent_list_one_pair_a_cycle():
     arrivals[326] = [replacement_of(0, 80, 5, 1), None, None, None]
     backend, _, _ = drive_write_list(arrivals, 1200)
     expect("counts", counts(backend), {"removed": 0, "unmatched": 0, "overflow": 0, "pairs": 3})
-    expect("drops", backend.registers.read(ADDR_SORTER_DROPS), 1)
+    expect("drops", backend.registers.read(ADDR_SORTER_DROPS), 0)
+    expect("cycles with two pairs taken back", backend.events["sent_pairs_taken_together"], 1)
     sent = [(cycle, s.first.origin, s.second.origin, s.word() >> 61 & 1)
             for cycle, s in backend.sent]
     expect("sent", sent, [
@@ -913,8 +915,9 @@ def sent_list_one_pair_a_cycle():
         (309, (81, 2, 2), (81, 2, 6), 0),
         (312, (82, 7, 3), (82, 1, 7), 0),
         (324, ("replacement", 81, 2, 2), (81, 2, 6), 1),
+        (325, (80, 5, 1), ("replacement", 80, 5, 4), 1),
         (327, ("replacement", 82, 7, 3), ("replacement", 82, 1, 7), 1),
-        (330, ("replacement", 80, 5, 1), (80, 5, 4), 1)])
+        (330, ("replacement", 80, 5, 1), ("replacement", 80, 5, 4), 1)])
 
 
 @check

@@ -591,8 +591,8 @@ class Partition:
 # TOP: CORRELATOR, LATE HOLD AND SORTER
 
 # A replacement arrives at most 27 cycles after its first candidate, and a pair is picked at
-# the earliest in the cycle after its later part arrived.
-SENT_PLACES = 9
+# the earliest in the cycle after its later part arrived: nine picks of two pairs each.
+SENT_PLACES = 18
 
 class Part:
     """A candidate converted to its superlayer, as held in a queue or the late hold."""
@@ -793,10 +793,12 @@ class Backend:
                 unchanged = sorted(held + list(replaced), key=rank)[:2]
                 self.events["replace_single_instead_of_pick"] += len(replaced & set(unchanged))
 
-            # sent list: the first pick with a triplet part, the places move on
-            kept = next((self.sorter[i] for i in picked if self.sorter[i].is_pair
-                         and self.sorter[i].quality_sum < 4), None)
-            self.sent_list = [kept] + self.sent_list[:SENT_PLACES - 1]
+            # sent list: both picks, each where it is a pair with a triplet part; the places
+            # move on by one pick
+            kept = [self.sorter[i] if self.sorter[i].is_pair and self.sorter[i].quality_sum < 4
+                    else None for i in picked]
+            kept += [None] * (2 - len(kept))
+            self.sent_list = kept + self.sent_list[:SENT_PLACES - 2]
             by_losses = sorted(held, key=lambda i: (0 if self.sorter[i].is_pair else 1,
                                                     -self.sorter[i].quality_sum,
                                                     -self.sorter[i].losses, i))
@@ -819,7 +821,7 @@ class Backend:
             for part in survivors[s]:
                 if part.replace:
                     self._replace(part, removed, cycle, phase, index)
-        inflight = [taken] if taken is not None else []
+        inflight = list(taken)
         for s in (0, 1):
             for part in survivors[s]:
                 if s == 1 and part.replace:
@@ -975,6 +977,8 @@ class Backend:
             segment = self.sorter[i]
             for part in parts:
                 if part.superlayer == 0:
+                    # the pair keeps a replace flag that a take-back set
+                    part.replace |= segment.first.replace
                     segment.first = part
                     segment.number = crossing_number(part, number, index)
                 else:
@@ -1049,8 +1053,8 @@ class Backend:
     def _replace_in_pairs(self, survivors, cycle, number, index):
         """Replacements whose first candidate is a part of a held pair take its place there,
         and those of a part of a pair in the sent list take that pair back; either way they
-        leave the arrivals. Returns the new parts by sorter entry, and the pair taken back with
-        its port or None."""
+        leave the arrivals. Returns the new parts by sorter entry, and the pairs taken back,
+        each with the port of its first replacement."""
         updates, claims = {}, []
         for s in (0, 1):
             for part in list(survivors[s]):
@@ -1073,29 +1077,30 @@ class Backend:
                 else:
                     claims.append((place, part))
                     segment = self.sent_list[place]
-                    if place != claims[0][0]:
-                        # one pair taken back a cycle
-                        self._count("SORTER_DROPS")
-                        self.events["sent_pair_replacement_dropped"] += 1
-                        continue
                     self.events["replace_in_sent_pair"] += 1
                 self.events[f"replace_in_pair_sl{2 * s + 1}"] += 1
                 self.pair_replacements.append((cycle, part.origin, entry is None))
                 if (segment.first if s == 1 else segment.second).quality == 2:
                     self.events["replace_in_pair_beside_quadruplet"] += 1
         both = any(len(parts) > 1 for parts in updates.values())
-        taken = None
-        if claims:
+        taken = []
+        places = []
+        for k, _ in claims:
+            if k not in places:
+                places.append(k)
+        if len(places) > 1:
+            self.events["sent_pairs_taken_together"] += 1
+        for k in places:
             # taken back on the port of its first replacement, as a new segment
-            k = claims[0][0]
             held = self.sent_list[k]
             self.sent_list[k] = None
-            parts = {part.superlayer: part for place, part in claims if place == k}
+            mine = [part for place, part in claims if place == k]
+            parts = {part.superlayer: part for part in mine}
             segment = Segment(parts.get(0, held.first), parts.get(1, held.second), held.how)
             segment.resent = 1
             segment.number = crossing_number(parts[0], number, index) if 0 in parts \
                 else held.number
-            taken = (claims[0][1].partition, segment)
+            taken.append((mine[0].partition, segment))
             both = both or len(parts) > 1
         if both:
             self.events["replace_both_parts"] += 1

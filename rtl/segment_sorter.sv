@@ -30,7 +30,7 @@ module segment_sorter (
   localparam logic [1:0]  KIND_PAIR = 2'd3;
   localparam logic [12:0] ORBIT     = 13'd3564;
   // A replacement arrives at most 27 cycles after its first candidate, and a pair is
-  // picked at the earliest in the cycle after its later part arrived.
+  // picked at the earliest in the cycle after its later part arrived: nine picks a lane.
   localparam int          PLACES = 9;
 
   function automatic logic [2:0] count_of(input logic [3:0] bits);
@@ -405,8 +405,9 @@ module segment_sorter (
       .gated_clk   (second_gated)
     );
 
+    // A part replaced in a held pair keeps the pair's replace flag, which a take-back set.
     always_ff @(posedge first_gated) begin
-      first_stored <= first_in;
+      first_stored <= {first_in[53:52], first_in[51] || (update_first[entry] && first_stored[51]), first_in[50:0]};
     end
 
     always_ff @(posedge second_gated) begin
@@ -478,45 +479,54 @@ module segment_sorter (
   end
 
   // SENT LIST
-  // Each phase-2 cycle writes its first pick into place 0, or its second where only that
-  // one is a pair with a triplet part, and moves the other places on by one. A place keeps
-  // the sent word's SL1 fields, qualities and beta field, the SL3 part's identifier and
-  // position, and the two low bits of a quadruplet part's held beta, which the beta field
-  // leaves out. Place bits: SL1 identifier 74:66, crossing number 65:54, quarter ticks
-  // 53:49, SL1 position 48:35, qualities 34:31, beta field 30:25, SL3 identifier 24:16,
-  // SL3 position 15:2, low beta bits 1:0.
+  // Each phase-2 cycle writes both picks into place 0 of their own lanes, each where it is a
+  // pair with a triplet part, and moves the other places on by one. A place keeps the sent
+  // word's SL1 fields, qualities and beta field, the SL3 part's identifier and position, and
+  // the two low bits of a quadruplet part's held beta, which the beta field leaves out. Place
+  // bits: SL1 identifier 74:66, crossing number 65:54, quarter ticks 53:49, SL1 position
+  // 48:35, qualities 34:31, beta field 30:25, SL3 identifier 24:16, SL3 position 15:2, low
+  // beta bits 1:0. Lane 0 holds first picks in places 0 to 8, lane 1 second picks in 9 to 17.
   localparam int PLACE_BITS = 75;
+  localparam int SLOTS      = 2 * PLACES;
 
-  logic [PLACES-1:0]                 place_valid;
-  logic [PLACES-1:0][PLACE_BITS-1:0] place_data;
-  logic [ENTRIES-1:0][24:0]          entry_extra;
-  logic [ENTRIES-1:0]                kept;
-  logic                              kept_first;
-  logic                              kept_valid;
-  logic [24:0]                       kept_extra;
-  logic [49:0]                       kept_word;          // SL1 fields, qualities, beta field
-  logic [PLACE_BITS-1:0]             kept_data;
+  logic [SLOTS-1:0]                 place_valid;
+  logic [SLOTS-1:0][PLACE_BITS-1:0] place_data;
+  logic [ENTRIES-1:0][24:0]         entry_extra;
+  logic [1:0][ENTRIES-1:0]          kept;
+  logic [1:0]                       kept_valid;
+  logic [1:0][PLACE_BITS-1:0]       kept_data;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_extra
     assign entry_extra[entry] = {entry_second[entry][32:10],
                                  (entry_first[entry][9:8] == 2'd2) ? entry_first[entry][1:0] : entry_second[entry][3:2]};
   end
 
-  assign kept_first = |(first & entry_pair & ~quadruplets);
-  assign kept       = kept_first ? first : (second & entry_pair & ~quadruplets);
-  assign kept_valid = |kept;
-  assign kept_word  = kept_first ? {first_word[59:20], first_word[9:0]} : {second_word[59:20], second_word[9:0]};
+  assign kept[0] = first  & entry_pair & ~quadruplets;
+  assign kept[1] = second & entry_pair & ~quadruplets;
 
-  always_comb begin
-    kept_extra = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      kept_extra = kept_extra | ({25{kept[entry]}} & entry_extra[entry]);
+  for (genvar lane = 0; lane < 2; lane++) begin : g_kept
+    // verilator lint_off UNUSEDSIGNAL
+    logic [63:0] word;                  // kind, replace and the SL3 field are not kept
+    // verilator lint_on UNUSEDSIGNAL
+    logic [24:0] extra;
+
+    assign word = (lane == 0) ? first_word : second_word;
+
+    always_comb begin
+      extra = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        extra = extra | ({25{kept[lane][entry]}} & entry_extra[entry]);
+      end
     end
+
+    assign kept_valid[lane] = |kept[lane];
+    assign kept_data[lane]  = {word[59:20], word[9:0], extra};
   end
 
-  assign kept_data = {kept_word, kept_extra};
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_place
+    localparam int LANE  = slot / PLACES;
+    localparam int PLACE = slot % PLACES;
 
-  for (genvar place = 0; place < PLACES; place++) begin : g_place
     logic                  place_clk;
     logic [PLACE_BITS-1:0] stored;
 
@@ -527,54 +537,49 @@ module segment_sorter (
       .gated_clk   (place_clk)
     );
 
-    if (place == 0) begin : g_first
+    if (PLACE == 0) begin : g_first
       always_ff @(posedge place_clk) begin
-        stored <= kept_data;
+        stored <= kept_data[LANE];
       end
     end else begin : g_later
       always_ff @(posedge place_clk) begin
-        stored <= place_data[place - 1];
+        stored <= place_data[slot - 1];
       end
     end
 
-    assign place_data[place] = stored;
+    assign place_data[slot] = stored;
   end
 
   // TAKE-BACK
   // The search runs a cycle ahead like the entries' own, against the places as they will
-  // stand. The first replacement in port order takes its pair back, with the replacement
-  // of the pair's other part where that arrives too; a replacement of another sent pair
-  // in the same cycle is dropped.
-  logic [3:0][PLACES-1:0]  place_same;
-  logic [3:0][PLACES-1:0]  place_next;
-  logic [3:0][PLACES-1:0]  place_match;
-  logic [3:0][PLACES-1:0]  place_hit;
-  logic [3:0]              taker;
-  logic [3:0]              joined;
-  logic [3:0]              sent_drop;
-  logic [PLACES-1:0]       back_place;
-  logic [PLACE_BITS-1:0]   back_data;
-  logic [7:0]              back_sl1_beta;
-  logic [7:0]              back_sl3_beta;
-  logic [53:0]             back_first;
-  logic [32:0]             back_second;
+  // stand. Every replacement of a sent pair's part takes its pair back on its own port, and
+  // an SL3 replacement of a pair that an SL1 replacement takes back in the same cycle joins
+  // it on that port.
+  logic [3:0][SLOTS-1:0]  place_same;
+  logic [3:0][SLOTS-1:0]  place_next;
+  logic [3:0][SLOTS-1:0]  place_match;
+  logic [3:0][SLOTS-1:0]  place_hit;
+  logic [3:0]             taker;
+  logic [3:0][1:0]        joined;               // SL3 request joins the pair of SL1 port
+  logic [SLOTS-1:0]       back_place;
 
   for (genvar request = 0; request < 4; request++) begin : g_place_search
-    for (genvar place = 0; place < PLACES; place++) begin : g_place
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_place
       if (request < 2) begin : g_sl1
-        assign place_same[request][place] = (place_data[place][74:66] == search_identifier[request]);
+        assign place_same[request][slot] = (place_data[slot][74:66] == search_identifier[request]);
       end else begin : g_sl3
-        assign place_same[request][place] = (place_data[place][24:16] == search_identifier[request]);
+        assign place_same[request][slot] = (place_data[slot][24:16] == search_identifier[request]);
       end
 
-      if (place == 0) begin : g_new
-        assign place_next[request][place] = choose ? |(stored_same[request] & kept) : place_same[request][place];
+      if (slot % PLACES == 0) begin : g_new
+        assign place_next[request][slot] = choose ? |(stored_same[request] & kept[slot / PLACES])
+                                                  : place_same[request][slot];
       end else begin : g_moved
-        assign place_next[request][place] = choose ? place_same[request][place - 1] : place_same[request][place];
+        assign place_next[request][slot] = choose ? place_same[request][slot - 1] : place_same[request][slot];
       end
     end
 
-    assign place_hit[request]  = {PLACES{replace_valid[request]}} & place_valid & place_match[request];
+    assign place_hit[request]  = {SLOTS{replace_valid[request]}} & place_valid & place_match[request];
     assign sent_found[request] = |place_hit[request];
   end
 
@@ -582,70 +587,91 @@ module segment_sorter (
     place_match <= place_next;
   end
 
-  assign taker[0] = sent_found[0];
-  assign taker[1] = sent_found[1] && !sent_found[0];
-  assign taker[2] = sent_found[2] && !(|sent_found[1:0]);
-  assign taker[3] = sent_found[3] && !(|sent_found[2:0]);
-
-  always_comb begin
-    back_place = '0;
-    for (int request = 0; request < 4; request++) begin
-      back_place = back_place | ({PLACES{taker[request]}} & place_hit[request]);
-    end
-  end
-
+  // Identifiers never recur within a replacement's reach, so each request finds one place
+  // and a place is found by one request of each superlayer at most.
   for (genvar request = 0; request < 4; request++) begin : g_joined
-    if (request < 2) begin : g_sl1
-      assign joined[request] = 1'b0;
-    end else begin : g_sl3
-      assign joined[request] = sent_found[request] && !taker[request] && |(place_hit[request] & back_place);
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      if (request < 2) begin : g_sl1
+        assign joined[request][port] = 1'b0;
+      end else begin : g_sl3
+        assign joined[request][port] = |(place_hit[request] & place_hit[port]);
+      end
     end
 
-    assign sent_drop[request] = sent_found[request] && !taker[request] && !joined[request];
+    assign taker[request] = sent_found[request] && !(|joined[request]);
   end
 
-  always_comb begin
-    back_data = '0;
-    for (int place = 0; place < PLACES; place++) begin
-      back_data = back_data | ({PLACE_BITS{back_place[place]}} & place_data[place]);
-    end
-  end
+  assign back_place = place_hit[0] | place_hit[1] | place_hit[2] | place_hit[3];
+  assign back_port  = taker;
 
   // A triplet's held beta is 0, so the beta field and low bits belong to the quadruplet part.
-  assign back_sl1_beta = (back_data[34:33] == 2'd2) ? {back_data[30:25], back_data[1:0]} : 8'd0;
-  assign back_sl3_beta = (back_data[32:31] == 2'd2) ? {back_data[30:25], back_data[1:0]} : 8'd0;
-
-  assign back_first  = {KIND_PAIR, 1'b1, 1'b0, back_data[74:35], back_data[34:33], back_sl1_beta};
-  assign back_second = {back_data[24:2], back_sl3_beta, back_data[32:31]};
-  assign back_port   = taker;
-
-  for (genvar port = 0; port < INPUTS; port++) begin : g_port_word
+  // SL1 takers read the SL3 part of their place, SL3 takers the SL1 part.
+  for (genvar port = 0; port < 4; port++) begin : g_back
     if (port < 2) begin : g_sl1
+      logic [32:0] data;
+      logic [7:0]  beta;
+      logic [32:0] back_second;
+
+      always_comb begin
+        data = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          data = data | ({33{place_hit[port][slot]}} & place_data[slot][32:0]);
+        end
+      end
+
+      assign beta        = (data[32:31] == 2'd2) ? {data[30:25], data[1:0]} : 8'd0;
+      assign back_second = {data[24:2], beta, data[32:31]};
+
       assign port_first[port]  = {incoming_first[port][53:52], incoming_first[port][51] || back_port[port],
                                   incoming_first[port][50:0]};
-      assign port_second[port] = !back_port[port] ? incoming_second[port]
-                               : joined[2]        ? incoming_second[2]
-                               : joined[3]        ? incoming_second[3]
-                               :                    back_second;
-    end else if (port < 4) begin : g_sl3
+      assign port_second[port] = !back_port[port]   ? incoming_second[port]
+                               : joined[2][port]    ? incoming_second[2]
+                               : joined[3][port]    ? incoming_second[3]
+                               :                      back_second;
+    end else begin : g_sl3
+      logic [49:0] data;
+      logic [7:0]  beta;
+      logic [53:0] back_first;
+
+      always_comb begin
+        data = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          data = data | ({50{place_hit[port][slot]}} & {place_data[slot][74:33], place_data[slot][30:25],
+                                                        place_data[slot][1:0]});
+        end
+      end
+
+      // data: SL1 fields 49:10, SL1 quality 9:8, beta field 7:2, low beta bits 1:0
+      assign beta       = (data[9:8] == 2'd2) ? data[7:0] : 8'd0;
+      assign back_first = {KIND_PAIR, 1'b1, 1'b0, data[49:8], beta};
+
       assign port_first[port]  = back_port[port] ? back_first : incoming_first[port];
-      assign port_second[port] = incoming_second[port];
-    end else begin : g_other
-      assign port_first[port]  = incoming_first[port];
       assign port_second[port] = incoming_second[port];
     end
   end
 
+  for (genvar port = 4; port < INPUTS; port++) begin : g_port_word
+    assign port_first[port]  = incoming_first[port];
+    assign port_second[port] = incoming_second[port];
+  end
+
+  // a pair carried back on a port is searched next cycle as it entered there
   for (genvar request = 0; request < 4; request++) begin : g_entering_same
-    assign entering_same[request] = search_port[request]
-                                  | {4'd0, back_port & {4{|(place_same[request] & back_place)}}};
+    logic [3:0] carried_same;
+
+    for (genvar port = 0; port < 4; port++) begin : g_port
+      assign carried_same[port] = back_port[port] && |(place_same[request] & place_hit[port]);
+    end
+
+    assign entering_same[request] = search_port[request] | {4'd0, carried_same};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       place_valid <= '0;
     end else if (choose) begin
-      place_valid <= {place_valid[PLACES-2:0] & ~back_place[PLACES-2:0], kept_valid};
+      place_valid <= {place_valid[SLOTS-2:PLACES] & ~back_place[SLOTS-2:PLACES], kept_valid[1],
+                      place_valid[PLACES-2:0] & ~back_place[PLACES-2:0], kept_valid[0]};
     end else begin
       place_valid <= place_valid & ~back_place;
     end
@@ -702,7 +728,6 @@ module segment_sorter (
   // Counts beyond four a cycle carry over to the next cycles.
   logic [ENTRIES-1:0] loss_seen;
   logic [PORTS-1:0]   full_seen;
-  logic [3:0]         sent_drop_seen;
   logic [4:0]         drop_total;
   logic [3:0]         drop_backlog;
   logic [4:0]         drop_rest;
@@ -715,24 +740,19 @@ module segment_sorter (
     for (int port = 0; port < PORTS; port++) begin
       drop_total = drop_total + 5'(full_seen[port]);
     end
-    for (int request = 0; request < 4; request++) begin
-      drop_total = drop_total + 5'(sent_drop_seen[request]);
-    end
   end
 
   assign drop_rest = (drop_total > 5'd4) ? drop_total - 5'd4 : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loss_seen      <= '0;
-      full_seen      <= '0;
-      sent_drop_seen <= '0;
+      loss_seen    <= '0;
+      full_seen    <= '0;
       drop_backlog <= '0;
       event_drop   <= '0;
     end else begin
-      loss_seen      <= loss_drop;
-      full_seen      <= full_drop;
-      sent_drop_seen <= sent_drop;
+      loss_seen    <= loss_drop;
+      full_seen    <= full_drop;
       drop_backlog <= drop_rest[4] ? 4'd15 : drop_rest[3:0];
       event_drop   <= {drop_total > 5'd3, drop_total > 5'd2, drop_total > 5'd1, drop_total > 5'd0};
     end
