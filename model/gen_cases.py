@@ -1945,6 +1945,10 @@ def case_replace():
     # a pair taken back by one part and replaced again in the other while held
     held_again = [held_again_part_replaced(case, crossing + k * step, superlayer, position_bin)
                   for k, (superlayer, position_bin) in enumerate(((1, 2), (0, 8)))]
+    crossing += 2 * step
+
+    # a pair of two triplets kept from sorter entry 4
+    fifth = fifth_pair_taken_back(case, crossing)
     removals = (len(visits) + len(releases) + len(lookups) + 2 * len(writes) + 3
                 + len(last_slots) + len(besides))
 
@@ -1980,9 +1984,9 @@ def case_replace():
         ("beta field of every segment from its parts' beta terms", beta_fields),
         ("held betas saturated at both limits", beta_saturated),
         ("pair betas with two quadruplets, one and none", pair_betas),
-        ("every pair's part replaced in its pair, 27 of them after the pair was sent",
-         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 48
-         and e["replace_in_sent_pair"] == 27),
+        ("every pair's part replaced in its pair, 28 of them after the pair was sent",
+         lambda c, e: e["replace_in_pair_sl1"] + e["replace_in_pair_sl3"] == 49
+         and e["replace_in_sent_pair"] == 28),
         ("the second pick kept for taking back where the first is a pair of two quadruplets",
          second_kept),
         ("two sent pairs taken back in one cycle, by an SL1 and an SL3 part and by two SL3 "
@@ -1995,6 +1999,7 @@ def case_replace():
          both_beside),
         ("a pair taken back by either part and replaced in the other while held, sent again "
          "with replace set", every(held_again)),
+        ("a pair of two triplets in sorter entry 4 kept and taken back", fifth),
         ("no sorter drop", lambda c, e: c.counter("SORTER_DROPS") == 0),
     ] + pair_goals
     return case
@@ -2521,6 +2526,26 @@ def four_sent_pairs_taken_back(case, crossing):
         return (arrived_together(c, repeats) and [port for _, port in found] == [0, 1, 2, 3]
                 and sent_cycle(c, pairs[0][0][0]) + 1 == sent_cycle(c, pairs[1][0][0])
                 and order == sorted(order))
+    return happened
+
+
+def fifth_pair_taken_back(case, crossing):
+    """Five in-flight pairs of two triplets enter the sorter in three consecutive cycles, two,
+    two and one, so that the last takes entry 4 and loses two picks to the older ones. Its
+    SL1 quadruplet arrives after its own pick and takes it back."""
+    t0 = crossing * 32 + 12
+    arrival = top_cycle(case, crossing + 24, 0)
+    older = [triplet_pair(case, position_bin, t0, arrival + k // 2, (None, None))[0]
+             for k, position_bin in enumerate((1, 7, 3, 9))]
+    tracks, repeats = triplet_pair(case, 5, t0, arrival + 2, (18, None))
+    for k, pair in enumerate(older):
+        case.expect(f"pair of triplets {k} ahead of entry 4", "inflight", *pair)
+    case.expect("pair of triplets in entry 4 taken back", "inflight", *tracks)
+
+    def happened(c, e):
+        picked = [sent_cycle(c, pair[0]) for pair in older]
+        return (max(picked) < sent_cycle(c, tracks[0]) and take_backs(c, [repeats[0]])[0]
+                and sent_again(c, tracks, repeats))
     return happened
 
 
