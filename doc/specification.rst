@@ -700,9 +700,10 @@ both parts in one cycle both take effect.
 
 Each phase-2 cycle also writes both of its picks into the sent list, each where it is a
 pair with a triplet part. The list has two lanes of nine places, one for first picks and
-one for second picks. At the end of every phase-2 cycle the places of both lanes move on
-by one, the last of each lane is dropped and place 0 of each lane takes its pick, so a
-sent pair stays in the list until the end of the ninth phase-2 cycle after its pick. A place keeps what the pair's word needs again:
+one for second picks. At the end of every phase-2 cycle each lane writes its pick over its
+oldest place, and the write place goes round the nine, so a sent pair stays in the list
+until the end of the ninth phase-2 cycle after its pick. Places never move, and only the
+written place of a lane takes a clock edge. A place keeps what the pair's word needs again:
 the identifiers of both parts, the SL1 part's crossing number, quarter ticks, position
 and quality, the SL3 part's position and quality, and the held beta of a quadruplet part.
 A pair of two quadruplets has no part to replace and is not written. The sent list takes
@@ -860,10 +861,11 @@ Sizes and margins
   and ties (the sorter's pair parts and cycle-ahead search, run r22). The sorter's sent
   list, with the entries' shared inputs, brought it to 40,364 at the default synthesis
   effort, and at the highest effort it holds 38,588 (run r25). The list's second lane and a
-  take-back on each of ports 0 to 3 bring it to 41,652 (run r27), with 7,213 registers.
-  Both stay within the cell limits locked for sign-off with their allowance of 1.5 times
-  the planned size (48,000 cells for the partition, 42,000 for the top, planned at 28,000
-  cells), the top by 348 cells.
+  take-back on each of ports 0 to 3, with the list written round its places and the
+  take-back's finds registered, bring it to 41,942 (run r27), with 7,230 registers. Both
+  stay within the cell limits locked for sign-off with their allowance of 1.5 times the
+  planned size (48,000 cells for the partition, 42,000 for the top, planned at 28,000
+  cells), the top by 58 cells.
 * The SRAM read path: clock to output 6.56 to 6.62 ns at the slow corner, so with
   0.25 ns uncertainty, 5% derate and a scan flop's setup of about 0.31 ns, about 0.75 ns
   is left for wire and local skew. Every read data bit goes straight into a capture

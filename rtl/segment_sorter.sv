@@ -479,13 +479,16 @@ module segment_sorter (
   end
 
   // SENT LIST
-  // Each phase-2 cycle writes both picks into place 0 of their own lanes, each where it is a
-  // pair with a triplet part, and moves the other places on by one. A place keeps the sent
-  // word's SL1 fields, qualities and beta field, the SL3 part's identifier and position, and
-  // the two low bits of a quadruplet part's held beta, which the beta field leaves out. Place
-  // bits: SL1 identifier 74:66, crossing number 65:54, quarter ticks 53:49, SL1 position
-  // 48:35, qualities 34:31, beta field 30:25, SL3 identifier 24:16, SL3 position 15:2, low
-  // beta bits 1:0. Lane 0 holds first picks in places 0 to 8, lane 1 second picks in 9 to 17.
+  // Each phase-2 cycle writes both picks into their own lanes, each where it is a pair with a
+  // triplet part, over the lane's oldest place: the write place goes round the nine places of
+  // a lane, so a sent pair stays until the end of the ninth phase-2 cycle after its pick.
+  // Places never move, since a shift between places behind separate clock gates took hold
+  // buffers on every bit. A place keeps the sent word's SL1 fields, qualities and beta field,
+  // the SL3 part's identifier and position, and the two low bits of a quadruplet part's held
+  // beta, which the beta field leaves out. Place bits: SL1 identifier 74:66, crossing number
+  // 65:54, quarter ticks 53:49, SL1 position 48:35, qualities 34:31, beta field 30:25, SL3
+  // identifier 24:16, SL3 position 15:2, low beta bits 1:0. Lane 0 holds first picks in
+  // places 0 to 8, lane 1 second picks in 9 to 17.
   localparam int PLACE_BITS = 75;
   localparam int SLOTS      = 2 * PLACES;
 
@@ -495,6 +498,18 @@ module segment_sorter (
   logic [1:0][ENTRIES-1:0]          kept;
   logic [1:0]                       kept_valid;
   logic [1:0][PLACE_BITS-1:0]       kept_data;
+  logic [PLACES-1:0]                write_place;        // one-hot, the same in both lanes
+  logic [SLOTS-1:0]                 writing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_place <= PLACES'(1);
+    end else if (choose) begin
+      write_place <= {write_place[PLACES-2:0], write_place[PLACES-1]};
+    end
+  end
+
+  assign writing = {SLOTS{choose}} & {write_place, write_place};
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_extra
     assign entry_extra[entry] = {entry_second[entry][32:10],
@@ -524,27 +539,18 @@ module segment_sorter (
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_place
-    localparam int LANE  = slot / PLACES;
-    localparam int PLACE = slot % PLACES;
-
     logic                  place_clk;
     logic [PLACE_BITS-1:0] stored;
 
     clock_gate u_place_gate (
       .clk         (clk),
-      .enable      (choose),
+      .enable      (writing[slot]),
       .test_enable (scan_en),
       .gated_clk   (place_clk)
     );
 
-    if (PLACE == 0) begin : g_first
-      always_ff @(posedge place_clk) begin
-        stored <= kept_data[LANE];
-      end
-    end else begin : g_later
-      always_ff @(posedge place_clk) begin
-        stored <= place_data[slot - 1];
-      end
+    always_ff @(posedge place_clk) begin
+      stored <= kept_data[slot / PLACES];
     end
 
     assign place_data[slot] = stored;
@@ -561,6 +567,11 @@ module segment_sorter (
   logic [3:0][SLOTS-1:0]  place_hit;
   logic [3:0]             taker;
   logic [3:0][1:0]        joined;               // SL3 request joins the pair of SL1 port
+  logic [SLOTS-1:0]       valid_next;
+  logic [3:0]             found_next;
+  logic [3:0]             found_held;
+  logic [3:2][1:0]        shared_next;
+  logic [3:2][1:0]        shared_held;
   logic [SLOTS-1:0]       back_place;
 
   for (genvar request = 0; request < 4; request++) begin : g_place_search
@@ -571,16 +582,13 @@ module segment_sorter (
         assign place_same[request][slot] = (place_data[slot][24:16] == search_identifier[request]);
       end
 
-      if (slot % PLACES == 0) begin : g_new
-        assign place_next[request][slot] = choose ? |(stored_same[request] & kept[slot / PLACES])
-                                                  : place_same[request][slot];
-      end else begin : g_moved
-        assign place_next[request][slot] = choose ? place_same[request][slot - 1] : place_same[request][slot];
-      end
+      assign place_next[request][slot] = writing[slot] ? |(stored_same[request] & kept[slot / PLACES])
+                                                       : place_same[request][slot];
     end
 
     assign place_hit[request]  = {SLOTS{replace_valid[request]}} & place_valid & place_match[request];
-    assign sent_found[request] = |place_hit[request];
+    assign found_next[request] = |(place_next[request] & valid_next);
+    assign sent_found[request] = replace_valid[request] && found_held[request];
   end
 
   always_ff @(posedge clk) begin
@@ -588,13 +596,17 @@ module segment_sorter (
   end
 
   // Identifiers never recur within a replacement's reach, so each request finds one place
-  // and a place is found by one request of each superlayer at most.
+  // and a place is found by one request of each superlayer at most. Whether a request finds
+  // a place, and which SL3 and SL1 requests find the same one, is registered from the places
+  // as they will stand, to keep the take-back ports off the long compare.
   for (genvar request = 0; request < 4; request++) begin : g_joined
     for (genvar port = 0; port < 2; port++) begin : g_port
       if (request < 2) begin : g_sl1
         assign joined[request][port] = 1'b0;
       end else begin : g_sl3
-        assign joined[request][port] = |(place_hit[request] & place_hit[port]);
+        assign shared_next[request][port] = |(place_next[request] & place_next[port] & valid_next);
+        assign joined[request][port]      = replace_valid[request] && replace_valid[port]
+                                         && shared_held[request][port];
       end
     end
 
@@ -666,14 +678,19 @@ module segment_sorter (
     assign entering_same[request] = search_port[request] | {4'd0, carried_same};
   end
 
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_valid_next
+    assign valid_next[slot] = writing[slot] ? kept_valid[slot / PLACES] : place_valid[slot] && !back_place[slot];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       place_valid <= '0;
-    end else if (choose) begin
-      place_valid <= {place_valid[SLOTS-2:PLACES] & ~back_place[SLOTS-2:PLACES], kept_valid[1],
-                      place_valid[PLACES-2:0] & ~back_place[PLACES-2:0], kept_valid[0]};
+      found_held  <= '0;
+      shared_held <= '0;
     end else begin
-      place_valid <= place_valid & ~back_place;
+      place_valid <= valid_next;
+      found_held  <= found_next;
+      shared_held <= shared_next;
     end
   end
 
