@@ -147,13 +147,26 @@ foreach sink $north_sinks {
     }
 }
 # The runs' launch buffers hang on feed buffers at the hub, at most the kit's fanout limit on
-# each, since the hub's last buffer drove 17 pins in one run and sign-off refused it.
+# each, since the hub's last buffer drove 17 pins in one run and sign-off refused it. Where the
+# feeds and the H-tree's two halves would still be over the limit on the hub, the feeds hang on
+# feed roots at the hub in turn: the sent list's eighteen place gates brought 49 wide gates
+# and seven feeds.
+set feed_count [expr {int(ceil([llength $wide_gates] / double($::kit::max_fanout)))}]
+set feed_roots {}
+if {$feed_count + 2 > $::kit::max_fanout} {
+    for {set root_index 0} {$root_index * $::kit::max_fanout < $feed_count} {incr root_index} {
+        lappend feed_roots [buffer_output [clock_buffer clock_gate_feed_root_$root_index \
+            $::kit::clock_root_buffer $hub_x $north_y $hub]]
+    }
+}
 set feeds {}
 set index 0
 foreach sink $wide_gates {
     if {$index % $::kit::max_fanout == 0} {
+        set feed_input [expr {[llength $feed_roots] ? \
+            [lindex $feed_roots [expr {[llength $feeds] / $::kit::max_fanout}]] : $hub}]
         lappend feeds [buffer_output [clock_buffer clock_gate_feed_[llength $feeds] $::kit::clock_root_buffer \
-            $hub_x $north_y $hub]]
+            $hub_x $north_y $feed_input]]
     }
     set iterm [lindex $sink 2]
     set inst [$iterm getInst]

@@ -52,8 +52,45 @@ set ::block(scan_span) 200.0
 # with them: at 0.6 the placed wire grew by 8% over run r19 and global routing first
 # overflowed by 51,000 tracks against 28,500, which detailed routing paid for in detours on
 # the sorter's nets. Routability-driven placement at 0.55 brought it to 30,000 (run r20).
+# At 0.61, for the sent list's 10.5% more movable area, the SL1 SRAM's capture registers
+# strayed up to 1.5 mm east of its pins and its clock could not follow them (run r27).
 set ::block(place_density) 0.55
 set ::block(place_options) {-routability_driven}
+
+# The registers of the north band's units stay in it. With the sent list's second lane, 200 of
+# them stood below the band when the repairs were done, over the partitions, in the channels or
+# in the south band, and legalization put some in the south band (a correlator relay's 58
+# registers with their clock gate, and three of an arrival word). A wide clock gate's tree then
+# reached 1,100 um down to them, which made its branch the slowest of the top (run r27). A
+# fence cannot hold them, since a fenced band is closed to the units' logic cells, whose names
+# do not tell their unit. Before legalization each such register moves straight up to the
+# band's south edge, and legalization finds it a place there.
+set ::block(north_units) {u_correlator.* u_sorter.* g_late_hold*}
+
+proc placement_moves {} {
+    set block [ord::get_db_block]
+    set row_height [ord::dbu_to_microns [[find_site $::kit::site] getHeight]]
+    set north_edge [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - $::block(north_rows) * $row_height}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[ord::dbu_to_microns $y] >= $north_edge} {
+            continue
+        }
+        foreach pattern $::block(north_units) {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setLocation $x [ord::microns_to_dbu $north_edge]
+                incr moved
+                break
+            }
+        }
+    }
+    puts "placement: $moved registers of the north band's units moved up to it"
+}
 
 # SCAN
 # Each of the eight chains starts with two whole partition chains, joined in the RTL, and

@@ -43,6 +43,9 @@ repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin place
 connect_supplies
 
 # LEGALIZATION
+if {[llength [info procs placement_moves]]} {
+    placement_moves
+}
 detailed_placement
 check_placement -verbose
 check_macros
