@@ -52,9 +52,13 @@ set ::block(scan_span) 200.0
 # with them: at 0.6 the placed wire grew by 8% over run r19 and global routing first
 # overflowed by 51,000 tracks against 28,500, which detailed routing paid for in detours on
 # the sorter's nets. Routability-driven placement at 0.55 brought it to 30,000 (run r20).
-# At 0.61, for the sent list's 10.5% more movable area, the SL1 SRAM's capture registers
-# strayed up to 1.5 mm east of its pins and its clock could not follow them (run r27).
-set ::block(place_density) 0.55
+# The sent list's second lane raised the movable area by 10.5% (840,000 against 760,000 um2 at
+# global placement). At 0.55 the band's logic then spread wall to wall: the late holds' row
+# flags settled up to 2.2 mm west of their SRAMs and their list identifiers up to 2.6 mm east,
+# the sorter's places 1.3 mm east of its entries, and the detailed router could not close
+# around the SL3 SRAM (2,027 violations after three starts, with 13,081 tracks of global
+# overflow after hold repair). At 0.61 that overflow is 3,173 (run r27).
+set ::block(place_density) 0.61
 set ::block(place_options) {-routability_driven}
 
 # The registers of the north band's units stay in it. With the sent list's second lane, 200 of
@@ -90,6 +94,46 @@ proc placement_moves {} {
         }
     }
     puts "placement: $moved registers of the north band's units moved up to it"
+
+    # Each SRAM's capture registers stand under its own data pins, as the read path needs
+    # (0.75 ns left for wire and skew), and so that their clock gate stays narrow.
+    set captured 0
+    foreach sram [macro_instances $::block(late_hold_master)] {
+        lassign [$sram getLocation] sram_x sram_y
+        foreach iterm [$sram getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            foreach register [capture_registers [$iterm getNet]] {
+                $register setLocation $pin_x [expr {$sram_y - [ord::microns_to_dbu $row_height]}]
+                incr captured
+            }
+        }
+    }
+    puts "placement: $captured SRAM capture registers moved under their pins"
+}
+
+# Registers that a net reaches directly or through buffers and inverters.
+proc capture_registers {net {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend found $inst
+        } elseif {$depth < 2 && [regexp {_(buf|inv)_} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[capture_registers [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
 }
 
 # SCAN
@@ -151,13 +195,14 @@ set ::block(tm2_pitch) 60.48
 # skew to 0.1 ns, which took 0.1 ns off the worst routed setup path against 0.2 ns. The
 # partitions' own trees put their flops partition_latency behind their clk pin at the slow
 # corner, read from the partition's final report, which times the routed partition on the
-# extraction that sign-off uses. An SRAM's own buffer may take up to
-# eight pad buffers in front to meet its capture registers. Padding adds a buffer of about
-# 0.12 ns at a time, and sizing the last two pads of a branch trims it to within about
-# trim_step. Leaves drive at most eight sinks, the kit's fanout limit.
+# extraction that sign-off uses. An SRAM's own buffer may take up to fourteen pad buffers in
+# front to meet its capture registers: at a density of 0.61 the SL1 SRAM's capture gate has a
+# run of its own, and its registers came 0.66 ns after the SRAM with eight (run r27). Padding
+# adds a buffer of about 0.12 ns at a time, and sizing the last two pads of a branch trims it
+# to within about trim_step. Leaves drive at most eight sinks, the kit's fanout limit.
 set ::block(clock_budget) 5.1
 set ::block(late_hold_capture_skew) 0.3
-set ::block(late_hold_pad_limit) 8
+set ::block(late_hold_pad_limit) 14
 set ::block(clock_gate_master) sg13g2_slgcp_*
 set ::block(clock_cluster_size) 8
 set ::block(clock_max_skew) 0.1
