@@ -175,7 +175,10 @@ set ::block(spare_share) 0.01
 # partitions' TopMetal1 pins.
 set ::block(rail_width) 0.44
 set ::block(m5_width) 1.6
-set ::block(sram_m5_pitch) 15.12
+# The late-hold SRAMs' Metal5 straps stand at twice the partitions' pitch. Over an SRAM Metal5
+# is the only free layer along the band, and at 15.12 um the detailed router left 15 shorts on
+# it over the SL3 SRAM, where the sorter's sent list crosses (run r27).
+set ::block(sram_m5_pitch) 30.24
 set ::block(tm1_width) 2.2
 set ::block(tm1_pitch) 75.6
 set ::block(strap_pin_gap) 3.0
