@@ -15,6 +15,28 @@ Release 1.3 (tag ``sg13g2-r1.3``) mends two faults of the top found after releas
 sorter dropped pairs whose entries sent pairs still held, and an unmatched SL3 replacement
 paired and lost its replace flag.
 
+Since release 1.3
+-----------------
+
+Main holds RTL that is not released. It mends two faults of the sorter's sent list found
+after release 1.3, each with scenarios in the cases ``pairs`` and ``replace`` that fail on
+release 1.3:
+
+* The list kept one pick a phase-2 cycle and took back one pair a cycle, so a replacement
+  of a part of the second pick's pair went on as a single, and a second take-back in a cycle
+  was dropped into ``SORTER_DROPS``. The link then kept a muon's SL3 track twice or lost it.
+  The list now keeps both picks in two lanes of nine places, written round the places of
+  each lane, and every replacement of a sent pair's part takes its pair back on its own
+  port.
+* A pair taken back by its SL3 part's replacement left again with replace clear when its
+  SL1 part was replaced while it was held. The entry now keeps its flag.
+
+The top's logic is 41,942 cells against the ceiling of 42,000, which the locked limits now
+set from a planned 28,000 cells. The top of this RTL is not yet laid out at its targets:
+its last working build routes with no violation but misses setup by about 2 ns after
+routing (run r27). There is no sign-off and no hand-off of it, so release 1.3 stays the
+current release.
+
 Release 1.3
 -----------
 

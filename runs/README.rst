@@ -328,6 +328,42 @@ blank until a run reaches routing.
      -
      - 513,889 to 519,279 (522,542 in r22)
      - *Partition column area against its utilization target*
+   * - r25
+     - top
+     - final, working build: sorter sent list of one pick a cycle and unmatched SL3
+       replacements sent at once; sign-off's groups but DRC, LVS, antennas, IR, mutants and
+       equivalence
+     - +0.089
+     - 0.000
+     - +0.245 / +0.089
+     - 0
+     - 0
+     - 933,215
+     - *Sorter sent list and unmatched SL3 replacements*
+   * - r26
+     - both
+     - release run of release 1.3 (commit 9d5b134) from a clean clone: both levels SIGNOFF
+       PASS in full and at their release bars, hand-off of 89 files; the layout of run r25
+       byte for byte; RC capacitance correlation and partition column open
+     - 0.000 (worst +0.799 partition, +0.089 top, sign-off)
+     - 0.000
+     - +0.304 / +0.093 (partition), +0.245 / +0.089 (top)
+     - 0
+     - 0
+     - 522,542 (partition), 933,215 (top)
+     - *Release run of release 1.3*
+   * - r27
+     - top
+     - routing, working builds of the two-lane sent list: eleven trials of the clock build,
+       placement and routing; the last routes clean and misses setup after routing, its ECO
+       does not close it; no sign-off
+     - -2.166 routed (+0.352 at global routing)
+     - -438.8
+     - +0.204 / +0.013
+     - 0
+     - 0 (routing), Metal5 spacing after the ECO
+     - 1,016,314
+     - *Sent list of both picks and the kept replace flag*
 
 Records
 -------
@@ -356,3 +392,6 @@ Records
 * *Function faults after release 1.1, and closing the top again* (r22)
 * *Release run of release 1.2* (r23)
 * *Partition column area against its utilization target* (r24)
+* *Sorter sent list and unmatched SL3 replacements* (r25)
+* *Release run of release 1.3* (r26)
+* *Sent list of both picks and the kept replace flag* (r27)
