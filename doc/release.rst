@@ -33,9 +33,9 @@ release 1.3:
 
 The top's logic is 41,942 cells against the ceiling of 42,000, which the locked limits now
 set from a planned 28,000 cells. The top of this RTL is not yet laid out at its targets:
-its last working build routes with no violation but misses setup by about 2 ns after
-routing (run r27). There is no sign-off and no hand-off of it, so release 1.3 stays the
-current release.
+its last working build routes with no violation but misses setup by 2.166 ns after
+routing and by 1.567 ns after its ECO (run r27). There is no sign-off and no hand-off of
+it, so release 1.3 stays the current release.
 
 Release 1.3
 -----------

@@ -694,9 +694,8 @@ identifier of the part of its own superlayer and takes that part's place: the SL
 fields, or the SL1 part's fields with its time zero, whose crossing number is converted in
 the replacement's arrival cycle. The pair keeps its entry, order of entry, losses and
 replace flag, so a pair taken back from the sent list still carries replace when a part of
-it is replaced while it is held. A pair
-with a part replaced in a phase-2 cycle takes no part in that cycle's pick. Replacements of
-both parts in one cycle both take effect.
+it is replaced while it is held. A pair with a part replaced in a phase-2 cycle takes no
+part in that cycle's pick. Replacements of both parts in one cycle both take effect.
 
 Each phase-2 cycle also writes both of its picks into the sent list, each where it is a
 pair with a triplet part. The list has two lanes of nine places, one for first picks and

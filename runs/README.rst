@@ -355,14 +355,14 @@ blank until a run reaches routing.
    * - r27
      - top
      - routing, working builds of the two-lane sent list: eleven trials of the clock build,
-       placement and routing; the last routes clean and misses setup after routing, its ECO
-       does not close it; no sign-off
-     - -2.166 routed (+0.352 at global routing)
-     - -438.8
-     - +0.204 / +0.013
+       placement and routing; the last routes clean and misses setup after routing and after
+       its ECO; no sign-off
+     - -1.567 after the ECO (-2.166 routed, +0.352 at global routing)
+     - -193.4
+     - +0.208 / +0.011
      - 0
-     - 0 (routing), Metal5 spacing after the ECO
-     - 1,016,314
+     - 0, one antenna fault after the ECO
+     - 1,023,929
      - *Sent list of both picks and the kept replace flag*
 
 Records

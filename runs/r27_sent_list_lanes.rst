@@ -5,8 +5,8 @@ Release 1.3 (commit 9d5b134) had two faults in the sorter's sent list, found aga
 requirements and the specification at the ports. Run r27 mended both in the RTL, the
 specification and the reference model, with cases that fail on release 1.3, and laid the top
 out again in working builds (partition unchanged). The layout does not yet close: the last
-build routes with no violation but misses setup after routing, and its ECO does not recover
-it. No sign-off of the new top was run and there is no release of the new RTL.
+build routes with no violation but misses setup after routing (-2.166 ns), and after its ECO
+(-1.567 ns). No sign-off of the new top was run and there is no release of the new RTL.
 
 .. image:: pictures/r27_rugao_tpg_route.png
    :width: 600
@@ -114,20 +114,23 @@ placement                      -1.228 / -0.188      18 registers moved up, 54 ca
 clock tree                     +0.343 / +0.098      0.92 to 4.87 ns, SRAM offsets 0.004, 0.046 ns
 global route                   +0.352 / +0.100      1,102 hold buffers, no overflow at the end
 routed, before the ECO         -2.166 / +0.013      879 endpoints, TNS -438.8 ns
-ECO                            see below            setup repair reached -0.279 ns with the margin
+after the ECO                  -1.567 / +0.011      TNS -193.4 ns; 0 router violations, 1 antenna
 =============================  ===================  =============================================
 
-Routing lost 2.5 ns against global routing on the sorter's cycle-ahead entry search
-(``u_sorter.search_match``) and the entries' writes, on the SL3 SRAM's side of the band,
-where the sorter's places stand east of its entries. The ECO's setup repair sized 341 cells
-and stopped at -0.279 ns against its 0.1 ns margin, and its detailed route left Metal5
-spacing violations over the SRAM.
+Routing lost 2.5 ns against global routing. The worst routed paths run from the correlator's
+look-up slot into the SL1 SRAM's data pins and into the sorter's cycle-ahead entry search
+(``u_sorter.search_match``), through inv_1 and inv_2 cells that drive 0.2 to 0.36 pF of
+routed wire at 1 to 2.3 ns of slew. The ECO's setup repair sized 341 cells and stopped at
+-0.279 ns against its 0.1 ns margin on its own estimate, and after the 2,351 changed nets
+were routed again the final stage reads -1.567 ns with one antenna fault, so the flow stops
+there.
 
 What failed or was not checked
 ------------------------------
 
-* The top of the new RTL is not laid out at its targets: setup misses by about 2 ns after
-  routing, and the ECO does not close it. No routed database passed the flow's final stage.
+* The top of the new RTL is not laid out at its targets: setup misses by 2.166 ns after
+  routing and by 1.567 ns after the ECO, with one antenna fault left. No routed database
+  passed the flow's final stage.
 * No sign-off of the new top was run (no DRC, LVS, antennas, IR, electrical checks, power,
   equivalence of the layout, scan shift or flat timing on it). The SRAMs' Metal5 straps at
   twice the pitch are not checked for IR drop.
