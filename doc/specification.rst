@@ -1007,8 +1007,9 @@ RTL changes after freeze
   release 1.1, where ``seg_data`` kept its segment after ``rst_n`` fell.
 
 The testbench, the equivalence proofs and both levels' sign-off ran again on the changed RTL
-in run r22, after the three changes that followed in run r25, and after the sent list's
-second lane and the kept replace flag in run r27.
+in run r22, and after the three changes that followed in run r25. On the RTL with the sent
+list's second lane and the kept replace flag the testbench ran in run r27; its top is not
+yet signed off.
 
 Clock
 ~~~~~
