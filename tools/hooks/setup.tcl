@@ -24,3 +24,9 @@ proc write_block_abstract {file} {
     # of the level above.
     write_abstract_lef -edge_detail 2.0 $file
 }
+
+proc estimate_from_extraction_rules {rules} {
+    # Estimates then foretell the extraction from the rules, neighbours and crowding included;
+    # the per-layer values that the platform sets afterwards are kept only as a fallback.
+    set_extraction_rules_file -flow $rules
+}
