@@ -228,7 +228,7 @@ TOP_ENV = $(call stage_env,$(TOP),$(TOP_FLOW_SDC),$(TOP_DIR)/synth/netlist.v,$(P
 PART_VIEWS := $(PART_DIR)/views/$(PART).lef $(foreach c,slow typ fast,$(PART_DIR)/views/$(PART)_$(c).lib) $(PART_DIR)/final.rpt
 TOP_SNAPSHOT = $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
 
-.PHONY: top-synth top-equiv top-equiv-bad top-floorplan top-place top-picture top-cts top-groute top-route top-route-rc top-eco top-final-rc top-final top-gds top-route-picture
+.PHONY: top-synth top-equiv top-equiv-bad top-floorplan top-place top-picture top-cts top-groute top-route top-route-rc top-eco top-eco1-rc top-eco2 top-final-rc top-final top-gds top-route-picture
 
 top-synth: platform part-views
 	$(call when_changed,top-synth,$(TOP_DIR)/synth.stamp,\
@@ -297,13 +297,26 @@ top-route-rc: top-route
 		$(TOP_DIR)/route.def $(PART_VIEWS) $(EXTRACT_FILES),\
 		$(TOP_ENV) $(call extract,route,$(TOP_DIR)/route_rc.log))
 
+# The top's ECO takes two rounds: the first from the routed layout, the second on the
+# extraction of the first's result, which its repair timed on estimates where it routed again.
 top-eco: top-route-rc
 	$(call when_changed,top-eco,$(TOP_DIR)/eco.stamp,\
 		$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/stages/eco.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
 		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
-		$(TOP_ENV) $(call layout,flow/stages/eco.tcl,$(TOP_DIR)/eco.log))
+		$(TOP_ENV) FLOW_ECO_TO=eco1 $(call layout,flow/stages/eco.tcl,$(TOP_DIR)/eco.log))
 
-top-final-rc: top-eco
+top-eco1-rc: top-eco
+	$(call when_changed,top-eco1-rc,$(TOP_DIR)/eco1_rc.stamp,\
+		$(TOP_DIR)/eco1.def $(PART_VIEWS) $(EXTRACT_FILES),\
+		$(TOP_ENV) $(call extract,eco1,$(TOP_DIR)/eco1_rc.log))
+
+top-eco2: top-eco1-rc
+	$(call when_changed,top-eco2,$(TOP_DIR)/eco2.stamp,\
+		$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef flow/stages/eco.tcl $(FLOW_LIBRARY) $(TOP_BLOCK_FILES) \
+		$(TOP_SDC_FILES) $(FLOW_RULES) $(PLATFORM_FILES) $(HOOK_FILES),\
+		$(TOP_ENV) FLOW_ECO_FROM=eco1 FLOW_ECO_NAME=eco2 $(call layout,flow/stages/eco.tcl,$(TOP_DIR)/eco2.log))
+
+top-final-rc: top-eco2
 	$(call when_changed,top-final-rc,$(TOP_DIR)/final_rc.stamp,\
 		$(TOP_DIR)/final.def $(PART_VIEWS) $(EXTRACT_FILES),\
 		$(TOP_ENV) $(call extract,final,$(TOP_DIR)/final_rc.log))

@@ -31,7 +31,12 @@ proc read_timing_views {{corners {slow fast}}} {
     set_dont_use $::kit::dont_use
 }
 
+# A block may have its wires estimated from the extraction rules that sign-off's extractor
+# reads, in place of the fitted values per layer, which then serve only as a fallback.
 proc read_wire_values {} {
+    if {[info exists ::block(estimate_from_rules)] && $::block(estimate_from_rules)} {
+        estimate_from_extraction_rules $::kit::rcx_rules
+    }
     source $::env(PLATFORM_DIR)/rc.tcl
 }
 
@@ -46,6 +51,14 @@ proc setup_margin {stage} {
         }
     }
     error "flow: no setup margin for $stage"
+}
+
+# Slew, capacitance and fan-out repair; a block may also cut long wires with buffers.
+proc design_repair_options {} {
+    if {[info exists ::block(max_wire_length)]} {
+        return [list -max_wire_length $::block(max_wire_length)]
+    }
+    return {}
 }
 
 # Setup repair keeps the netlist's logic and pins unless the block lets it rebuild them.
@@ -409,7 +422,7 @@ proc keep_supply_pins_on {layer_name} {
 }
 
 flow_hook setup
-foreach command {build_clock_tree check_routed_layout write_block_timing write_block_abstract} {
+foreach command {build_clock_tree check_routed_layout write_block_timing write_block_abstract estimate_from_extraction_rules} {
     if {[info commands $command] eq ""} {
         error "flow: the tool hooks define no $command"
     }

@@ -224,6 +224,24 @@ if {![regexp {clock slow latency \S+ to \S+ ns, mean (\S+) ns} $report_text -> :
     error "setup: no slow clock latency in $partition_report"
 }
 
+# WIRE ESTIMATES
+# The per-layer values were fitted on the routed partition. In the top's crowded north band
+# sign-off's slow extraction of the routed top read 1.56 times the capacitance that global
+# routing's estimate gave a signal net over 300 um (4,060 nets; 1.6 to 1.7 around the SL3
+# SRAM and the sorter, 0.9 at the band's ends), so repairs left inv_1 cells on 0.36 pF of
+# routed wire and routing lost 2.5 ns (run r28). Estimated from the extraction rules, the same
+# nets read 1.16 times as much on the slow extraction (median 1.14, clock nets 1.07), which is
+# that corner's capacitance scale of 1.12 within 4%. The rules are taken at their nominal
+# values: scaled to the slow corner, they read those nets within 4% (1.035), but the repairs
+# then ended global routing 0.58 to 0.97 ns short, against +0.37 ns, and left more to routing.
+# The ECO's two rounds, on the extraction, take up the rest.
+set ::block(estimate_from_rules) 1
+# With the estimates true, nets of 0.57 and 0.64 pF across the band kept one driver each and
+# read 0.7 and 0.8 ns of wire delay at global routing. Repair cuts every wire over 800 um:
+# global routing then ends at +0.37 ns against -0.83 ns, and routing at -0.45 ns against
+# -1.04 ns (run r28).
+set ::block(max_wire_length) 800
+
 # HOLD
 set ::block(hold_margin) 0.1
 
@@ -237,6 +255,9 @@ set ::block(eco_hold_margin) 0.0
 # the ECO's own routing took another net from 0.219 to 0.268 pF of wire and its inv_1 over
 # its 0.3 pF limit.
 set ::block(eco_cap_margin) 20
+# It keeps a fifth of each slew limit in hand too: the second round's routes took a net of the
+# correlator's arrival word 2% over its 2.51 ns limit (run r28).
+set ::block(eco_slew_margin) 20
 
 # ROUTING
 # The top's logic sits in two long bands, whose horizontal wires share few layers under the

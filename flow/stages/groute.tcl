@@ -27,7 +27,7 @@ global_route -start_incremental
 if {[file exists flow/$::flow_block/route_edits.tcl]} {
     source flow/$::flow_block/route_edits.tcl
 }
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin groute]
 repair_timing -hold -hold_margin $::block(hold_margin)
 detailed_placement

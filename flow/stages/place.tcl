@@ -38,7 +38,7 @@ stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_do
 # buffers placed for delay, not only for slew.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin place]
 connect_supplies
 
