@@ -2,19 +2,19 @@ name,figure,value
 rugao_tpg,bench_cycles,5759
 rugao_tpg,bench_hits_per_cycle,1
 rugao_tpg,bench_latency_cycles,33
-rugao_tpg,cell_area_um2,933215
+rugao_tpg,cell_area_um2,1015197
 rugao_tpg,core_area_um2,8.75216e+06
 rugao_tpg,die_area_um2,8.75216e+06
-rugao_tpg,excepted_endpoints,9758
+rugao_tpg,excepted_endpoints,9810
 rugao_tpg,exceptions,15
-rugao_tpg,hold_slack_ns,0.088537
+rugao_tpg,hold_slack_ns,0.096144
 rugao_tpg,max_delays_ns,48.316
 rugao_tpg,period_ns,8.316
-rugao_tpg,power_mw,141.678
-rugao_tpg,setup_slack_ns,0.089226
-rugao_tpg,synth_cells,39897
-rugao_tpg,timed_endpoints,32099
-rugao_tpg,wire_length_um,5.78936e+06
+rugao_tpg,power_mw,139.804
+rugao_tpg,setup_slack_ns,0.050156
+rugao_tpg,synth_cells,43789
+rugao_tpg,timed_endpoints,35111
+rugao_tpg,wire_length_um,6.04288e+06
 tpg_partition,bench_cycles,5759
 tpg_partition,bench_hits_per_cycle,1
 tpg_partition,bench_latency_cycles,33
