@@ -32,11 +32,93 @@ release 1.3:
   SL1 part was replaced while it was held. The entry now keeps its flag.
 
 The top's logic is 41,942 cells against the ceiling of 42,000, which the locked limits now
-set from a planned 28,000 cells. The top of this RTL is not yet laid out at its targets:
-its last working build routes with no violation but misses setup by 2.166 ns after
-routing and by 1.567 ns after its ECO (run r27). There is no sign-off and no hand-off of
-it, so release 1.3 stays the current release.
+set from a planned 28,000 cells. The top of this RTL first routed 2.166 ns short of setup,
+because the flow's per-layer wire values, fitted on the partition, read its long signal nets
+1.56 times low in its crowded north band. The top's flow (commit 6bd3896) now estimates its
+wires from the extraction rules that sign-off's extractor reads, cuts every wire over 800 um
+at placement and global routing, and runs its post-route ECO in two rounds, the second on the
+extraction of the first, with the antenna repair of the first routing and a fifth of each
+slew limit in hand; where the clock root drives more than the fanout limit, the first round
+moves the south runs onto a feed (run r28).
 
+The release run r29 rebuilt both levels of commit 3bfc87d from a clean checkout with an
+empty build folder:
+
+.. list-table:: Sign-off verdicts, run r29
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - release bars
+   * - ``tpg_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``rugao_tpg``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+
+.. list-table:: The top, release 1.3 (run r26) against main (run r29)
+   :header-rows: 1
+
+   * - figure
+     - 1.3, r26
+     - main, r29
+   * - cells after synthesis / logic cells (ceiling)
+     - 39,897 / 38,582 (39,000)
+     - 43,789 / 41,942 (42,000)
+   * - registers
+     - 6,497
+     - 7,230
+   * - cells placed, cell area (um2)
+     - 58,165, 933,215
+     - 63,044, 1,015,197
+   * - setup, func, slow / typ / fast (ns)
+     - +0.089 / +2.278 / +2.924
+     - +0.050 / +2.171 / +2.707
+   * - hold, func, slow / typ / fast (ns)
+     - +0.245 / +0.154 / +0.089
+     - +0.251 / +0.176 / +0.096
+   * - flat ``clk`` insertion and skew, slow (ns)
+     - 3.460 to 4.135, 0.675
+     - 3.524 to 3.976, 0.451
+   * - flat skew, typ / fast (ns)
+     - 0.415 / 0.251
+     - 0.380 / 0.285
+   * - SRAM clock offsets, partitions / top (ns)
+     - 0.178 / 0.025
+     - 0.178 / 0.095
+   * - power on the workload (mW)
+     - 141.7
+     - 139.8
+   * - IR drop, VDD / VSS
+     - 1.300% / 1.250%
+     - 1.351% / 1.284%
+   * - wire length (m)
+     - 5.79
+     - 6.04
+   * - scan chains of the placed top (flops)
+     - 2,824 to 2,826
+     - 2,916 to 2,918
+   * - spare islands
+     - 38 (0.98%)
+     - 40 (0.94%)
+   * - hits per cycle, latency (cycles)
+     - 1.000, 33
+     - 1.000, 33
+   * - coverage, lines / branches
+     - 99.14% / 97.39%
+     - 99.14% / 97.39%
+   * - mutants caught, all / control
+     - 93.3% / 100%
+     - 96.7% / 100%
+
+It is not released. The project's scan check of the routed top fails: the clock tree stage's
+setup repair, which may rebuild logic at the top's higher effort, wrote the branch from
+``u_sorter.full_seen[0]`` to the next flop's scan input (two inverters and a buffer of the
+wire cut) anew as ``NAND2(NAND2(NOT full_seen[0], net27800), full_seen[0])``, equal in value
+but entered by a functional net, so chain 5 no longer traces from there and ``make
+handoff`` does not run (run r29). Release 1.3 stays the current release, and it still has both
+faults of the sent list.
 Release 1.3
 -----------
 

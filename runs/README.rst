@@ -364,6 +364,30 @@ blank until a run reaches routing.
      - 0, one antenna fault after the ECO
      - 1,023,929
      - *Sent list of both picks and the kept replace flag*
+   * - r28
+     - top
+     - final, working builds of the two-lane sent list: estimates from the extraction rules,
+       wires cut at 800 um, two ECO rounds; closed, no sign-off in this run
+     - 0.000 (worst +0.050 after the second ECO round; -0.447 routed, +0.366 at global
+       routing)
+     - 0.000
+     - +0.253 / +0.096
+     - 0
+     - 0
+     - 1,015,197
+     - *Top of the two-lane sent list: estimates, long wires and two ECO rounds*
+   * - r29
+     - both
+     - release run of commit 3bfc87d from a clean clone: partition SIGNOFF PASS in full and
+       at its release bars, top SIGNOFF PASS in full and; the layout of run r28 byte for byte;
+       the routed top's scan chain 5 does not trace, no hand-off, not released
+     - 0.000 (worst +0.799 partition, +0.050 top, sign-off)
+     - 0.000
+     - +0.304 / +0.093 (partition), +0.251 / +0.096 (top)
+     - 0
+     - 0
+     - 522,542 (partition), 1,015,197 (top)
+     - *Release run of the two-lane sent list, not released*
 
 Records
 -------
@@ -395,3 +419,5 @@ Records
 * *Sorter sent list and unmatched SL3 replacements* (r25)
 * *Release run of release 1.3* (r26)
 * *Sent list of both picks and the kept replace flag* (r27)
+* *Top of the two-lane sent list: estimates, long wires and two ECO rounds* (r28)
+* *Release run of the two-lane sent list, not released* (r29)

@@ -1,12 +1,13 @@
 Top of the two-lane sent list: estimates, long wires and two ECO rounds (r28)
-============================================================================
+=============================================================================
 
 Run r27 left the top of the two-lane sent list (RTL of commit e858abd) routed with no violation
 but 2.166 ns short of setup on sign-off's extraction, and 1.567 ns short after its ECO. Run
 r28 found the cause in the flow's wire estimates, mended the flow of the top, and closed the
 top in a working build: setup +0.050 ns, hold +0.096 ns, no router, antenna or electrical
 violation. The RTL and the partition did not change. The release run r29 rebuilt this layout
-from a clean checkout and signed it off.
+from a clean checkout, where both levels gave SIGNOFF PASS but one scan chain of the routed
+top did not trace (run r29), so it was not released.
 
 .. image:: pictures/r28_rugao_tpg_route.png
    :width: 600
@@ -34,17 +35,17 @@ the 888 nets on the failing paths most were within a few percent. The capacitanc
 micron did not. With every net's estimate from global routing and sign-off's slow extraction
 loaded in one session:
 
-=============================================  ======  =============  ========  ========
-nets (HPWL), estimate                          nets    sum, extracted  median    10-90%
+=============================================  ======  ==============  ========  ==========
+nets (HPWL), estimate                          nets    sum, extracted  median    10 to 90%
                                                        over estimate
-=============================================  ======  =============  ========  ========
+=============================================  ======  ==============  ========  ==========
 signal over 300 um, per-layer values           4,060   1.555           1.586     1.05-1.94
 signal over 1,000 um, per-layer values         611     1.580           1.642     1.13-1.99
 clock, per-layer values                        2,325   1.012           0.897     0.68-1.18
 signal over 300 um, extraction rules           4,060   1.159           1.143     0.95-1.30
 clock, extraction rules                        2,303   1.070           1.044     0.92-1.17
 signal over 300 um, rules at the slow scale    4,060   1.035           1.021     0.85-1.16
-=============================================  ======  =============  ========  ========
+=============================================  ======  ==============  ========  ==========
 
 Along the north band the ratio on per-layer values ran from 0.9 at its ends to 1.64 to 1.68
 between x = 3,000 and 4,800 um, around the SL3 SRAM and the sorter: the per-layer values were
@@ -132,7 +133,7 @@ hold buffers in the ECO            not counted                      902 and 303
 What was not checked here
 -------------------------
 
-* Run r28 ran no sign-off of the closed top; the release run r29 did, on the layout that it
-  rebuilt.
+* Run r28 ran no sign-off of the closed top, and traced no scan chain of its routed netlist;
+  the release run r29 did both, on the layout that it rebuilt, and chain 5 broke there.
 * The second ECO round and the root feed were judged on one working build; whether another
   placement keeps to four south groups or a clean route is not known.
