@@ -8,7 +8,8 @@ from collections import Counter, namedtuple
 
 from .tpg_model import (ADDR_CONTROL, ADDR_COUNTER_CLEAR, ADDR_FIT, ADDR_ID, ADDR_STATUS,
                         ADDR_WIDTH, GLOBAL_COUNTERS, GROUPS, ORBIT, PER_PORT_COUNTERS, Chip,
-                        Part, counter_address, hit_fields, hit_word, solve_lane, time_distance)
+                        Config, Part, counter_address, fit, hit_fields, hit_word, saturate,
+                        solve_lane, time_distance)
 from .tracks import Hit, track_hits
 
 RESET_CYCLES = 40
@@ -2865,6 +2866,80 @@ def inclined_track(rng, superlayer, half):
             return x, slope
 
 
+def edge_lanes(spread):
+    """Lane triplets of either type, in order of their time spread, with an option whose
+    drift lies on an edge of its window (0 or 512). A triplet is given by the steps from its
+    middle cell to its outer cells (-1 or +1) and its times in ticks, the middle one 0. Each
+    comes with its edge (laterality, drift, value) and the lane's result without that
+    laterality."""
+    for size in range(spread + 1):
+        for typ, steps in itertools.product((0, 1), itertools.product((-1, 1), repeat=2)):
+            for below, above in itertools.product(range(-size, size + 1), repeat=2):
+                times = (below, 0, above)
+                if max(times) - min(times) != size:
+                    continue
+                triplet = ((100 + steps[0], below, 0), (100, 0, 0), (100 + steps[1], above, 0))
+                lane = solve_lane(typ, triplet, 0)
+                if lane is None:
+                    continue
+                for option in lane.options:
+                    for drift, time in enumerate(times):
+                        value = 4 * time - option.t0c
+                        if value in (0, 512):
+                            rest = solve_lane(typ, triplet, 0, without=option.laterality)
+                            yield (option.laterality, drift, value), typ, steps, times, lane, rest
+
+
+def single_fields(candidate):
+    """What a single's segment word carries of a candidate."""
+    if candidate is None:
+        return None
+    return (candidate.quality, candidate.t0, candidate.pos, candidate.slope >> 3,
+            saturate(candidate.beta, 8) >> 2)
+
+
+def edge_tracks(spread=128):
+    """For each window edge that can change a segment, the first track found that shows it:
+    a lone type A triplet where the edge moves the lane's choice, or else a quadruplet where
+    it moves the fit. A track is given by its cells as steps from the layer-1 cell and its
+    times in ticks, layers 0 to 3 (None for a layer without a hit), with its candidate."""
+    config = Config()
+    found = {}
+    for edge, typ, steps, times, lane, rest in edge_lanes(spread):
+        if edge in found:
+            continue
+        if typ == 0 and lane.options[0].laterality == edge[0]:
+            candidate = fit([lane], 0, 1, config)
+            if single_fields(candidate) != single_fields(fit([rest], 0, 1, config)):
+                found[edge] = ((steps[0], 0, steps[1], None), times + (None,), candidate)
+                continue
+        # the quadruplet's fourth cell is a step from the lane's outer cell on that side
+        for step, time in itertools.product((-1, 1), range(-spread, spread + 1)):
+            if typ == 0:
+                cells = (steps[0], 0, steps[1], steps[1] + step)
+                track_times = times + (time,)
+                layers = (1, 2, 3)
+            else:
+                cells = (steps[0] + step, steps[0], 0, steps[1])
+                track_times = (time,) + times
+                layers = (0, 1, 2)
+            # the later hit of layers 1 and 2 comes last, at most 12 crossings after the others
+            if max(track_times) - min(track_times) > spread \
+                    or max(track_times) - max(track_times[1:3]) > 96:
+                continue
+            other = solve_lane(1 - typ, tuple((100 + cells[layer], track_times[layer], 0)
+                                              for layer in layers), 0)
+            if other is None:
+                continue
+            pair, pair_without = ((lane, other), (rest, other)) if typ == 0 \
+                else ((other, lane), (other, rest))
+            candidate = fit(pair, 0, 1, config)
+            if single_fields(candidate) != single_fields(fit(pair_without, 0, 1, config)):
+                found[edge] = (tuple(cell - cells[1] for cell in cells), track_times, candidate)
+                break
+    return [(edge, *found[edge]) for edge in sorted(found)]
+
+
 def case_fit():
     case = Case("fit", seed=57)
     case.add_bc0(FIRST_BC0)
@@ -2925,10 +3000,45 @@ def case_fit():
         crossing += 30
     case.fit_tracks = reported, sample + second
 
+    # for each edge of a drift window that can change a segment, a lone triplet or a
+    # quadruplet that shows it, one on each port in turn; the later hit of layers 1 and 2
+    # comes last, so that only its search finds the triplets
+    case.edge_tracks = []
+    edges = {}
+    for edge, cells, times, candidate in edge_tracks():
+        edges.setdefault((cells, times), (candidate, []))[1].append(edge)
+    for number, ((cells, times), (candidate, covered)) in enumerate(edges.items()):
+        port = number % 4
+        column = 6 + 24 * (port & 1) + 2 * (number // 4)
+        start = 32 * crossing - 4 * min(t for t in times if t is not None)
+        hits = [Hit(port >> 1, layer, 48 * (port & 1) + column + (1 + cell - (layer & 1)) // 2,
+                    start + 4 * ticks, STORE_WIDTH)
+                for layer, (cell, ticks) in enumerate(zip(cells, times)) if cell is not None]
+        last = max(hits[1:3], key=lambda h: h.time)
+        cycle = 0
+        for hit in sorted((h for h in hits if h is not last), key=lambda h: h.time) + [last]:
+            cycle = case.place(hit, max(cycle, case.pin_cycle(hit.crossing + 1)), search=1) + 2
+        case.edge_tracks.append((covered, hits, candidate))
+        crossing += 30
+
     def outer_last(c, e):
         layers = {max(track[0], key=lambda h: c.hit_cycles[h.tag]).layer
                   for track in sample if fit_right(c, track)}
         return {0, 3} <= layers
+
+    def edges_sent(c, e):
+        for _, hits, candidate in c.edge_tracks:
+            last = max(hits, key=lambda h: c.hit_cycles[h.tag])
+            emitted = c.emitted.get(last.tag)
+            if emitted is None:
+                return False
+            seen, planned = single_fields(emitted[1]), single_fields(candidate)
+            if (seen[0], seen[3], seen[4]) != (planned[0], planned[3], planned[4]):
+                return False
+            segment = segment_of(c, hits)[1]
+            if segment is None or segment.is_pair:
+                return False
+        return True
 
     case.goals = [
         ("the reported tracks as quadruplets with their time zero, beta 0 and their slope",
@@ -2938,6 +3048,9 @@ def case_fit():
         ("right quadruplets completed in layers 0 and 3", outer_last),
         ("the tracks paired through the second options right",
          lambda c, e: all(fit_right(c, track) for track in second)),
+        ("every edge track sent as a single with its quality, slope and beta", edges_sent),
+        ("the 32 window edges that can change a segment",
+         lambda c, e: sum(len(covered) for covered, _, _ in c.edge_tracks) == 32),
     ]
     return case
 

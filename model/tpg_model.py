@@ -263,8 +263,9 @@ def lane_solutions(triplet):
     return solutions
 
 
-def solve_lane(typ, triplet, ivel):
-    solutions = lane_solutions(triplet)
+def solve_lane(typ, triplet, ivel, without=None):
+    """without leaves one laterality out, as a lane whose window test refuses it would."""
+    solutions = [s for s in lane_solutions(triplet) if s[0] != without]
     if not solutions:
         return None
     cells = tuple((cell[0], cell[2]) for cell in triplet)
