@@ -31,7 +31,7 @@ signoff-early: part-place top-synth
 	$(SIGNOFF) run signoff/tpg_partition.toml --early $(BUILD)/tpg_partition/place.def
 	$(SIGNOFF) run signoff/rugao_tpg.toml --early $(BUILD)/rugao_tpg/synth/netlist.v
 
-ci: cases-check unit-bench unit-bench-mutant signoff-ci part-ci signoff-early
+ci: cases-check unit-bench unit-bench-mutant lane-bench-mutant signoff-ci part-ci signoff-early
 
 sim:
 	$(SIGNOFF) run signoff/rugao_tpg.toml --only bench -j $(FLOW_THREADS) --out $(BUILD)/signoff/sim
