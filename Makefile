@@ -18,6 +18,7 @@ include scripts/scan.mk
 include scripts/setup_results.mk
 include scripts/timing.mk
 include tb/unit.mk
+include tb/lane.mk
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
 # Mutants and coverage are drawn over the whole RTL, the partitions' included, so one run at the
