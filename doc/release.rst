@@ -119,6 +119,7 @@ wire cut) anew as ``NAND2(NAND2(NOT full_seen[0], net27800), full_seen[0])``, eq
 but entered by a functional net, so chain 5 no longer traces from there and ``make
 handoff`` does not run (run r29). Release 1.3 stays the current release, and it still has both
 faults of the sent list.
+
 Release 1.3
 -----------
 

@@ -379,8 +379,8 @@ blank until a run reaches routing.
    * - r29
      - both
      - release run of commit 3bfc87d from a clean clone: partition SIGNOFF PASS in full and
-       at its release bars, top SIGNOFF PASS in full and; the layout of run r28 byte for byte;
-       the routed top's scan chain 5 does not trace, no hand-off, not released
+       at its release bars, top SIGNOFF PASS in full and at its release bars; the layout of run
+       r28 byte for byte; the routed top's scan chain 5 does not trace, no hand-off, not released
      - 0.000 (worst +0.799 partition, +0.050 top, sign-off)
      - 0.000
      - +0.304 / +0.093 (partition), +0.251 / +0.096 (top)
