@@ -41,7 +41,7 @@ sim:
 # checks, in this order. Every step runs even where an earlier one fails, and the target
 # fails if any did; the failures are the open work listed in signoff/pending.
 SIGNOFF_STEPS := signoff-part-run setup-results power-sources signoff-top-run routed-slack flat-timing clock-insertion \
-	scan-shift scan-shift-top-routed four-state view-corners top-equiv signoff-part-release signoff-top-release
+	scan-shift scan-shift-part-routed scan-shift-top-routed four-state view-corners top-equiv signoff-part-release signoff-top-release
 .PHONY: signoff-part-run signoff-top-run signoff-part-release signoff-top-release
 
 signoff-part-run: part-final part-gds part-views

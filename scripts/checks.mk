@@ -71,10 +71,21 @@ spares-bad: part-cts
 	grep -q 'lost its dont_touch$$' $(CHECKS_DIR)/spares_bad.log
 	grep -q '^spares-bad: rejected, spares: 4 faults$$' $(CHECKS_DIR)/spares_bad.log
 
+# SCAN PATHS
+# The partition's placed database with an AND gate, whose other input is a functional net, in
+# front of one scan data pin; the stage check must name it.
+.PHONY: scan-paths-bad
+scan-paths-bad: part-place
+	@mkdir -p $(CHECKS_DIR)
+	$(PART_ENV) $(call layout,scripts/scan_paths_bad.tcl,$(CHECKS_DIR)/scan_paths_bad.log)
+	grep -q 'is fed through scan_paths_bad_and (sg13g2_and2_1)$$' $(CHECKS_DIR)/scan_paths_bad.log
+	grep -q '^scan-paths-bad: rejected, scan paths: 1 scan inputs are fed through logic at place$$' \
+		$(CHECKS_DIR)/scan_paths_bad.log
+
 # BAD INPUTS
 # Each of the project's own checks run once on an input that it must reject.
 CHECKS_BAD := scan-shift-bad scan-chains-bad four-state-bad flat-timing-bad clock-insertion-bad stage-margins-bad power-sources-bad \
-	view-corners-bad part-equiv-bad top-equiv-bad routed-slack-bad spares-bad
+	view-corners-bad part-equiv-bad top-equiv-bad routed-slack-bad spares-bad scan-paths-bad
 .PHONY: checks-bad
 checks-bad:
 	@failed=""; for step in $(CHECKS_BAD); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \

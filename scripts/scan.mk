@@ -9,7 +9,7 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --high scan_en --high scan_mode --per
 SCAN_SHIFT_TOP = $(SCAN_SHIFT) --top $(TOP) --chains 8 --block $(PART)=$(PART_DIR)/final.v \
 	--clock clk --clock hclk --high rst_n --high hresetn
 
-.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-top-routed
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-part-routed scan-shift-top-routed
 
 scan-shift: scan-shift-part scan-shift-top
 
@@ -19,6 +19,11 @@ scan-shift-part: part-place checks-simulator
 
 scan-shift-top: top-place part-final checks-simulator
 	$(SCAN_SHIFT_TOP) --netlist $(TOP_DIR)/place.v --out $(CHECKS_DIR)/scan_$(TOP)
+
+# On the final netlists, where each chain must still pass through buffers and inverters alone.
+scan-shift-part-routed: part-final checks-simulator
+	$(SCAN_SHIFT) --netlist $(PART_DIR)/final.v --top $(PART) --chains 4 --clock clk --high rst_n \
+		--out $(CHECKS_DIR)/scan_$(PART)_routed
 
 scan-shift-top-routed: top-final part-final checks-simulator
 	$(SCAN_SHIFT_TOP) --netlist $(TOP_DIR)/final.v --out $(CHECKS_DIR)/scan_$(TOP)_routed

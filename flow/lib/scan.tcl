@@ -341,3 +341,149 @@ proc remove_dead_driver {net} {
     }
     odb::dbNet_destroy $net
 }
+
+# SCAN PATHS
+# From stitching on, each scan input must be fed from its flop, latch, port or block through
+# buffers and inverters alone. Setup repair at the higher effort writes logic anew from nets
+# near by, and it took one such path for logic of its own: the path came out as NAND gates
+# that a functional net enters, equal in value but no longer a scan path. Its cells and nets
+# are therefore held while setup repair runs, and every stage checks the paths again.
+proc repeater_kind {master} {
+    set name [$master getName]
+    if {![info exists ::scan_repeater_kind($name)]} {
+        set kind ""
+        set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+        if {$lib_cell ne ""} {
+            if {[get_property $lib_cell is_buffer]} {
+                set kind buffer
+            } elseif {[get_property $lib_cell is_inverter]} {
+                set kind inverter
+            }
+        }
+        set ::scan_repeater_kind($name) $kind
+    }
+    return $::scan_repeater_kind($name)
+}
+
+# Nets that enter a chain, each with a label: scan data pins of flops, data pins of lockup
+# latches, scan inputs of hardened blocks and the level's scan outputs.
+proc scan_entries {block} {
+    set latch_master [lindex $::kit::lockup_latch 0]
+    set latch_data [lindex $::kit::lockup_latch 1]
+    set entries {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set pins {}
+        if {[$master findMTerm SCD] ne "NULL" && [$master isSequential]} {
+            set pins SCD
+        } elseif {[$master getName] eq $latch_master} {
+            set pins $latch_data
+        } elseif {[$master isBlock]} {
+            foreach mterm [$master getMTerms] {
+                if {[string match scan_in* [$mterm getName]]} {
+                    lappend pins [$mterm getName]
+                }
+            }
+        }
+        foreach pin $pins {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                lappend entries $net "[$inst getName]/$pin"
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend entries [$bterm getNet] [$bterm getName]
+        }
+    }
+    return $entries
+}
+
+# Walks back from each entry through buffers and inverters. Returns the repeaters and the nets
+# that they drive, and the entries whose walk ends at any other combinational cell.
+proc scan_paths {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    set nets [dict create]
+    set faults {}
+    foreach {net label} [scan_entries $block] {
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set master [$driver getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                break
+            }
+            if {[repeater_kind $master] eq ""} {
+                lappend faults "$label is fed through [$driver getName] ([$master getName])"
+                break
+            }
+            dict set nets [$net getName] $net
+            if {[dict exists $cells [$driver getName]]} {
+                break
+            }
+            dict set cells [$driver getName] $driver
+            set net "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "NULL"} {
+                lappend faults "$label is fed through [$driver getName], whose input is open"
+                break
+            }
+        }
+    }
+    return [list [dict values $cells] [dict values $nets] $faults]
+}
+
+proc check_scan_paths {stage} {
+    lassign [scan_paths] cells nets faults
+    foreach fault [lrange $faults 0 9] {
+        puts "scan path: $fault"
+    }
+    if {[llength $faults]} {
+        error "scan paths: [llength $faults] scan inputs are fed through logic at $stage"
+    }
+    puts "scan paths: [llength $cells] buffers and inverters, [llength $nets] nets, none through logic at $stage"
+}
+
+# Marks the scan paths' cells and nets as not to be touched and returns those that were not
+# marked already, for release_scan_paths.
+proc hold_scan_paths {} {
+    lassign [scan_paths] cells nets faults
+    if {[llength $faults]} {
+        error "scan paths: [llength $faults] scan inputs are fed through logic before setup repair, such as [lindex $faults 0]"
+    }
+    set held {}
+    foreach object [concat $cells $nets] {
+        if {![$object isDoNotTouch]} {
+            $object setDoNotTouch 1
+            lappend held $object
+        }
+    }
+    puts "scan paths: [llength $held] cells and nets held for setup repair"
+    return $held
+}
+
+proc release_scan_paths {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+# Setup repair with the scan paths held.
+proc repair_setup {margin} {
+    set held [hold_scan_paths]
+    repair_timing -setup {*}[setup_repair_options] -setup_margin $margin
+    release_scan_paths $held
+}

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
@@ -19,7 +20,7 @@ read_constraints
 # REPAIR
 # Both corners are loaded: setup is repaired at the slow one and hold at both.
 estimate_parasitics -placement
-repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin cts]
+repair_setup [setup_margin cts]
 repair_timing -hold -hold_margin $::block(hold_margin)
 connect_supplies
 
@@ -42,4 +43,5 @@ check_spares $spares 1
 
 flow_hook cts_end
 save_stage cts
+check_scan_paths cts
 check_clock_tree

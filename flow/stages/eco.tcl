@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
@@ -51,7 +52,7 @@ if {$clock_edits || $electrical || $setup_slack < $setup_margin || $hold_slack <
         repair_design -cap_margin $cap_margin -slew_margin $slew_margin
     }
     if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-        repair_timing -setup {*}[setup_repair_options] -setup_margin $setup_margin
+        repair_setup $setup_margin
         repair_timing -hold -hold_margin $hold_margin
         # The timing repair's larger and new loads can bring a net near its limit again.
         if {$cap_margin > 0} {
@@ -87,3 +88,4 @@ check_spares $spares 1
 
 flow_hook eco_end
 save_stage $eco_to
+check_scan_paths $eco_to

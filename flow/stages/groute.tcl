@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
@@ -28,7 +29,7 @@ if {[file exists flow/$::flow_block/route_edits.tcl]} {
     source flow/$::flow_block/route_edits.tcl
 }
 repair_design {*}[design_repair_options]
-repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin groute]
+repair_setup [setup_margin groute]
 repair_timing -hold -hold_margin $::block(hold_margin)
 detailed_placement
 global_route -end_incremental
@@ -53,3 +54,4 @@ check_spares $spares 1
 
 flow_hook groute_end
 save_stage groute
+check_scan_paths groute

@@ -39,7 +39,7 @@ stitch_scan_chains $::block(scan_inputs) $::block(scan_outputs) $::block(scan_do
 estimate_parasitics -placement
 buffer_ports
 repair_design {*}[design_repair_options]
-repair_timing -setup {*}[setup_repair_options] -setup_margin [setup_margin place]
+repair_setup [setup_margin place]
 connect_supplies
 
 # LEGALIZATION
@@ -62,4 +62,5 @@ check_spares $spares
 
 flow_hook place_end
 save_stage place
+check_scan_paths place
 write_equivalence_netlist [stage_file place_equiv v] $::block(scan_outputs)

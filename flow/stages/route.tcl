@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 source flow/$::flow_block/setup.tcl
 
@@ -30,6 +31,7 @@ check_spares $spares 1
 
 flow_hook route_end
 save_stage route
+check_scan_paths route
 
 # CHECKS
 # Timing follows in the ECO stage, on the extraction of this layout.
