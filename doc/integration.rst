@@ -564,9 +564,11 @@ the partition's table for the chain from that entry to that exit bit, with the i
 and a slash before each flop's name (``u_part0/...``) and the segment's position added to
 each position. Spare flops shift like any other and count in every length.
 
-Every chain shifts clean on the routed top in the scan shift check
-(``make scan-shift-top-routed``). Only shifting is checked, and no test patterns are
-delivered.
+Every chain is a path of flops, buffers and inverters, with one lockup latch where the
+fabric clock's flops join: the flow holds those paths while setup repair runs and checks them
+after each stage from placement on. The scan shift check traces and shifts every chain on the
+final netlists of the partition and of the top (``make scan-shift-part-routed``, ``make
+scan-shift-top-routed``). Only shifting is checked, and no test patterns are delivered.
 
 Power
 -----
