@@ -62,8 +62,12 @@ proc design_repair_options {} {
 }
 
 # Setup repair keeps the netlist's logic and pins unless the block lets it rebuild them.
+proc rebuilds_logic {} {
+    return [expr {[info exists ::block(rebuild_logic)] && $::block(rebuild_logic)}]
+}
+
 proc setup_repair_options {} {
-    if {[info exists ::block(rebuild_logic)] && $::block(rebuild_logic)} {
+    if {[rebuilds_logic]} {
         return {}
     }
     return {-skip_pin_swap}

@@ -346,8 +346,10 @@ proc remove_dead_driver {net} {
 # From stitching on, each scan input must be fed from its flop, latch, port or block through
 # buffers and inverters alone. Setup repair at the higher effort writes logic anew from nets
 # near by, and it took one such path for logic of its own: the path came out as NAND gates
-# that a functional net enters, equal in value but no longer a scan path. Its cells and nets
-# are therefore held while setup repair runs, and every stage checks the paths again.
+# that a functional net enters, equal in value but no longer a scan path. The paths' nets are
+# therefore held while such a repair runs, and every stage checks the paths again. A block
+# whose repair keeps the netlist's logic holds nothing, since there no cone is rebuilt and the
+# paths' buffers stay free to be sized.
 proc repeater_kind {master} {
     set name [$master getName]
     if {![info exists ::scan_repeater_kind($name)]} {
@@ -457,21 +459,23 @@ proc check_scan_paths {stage} {
     puts "scan paths: [llength $cells] buffers and inverters, [llength $nets] nets, none through logic at $stage"
 }
 
-# Marks the scan paths' cells and nets as not to be touched and returns those that were not
-# marked already, for release_scan_paths.
+# Marks the scan paths' nets as not to be touched and returns those that were not marked
+# already, for release_scan_paths. The cells stay free, so that repair can still size the
+# buffers of a long path (the scan outputs carry half the period in mission mode too), but no
+# cell can leave or join a held net, which keeps each path's cells where they are.
 proc hold_scan_paths {} {
     lassign [scan_paths] cells nets faults
     if {[llength $faults]} {
         error "scan paths: [llength $faults] scan inputs are fed through logic before setup repair, such as [lindex $faults 0]"
     }
     set held {}
-    foreach object [concat $cells $nets] {
-        if {![$object isDoNotTouch]} {
-            $object setDoNotTouch 1
-            lappend held $object
+    foreach net $nets {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
         }
     }
-    puts "scan paths: [llength $held] cells and nets held for setup repair"
+    puts "scan paths: [llength $held] nets of [llength $cells] buffers and inverters held for setup repair"
     return $held
 }
 
@@ -481,9 +485,12 @@ proc release_scan_paths {held} {
     }
 }
 
-# Setup repair with the scan paths held.
+# Setup repair, with the scan paths held where it may rebuild logic.
 proc repair_setup {margin} {
-    set held [hold_scan_paths]
+    set held {}
+    if {[rebuilds_logic]} {
+        set held [hold_scan_paths]
+    }
     repair_timing -setup {*}[setup_repair_options] -setup_margin $margin
     release_scan_paths $held
 }
