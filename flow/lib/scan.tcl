@@ -464,6 +464,7 @@ proc check_scan_paths {stage} {
 # buffers of a long path (the scan outputs carry half the period in mission mode too), but no
 # cell can leave or join a held net, which keeps each path's cells where they are.
 proc hold_scan_paths {} {
+    separate_scan_paths
     lassign [scan_paths] cells nets faults
     if {[llength $faults]} {
         error "scan paths: [llength $faults] scan inputs are fed through logic before setup repair, such as [lindex $faults 0]"
@@ -493,4 +494,92 @@ proc repair_setup {margin} {
     }
     repair_timing -setup {*}[setup_repair_options] -setup_margin $margin
     release_scan_paths $held
+}
+
+set ::scan_split_index 0
+set ::scan_split_nets {}
+
+# A path net that functional logic reads too would hold that logic's repair as well, and the
+# rebuilding repair joins such loads to the paths' nets. Before each hold, the scan loads of
+# such a net move to a copy of its driver, so that every held net serves the chain alone. The
+# nets that lost or gained loads are kept for a stage that routes changed nets again.
+proc separate_scan_paths {} {
+    set block [ord::get_db_block]
+    set latch_master [lindex $::kit::lockup_latch 0]
+    set latch_data [lindex $::kit::lockup_latch 1]
+    set copies 0
+    for {set round 0} {$round < 32} {incr round} {
+        lassign [scan_paths] cells nets faults
+        set path_cells [dict create]
+        foreach inst $cells {
+            dict set path_cells [$inst getName] 1
+        }
+        set split 0
+        foreach net $nets {
+            set scan_loads {}
+            set other 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                    continue
+                }
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set pin [[$iterm getMTerm] getName]
+                if {($pin eq "SCD" && [$master isSequential]) || [dict exists $path_cells [$inst getName]] \
+                    || ([$master getName] eq $latch_master && $pin eq $latch_data) \
+                    || ([$master isBlock] && [string match scan_in* $pin])} {
+                    lappend scan_loads $iterm
+                } else {
+                    incr other
+                }
+            }
+            set ports [$net getBTerms]
+            if {!$other || $driver eq "" || (![llength $scan_loads] && ![llength $ports])} {
+                continue
+            }
+            set input "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input [$iterm getNet]
+                }
+            }
+            while {[$block findInst "scan_split_$::scan_split_index"] ne "NULL"} {
+                incr ::scan_split_index
+            }
+            set name "scan_split_$::scan_split_index"
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            $copy setLocation {*}[$driver getLocation]
+            $copy setPlacementStatus PLACED
+            set new [odb::dbNet_create $block "${name}_net"]
+            foreach iterm [$copy getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $input
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $new
+                }
+            }
+            foreach iterm $scan_loads {
+                $iterm disconnect
+                $iterm connect $new
+            }
+            lappend ::scan_split_nets $net $new
+            foreach bterm $ports {
+                if {[string match scan_out* [$bterm getName]]} {
+                    $bterm disconnect
+                    $bterm connect $new
+                }
+            }
+            incr split
+        }
+        incr copies $split
+        if {!$split} {
+            break
+        }
+    }
+    puts "scan paths: $copies path nets shared with functional logic given a driver of their own"
 }

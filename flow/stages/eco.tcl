@@ -60,7 +60,7 @@ if {$clock_edits || $electrical || $setup_slack < $setup_margin || $hold_slack <
         }
     }
     detailed_placement
-    set nets [nets_of_changed_instances $before]
+    set nets [lsort -unique [concat [nets_of_changed_instances $before] $::scan_split_nets]]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
