@@ -41,84 +41,19 @@ extraction of the first, with the antenna repair of the first routing and a fift
 slew limit in hand; where the clock root drives more than the fanout limit, the first round
 moves the south runs onto a feed (run r28).
 
-The release run r29 rebuilt both levels of commit 3bfc87d from a clean checkout with an
-empty build folder:
-
-.. list-table:: Sign-off verdicts, run r29
-   :header-rows: 1
-
-   * - level
-     - whole run
-     - release bars
-   * - ``tpg_partition``
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
-   * - ``rugao_tpg``
-     - SIGNOFF PASS, 31 checks
-     - SIGNOFF PASS, 31 checks
-
-.. list-table:: The top, release 1.3 (run r26) against main (run r29)
-   :header-rows: 1
-
-   * - figure
-     - 1.3, r26
-     - main, r29
-   * - cells after synthesis / logic cells (ceiling)
-     - 39,897 / 38,582 (39,000)
-     - 43,789 / 41,942 (42,000)
-   * - registers
-     - 6,497
-     - 7,230
-   * - cells placed, cell area (um2)
-     - 58,165, 933,215
-     - 63,044, 1,015,197
-   * - setup, func, slow / typ / fast (ns)
-     - +0.089 / +2.278 / +2.924
-     - +0.050 / +2.171 / +2.707
-   * - hold, func, slow / typ / fast (ns)
-     - +0.245 / +0.154 / +0.089
-     - +0.251 / +0.176 / +0.096
-   * - flat ``clk`` insertion and skew, slow (ns)
-     - 3.460 to 4.135, 0.675
-     - 3.524 to 3.976, 0.451
-   * - flat skew, typ / fast (ns)
-     - 0.415 / 0.251
-     - 0.380 / 0.285
-   * - SRAM clock offsets, partitions / top (ns)
-     - 0.178 / 0.025
-     - 0.178 / 0.095
-   * - power on the workload (mW)
-     - 141.7
-     - 139.8
-   * - IR drop, VDD / VSS
-     - 1.300% / 1.250%
-     - 1.351% / 1.284%
-   * - wire length (m)
-     - 5.79
-     - 6.04
-   * - scan chains of the placed top (flops)
-     - 2,824 to 2,826
-     - 2,916 to 2,918
-   * - spare islands
-     - 38 (0.98%)
-     - 40 (0.94%)
-   * - hits per cycle, latency (cycles)
-     - 1.000, 33
-     - 1.000, 33
-   * - coverage, lines / branches
-     - 99.14% / 97.39%
-     - 99.14% / 97.39%
-   * - mutants caught, all / control
-     - 93.3% / 100%
-     - 96.7% / 100%
-
-It is not released. The project's scan check of the routed top fails: the clock tree stage's
-setup repair, which may rebuild logic at the top's higher effort, wrote the branch from
-``u_sorter.full_seen[0]`` to the next flop's scan input (two inverters and a buffer of the
-wire cut) anew as ``NAND2(NAND2(NOT full_seen[0], net27800), full_seen[0])``, equal in value
-but entered by a functional net, so chain 5 no longer traces from there and ``make
-handoff`` does not run (run r29). Release 1.3 stays the current release, and it still has both
-faults of the sent list.
+Main's top is not released. The release run r29 (commit 3bfc87d) gave SIGNOFF PASS at both
+levels, in full and at the release bars, with the top at setup +0.050 ns, hold +0.096 ns,
+41,942 logic cells of 42,000 and clock insertion 3.524 to 3.976 ns. One of its routed scan
+chains did not trace: the top's setup repair, which may rebuild logic from nets near by,
+had written the buffers and inverters of the scan path into ``u_sorter.event_drop[0]`` anew
+as two NAND2 gates that a functional net enters. The flow now holds the scan paths' nets
+while that repair runs, first gives a path net that functional logic shares a driver of its
+own, and fails any stage from placement on where a scan input is fed through other logic
+(run r30). Its working builds of the top trace every chain through global routing (+0.098
+ns there, against a margin of 0.40 ns), but their detailed routing leaves 64 to 128
+markers on Metal5 and TopMetal1 over the SL3 late-hold SRAM, so no layout of main's top is
+finished. Release 1.3 stays the current release, and it still has both faults of the sent
+list.
 
 Release 1.3
 -----------

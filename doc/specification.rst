@@ -1009,8 +1009,9 @@ RTL changes after freeze
 The testbench, the equivalence proofs and both levels' sign-off ran again on the changed RTL
 in run r22, and after the three changes that followed in run r25. On the RTL with the sent
 list's second lane and the kept replace flag the testbench ran in run r27, and both levels'
-sign-off in run r29, where both give SIGNOFF PASS; that top is not released, because one of
-its routed scan chains does not trace (run r29).
+sign-off in run r29, where both give SIGNOFF PASS but one of the routed top's scan chains did
+not trace. The flow that mends the chain (run r30) has not yet given a routed top of this
+RTL, so it is not released.
 
 Clock
 ~~~~~

@@ -388,6 +388,18 @@ blank until a run reaches routing.
      - 0
      - 522,542 (partition), 1,015,197 (top)
      - *Release run of the two-lane sent list, not released*
+   * - r30
+     - top
+     - detailed routing, working builds with the scan paths held during setup repair: every
+       chain traces through global routing; detailed routing leaves 64 to 128 markers over
+       the SL3 SRAM, not finished
+     - 0.000 at global routing (worst +0.098)
+     - 0.000
+     - +0.264 / +0.100 (global routing)
+     - 0
+     - 64 to 128 router markers
+     - 1,017,133 at global routing
+     - *Scan paths through the rebuilding repair*
 
 Records
 -------
@@ -421,3 +433,4 @@ Records
 * *Sent list of both picks and the kept replace flag* (r27)
 * *Top of the two-lane sent list: estimates, long wires and two ECO rounds* (r28)
 * *Release run of the two-lane sent list, not released* (r29)
+* *Scan paths through the rebuilding repair* (r30)

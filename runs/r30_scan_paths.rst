@@ -1,0 +1,111 @@
+Scan paths through the rebuilding repair (r30)
+==============================================
+
+Run r29 found the routed top's chain 5 broken at ``u_sorter.full_seen[0]``: from the clock
+tree stage on, the scan input of ``u_sorter.event_drop[0]`` was fed through
+``NAND2(NAND2(NOT full_seen[0], net27800), full_seen[0])``, which the top's setup repair had
+written anew from nets near by. Run r30 found the mend in working builds of the top on the
+flow of commit f1a275e and its changes, each from the same synthesis of the top and the same
+partition, with ``FLOW_THREADS=7``.
+
+The failing case
+----------------
+
+The flow of commit f1a275e, rebuilt from placement, gives the fault of run r29 again: a walk
+back from every scan data pin through buffers and inverters ends at a logic cell once, at
+``u_sorter.event_drop[0]``'s scan input, fed by ``remap40558`` (``sg13g2_nand2_1``), on the
+netlists of the clock tree stage and of global routing; the placed netlist has none. The
+layout is that of run r28 up to global routing (placement -0.982 ns, global routing
++0.366 ns).
+
+Cause and mend
+--------------
+
+The top's setup repair may rebuild logic, and at the higher effort it also writes cones anew
+from nets near by. A net on a scan path that functional logic also reads is such a cone's
+root or leaf like any other, so a repair can replace the buffers and inverters of a scan path
+by gates that compute the same value from other nets. The stage that did so is the first
+that ran the repair after the long wires were cut, which put two inverters and a buffer on
+that branch.
+
+The flow now holds every scan path while setup repair runs where it may rebuild logic (the
+top): the nets between each scan input and the flop, latch, port or block that feeds it are
+marked not to be touched, and released again for hold repair and the design repairs. Each
+stage from placement on checks after saving that every scan input is fed through buffers and
+inverters alone, and fails otherwise. ``make scan-paths-bad`` puts an AND gate with a
+functional input in front of one scan data pin of the placed partition, and the check names
+it.
+
+Builds
+------
+
+Slow-corner setup in ns from each stage's report; the last column counts the global
+routing tracks over the capacity left after the layer adjustments.
+
+==========================================  ==========  ==========  ==========  ===========
+build                                       placement   clock tree  global      tracks over
+                                                                    routing
+==========================================  ==========  ==========  ==========  ===========
+flow of commit f1a275e (run r28's layout)   -0.982      +0.307      +0.366      12,847
+paths' cells and nets held, both levels     -2.065      -0.473      overflow
+paths' cells and nets held, top only        -2.826      -2.459      stopped
+paths' nets held                            -0.763      +0.499      -0.313      13,719
+paths' nets held, not at placement          -0.982      +0.298      -0.369      12,745
+nets held, shared nets given a driver of    -0.086      +0.416      +0.098      12,977
+their own
+==========================================  ==========  ==========  ==========  ===========
+
+* The first hold, with the paths' cells held too and the partition holding as well, changed
+  the partition's layout and with it its timing views and the top's synthesis; the top's
+  global routing then stopped on congestion in the sorter's area (GRT-0116). The
+  partition's repair rebuilds no logic, so it now holds nothing, and its final stage gives
+  release 1.3's figures again (33,232 cells, 522,542 um2, setup +0.799 ns).
+* With the cells held at the top alone, repair could not size the nine buffers of the path
+  to ``scan_out[5]``, which carries half the period in mission mode too: -2.46 ns on that
+  port, and the register file's counters at -1.43 ns behind it. The build was stopped.
+* With the nets alone held, the clock tree stage traced clean, but global routing ended at
+  -0.313 ns and detailed routing left 128 violations (98 shorts, most on Metal5 and
+  TopMetal1 over the SL3 SRAM's south edge), 1 antenna fault and 6 wiring faults. A further
+  router call on the nets of those markers, after their wires were taken out, ended with
+  13,589. Of the held nets, 343 also fed functional logic, up to five loads each: the
+  rebuilding repair joins functional loads to the scan paths' nets, and a held net then
+  holds that logic too. That build also placed 771 more hold buffers on scan paths than the
+  flow of f1a275e (3,183 against 2,412 at global routing).
+* Leaving placement unheld gave run r28's placement, but global routing ended at -0.369 ns.
+* The kept flow (commit 835336c) gives such a shared net's scan loads a copy of its driver
+  before each hold, so that every held net serves a chain alone: 18 nets at placement, 292
+  at the clock tree stage and 203 at global routing. Global routing ends at +0.098 ns with
+  no overflow, 3,485 hold buffers (3,409 in the flow of f1a275e), and every scan input fed
+  through buffers and inverters alone at each stage.
+
+Detailed routing of the kept flow
+---------------------------------
+
+The kept flow's build did not route clean. Detailed routing came down from 30,973 markers
+and ended its first call with 64 and, after the antenna repair, its second with 103; it was
+stopped in the third, at 98 to 460 markers a round, with nearly every marker on Metal5 and
+TopMetal1 over the SL3 SRAM and in the 20 um under it (x 3,600 to 4,150 um, y 1,275 to
+1,350 um). A clean clone of commit 835336c, started as
+the release run, was stopped at its detailed routing when that was seen.
+
+One mend of the crowding was tried and is not in the tree. Global routing took half of the
+capacity of Metal5 and TopMetal1 away over each late-hold SRAM and 20 um south of it,
+since the SRAM grid's Metal5 straps and their vias take tracks that global routing counted
+as free. Global routing then ended at -0.441 ns with 18,050 tracks over the adjusted
+capacity, and detailed routing stayed at 1,146 markers, still on Metal5 over the SL3 SRAM;
+it was stopped.
+
+::
+
+    build (slow-corner setup, ns)       place    clock tree  global route  detailed route
+    nets held, own drivers (835336c)    -0.086   +0.416      +0.098        64, 103, stopped
+    same, SRAM regions adjusted         -0.086   +0.416      -0.441        1,146 markers
+
+What failed or was not checked
+------------------------------
+
+* No build with the mend has a routed top, so there is no sign-off, scan shift of a routed
+  top, hand-off or release of main's top. Release 1.3 (commit 9d5b134) stays the last
+  finished layout.
+* The counts of tracks over the adjusted capacity are the global router's own, not a
+  measure of detailed routing.
