@@ -70,6 +70,10 @@ foreach side {west east} {
     set name [get_full_name [lindex $matches 0]]
     place_macro -macro_name $name -location [list $x $sram_y] -orientation R0 -exact
     [$db_block findInst $name] setPlacementStatus FIRM
+
+    # Pin escape strip
+    odb::dbBlockage_create $db_block [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$sram_y - $::block(sram_pin_strip)}]] \
+        [ord::microns_to_dbu [expr {$x + $sram_width}]] [ord::microns_to_dbu $sram_y]
 }
 cut_rows -halo_width_x $::block(halo_x) -halo_width_y $::block(halo_y)
 

@@ -22,6 +22,13 @@ set ::block(sram_west) {g_late_hold[0].*}
 set ::block(sram_east) {g_late_hold[1].*}
 set ::block(sram_offset) 450.0
 
+# Each late-hold SRAM has 266 signal pins along its south edge, which escape downwards on
+# Metal2 and Metal3. A strip of 10 um under each SRAM is kept free of cells for them: with the
+# rows there full, the pins' routes and those of the logic on both sides of the SL3 SRAM went
+# over it on Metal5, and detailed routing left 64 to 128 markers there in three builds; with
+# the strip the top routed clean (run r30).
+set ::block(sram_pin_strip) 10.0
+
 # KEEP-OUTS
 set ::block(partition_closed_layers) {Metal1 Metal2}
 set ::block(halo_x) 2.0
