@@ -49,11 +49,11 @@ had written the buffers and inverters of the scan path into ``u_sorter.event_dro
 as two NAND2 gates that a functional net enters. The flow now holds the scan paths' nets
 while that repair runs, first gives a path net that functional logic shares a driver of its
 own, and fails any stage from placement on where a scan input is fed through other logic
-(run r30). Its working builds of the top trace every chain through global routing (+0.098
-ns there, against a margin of 0.40 ns), but their detailed routing leaves 64 to 128
-markers on Metal5 and TopMetal1 over the SL3 late-hold SRAM, so no layout of main's top is
-finished. Release 1.3 stays the current release, and it still has both faults of the sent
-list.
+(run r30). The top's floorplan also keeps a strip of 10 um free of cells under each
+late-hold SRAM for its pins. The working build of that flow routes clean, and all eight
+chains of its routed netlist shift, but it misses setup by 1.363 ns on sign-off's
+extraction, and no layout of main's top is finished. Release 1.3 stays the current release,
+and it still has both faults of the sent list.
 
 Release 1.3
 -----------

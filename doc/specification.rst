@@ -1010,8 +1010,8 @@ The testbench, the equivalence proofs and both levels' sign-off ran again on the
 in run r22, and after the three changes that followed in run r25. On the RTL with the sent
 list's second lane and the kept replace flag the testbench ran in run r27, and both levels'
 sign-off in run r29, where both give SIGNOFF PASS but one of the routed top's scan chains did
-not trace. The flow that mends the chain (run r30) has not yet given a routed top of this
-RTL, so it is not released.
+not trace. The flow that mends the chain (run r30) has not yet given a finished layout of
+this top, so it is not released.
 
 Clock
 ~~~~~

@@ -390,15 +390,15 @@ blank until a run reaches routing.
      - *Release run of the two-lane sent list, not released*
    * - r30
      - top
-     - detailed routing, working builds with the scan paths held during setup repair: every
-       chain traces through global routing; detailed routing leaves 64 to 128 markers over
-       the SL3 SRAM, not finished
-     - 0.000 at global routing (worst +0.098)
-     - 0.000
-     - +0.264 / +0.100 (global routing)
+     - first ECO round, working builds with the scan paths held during setup repair: three
+       leave 64 to 128 router markers over the SL3 SRAM; with a strip free of cells under
+       the SRAMs the top routes clean and all chains shift, not finished
+     - -1.363 routed, sign-off's extraction (-0.145 at global routing)
+     - -213.563 routed
+     - +0.209 / +0.040 routed
      - 0
-     - 64 to 128 router markers
-     - 1,017,133 at global routing
+     - 0 routed
+     - 1,020,263 routed
      - *Scan paths through the rebuilding repair*
 
 Records

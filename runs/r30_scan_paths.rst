@@ -101,11 +101,54 @@ it was stopped.
     nets held, own drivers (835336c)    -0.086   +0.416      +0.098        64, 103, stopped
     same, SRAM regions adjusted         -0.086   +0.416      -0.441        1,146 markers
 
+Why the top does not route over the SL3 SRAM
+--------------------------------------------
+
+In the routed database of the build with the paths' nets held (128 markers), 208 nets run
+on Metal5 over the SL3 SRAM (x 3,562 to 4,159 um, y 1,287 to 1,406 um), where Metal5 is the
+only horizontal layer, and the longest dozen each cross its whole width with 620 to 650 um
+of Metal5. They join logic in the rows west of the SRAM (x 3,300 to 3,450 um, y 1,280 to
+1,400 um) with logic in the rows east of it (x 4,200 to 4,900 um): sorter and correlator
+cells, and an SL1 late-hold capture register (``g_late_hold[0].u_late_hold.read_word``) at
+x 4,383 um, 1.7 mm east of its own SRAM. The jam thus comes from placement, which puts
+connected logic on both sides of the SRAM in the rows beside it; global routing's capacity
+there cannot take those wires, and reducing it only spread the overflow.
+
+A strip free of cells under the late-hold SRAMs
+-----------------------------------------------
+
+Each late-hold SRAM has 266 signal pins on its south edge, which escape downwards on Metal2
+and Metal3, and the rows right under the SL3 SRAM were full. The top's floorplan now keeps a
+strip of 10 um under each late-hold SRAM free of cells (commit d7f360b). The working build
+of that flow, from the same synthesis:
+
+::
+
+    placement -0.442 ns, clock tree +0.592 ns, global routing -0.145 ns
+    (13,968 tracks over the adjusted capacity, 4,585 hold buffers)
+    detailed routing: 22 markers after the first call, 2 after the second,
+    0 router violations, 0 antenna faults, 0 wiring faults after the third
+    scan paths: 4159 buffers and inverters, 4159 nets, none through logic at route
+
+The project's scan check of that routed netlist (``scripts/scan_shift.py`` on its
+``route.v``, with the partition's final netlist) traced and shifted all eight chains,
+chain 5 included::
+
+    chain 5: scan_in[5] -> scan_out[5], 2918 flops, 2926 bits out unchanged after 2918 cycles: pass
+    SCAN SHIFT PASS
+
+On sign-off's extraction the routed top misses setup by 1.363 ns at the slow corner, on the
+sorter's match and entry registers (``bx_phase[1]`` to ``u_sorter.search_match[30]``), where
+one inverter drives 0.73 pF and its far end sees a 3.13 ns slew. The first ECO round found
+717 failing endpoints, 57 slew and 131 capacitance violations, and its repair reached
++0.032 ns on its estimates with 2,494 buffers and 181 hold buffers; the detailed router then
+stood at 750 markers while rerouting the changed nets.
+
 What failed or was not checked
 ------------------------------
 
-* No build with the mend has a routed top, so there is no sign-off, scan shift of a routed
-  top, hand-off or release of main's top. Release 1.3 (commit 9d5b134) stays the last
-  finished layout.
+* No build with the mend has a finished layout of the top, so there is no sign-off,
+  hand-off or release of main's top. Release 1.3 (commit 9d5b134) stays the last finished
+  layout.
 * The counts of tracks over the adjusted capacity are the global router's own, not a
   measure of detailed routing.
