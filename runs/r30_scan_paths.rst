@@ -130,6 +130,12 @@ of that flow, from the same synthesis:
     0 router violations, 0 antenna faults, 0 wiring faults after the third
     scan paths: 4159 buffers and inverters, 4159 nets, none through logic at route
 
+.. image:: pictures/r30_rugao_tpg_route.png
+   :width: 600
+
+The routed top of that build, before its ECO: the four partitions in a row, the north band
+with the two late-hold SRAMs either side of the centre.
+
 The project's scan check of that routed netlist (``scripts/scan_shift.py`` on its
 ``route.v``, with the partition's final netlist) traced and shifted all eight chains,
 chain 5 included::
