@@ -52,7 +52,8 @@ own, and fails any stage from placement on where a scan input is fed through oth
 (run r30). The top's floorplan also keeps a strip of 10 um free of cells under each
 late-hold SRAM for its pins. The working build of that flow routes clean, and all eight
 chains of its routed netlist shift, but it misses setup by 1.363 ns on sign-off's
-extraction, and no layout of main's top is finished. Release 1.3 stays the current release,
+extraction, and its ECO rounds (-0.445 ns after the first) left 2,125 router markers, so no
+layout of main's top is finished. Release 1.3 stays the current release,
 and it still has both faults of the sent list.
 
 Release 1.3

@@ -390,9 +390,10 @@ blank until a run reaches routing.
      - *Release run of the two-lane sent list, not released*
    * - r30
      - top
-     - first ECO round, working builds with the scan paths held during setup repair: three
-       leave 64 to 128 router markers over the SL3 SRAM; with a strip free of cells under
-       the SRAMs the top routes clean and all chains shift, not finished
+     - final stage failed, working builds with the scan paths held during setup repair:
+       three leave 64 to 128 router markers over the SL3 SRAM; with a strip free of cells
+       under the SRAMs the top routes clean and all chains shift, but its ECO rounds leave
+       2,125 markers (-0.445 ns after the first); not finished
      - -1.363 routed, sign-off's extraction (-0.145 at global routing)
      - -213.563 routed
      - +0.209 / +0.040 routed

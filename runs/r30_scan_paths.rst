@@ -145,10 +145,19 @@ chain 5 included::
 
 On sign-off's extraction the routed top misses setup by 1.363 ns at the slow corner, on the
 sorter's match and entry registers (``bx_phase[1]`` to ``u_sorter.search_match[30]``), where
-one inverter drives 0.73 pF and its far end sees a 3.13 ns slew. The first ECO round found
-717 failing endpoints, 57 slew and 131 capacitance violations, and its repair reached
-+0.032 ns on its estimates with 2,494 buffers and 181 hold buffers; the detailed router then
-stood at 750 markers while rerouting the changed nets.
+one inverter drives 0.73 pF and its far end sees a 3.13 ns slew. The ECO rounds did not
+finish the layout::
+
+    round  start, sign-off's extraction          repair                         routing of the changes
+    eco    -1.363 ns, TNS -213.563 ns, 38        +0.032 ns on estimates, 2,494  8,796 nets again, 91 markers
+           capacitance, slew or fanout misses    buffers, 181 hold buffers      left
+    eco2   -0.445 ns, hold +0.041 ns, 5 misses   (repaired again)               8,281 nets again, 2,125
+                                                                                markers, 14 antenna and
+                                                                                35 wiring faults
+
+The final stage stopped on those faults (``final: 2125 router violations, 14 antenna
+violations, 35 wiring faults``). Each round rerouted about 8,000 nets, so the second round
+began from a routing that was not clean and its changes broke it further.
 
 What failed or was not checked
 ------------------------------
@@ -158,3 +167,11 @@ What failed or was not checked
   layout.
 * The counts of tracks over the adjusted capacity are the global router's own, not a
   measure of detailed routing.
+* The scan check ran on the routed netlist of the strip build, not on a final netlist, since
+  none was written; the partition's chains shifted on its final netlist (``make
+  scan-shift-part-routed``, 1,001 to 1,002 flops each).
+* The working builds ran in worktrees beside the repository, each from the same synthesis;
+  no clean clone reached the end. Sign-off did not run on any of them.
+* ``make scan-paths-bad`` ran once on the placed partition and failed as it must (``scan
+  path: ... is fed through scan_paths_bad_and (sg13g2_and2_1)``). The rest of ``make
+  checks-bad`` did not run.
