@@ -401,6 +401,18 @@ blank until a run reaches routing.
      - 0 routed
      - 1,020,263 routed
      - *Scan paths through the rebuilding repair*
+   * - r31
+     - top
+     - working builds on run r30's layout: routed long nets lose 1.2 to 1.6 ns to the vias of
+       detailed routing; a second cut of long wires at 500 um leaves 2,064 router markers,
+       ECO rounds on run r30's route leave 16 to over 1,600; none finished, no flow change
+     - -1.363 routed (run r30's layout); -0.174 at global routing with the 500 um cut
+     - -213.563 routed (run r30's layout)
+     - n/a
+     - 0
+     - 2,064 (500 um cut)
+     - n/a
+     - *Routed long nets of the top and the vias that the estimates miss*
 
 Records
 -------
@@ -435,3 +447,4 @@ Records
 * *Top of the two-lane sent list: estimates, long wires and two ECO rounds* (r28)
 * *Release run of the two-lane sent list, not released* (r29)
 * *Scan paths through the rebuilding repair* (r30)
+* *Routed long nets of the top and the vias that the estimates miss* (r31)
